@@ -1,0 +1,158 @@
+.. ============================================================================
+.. design_review.rst
+.. Review findings against the Chaves-MPR plan
+.. ============================================================================
+
+=========================
+Chaves-MPR Design Review
+=========================
+
+1 Review
+========
+
+The plan of Chaves-MPR was reviewed before any design work by reviewers who
+had taken no part in it and had only the statement of work and the plan. They
+worked concrete cases through it step by step, recomputed its budgets, and
+reported only faults that they could show with a failing case. The plan was
+then fixed, and the Chaves-MPR Block Specification carries every fix. A later
+change of the architecture is reviewed in the same way and added here.
+
+A finding is serious when its case loses pixels, hangs the block or cannot be
+placed, and moderate when it costs timing margin or appears only in a rare
+sequence.
+
+2 Findings
+==========
+
+The findings are listed below with the test or run that covers each. The
+testbench runs are those of the Chaves-MPR Block Specification, section 10,
+and their results are to be recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - Plane 0 alone, R = 256, ``pix0_tready`` every other cycle, a 128 by
+       64 zoom box in the x = 0 plane with lines at z = 100, 101 and on. The
+       writer's floor followed the lowest queued pixel and reached beat
+       15,015 (pair 58, in the same word slot as pair 50) during line 100.
+       The 91 center pixels of line 101 (r = 101, pairs 50 and 51) were
+       overwritten before they were mapped and left as 0 on every odd line.
+       Which pixels were lost depended on the ``tready`` pattern, so no model
+       could predict them.
+     - serious
+     - Lateness is decided by geometry alone. Each plane keeps a high-water
+       pair H, a pixel is late when k0 + 5 < H, and the writer takes pair p
+       only while p is at most the plane's anchor plus 2.
+     - ``window`` and ``backpressure``, bit-exact with the model and with a
+       late count of 0 where the geometry stays in the window
+   * - L1
+     - Plane 0 alone, R = 512, lines at constant z with y = 0 and x from -64
+       to +64 in steps of 1/8. On line z = 200 the range falls from 209.99 to
+       200.0, well inside the window. The writer rewrote pairs 100 and 101
+       before the line's center was mapped, and all 643 pixels with
+       ``|x| < 40.2`` left as 0 on every line.
+     - serious
+     - Same as O1. On that line H is 105 (r = 209) and the lowest k0 is 100,
+       and 100 + 5 is not below 105, so no pixel is late.
+     - ``window``, with one dip within the history (late count 0) and one
+       beyond it (late pixels and ``LATE_COUNT`` exactly as the model)
+   * - O2
+     - R = 256, full load, plane 0 a raster from depth 16 and plane 1 a zoom
+       from depth 128. Both queues filled while waiting for beats, and the
+       mapper stalled on a plane 1 pixel whose queue was full. Plane 0
+       drained its 12 entries and then received no pixel. Plane 1 waited for
+       beat 16,401, the writer for plane 0's floor at about 4,200, plane 0
+       for the mapper and the mapper for plane 1's queue. The block hung, or,
+       with an empty plane setting no floor, about 96 of plane 0's 128 lines
+       left as 0.
+     - serious
+     - A walker issues a pixel only with a credit that counts the plane's
+       pixels already in the mapper, so the mapper never stalls. The credit
+       loop of at most 16 cycles keeps one pixel per cycle in total at any
+       QUEUE_DEPTH from 8 to 15.
+     - ``planes``, checked against the model and for completion within a
+       bounded cycle count, ``workload`` (``pixels_per_kilocycle`` at least
+       995) and ``lone_rate``
+   * - L2
+     - Both planes start at the apex, plane 0 with 128 and plane 1 with 256
+       pixels per line. Plane 0 descends twice as fast and reaches pair 18
+       while plane 1 is at pair 9, and its head needs beat 4,608, one beyond
+       plane 1's floor of 4,607. Queue 0 filled, the mapper stalled with
+       plane 1 pixels behind it, and queue 1 drained. The block hung with
+       ``beam_ready`` low, or wrote on and lost plane 1's pixels. Holding one
+       stream off did the same to the other plane.
+     - serious
+     - Same as O2. A plane held off by its stream also holds the window by
+       its anchor, so the input and then the other plane stop without losing
+       data.
+     - ``planes``, with 128 and 256 pixels per line and one stream held off
+       for several thousand cycles, and ``backpressure``
+   * - L3
+     - R = 512, ``rst_n`` pulsed at beat 10,000 while the beamformer kept
+       streaming. The block counted the next beat as beat 0, R had been
+       cleared to 0, and nothing on the beam input marked a volume start, so
+       every later volume was misaligned by about 10,000 beats.
+     - serious
+     - ``beam_first`` marks the first beat of every volume. After a core
+       reset or a framing error the writer drops beats until
+       ``beam_first``. R resets to 16 and is clamped to an even value from 16
+       to 4096.
+     - ``core_reset``, with the reset in mid-volume, an access in the first
+       cycle after it, and a misplaced and a missing ``beam_first``, and
+       ``port_reset`` for the other reset alone
+   * - L4
+     - After reset the host enables plane 1 and then writes its eleven
+       geometry registers, about 2.4 us of register traffic against a
+       17.4 us volume at R = 16. About one update in seven straddled a volume
+       start and mixed old and new registers. A frame started with 0 pixels
+       or 0 lines had no last pixel, so the end-of-volume wait never ended.
+     - moderate
+     - Writing ``CONTROL`` arms a commit, and an armed plane copies its whole
+       geometry at the next volume start. A plane with 0 pixels per line or
+       0 lines starts no frame.
+     - ``commit``, with geometry rewritten and committed during a frame and a
+       zero-size plane enabled beside a normal one
+   * - B1
+     - Each pin gap is 120 by 219.77 um, 26,372 um2. The two output FIFOs
+       alone are 576 scan flops of 63.50 um2, 36,578 um2, and with their read
+       multiplexers, clock gates and stream registers about 48,600 um2, 1.84
+       times the upper gap. The lower gap was 75% full with the writer
+       before halos and the beam and write buses.
+     - serious
+     - The gaps hold only the input skid register and the stream registers
+       with their ``tready`` logic. The output FIFOs and the writer's
+       counters sit at the channel center.
+     - Run record of the first placement in ``runs/``, with the density map
+       and the placed utilization of each gap region
+   * - B2
+     - A minimum over 16 keeps of 20 bits per plane took four
+       compare-and-select levels of about 1.85 ns each, plus the compare
+       with the beat index and about 900 um of wire, about 10 ns against
+       8.51 ns. A registered floor missed a request that became head in the
+       same cycle, so the writer could overwrite the word that its read
+       needed two edges later.
+     - moderate
+     - The floor is replaced by the anchor rule, one compare of the next
+       beat's pair against each plane's anchor plus 2. The anchor never
+       exceeds the H of an unread pixel, so a stale anchor only holds the
+       writer longer.
+     - RTL assertions kept through every run, that no SRAM word is written
+       and read in one cycle and that no read of a pixel that is not late
+       touches a word rewritten since the pixel was mapped
+   * - B3
+     - 8.51 ns less 6.5 x 1.05 ns for the macro's clock-to-output with
+       derate and 0.255 ns of uncertainty leaves 1.43 ns. The capture flop's
+       setup at the slow corner is 0.31 to 0.34 ns, so only about 1.1 ns is
+       left for wire and skew.
+     - moderate
+     - The plan states 1.1 ns and allows nothing between ``B_DOUT`` and the
+       capture flop, which stands within about 100 um of its bank's pins.
+     - Run record of the first placement in ``runs/``, with the eight read
+       paths at the slow corner, and then the routed timing

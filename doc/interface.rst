@@ -1,0 +1,558 @@
+.. ============================================================================
+.. interface.rst
+.. Chaves-MPR ports, protocols and register map
+.. ============================================================================
+
+===================================
+Chaves-MPR Interface Specification
+===================================
+
+1 Interfaces
+============
+
+Chaves-MPR takes beats of a sparse ultrasound volume on its beam input and
+delivers two planes of pixels on two AXI4-Stream outputs. A register port
+carries the plane geometry, the enables and the status. The ports, their
+widths and their pin sides are listed in the Chaves-MPR Block Specification,
+section 2, and the arithmetic behind every pixel value is in its section 4.
+
+The interfaces are summarized below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 14 30
+
+   * - Interface
+     - Ports
+     - Clock
+     - Protocol
+   * - Beam input
+     - ``beam_valid``, ``beam_ready``, ``beam_data``, ``beam_first``
+     - ``clk``
+     - valid and ready
+   * - Plane 0 pixels (rotated plane)
+     - ``pix0_tvalid``, ``pix0_tready``, ``pix0_tdata``, ``pix0_tlast``,
+       ``pix0_tuser``
+     - ``clk``
+     - AXI4-Stream
+   * - Plane 1 pixels (biplane)
+     - ``pix1_tvalid``, ``pix1_tready``, ``pix1_tdata``, ``pix1_tlast``,
+       ``pix1_tuser``
+     - ``clk``
+     - AXI4-Stream
+   * - Register port
+     - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``,
+       ``reg_rdata``
+     - ``reg_clk``
+     - four-phase request and acknowledge
+   * - Test
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - both
+     - scan shift
+
+Every input is sampled on the rising edge of its clock, and every output
+changes only after a rising edge. Cycle counts are in ``clk`` cycles unless
+``reg_clk`` is named.
+
+2 Beam Input
+============
+
+A beat is transferred at a rising edge of ``clk`` at which ``beam_valid`` and
+``beam_ready`` are both high. The source may raise ``beam_valid`` in any cycle
+without waiting for ``beam_ready``. ``beam_data`` and ``beam_first`` are
+sampled only with a transfer, and a beat that the block has taken is never
+lost except by a core reset.
+
+A beat carries two unsigned 16-bit detected samples of one beam, sample 2k in
+bits 15:0 and sample 2k+1 in bits 31:16. The beats of a volume come range pair
+by range pair, and within a pair beam by beam with azimuth fastest, as the
+Chaves-MPR Block Specification, section 4.1, gives. ``beam_first`` is high on
+the first beat of each volume and low on every other beat.
+
+``beam_ready`` is driven from a flop. The block takes one beat per cycle
+unless one of the following holds it low.
+
+- The core is in reset, or its reset synchronizer has not yet released it.
+- The current volume has ended and a plane still has a frame in progress
+  (section 3).
+- The next beat's range pair is more than two pairs above the anchor of a
+  plane with a frame in progress (Chaves-MPR Block Specification, section
+  4.7).
+- A beat with a misplaced ``beam_first`` is held for the next volume
+  (section 3).
+
+Because ``beam_ready`` is registered, the block may take one more beat in the
+cycle after the writer stops, and the input skid register holds it.
+
+3 Volumes and Framing
+=====================
+
+3.1 Volume Start
+----------------
+
+The writer is between volumes after a core reset and after each volume ends.
+Between volumes it takes every beat, drops those with ``beam_first`` low, and
+starts a volume with the first beat that has ``beam_first`` high. The edge at
+which it takes that beat is the volume start, and the beat is beat 0 of the
+volume. At the volume start, in this order:
+
+1. R is latched from ``RANGE_SAMPLES``.
+2. Each plane whose commit is armed copies its programmed geometry into its
+   working registers, and its commit is disarmed. This happens whether or not
+   the plane is enabled.
+3. Each enabled plane whose working ``PIXELS_PER_LINE`` and
+   ``LINES_PER_FRAME`` are both nonzero starts a frame. Its ``FRAME_COUNT``
+   adds one and its frame-in-progress bit in ``STATUS`` is set.
+
+A plane's frame is in progress from the volume start until its last pixel is
+granted, which is about 10 cycles before that pixel leaves on its stream.
+
+3.2 Volume End
+--------------
+
+A volume has ``128*R`` beats, beats 1 to ``128*R - 1`` with ``beam_first``
+low. After beat ``128*R - 1`` the writer takes no beat until no plane has a
+frame in progress. It is then between volumes. A plane without a frame never
+holds the end of a volume, and a frame that finishes early waits for the next
+volume start.
+
+3.3 Framing Errors
+------------------
+
+A beat with ``beam_first`` high that is offered within a volume is
+misplaced. The beat is taken at the port but is not counted in the current
+volume. The writer closes the volume at once by treating every beat of it as
+written, so every pending pixel becomes resident. Each frame in progress
+keeps its pixel count and its markers, but its pixel values are undefined from
+the close on. The framing-error bit of ``STATUS`` is set. The writer then
+waits as at the end of a volume, and the held beat starts the next volume.
+
+A missing ``beam_first`` shows when the first beat taken after a volume has
+ended has ``beam_first`` low. The framing-error bit is set, and that beat and
+every following beat with ``beam_first`` low are dropped until a beat with
+``beam_first`` high starts the next volume. Beats dropped after a core reset,
+before the first ``beam_first``, are not a framing error.
+
+4 Pixel Streams
+===============
+
+4.1 Transfers
+-------------
+
+Each plane has its own stream, plane 0 on ``pix0_*`` and plane 1 on
+``pix1_*``. A pixel is transferred at a rising edge of ``clk`` at which
+``tvalid`` and ``tready`` are both high. Once ``tvalid`` is high it stays high,
+and ``tdata``, ``tlast`` and ``tuser`` stay unchanged, until the transfer.
+The block raises ``tvalid`` without waiting for ``tready``. The compositor may
+change ``tready`` in any cycle and may wait for ``tvalid`` before raising it.
+
+4.2 Frames and Markers
+----------------------
+
+A frame of a plane has exactly P by L pixels (``PIXELS_PER_LINE`` and
+``LINES_PER_FRAME`` of its working geometry), sent in walk order with the
+pixel index running fastest. ``tuser`` is high on the first pixel of the frame
+and ``tlast`` on the last pixel of every line, so a frame of one pixel has both
+markers on that pixel. ``tdata`` is the interpolated value of the pixel, or 0
+for a pixel that is outside or late. A plane sends at most one frame per
+volume, and its frames follow in volume order. Nothing is sent outside a
+frame.
+
+4.3 Timing
+----------
+
+A pixel's ``tvalid`` rises 10 cycles after its grant when its output FIFO and
+stream register are empty, and never more than 13 cycles without
+back-pressure. The grant follows the residency of the pixel's neighborhood,
+which is reached when the beat with index need (Chaves-MPR Block
+Specification, section 4.4) has been written. The testbench records the cycles
+from that beat to the pixel's ``tvalid`` as ``residency_to_pixel_cycles``. The
+pixel rates with both planes and with one plane are derived in the Chaves-MPR
+Block Specification, section 6.4.
+
+A stream whose ``tready`` is held low loses and reorders nothing. Its output
+FIFO fills, its grants stop, its queue fills and its walker stops issuing.
+Its anchor then holds the writer, so ``beam_ready`` falls once the writer
+reaches the anchor plus two pairs, and the other plane stops when its next
+pixel needs a later pair. Everything resumes when ``tready`` returns.
+
+5 Register Port
+===============
+
+5.1 Handshake
+-------------
+
+The register port uses a four-phase handshake on ``reg_clk``. The phases of
+one access are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Phase
+     - Requester
+     - Block
+   * - 1
+     - Raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``
+       valid
+     -
+   * - 2
+     - Holds all four unchanged
+     - Performs the access and raises ``reg_ack``, with ``reg_rdata`` valid
+       for a read
+   * - 3
+     - Drops ``reg_req``
+     - Holds ``reg_ack`` and ``reg_rdata``
+   * - 4
+     -
+     - Drops ``reg_ack``
+
+The requester keeps ``reg_write``, ``reg_addr`` and ``reg_wdata`` unchanged
+from the edge at which ``reg_req`` rises until it sees ``reg_ack`` high, and it
+raises ``reg_req`` only while ``reg_ack`` is low. ``reg_rdata`` is valid only
+while ``reg_ack`` is high, and its value after a write is undefined.
+
+5.2 Timing
+----------
+
+The request crosses to ``clk`` and the acknowledge back to ``reg_clk``
+through two-flop synchronizers, so the latency is not fixed, and the requester
+must wait for ``reg_ack`` rather than count cycles. Let F0 be the ``reg_clk``
+edge that first samples ``reg_req`` high.
+
+- At F0 the fabric side captures the request and raises its request level.
+- The core samples that level at the next ``clk`` edge, passes it through
+  its second synchronizer stage at the edge after, and performs the access
+  at the third. This access edge lies 17.0 to 25.5 ns after F0.
+- The fabric side synchronizes the acknowledge level in two ``reg_clk`` edges
+  and raises ``reg_ack`` at the third, which is F3 or F4.
+
+The release takes the same path, so ``reg_ack`` falls three or four
+``reg_clk`` edges after the edge that first samples ``reg_req`` low. A
+synchronizer that resolves late adds one cycle of its clock to either count.
+A whole access thus takes about eight ``reg_clk`` cycles, about 160 ns.
+
+A register write takes effect at its access edge. Every core event at that
+same edge sees the register as it was before the write, except where section
+8 gives another outcome.
+
+6 Register Map
+==============
+
+6.1 Global Registers
+--------------------
+
+The register port addresses 32-bit words with a 12-bit address. Unmapped
+addresses read as 0 and ignore writes, bits that a register does not implement
+read as 0, and writes to read-only registers are ignored. A read returns the
+programmed value of a register, never its working copy. The global registers
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 17 17 13 44
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x000
+     - ``ID``
+     - read only
+     - 0x4D505201
+     - Constant
+   * - 0x001
+     - ``CONTROL``
+     - read and write
+     - 0
+     - [0] plane 0 enable, [1] plane 1 enable, [8] plane 0 commit armed,
+       [9] plane 1 commit armed
+   * - 0x002
+     - ``STATUS``
+     - read, write 1 to clear bits 2 to 0
+     - 0
+     - [0] framing error, [1] plane 0 late, [2] plane 1 late, [8] plane 0
+       frame in progress, [9] plane 1 frame in progress
+   * - 0x003
+     - ``RANGE_SAMPLES``
+     - read and write
+     - 16
+     - [12:0] R, range samples per beam in a volume
+   * - 0x004
+     - ``AZ_CENTRE``
+     - read and write
+     - 0
+     - [15:0] azimuth grid center, unsigned, 8 fraction bits
+   * - 0x005
+     - ``EL_CENTRE``
+     - read and write
+     - 0
+     - [15:0] elevation grid center, unsigned, 8 fraction bits
+   * - 0x006
+     - ``AZ_SCALE``
+     - read and write
+     - 0
+     - [15:0] azimuth beams per unit tangent, unsigned, 8 fraction bits
+   * - 0x007
+     - ``EL_SCALE``
+     - read and write
+     - 0
+     - [15:0] elevation beams per unit tangent, unsigned, 8 fraction bits
+
+The fields behave as follows.
+
+- The enables in ``CONTROL`` are sampled at each volume start.
+- Writing 1 to a commit bit of ``CONTROL`` arms that plane's commit, and
+  writing 0 has no effect. The bit reads 1 while the commit is armed and is
+  cleared by the volume start that takes it.
+- The framing-error and late bits of ``STATUS`` are sticky. Each is set by
+  its event and cleared by writing 1 to it. The frame-in-progress bits follow
+  the planes and ignore writes.
+- A write to ``RANGE_SAMPLES`` stores ``min(max(v, 16), 4096)`` rounded down
+  to an even number, where v is the whole 32-bit write value taken as
+  unsigned.
+
+6.2 Plane Registers
+-------------------
+
+Each plane has a block of registers at base address 0x100 (plane 0) or 0x200
+(plane 1). The registers are listed below by their offset from the base.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 24 17 8 42
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x00
+     - ``ORIGIN_X``
+     - read and write
+     - 0
+     - [23:0] coordinate of pixel (0, 0), two's complement, 12 fraction bits
+   * - 0x01
+     - ``ORIGIN_Y``
+     - read and write
+     - 0
+     - [23:0] as ``ORIGIN_X``
+   * - 0x02
+     - ``ORIGIN_Z``
+     - read and write
+     - 0
+     - [23:0] as ``ORIGIN_X``
+   * - 0x03
+     - ``PIXEL_STEP_X``
+     - read and write
+     - 0
+     - [23:0] step from one pixel to the next, as ``ORIGIN_X``
+   * - 0x04
+     - ``PIXEL_STEP_Y``
+     - read and write
+     - 0
+     - [23:0] as ``PIXEL_STEP_X``
+   * - 0x05
+     - ``PIXEL_STEP_Z``
+     - read and write
+     - 0
+     - [23:0] as ``PIXEL_STEP_X``
+   * - 0x06
+     - ``LINE_STEP_X``
+     - read and write
+     - 0
+     - [23:0] step from one line start to the next, as ``ORIGIN_X``
+   * - 0x07
+     - ``LINE_STEP_Y``
+     - read and write
+     - 0
+     - [23:0] as ``LINE_STEP_X``
+   * - 0x08
+     - ``LINE_STEP_Z``
+     - read and write
+     - 0
+     - [23:0] as ``LINE_STEP_X``
+   * - 0x09
+     - ``PIXELS_PER_LINE``
+     - read and write
+     - 0
+     - [11:0] P, pixels in a line
+   * - 0x0A
+     - ``LINES_PER_FRAME``
+     - read and write
+     - 0
+     - [11:0] L, lines in a frame
+   * - 0x0B
+     - ``LATE_COUNT``
+     - read, any write clears
+     - 0
+     - [15:0] late pixels, saturating at 0xFFFF
+   * - 0x0C
+     - ``FRAME_COUNT``
+     - read only
+     - 0
+     - [15:0] frames started, wrapping
+
+The geometry registers (offsets 0x00 to 0x0A) are programmed values. A plane
+works from copies of them that are loaded at a volume start that takes its
+commit. A plane whose working P or L is 0 starts no frame, and its
+``FRAME_COUNT`` does not advance.
+
+6.3 When Writes Take Effect
+---------------------------
+
+A write reaches the working logic at the times listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Register
+     - Takes effect
+   * - Geometry of a plane
+     - At the first volume start that finds the plane's commit armed
+   * - ``CONTROL`` enables
+     - At the next volume start
+   * - ``CONTROL`` commit bits
+     - Armed at the access edge, taken at the next volume start
+   * - ``RANGE_SAMPLES``
+     - At the next volume start
+   * - ``AZ_CENTRE``, ``EL_CENTRE``, ``AZ_SCALE``, ``EL_SCALE``
+     - At the access edge, for every pixel mapped after it
+   * - ``STATUS`` clear, ``LATE_COUNT`` clear
+     - At the access edge
+
+The grid centers and scales are shared by both planes and are not committed,
+so the host must change them only while both planes are idle. The safe order
+is to clear both enables, wait until ``STATUS`` bits 8 and 9 both read 0,
+write the registers, and set the enables again.
+
+7 Resets
+========
+
+The outputs during each reset are listed below. A reset of one domain leaves
+the other domain's ports working as in operation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Output
+     - ``rst_n`` low
+     - ``reg_rst_n`` low
+   * - ``beam_ready``
+     - 0
+     - as in operation
+   * - ``pix0_tvalid``, ``pix1_tvalid``
+     - 0, and the pixels held in the block are lost
+     - as in operation
+   * - ``reg_ack``
+     - does not rise for a new request
+     - 0
+   * - ``reg_rdata``
+     - unchanged
+     - 0
+
+After ``rst_n`` rises, the core leaves reset when its synchronizer releases,
+two ``clk`` edges later. ``beam_ready`` then rises, and a beat offered from the
+first cycle after the reset is taken once ``beam_ready`` is high. The writer
+is between volumes, so the beats before the first ``beam_first`` are dropped.
+Every register holds its reset value, and the host must program the block
+again.
+
+A register request that is raised during a core reset, or that is pending when
+the reset begins, is answered after the core leaves reset. Its access is
+performed on the reset values, so a write lands after the reset. A write that
+completed shortly before a core reset is cleared by it.
+
+A register request raised while ``reg_rst_n`` is low is not taken. After
+``reg_rst_n`` rises, the fabric side's synchronizer holds it for two more
+``reg_clk`` edges, and the fabric side then takes a request that is still
+held once the synchronized core acknowledge is low. An access that is in
+progress when ``reg_rst_n`` falls gets no ``reg_ack``. The core performs it
+once if the request level had reached it, and otherwise not at all. A
+requester that holds the same request through the reset may thus have its
+access performed twice. A repeated write stores the same value, and a repeated
+arm at most commits the same geometry once more.
+
+8 Requests That Meet
+====================
+
+Where two requests or events can meet on one address, register or resource,
+the outcome is given below. Where the order is free, the table says so and
+why no output depends on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Case
+     - Outcome
+   * - A beat and a pixel read on one SRAM word
+     - Never in one cycle, by the window rule (section 8.1).
+   * - A geometry write during a frame
+     - The frame keeps its working geometry. The new value is taken at the
+       next volume start after a commit is armed, whether the arm comes
+       before or after the write. A geometry write at the edge of a volume
+       start is not in that volume's copy and waits for the next commit.
+   * - A write to a grid center or scale while a plane is in a frame
+     - Takes effect at once. Which pixels were mapped with the old value is
+       not defined, so the host must not do this (section 6.3).
+   * - A write to ``RANGE_SAMPLES`` during a volume
+     - The current volume keeps its R. The new value is latched at the next
+       volume start.
+   * - A commit armed at the edge of a volume start
+     - The volume start takes no commit for that plane. The commit waits for
+       the next volume start.
+   * - An enable cleared during a frame
+     - The frame finishes. The plane starts no frame at later volume starts.
+   * - A plane disabled while its stream is held off
+     - The plane finishes its frame and keeps holding the window through its
+       anchor. The beam input stops, and then the other plane stops, until
+       the stream takes pixels again.
+   * - A write to ``LATE_COUNT`` at the edge a late pixel is counted
+     - The clear wins. The count reads 0 afterward, and that pixel is not
+       counted.
+   * - A write of 1 to a ``STATUS`` flag at the edge its event sets it
+     - The set wins. The flag reads 1 afterward.
+   * - A read at the edge a counter or flag changes
+     - The read returns the value from before that edge.
+   * - Heads of both planes grantable in one cycle
+     - Round-robin. The plane that was not granted last wins. After a core
+       reset the arbiter acts as if plane 0 was granted last, so plane 1 wins
+       the first tie. The order changes no pixel value, because each stream
+       keeps its own walk order.
+   * - Both walkers ready to issue in one cycle
+     - They alternate. The order is free, because each plane keeps its own H
+       and its pixels stay in walk order.
+   * - A misplaced ``beam_first``
+     - The volume is closed and the beat starts the next volume (section
+       3.3).
+   * - A missing ``beam_first``
+     - The framing-error bit is set and beats are dropped until
+       ``beam_first`` (section 3.3).
+   * - A register request during a core reset
+     - Answered after the core leaves reset (section 7).
+   * - A register request during a register-port reset
+     - Not taken until the fabric side leaves reset (section 7).
+
+8.1 SRAM Words
+--------------
+
+No SRAM word is written and read in the same cycle. Only an inside pixel that
+is not late is read, and it is granted only once its neighborhood is resident,
+so every word it reads already holds the range pair it needs. Another write of
+the same word in the same bank must come from the same beam with a pair in the
+same slot, which is pair k0 + 8 or later. The writer takes pair p only while p
+is at most the plane's anchor plus 2, and the anchor never exceeds the pixel's
+H while the pixel is unread. Because the pixel is not late, H is at most
+k0 + 5, so p stays at or below k0 + 7 until the read is done.
+
+At the end of a volume the writer takes the next volume's first beat only
+after the last grant of every frame, and that beat reaches the SRAMs later
+than the last grant's read, which comes two edges after the grant. After a
+misplaced ``beam_first`` the writer writes nothing until the frames are done.
+The RTL asserts in every testbench run that no word is written and read in
+one cycle and that no read of a pixel that is not late touches a word
+rewritten since the pixel was mapped.

@@ -1,0 +1,1009 @@
+.. ============================================================================
+.. specification.rst
+.. Chaves-MPR block specification and plan
+.. ============================================================================
+
+==============================
+Chaves-MPR Block Specification
+==============================
+
+1 Design
+========
+
+Chaves-MPR is the live-slice extractor of the matrix-probe ultrasound SoC. It
+receives a sparse volume of 16 by 16 beams from the beamformer, keeps the
+latest 16 range samples of every beam, and extracts up to two planes from it.
+Plane 0 is the rotated plane and plane 1 the biplane. Every pixel is mapped
+back onto the beam grid and interpolated from its eight nearest samples.
+
+The block is one flat level, ``chaves_mpr``, in IHP SG13G2. It runs on one
+core clock at 117.5 MHz, has a register port on an asynchronous 50 MHz fabric
+clock, and contains eight ``RM_IHPSG13_2P_512x16_c2_bm_bist`` two-port SRAMs.
+About 31,000 placed cells are planned. The targets come from the Chaves-MPR
+statement of work (Requirements), which holds wherever this document differs
+from it.
+
+Samples travel from the beam input through the window writer into the eight
+SRAM banks. Pixels start in the two plane walkers and pass through the shared
+inverse mapper into one request queue per plane. A request waits at the head
+of its queue until the arbiter finds its neighborhood resident in the window,
+and the arbiter then starts one read in every bank. The gather crossbar puts
+the eight bank outputs in corner order, the trilinear interpolator forms the
+pixel, and each plane leaves on its own AXI4-Stream.
+
+The figures in this document are planned values. Measured results are kept in
+``runs/``, and figures that rest on the SRAM's abstract or on a typical-only
+model are marked there as estimates.
+
+2 Ports
+=======
+
+The ports are listed below in the order of the module header. Every port of
+the beam input, the pixel streams and the register port is timed on the clock
+named in its row, and the edge gives the side of the die on which its pin is
+placed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 10 8 44
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - east
+     - Core clock, 117.5 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - east
+     - Core reset, active low
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - east
+     - Register-port clock, 50 MHz, asynchronous to ``clk``
+   * - ``reg_rst_n``
+     - in
+     - 1
+     -
+     - east
+     - Register-port reset, active low
+   * - ``beam_valid``
+     - in
+     - 1
+     - ``clk``
+     - south
+     - A beat is offered
+   * - ``beam_ready``
+     - out
+     - 1
+     - ``clk``
+     - south
+     - The offered beat is taken in this cycle
+   * - ``beam_data``
+     - in
+     - 32
+     - ``clk``
+     - south
+     - Samples 2k (bits 15:0) and 2k+1 (bits 31:16) of one beam
+   * - ``beam_first``
+     - in
+     - 1
+     - ``clk``
+     - south
+     - First beat of a volume
+   * - ``pix0_tvalid``, ``pix1_tvalid``
+     - out
+     - 1
+     - ``clk``
+     - north
+     - Pixel valid
+   * - ``pix0_tready``, ``pix1_tready``
+     - in
+     - 1
+     - ``clk``
+     - north
+     - Compositor ready
+   * - ``pix0_tdata``, ``pix1_tdata``
+     - out
+     - 16
+     - ``clk``
+     - north
+     - Pixel value
+   * - ``pix0_tlast``, ``pix1_tlast``
+     - out
+     - 1
+     - ``clk``
+     - north
+     - Last pixel of a line
+   * - ``pix0_tuser``, ``pix1_tuser``
+     - out
+     - 1
+     - ``clk``
+     - north
+     - First pixel of a frame
+   * - ``reg_req``
+     - in
+     - 1
+     - ``reg_clk``
+     - east
+     - Four-phase request
+   * - ``reg_write``
+     - in
+     - 1
+     - ``reg_clk``
+     - east
+     - 1 for a write, 0 for a read
+   * - ``reg_addr``
+     - in
+     - 12
+     - ``reg_clk``
+     - east
+     - Word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``reg_clk``
+     - east
+     - Write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``reg_clk``
+     - east
+     - Four-phase acknowledge
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``reg_clk``
+     - east
+     - Read data, valid while ``reg_ack`` is high
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - east
+     - Scan shift enable, also the test enable of every clock gate
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - east
+     - Bypasses both reset synchronizers
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - east
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - east
+     - Scan chain outputs, tied low until the chains are stitched
+
+The pixel outputs, ``beam_ready``, ``reg_ack`` and ``reg_rdata`` are driven
+straight from flops. The beam inputs go straight into the input skid register,
+and ``pix0_tready`` and ``pix1_tready`` feed only a short path into their
+stream register. The protocols are specified in the Chaves-MPR Interface
+Specification.
+
+3 Clocks, Resets and Modes
+==========================
+
+3.1 Clocks
+----------
+
+The two clocks are asynchronous to each other in every mode. Their periods and
+uncertainties are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 28 14
+
+   * - Clock
+     - Mode ``func``
+     - Mode ``shift``
+     - Setup uncertainty (``func``, ``shift``)
+     - Hold uncertainty
+   * - ``clk``
+     - 8.51 ns (117.5 MHz)
+     - 40 ns (25 MHz)
+     - 0.256 ns, 1.2 ns
+     - 0.05 ns
+   * - ``reg_clk``
+     - 20 ns (50 MHz)
+     - 40 ns (25 MHz)
+     - 0.6 ns, 1.2 ns
+     - 0.05 ns
+
+The setup uncertainty is 3% of each period. Timing is signed off at the slow
+corner (1.08 V, 125 C) with 5% on-chip variation, and hold also at the fast
+corner.
+
+3.2 Modes
+---------
+
+The two modes are selected by the test inputs as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 14 62
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Operation
+   * - ``func``
+     - 0
+     - 0
+     - Functional operation, with every clock gate driven by its enable
+   * - ``shift``
+     - 1
+     - 1
+     - Scan shift, each chain clocked by its own domain's clock pin
+
+3.3 Resets
+----------
+
+Each domain has an active-low reset that is asserted asynchronously and
+released through a two-flop reset synchronizer (``mpr_reset_sync``) on its
+own clock. ``test_mode`` bypasses both synchronizers, so the reset pins
+control the flops directly during test. Either reset can be asserted alone,
+at any time.
+
+The effect of each reset asserted alone is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 48 36
+
+   * - Reset
+     - Cleared
+     - Kept
+   * - ``rst_n``
+     - Window writer and its beat counters, both walkers, the mapper and its
+       high-water pairs, both queues, the arbiter, the read pipeline, both
+       output FIFOs and stream registers, every configuration register
+       (``RANGE_SAMPLES`` returns to 16), the counters and the status flags
+     - The core-side read data register, which has no reset, and the
+       fabric side of the register port
+   * - ``reg_rst_n``
+     - The fabric side of the register handshake
+     - The whole core, with its configuration, frames in progress and both
+       streams
+
+During a core reset ``beam_ready``, ``pix0_tvalid`` and ``pix1_tvalid`` are
+low, and a register request is left unanswered until the core leaves reset.
+After the reset the writer takes and drops beats until one carries
+``beam_first``, so the block realigns with a beamformer that kept streaming.
+The host must program the configuration again after every core reset.
+
+After a register-port reset alone, the fabric side waits for the core's
+synchronized acknowledge to be low before it takes a new request, so a stale
+acknowledge is never taken for a new one. Because the core-side read data
+register has no reset, a read that meets a core reset still returns a whole
+word. What each port shows during and after each reset is specified in the
+Chaves-MPR Interface Specification, section 7.
+
+4 Volume, Window and Banking
+============================
+
+This section holds every rule of arithmetic that the reference model and the
+RTL must share. The results are bit-exact.
+
+4.1 Volume
+----------
+
+A volume holds R range samples of each of the 256 beams, where R is the value
+of ``RANGE_SAMPLES`` (even, 16 to 4096) latched at the volume start. A volume
+therefore has ``128*R`` beats. Beat ``n = 256*k + b`` carries range pair k,
+which is samples 2k and 2k+1, of beam ``b = 16*e + a``, so azimuth a runs
+fastest and elevation e slowest. How a volume starts and ends, and what a
+misplaced or missing ``beam_first`` does, is specified at the beam input in the
+Chaves-MPR Interface Specification, section 3.
+
+4.2 Coordinates and Walk
+------------------------
+
+Coordinates x, y and z are 24-bit two's complement numbers with 12 fraction
+bits, in units of one range sample, with the origin at the probe's apex. The
+tangent x/z selects the azimuth beam and y/z the elevation beam.
+
+A frame has L lines (``LINES_PER_FRAME``) of P pixels (``PIXELS_PER_LINE``),
+with the pixel index i running fastest. Each walker keeps a line-start
+accumulator LS and a pixel accumulator PX for each of the three components.
+LS starts at ``ORIGIN`` and adds ``LINE_STEP`` after each line. PX is loaded
+with LS at i = 0 and adds ``PIXEL_STEP`` after each pixel. All sums wrap
+modulo 2^24, so pixel (i, j) lies at::
+
+    PX(i, j) = ORIGIN + j*LINE_STEP + i*PIXEL_STEP   (mod 2^24, per component)
+
+The walkers use the working copies of the geometry registers, which are loaded
+at a volume start that takes a commit. The host should program geometry whose
+range rises along the walk, since the window keeps only the history that
+section 4.5 gives.
+
+4.3 Inverse Mapping
+-------------------
+
+The mapper treats x, y and z as signed values and works through the steps
+below for every pixel. The divisions truncate toward zero and the scalings
+round toward minus infinity.
+
+1. Depth test. ``outside_z = (z <= 0)``.
+
+2. Tangents, defined only for z > 0. For u in {x, y}, the tangent is out of
+   range when ``|u| >= 8*z``, and then ``outside_t = 1`` and q_u is not used
+   (the reference model sets it to 0). Otherwise
+   ``q_u = sign(u) * floor(|u| * 4096 / z)``, the quotient of the magnitudes
+   truncated toward zero, with 12 fraction bits. Its magnitude is below 2^15.
+
+3. Beam coordinates, with 8 fraction bits. ``AZ_CENTRE``, ``EL_CENTRE``,
+   ``AZ_SCALE`` and ``EL_SCALE`` are unsigned 16-bit values with 8 fraction
+   bits, and the scales are in beams per unit tangent::
+
+       A  = AZ_CENTRE + ((q_x * AZ_SCALE) >>> 12)
+       E  = EL_CENTRE + ((q_y * EL_SCALE) >>> 12)
+       a  = A >>> 8      wa = A & 255
+       e  = E >>> 8      we = E & 255
+
+   The shift ``>>>`` is arithmetic, so it rounds toward minus infinity, and A
+   and E are signed values of at least 19 bits.
+
+4. Range, with 8 fraction bits. ``S = x*x + y*y + z*z`` is exact, in units of
+   2^-24, and needs up to 50 bits::
+
+       T  = S >> 8
+       Rq = isqrt(T)     (floor of the square root)
+       r  = Rq >> 8      wr = Rq & 255
+
+   This equals the floor of ``sqrt(S / 2^8)``. When ``T >= 2^40`` the range r
+   is 4096 or more, the pixel is outside, and the square root may be skipped
+   or saturate.
+
+5. Outside test. The pixel is outside when any of the following holds:
+   ``outside_z``, ``outside_t`` for x or y, a < 0 or a > 14, e < 0 or e > 14,
+   ``T >= 2^40``, or ``r > R - 2`` with R of the current volume.
+
+An outside pixel needs no read. It leaves as 0, in order with the other
+pixels, and it never changes the high-water pair of section 4.5.
+
+4.4 Neighborhood
+----------------
+
+An inside pixel at (a, e, r) needs the eight samples of beams a and a+1 by e
+and e+1 at ranges r and r+1. They lie in range pairs ``k0 = r >> 1`` and
+``k1 = (r + 1) >> 1``, and the last beat of the volume that they need is::
+
+    need = 256*k1 + 16*(e + 1) + (a + 1)     (20 bits)
+
+The outside rules keep a+1 and e+1 at most 15 and r+1 at most R-1, so need is
+at most ``128*R - 1`` and every inside pixel becomes resident by the end of
+its volume.
+
+4.5 High-Water Pair and Late Pixels
+-----------------------------------
+
+Each plane keeps a high-water pair H of 11 bits. H is 0 at the first pixel of
+each frame, before that pixel is counted. For every inside pixel, in walk
+order::
+
+    H    = max(H, k1)
+    late = (k0 + 5 < H)
+
+The test uses H with the pixel's own k1 included. A late pixel needs no read
+and leaves as 0. It adds one to the plane's ``LATE_COUNT`` and sets the
+plane's late flag in ``STATUS``. Outside pixels leave H unchanged and are
+never late.
+
+The window thus keeps pairs H-5 to H, which are six pairs (12 samples) of
+history, and H+1 and H+2 as lookahead. Eight pairs fill the eight word slots
+of a bank. A pixel is never late when its r is at least ``2*(H - 5)``, so a
+line at constant depth whose range dips toward its center by up to 9 samples
+below the highest r of the frame so far (10 when that r is even) has no late
+pixel.
+
+Because lateness depends only on the geometry and the programmed registers,
+the reference model reproduces every pixel, whatever the back-pressure.
+
+4.6 Banking
+-----------
+
+Sample s of beam (a, e) is stored in bank ``4*e[0] + 2*a[0] + s[0]`` at
+word::
+
+    word = 64*e[3:1] + 8*a[3:1] + ((s >> 1) mod 8)
+
+Each bank thus holds 64 beams by eight range slots. A beat of pair k and
+beam (a, e) writes word ``64*e[3:1] + 8*a[3:1] + (k mod 8)`` in the two banks
+``4*e[0] + 2*a[0]`` (bits 15:0) and ``4*e[0] + 2*a[0] + 1`` (bits 31:16).
+Writes use port A and reads use port B.
+
+For a neighborhood at (a, e, r), the bank with parity bits (pe, pa, pr) reads
+the word of elevation ``e + (e[0] != pe)``, azimuth ``a + (a[0] != pa)`` and
+sample ``r + (r[0] != pr)``. Corner (de, da, dr) of the neighborhood comes
+from bank ``{e[0]^de, a[0]^da, r[0]^dr}``, so every 2x2x2 neighborhood is
+exactly one word in each bank.
+
+4.7 Writer Flow Control
+-----------------------
+
+The writer counts ``beats_accepted`` and ``beats_written`` (20 bits each) in
+the current volume. A neighborhood is resident when ``need <
+beats_written``.
+
+Each plane has an anchor, which is the H of its oldest pixel that is mapped
+but not yet read from the SRAMs (queued, or granted and not yet read), or its
+current H when it has none. The writer takes the beat of pair
+``p = beats_accepted >> 8`` only while ``p <= anchor + 2`` for every plane
+with a frame in progress. An anchor may lag (a lower value only holds the
+writer longer), but it must never exceed the H of an unread pixel. H never
+falls in walk order, so a pixel that is not late always finds its history
+unwritten, and the oldest pending pixel of the plane that holds the writer
+always becomes resident. The window therefore cannot deadlock while both
+streams are read.
+
+A plane whose range leads the other plane's anchor by more than two pairs
+waits for it, so the two planes must move through range together to share the
+full throughput.
+
+4.8 Interpolation
+-----------------
+
+The eight samples ``s[de][da][dr]`` (de, da, dr in {0, 1}) are sample r+dr of
+beam (a+da, e+de). Each interpolation level rounds half up to 16 bits, with
+all values unsigned::
+
+    lerp(lo, hi, w) = (lo*(256 - w) + hi*w + 128) >> 8
+
+    v[de][da] = lerp(s[de][da][0], s[de][da][1], wr)     range
+    u[de]     = lerp(v[de][0], v[de][1], wa)             azimuth
+    pixel     = lerp(u[0], u[1], we)                     elevation
+
+Since ``lo*(256 - w) + hi*w`` equals ``lo*256 + (hi - lo)*w``, one signed
+multiply serves each interpolation.
+
+5 Units
+=======
+
+The units and their planned sizes are listed below. The sizes are placed cells
+with scan flops, before the clock tree and repair. Each unit is a module in a
+file of its own, and the SRAMs, clock gates, synchronizers and reset
+synchronizers sit behind the wrappers ``mpr_sram_2p``, ``mpr_clock_gate``,
+``mpr_sync2`` and ``mpr_reset_sync``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 52 18
+
+   * - Unit
+     - Function
+     - Planned cells
+   * - ``mpr_beam_in``
+     - Input skid register, framing on ``beam_first``
+     - 300
+   * - ``mpr_window_writer``
+     - Bank select, write address and data, beat counters, anchor compare
+     - 600
+   * - ``mpr_sram_bank`` (8)
+     - Macro wrapper, port B address register, read capture register,
+       tie-offs
+     - 1,200
+   * - ``mpr_plane_walker`` (2)
+     - Working geometry registers, pixel and line accumulators, line and
+       frame markers
+     - 1,800
+   * - ``mpr_inverse_mapper``
+     - Divides for x/z and y/z, ``x*x + y*y + z*z`` and its square root,
+       grid scaling, need, outside and late tests
+     - 13,000
+   * - ``mpr_request_queue`` (2)
+     - QUEUE_DEPTH entries of 71 bits, head and next-head registers
+     - 4,500
+   * - ``mpr_arbiter``
+     - Residency compare, round-robin pick, bank address select, anchors
+     - 1,500
+   * - ``mpr_gather_crossbar``
+     - Three butterfly levels selected by e[0], a[0] and r[0]
+     - 700
+   * - ``mpr_trilinear``
+     - Four range, two azimuth and one elevation interpolations
+     - 4,700
+   * - ``mpr_pixel_out`` (2)
+     - 16-entry output FIFO, grant credits, stream register
+     - 1,000
+   * - ``mpr_reg_port``, ``mpr_regs``
+     - Fabric-side handshake, synchronizers, core register file
+     - 1,800
+   * - Total planned
+     -
+     - about 31,000
+   * - Placed cells at QUEUE_DEPTH 12
+     - First synthesis
+     - first synthesis: to be recorded
+   * - QUEUE_DEPTH chosen
+     - Value in 8 to 15 nearest to 31,000 placed cells
+     - first synthesis: to be recorded
+
+The mapper's tangent divider (``mpr_tangent_divider``) and square root
+(``mpr_range_sqrt``) are counted in its figure, and the round-robin issue
+selector (``mpr_issue_select``) with the walkers. A queue entry holds a, e,
+the low four bits of r (all that the bank addresses need), the three weights,
+need, H, the no-read bit and the three markers, 71 bits in all. QUEUE_DEPTH is
+the sizing parameter of the block. It is 12 for the first synthesis and is
+then set between 8 and 15 to bring the placed cells nearest to 31,000. Section
+6 shows that any value in that range keeps the throughput, so the depth sets
+only how long a plane can wait for residency or for its stream while its
+walker runs ahead.
+
+6 Pipeline, Latency and Throughput
+==================================
+
+6.1 Grant
+---------
+
+The grant decision takes one cycle. Each queue presents a head register and a
+next-head register, so a pop needs no queue read in the grant cycle. A plane
+is grantable when its head is valid, the head needs no read (outside or late)
+or is resident, and its output FIFO has a free slot for every pixel in
+flight (credits = 16 - occupancy - pixels in flight). When both planes are
+grantable the arbiter alternates between them, and it makes at most one grant
+per cycle. The residency compare, the round-robin pick, the pop and the
+selection of the eight bank addresses form a single-cycle loop that ends at
+the bank address registers, about 950 um away beside the banks.
+
+6.2 Read Pipeline
+-----------------
+
+The read pipeline is planned as listed below, counting clock edges after the
+grant cycle. The grant-to-pixel latency is 10 cycles without back-pressure,
+against a limit of 13 that the compositor relies on to align the two planes'
+lines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Stage
+   * - 1
+     - Bank address registers loaded beside each bank, which ends the grant
+       loop
+   * - 2
+     - SRAM port B read
+   * - 3
+     - Read capture registers beside each bank, with nothing between
+       ``B_DOUT`` and their D pins
+   * - 4
+     - Crossbar input registers at the channel center
+   * - 5
+     - Corner order
+   * - 6, 7, 8
+     - Range, azimuth and elevation interpolation
+   * - 9
+     - Output FIFO write
+   * - 10
+     - Stream register, ``tvalid``
+
+The three spare cycles below the limit are kept for a register stage that
+the layout may need on the long paths between the banks and the channel
+center.
+
+6.3 Issue and Credits
+---------------------
+
+The walkers issue into the shared mapper, one pixel per cycle at most,
+alternating among the planes that have a frame in progress, pixels left and a
+credit. A plane's credits are its free queue slots less its pixels already in
+the mapper, so the mapper never stalls and a stalled plane never blocks the
+other plane's pixels.
+
+The credit loop runs from the issue through the mapper, the queue, the head
+register and the grant, to the credit's return at the walker. It must be at
+most 16 cycles, which leaves the mapper at most 11 cycles and the issue,
+queue write, head load, grant and credit return at most 5.
+
+6.4 Throughput
+--------------
+
+Let D be QUEUE_DEPTH and T the credit loop in cycles. A plane holds at most D
+credits, and a credit returns no sooner than T cycles after it is taken, so a
+plane whose pixels are resident and whose stream is ready issues and is
+granted::
+
+    rate(one plane alone) = min(1, D / T)   pixels per cycle
+
+With D from 8 to 15 and T at most 16, D / T is at least 8/16, so every plane
+can sustain one pixel every two cycles. When both planes request, the issue
+and the grant each alternate between them, so each plane is offered one slot
+every two cycles and fills it. The arbiter then grants in every cycle, and the
+block delivers one pixel per cycle in total, 0.5 pixel per cycle per plane.
+At D = 12 a lone plane reaches at least 12/16 = 0.75 pixel per cycle.
+
+An output FIFO slot is held from the grant until the stream register takes
+the pixel, about 11 cycles with the stream ready. That is fewer than the 16
+slots, so the FIFO never limits a plane whose stream is ready, even at one
+pixel per cycle.
+
+7 Register Port
+===============
+
+The register port carries the geometry, the enables and the status between
+the fabric and the core. The fabric side (``mpr_reg_port``, on ``reg_clk``)
+registers each request and raises a request level, which the core side
+(``mpr_regs``, on ``clk``) synchronizes with two flops. The core performs the
+access on the rising edge of the synchronized level, loads its read data
+register and raises an acknowledge level. The fabric side synchronizes that
+level, captures the read data into ``reg_rdata`` and raises ``reg_ack``.
+Address, direction and data cross as held values, qualified by the
+synchronized request, and the read data crosses the same way, qualified by
+the synchronized acknowledge. No data bit passes through a synchronizer.
+
+The register map has a global block (identification, plane enables and
+commits, status, R, grid centers and scales) and one block for each plane
+(origin and steps in x, y and z, pixels per line, lines per frame, late
+counter, frame counter). The handshake timing, the map and the order of
+requests that meet are specified in the Chaves-MPR Interface Specification,
+sections 5, 6 and 8.
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The die is 4:1, with its long edges south and north between the detector and
+the display compositor. Its area is set once, at the first synthesis, for a
+starting utilization of 52%::
+
+    die area = (A_cells + 707,853 um2) / 0.52
+    width    = 2 * sqrt(die area)
+    height   = width / 4
+
+A_cells is the synthesized cell area with scan flops, and 707,853 um2 is the
+area of the eight macros at 402.61 by 219.77 um each. At the estimated
+750,000 um2 of cells the die area is 2,803,563 um2, so the die is about
+3,350 by 840 um.
+
+8.2 Macros and Regions
+----------------------
+
+The eight SRAMs have all their pins on one long edge. They form a block at the
+west end of the die, in two rows of four that face each other across a channel
+about 180 um high. The lower row is mirrored so that its pins face north, and
+the upper row keeps its pins facing south. Each row has a gap of about 120 um
+between its second and third macro. The sizes that follow from this are given
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Derivation
+     - Size
+   * - SRAM block width, before spacing between neighbors
+     - 4 x 402.61 + 120 um
+     - 1,730 um
+   * - SRAM block height
+     - 2 x 219.77 + 180 um
+     - 620 um
+   * - Gap area, each row
+     - 120 x 219.77 um
+     - 26,372 um2
+   * - Channel center to the farthest bank pin
+     - 865 + 90 um
+     - about 950 um
+
+The regions hold the logic as follows.
+
+- The beam pins sit on the south edge below the lower gap, and the lower gap
+  holds only the input skid register. Two entries of 33 bits with their valid
+  bits make at most 68 scan flops, about 4,300 um2 or 16% of the gap.
+- The pixel pins sit on the north edge above the upper gap, and the upper gap
+  holds only the two stream registers (19 flops each) with their ``tready``
+  logic, about 2,400 um2 or 9% of the gap.
+- Each bank's address and capture registers sit in the channel beside its own
+  pins. The arbiter, crossbar, interpolator, output FIFOs and the writer's
+  counters sit at the channel center.
+- East of the SRAM block lie the queues at the channel mouth, then the mapper,
+  the walkers, the register file and the register-port logic at the east edge
+  with the clock, reset and test pins.
+
+The output FIFOs cannot sit in the upper gap. They hold 2 x 16 x 18 = 576 scan
+flops of 63.50 um2 (``sg13g2_sdfrbpq_1``), which is 36,578 um2 or 1.39 times
+the gap before their read multiplexers, clock gates and stream registers. With
+those they need about 48,600 um2, 1.84 times the gap.
+
+8.3 Timing Margins
+------------------
+
+The margins at the SRAMs and at the ports follow from the period, the
+setup uncertainty and the budgets of the neighbors, as given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 48 26
+
+   * - Path
+     - Derivation
+     - Left in the block
+   * - SRAM read, ``B_DOUT`` to capture register
+     - 8.51 - 6.5 x 1.05 (clock to output, derated) - 0.256 - 0.33 (setup)
+     - about 1.1 ns for wire and skew
+   * - Beam input, pin to register
+     - 8.51 - 3.8 - 0.256
+     - 4.45 ns
+   * - Pixel output, register to pin
+     - 8.51 - 3.4 - 0.256
+     - 4.85 ns
+   * - ``pix0_tready``, ``pix1_tready``, pin to register
+     - 8.51 - 3.4 - 0.256
+     - 4.85 ns
+   * - Register port, each way
+     - 20 - 11 - 0.6
+     - 8.4 ns
+   * - Any port in ``shift``, each way
+     - 40 - 16 - 1.2
+     - 22.8 ns
+
+The macro's clock-to-output at the slow corner is about 6.5 ns, and 0.33 ns is
+the capture flop's setup there (0.31 to 0.34 ns). Each capture register must
+therefore stand within about 100 um of its bank's pins, with nothing between
+``B_DOUT`` and its D pin, and be clocked no earlier than its bank. The beam
+inputs and pixel outputs are registered next to their pins, because the logic
+behind them lies hundreds of micrometers away.
+
+8.4 Layers and Power Grid
+-------------------------
+
+Signals use Metal1 to Metal5 and may cross the macros on Metal5. The grid has
+Metal1 rails along the rows, horizontal Metal5 straps that also cross the
+macros' Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``), and vertical
+TopMetal1 straps. TopMetal2 belongs to the chip. The block's supply pins are
+its TopMetal1 straps, and the chip feeds them where its TopMetal2 straps cross
+them, at the pitch that the Chaves-MPR Integration Notes state.
+
+9 Clocks, Power and Test Structures
+===================================
+
+9.1 Clock Trees
+---------------
+
+``clk`` enters at the middle of the east edge and runs on a trunk along the
+die's mid-height to the SRAM block. Leaves drive at most 8 sinks, the kit's
+fanout limit. Each bank's two clock pins sit on the same branch as its capture
+and address registers. ``reg_clk`` drives a small local tree at the east
+edge.
+
+9.2 Clock Gating
+----------------
+
+Every pipeline stage, queue entry, FIFO entry and configuration register is
+behind a clock gate (``mpr_clock_gate`` around ``sg13g2_slgcp_1``) that its
+valid or write enable opens, with ``scan_en`` on the gate's test enable. At
+least 90% of all flops must be behind a clock gate. The operands of the
+multipliers and dividers come from gated registers, so they hold still while
+idle, and each SRAM is enabled only for an access.
+
+9.3 Power Loads
+---------------
+
+Power is the standard-cell power at the typical corner, from the activity of
+three testbench runs. The loads and their limits are given below, each as a
+share of the full load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 46 18
+
+   * - Load
+     - Run
+     - Stimulus
+     - Limit
+   * - Full two-plane
+     - ``workload``
+     - Both planes on, a beat offered every cycle, both streams always
+       ready, one pixel per cycle in total
+     - reference
+   * - One plane at half rate
+     - ``one_plane``
+     - Plane 0 on, plane 1 off, ``pix0_tready`` every other cycle, a beat
+       offered every cycle
+     - at most 60%
+   * - Idle
+     - ``idle``
+     - Clocks running, no beats, both planes off, as between volumes
+     - at most 15%
+
+The ``idle`` and ``one_plane`` runs are each shorter than 50,000 cycles.
+
+9.4 Scan
+--------
+
+The design is full scan with the kit's scan flops. The flops are swapped after
+the floorplan and stitched by location after the first global placement into
+eight chains. Chains 0 to 6 (``scan_in[6:0]``, ``scan_out[6:0]``) are on
+``clk`` and chain 7 is on ``reg_clk``. No chain crosses a clock domain, and
+none ends on the first stage of a synchronizer. In ``shift`` both clocks run
+at 25 MHz.
+
+9.5 Targets Checked by the Project
+----------------------------------
+
+Some requirements of the statement of work are not measured directly by the
+sign-off command. They are held by the project's own scripts, listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 20 44
+
+   * - Target
+     - Limit
+     - Script
+   * - Idle power over full power, typical corner
+     - at most 15%
+     - ``flow/check_power_ratio.tcl``, to be written
+   * - One-plane power over full power, typical corner
+     - at most 60%
+     - ``flow/check_power_ratio.tcl``, to be written
+   * - Flops behind a clock gate
+     - at least 90%
+     - ``flow/check_gating.tcl``, to be written
+   * - Static IR drop per rail, fed at the chip's feed points
+     - at most 3%
+     - sign-off ``ir`` check with the feed points of the Chaves-MPR
+       Integration Notes, section 3, to be configured with the grid
+   * - Grid current density
+     - the technology LEF's DC current limits
+     - ``flow/check_grid_current.tcl``, to be written
+   * - Scan shift through every chain
+     - every chain shifts
+     - ``tb/scan_shift_tb.sv``, to be written
+   * - No control output unknown after reset, four-state simulation
+     - none unknown
+     - ``tb/reset_xcheck_tb.sv``, to be written
+   * - Utilization, keep-outs, pin sides, macro orientation, chains, routing
+       layers
+     - sections 8 and 9.4
+     - ``flow/check_floorplan.tcl``, to be written
+
+10 Verification
+===============
+
+The Python reference model (``model/mpr_model.py``) computes every pixel
+bit-exactly from the register writes and the beat stream, following section 4.
+Pixel values do not depend on timing, so the model needs no timing of its own.
+``model/gen_cases.py`` writes the stimulus and the expected outputs into
+``tests/cases/``.
+
+The self-checking testbench (``tb/chaves_mpr_tb.sv``) is written from this
+specification by an engineer other than the RTL's author. It drives both
+clocks, both resets, the register port, the beat stream and the two ``tready``
+patterns, and it compares every pixel, ``tlast`` and ``tuser`` with the model.
+It also checks the AXI4-Stream rules and the ports' states in reset. Its ten
+runs must take less than 40 s together, and they are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60 24
+
+   * - Run
+     - Stimulus
+     - Review finding
+   * - ``workload``
+     - Full two-plane load over two frames or more, where pixels and not
+       beats limit the rate
+     - O2
+   * - ``idle``
+     - Clocks running, no beats, both planes off
+     -
+   * - ``one_plane``
+     - Plane 0 alone with ``pix0_tready`` every other cycle
+     -
+   * - ``backpressure``
+     - Random ``tready`` on both streams and random gaps in ``beam_valid``
+     - O1, L2
+   * - ``window``
+     - Constant-depth lines whose range dips toward the center, once within
+       the history and once beyond it, with outside pixels of every kind,
+       under random back-pressure
+     - O1, L1
+   * - ``planes``
+     - Planes at different starting depths with 128 and 256 pixels per line,
+       and one stream held off for several thousand cycles in mid-frame
+     - O2, L2
+   * - ``core_reset``
+     - ``rst_n`` pulsed in mid-volume while beats keep coming, an access in
+       the first cycle after it ends, and a misplaced and a missing
+       ``beam_first``
+     - L3
+   * - ``port_reset``
+     - ``reg_rst_n`` pulsed during a request and while frames stream, with an
+       access in the first ``reg_clk`` cycle after it ends
+     - L3
+   * - ``commit``
+     - Geometry rewritten and committed during a frame, and a zero-size plane
+       enabled beside a normal one
+     - L4
+   * - ``lone_rate``
+     - Plane 0 alone with its data resident and its stream ready
+     - O2
+
+The runs print the figures below. ``bench_pixels_per_kilocycle`` is also a
+goal of the sign-off limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 16 40
+
+   * - Figure
+     - Run
+     - Requirement
+   * - ``FIGURE pixels_per_kilocycle N``
+     - ``workload``
+     - at least 995 pixels on both streams per 1,000 cycles while both
+       planes are inside a frame
+   * - ``FIGURE lone_plane_pixels_per_cycle_x1000 N``
+     - ``lone_rate``
+     - at least 750 (12/16, since the testbench cannot read QUEUE_DEPTH)
+   * - ``FIGURE residency_to_pixel_cycles N``
+     - ``lone_rate``
+     - recorded
+
+The RTL carries assertions, kept through every run, that no SRAM word is
+written and read in the same cycle, that a grant reaches its output FIFO
+write exactly 8 edges after its bank address register, and that no queue or
+output FIFO overflows.
+
+11 Sign-off Set-up
+==================
+
+The locked sign-off limits match the names below, which the project must
+keep.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Level
+     - ``chaves_mpr``, kind block, kit IHP SG13G2
+   * - Modes
+     - ``func``, ``shift``
+   * - Clocks
+     - ``clk``, ``reg_clk``, in both modes
+   * - Port prefixes
+     - ``beam_``, ``pix0_``, ``pix1_``, ``reg_``, ``scan_``
+   * - Port budgets in ``func``
+     - ``beam_`` 3.8 ns, ``pix0_`` and ``pix1_`` 3.4 ns, ``reg_`` 11 ns,
+       each way
+   * - Port budget in ``shift``
+     - 16 ns in and out on the 40 ns clock, for every port
+   * - Port driver and load
+     - ``sg13g2_buf_4``, 15 fF
+   * - Cells
+     - 31,000 planned, with a ceiling of 62,000
+   * - Routing layers
+     - signals up to Metal5, supplies up to TopMetal1
+   * - Static IR drop
+     - 3.0% per rail
+   * - Corners
+     - the kit's slow, typical and fast corners
+   * - Goal
+     - ``bench_pixels_per_kilocycle`` at least 995
+
+After the first full pass the die area that 52% utilization gives is added to
+the limits as a goal.
