@@ -1,0 +1,574 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_cases.py
+# Writes the testbench cases into tests/cases
+# ============================================================================
+
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from mpr_model import (Block, fixed, PLANE_BASE, ADDR_ID, ADDR_CONTROL, ADDR_STATUS,
+                       ADDR_RANGE, ADDR_AZ_CENTRE, ADDR_EL_CENTRE, ADDR_AZ_SCALE,
+                       ADDR_EL_SCALE, ORIGIN_X, ORIGIN_Y, ORIGIN_Z, PIXEL_STEP_X, LINE_STEP_X,
+                       PIXELS_PER_LINE, LINES_PER_FRAME, LATE_COUNT, FRAME_COUNT,
+                       GEOMETRY_MASK)
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASE_DIR = os.path.join(ROOT, "tests", "cases")
+
+# ----------------------------------------------------------------------------
+# Command codes, as in tb/chaves_mpr_tb.sv
+# ----------------------------------------------------------------------------
+
+OP_END         = 0x00
+OP_WRITE       = 0x01
+OP_READ        = 0x02
+OP_SEND        = 0x03
+OP_SEND_ASYNC  = 0x04
+OP_WAIT_PIXELS = 0x05
+OP_WAIT        = 0x06
+OP_TREADY      = 0x07
+OP_PACE        = 0x08
+OP_CORE_RESET  = 0x09
+OP_PORT_RESET  = 0x0A
+OP_RESET_READ  = 0x0B
+OP_LONE_RATE   = 0x0C
+OP_LATENCY     = 0x0D
+OP_WORKLOAD    = 0x0E
+OP_HEADER      = 0x0F
+OP_WATCHDOG    = 0x10
+OP_CHECK_COUNT = 0x11
+
+READY_ALWAYS    = 0
+READY_ALTERNATE = 1
+READY_RANDOM    = 2
+READY_HOLD      = 3
+
+CENTRE = 1920           # 7.5 beams, u8.8
+ALL = 0xFFFFFFFF
+
+
+def u88(value):
+    return int(round(value * 256))
+
+
+# ----------------------------------------------------------------------------
+# Case writer
+# ----------------------------------------------------------------------------
+
+class Case:
+    def __init__(self, name, seed):
+        self.name = name
+        self.block = Block()
+        self.random = random.Random(seed)
+        self.commands = []
+        self.beats = []
+        self.notes = []
+
+    def command(self, op, a=0, b=0, c=0):
+        self.commands.append((op, a & ALL, b & ALL, c & ALL))
+
+    # Register port
+
+    def write(self, address, value):
+        self.block.write(address, value)
+        self.command(OP_WRITE, address, value)
+
+    def read(self, address, mask=ALL, expected=None):
+        if expected is None:
+            expected = self.block.read(address)
+        self.command(OP_READ, address, expected & mask, mask)
+
+    def grid(self, az_scale, el_scale, az_centre=CENTRE, el_centre=CENTRE):
+        self.write(ADDR_AZ_CENTRE, az_centre)
+        self.write(ADDR_EL_CENTRE, el_centre)
+        self.write(ADDR_AZ_SCALE, az_scale)
+        self.write(ADDR_EL_SCALE, el_scale)
+
+    def geometry(self, plane, origin, pixel_step, line_step, pixels, lines):
+        base = PLANE_BASE[plane]
+        for group, values in ((ORIGIN_X, origin), (PIXEL_STEP_X, pixel_step),
+                              (LINE_STEP_X, line_step)):
+            for axis in range(3):
+                self.write(base + group + axis, fixed(values[axis]))
+        self.write(base + PIXELS_PER_LINE, pixels)
+        self.write(base + LINES_PER_FRAME, lines)
+
+    # Beam input
+
+    def volume_beats(self, count=None, first=True):
+        """Random samples for one volume of the current R."""
+        if count is None:
+            count = 128 * self.block.range_samples
+        beats = []
+        for index in range(count):
+            data = self.random.getrandbits(32)
+            beats.append((1 if (first and index == 0) else 0, data))
+        return beats
+
+    def append(self, beats):
+        """Adds beats to the stream and to the model; returns the new total."""
+        for first, data in beats:
+            self.block.beat(first, data)
+        self.beats.extend(beats)
+        return len(self.beats)
+
+    def send(self, beats, wait=True, taken_before_return=None, timeout=None):
+        """Offers beats; without wait, returns once some of them were taken."""
+        base = len(self.beats)
+        self.append(beats)
+        if timeout is None:
+            timeout = 8 * len(beats) + 4 * self.pending_pixels() + 20000
+        if wait:
+            self.command(OP_SEND, len(self.beats), timeout)
+        else:
+            self.command(OP_SEND_ASYNC, len(self.beats), base + taken_before_return, timeout)
+
+    def wait_sent(self, timeout):
+        self.command(OP_SEND, len(self.beats), timeout)
+
+    def pending_pixels(self):
+        return len(self.block.stream[0]) + len(self.block.stream[1])
+
+    def sync(self, timeout=None):
+        """Waits until every expected pixel so far has left."""
+        if timeout is None:
+            timeout = 8 * self.pending_pixels() + 20000
+        self.command(OP_WAIT_PIXELS, len(self.block.stream[0]), len(self.block.stream[1]),
+                     timeout)
+
+    def ready(self, plane, mode, percent=100):
+        self.command(OP_TREADY, plane, mode, percent)
+
+    def pace(self, percent):
+        self.command(OP_PACE, percent)
+
+    def wait(self, cycles):
+        self.command(OP_WAIT, cycles)
+
+    # Output
+
+    def save(self, watchdog):
+        header = "// generated by model/gen_cases.py, case %s\n" % self.name
+        commands = [(OP_HEADER, len(self.beats), len(self.block.stream[0]),
+                     len(self.block.stream[1])), (OP_WATCHDOG, watchdog, 0, 0)]
+        commands += self.commands + [(OP_END, 0, 0, 0)]
+        with open(os.path.join(CASE_DIR, self.name + ".cmd"), "w") as handle:
+            handle.write(header)
+            for command in commands:
+                handle.write("%02x %08x %08x %08x\n" % command)
+        with open(os.path.join(CASE_DIR, self.name + ".beats"), "w") as handle:
+            handle.write(header)
+            for first, data in self.beats:
+                handle.write("%d%08x\n" % (first, data))
+        for plane in range(2):
+            with open(os.path.join(CASE_DIR, "%s.pix%d" % (self.name, plane)), "w") as handle:
+                handle.write(header)
+                for data, last, user, frame_last, undefined in self.block.stream[plane]:
+                    handle.write("%05x\n" % (data | last << 16 | user << 17 | frame_last << 18 |
+                                             undefined << 19))
+        late = [self.block.late_count[p] for p in range(2)]
+        print("%-13s beats %6d  pixels %6d %6d  commands %4d  late %s  %s" % (
+            self.name, len(self.beats), len(self.block.stream[0]), len(self.block.stream[1]),
+            len(commands), late, "; ".join(self.notes)))
+
+
+def start(case, range_samples, az_scale, el_scale):
+    case.write(ADDR_RANGE, range_samples)
+    case.grid(az_scale, el_scale)
+
+
+def enable(case, planes, commit):
+    case.write(ADDR_CONTROL, planes | commit << 8)
+
+
+# ----------------------------------------------------------------------------
+# Frames used by several cases
+# ----------------------------------------------------------------------------
+
+def raster_xz(case, plane, z_start, z_step, half_width, pixels, lines, y=0.0, direction=1):
+    """Lines at constant depth across azimuth."""
+    step = direction * 2.0 * half_width / max(pixels - 1, 1)
+    case.geometry(plane, (-direction * half_width, y, z_start), (step, 0, 0), (0, 0, z_step),
+                  pixels, lines)
+
+
+def raster_yz(case, plane, z_start, z_step, half_width, pixels, lines, x=0.0, direction=1):
+    """Lines at constant depth across elevation."""
+    step = direction * 2.0 * half_width / max(pixels - 1, 1)
+    case.geometry(plane, (x, -direction * half_width, z_start), (0, step, 0), (0, 0, z_step),
+                  pixels, lines)
+
+
+# ----------------------------------------------------------------------------
+# Cases
+# ----------------------------------------------------------------------------
+
+def case_workload():
+    case = Case("workload", 101)
+    start(case, 32, u88(14), u88(14))
+
+    # Lines walk toward the lower beams, so a line's first pixel has its highest
+    # beat. The first six lines share pair 5 and the input is well ahead after them.
+    raster_xz(case, 0, 9.0, 0.34, 3.6, 64, 64, direction=-1)
+    raster_yz(case, 1, 9.0, 0.34, 3.6, 64, 64, direction=-1)
+    enable(case, 3, 3)
+    case.command(OP_WORKLOAD, 1)
+    for _ in range(3):
+        case.send(case.volume_beats())
+    case.sync()
+    case.read(ADDR_STATUS)
+    case.save(watchdog=60000)
+
+
+def case_idle():
+    case = Case("idle", 102)
+    case.read(ADDR_ID)
+    case.wait(20000)
+    case.read(ADDR_CONTROL)
+    case.save(watchdog=30000)
+
+
+def case_one_plane():
+    case = Case("one_plane", 103)
+    start(case, 32, u88(14), u88(14))
+    raster_xz(case, 0, 8.0, 0.34, 3.6, 64, 64)
+    raster_yz(case, 1, 8.0, 0.34, 3.6, 64, 64)
+    enable(case, 1, 3)
+    case.ready(0, READY_ALTERNATE)
+    for _ in range(2):
+        case.send(case.volume_beats())
+    case.sync()
+    case.read(PLANE_BASE[0] + FRAME_COUNT)
+    case.read(PLANE_BASE[1] + FRAME_COUNT)
+    case.save(watchdog=45000)
+
+
+def case_backpressure():
+    case = Case("backpressure", 104)
+    start(case, 48, u88(10), u88(9))
+    case.geometry(0, (-3.0, -2.5, 5.0), (0.15, 0.02, 0.03), (0.01, 0.11, 0.55), 40, 40)
+    case.geometry(1, (2.5, 3.0, 6.0), (-0.02, -0.14, 0.04), (-0.09, 0.02, 0.6), 36, 44)
+    enable(case, 3, 3)
+    case.ready(0, READY_RANDOM, 55)
+    case.ready(1, READY_RANDOM, 35)
+    case.pace(60)
+    case.send(case.volume_beats())
+
+    # Second frame from a rotated geometry with negative steps
+    case.geometry(0, (3.2, 1.0, 4.0), (-0.16, 0.03, 0.05), (0.02, -0.08, 0.6), 44, 36)
+    enable(case, 3, 1)
+    case.send(case.volume_beats())
+    case.sync()
+    case.read(PLANE_BASE[0] + FRAME_COUNT)
+    case.read(PLANE_BASE[1] + FRAME_COUNT)
+    case.read(PLANE_BASE[0] + LATE_COUNT)
+    case.read(PLANE_BASE[1] + LATE_COUNT)
+    case.save(watchdog=120000)
+
+
+def case_window():
+    case = Case("window", 105)
+    start(case, 64, u88(7), u88(3))
+
+    # Plane 0: a dip of up to 9.5 samples, within the history; first lines at
+    # z <= 0, edges beyond the grid and last lines beyond R - 2
+    raster_xz(case, 0, -2.0, 1.0, 22.0, 64, 67)
+
+    # Plane 1: a dip of up to 20 samples, beyond the history
+    raster_yz(case, 1, 4.0, 1.5, 30.0, 48, 25)
+    enable(case, 3, 3)
+    case.ready(0, READY_RANDOM, 60)
+    case.ready(1, READY_RANDOM, 45)
+    case.pace(80)
+    case.send(case.volume_beats())
+    case.sync()
+    late = list(case.block.late_count)
+    case.notes.append("late %d and %d" % tuple(late))
+    assert late[0] == 0 and late[1] > 0
+    case.read(PLANE_BASE[0] + LATE_COUNT)
+    case.read(PLANE_BASE[1] + LATE_COUNT)
+    case.read(ADDR_STATUS)
+
+    # Write 1 clears the late flags, any write clears a counter
+    case.write(ADDR_STATUS, 0x6)
+    case.read(ADDR_STATUS)
+    case.write(PLANE_BASE[1] + LATE_COUNT, 0)
+    case.read(PLANE_BASE[1] + LATE_COUNT)
+
+    # The two geometries swapped between the planes
+    raster_yz(case, 0, 4.0, 1.5, 30.0, 48, 25)
+    raster_xz(case, 1, -2.0, 1.0, 22.0, 64, 67)
+    enable(case, 3, 3)
+    case.send(case.volume_beats())
+    case.sync()
+    case.notes.append("then %d and %d" % tuple(case.block.late_count))
+    case.read(PLANE_BASE[0] + LATE_COUNT)
+    case.read(PLANE_BASE[1] + LATE_COUNT)
+    case.read(ADDR_STATUS)
+    case.save(watchdog=100000)
+
+
+def case_planes():
+    case = Case("planes", 106)
+    start(case, 64, u88(14), u88(7))
+    hold = 5000
+
+    # Plane 0 starts at depth 4 with 128 pixels, plane 1 at depth 40 with 256.
+    # Plane 0 is held at about pair 7, over eight pairs below plane 1's first
+    # pixels, so a window that followed plane 1 would overwrite plane 0's data.
+    raster_xz(case, 0, 4.0, 1.9, 1.8, 128, 16)
+    raster_yz(case, 1, 40.0, 2.5, 9.0, 256, 8)
+    enable(case, 3, 3)
+    case.send(case.volume_beats(), wait=False, taken_before_return=1)
+    case.command(OP_WAIT_PIXELS, 600, 0, 40000)
+    case.ready(0, READY_HOLD)
+    case.wait(hold)
+    case.read(ADDR_STATUS, mask=0x300, expected=0x300)
+    case.ready(0, READY_ALWAYS)
+    bound = hold + 2 * (128 * 64 + case.pending_pixels())
+    case.notes.append("completion bound %d cycles" % bound)
+    case.wait_sent(bound)
+    case.sync(bound)
+
+    # Roles swapped: plane 1 shallow and held, plane 0 deep
+    raster_xz(case, 0, 30.0, 2.0, 1.8, 128, 16)
+    raster_yz(case, 1, 4.0, 4.0, 9.0, 256, 8)
+    enable(case, 3, 3)
+    start_pixels = [len(stream) for stream in case.block.stream]
+    case.send(case.volume_beats(), wait=False, taken_before_return=1)
+    case.command(OP_WAIT_PIXELS, start_pixels[0], start_pixels[1] + 600, 40000)
+    case.ready(1, READY_HOLD)
+    case.wait(hold)
+    case.read(ADDR_STATUS, mask=0x300, expected=0x300)
+    case.ready(1, READY_ALWAYS)
+    case.wait_sent(bound)
+    case.sync(bound)
+    case.read(ADDR_STATUS)
+    case.save(watchdog=120000)
+
+
+def case_core_reset():
+    case = Case("core_reset", 107)
+    start(case, 32, u88(14), u88(14))
+    raster_xz(case, 0, 6.0, 1.0, 2.4, 32, 20)
+    raster_yz(case, 1, 7.0, 1.0, 2.8, 24, 20)
+    enable(case, 3, 3)
+    case.send(case.volume_beats())
+    case.sync()
+
+    # Core reset in a pixel-bound frame, with the pipeline busy and plane 1's
+    # output queue full, while beats keep coming
+    raster_xz(case, 0, 9.0, 0.34, 3.6, 64, 64, direction=-1)
+    raster_yz(case, 1, 9.0, 0.34, 3.6, 64, 64, direction=-1)
+    enable(case, 3, 3)
+    start_pixels = [len(stream) for stream in case.block.stream]
+    case.send(case.volume_beats(), wait=False, taken_before_return=1)
+    case.command(OP_WAIT_PIXELS, start_pixels[0] + 1500, start_pixels[1] + 1500, 20000)
+    case.ready(1, READY_HOLD)
+    case.wait(40)
+    case.block.core_reset()
+    case.command(OP_CORE_RESET, 6, len(case.block.stream[0]), len(case.block.stream[1]))
+    case.read(ADDR_RANGE)
+    case.ready(1, READY_ALWAYS)
+    case.read(ADDR_CONTROL)
+    case.read(ADDR_STATUS)
+    case.read(PLANE_BASE[0] + FRAME_COUNT)
+    case.read(PLANE_BASE[1] + ORIGIN_X)
+    case.wait_sent(20000)
+
+    # Realignment on beam_first with R back at its reset value of 16
+    case.grid(u88(14), u88(14))
+    raster_xz(case, 0, 3.0, 0.5, 1.2, 20, 20)
+    raster_yz(case, 1, 3.0, 0.5, 1.2, 16, 20)
+    enable(case, 3, 3)
+    case.send(case.volume_beats())
+    case.sync()
+    case.read(ADDR_STATUS)
+    case.read(PLANE_BASE[0] + FRAME_COUNT)
+
+    # Misplaced beam_first at beat 700
+    partial = case.volume_beats()[:700]
+    case.send(partial + case.volume_beats())
+    case.sync()
+    case.read(ADDR_STATUS, mask=0x7)
+    case.write(ADDR_STATUS, 1)
+    case.read(ADDR_STATUS, mask=0x7)
+
+    # Missing beam_first after a completed volume
+    case.send(case.volume_beats(count=40, first=False) + case.volume_beats())
+    case.sync()
+    case.read(ADDR_STATUS, mask=0x7)
+    case.write(ADDR_STATUS, 1)
+    case.read(PLANE_BASE[0] + FRAME_COUNT)
+
+    # Request raised during an idle core reset, answered after it
+    case.block.core_reset()
+    case.command(OP_RESET_READ, 40, ADDR_RANGE, case.block.read(ADDR_RANGE))
+    case.read(ADDR_STATUS)
+    case.save(watchdog=80000)
+
+
+def case_deep():
+    case = Case("deep", 111)
+    start(case, 1024, u88(8), u88(8))
+
+    # Wide lines deep into a 1024-sample volume, so that every coordinate
+    # bit up to 1000 samples reaches the mapper. Line edges set H and are
+    # interpolated; most of each line is late.
+    raster_xz(case, 0, 100.0, 25.0, 600.0, 49, 29)
+    raster_yz(case, 1, 150.0, 30.0, 500.0, 41, 26, x=50.0, direction=-1)
+    enable(case, 3, 3)
+    case.send(case.volume_beats())
+    case.sync()
+    case.read(PLANE_BASE[0] + LATE_COUNT)
+    case.read(PLANE_BASE[1] + LATE_COUNT)
+    case.save(watchdog=200000)
+
+
+def case_port_reset():
+    case = Case("port_reset", 108)
+    start(case, 32, u88(14), u88(14))
+    raster_xz(case, 0, 6.0, 0.6, 2.4, 40, 36)
+    raster_yz(case, 1, 6.0, 0.6, 2.4, 40, 36)
+    enable(case, 3, 3)
+    case.ready(0, READY_RANDOM, 70)
+    case.ready(1, READY_RANDOM, 70)
+    case.send(case.volume_beats(), wait=False, taken_before_return=600)
+
+    # Register-port reset during a read, then an access in the next cycle
+    case.command(OP_PORT_RESET, ADDR_ID, 3, 4)
+    case.read(PLANE_BASE[0] + PIXELS_PER_LINE)
+    case.write(PLANE_BASE[1] + ORIGIN_Y, 0x123456)
+    case.read(PLANE_BASE[1] + ORIGIN_Y)
+
+    # A second one mid-frame, between requests
+    case.command(OP_PORT_RESET, ADDR_RANGE, 1, 3)
+    case.read(ADDR_RANGE)
+    case.wait_sent(40000)
+    case.sync()
+    case.read(PLANE_BASE[0] + FRAME_COUNT)
+    case.read(PLANE_BASE[1] + FRAME_COUNT)
+    case.save(watchdog=60000)
+
+
+def case_commit():
+    case = Case("commit", 109)
+
+    # Read-back of every register
+    case.read(ADDR_ID)
+    case.write(ADDR_ID, 0)
+    case.read(ADDR_ID)
+    for address in (ADDR_AZ_CENTRE, ADDR_EL_CENTRE, ADDR_AZ_SCALE, ADDR_EL_SCALE):
+        case.write(address, 0xFFFFFFFF)
+        case.read(address)
+        case.write(address, 0x5A5AA5A5)
+        case.read(address)
+    for value in (0, 17, 33, 4095, 5000, 0xFFFFFFFF, 0x80000020, 64):
+        case.write(ADDR_RANGE, value)
+        case.read(ADDR_RANGE)
+    for plane in range(2):
+        base = PLANE_BASE[plane]
+        for offset in GEOMETRY_MASK:
+            case.write(base + offset, 0xFFFFFFFF)
+            case.read(base + offset)
+        for offset in GEOMETRY_MASK:
+            case.write(base + offset, 0)
+        case.write(base + LATE_COUNT, 0xFFFF)
+        case.read(base + LATE_COUNT)
+        case.write(base + FRAME_COUNT, 0xFFFF)
+        case.read(base + FRAME_COUNT)
+    for address in (0x008, 0x0FF, 0x10D, 0x1FF, 0x20D, 0x300, 0x801, 0xFFF):
+        case.write(address, 0xFFFFFFFF)
+        case.read(address)
+    case.write(ADDR_STATUS, 0xFFFFFFFF)
+    case.read(ADDR_STATUS)
+    case.write(ADDR_CONTROL, 0x3)
+    case.read(ADDR_CONTROL)
+    case.write(ADDR_CONTROL, 0)
+    case.read(ADDR_CONTROL)
+
+    # Plane 0 normal, plane 1 enabled with zero lines
+    start(case, 16, u88(14), u88(14))
+    raster_xz(case, 0, 3.0, 0.5, 1.3, 24, 20)
+    raster_yz(case, 1, 3.0, 0.5, 1.3, 30, 0)
+    enable(case, 3, 3)
+    case.read(ADDR_CONTROL)
+    case.send(case.volume_beats())
+    case.sync()
+    case.read(ADDR_CONTROL)
+    case.read(PLANE_BASE[1] + FRAME_COUNT)
+
+    # Geometry rewritten and committed while a frame runs
+    case.send(case.volume_beats(), wait=False, taken_before_return=64)
+    raster_xz(case, 0, 2.5, 0.4, 1.0, 18, 24, y=0.3)
+    raster_yz(case, 1, 2.5, 0.4, 1.0, 0, 12)
+    case.read(PLANE_BASE[0] + ORIGIN_Z)
+    enable(case, 3, 3)
+    case.read(ADDR_CONTROL)
+    case.wait_sent(40000)
+    case.sync()
+    case.send(case.volume_beats())
+    case.sync()
+    case.read(ADDR_CONTROL)
+
+    # Enables are taken at the volume start: plane 0 off for one volume
+    case.send(case.volume_beats(), wait=False, taken_before_return=64)
+    enable(case, 2, 0)
+    case.wait_sent(40000)
+    case.sync()
+    case.send(case.volume_beats())
+    case.sync()
+    enable(case, 1, 0)
+    case.send(case.volume_beats())
+    case.sync()
+    case.read(PLANE_BASE[0] + FRAME_COUNT)
+    case.read(PLANE_BASE[1] + FRAME_COUNT)
+    case.read(ADDR_STATUS)
+    case.save(watchdog=80000)
+
+
+def case_lone_rate():
+    case = Case("lone_rate", 110)
+    start(case, 16, u88(14), u88(14))
+
+    # One pixel at r = 6, a = e = 7: its last beat is 256*3 + 16*8 + 8 = 904
+    case.geometry(0, (0, 0, 6.0), (0, 0, 0), (0, 0, 0), 1, 1)
+    enable(case, 1, 1)
+    beats = case.volume_beats()
+    case.send(beats[:904])
+    case.wait(300)
+    case.command(OP_CHECK_COUNT, 0, 0)
+    case.command(OP_LATENCY, case.append(beats[904:905]), 2000)
+    case.send(beats[905:])
+    case.sync()
+
+    # 4096 pixels at r = 3, all resident once the writer reaches pair 2
+    case.geometry(0, (-1.2, 0, 3.0), (2.4 / 255, 0, 0), (0, 0, 0), 256, 16)
+    enable(case, 1, 1)
+    case.ready(0, READY_HOLD)
+    case.send(case.volume_beats(), wait=False, taken_before_return=1100)
+    case.wait(200)
+    case.ready(0, READY_ALWAYS)
+    case.command(OP_LONE_RATE, 64, len(case.block.stream[0]), 20000)
+    case.wait_sent(20000)
+    case.sync()
+    case.save(watchdog=40000)
+
+
+CASES = (case_workload, case_idle, case_one_plane, case_backpressure, case_window,
+         case_planes, case_core_reset, case_port_reset, case_commit, case_lone_rate,
+         case_deep)
+
+
+def main():
+    os.makedirs(CASE_DIR, exist_ok=True)
+    for make in CASES:
+        make()
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,86 @@
+# ============================================================================
+# chaves_mpr.toml
+# Sign-off configuration of the chaves_mpr block
+# ============================================================================
+
+include = "signoff/chaves_mpr.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/synth/chaves_mpr.v"
+def   = "build/pnr/final.def"
+gds   = "build/pnr/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/chaves_mpr.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/chaves_mpr.sdc"]
+vars = { MODE = "shift" }
+
+# ----------------------------------------------------------------------------
+# Macros and inserted test logic
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "reg_rst_n"]
+reason = "each reset pin is released through its own two-flop reset synchroniser"
+
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["rst_n", "reg_rst_n"]
+reason = "test_mode routes the reset pins straight to the flops while the chains shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_port*req_level_q*"]
+reason = "request level from the register port, taken by a two-flop synchroniser on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs*ack_q*"]
+reason = "acknowledge level from the core, taken by a two-flop synchroniser on reg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port*write_q*", "u_reg_port*addr_q*", "u_reg_port*wdata_q*"]
+reason = "held from the request until the acknowledge, used only on the synchronised request edge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs*read_data_q*"]
+reason = "loaded before the acknowledge level rises, captured only on its synchronised edge"
+
+[[crossing]]
+scheme = "other"
+from   = ["reg_req", "reg_write", "reg_addr", "reg_wdata"]
+reason = "register port inputs are timed on reg_clk and reach clk only through the level handshake above"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"

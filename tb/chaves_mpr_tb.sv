@@ -1,0 +1,650 @@
+// ============================================================================
+// chaves_mpr_tb.sv
+// Self-checking top-level testbench against model cases
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module chaves_mpr_tb;
+
+    // ------------------------------------------------------------------------
+    // Case file limits and command codes
+    // ------------------------------------------------------------------------
+
+    localparam int MAX_COMMANDS = 16384;
+    localparam int MAX_BEATS    = 262144;
+    localparam int MAX_PIXELS   = 65536;
+    localparam int MAX_ERRORS   = 20;
+
+    localparam int OP_END          = 'h00;
+    localparam int OP_WRITE        = 'h01;
+    localparam int OP_READ         = 'h02;
+    localparam int OP_SEND         = 'h03;
+    localparam int OP_SEND_ASYNC   = 'h04;
+    localparam int OP_WAIT_PIXELS  = 'h05;
+    localparam int OP_WAIT         = 'h06;
+    localparam int OP_TREADY       = 'h07;
+    localparam int OP_PACE         = 'h08;
+    localparam int OP_CORE_RESET   = 'h09;
+    localparam int OP_PORT_RESET   = 'h0A;
+    localparam int OP_RESET_READ   = 'h0B;
+    localparam int OP_LONE_RATE    = 'h0C;
+    localparam int OP_LATENCY      = 'h0D;
+    localparam int OP_WORKLOAD     = 'h0E;
+    localparam int OP_HEADER       = 'h0F;
+    localparam int OP_WATCHDOG     = 'h10;
+    localparam int OP_CHECK_COUNT  = 'h11;
+
+    localparam int READY_ALWAYS    = 0;
+    localparam int READY_ALTERNATE = 1;
+    localparam int READY_RANDOM    = 2;
+    localparam int READY_HOLD      = 3;
+
+    // Lone plane floor: QUEUE_DEPTH / 16 with the planned depth of 12
+    localparam int LONE_RATE_MIN_X1000 = 750;
+
+    // Cycles from the beat that completes a pixel's residency to its tvalid
+    localparam int RESIDENCY_LATENCY_MAX = 20;
+
+    // ------------------------------------------------------------------------
+    // Clocks
+    // ------------------------------------------------------------------------
+
+    real clk_period_ns     = 8.51;
+    real reg_clk_period_ns = 20.0;
+
+    logic clk     = 1'b0;
+    logic reg_clk = 1'b0;
+
+    initial begin
+        void'($value$plusargs("period_ns=%f", clk_period_ns));
+        forever #(clk_period_ns / 2.0) clk = ~clk;
+    end
+
+    // The register clock starts out of phase to keep the two domains apart
+    initial begin
+        #3.3;
+        forever #(reg_clk_period_ns / 2.0) reg_clk = ~reg_clk;
+    end
+
+    // ------------------------------------------------------------------------
+    // Design under test
+    // ------------------------------------------------------------------------
+
+    logic        rst_n      = 1'b1;
+    logic        reg_rst_n  = 1'b1;
+    logic        beam_valid = 1'b0;
+    wire         beam_ready;
+    logic [31:0] beam_data  = 32'd0;
+    logic        beam_first = 1'b0;
+    wire         pix0_tvalid;
+    logic        pix0_tready = 1'b0;
+    wire  [15:0] pix0_tdata;
+    wire         pix0_tlast;
+    wire         pix0_tuser;
+    wire         pix1_tvalid;
+    logic        pix1_tready = 1'b0;
+    wire  [15:0] pix1_tdata;
+    wire         pix1_tlast;
+    wire         pix1_tuser;
+    logic        reg_req    = 1'b0;
+    logic        reg_write  = 1'b0;
+    logic [11:0] reg_addr   = 12'd0;
+    logic [31:0] reg_wdata  = 32'd0;
+    wire         reg_ack;
+    wire  [31:0] reg_rdata;
+    logic        scan_en    = 1'b0;
+    logic        test_mode  = 1'b0;
+    logic [7:0]  scan_in    = 8'd0;
+    wire  [7:0]  scan_out;
+
+    chaves_mpr dut (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .reg_clk     (reg_clk),
+        .reg_rst_n   (reg_rst_n),
+        .beam_valid  (beam_valid),
+        .beam_ready  (beam_ready),
+        .beam_data   (beam_data),
+        .beam_first  (beam_first),
+        .pix0_tvalid (pix0_tvalid),
+        .pix1_tvalid (pix1_tvalid),
+        .pix0_tready (pix0_tready),
+        .pix1_tready (pix1_tready),
+        .pix0_tdata  (pix0_tdata),
+        .pix1_tdata  (pix1_tdata),
+        .pix0_tlast  (pix0_tlast),
+        .pix1_tlast  (pix1_tlast),
+        .pix0_tuser  (pix0_tuser),
+        .pix1_tuser  (pix1_tuser),
+        .reg_req     (reg_req),
+        .reg_write   (reg_write),
+        .reg_addr    (reg_addr),
+        .reg_wdata   (reg_wdata),
+        .reg_ack     (reg_ack),
+        .reg_rdata   (reg_rdata),
+        .scan_en     (scan_en),
+        .test_mode   (test_mode),
+        .scan_in     (scan_in),
+        .scan_out    (scan_out)
+    );
+
+    // ------------------------------------------------------------------------
+    // Case data
+    // ------------------------------------------------------------------------
+
+    logic [31:0] commands  [0:MAX_COMMANDS-1];
+    logic [32:0] beats     [0:MAX_BEATS-1];
+    logic [19:0] expected0 [0:MAX_PIXELS-1];
+    logic [19:0] expected1 [0:MAX_PIXELS-1];
+
+    string test_name;
+    int    beat_total;
+    int    pixel_total [2];
+    int    errors      = 0;
+    longint cycle      = 0;
+    longint watchdog   = 1000000;
+
+    task automatic fail(input string message);
+        errors++;
+        $display("BENCH FAIL %s: cycle %0d: %s", test_name, cycle, message);
+        if (errors >= MAX_ERRORS) begin
+            $display("BENCH FAIL %s: too many errors", test_name);
+            $finish;
+        end
+    endtask
+
+    function automatic logic [19:0] expected_word(input int plane, input int index);
+        return (plane == 0) ? expected0[index] : expected1[index];
+    endfunction
+
+    always @(posedge clk) begin
+        cycle <= cycle + 1;
+        if (cycle > watchdog) begin
+            $display("BENCH FAIL %s: watchdog at cycle %0d", test_name, cycle);
+            $finish;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Beam input driver
+    // ------------------------------------------------------------------------
+
+    int beat_target  = 0;
+    int beats_sent   = 0;
+    int beam_percent = 100;
+    longint last_beat_cycle = 0;
+
+    always @(posedge clk) begin
+        int next_index;
+        next_index = beats_sent;
+        if (beam_valid && beam_ready) begin
+            next_index = beats_sent + 1;
+            beats_sent <= next_index;
+            last_beat_cycle <= cycle;
+        end
+        if (beam_valid && !beam_ready) begin
+            beam_valid <= 1'b1;
+        end else if (next_index < beat_target &&
+                     (beam_percent >= 100 || $urandom_range(99) < beam_percent)) begin
+            beam_valid <= 1'b1;
+            beam_first <= beats[next_index][32];
+            beam_data  <= beats[next_index][31:0];
+        end else begin
+            beam_valid <= 1'b0;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Pixel stream checkers
+    // ------------------------------------------------------------------------
+
+    logic [1:0]  stream_valid;
+    logic [1:0]  stream_last;
+    logic [1:0]  stream_user;
+    logic [15:0] stream_data [2];
+
+    assign stream_valid   = {pix1_tvalid, pix0_tvalid};
+    assign stream_last    = {pix1_tlast, pix0_tlast};
+    assign stream_user    = {pix1_tuser, pix0_tuser};
+    assign stream_data[0] = pix0_tdata;
+    assign stream_data[1] = pix1_tdata;
+
+    int          ready_mode    [2] = '{READY_ALWAYS, READY_ALWAYS};
+    int          ready_percent [2] = '{100, 100};
+    int          pixel_index   [2] = '{0, 0};
+    logic        held          [2] = '{1'b0, 1'b0};
+    logic [17:0] held_word     [2];
+    int          reset_edges   = 0;
+
+    // Workload figure: cycles in which both planes are inside a frame
+    logic        measure_workload = 1'b0;
+    logic        in_frame   [2]   = '{1'b0, 1'b0};
+    longint      both_cycles      = 0;
+    longint      both_pixels      = 0;
+
+    always @(posedge clk) begin
+        logic [1:0] handshake;
+        logic       framed [2];
+        logic [1:0] ready_now;
+        ready_now = {pix1_tready, pix0_tready};
+
+        if (!rst_n) begin
+            reset_edges <= reset_edges + 1;
+        end else begin
+            reset_edges <= 0;
+        end
+
+        for (int p = 0; p < 2; p++) begin
+            handshake[p] = stream_valid[p] && ready_now[p];
+            framed[p]    = in_frame[p];
+
+            // Core reset holds every stream and the beam input off
+            if (!rst_n && reset_edges >= 2) begin
+                if (stream_valid[p]) begin
+                    fail($sformatf("plane %0d tvalid high during core reset", p));
+                end
+                held[p] = 1'b0;
+                in_frame[p] = 1'b0;
+            end
+
+            // Held transfer keeps valid and payload
+            if (rst_n && held[p]) begin
+                if (!stream_valid[p]) begin
+                    fail($sformatf("plane %0d tvalid dropped before tready", p));
+                end else if ({stream_user[p], stream_last[p], stream_data[p]} != held_word[p]) begin
+                    fail($sformatf("plane %0d payload changed before tready: %05h then %05h",
+                                   p, held_word[p], {stream_user[p], stream_last[p], stream_data[p]}));
+                end
+            end
+            held[p]      = rst_n && stream_valid[p] && !ready_now[p];
+            held_word[p] = {stream_user[p], stream_last[p], stream_data[p]};
+
+            // Compare with the model
+            if (rst_n && handshake[p]) begin
+                if (pixel_index[p] >= pixel_total[p]) begin
+                    fail($sformatf("plane %0d pixel %0d beyond the %0d expected", p,
+                                   pixel_index[p], pixel_total[p]));
+                end else begin
+                    logic [19:0] want;
+                    want = expected_word(p, pixel_index[p]);
+                    if (stream_last[p] != want[16] || stream_user[p] != want[17] ||
+                        (!want[19] && stream_data[p] != want[15:0])) begin
+                        string data_text;
+                        data_text = want[19] ? "undefined" : $sformatf("%04h", want[15:0]);
+                        fail($sformatf("plane %0d pixel %0d: expected data %s last %0d user %0d, seen data %04h last %0d user %0d",
+                                       p, pixel_index[p], data_text, want[16], want[17],
+                                       stream_data[p], stream_last[p], stream_user[p]));
+                    end
+                    if (want[17]) begin
+                        framed[p] = 1'b1;
+                        in_frame[p] = 1'b1;
+                    end
+                    if (want[18]) begin
+                        in_frame[p] = 1'b0;
+                    end
+                end
+                pixel_index[p] = pixel_index[p] + 1;
+            end
+        end
+
+        if (measure_workload && framed[0] && framed[1]) begin
+            both_cycles = both_cycles + 1;
+            both_pixels = both_pixels + handshake[0] + handshake[1];
+        end
+
+        if (!rst_n && reset_edges >= 2 && beam_ready) begin
+            fail("beam_ready high during core reset");
+        end
+
+        // Ready patterns for the next cycle
+        for (int p = 0; p < 2; p++) begin
+            logic ready_next;
+            case (ready_mode[p])
+                READY_ALWAYS:    ready_next = 1'b1;
+                READY_ALTERNATE: ready_next = !ready_now[p];
+                READY_RANDOM:    ready_next = ($urandom_range(99) < ready_percent[p]);
+                default:         ready_next = 1'b0;
+            endcase
+            if (p == 0) begin
+                pix0_tready <= ready_next;
+            end else begin
+                pix1_tready <= ready_next;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Register port monitor
+    // ------------------------------------------------------------------------
+
+    logic ack_before    = 1'b0;
+    int   port_reset_edges = 0;
+
+    always @(posedge reg_clk) begin
+        if (!reg_rst_n) begin
+            port_reset_edges <= port_reset_edges + 1;
+            if (port_reset_edges >= 2 && reg_ack) begin
+                fail("reg_ack high during register-port reset");
+            end
+        end else begin
+            port_reset_edges <= 0;
+            if (reg_ack && !ack_before && !reg_req) begin
+                fail("reg_ack rose without a request");
+            end
+        end
+        ack_before <= reg_ack;
+    end
+
+    // ------------------------------------------------------------------------
+    // Register access
+    // ------------------------------------------------------------------------
+
+    localparam int REG_TIMEOUT = 400;
+
+    // Set when a request must rise together with a register-port reset release
+    logic access_at_release = 1'b0;
+
+    task automatic register_access(input logic write, input logic [11:0] address,
+                                   input logic [31:0] data, output logic [31:0] read_data);
+        int waited;
+        if (!access_at_release) begin
+            @(posedge reg_clk);
+            #1;
+        end
+        access_at_release = 1'b0;
+        reg_write = write;
+        reg_addr  = address;
+        reg_wdata = data;
+        reg_req   = 1'b1;
+
+        waited = 0;
+        do begin
+            @(posedge reg_clk);
+            waited++;
+            if (waited > REG_TIMEOUT) begin
+                fail($sformatf("no reg_ack for address %03h", address));
+                break;
+            end
+        end while (!reg_ack);
+        read_data = reg_rdata;
+        #1;
+        reg_req = 1'b0;
+
+        waited = 0;
+        do begin
+            @(posedge reg_clk);
+            waited++;
+            if (waited > REG_TIMEOUT) begin
+                fail($sformatf("reg_ack stuck high for address %03h", address));
+                break;
+            end
+        end while (reg_ack);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Waits
+    // ------------------------------------------------------------------------
+
+    task automatic wait_beats(input int count, input int timeout, input string what);
+        int waited;
+        waited = 0;
+        while (beats_sent < count) begin
+            @(posedge clk);
+            waited++;
+            if (waited > timeout) begin
+                fail($sformatf("%s: %0d of %0d beats taken after %0d cycles", what,
+                               beats_sent, count, timeout));
+                break;
+            end
+        end
+    endtask
+
+    task automatic wait_pixels(input int count0, input int count1, input int timeout);
+        int waited;
+        waited = 0;
+        while (pixel_index[0] < count0 || pixel_index[1] < count1) begin
+            @(posedge clk);
+            waited++;
+            if (waited > timeout) begin
+                fail($sformatf("pixels %0d/%0d and %0d/%0d after %0d cycles (beats taken %0d)",
+                               pixel_index[0], count0, pixel_index[1], count1, timeout,
+                               beats_sent));
+                break;
+            end
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Command sequence
+    // ------------------------------------------------------------------------
+
+    initial begin
+        int          pc;
+        int          op;
+        int          a;
+        int          b;
+        int          c;
+        logic [31:0] word;
+        logic        done;
+
+        if (!$value$plusargs("test=%s", test_name)) begin
+            test_name = "workload";
+        end
+        $readmemh($sformatf("tests/cases/%s.cmd", test_name), commands);
+        $readmemh($sformatf("tests/cases/%s.beats", test_name), beats);
+        $readmemh($sformatf("tests/cases/%s.pix0", test_name), expected0);
+        $readmemh($sformatf("tests/cases/%s.pix1", test_name), expected1);
+
+        // Both resets fall after time zero so that their edges are seen
+        #1;
+        rst_n     = 1'b0;
+        reg_rst_n = 1'b0;
+        repeat (8) @(posedge reg_clk);
+        #1;
+        reg_rst_n = 1'b1;
+        repeat (4) @(posedge clk);
+        #1;
+        rst_n = 1'b1;
+        repeat (4) @(posedge clk);
+
+        pc = 0;
+        done = 1'b0;
+        while (!done) begin
+            op = commands[pc];
+            a  = commands[pc + 1];
+            b  = commands[pc + 2];
+            c  = commands[pc + 3];
+            pc += 4;
+            case (op)
+                OP_HEADER: begin
+                    beat_total     = a;
+                    pixel_total[0] = b;
+                    pixel_total[1] = c;
+                end
+
+                OP_WATCHDOG: watchdog = a;
+
+                OP_WRITE: register_access(1'b1, a[11:0], b, word);
+
+                OP_READ: begin
+                    register_access(1'b0, a[11:0], 32'd0, word);
+                    if ((word & c) != b) begin
+                        fail($sformatf("read %03h: expected %08h under mask %08h, seen %08h",
+                                       a[11:0], b, c, word));
+                    end
+                end
+
+                OP_SEND: begin
+                    beat_target = a;
+                    wait_beats(a, b, "send");
+                end
+
+                OP_SEND_ASYNC: begin
+                    beat_target = a;
+                    wait_beats(b, c, "send");
+                end
+
+                OP_WAIT_PIXELS: wait_pixels(a, b, c);
+
+                OP_WAIT: repeat (a) @(posedge clk);
+
+                OP_TREADY: begin
+                    ready_mode[a]    = b;
+                    ready_percent[a] = c;
+                end
+
+                OP_PACE: beam_percent = a;
+
+                OP_CHECK_COUNT: begin
+                    if (pixel_index[0] != a || pixel_index[1] != b) begin
+                        fail($sformatf("expected %0d and %0d pixels so far, seen %0d and %0d",
+                                       a, b, pixel_index[0], pixel_index[1]));
+                    end
+                end
+
+                OP_CORE_RESET: begin
+                    @(posedge clk);
+                    #1;
+                    rst_n = 1'b0;
+                    $display("core reset after %0d beats, pixels %0d and %0d of frames ending at %0d and %0d",
+                             beats_sent, pixel_index[0], pixel_index[1], b, c);
+                    pixel_index[0] = b;
+                    pixel_index[1] = c;
+                    repeat (a) @(posedge clk);
+                    #1;
+                    rst_n = 1'b1;
+                end
+
+                OP_RESET_READ: begin
+                    // A request raised during a core reset must wait for the core
+                    int waited;
+                    @(posedge clk);
+                    #1;
+                    rst_n = 1'b0;
+                    repeat (4) @(posedge clk);
+                    @(posedge reg_clk);
+                    #1;
+                    reg_write = 1'b0;
+                    reg_addr  = b[11:0];
+                    reg_req   = 1'b1;
+                    repeat (a) begin
+                        @(posedge clk);
+                        if (reg_ack) begin
+                            fail("register request answered during core reset");
+                        end
+                    end
+                    #1;
+                    rst_n = 1'b1;
+
+                    waited = 0;
+                    do begin
+                        @(posedge reg_clk);
+                        waited++;
+                        if (waited > REG_TIMEOUT) begin
+                            fail("no reg_ack after core reset");
+                            break;
+                        end
+                    end while (!reg_ack);
+                    if (reg_rdata != c) begin
+                        fail($sformatf("read %03h across core reset: expected %08h, seen %08h",
+                                       b[11:0], c, reg_rdata));
+                    end
+                    #1;
+                    reg_req = 1'b0;
+                    do @(posedge reg_clk); while (reg_ack);
+                end
+
+                OP_PORT_RESET: begin
+                    @(posedge reg_clk);
+                    #1;
+                    reg_write = 1'b0;
+                    reg_addr  = a[11:0];
+                    reg_req   = 1'b1;
+                    repeat (b) @(posedge reg_clk);
+                    #1;
+                    reg_rst_n = 1'b0;
+                    reg_req   = 1'b0;
+                    repeat (c) @(posedge reg_clk);
+                    #1;
+                    reg_rst_n = 1'b1;
+                    access_at_release = 1'b1;
+                end
+
+                OP_LONE_RATE: begin
+                    longint start_cycle;
+                    int     start_index;
+                    int     rate;
+                    wait_pixels(pixel_index[0] + a, 0, c);
+                    start_cycle = cycle;
+                    start_index = pixel_index[0];
+                    wait_pixels(b, 0, c);
+                    rate = int'(longint'(pixel_index[0] - start_index) * 1000 /
+                                (cycle - start_cycle));
+                    $display("FIGURE lone_plane_pixels_per_cycle_x1000 %0d", rate);
+                    if (rate < LONE_RATE_MIN_X1000) begin
+                        fail($sformatf("lone plane rate %0d/1000 below %0d/1000", rate,
+                                       LONE_RATE_MIN_X1000));
+                    end
+                end
+
+                OP_LATENCY: begin
+                    longint latency;
+                    int     waited;
+                    beat_target = a;
+                    wait_beats(a, b, "latency");
+                    waited = 0;
+                    while (!pix0_tvalid) begin
+                        @(posedge clk);
+                        waited++;
+                        if (waited > b) begin
+                            break;
+                        end
+                    end
+                    latency = cycle - last_beat_cycle;
+                    $display("FIGURE residency_to_pixel_cycles %0d", latency);
+                    if (!pix0_tvalid || latency > RESIDENCY_LATENCY_MAX) begin
+                        fail($sformatf("pixel %0d cycles after the beat that completed its residency",
+                                       latency));
+                    end
+                end
+
+                OP_WORKLOAD: measure_workload = (a != 0);
+
+                OP_END: done = 1'b1;
+
+                default: begin
+                    fail($sformatf("unknown command %0h at %0d", op, pc - 4));
+                    done = 1'b1;
+                end
+            endcase
+        end
+
+        // Closing checks
+        repeat (20) @(posedge clk);
+        if (beats_sent != beat_total) begin
+            fail($sformatf("%0d of %0d beats taken", beats_sent, beat_total));
+        end
+        for (int p = 0; p < 2; p++) begin
+            if (pixel_index[p] != pixel_total[p]) begin
+                fail($sformatf("plane %0d ended with %0d of %0d pixels", p, pixel_index[p],
+                               pixel_total[p]));
+            end
+        end
+        if (measure_workload) begin
+            if (both_cycles == 0) begin
+                fail("the two planes were never inside a frame together");
+            end else begin
+                $display("FIGURE pixels_per_kilocycle %0d", both_pixels * 1000 / both_cycles);
+            end
+        end
+        $display("FIGURE cycles %0d", cycle);
+        if (errors == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("BENCH FAIL %s: %0d errors", test_name, errors);
+        end
+        $finish;
+    end
+
+endmodule
