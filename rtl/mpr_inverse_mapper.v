@@ -1,0 +1,347 @@
+// ============================================================================
+// mpr_inverse_mapper.v
+// Pixel coordinates to beam indices, weights and lateness
+// ============================================================================
+
+module mpr_inverse_mapper (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        scan_en,
+    input  wire        issue_valid,
+    input  wire        issue_plane,
+    input  wire [23:0] issue_x,
+    input  wire [23:0] issue_y,
+    input  wire [23:0] issue_z,
+    input  wire        issue_line_last,
+    input  wire        issue_frame_first,
+    input  wire        issue_frame_last,
+    input  wire [15:0] az_centre,
+    input  wire [15:0] el_centre,
+    input  wire [15:0] az_scale,
+    input  wire [15:0] el_scale,
+    input  wire [12:0] range_samples,
+    output wire        map_valid,
+    output wire        map_plane,
+    output wire [3:0]  map_a,
+    output wire [3:0]  map_e,
+    output wire [11:0] map_r,
+    output wire [7:0]  map_wa,
+    output wire [7:0]  map_we,
+    output wire [7:0]  map_wr,
+    output wire [19:0] map_need,
+    output wire [10:0] map_h,
+    output wire        map_no_read,
+    output wire        map_late,
+    output wire        map_line_last,
+    output wire        map_frame_first,
+    output wire        map_frame_last,
+    output wire [10:0] current_h0,
+    output wire [10:0] current_h1
+);
+
+    // Edges from issue to map_valid
+    localparam LATENCY = 10;
+
+    // ------------------------------------------------------------------------
+    // Valid chain
+    // ------------------------------------------------------------------------
+
+    // valid[k] marks the pixel whose results were loaded at edge k
+    reg  [LATENCY:1] valid;
+    wire [LATENCY:0] stage_valid;
+
+    assign stage_valid = {valid, issue_valid};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            valid <= {LATENCY{1'b0}};
+        end else begin
+            valid <= stage_valid[LATENCY-1:0];
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Edge 1: magnitudes and tangent range test
+    // ------------------------------------------------------------------------
+
+    wire [23:0] issue_magnitude_x;
+    wire [23:0] issue_magnitude_y;
+    wire        issue_depth_outside;
+    wire        issue_tangent_outside;
+
+    assign issue_magnitude_x     = issue_x[23] ? (~issue_x + 24'd1) : issue_x;
+    assign issue_magnitude_y     = issue_y[23] ? (~issue_y + 24'd1) : issue_y;
+    assign issue_depth_outside   = issue_z[23] | (issue_z == 24'd0);
+    assign issue_tangent_outside = ({2'b00, issue_magnitude_x} >= {issue_z[22:0], 3'b000}) |
+                                   ({2'b00, issue_magnitude_y} >= {issue_z[22:0], 3'b000});
+
+    wire        first_clk;
+    reg  [23:0] magnitude_x;
+    reg  [23:0] magnitude_y;
+    reg  [22:0] depth;
+    reg  [6:0]  first_bundle;
+
+    mpr_clock_gate u_first_gate (
+        .clk         (clk),
+        .enable      (issue_valid),
+        .test_enable (scan_en),
+        .gated_clk   (first_clk)
+    );
+
+    // Bundle: sign x, sign y, outside, plane, line last, frame first, frame last
+    always @(posedge first_clk) begin
+        magnitude_x  <= issue_magnitude_x;
+        magnitude_y  <= issue_magnitude_y;
+        depth        <= issue_z[22:0];
+        first_bundle <= {issue_x[23], issue_y[23], issue_depth_outside | issue_tangent_outside,
+                         issue_plane, issue_line_last, issue_frame_first, issue_frame_last};
+    end
+
+    // ------------------------------------------------------------------------
+    // Edges 2 to 7: tangent quotients
+    // ------------------------------------------------------------------------
+
+    wire [14:0] quotient_x;
+    wire [14:0] quotient_y;
+
+    mpr_tangent_divider u_divider (
+        .clk          (clk),
+        .scan_en      (scan_en),
+        .stage_enable (stage_valid[6:1]),
+        .numerator_x  (magnitude_x),
+        .numerator_y  (magnitude_y),
+        .divisor      (depth),
+        .quotient_x   (quotient_x),
+        .quotient_y   (quotient_y)
+    );
+
+    // ------------------------------------------------------------------------
+    // Edges 2 to 9: range root
+    // ------------------------------------------------------------------------
+
+    wire [11:0] range_index;
+    wire [7:0]  range_weight;
+
+    mpr_range_sqrt u_range (
+        .clk          (clk),
+        .scan_en      (scan_en),
+        .stage_enable (stage_valid[8:1]),
+        .magnitude_x  (magnitude_x),
+        .magnitude_y  (magnitude_y),
+        .magnitude_z  (depth),
+        .range_index  (range_index),
+        .range_weight (range_weight)
+    );
+
+    // ------------------------------------------------------------------------
+    // Edges 2 to 7: side information
+    // ------------------------------------------------------------------------
+
+    genvar stage;
+    generate
+        for (stage = 2; stage <= 7; stage = stage + 1) begin : bundle_block
+            wire      stage_clk;
+            wire [6:0] bundle_in;
+            reg  [6:0] bundle_q;
+
+            mpr_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (stage_valid[stage-1]),
+                .test_enable (scan_en),
+                .gated_clk   (stage_clk)
+            );
+
+            if (stage == 2) begin : first
+                assign bundle_in = first_bundle;
+            end else begin : later
+                assign bundle_in = bundle_block[stage-1].bundle_q;
+            end
+
+            always @(posedge stage_clk) begin
+                bundle_q <= bundle_in;
+            end
+        end
+    endgenerate
+
+    wire [6:0] tangent_bundle;
+
+    assign tangent_bundle = bundle_block[7].bundle_q;
+
+    // ------------------------------------------------------------------------
+    // Edge 8: scale products and range index
+    // ------------------------------------------------------------------------
+
+    wire range_outside;
+
+    assign range_outside = ({1'b0, range_index} + 13'd2) > range_samples;
+
+    wire        scale_clk;
+    reg  [30:0] product_x;
+    reg  [30:0] product_y;
+    reg  [11:0] scale_range_index;
+    reg         scale_range_outside;
+    reg  [6:0]  scale_bundle;
+
+    mpr_clock_gate u_scale_gate (
+        .clk         (clk),
+        .enable      (stage_valid[7]),
+        .test_enable (scan_en),
+        .gated_clk   (scale_clk)
+    );
+
+    always @(posedge scale_clk) begin
+        product_x           <= quotient_x * az_scale;
+        product_y           <= quotient_y * el_scale;
+        scale_range_index   <= range_index;
+        scale_range_outside <= range_outside;
+        scale_bundle        <= tangent_bundle;
+    end
+
+    // ------------------------------------------------------------------------
+    // Edge 9: beam coordinates, pair indices and outside test
+    // ------------------------------------------------------------------------
+
+    // A negative tangent takes the floor of -product / 4096, which is
+    // -(product >> 12) less one whenever the low twelve bits are not zero.
+    wire [18:0] shifted_x;
+    wire [18:0] shifted_y;
+    wire [21:0] offset_x;
+    wire [21:0] offset_y;
+    wire [21:0] beam_x;
+    wire [21:0] beam_y;
+    wire        beam_x_outside;
+    wire        beam_y_outside;
+
+    assign shifted_x      = product_x[30:12];
+    assign shifted_y      = product_y[30:12];
+    assign offset_x       = scale_bundle[6] ? ~({3'b000, shifted_x} + {21'd0, |product_x[11:0]}) + 22'd1
+                                            : {3'b000, shifted_x};
+    assign offset_y       = scale_bundle[5] ? ~({3'b000, shifted_y} + {21'd0, |product_y[11:0]}) + 22'd1
+                                            : {3'b000, shifted_y};
+    assign beam_x         = {6'd0, az_centre} + offset_x;
+    assign beam_y         = {6'd0, el_centre} + offset_y;
+    assign beam_x_outside = beam_x[21] | (beam_x[20:8] > 13'd14);
+    assign beam_y_outside = beam_y[21] | (beam_y[20:8] > 13'd14);
+
+    wire        beam_clk;
+    reg  [3:0]  beam_a;
+    reg  [3:0]  beam_e;
+    reg  [7:0]  weight_a;
+    reg  [7:0]  weight_e;
+    reg  [11:0] beam_range_index;
+    reg  [10:0] pair_high;
+    reg         beam_inside;
+    reg  [3:0]  beam_sideband;
+
+    mpr_clock_gate u_beam_gate (
+        .clk         (clk),
+        .enable      (stage_valid[8]),
+        .test_enable (scan_en),
+        .gated_clk   (beam_clk)
+    );
+
+    // The range index never exceeds 3547 (root of 3 * 2^38 over 256), so both
+    // pair indices fit 11 bits.
+    always @(posedge beam_clk) begin
+        beam_a           <= beam_x[11:8];
+        beam_e           <= beam_y[11:8];
+        weight_a         <= beam_x[7:0];
+        weight_e         <= beam_y[7:0];
+        beam_range_index <= scale_range_index;
+        pair_high        <= scale_range_index[11:1] + {10'd0, scale_range_index[0]};
+        beam_inside      <= ~(scale_bundle[4] | scale_range_outside | beam_x_outside | beam_y_outside);
+        beam_sideband    <= scale_bundle[3:0];
+    end
+
+    // ------------------------------------------------------------------------
+    // Edge 10: high-water pair, lateness and map outputs
+    // ------------------------------------------------------------------------
+
+    reg  [10:0] high_water0;
+    reg  [10:0] high_water1;
+    wire [10:0] high_water_base;
+    wire [10:0] high_water_next;
+    wire [10:0] pair_low;
+    wire        late;
+    wire        beam_plane;
+    wire        beam_frame_first;
+
+    assign pair_low         = beam_range_index[11:1];
+    assign beam_plane       = beam_sideband[3];
+    assign beam_frame_first = beam_sideband[1];
+    assign high_water_base  = beam_frame_first ? 11'd0 : (beam_plane ? high_water1 : high_water0);
+    assign high_water_next  = (beam_inside && (pair_high > high_water_base)) ? pair_high : high_water_base;
+    assign late             = beam_inside & (({1'b0, pair_low} + 12'd5) < {1'b0, high_water_next});
+
+    wire map_clk;
+
+    mpr_clock_gate u_map_gate (
+        .clk         (clk),
+        .enable      (stage_valid[9]),
+        .test_enable (scan_en),
+        .gated_clk   (map_clk)
+    );
+
+    always @(posedge map_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            high_water0 <= 11'd0;
+            high_water1 <= 11'd0;
+        end else if (beam_plane) begin
+            high_water1 <= high_water_next;
+        end else begin
+            high_water0 <= high_water_next;
+        end
+    end
+
+    reg        map_plane_q;
+    reg [3:0]  map_a_q;
+    reg [3:0]  map_e_q;
+    reg [11:0] map_r_q;
+    reg [7:0]  map_wa_q;
+    reg [7:0]  map_we_q;
+    reg [7:0]  map_wr_q;
+    reg [18:0] map_need_q;
+    reg [10:0] map_h_q;
+    reg        map_no_read_q;
+    reg        map_late_q;
+    reg        map_line_last_q;
+    reg        map_frame_first_q;
+    reg        map_frame_last_q;
+
+    // Outside pixels leave with zero indices, weights and need
+    always @(posedge map_clk) begin
+        map_plane_q       <= beam_plane;
+        map_a_q           <= beam_inside ? beam_a : 4'd0;
+        map_e_q           <= beam_inside ? beam_e : 4'd0;
+        map_r_q           <= beam_inside ? beam_range_index : 12'd0;
+        map_wa_q          <= beam_inside ? weight_a : 8'd0;
+        map_we_q          <= beam_inside ? weight_e : 8'd0;
+        map_wr_q          <= beam_inside ? range_weight : 8'd0;
+        map_need_q        <= beam_inside ? {pair_high, beam_e + 4'd1, beam_a + 4'd1} : 19'd0;
+        map_h_q           <= high_water_next;
+        map_no_read_q     <= ~beam_inside | late;
+        map_late_q        <= late;
+        map_line_last_q   <= beam_sideband[2];
+        map_frame_first_q <= beam_frame_first;
+        map_frame_last_q  <= beam_sideband[0];
+    end
+
+    assign map_valid       = valid[LATENCY];
+    assign map_plane       = map_plane_q;
+    assign map_a           = map_a_q;
+    assign map_e           = map_e_q;
+    assign map_r           = map_r_q;
+    assign map_wa          = map_wa_q;
+    assign map_we          = map_we_q;
+    assign map_wr          = map_wr_q;
+    assign map_need        = {1'b0, map_need_q};
+    assign map_h           = map_h_q;
+    assign map_no_read     = map_no_read_q;
+    assign map_late        = map_late_q;
+    assign map_line_last   = map_line_last_q;
+    assign map_frame_first = map_frame_first_q;
+    assign map_frame_last  = map_frame_last_q;
+    assign current_h0      = high_water0;
+    assign current_h1      = high_water1;
+
+endmodule

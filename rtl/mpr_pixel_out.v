@@ -1,0 +1,118 @@
+// ============================================================================
+// mpr_pixel_out.v
+// Output FIFO and AXI4-Stream register for one plane
+// ============================================================================
+
+module mpr_pixel_out #(
+    parameter PLANE = 0
+) (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        scan_en,
+    input  wire        pixel_valid,
+    input  wire        pixel_plane,
+    input  wire [15:0] pixel_value,
+    input  wire        pixel_line_last,
+    input  wire        pixel_frame_first,
+    output wire        credit_return,
+    output wire        tvalid,
+    input  wire        tready,
+    output wire [15:0] tdata,
+    output wire        tlast,
+    output wire        tuser
+);
+
+    // ------------------------------------------------------------------------
+    // FIFO control
+    // ------------------------------------------------------------------------
+
+    reg  [4:0] count;
+    reg  [3:0] write_slot;
+    reg  [3:0] read_slot;
+    reg        tvalid_q;
+    reg        credit_q;
+
+    wire push = pixel_valid & (pixel_plane == PLANE);
+    wire load = (count != 5'd0) & (~tvalid_q | tready);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            count      <= 5'd0;
+            write_slot <= 4'd0;
+            read_slot  <= 4'd0;
+            tvalid_q   <= 1'b0;
+            credit_q   <= 1'b0;
+        end else begin
+            count    <= count + {4'd0, push} - {4'd0, load};
+            tvalid_q <= load | (tvalid_q & ~tready);
+            credit_q <= load;
+            if (push) begin
+                write_slot <= write_slot + 4'd1;
+            end
+            if (load) begin
+                read_slot <= read_slot + 4'd1;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // FIFO entries
+    // ------------------------------------------------------------------------
+
+    wire [16*18-1:0] entries;
+
+    genvar index;
+    generate
+        for (index = 0; index < 16; index = index + 1) begin : g_entry
+            reg  [17:0] data;
+            wire        entry_clk;
+
+            mpr_clock_gate u_entry_gate (
+                .clk         (clk),
+                .enable      (push & (write_slot == index)),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                data <= {pixel_frame_first, pixel_line_last, pixel_value};
+            end
+
+            assign entries[18*index +: 18] = data;
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
+    // Stream register
+    // ------------------------------------------------------------------------
+
+    reg  [17:0] stream_q;
+    wire        stream_clk;
+
+    mpr_clock_gate u_stream_gate (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (scan_en),
+        .gated_clk   (stream_clk)
+    );
+
+    always @(posedge stream_clk) begin
+        stream_q <= entries[18*read_slot +: 18];
+    end
+
+    assign tvalid        = tvalid_q;
+    assign tdata         = stream_q[15:0];
+    assign tlast         = stream_q[16];
+    assign tuser         = stream_q[17];
+    assign credit_return = credit_q;
+
+    // ------------------------------------------------------------------------
+    // Assertions
+    // ------------------------------------------------------------------------
+
+    fifo_no_overflow: assert property (
+        @(posedge clk) disable iff (!rst_n)
+        !(push && !load && (count == 5'd16))
+    );
+
+endmodule
