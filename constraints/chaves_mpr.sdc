@@ -1,0 +1,201 @@
+# ============================================================================
+# chaves_mpr.sdc
+# Timing constraints for functional and scan shift modes
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# MODE is func (the default), shift, or flow. The layout flow reads the flow
+# mode: func timing with scan_en and test_mode left free, so that placement
+# and repair build the scan enable and reset trees and see the shift paths.
+if {[info exists ::MODE]} {
+    set mode $::MODE
+} elseif {[info exists ::env(MODE)]} {
+    set mode $::env(MODE)
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+} else {
+    set mode func
+}
+if {$mode ni {func shift flow}} {
+    error "chaves_mpr.sdc: unknown MODE '$mode'"
+}
+
+# ----------------------------------------------------------------------------
+# Mode values
+# ----------------------------------------------------------------------------
+
+if {$mode eq "shift"} {
+    set clk_period        40.0
+    set reg_clk_period    40.0
+    set clk_setup_margin  1.2
+    set reg_setup_margin  1.2
+} else {
+    set clk_period        8.51
+    set reg_clk_period    20.0
+    set clk_setup_margin  0.256
+    set reg_setup_margin  0.6
+}
+set hold_margin           0.05
+
+# Outside budgets in ns (every -min delay is 0)
+set beam_budget           3.8
+set pixel_budget          3.4
+set reg_port_budget       11.0
+set shift_budget          16.0
+
+# Outside shift the scan ports take the same share of their clock period as
+# the tester budget in shift (16 of 40 ns), so that no endpoint is left open
+set scan_share            0.4
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+create_clock -name clk     -period $clk_period     [get_ports clk]
+create_clock -name reg_clk -period $reg_clk_period [get_ports reg_clk]
+
+set_clock_uncertainty -setup $clk_setup_margin [get_clocks clk]
+set_clock_uncertainty -setup $reg_setup_margin [get_clocks reg_clk]
+set_clock_uncertainty -hold  $hold_margin      [get_clocks {clk reg_clk}]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ----------------------------------------------------------------------------
+# Test controls
+# ----------------------------------------------------------------------------
+
+if {$mode eq "func"} {
+    # Functional mode: scan multiplexers and clock gate test enables closed
+    set_case_analysis 0 [get_ports scan_en]
+    # Functional mode: resets come through both reset synchronizers
+    set_case_analysis 0 [get_ports test_mode]
+} elseif {$mode eq "shift"} {
+    # Shift mode: every scan flop takes its scan input, every clock gate is open
+    set_case_analysis 1 [get_ports scan_en]
+    # Shift mode: the reset pins drive the flops directly, bypassing the synchronizers
+    set_case_analysis 1 [get_ports test_mode]
+}
+
+# ----------------------------------------------------------------------------
+# Drivers, loads and derates
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.015 [all_outputs]
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ----------------------------------------------------------------------------
+# Port budgets, counted from the mean clock arrival at the registers
+# ----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+set port_outside [at_mean_arrival reg_clk]
+
+set beam_inputs   [get_ports {beam_valid beam_first beam_data*}]
+set beam_outputs  [get_ports beam_ready]
+set pixel_inputs  [get_ports {pix0_tready pix1_tready}]
+set pixel_outputs [get_ports {pix0_tvalid pix0_tdata* pix0_tlast pix0_tuser
+                              pix1_tvalid pix1_tdata* pix1_tlast pix1_tuser}]
+set reg_inputs    [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set reg_outputs   [get_ports {reg_ack reg_rdata*}]
+
+# Seven chains shift on clk, the eighth (bit 7) on reg_clk
+set core_scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]
+                                  scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]
+                                  scan_out[4] scan_out[5] scan_out[6]}]
+set port_scan_inputs  [get_ports {scan_in[7]}]
+set port_scan_outputs [get_ports {scan_out[7]}]
+
+if {$mode eq "shift"} {
+    set beam_budget       $shift_budget
+    set pixel_budget      $shift_budget
+    set reg_port_budget   $shift_budget
+    set core_scan_budget  $shift_budget
+    set port_scan_budget  $shift_budget
+} else {
+    set core_scan_budget  [expr {$scan_share * $clk_period}]
+    set port_scan_budget  [expr {$scan_share * $reg_clk_period}]
+}
+
+# Beam input, from the detector
+set_input_delay  {*}$core_outside -max $beam_budget $beam_inputs
+set_input_delay  {*}$core_outside -min 0.0          $beam_inputs
+set_output_delay {*}$core_outside -max $beam_budget $beam_outputs
+set_output_delay {*}$core_outside -min 0.0          $beam_outputs
+
+# Pixel streams, to the compositor
+set_input_delay  {*}$core_outside -max $pixel_budget $pixel_inputs
+set_input_delay  {*}$core_outside -min 0.0           $pixel_inputs
+set_output_delay {*}$core_outside -max $pixel_budget $pixel_outputs
+set_output_delay {*}$core_outside -min 0.0           $pixel_outputs
+
+# Register port, from the controller across the die
+set_input_delay  {*}$port_outside -max $reg_port_budget $reg_inputs
+set_input_delay  {*}$port_outside -min 0.0              $reg_inputs
+set_output_delay {*}$port_outside -max $reg_port_budget $reg_outputs
+set_output_delay {*}$port_outside -min 0.0              $reg_outputs
+
+# Scan chains
+set_input_delay  {*}$core_outside -max $core_scan_budget $core_scan_inputs
+set_input_delay  {*}$core_outside -min 0.0               $core_scan_inputs
+set_output_delay {*}$core_outside -max $core_scan_budget $core_scan_outputs
+set_output_delay {*}$core_outside -min 0.0               $core_scan_outputs
+set_input_delay  {*}$port_outside -max $port_scan_budget $port_scan_inputs
+set_input_delay  {*}$port_outside -min 0.0               $port_scan_inputs
+set_output_delay {*}$port_outside -max $port_scan_budget $port_scan_outputs
+set_output_delay {*}$port_outside -min 0.0               $port_scan_outputs
+
+# Scan enable and test mode, timed only where no case analysis holds them
+if {$mode eq "flow"} {
+    set test_controls [get_ports {scan_en test_mode}]
+    set_input_delay {*}$core_outside -max $core_scan_budget $test_controls
+    set_input_delay {*}$core_outside -min 0.0               $test_controls
+}
+
+# ----------------------------------------------------------------------------
+# Clock domain crossings
+# ----------------------------------------------------------------------------
+
+# clk and reg_clk are asynchronous. Every crossing lands on a two-flop
+# synchronizer or on held data that a synchronized level qualifies. The
+# bound of the faster period keeps held data ahead of its qualifier.
+set crossing_bound [expr {min($clk_period, $reg_clk_period)}]
+
+# Request level and held address, direction and data reach the core only
+# through the request synchronizer, so their delay is bounded, not timed
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+# The two clocks are asynchronous, so these paths have no hold relation
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+
+# Acknowledge level and read data reach the register port only through the
+# acknowledge synchronizer, so their delay is bounded, not timed
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+# The two clocks are asynchronous, so these paths have no hold relation
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+
+# ----------------------------------------------------------------------------
+# Reset inputs
+# ----------------------------------------------------------------------------
+
+# rst_n is asynchronous to clk. It asserts at once and releases through the
+# reset synchronizer (under test_mode straight to every core flop), so it is
+# bounded by one clk period.
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+# The release is synchronized, so rst_n has no hold relation to clk
+set_false_path -hold -from [get_ports rst_n]
+
+# reg_rst_n is asynchronous to reg_clk and is bounded the same way
+set_max_delay $reg_clk_period -ignore_clock_latency -from [get_ports reg_rst_n]
+# The release is synchronized, so reg_rst_n has no hold relation to reg_clk
+set_false_path -hold -from [get_ports reg_rst_n]
