@@ -1,0 +1,38 @@
+# ============================================================================
+# tools.mk
+# Tool commands and thread counts for the Makefile
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Thread counts
+# ----------------------------------------------------------------------------
+
+SYNTH_THREADS := 4
+PNR_THREADS   := 4
+EQUIV_THREADS := 4
+SIGNOFF_THREADS := 4
+
+# ----------------------------------------------------------------------------
+# Commands
+# ----------------------------------------------------------------------------
+
+# Synthesis, driven by its own script
+SYNTH_RUN     := gatesyn tools/synth.tcl
+
+# Layout steps; each flow script is one session
+PNR_RUN       := laypnr -threads $(PNR_THREADS) -no_splash -exit
+
+# Equivalence of a netlist or layout database against the RTL
+EQUIV_RUN     := bash tools/equivalence.sh
+
+# Four-state simulator
+SIM_RUN       := poppy
+
+# ----------------------------------------------------------------------------
+# Versions
+# ----------------------------------------------------------------------------
+
+# Folded into the content stamps, so that a new tool release reruns its steps
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null | head -n 1)
+PNR_VERSION   := $(shell laypnr --version 2>/dev/null | head -n 1)
+EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null | head -n 1)
