@@ -1,0 +1,103 @@
+# ============================================================================
+# config.tcl
+# Layout settings of chaves_mpr by flow stage
+# ============================================================================
+
+# Environment read by the layout scripts (defaults in brackets):
+#   PDK_ROOT       kit installation                      [required]
+#   FLOW_HOME      OpenROAD flow scripts, for RC values  [required]
+#   PNR_THREADS    threads of every layout step          [4]
+#   PNR_NETLIST    synthesized netlist                   [build/synth/chaves_mpr.v]
+#   PNR_SDC        constraints                           [constraints/chaves_mpr.sdc]
+#   PNR_RESULTS    output folder of the layout steps     [build/pnr]
+
+# ----------------------------------------------------------------------------
+# Paths
+# ----------------------------------------------------------------------------
+set repo_dir    [file dirname [file dirname [file normalize [info script]]]]
+set flow_dir    $repo_dir/flow
+
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+set design      chaves_mpr
+set threads     [setting PNR_THREADS 4]
+set netlist     [file normalize [setting PNR_NETLIST $repo_dir/build/synth/chaves_mpr.v]]
+set sdc_file    [file normalize [setting PNR_SDC $repo_dir/constraints/chaves_mpr.sdc]]
+set results_dir [file normalize [setting PNR_RESULTS $repo_dir/build/pnr]]
+file mkdir $results_dir
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+set kit_dir      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+# Technology and cell LEFs are the flow platform's, which sign-off reads too.
+# The kit's own technology LEF names via rules (viaTop1Array) that the
+# platform's lacks, so a DEF written with it cannot be read there.
+set tech_lef     $platform_dir/lef/sg13g2_tech.lef
+set cell_lef     $platform_dir/lef/sg13g2_stdcell.lef
+set sram_cell    RM_IHPSG13_2P_512x16_c2_bm_bist
+set sram_lef     $kit_dir/sg13g2_sram/lef/$sram_cell.lef
+set slow_libs    [list \
+    $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $kit_dir/sg13g2_sram/lib/${sram_cell}_slow_1p08V_125C.lib]
+set rc_script    $platform_dir/setRC.tcl
+
+set site         CoreSite
+set tie_low      {sg13g2_tielo L_LO}
+set dont_use     {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Die is 4:1, sized so that cells (with scan flops) and macros fill 52% of the core
+set utilisation   0.52
+set die_aspect    4.0
+set core_margin   10.0
+
+# SRAM block at the west end, two rows of four facing across the channel
+set channel       180.0
+set pin_gap       120.0
+set macro_spacing 20.0
+set macro_halo    10.0
+set lower_orient  MX
+set upper_orient  R0
+
+# Track pitches that match the cell grid (x y) on Metal1 to Metal5
+set track_pitch   {0.48 0.42}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+set pin_hor_layer   Metal3
+set pin_ver_layer   Metal2
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+# A Metal5 pitch under 45 um puts a power strap over the 47 um of each macro
+# edge where VDD! alone comes up
+set rail_width      0.44
+set metal5_width    1.80
+set metal5_pitch    37.80
+set metal5_offset   4.00
+set topmetal1_width 2.20
+set topmetal1_pitch 75.60
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density   0.60
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Metal1 carries the rails and cell pins, so signal routing starts on Metal2
+set min_route_layer Metal2
+set max_route_layer Metal5
