@@ -1,0 +1,150 @@
+# ============================================================================
+# Makefile
+# Build and check targets of the chaves_mpr block
+# ============================================================================
+
+include tools/tools.mk
+
+SHELL         := /bin/bash
+.SHELLFLAGS   := -euo pipefail -c
+.DEFAULT_GOAL := place
+.DELETE_ON_ERROR:
+
+TOP           := chaves_mpr
+RTL           := $(sort $(wildcard rtl/*.v))
+SDC           := constraints/$(TOP).sdc
+SIGNOFF       := signoff/$(TOP).toml
+
+SYNTH_DIR     := build/synth
+PNR_DIR       := build/pnr
+EQUIV_DIR     := build/equivalence
+STAMPS        := build/stamps
+
+NETLIST       := $(SYNTH_DIR)/$(TOP).v
+FLOORPLAN_DB  := $(PNR_DIR)/floorplan.odb
+PLACED_DB     := $(PNR_DIR)/placed.odb
+PLACED_DEF    := $(PNR_DIR)/placed.def
+EQUIV_PASS    := $(EQUIV_DIR)/passed
+
+FLOW_SCRIPTS      := $(wildcard flow/*.tcl)
+FLOORPLAN_SCRIPTS := $(filter-out flow/place.tcl flow/check_floorplan.tcl,$(FLOW_SCRIPTS))
+PLACE_SCRIPTS     := $(filter-out flow/floorplan.tcl flow/scan_replace.tcl flow/check_floorplan.tcl,$(FLOW_SCRIPTS))
+
+# The layout scripts read their inputs from the environment. They read the
+# constraints in the flow mode, with scan_en and test_mode left free.
+FLOW_ENV := PNR_THREADS=$(PNR_THREADS) PNR_NETLIST=$(NETLIST) PNR_SDC=$(SDC) \
+            PNR_RESULTS=$(PNR_DIR) MODE=flow
+
+.PHONY: all synth floorplan place equivalence early bench check-floorplan ci clean FORCE
+
+all: place
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# $(call stamp,NAME,FILES,TEXT) renews build/stamps/NAME.sum only when the
+# digest of the files and the text changes, so a step reruns on new content
+# and not on a new date
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(2); echo '$(3)'; } > $(STAMPS)/$(1).new
+	@cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1).sum || mv $(STAMPS)/$(1).new $(STAMPS)/$(1).sum
+	@rm -f $(STAMPS)/$(1).new
+endef
+
+$(STAMPS)/synth.sum: FORCE
+	$(call stamp,synth,$(RTL) $(SDC) tools/synth.tcl,$(SYNTH_VERSION))
+
+$(STAMPS)/floorplan.sum: $(NETLIST) FORCE
+	$(call stamp,floorplan,$(NETLIST) $(SDC) $(FLOORPLAN_SCRIPTS),$(PNR_VERSION))
+
+$(STAMPS)/place.sum: $(FLOORPLAN_DB) FORCE
+	$(call stamp,place,$(FLOORPLAN_DB) $(SDC) $(PLACE_SCRIPTS),$(PNR_VERSION))
+
+$(STAMPS)/equivalence.sum: $(PLACED_DB) FORCE
+	$(call stamp,equivalence,$(PLACED_DB) $(NETLIST) $(RTL) tools/equivalence.sh,$(SYNTH_VERSION) $(PNR_VERSION) $(EQUIV_VERSION))
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+synth: $(NETLIST)
+
+$(NETLIST): $(STAMPS)/synth.sum
+	@mkdir -p $(SYNTH_DIR)
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_DIR=$(SYNTH_DIR) SDC_FILE=$(SDC) \
+	    $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@cat $(SYNTH_DIR)/summary.txt
+
+# ----------------------------------------------------------------------------
+# Floorplan and placement
+# ----------------------------------------------------------------------------
+
+floorplan: $(FLOORPLAN_DB)
+
+$(FLOORPLAN_DB): $(STAMPS)/floorplan.sum
+	@mkdir -p $(PNR_DIR)
+	$(FLOW_ENV) $(PNR_RUN) -log $(PNR_DIR)/floorplan.log flow/floorplan.tcl > /dev/null \
+	    || { tail -n 20 $(PNR_DIR)/floorplan.log; exit 1; }
+
+place: $(PLACED_DB)
+
+$(PLACED_DEF): $(PLACED_DB)
+
+$(PLACED_DB): $(STAMPS)/place.sum
+	$(FLOW_ENV) $(PNR_RUN) -log $(PNR_DIR)/place.log flow/place.tcl > /dev/null \
+	    || { tail -n 20 $(PNR_DIR)/place.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# The placed netlist against the RTL, with the scan enable held low
+equivalence: $(EQUIV_PASS)
+
+$(EQUIV_PASS): $(STAMPS)/equivalence.sum
+	@rm -f $@
+	EQUIV_THREADS=$(EQUIV_THREADS) $(EQUIV_RUN) $(PLACED_DB) $(SYNTH_DIR)/stages $(EQUIV_DIR) $(RTL)
+	@touch $@
+
+# Constraints and taps of the placed layout, in every mode and corner
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF) -j $(SIGNOFF_THREADS) --early $(PLACED_DEF) --out build/signoff_early
+
+bench:
+	signoff run $(SIGNOFF) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_bench
+
+check-floorplan: $(PLACED_DB)
+	$(FLOW_ENV) $(PNR_RUN) -log $(PNR_DIR)/check_floorplan.log flow/check_floorplan.tcl
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# Every check runs even after a failure, and the last line counts them. The
+# layout checks are not retried after a failed placement, since each retry
+# would rebuild the layout; they count as failed instead.
+CI_CHECKS := bench place equivalence early check-floorplan
+
+ci:
+	@passed=0; failed=0; placed=yes; \
+	for check in $(CI_CHECKS); do \
+	    if [ $$check != bench ] && [ $$check != place ] && [ $$placed = no ]; then \
+	        echo "ci: $$check FAILED (no placed layout)"; failed=$$((failed + 1)); continue; \
+	    fi; \
+	    echo "ci: $$check"; \
+	    if $(MAKE) --no-print-directory $$check; then \
+	        echo "ci: $$check passed"; passed=$$((passed + 1)); \
+	    else \
+	        echo "ci: $$check FAILED"; failed=$$((failed + 1)); \
+	        if [ $$check = place ]; then placed=no; fi; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+clean:
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(EQUIV_DIR) $(STAMPS) build/signoff_early build/signoff_bench
+
+FORCE:
