@@ -485,64 +485,86 @@ synchronizers sit behind the wrappers ``mpr_sram_2p``, ``mpr_clock_gate``,
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 52 18
+   :widths: 26 46 14 14
 
    * - Unit
      - Function
      - Planned cells
+     - Synthesized cells
    * - ``mpr_beam_in``
      - Input skid register, framing on ``beam_first``
      - 300
+     - 163
    * - ``mpr_window_writer``
      - Bank select, write address and data, beat counters, anchor compare
      - 600
+     - 382
    * - ``mpr_sram_bank`` (8)
-     - Macro wrapper, port B address register, read capture register,
-       tie-offs
+     - Macro wrapper, port B address register, read capture register, tie-offs
      - 1,200
+     - 616
    * - ``mpr_plane_walker`` (2)
-     - Working geometry registers, pixel and line accumulators, line and
-       frame markers
+     - Working geometry registers, pixel and line accumulators, line and frame markers
      - 1,800
+     - 3,159
+   * - ``mpr_issue_select``
+     - Round-robin issue of the two walkers with queue credits
+     -
+     - 298
    * - ``mpr_inverse_mapper``
-     - Divides for x/z and y/z, ``x*x + y*y + z*z`` and its square root,
-       grid scaling, need, outside and late tests
+     - Divides for x/z and y/z, ``x*x + y*y + z*z`` and its square root, grid scaling, need, outside and late tests
      - 13,000
+     - 14,494
    * - ``mpr_request_queue`` (2)
      - QUEUE_DEPTH entries of 71 bits, head and next-head registers
      - 4,500
+     - 2,546
    * - ``mpr_arbiter``
      - Residency compare, round-robin pick, bank address select, anchors
      - 1,500
+     - 579
    * - ``mpr_gather_crossbar``
      - Three butterfly levels selected by e[0], a[0] and r[0]
      - 700
+     - 1,086
    * - ``mpr_trilinear``
      - Four range, two azimuth and one elevation interpolations
      - 4,700
+     - 5,042
    * - ``mpr_pixel_out`` (2)
      - 16-entry output FIFO, grant credits, stream register
      - 1,000
+     - 1,376
    * - ``mpr_reg_port``, ``mpr_regs``
      - Fabric-side handshake, synchronizers, core register file
      - 1,800
-   * - Total planned
+     - 1,735
+   * - Top-level glue and synchronizers
+     -
+     -
+     - 244
+   * - Total
      -
      - about 31,000
-   * - Placed cells at QUEUE_DEPTH 12
-     - First synthesis
-     - first synthesis: to be recorded
-   * - QUEUE_DEPTH chosen
-     - Value in 8 to 15 nearest to 31,000 placed cells
-     - first synthesis: to be recorded
+     - 31,881
+
+The synthesized column is the first synthesis at QUEUE_DEPTH 8 with the
+hierarchy kept, at the slow corner, before the scan flops are swapped in
+(the swap changes no cell count) and before placement, clock tree and repair.
+The flat synthesis of the flow gives 31,518 cells without buffers and tie
+cells at QUEUE_DEPTH 8, and gave 32,594 at QUEUE_DEPTH 12. Each step of the
+depth moves about 270 cells, so 8, the lowest value accepted, comes nearest to
+31,000 and is the depth of the block. The total stays within 2% of the plan,
+so the planned size stands. The walkers, mapper and crossbar came out larger
+than planned and the queues and arbiter smaller.
 
 The mapper's tangent divider (``mpr_tangent_divider``) and square root
 (``mpr_range_sqrt``) are counted in its figure, and the round-robin issue
 selector (``mpr_issue_select``) with the walkers. A queue entry holds a, e,
 the low four bits of r (all that the bank addresses need), the three weights,
 need, H, the no-read bit and the three markers, 71 bits in all. QUEUE_DEPTH is
-the sizing parameter of the block. It is 12 for the first synthesis and is
-then set between 8 and 15 to bring the placed cells nearest to 31,000. Section
+the sizing parameter of the block. It was 12 for the first synthesis and is
+set to 8, the value between 8 and 15 that brings the cells nearest to 31,000. Section
 6 shows that any value in that range keeps the throughput, so the depth sets
 only how long a plane can wait for residency or for its stream while its
 walker runs ahead.
@@ -629,7 +651,7 @@ can sustain one pixel every two cycles. When both planes request, the issue
 and the grant each alternate between them, so each plane is offered one slot
 every two cycles and fills it. The arbiter then grants in every cycle, and the
 block delivers one pixel per cycle in total, 0.5 pixel per cycle per plane.
-At D = 12 a lone plane reaches at least 12/16 = 0.75 pixel per cycle.
+At D = 8 a lone plane reaches at least 8/16 = 0.5 pixel per cycle.
 
 An output FIFO slot is held from the grant until the stream register takes
 the pixel, about 11 cycles with the stream ready. That is fewer than the 16
@@ -957,7 +979,7 @@ goal of the sign-off limits.
        planes are inside a frame
    * - ``FIGURE lone_plane_pixels_per_cycle_x1000 N``
      - ``lone_rate``
-     - at least 750 (12/16, since the testbench cannot read QUEUE_DEPTH)
+     - at least 500 (8/16, since the testbench cannot read QUEUE_DEPTH)
    * - ``FIGURE residency_to_pixel_cycles N``
      - ``lone_rate``
      - recorded

@@ -4,7 +4,7 @@
 // ============================================================================
 
 module chaves_mpr #(
-    parameter QUEUE_DEPTH = 12
+    parameter QUEUE_DEPTH = 8
 ) (
     input  wire        clk,
     input  wire        rst_n,

@@ -96,8 +96,13 @@ module mpr_pixel_out #(
         .gated_clk   (stream_clk)
     );
 
-    always @(posedge stream_clk) begin
-        stream_q <= entries[18*read_slot +: 18];
+    // Reset so that tlast and tuser are known before the first pixel
+    always @(posedge stream_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stream_q <= 18'd0;
+        end else begin
+            stream_q <= entries[18*read_slot +: 18];
+        end
     end
 
     assign tvalid        = tvalid_q;

@@ -40,8 +40,8 @@ module chaves_mpr_tb;
     localparam int READY_RANDOM    = 2;
     localparam int READY_HOLD      = 3;
 
-    // Lone plane floor: QUEUE_DEPTH / 16 with the planned depth of 12
-    localparam int LONE_RATE_MIN_X1000 = 750;
+    // Lone plane floor: QUEUE_DEPTH / 16 at the chosen depth of 8
+    localparam int LONE_RATE_MIN_X1000 = 500;
 
     // Cycles from the beat that completes a pixel's residency to its tvalid
     localparam int RESIDENCY_LATENCY_MAX = 20;
