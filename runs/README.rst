@@ -1,0 +1,65 @@
+.. ============================================================================
+.. README.rst
+.. Run table of the chaves_mpr layout
+.. ============================================================================
+
+==========
+Run Record
+==========
+
+Every run that decided something is listed below, failed ones too. Each has a
+record of its own in this folder. Slack is the worst at the slow corner in
+``func`` mode with 5% derates and the specification's uncertainties. Hold is
+with ideal clocks until a clock tree exists. Area is the standard-cell area
+from the placed database, macros excluded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 16 9 9 9 10 8 11
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - R1
+     - fd4c130
+     - synthesis, QUEUE_DEPTH 12
+     - -0.931
+     - -135.4
+     - n/a
+     - n/a
+     - n/a
+     - 575,186
+   * - R2
+     - 45cdad0
+     - synthesis, QUEUE_DEPTH 8
+     - -0.732
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 539,791
+   * - R3
+     - 45cdad0
+     - detailed placement
+     - +0.937
+     - 0.000
+     - -0.503
+     - 0
+     - not run
+     - 624,986
+
+The synthesis slack of R1 and R2 is the synthesis tool's own report with ideal
+clocks and wires estimated by fanout, before any repair. The R3 overflow is
+from a global route of the placed DEF with the layer adjustments of the flow.
+
+Records:
+
+* ``r01_r02_synthesis.rst``: first synthesis and the choice of QUEUE_DEPTH.
+* ``r03_placement.rst``: placed timing, the SRAM read paths, the pin gaps and
+  congestion.
