@@ -10,8 +10,8 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from mpr_model import (Block, fixed, PLANE_BASE, ADDR_ID, ADDR_CONTROL, ADDR_STATUS,
-                       ADDR_RANGE, ADDR_AZ_CENTRE, ADDR_EL_CENTRE, ADDR_AZ_SCALE,
+from mpr_model import (Block, Frame, HISTORY_PAIRS, fixed, PLANE_BASE, ADDR_ID, ADDR_CONTROL,
+                       ADDR_STATUS, ADDR_RANGE, ADDR_AZ_CENTRE, ADDR_EL_CENTRE, ADDR_AZ_SCALE,
                        ADDR_EL_SCALE, ORIGIN_X, ORIGIN_Y, ORIGIN_Z, PIXEL_STEP_X, LINE_STEP_X,
                        PIXELS_PER_LINE, LINES_PER_FRAME, LATE_COUNT, FRAME_COUNT,
                        GEOMETRY_MASK)
@@ -41,6 +41,7 @@ OP_WORKLOAD    = 0x0E
 OP_HEADER      = 0x0F
 OP_WATCHDOG    = 0x10
 OP_CHECK_COUNT = 0x11
+OP_CHECK_VALID = 0x12
 
 READY_ALWAYS    = 0
 READY_ALTERNATE = 1
@@ -148,6 +149,10 @@ class Case:
 
     def wait(self, cycles):
         self.command(OP_WAIT, cycles)
+
+    def check_valid(self, plane):
+        """The plane's stream is held off with pixels pending: tvalid must be high."""
+        self.command(OP_CHECK_VALID, plane)
 
     # Output
 
@@ -312,6 +317,14 @@ def case_window():
     case.save(watchdog=100000)
 
 
+def frame_pairs(case, plane):
+    """High-water pair, lowest k0 and late count of the frame the plane would start."""
+    block = case.block
+    frame = Frame(block.programmed[plane], block.centres, block.scales, block.range_samples)
+    inside = [m for m, no_read, line_last, frame_first in frame.pixels if not m.outside]
+    return max(m.k1 for m in inside), min(m.k0 for m in inside), frame.late
+
+
 def case_planes():
     case = Case("planes", 106)
     start(case, 64, u88(14), u88(7))
@@ -327,7 +340,9 @@ def case_planes():
     case.command(OP_WAIT_PIXELS, 600, 0, 40000)
     case.ready(0, READY_HOLD)
     case.wait(hold)
+    case.check_valid(0)
     case.read(ADDR_STATUS, mask=0x300, expected=0x300)
+    case.check_valid(0)
     case.ready(0, READY_ALWAYS)
     bound = hold + 2 * (128 * 64 + case.pending_pixels())
     case.notes.append("completion bound %d cycles" % bound)
@@ -343,12 +358,38 @@ def case_planes():
     case.command(OP_WAIT_PIXELS, start_pixels[0], start_pixels[1] + 600, 40000)
     case.ready(1, READY_HOLD)
     case.wait(hold)
+    case.check_valid(1)
     case.read(ADDR_STATUS, mask=0x300, expected=0x300)
+    case.check_valid(1)
     case.ready(1, READY_ALWAYS)
     case.wait_sent(bound)
     case.sync(bound)
     case.read(ADDR_STATUS)
-    case.save(watchdog=120000)
+
+    # Planes two pairs apart, with the grid centre on beam (0, 0) so that a
+    # line ending on the axis reads the first beams of each pair. The near
+    # plane's lines run from the edge to the axis and dip from pair 13 back to
+    # pair 8, the oldest of the six it may use. The far plane stays at pair 15
+    # behind a slow stream, so the near plane's queue drains while the far
+    # plane still maps. A writer that followed the far plane would overwrite
+    # pair 8 with pair 16 before the near plane reads it.
+    case.write(ADDR_RANGE, 48)
+    case.grid(u88(8), u88(8), az_centre=128, el_centre=128)
+    for near, far in ((0, 1), (1, 0)):
+        case.geometry(near, (19.5, 0, 16.5), (-19.5 / 63, 0, 0), (0, 0.03, 0), 64, 32)
+        case.geometry(far, (0, 0, 29.5), (0, 3.0 / 63, 0), (0, 0, 0), 64, 32)
+        enable(case, 3, 3)
+        high, low, late = frame_pairs(case, near)
+        assert late == 0 and high - low == HISTORY_PAIRS
+        assert frame_pairs(case, far)[0] == high + 2
+        case.ready(near, READY_ALWAYS)
+        case.ready(far, READY_RANDOM, 40)
+        case.send(case.volume_beats())
+        case.sync()
+    case.read(PLANE_BASE[0] + LATE_COUNT)
+    case.read(PLANE_BASE[1] + LATE_COUNT)
+    case.read(ADDR_STATUS)
+    case.save(watchdog=160000)
 
 
 def case_core_reset():
@@ -370,6 +411,7 @@ def case_core_reset():
     case.command(OP_WAIT_PIXELS, start_pixels[0] + 1500, start_pixels[1] + 1500, 20000)
     case.ready(1, READY_HOLD)
     case.wait(40)
+    case.check_valid(1)
     case.block.core_reset()
     case.command(OP_CORE_RESET, 6, len(case.block.stream[0]), len(case.block.stream[1]))
     case.read(ADDR_RANGE)
@@ -552,6 +594,7 @@ def case_lone_rate():
     case.ready(0, READY_HOLD)
     case.send(case.volume_beats(), wait=False, taken_before_return=1100)
     case.wait(200)
+    case.check_valid(0)
     case.ready(0, READY_ALWAYS)
     case.command(OP_LONE_RATE, 64, len(case.block.stream[0]), 20000)
     case.wait_sent(20000)

@@ -34,6 +34,7 @@ module chaves_mpr_tb;
     localparam int OP_HEADER       = 'h0F;
     localparam int OP_WATCHDOG     = 'h10;
     localparam int OP_CHECK_COUNT  = 'h11;
+    localparam int OP_CHECK_VALID  = 'h12;
 
     localparam int READY_ALWAYS    = 0;
     localparam int READY_ALTERNATE = 1;
@@ -606,6 +607,19 @@ module chaves_mpr_tb;
                     if (!pix0_tvalid || latency > RESIDENCY_LATENCY_MAX) begin
                         fail($sformatf("pixel %0d cycles after the beat that completed its residency",
                                        latency));
+                    end
+                end
+
+                // A held-off stream with pixels pending must present one without tready
+                OP_CHECK_VALID: begin
+                    logic ready_seen;
+                    #1;
+                    ready_seen = (a == 0) ? pix0_tready : pix1_tready;
+                    if (ready_seen) begin
+                        fail($sformatf("plane %0d tready high where the case holds it low", a));
+                    end else if (!stream_valid[a]) begin
+                        fail($sformatf("plane %0d tvalid low while held off with pixels pending (%0d of %0d sent)",
+                                       a, pixel_index[a], pixel_total[a]));
                     end
                 end
 
