@@ -54,8 +54,10 @@ EOF
         ;;
 esac
 
-# The scan outputs are not in the RTL's function, so they come off the copy
-# of the netlist and off the reference alike
+# Once the chains are stitched, each scan output carries the last flop of
+# its chain where the RTL ties it low. The scan outputs therefore come off
+# the copy of the netlist and off the reference alike, and the job holds
+# scan_en at 0, which closes every scan multiplexer.
 python3 - "$work/in/candidate.v" "$work/in/net.v" "$top" <<'EOF'
 import re
 import sys

@@ -36,3 +36,18 @@ SIM_RUN       := poppy
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null | head -n 1)
 PNR_VERSION   := $(shell laypnr --version 2>/dev/null | head -n 1)
 EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null | head -n 1)
+
+# ----------------------------------------------------------------------------
+# Project checks
+# ----------------------------------------------------------------------------
+
+CHECK_THREADS  := 2
+
+# Layout database sessions of the checks
+CHECK_PNR_RUN  := laypnr -threads $(CHECK_THREADS) -no_splash -exit
+
+# Cell models from Liberty, for netlist simulation
+CELL_MODEL_RUN := yosys -q
+
+# Two-state netlist simulation with activity recording
+VERILATE_RUN   := verilator
