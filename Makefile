@@ -7,7 +7,7 @@ include tools/tools.mk
 
 SHELL         := /bin/bash
 .SHELLFLAGS   := -euo pipefail -c
-.DEFAULT_GOAL := place
+.DEFAULT_GOAL := finish
 .DELETE_ON_ERROR:
 
 TOP           := chaves_mpr
@@ -25,19 +25,27 @@ FLOORPLAN_DB  := $(PNR_DIR)/floorplan.odb
 PLACED_DB     := $(PNR_DIR)/placed.odb
 PLACED_DEF    := $(PNR_DIR)/placed.def
 EQUIV_PASS    := $(EQUIV_DIR)/passed
+CTS_DB        := $(PNR_DIR)/cts.odb
+ROUTED_DB     := $(PNR_DIR)/route.odb
+FINAL_DB      := $(PNR_DIR)/final.odb
+FINAL_DEF     := $(PNR_DIR)/final.def
+FINAL_GDS     := $(PNR_DIR)/final.gds
 
 FLOW_SCRIPTS      := $(wildcard flow/*.tcl)
 FLOORPLAN_SCRIPTS := $(filter-out flow/place.tcl flow/check_floorplan.tcl,$(FLOW_SCRIPTS))
 PLACE_SCRIPTS     := $(filter-out flow/floorplan.tcl flow/scan_replace.tcl flow/check_floorplan.tcl,$(FLOW_SCRIPTS))
+CTS_SCRIPTS       := flow/config.tcl flow/stage_report.tcl flow/cts.tcl
+ROUTE_SCRIPTS     := flow/config.tcl flow/stage_report.tcl flow/route.tcl
+FINISH_SCRIPTS    := flow/config.tcl flow/stage_report.tcl flow/finish.tcl flow/stream_gds.py
 
 # The layout scripts read their inputs from the environment. They read the
 # constraints in the flow mode, with scan_en and test_mode left free.
 FLOW_ENV := PNR_THREADS=$(PNR_THREADS) PNR_NETLIST=$(NETLIST) PNR_SDC=$(SDC) \
             PNR_RESULTS=$(PNR_DIR) MODE=flow
 
-.PHONY: all synth floorplan place equivalence early bench check-floorplan ci clean FORCE
+.PHONY: all synth floorplan place cts route finish equivalence early bench check-floorplan ci clean FORCE
 
-all: place
+all: finish
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -61,6 +69,15 @@ $(STAMPS)/floorplan.sum: $(NETLIST) FORCE
 
 $(STAMPS)/place.sum: $(FLOORPLAN_DB) FORCE
 	$(call stamp,place,$(FLOORPLAN_DB) $(SDC) $(PLACE_SCRIPTS),$(PNR_VERSION))
+
+$(STAMPS)/cts.sum: $(PLACED_DB) FORCE
+	$(call stamp,cts,$(PLACED_DB) $(SDC) $(CTS_SCRIPTS),$(PNR_VERSION))
+
+$(STAMPS)/route.sum: $(CTS_DB) FORCE
+	$(call stamp,route,$(CTS_DB) $(SDC) $(ROUTE_SCRIPTS),$(PNR_VERSION))
+
+$(STAMPS)/finish.sum: $(ROUTED_DB) FORCE
+	$(call stamp,finish,$(ROUTED_DB) $(SDC) $(FINISH_SCRIPTS),$(PNR_VERSION))
 
 $(STAMPS)/equivalence.sum: $(PLACED_DB) FORCE
 	$(call stamp,equivalence,$(PLACED_DB) $(NETLIST) $(RTL) tools/equivalence.sh,$(SYNTH_VERSION) $(PNR_VERSION) $(EQUIV_VERSION))
@@ -97,6 +114,34 @@ $(PLACED_DB): $(STAMPS)/place.sum
 	    || { tail -n 20 $(PNR_DIR)/place.log; exit 1; }
 
 # ----------------------------------------------------------------------------
+# Clock trees, routing and the finished layout
+# ----------------------------------------------------------------------------
+
+cts: $(CTS_DB)
+
+$(CTS_DB): $(STAMPS)/cts.sum
+	$(FLOW_ENV) $(PNR_RUN) -log $(PNR_DIR)/cts.log flow/cts.tcl > /dev/null \
+	    || { tail -n 20 $(PNR_DIR)/cts.log; exit 1; }
+	@cat $(PNR_DIR)/cts_summary.txt
+
+route: $(ROUTED_DB)
+
+$(ROUTED_DB): $(STAMPS)/route.sum
+	$(FLOW_ENV) $(PNR_RUN) -log $(PNR_DIR)/route.log flow/route.tcl > /dev/null \
+	    || { tail -n 20 $(PNR_DIR)/route.log; exit 1; }
+	@cat $(PNR_DIR)/route_summary.txt
+
+# The database, DEF and GDS come from one run
+finish: $(FINAL_GDS)
+
+$(FINAL_DB) $(FINAL_DEF): $(FINAL_GDS)
+
+$(FINAL_GDS): $(STAMPS)/finish.sum
+	$(FLOW_ENV) $(PNR_RUN) -log $(PNR_DIR)/finish.log flow/finish.tcl > /dev/null \
+	    || { tail -n 20 $(PNR_DIR)/finish.log; exit 1; }
+	@cat $(PNR_DIR)/finish_summary.txt
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
@@ -119,13 +164,27 @@ check-floorplan: $(PLACED_DB)
 	$(FLOW_ENV) $(PNR_RUN) -log $(PNR_DIR)/check_floorplan.log flow/check_floorplan.tcl
 
 # ----------------------------------------------------------------------------
+# Scan flush
+# ----------------------------------------------------------------------------
+
+SCAN_FLUSH_DIR := build/scan_flush
+SCAN_THREADS   := 2
+
+.PHONY: scan-flush
+
+# Every chain of the placed netlist shifts its pattern back after its length
+scan-flush: $(PLACED_DB)
+	SIM_RUN='$(SIM_RUN)' PNR_RUN='$(PNR_RUN)' SIM_THREADS=$(SCAN_THREADS) bash tools/scan_flush.sh \
+	    $(PLACED_DB) $(PNR_DIR)/scan_chains.txt $(SCAN_FLUSH_DIR)
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
 # Every check runs even after a failure, and the last line counts them. The
 # layout checks are not retried after a failed placement, since each retry
 # would rebuild the layout; they count as failed instead.
-CI_CHECKS := bench place equivalence early check-floorplan
+CI_CHECKS := bench place equivalence scan-flush early check-floorplan
 
 ci:
 	@passed=0; failed=0; placed=yes; \

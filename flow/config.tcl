@@ -101,3 +101,58 @@ set place_density   0.60
 # Metal1 carries the rails and cell pins, so signal routing starts on Metal2
 set min_route_layer Metal2
 set max_route_layer Metal5
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+# The clock tree and the stages after it repair setup and hold at both corners
+set fast_libs    [list \
+    $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $kit_dir/sg13g2_sram/lib/${sram_cell}_fast_1p32V_m55C.lib]
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Liberty's fanout limit of 8 binds the clock nets too
+set cts_cluster_size 8
+set cts_max_skew     0.15
+set clock_root_cell  sg13g2_buf_4
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+# Hold is repaired to 0.1 ns, about what extraction takes off the estimates.
+# The SRAM hold times reach 0.78 ns at the slow corner.
+set setup_margin    0.10
+set hold_margin     0.10
+set routed_margin   0.05
+
+# ----------------------------------------------------------------------------
+# Global and detailed routing
+# ----------------------------------------------------------------------------
+# Metal2 is kept light, because crowding it slows detailed routing most
+set layer_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+set antenna_cell     sg13g2_antennanp
+set antenna_margin   10
+set route_iterations 64
+
+# Detailed routing runs on a fixed thread count, so that its result does not
+# change with the machine
+set route_threads    6
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+# The slow corner reads wire capacitance 12% over nominal and the fast one 12% under
+set extraction_rules $platform_dir/IHP_rcx_patterns.rules
+set rc_scale         {slow 1.12 fast 0.88}
+
+# ----------------------------------------------------------------------------
+# Fill and stream
+# ----------------------------------------------------------------------------
+# Plain fill cells only: the decap cells break Metal1 spacing (M1.b) at their edges
+set fill_cells      {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set klayout_tech    $platform_dir/sg13g2.lyt
+set layer_map       $platform_dir/sg13g2.map
+set cell_gds        $kit_dir/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+set sram_gds        $kit_dir/sg13g2_sram/gds/$sram_cell.gds

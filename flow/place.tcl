@@ -36,12 +36,22 @@ proc elapsed {step} {
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-# Every tie load, the scan data pins included, gets a tie cell of its own
+# Every tie load gets a tie cell of its own
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 
 global_placement -timing_driven -density $place_density
 elapsed global_placement
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+# Stitched before repair and detailed placement, so that both see the chains
+source $flow_dir/scan_stitch.tcl
+foreach line $chain_summary {
+    note $line
+}
+elapsed scan_stitch
 
 estimate_parasitics -placement
 repair_design
@@ -123,6 +133,43 @@ foreach region [$block getRegions] {
             [expr {$box_area / $dbu / $dbu}] [expr {100.0 * $cell_area / $box_area}]]
     }
 }
+
+# ----------------------------------------------------------------------------
+# Scan enable tree
+# ----------------------------------------------------------------------------
+# Fanout of every net from the scan_en port through buffers and inverters
+set tree_nets [list [[$block findBTerm scan_en] getNet]]
+set enables   0
+set buffers   0
+set inverters 0
+set levels    0
+set widest    0
+while {[llength $tree_nets] > 0} {
+    incr levels
+    set next_nets {}
+    foreach net $tree_nets {
+        set fanout 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            incr fanout
+            set cell [[[$iterm getInst] getMaster] getName]
+            if {[string match sg13g2_buf_* $cell]} {
+                incr buffers
+            } elseif {[string match sg13g2_inv_* $cell]} {
+                incr inverters
+            } else {
+                incr enables
+                continue
+            }
+            lappend next_nets [[[$iterm getInst] getFirstOutput] getNet]
+        }
+        set widest [expr {max($widest, $fanout)}]
+    }
+    set tree_nets $next_nets
+}
+note "scan_en tree: $enables pins, $buffers buffers, $inverters inverters, $levels levels, widest fanout $widest"
 
 set core [$block getCoreArea]
 set placed_area 0.0

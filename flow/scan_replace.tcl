@@ -4,8 +4,9 @@
 # ============================================================================
 
 # The scan twin of flop sg13g2_NAME is sg13g2_sNAME, with SCE and SCD added.
-# Scan data stays tied low until the chains are stitched by location after
-# global placement.
+# Scan data pins stay open until scan_stitch.tcl chains them by location
+# after global placement. A tie on each would take room beside every flop
+# during global placement and leave holes once removed.
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -14,12 +15,6 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 if {$scan_enable eq "NULL"} {
     error "scan_replace: port scan_en drives no net"
 }
-
-# Tie for scan data
-lassign $tie_low tie_cell tie_pin
-set scan_data [odb::dbNet_create $block scan_data_low]
-set tie [odb::dbInst_create $block [$db findMaster $tie_cell] scan_data_tie]
-[$tie findITerm $tie_pin] connect $scan_data
 
 # Swap
 set swapped 0
@@ -59,7 +54,6 @@ foreach inst [$block getInsts] {
         [$inst findITerm $pin] connect $net
     }
     [$inst findITerm SCE] connect $scan_enable
-    [$inst findITerm SCD] connect $scan_data
     $inst setDoNotTouch $dont_touch
 
     dict incr kinds "$name -> [$scan_master getName]"

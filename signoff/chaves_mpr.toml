@@ -26,6 +26,25 @@ sdc  = ["constraints/chaves_mpr.sdc"]
 vars = { MODE = "shift" }
 
 # ----------------------------------------------------------------------------
+# Scan port budgets outside shift
+# ----------------------------------------------------------------------------
+
+# The chains reach the scan ports in every mode, so functional mode gives them
+# the same 40% share of their own clock as the tester gets in shift mode
+[[timing.port]]
+name      = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_in[4]", "scan_in[5]", "scan_in[6]",
+             "scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]", "scan_out[4]", "scan_out[5]", "scan_out[6]"]
+modes     = ["func"]
+input_ns  = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+
+[[timing.port]]
+name      = ["scan_in[7]", "scan_out[7]"]
+modes     = ["func"]
+input_ns  = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+# ----------------------------------------------------------------------------
 # Macros and inserted test logic
 # ----------------------------------------------------------------------------
 

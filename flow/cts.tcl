@@ -1,0 +1,296 @@
+# ============================================================================
+# cts.tcl
+# Clock trees, bank branches and timing repair at both corners
+# ============================================================================
+
+source [file join [file dirname [info script]] config.tcl]
+source $flow_dir/stage_report.tcl
+set_thread_count $threads
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+read_corners
+read_db $results_dir/placed.odb
+
+set ::MODE flow
+read_sdc $sdc_file
+source $rc_script
+set_dont_use $dont_use
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+open_summary cts
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Every switching port needs a buffer of its own between the pin and the
+# logic. A buffer that stands in a pin gap joins that gap's fence, or the
+# legalizer would push it out of the gap.
+set earlier [dict create]
+foreach inst [$block getInsts] {
+    dict set earlier [$inst getName] 1
+}
+buffer_ports
+
+foreach inst [$block getInsts] {
+    if {[dict exists $earlier [$inst getName]]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                $region addInst $inst
+            }
+        }
+    }
+}
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Macro clock pins
+# ----------------------------------------------------------------------------
+# The tree builder hangs the macros on leaves of their own, far from their
+# registers. Their clock pins are taken off the tree here and hung again
+# below, beside the bank's clock gates.
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+        foreach name {A_CLK B_CLK} {
+            [$inst findITerm $name] disconnect
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+elapsed clock_tree_synthesis
+
+# ----------------------------------------------------------------------------
+# Bank branches
+# ----------------------------------------------------------------------------
+# Each bank's read and write clock gates join its capture gate's leaf, and both
+# macro clock pins are hung there too. The macro then shares one leaf with the
+# gates of the registers that it reads from and writes to, and is clocked one
+# gate and its small tree ahead of them. Plain registers make room on a full
+# leaf by moving to a sibling leaf, and where none has room, or another bank
+# holds the leaf, the bank gets a new sibling leaf.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return "NULL"
+}
+
+proc sinks_of {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+# A plain register can leave a leaf for a sibling; clock gates and macros stay
+proc movable {iterm} {
+    set inst [$iterm getInst]
+    expr {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]
+          && ![string match *_gate.u_gate [$inst getName]]}
+}
+
+set emptied {}
+foreach inst $macros {
+    set macro [$inst getName]
+    set bank_prefix [string range $macro 0 [expr {[string first .u_sram $macro] - 1}]]
+    regexp {(\d+)} $macro -> bank
+
+    set group {}
+    foreach name {u_capture_gate.u_gate u_read_gate.u_gate u_write_gate.u_gate} {
+        lappend group [[$block findInst $bank_prefix.$name] findITerm CLK]
+    }
+    set leaf_net [[lindex $group 0] getNet]
+    set leaf [driver_of $leaf_net]
+    set parent_net [[$leaf findITerm A] getNet]
+    foreach iterm $group {
+        lappend emptied [$iterm getNet]
+        $iterm disconnect
+    }
+    lappend group [$inst findITerm A_CLK] [$inst findITerm B_CLK]
+    set room [expr {$cts_cluster_size - [llength $group]}]
+
+    foreach sink [sinks_of $leaf_net] {
+        if {[llength [sinks_of $leaf_net]] <= $room} {
+            break
+        }
+        if {![movable $sink]} {
+            continue
+        }
+        foreach sibling [sinks_of $parent_net] {
+            set sibling_net [[[$sibling getInst] findITerm X] getNet]
+            if {$sibling_net ne $leaf_net && [llength [sinks_of $sibling_net]] < $cts_cluster_size} {
+                $sink disconnect
+                $sink connect $sibling_net
+                break
+            }
+        }
+    }
+
+    # Another bank's group can hold the leaf: this one then gets a sibling leaf
+    if {[llength [sinks_of $leaf_net]] > $room} {
+        if {[llength [sinks_of $parent_net]] >= $cts_cluster_size} {
+            error "cts: no leaf near bank $bank has room for its macro and clock gates"
+        }
+        set leaf [odb::dbInst_create $block [$leaf getMaster] bank${bank}_clock_buffer]
+        set leaf_net [odb::dbNet_create $block bank${bank}_clock]
+        $leaf_net setSigType CLOCK
+        [$leaf findITerm A] connect $parent_net
+        [$leaf findITerm X] connect $leaf_net
+        lassign [[$inst findITerm A_CLK] getAvgXY] found x y
+        $leaf setLocation [expr {int($x)}] [expr {int($y)}]
+        $leaf setPlacementStatus PLACED
+    }
+
+    foreach iterm $group {
+        $iterm connect $leaf_net
+    }
+    note [format "bank %d macro and clock gates on %s with %d sinks" $bank \
+        [$leaf getName] [llength [sinks_of $leaf_net]]]
+}
+
+# Leaves that gave up all their sinks go
+foreach net [lsort -unique $emptied] {
+    if {[llength [sinks_of $net]] == 0} {
+        odb::dbInst_destroy [driver_of $net]
+        odb::dbNet_destroy $net
+    }
+}
+
+# A clock of a few registers can be left without a tree, which sign-off fails
+foreach clock_name {clk reg_clk} {
+    set net [$block findNet $clock_name]
+    set buffered 0
+    foreach iterm [$net getITerms] {
+        if {[string match {sg13g2_buf_*} [[[$iterm getInst] getMaster] getName]]} {
+            set buffered 1
+        }
+    }
+    if {!$buffered} {
+        insert_buffer -buffer_cell $clock_root_cell -net [get_nets $clock_name] \
+            -buffer_name ${clock_name}_root_buffer -net_name ${clock_name}_root
+        note "$clock_name had no tree, a root buffer was inserted"
+    }
+}
+
+detailed_placement
+check_placement
+
+# ----------------------------------------------------------------------------
+# Port budgets behind the tree
+# ----------------------------------------------------------------------------
+# The SDC counts port delays from the mean clock arrival at the registers,
+# which only exists once the tree is built
+set ::clock_tree_built 1
+read_sdc $sdc_file
+estimate_parasitics -placement
+note_timing built
+note_clocks built
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+repair_timing -setup -setup_margin $setup_margin
+elapsed repair_setup
+
+repair_timing -hold -hold_margin $hold_margin
+elapsed repair_hold
+
+detailed_placement
+check_placement
+estimate_parasitics -placement
+elapsed detailed_placement
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+write_db $results_dir/cts.odb
+
+note_timing repaired
+note_clocks repaired
+
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 \
+    > $results_dir/cts_timing.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 \
+    >> $results_dir/cts_timing.rpt
+
+# Trunk: the first three levels of each tree with their places
+set trunk [open $results_dir/cts_trunk.rpt w]
+proc walk_tree {channel net level} {
+    if {$level > 3} {
+        return
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {![string match sg13g2_buf* [$master getName]] && ![string match sg13g2_inv* [$master getName]]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        puts $channel [format "%s%-40s %-14s %9.2f %9.2f" [string repeat "  " $level] \
+            [$inst getName] [$master getName] [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                walk_tree $channel [$output getNet] [expr {$level + 1}]
+            }
+        }
+    }
+}
+foreach clock_name {clk reg_clk} {
+    puts $trunk $clock_name
+    walk_tree $trunk [$block findNet $clock_name] 1
+}
+close $trunk
+
+# Bank branches: every macro clock pin and bank clock gate on one leaf
+set banks [open $results_dir/cts_banks.rpt w]
+foreach inst $macros {
+    set macro [$inst getName]
+    set bank_prefix [string range $macro 0 [expr {[string first .u_sram $macro] - 1}]]
+    set leaf_net [[$inst findITerm A_CLK] getNet]
+    set shared [list [[$inst findITerm B_CLK] getNet]]
+    foreach name {u_capture_gate.u_gate u_read_gate.u_gate u_write_gate.u_gate} {
+        lappend shared [[[$block findInst $bank_prefix.$name] findITerm CLK] getNet]
+    }
+    set together [expr {[lsort -unique $shared] eq [list $leaf_net] ? "yes" : "no"}]
+    puts $banks [format "%-36s leaf %-24s sinks %d  macro and gates together: %s" \
+        [string map {\\ ""} $macro] [[driver_of $leaf_net] getName] \
+        [llength [sinks_of $leaf_net]] $together]
+}
+close $banks
+
+set cell_area 0.0
+set buffers 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+    }
+    if {[string match clkbuf* [$inst getName]] || [string match *clock_buffer* [$inst getName]]} {
+        incr buffers
+    }
+}
+note [format "clock buffers %d, cells %d, cell area %.0f um2" $buffers \
+    [llength [$block getInsts]] [expr {$cell_area / $dbu / $dbu}]]
+elapsed done
+close $summary
