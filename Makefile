@@ -178,6 +178,58 @@ scan-flush: $(PLACED_DB)
 	    $(PLACED_DB) $(PNR_DIR)/scan_chains.txt $(SCAN_FLUSH_DIR)
 
 # ----------------------------------------------------------------------------
+# Project checks
+# ----------------------------------------------------------------------------
+
+CHECK_DIR   := build/checks
+KIT_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+TYP_LIBS    := $(KIT_LIB_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+               $(KIT_LIB_DIR)/sg13g2_sram/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_typ_1p20V_25C.lib
+CHECK_ENV   := CHECK_THREADS=$(CHECK_THREADS) CHECK_PNR_RUN='$(CHECK_PNR_RUN)' \
+               CELL_MODEL_RUN='$(CELL_MODEL_RUN)' VERILATE_RUN='$(VERILATE_RUN)' SIM_RUN='$(SIM_RUN)'
+
+# IR folder of a sign-off run, for the grid current check
+GRID_IR_DIR ?= build/signoff/$(TOP)/ir
+
+.PHONY: checks check-gating check-power check-xcheck check-grid-current check-clock-tree
+
+checks: check-gating check-power check-xcheck check-grid-current check-clock-tree
+
+# The synthesized netlist, and the final one once the layout is finished
+check-gating: $(NETLIST)
+	@mkdir -p $(CHECK_DIR)/gating
+	@netlists=$(NETLIST); \
+	if [ -f $(PNR_DIR)/final.odb ]; then \
+	    NETLIST_DB=$(PNR_DIR)/final.odb NETLIST_OUT=$(CHECK_DIR)/gating/final.v \
+	        $(CHECK_PNR_RUN) -log $(CHECK_DIR)/gating/netlist.log checks/write_netlist.tcl > /dev/null; \
+	    netlists="$$netlists $(CHECK_DIR)/gating/final.v"; \
+	fi; \
+	python3 checks/gating.py $(addprefix --liberty ,$(TYP_LIBS)) $$netlists
+
+# The routed layout once it exists, else the placed one
+check-power:
+	$(CHECK_ENV) python3 checks/power.py --pnr-dir $(PNR_DIR) --work $(CHECK_DIR)/power
+
+check-xcheck:
+	$(CHECK_ENV) bash tools/xcheck.sh rtl $(CHECK_DIR)/xcheck
+
+check-grid-current:
+	python3 checks/grid_current.py $(GRID_IR_DIR)
+
+# The finished layout once it exists, else the one with clock trees
+check-clock-tree:
+	@mkdir -p $(CHECK_DIR)/clock_tree
+	@if [ -f $(PNR_DIR)/final.odb ]; then database=$(PNR_DIR)/final.odb; routed=1; \
+	elif [ -f $(PNR_DIR)/cts.odb ]; then database=$(PNR_DIR)/cts.odb; routed=0; \
+	else echo "clock_tree: FAIL, no final.odb or cts.odb in $(PNR_DIR)"; exit 1; fi; \
+	echo "clock_tree: $$database"; \
+	CLOCK_DB=$$database CLOCK_ROUTED=$$routed CLOCK_OUT=$(CHECK_DIR)/clock_tree \
+	    $(CHECK_PNR_RUN) -log $(CHECK_DIR)/clock_tree/clock_tree.log checks/clock_tree.tcl \
+	    > $(CHECK_DIR)/clock_tree/clock_tree.out \
+	    || { tail -n 20 $(CHECK_DIR)/clock_tree/clock_tree.out; echo "clock_tree: FAIL"; exit 1; }; \
+	grep -E '^(corner|slow|typical|fast) |^clock_tree:' $(CHECK_DIR)/clock_tree/clock_tree.out
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 

@@ -876,30 +876,30 @@ sign-off command. They are held by the project's own scripts, listed below.
      - Script
    * - Idle power over full power, typical corner
      - at most 15%
-     - ``flow/check_power_ratio.tcl``, to be written
+     - ``checks/power.py`` (``make check-power``)
    * - One-plane power over full power, typical corner
      - at most 60%
-     - ``flow/check_power_ratio.tcl``, to be written
+     - ``checks/power.py`` (``make check-power``)
    * - Flops behind a clock gate
      - at least 90%
-     - ``flow/check_gating.tcl``, to be written
+     - ``checks/gating.py`` (``make check-gating``)
    * - Static IR drop per rail, fed at the chip's feed points
      - at most 3%
      - sign-off ``ir`` check with the feed points of the Chaves-MPR
        Integration Notes, section 3, to be configured with the grid
    * - Grid current density
      - the technology LEF's DC current limits
-     - ``flow/check_grid_current.tcl``, to be written
+     - ``checks/grid_current.py`` (``make check-grid-current``)
    * - Scan shift through every chain
      - every chain shifts
-     - ``tb/scan_shift_tb.sv``, to be written
+     - ``tests/scan/scan_flush_tb.sv`` (``make scan-flush``)
    * - No control output unknown after reset, four-state simulation
      - none unknown
-     - ``tb/reset_xcheck_tb.sv``, to be written
+     - ``checks/xcheck_tb.sv`` (``make check-xcheck``)
    * - Utilization, keep-outs, pin sides, macro orientation, chains, routing
        layers
      - sections 8 and 9.4
-     - ``flow/check_floorplan.tcl``, to be written
+     - ``flow/check_floorplan.tcl`` (``make check-floorplan``)
 
 10 Verification
 ===============
@@ -914,8 +914,10 @@ The self-checking testbench (``tb/chaves_mpr_tb.sv``) is written from this
 specification by an engineer other than the RTL's author. It drives both
 clocks, both resets, the register port, the beat stream and the two ``tready``
 patterns, and it compares every pixel, ``tlast`` and ``tuser`` with the model.
-It also checks the AXI4-Stream rules and the ports' states in reset. Its ten
-runs must take less than 40 s together, and they are listed below.
+It also checks the AXI4-Stream rules (``tvalid`` held and data stable until
+``tready``, and ``tvalid`` raised without waiting for ``tready``) and the
+ports' states in reset. Its eleven runs must take less than 40 s together,
+and they are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -944,7 +946,9 @@ runs must take less than 40 s together, and they are listed below.
      - O1, L1
    * - ``planes``
      - Planes at different starting depths with 128 and 256 pixels per line,
-       and one stream held off for several thousand cycles in mid-frame
+       one stream held off for several thousand cycles in mid-frame, then
+       two volumes with the planes two range pairs apart while the near
+       plane's lines dip back to its oldest history pair
      - O2, L2
    * - ``core_reset``
      - ``rst_n`` pulsed in mid-volume while beats keep coming, an access in
@@ -962,6 +966,11 @@ runs must take less than 40 s together, and they are listed below.
    * - ``lone_rate``
      - Plane 0 alone with its data resident and its stream ready
      - O2
+   * - ``deep``
+     - R of 1024 with wide lines reaching about 1000 samples, so that the
+       high coordinate and beat-counter bits are exercised and most of each
+       line is late
+     - L1
 
 The runs print the figures below. ``bench_pixels_per_kilocycle`` is also a
 goal of the sign-off limits.
