@@ -229,6 +229,13 @@ check-clock-tree:
 	    || { tail -n 20 $(CHECK_DIR)/clock_tree/clock_tree.out; echo "clock_tree: FAIL"; exit 1; }; \
 	grep -E '^(corner|slow|typical|fast) |^clock_tree:' $(CHECK_DIR)/clock_tree/clock_tree.out
 
+# IR feed points of the sign-off configuration, written again after a change
+# of the floorplan or grid
+.PHONY: feeds
+
+feeds: $(FINAL_DEF)
+	python3 signoff/feeds.py $(FINAL_DEF) signoff/chaves_mpr.feeds.toml
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------

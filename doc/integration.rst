@@ -84,10 +84,12 @@ on ``VSS``, inside the block.
 The block's supply pins are its vertical TopMetal1 straps. The chip's
 horizontal TopMetal2 straps cross them and connect to them with vias at every
 crossing, and these crossings are the feed points of the block's IR analysis.
-Until the grid is fixed, the analysis assumes the chip's TopMetal2 straps at a
-pitch of 75.6 um, so each TopMetal1 strap has a feed point every 75.6 um. This
-pitch is a placeholder, and these notes will give the final one with the
-grid.
+The block's TopMetal1 straps are 2.2 um wide at a pitch of 75.6 um, VDD and
+VSS alternating. The analysis assumes the chip's horizontal TopMetal2 straps
+at a pitch of 100 um, the first 50 um above the die's lower edge, so each
+TopMetal1 strap has a feed point every 100 um. The chip's TopMetal2 grid must
+cross the block at that pitch or finer. ``signoff/feeds.py`` writes these
+feed points from the finished layout (``make feeds``).
 
 The static IR drop limit is 3% of the supply on each rail (36 mV at 1.20 V),
 and the grid must stay within the technology LEF's DC current limits. The 3%

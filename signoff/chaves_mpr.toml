@@ -3,7 +3,7 @@
 # Sign-off configuration of the chaves_mpr block
 # ============================================================================
 
-include = "signoff/chaves_mpr.limits.toml"
+include = ["signoff/chaves_mpr.limits.toml", "signoff/chaves_mpr.feeds.toml"]
 design  = "design.json"
 
 [files]
@@ -103,3 +103,12 @@ reason = "register port inputs are timed on reg_clk and reach clk only through t
 
 [power]
 workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+
+# The extra rules take most of an hour on this die and a release leaves them
+# out above 10,000 cells, so whole runs leave them out too
+[decks]
+extra_rules = false
