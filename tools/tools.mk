@@ -22,6 +22,9 @@ SYNTH_RUN     := gatesyn tools/synth.tcl
 # Layout steps; each flow script is one session
 PNR_RUN       := laypnr -threads $(PNR_THREADS) -no_splash -exit
 
+# Layout commands of the tool's own, which the flow scripts call by proc
+PNR_HOOKS     := tools/layout_hooks.tcl
+
 # Equivalence of a netlist or layout database against the RTL
 EQUIV_RUN     := bash tools/equivalence.sh
 
