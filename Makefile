@@ -31,16 +31,15 @@ FINAL_DB      := $(PNR_DIR)/final.odb
 FINAL_DEF     := $(PNR_DIR)/final.def
 FINAL_GDS     := $(PNR_DIR)/final.gds
 
-FLOW_SCRIPTS      := $(wildcard flow/*.tcl)
-FLOORPLAN_SCRIPTS := $(filter-out flow/place.tcl flow/check_floorplan.tcl,$(FLOW_SCRIPTS))
-PLACE_SCRIPTS     := $(filter-out flow/floorplan.tcl flow/scan_replace.tcl flow/check_floorplan.tcl,$(FLOW_SCRIPTS))
+FLOORPLAN_SCRIPTS := flow/config.tcl flow/floorplan.tcl flow/scan_replace.tcl $(PNR_HOOKS)
+PLACE_SCRIPTS     := flow/config.tcl flow/place.tcl flow/scan_stitch.tcl $(PNR_HOOKS)
 CTS_SCRIPTS       := flow/config.tcl flow/stage_report.tcl flow/cts.tcl
-ROUTE_SCRIPTS     := flow/config.tcl flow/stage_report.tcl flow/route.tcl
+ROUTE_SCRIPTS     := flow/config.tcl flow/stage_report.tcl flow/route.tcl $(PNR_HOOKS)
 FINISH_SCRIPTS    := flow/config.tcl flow/stage_report.tcl flow/finish.tcl flow/stream_gds.py
 
 # The layout scripts read their inputs from the environment. They read the
 # constraints in the flow mode, with scan_en and test_mode left free.
-FLOW_ENV := PNR_THREADS=$(PNR_THREADS) PNR_NETLIST=$(NETLIST) PNR_SDC=$(SDC) \
+FLOW_ENV := PNR_THREADS=$(PNR_THREADS) PNR_NETLIST=$(NETLIST) PNR_SDC=$(SDC) PNR_HOOKS=$(PNR_HOOKS) \
             PNR_RESULTS=$(PNR_DIR) MODE=flow
 
 .PHONY: all synth floorplan place cts route finish equivalence early bench check-floorplan ci clean FORCE

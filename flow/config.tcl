@@ -10,6 +10,7 @@
 #   PNR_NETLIST    synthesized netlist                   [build/synth/chaves_mpr.v]
 #   PNR_SDC        constraints                           [constraints/chaves_mpr.sdc]
 #   PNR_RESULTS    output folder of the layout steps     [build/pnr]
+#   PNR_HOOKS      layout tool's own commands as procs   [tools/layout_hooks.tcl]
 
 # ----------------------------------------------------------------------------
 # Paths
@@ -30,6 +31,9 @@ set netlist     [file normalize [setting PNR_NETLIST $repo_dir/build/synth/chave
 set sdc_file    [file normalize [setting PNR_SDC $repo_dir/constraints/chaves_mpr.sdc]]
 set results_dir [file normalize [setting PNR_RESULTS $repo_dir/build/pnr]]
 file mkdir $results_dir
+
+# Commands of the layout tool's own, behind procs
+source [file normalize [setting PNR_HOOKS $repo_dir/tools/layout_hooks.tcl]]
 
 # ----------------------------------------------------------------------------
 # Kit

@@ -99,7 +99,7 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 }
 make_tracks TopMetal1
 make_tracks TopMetal2
-align_tracks
+align_routing_tracks
 set_routing_layers -signal $min_route_layer-$max_route_layer
 
 # ----------------------------------------------------------------------------

@@ -186,7 +186,7 @@ foreach path [find_timing_paths -path_delay min -group_path_count 1] {
 }
 note [format "worst hold slack %.3f ns with ideal clocks" [sta::time_sta_ui $hold_slack]]
 
-if {[check_routability -report_file $results_dir/placed_congestion.rpt]} {
+if {[placed_routability $results_dir/placed_congestion.rpt]} {
     note "congestion: global routing of a copy ends without overflow"
 } else {
     note "congestion: overflow left, see placed_congestion.rpt"

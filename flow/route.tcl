@@ -77,9 +77,7 @@ note "antenna nets left after detailed routing: [check_antennas]"
 # Extraction times the clock tree differently from the estimates, by a few
 # tenths of a nanosecond at the macro pins, so setup and hold are closed
 # again here. Each round is routed and extracted again.
-repair_routed_timing -setup_margin $routed_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $extraction_rules] \
-    -route_args [list -droute_end_iter $route_iterations]
+repair_extracted_timing $routed_margin $hold_margin $extraction_rules $route_iterations
 note_timing routed
 elapsed repair_routed
 
