@@ -7,10 +7,11 @@
 # Thread counts
 # ----------------------------------------------------------------------------
 
-SYNTH_THREADS := 4
-PNR_THREADS   := 4
-EQUIV_THREADS := 4
-SIGNOFF_THREADS := 4
+SYNTH_THREADS         := 4
+PNR_THREADS           := 4
+EQUIV_THREADS         := 4
+SIGNOFF_THREADS       := 4
+SIGNOFF_WHOLE_THREADS := 10
 
 # ----------------------------------------------------------------------------
 # Commands
