@@ -236,6 +236,23 @@ feeds: $(FINAL_DEF)
 	python3 signoff/feeds.py $(FINAL_DEF) signoff/chaves_mpr.feeds.toml
 
 # ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# The whole sign-off run on the finished layout, then the project's own
+# scripts. The grid current check reads the IR folder of this run, and every
+# script runs even after a failure.
+.PHONY: signoff
+
+signoff: $(FINAL_GDS)
+	@status=0; \
+	signoff run $(SIGNOFF) -j $(SIGNOFF_WHOLE_THREADS) || status=1; \
+	for check in check-floorplan scan-flush checks; do \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
