@@ -25,8 +25,9 @@ sequence.
 ==========
 
 The findings are listed below with the test or run that covers each. The
-testbench runs are those of the Chaves-MPR Block Specification, section 10,
-and their results are to be recorded in ``runs/``.
+testbench runs are those of the Chaves-MPR Block Specification, section 10.
+The layout runs are recorded in ``runs/`` as R3 (first placement) and R4
+(first full pass with the whole sign-off run).
 
 .. list-table::
    :header-rows: 1
@@ -129,8 +130,8 @@ and their results are to be recorded in ``runs/``.
      - The gaps hold only the input skid register and the stream registers
        with their ``tready`` logic. The output FIFOs and the writer's
        counters sit at the channel center.
-     - Run record of the first placement in ``runs/``, with the density map
-       and the placed utilization of each gap region
+     - R3: beam gap 14.3% and pixel gap 8.1% dense after placement, with
+       only their fenced cells, and the congestion map
    * - B2
      - A minimum over 16 keeps of 20 bits per plane took four
        compare-and-select levels of about 1.85 ns each, plus the compare
@@ -143,9 +144,11 @@ and their results are to be recorded in ``runs/``.
        beat's pair against each plane's anchor plus 2. The anchor never
        exceeds the H of an unread pixel, so a stale anchor only holds the
        writer longer.
-     - RTL assertions kept through every run, that no SRAM word is written
-       and read in one cycle and that no read of a pixel that is not late
-       touches a word rewritten since the pixel was mapped
+     - RTL assertion, kept through every run, that no SRAM word is written
+       and read in one cycle. A read of a word rewritten since its pixel was
+       mapped gives a wrong pixel, which the bit-exact comparison of every
+       run catches; the ``planes`` run holds the writer one pair from such a
+       word, and a mutant that lets it run ahead fails there
    * - B3
      - 8.51 ns less 6.5 x 1.05 ns for the macro's clock-to-output with
        derate and 0.255 ns of uncertainty leaves 1.43 ns. The capture flop's
@@ -154,5 +157,7 @@ and their results are to be recorded in ``runs/``.
      - moderate
      - The plan states 1.1 ns and allows nothing between ``B_DOUT`` and the
        capture flop, which stands within about 100 um of its bank's pins.
-     - Run record of the first placement in ``runs/``, with the eight read
-       paths at the slow corner, and then the routed timing
+     - R3: the eight read paths at +1.226 to +1.227 ns at the slow corner,
+       capture flops at most 19.4 um from their pins. R4: each bank's macro
+       and gates on one clock leaf, and setup met at every corner after
+       routing

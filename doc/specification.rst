@@ -885,8 +885,9 @@ sign-off command. They are held by the project's own scripts, listed below.
      - ``checks/gating.py`` (``make check-gating``)
    * - Static IR drop per rail, fed at the chip's feed points
      - at most 3%
-     - sign-off ``ir`` check with the feed points of the Chaves-MPR
-       Integration Notes, section 3, to be configured with the grid
+     - sign-off ``ir`` check, fed at the crossings of the chip's TopMetal2
+       straps that the Chaves-MPR Integration Notes, section 3, state
+       (``signoff/chaves_mpr.feeds.toml``)
    * - Grid current density
      - the technology LEF's DC current limits
      - ``checks/grid_current.py`` (``make check-grid-current``)
@@ -1037,4 +1038,6 @@ keep.
      - ``bench_pixels_per_kilocycle`` at least 995
 
 After the first full pass the die area that 52% utilization gives is added to
-the limits as a goal.
+the limits as a goal. That pass gave a die of 3,257.76 by 812.70 um
+(2,647,582 um2), which the sign-off configuration holds as a goal on
+``die_area_um2`` until the locked limits carry it.

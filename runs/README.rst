@@ -11,7 +11,9 @@ Every run that decided something is listed below, failed ones too. Each has a
 record of its own in this folder. Slack is the worst at the slow corner in
 ``func`` mode with 5% derates and the specification's uncertainties. Hold is
 with ideal clocks until a clock tree exists. Area is the standard-cell area
-from the placed database, macros excluded.
+from the placed database, macros excluded. From R4 on, slack and hold are
+sign-off's, with extracted parasitics and propagated clocks, hold at the fast
+corner.
 
 .. list-table::
    :header-rows: 1
@@ -53,6 +55,15 @@ from the placed database, macros excluded.
      - 0
      - not run
      - 624,986
+   * - R4
+     - fc907b4
+     - routed, GDS, whole sign-off
+     - +1.324
+     - 0.000
+     - +0.075
+     - 0
+     - 0
+     - 687,788
 
 The synthesis slack of R1 and R2 is the synthesis tool's own report with ideal
 clocks and wires estimated by fanout, before any repair. The R3 overflow is
@@ -63,3 +74,6 @@ Records:
 * ``r01_r02_synthesis.rst``: first synthesis and the choice of QUEUE_DEPTH.
 * ``r03_placement.rst``: placed timing, the SRAM read paths, the pin gaps and
   congestion.
+* ``r04_full_pass.rst``: scan chains, clock trees, routing and the whole
+  sign-off run (SIGNOFF PASS), with ``r04_signoff.txt`` and ``r04_checks.txt``
+  holding the verdict and result lines, and ``final.png`` the routed layout.

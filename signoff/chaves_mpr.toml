@@ -105,6 +105,16 @@ reason = "register port inputs are timed on reg_clk and reach clk only through t
 workload = "test=workload"
 
 # ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# The die that 52% starting utilization gave at the first full pass,
+# 3257.76 x 812.70 um
+[[goal]]
+figure = "die_area_um2"
+max    = 2647600
+
+# ----------------------------------------------------------------------------
 # Decks
 # ----------------------------------------------------------------------------
 

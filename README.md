@@ -1,62 +1,70 @@
 # Chaves-MPR
 
-Chaves-MPR is the live-slice extractor of a matrix-probe ultrasound SoC. It keeps the latest 16 range samples of each of the 256 beams of a sparse volume in eight 512x16 two-port SRAMs, walks the pixels of up to two planes through Cartesian coordinates, maps each pixel back onto the beam grid and interpolates it trilinearly from its eight nearest samples. Each plane leaves on its own 16-bit AXI4-Stream. This repository takes the block `chaves_mpr` from RTL to a flat IHP SG13G2 layout at 117.5 MHz.
+Chaves-MPR is the live-slice extractor of a matrix-probe ultrasound SoC. It keeps the latest 16 range samples of each of the 256 beams of a sparse volume in eight 512x16 two-port SRAMs, walks the pixels of up to two planes through Cartesian coordinates, maps each pixel back onto the beam grid and interpolates it trilinearly from its eight nearest samples. Each plane leaves on its own 16-bit AXI4-Stream. This repository takes the block `chaves_mpr` from RTL to a flat, routed IHP SG13G2 layout at 117.5 MHz.
 
-![Placed layout: eight SRAMs at the west end, logic to the east](runs/placed.png)
+![Routed layout: eight SRAMs at the west end, logic to the east](runs/final.png)
 
-The design is **not signed off**. It has been synthesized and placed on its floorplan (run R3). Clock trees, routing, GDS and the whole sign-off run have not been done yet.
+The whole sign-off run R4 ended with **SIGNOFF PASS** on the layout built from a clean checkout of commit fc907b4, and the project's own scripts passed on that layout. The commits since then change no RTL, constraint or layout result (the final DEF rebuilds byte for byte); see Closed and open for the run on the final commit.
 
 ## Targets and results
 
-The figures below come from commit 45cdad0 unless a row says otherwise. The runs are described in `runs/`.
+Unless a row says otherwise, the figures come from run R4 (commit fc907b4): the sign-off run at the slow corner with extracted parasitics and 5% OCV, and the project's scripts on the same layout. The runs are described in `runs/`.
 
 | Target (statement of work) | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, slow corner with 5% OCV | 8.51 ns | +0.937 ns worst setup slack, placed, ideal clocks | R3 | open until routed |
-| Register-port clock | 20 ns | +7.818 ns, placed | R3 | open until routed |
-| Scan shift clock | 40 ns | +19.929 ns, placed | R3 | open until routed |
-| Hold uncertainty 50 ps, both corners | no violation | -0.503 ns at the slow corner with ideal clocks, SRAM address pins, no hold repair yet | R3 | open |
-| Placed timing within 5% of the period | worse than -0.43 ns fails | +0.937 ns | R3 | met |
+| Core clock, setup in `func` | 8.51 ns | +1.324 ns slow, +2.934 typical, +3.577 fast | sign-off `slack` | met |
+| Register-port clock, scan shift | 20 ns, 40 ns | met in both modes; `shift` +19.605 ns | sign-off `slack` | met |
+| Hold, both modes, every corner | 50 ps uncertainty | +0.075 ns worst (fast corner) | sign-off `slack` | met |
+| Port budgets, skew at port registers | 3.8, 3.4, 11 ns; 16 ns in `shift` | port-register skew 0.078 ns | sign-off `sdc`, `clocks` | met |
 | Throughput, both planes | at least 995 pixels per kilocycle | 1000 | bench `workload` | met |
 | Lone plane rate | at least QUEUE_DEPTH/16 = 0.5 | 0.615 | bench `lone_rate` | met |
-| Grant-to-pixel latency | at most 13 cycles | 10 (RTL assertion), 13 from the completing beat | bench, all runs | met |
-| Placed cells | about 31,000 | 31,518 logic cells after synthesis at QUEUE_DEPTH 8 | R2 | met |
-| Flops behind clock gates | at least 90% | 97.0% | R1, synthesis report | met at synthesis |
-| Outline and starting utilization | 4:1, 52% | 3,257.76 x 812.70 um, 52.1% | R3 | met |
-| Pin sides, routing layers, grid layers | as specified | all floorplan checks pass | R3 | met at placement |
-| Static IR drop per rail | 3% | not run | | open |
-| Idle power over full load | at most 15% | not run | | open |
-| One-plane power over full load | at most 60% | not run | | open |
-| Sign-off | SIGNOFF PASS | lock, design, bench, coverage and mutants pass; the rest not run | `make bench` | open |
+| Grant-to-pixel latency | at most 13 cycles | 10 (RTL assertion), 13 from the completing beat | bench | met |
+| Placed cells | about 31,000 | 31,510 logic cells, 39,324 placed with clock tree, buffers and ties | sign-off `size` | met |
+| Flops behind clock gates | at least 90% | 96.8% | `make check-gating` | met |
+| Full scan | every flop on a chain | 5,860 scan flops in 8 chains, all flushed | `make scan-flush` | met |
+| Outline, starting utilization | 4:1, 52% | 3,257.76 x 812.70 um, 52.1% | `make check-floorplan` | met |
+| Pin sides, layers, grid | as specified | all items pass | `make check-floorplan`, sign-off `routing` | met |
+| Static IR drop per rail | 3% | 0.08% (0.97 mV), fed at the chip's TopMetal2 crossings | sign-off `ir` | met |
+| Grid current | LEF DC limits | worst segment at 0.206 of its limit | `make check-grid-current` | met |
+| Idle power over full load | at most 15% | 9.9% (2.65 of 26.74 mW, typical corner, routed netlist) | `make check-power` | met |
+| One-plane power over full load | at most 60% | 43.5% (11.65 of 26.74 mW) | `make check-power` | met |
+| No control output unknown after reset | none | none in 664 samples | `make check-xcheck` | met |
+| DRC, LVS, antennas | clean | 0 markers, LVS clean, 0 antenna violations | sign-off `drc`, `lvs`, `antenna` | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | R4 | met |
 
-At commit 45cdad0 coverage is 100% of lines and 99.6% of branches, and the mutants check catches 27 of 30 mutants over all modules and 18 of 20 in control logic (bars 26 and 14). The five survivors are listed under Known weaknesses.
+Coverage is 100% of lines and 99.6% of branches, and the mutants check catches 29 of 30 mutants over all modules and 18 of 20 in control logic (bars 26 and 14). Clock insertion delay of `clk` is 1.79, 1.16 and 0.79 ns (mean, slow, typical, fast) and its skew 0.43 ns; `doc/integration.rst` gives the figures for chip integration.
 
 ## Using the repository
 
-The RTL is in `rtl/`, the testbench in `tb/`, the reference model and the generator of the test cases in `model/`, and the generated cases in `tests/cases/`. The specification, interface, review table and integration notes are in `doc/`. The constraints are in `constraints/`, the layout scripts in `flow/`, and the run records in `runs/`.
+The RTL is in `rtl/`, the testbench in `tb/`, the reference model and the generator of the test cases in `model/`, and the generated cases in `tests/cases/`. The specification, interface, review table and integration notes are in `doc/`. The constraints are in `constraints/`, the layout scripts in `flow/`, the project's own checks in `checks/`, and the run records in `runs/`.
 
 | Command | What it does |
 |---|---|
-| `make` | synthesis, floorplan and placement into `build/` |
+| `make` | synthesis, floorplan, placement with scan chains, clock trees, routing and GDS into `build/pnr/` |
+| `make signoff` | the whole sign-off run on the finished layout, then the floorplan check, the scan flush and the project checks |
 | `make bench` | sign-off's lock, design, bench, coverage and mutants checks |
-| `make early` | early sign-off of the constraints on the placed DEF |
-| `make equivalence` | proof that the placed netlist equals the RTL |
-| `make check-floorplan` | floorplan, pin, layer and scan targets of the placed design |
-| `.ci/run` | the CI test: `make ci`, all of the above |
+| `make checks` | gating share, power of the three loads, four-state reset check, grid current, clock tree figures |
+| `.ci/run` | the CI test: `make ci` (bench with coverage and mutants, placement, equivalence, scan flush, early sign-off, floorplan check) |
 
 The project needs the installed `signoff` command, which is its sign-off, and the synthesis, layout, simulation and equivalence tools that `tools/README.rst` lists with their versions. Everything that names those tools is in `tools/`. The IHP SG13G2 kit is read from `$PDK_ROOT` and the flow platform's LEF and RC files from `$FLOW_HOME`.
 
 ## Closed and open
 
-Closed: the specification and review table, the reference model and the testbench with eleven runs, the whole RTL at full size with QUEUE_DEPTH 8, the constraints of both modes, synthesis, the floorplan with the SRAM block, pin gaps and grid, scan flop replacement, and placement with timing inside the period.
+RTL freeze: commit 45cdad0. The RTL has not changed since, and any change now needs a reason from a report, a review or a failing test.
 
-Open: scan chain stitching and the shift flush test, clock trees, hold repair, routing, GDS, the whole sign-off run, the power figures of the three loads, IR drop and the grid current check. The RTL is not frozen yet.
+Closed: the specification and review table, the reference model and the testbench with eleven runs, the RTL at QUEUE_DEPTH 8, constraints for both modes, synthesis, floorplan, scan, clock trees, routing, GDS, the whole sign-off run with SIGNOFF PASS, the power, gating, reset, grid current and clock tree scripts.
+
+Open:
+- The hand-off views (abstract LEF, Liberty at each corner, SPEF, SDC) have no make target yet.
+- The die-area goal of the first full pass stands in the project's sign-off configuration, not yet in the locked limits.
+- The kit's extra DRC rules and its density rules are not run in the whole sign-off run (the configuration sets `extra_rules = false`, as a release does above 10,000 cells).
 
 ## Known weaknesses
 
-- Five mutants survive: plane 0's anchor following plane 1's mapped H (`mpr_arbiter`, `mapped_h0`), a clock inverted at one output FIFO entry's gate, the stream register waiting for `tready` before it loads (`mpr_pixel_out`, `~tvalid_q`), and the missing resets of two pipeline valid flops (`u_crossbar.corner_valid`, `u_arbiter.stage1_valid`), which the reset's own clock edges flush.
+- One mutant of all and two of control logic survive: a clock inverted at one output FIFO entry's gate, which captures the same held data half a cycle earlier, and the missing resets of two pipeline valid flops (`u_crossbar.corner_valid`, `u_arbiter.stage1_valid`), which the reset's own clock edges flush. No test at the ports can see them in the two specified modes.
 - The branch of `mpr_reset_sync` that selects the raw reset in test mode is never reached by the bench.
 - The bench limit on the lone-plane rate assumes QUEUE_DEPTH 8, since the bench cannot read the parameter.
-- Hold is not repaired, and every timing figure above uses ideal clocks and estimated wires.
-- The synthesis tool's own report with ideal clocks reads -0.73 ns in the mapper's square root (R2), where its layout estimate and the placed timing meet the clock.
-- The grid's Metal5 straps cross only the SRAM block. Across the logic, the rails reach the TopMetal1 straps through stacked vias, because Metal5 straps there blocked those vias.
+- 283 of the 19,124 compare points of the RTL-to-netlist check rest on 20,000 random cycles instead of a proof (the mapper's scale products).
+- The grid's Metal5 straps cross only the SRAM block. Across the logic the rails reach the TopMetal1 straps through stacked vias, because Metal5 straps there blocked those vias.
+- The power figures come from a simulation without cell delays, so glitch power is not counted, and they leave out the SRAMs.
+- The `clk` tree spreads its arrivals by 0.76 ns at the slow corner, with the SRAM clock pins earliest; setup and hold are met with it, but a chip-level flat run should keep it in mind.
