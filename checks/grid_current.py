@@ -30,7 +30,7 @@ class Layer:
         self.min_width = None
 
     def limit_for(self, width):
-        """Limit in mA: per um of width on a routing layer, per cut on a cut layer."""
+        """Limit: mA per um of width on a routing layer, mA per um2 of cut area on a cut layer."""
         if self.limits is None:
             return self.limit
         chosen = self.limits[0]
@@ -101,8 +101,9 @@ class Rects:
 
 
 class Via:
-    def __init__(self, name, bottom, cut, top, bottom_box, top_box, cuts):
+    def __init__(self, name, bottom, cut, top, bottom_box, top_box, cuts, cut_area):
         self.name = name
+        self.cut_area = cut_area
         self.bottom = bottom
         self.cut = cut
         self.top = top
@@ -153,7 +154,8 @@ def read_via_definitions(tokens, scale, layers, path):
                           width / 2 + bottom_x, height / 2 + bottom_y)
             top_box = (-width / 2 - top_x, -height / 2 - top_y,
                        width / 2 + top_x, height / 2 + top_y)
-            vias[name] = Via(name, bottom, cut, top, bottom_box, top_box, rows * columns)
+            vias[name] = Via(name, bottom, cut, top, bottom_box, top_box, rows * columns,
+                             cut_x * cut_y)
         elif "RECT" in fields:
             boxes = {}
             cuts = 0
@@ -165,6 +167,7 @@ def read_via_definitions(tokens, scale, layers, path):
                 if layer in layers and layers[layer].kind == "CUT":
                     cuts += 1
                     cut = layer
+                    cut_area = (box[2] - box[0]) * (box[3] - box[1])
                 else:
                     old = boxes.get(layer, box)
                     boxes[layer] = (min(old[0], box[0]), min(old[1], box[1]),
@@ -174,7 +177,7 @@ def read_via_definitions(tokens, scale, layers, path):
                 raise CheckError(f"{path}: cannot read via {name}")
             order = [layer for layer in layers if layer in metals]
             bottom, top = order[0], order[1]
-            vias[name] = Via(name, bottom, cut, top, boxes[bottom], boxes[top], cuts)
+            vias[name] = Via(name, bottom, cut, top, boxes[bottom], boxes[top], cuts, cut_area)
         else:
             raise CheckError(f"{path}: via {name} is neither generated nor drawn")
     return vias
@@ -379,20 +382,32 @@ def check_net(path, net, layers, wires, placed):
                 # A cut inside a cell or macro: taken as a single cut
                 guessed_vias += 1
                 key = (cut, number)
-                via_current[key] = [milliamps, 1, (x0, y0)]
+                via_current[key] = [milliamps, 1, (x0, y0), None]
             else:
                 key = (cut, best[2])
-                entry = via_current.setdefault(key, [0.0, best[1].cuts, best[2]])
+                entry = via_current.setdefault(key, [0.0, best[1].cuts, best[2], best[1].cut_area])
                 entry[0] += milliamps
 
-    for (cut, _), (milliamps, cuts, centre) in via_current.items():
-        limit = layers[cut].limit_for(None)
-        if limit is None:
+    # The LEF gives a cut layer's limit per um2 of cut area. A cut that only a
+    # cell or macro draws takes the smallest cut of its layer in the grid.
+    smallest_cut = {}
+    for (cut, _), (_, _, _, cut_area) in via_current.items():
+        if cut_area is not None:
+            smallest_cut[cut] = min(cut_area, smallest_cut.get(cut, cut_area))
+    for (cut, _), (milliamps, cuts, centre, cut_area) in via_current.items():
+        density = layers[cut].limit_for(None)
+        if density is None:
             raise CheckError(f"{path}: no current limit on {cut}")
+        if cut_area is None:
+            cut_area = smallest_cut.get(cut)
+        if cut_area is None:
+            raise CheckError(f"{path}: no cut size known on {cut}")
+        limit = density * cut_area
         ratio = milliamps / cuts / limit
         if ratio > worst[0]:
             worst = (ratio, f"{cut} via of {cuts} cuts at ({centre[0]:.2f}, {centre[1]:.2f}), "
-                            f"{milliamps / cuts:.4f} mA a cut against {limit:.4f} mA")
+                            f"{milliamps / cuts:.4f} mA a cut against {limit:.4f} mA "
+                            f"({density:g} mA/um2 of {cut_area:.4f} um2)")
     if segments == 0:
         raise CheckError(f"{path}: no segments")
     return worst, segments, len(via_current), guessed_wires, guessed_vias

@@ -161,3 +161,47 @@ The layout runs are recorded in ``runs/`` as R3 (first placement) and R4
        capture flops at most 19.4 um from their pins. R4: each bank's macro
        and gates on one clock leaf, and setup met at every corner after
        routing
+
+3 Changes After the First Placement
+===================================
+
+Two changes of the layout depart from the plan. They were reviewed in the
+same way, by a reviewer who had only the statement of work, the plan and a
+description of each change, and who worked the drop, current and timing
+through by hand. No fault could be shown. The two conditions that the review
+raised are listed below with the run that covers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 10 20 20
+
+   * - Change
+     - Case worked through
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - G1: Metal5 straps over the SRAM block only, Metal1 rails stacked
+       straight up to the TopMetal1 straps over the cells
+     - All 26.7 mA of cell current in the east half at six times the mean
+       density gives 1.9 mV of drop (0.16%). A 1 pF driver switching every
+       cycle beside a strap puts about 0.14 mA through one via stack, over
+       the LEF's per-area limit of 72 uA for five Via1 cuts.
+     - none shown
+     - Metal5 straps across the cells blocked the rail via stacks. The grid
+       current check reads the cut limit per um2 of cut area, the stricter
+       of the LEF's and the process specification's readings.
+     - R4: 0.08% static drop, worst via at 0.56 of the per-area limit
+       (``make check-grid-current``)
+   * - C1: each bank's SRAM clock pins hung on the leaf of its clock gates
+       after the tree is built, so the macro is clocked one gate ahead of
+       its registers
+     - The read path gains about one gate delay of setup margin (+1.45 to
+       +1.85 ns by hand against +1.18 balanced). Hold into the address and
+       data pins improves by 0.26 to 0.44 ns but is still short before
+       repair at both corners, the slow corner being the worse.
+     - none shown
+     - The tree builder put the macros on leaves of their own, far from
+       their registers. Hold is repaired at both corners, and the macro's
+       clock pin slew stays within its limit.
+     - R4: hold met at every corner (+0.075 ns worst), setup +1.324 ns, and
+       clock slew 66 ps at the typical corner
