@@ -23,6 +23,10 @@ SYNTH_RUN     := gatesyn tools/synth.tcl
 # Layout steps; each flow script is one session
 PNR_RUN       := laypnr -threads $(PNR_THREADS) -no_splash -exit
 
+# Hand-off views, one session a corner
+VIEW_THREADS  := 2
+VIEW_RUN      := laypnr -threads $(VIEW_THREADS) -no_splash -exit
+
 # Layout commands of the tool's own, which the flow scripts call by proc
 PNR_HOOKS     := tools/layout_hooks.tcl
 
