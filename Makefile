@@ -7,7 +7,7 @@ include tools/tools.mk
 
 SHELL         := /bin/bash
 .SHELLFLAGS   := -euo pipefail -c
-.DEFAULT_GOAL := finish
+.DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 
 TOP           := chaves_mpr
@@ -44,7 +44,7 @@ FLOW_ENV := PNR_THREADS=$(PNR_THREADS) PNR_NETLIST=$(NETLIST) PNR_SDC=$(SDC) PNR
 
 .PHONY: all synth floorplan place cts route finish equivalence early bench check-floorplan ci clean FORCE
 
-all: finish
+all: finish views
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -139,6 +139,43 @@ $(FINAL_GDS): $(STAMPS)/finish.sum
 	$(FLOW_ENV) $(PNR_RUN) -log $(PNR_DIR)/finish.log flow/finish.tcl > /dev/null \
 	    || { tail -n 20 $(PNR_DIR)/finish.log; exit 1; }
 	@cat $(PNR_DIR)/finish_summary.txt
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+VIEWS_DIR    := build/views
+VIEW_CORNERS := slow typ fast
+VIEW_SCRIPTS := flow/config.tcl flow/views.tcl constraints/views.sdc $(SDC) $(PNR_HOOKS)
+VIEW_STAMPS  := $(foreach corner,$(VIEW_CORNERS),$(STAMPS)/views_$(corner).sum)
+VIEW_LIBS    := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+VIEW_SPEFS   := $(VIEW_LIBS:.lib=.spef)
+VIEW_SHARED  := $(addprefix $(VIEWS_DIR)/$(TOP),.lef .v .sdc)
+VIEW_GDS     := $(VIEWS_DIR)/$(TOP).gds
+
+.PHONY: views
+
+views: $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SHARED) $(VIEW_GDS)
+
+$(VIEW_STAMPS): $(STAMPS)/views_%.sum: $(FINAL_DB) FORCE
+	$(call stamp,views_$*,$(FINAL_DB) $(VIEW_SCRIPTS),$(PNR_VERSION) $*)
+
+# Each corner is one session, which writes its SPEF and then its Liberty. The
+# slow session writes the abstract, netlist and SDC as well.
+$(VIEW_SPEFS): $(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_DIR)/$(TOP)_%.lib
+
+$(VIEW_SHARED): $(VIEWS_DIR)/$(TOP)_slow.lib
+
+$(VIEW_LIBS): $(VIEWS_DIR)/$(TOP)_%.lib: $(STAMPS)/views_%.sum
+	@mkdir -p $(VIEWS_DIR)
+	VIEW_CORNER=$* VIEW_RESULTS=$(VIEWS_DIR) PNR_RESULTS=$(PNR_DIR) PNR_THREADS=$(VIEW_THREADS) \
+	    $(VIEW_RUN) -log $(VIEWS_DIR)/$*.log flow/views.tcl > /dev/null \
+	    || { tail -n 20 $(VIEWS_DIR)/$*.log; exit 1; }
+	@grep '^views:' $(VIEWS_DIR)/$*.log
+
+$(VIEW_GDS): $(FINAL_GDS)
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -279,6 +316,6 @@ ci:
 	[ $$failed -eq 0 ]
 
 clean:
-	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(EQUIV_DIR) $(STAMPS) build/signoff_early build/signoff_bench
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(EQUIV_DIR) $(STAMPS) build/signoff_early build/signoff_bench $(VIEWS_DIR) build/scan_flush build/checks
 
 FORCE:

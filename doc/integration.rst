@@ -12,7 +12,7 @@ Chaves-MPR Integration Notes
 
 ``chaves_mpr`` is a flat hard block in IHP SG13G2, and the SoC carries one.
 Its outline is 4:1, with the long edges south, toward the detector, and north,
-toward the display compositor. The planned size is about 3,350 by 840 um.
+toward the display compositor. The die is 3,257.76 by 812.70 um.
 The outline is derived in the Chaves-MPR Block Specification, section 8.1, and
 is fixed at the first synthesis, when these notes will give the final figure.
 The block contains eight ``RM_IHPSG13_2P_512x16_c2_bm_bist`` SRAMs at its west
@@ -25,53 +25,127 @@ block on it.
 2 Views
 =======
 
-The views below are built by ``make`` from a clean checkout of the repository
-and the installed tools. None is built at this stage, so every row is planned,
-and the file names are the planned ones.
+The views describe the finished layout and are written to ``build/views`` by
+``make views``, from a clean checkout of the repository and the installed
+tools. The layout is built first where it is out of date. Each view and its
+use at the chip are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 36 32 14
+   :widths: 16 26 38 20
 
    * - View
      - File
      - Content
-     - State
+     - Use
    * - GDS
-     - ``build/views/chaves_mpr.gds``
-     - Layout with the SRAMs merged
-     - planned
+     - ``chaves_mpr.gds``
+     - Finished layout, top cell ``chaves_mpr``, with the cell and SRAM
+       layouts merged
+     - Chip assembly, DRC and LVS
    * - LEF
-     - ``build/views/chaves_mpr.lef``
-     - Abstract with signal pins, supply straps and obstructions up to
-       TopMetal1
-     - planned
+     - ``chaves_mpr.lef``
+     - Abstract of class BLOCK, 3,257.76 by 812.70 um. The 176 signal pins
+       are on Metal2 and Metal3 at the edges, ``VDD`` and ``VSS`` on the
+       TopMetal1 straps. Metal1 to TopMetal1 are blocked over the whole
+       outline.
+     - Chip floorplan and routing
    * - Liberty, slow
-     - ``build/views/chaves_mpr_slow.lib``
-     - 1.08 V, 125 C, slow corner
-     - planned
+     - ``chaves_mpr_slow.lib``
+     - Timing model at 1.08 V and 125 C
+     - Setup at the chip
+   * - Liberty, typical
+     - ``chaves_mpr_typ.lib``
+     - Timing model at 1.20 V and 25 C
+     - Typical timing
    * - Liberty, fast
-     - ``build/views/chaves_mpr_fast.lib``
-     - 1.32 V, fast corner
-     - planned
+     - ``chaves_mpr_fast.lib``
+     - Timing model at 1.32 V and -40 C (the SRAMs' fast view is at -55 C)
+     - Hold at the chip
    * - Netlist
-     - ``build/views/chaves_mpr.v``
-     - Routed netlist with the scan chains stitched
-     - planned
+     - ``chaves_mpr.v``
+     - Routed netlist with the scan chains stitched, filler cells left out
+     - Flat timing and gate-level simulation
    * - SPEF
-     - ``build/views/chaves_mpr_max.spef``, ``build/views/chaves_mpr_min.spef``
-     - Maximum RC for the slow corner, minimum RC for the fast corner
-     - planned
+     - ``chaves_mpr_slow.spef``, ``chaves_mpr_typ.spef``,
+       ``chaves_mpr_fast.spef``
+     - Extracted parasitics of the routed netlist, with the wire capacitance
+       scaled by 1.12, 1.00 and 0.88
+     - Flat timing with the netlist
    * - SDC
-     - ``constraints/chaves_mpr.sdc``
-     - Modes ``func`` and ``shift``
-     - planned
+     - ``chaves_mpr.sdc``
+     - Constraints of mode ``func`` as plain SDC commands, without driving
+       cells on the inputs
+     - Flat timing, and the port budgets
 
-Each Liberty view is written in a session of its own corner, from constraints
-without the driving-cell lines, so no timing arc includes a driver at the
-block's clock port. Figures that rest on the SRAM's abstract or on a model
-with only a typical view are marked as estimates where the views are
-released.
+2.1 Build
+---------
+
+``make views`` runs one layout session for each corner, and each session
+loads that corner's cell and SRAM libraries and no others. With the slow
+libraries loaded beside the fast ones, the fast model took the slow corner's
+minimum period (7.60 ns in place of 3.31 ns). The slow session also writes
+the LEF, the netlist and the SDC. The GDS is a copy of the finished layout's.
+
+The constraints are the block's own in mode ``func``, read without the
+``set_driving_cell`` lines, because the timing model would otherwise count
+the driving cell of the clock port into every arc. Extraction uses the via
+resistances of the technology LEF (20 ohm a cut from Via1 to Via4), as
+sign-off does. The nominal extraction is then scaled to each corner like
+sign-off's own.
+
+2.2 Timing Models
+-----------------
+
+Each model is one cell, ``chaves_mpr``, with setup and hold arcs on the
+inputs, clock-to-output arcs on the outputs and the insertion delay of both
+clock trees. The models cover mode ``func`` only. ``scan_en`` and
+``test_mode`` are held at 0 and carry no arcs, and ``rst_n`` and
+``reg_rst_n`` carry a setup arc from the bound on their release but no hold
+arc. Each output has two arcs from its clock, and the early one is marked
+``sdf_cond : "1'b1"``.
+
+The clock-to-output arcs are written without derates, while the setup and
+hold arcs include the block's 5% derates on its inner paths. Clock
+uncertainty is left to the chip. A chip that derates every cell and net by
+5%, early and late, as the block's sign-off does, therefore times the
+block's ports as the block itself does.
+
+The views were read back in OpenROAD in a top that contains ``chaves_mpr``
+from its LEF and Liberty alone, with the chip's 5% derates. The table below
+compares that top with the block's own timing (the netlist with the SPEF of
+the corner). The clock has zero slew at the port, the output has a 15 fF
+load, and times are counted from the clock edge at the block's ``clk`` pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - ``pix0_tdata[0]`` late clock-to-output (ns), block / model
+     - ``pix0_tdata[0]`` early clock-to-output (ns), block / model
+     - ``beam_data[0]`` setup (ns), block / model
+     - ``beam_data[0]`` hold (ns), block / model
+   * - Slow
+     - 2.608 / 2.609
+     - 2.258 / 2.258
+     - -0.883 / -0.883
+     - 1.268 / 1.268
+   * - Typical
+     - 1.697 / 1.699
+     - 1.463 / 1.463
+     - -0.587 / -0.587
+     - 0.840 / 0.840
+   * - Fast
+     - 1.176 / 1.177
+     - 1.009 / 1.009
+     - -0.425 / -0.425
+     - 0.590 / 0.590
+
+The beam inputs need data held about 1.3 ns past the clock edge at the slow
+corner, because the block's clock tree delays its registers by 1.2 to 2.0 ns.
+The chip meets this when its own tree allows for the insertion delay of the
+models.
 
 3 Supplies
 ==========
@@ -184,8 +258,8 @@ In shift both clocks run at 25 MHz (40 ns), with ``scan_en`` and
 ``test_mode`` at 1, and each port has 16 ns of the period outside the block,
 in and out. No chain crosses a clock domain. The chains are stitched after
 placement, so ``scan_out`` is tied low in the RTL and the synthesized netlist,
-and only the routed netlist view carries the chains. Their lengths will be
-given with that view. In functional use the chip must hold ``scan_en`` and
+and only the routed netlist view carries the chains. Chains 0 to 6 hold 825
+or 826 flops each and chain 7 holds 83, 5,860 flops in all. In functional use the chip must hold ``scan_en`` and
 ``test_mode`` at 0.
 
 The SRAMs' built-in self-test inputs are tied inactive inside the block and
