@@ -64,6 +64,15 @@ corner.
      - 0
      - 0
      - 687,788
+   * - R5
+     - c2dafe1
+     - ``make signoff`` in the project
+     - +1.324
+     - 0.000
+     - +0.075
+     - 0
+     - 0
+     - 687,788
 
 The synthesis slack of R1 and R2 is the synthesis tool's own report with ideal
 clocks and wires estimated by fanout, before any repair. The R3 overflow is
@@ -77,3 +86,6 @@ Records:
 * ``r04_full_pass.rst``: scan chains, clock trees, routing and the whole
   sign-off run (SIGNOFF PASS), with ``r04_signoff.txt`` and ``r04_checks.txt``
   holding the verdict and result lines, and ``final.png`` the routed layout.
+* ``r05_release_run.rst``: ``make signoff`` from a clean build on the final
+  commit, with the lock and record checks (SIGNOFF PASS), and
+  ``r05_signoff.txt``.

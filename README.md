@@ -4,11 +4,11 @@ Chaves-MPR is the live-slice extractor of a matrix-probe ultrasound SoC. It keep
 
 ![Routed layout: eight SRAMs at the west end, logic to the east](runs/final.png)
 
-The whole sign-off run R4 ended with **SIGNOFF PASS** on the layout built from a clean checkout of commit fc907b4, and the project's own scripts passed on that layout. The commits since then change no RTL, constraint or layout result (the final DEF rebuilds byte for byte); see Closed and open for the run on the final commit.
+**Signed off.** `make signoff` (run R5) rebuilt the block from a clean build at commit c2dafe1 and ended with **SIGNOFF PASS** (30 checks passed, lock and record included), and every one of the project's own scripts passed on the same layout. The commits after c2dafe1 change only records and documents.
 
 ## Targets and results
 
-Unless a row says otherwise, the figures come from run R4 (commit fc907b4): the sign-off run at the slow corner with extracted parasitics and 5% OCV, and the project's scripts on the same layout. The runs are described in `runs/`.
+The figures come from run R5 (commit c2dafe1): the sign-off run with extracted parasitics and 5% OCV at every corner, and the project's scripts on the same layout. R4 (commit fc907b4, the same layout) gave the same figures. The runs are described in `runs/`.
 
 | Target (statement of work) | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -25,12 +25,12 @@ Unless a row says otherwise, the figures come from run R4 (commit fc907b4): the 
 | Outline, starting utilization | 4:1, 52% | 3,257.76 x 812.70 um, 52.1% | `make check-floorplan` | met |
 | Pin sides, layers, grid | as specified | all items pass | `make check-floorplan`, sign-off `routing` | met |
 | Static IR drop per rail | 3% | 0.08% (0.97 mV), fed at the chip's TopMetal2 crossings | sign-off `ir` | met |
-| Grid current | LEF DC limits | worst segment at 0.206 of its limit | `make check-grid-current` | met |
+| Grid current | LEF DC limits | worst Via1 cut at 0.559 of the LEF's per-area limit | `make check-grid-current` | met |
 | Idle power over full load | at most 15% | 9.9% (2.65 of 26.74 mW, typical corner, routed netlist) | `make check-power` | met |
 | One-plane power over full load | at most 60% | 43.5% (11.65 of 26.74 mW) | `make check-power` | met |
 | No control output unknown after reset | none | none in 664 samples | `make check-xcheck` | met |
 | DRC, LVS, antennas | clean | 0 markers, LVS clean, 0 antenna violations | sign-off `drc`, `lvs`, `antenna` | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | R4 | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | R5, `make signoff` | met |
 
 Coverage is 100% of lines and 99.6% of branches, and the mutants check catches 29 of 30 mutants over all modules and 18 of 20 in control logic (bars 26 and 14). Clock insertion delay of `clk` is 1.79, 1.16 and 0.79 ns (mean, slow, typical, fast) and its skew 0.43 ns; `doc/integration.rst` gives the figures for chip integration.
 
@@ -40,7 +40,7 @@ The RTL is in `rtl/`, the testbench in `tb/`, the reference model and the genera
 
 | Command | What it does |
 |---|---|
-| `make` | synthesis, floorplan, placement with scan chains, clock trees, routing and GDS into `build/pnr/` |
+| `make` | synthesis, floorplan, placement with scan chains, clock trees, routing and GDS into `build/pnr/`, and the hand-off views into `build/views/` |
 | `make signoff` | the whole sign-off run on the finished layout, then the floorplan check, the scan flush and the project checks |
 | `make bench` | sign-off's lock, design, bench, coverage and mutants checks |
 | `make checks` | gating share, power of the three loads, four-state reset check, grid current, clock tree figures |
@@ -52,10 +52,10 @@ The project needs the installed `signoff` command, which is its sign-off, and th
 
 RTL freeze: commit 45cdad0. The RTL has not changed since, and any change now needs a reason from a report, a review or a failing test.
 
-Closed: the specification and review table, the reference model and the testbench with eleven runs, the RTL at QUEUE_DEPTH 8, constraints for both modes, synthesis, floorplan, scan, clock trees, routing, GDS, the whole sign-off run with SIGNOFF PASS, the power, gating, reset, grid current and clock tree scripts.
+Closed: the specification and review table, the reference model and the testbench with eleven runs, the RTL at QUEUE_DEPTH 8, constraints for both modes, synthesis, floorplan, scan, clock trees, routing, GDS, the hand-off views (abstract LEF, Liberty and SPEF at the slow, typical and fast corners, netlist, SDC, GDS), the whole sign-off run with SIGNOFF PASS, and the power, gating, reset, grid current and clock tree scripts.
 
 Open:
-- The hand-off views (abstract LEF, Liberty at each corner, SPEF, SDC) have no make target yet.
+- The locked limits set `cells = 62000`, which sign-off takes as the planned size, so its size check would allow 93,000 cells where the statement of work plans about 31,000. The block has 31,510 logic cells. The item stands in `signoff/pending` under a key of the project's own.
 - The die-area goal of the first full pass stands in the project's sign-off configuration, not yet in the locked limits.
 - The kit's extra DRC rules and its density rules are not run in the whole sign-off run (the configuration sets `extra_rules = false`, as a release does above 10,000 cells).
 
@@ -68,3 +68,5 @@ Open:
 - The grid's Metal5 straps cross only the SRAM block. Across the logic the rails reach the TopMetal1 straps through stacked vias, because Metal5 straps there blocked those vias.
 - The power figures come from a simulation without cell delays, so glitch power is not counted, and they leave out the SRAMs.
 - The `clk` tree spreads its arrivals by 0.76 ns at the slow corner, with the SRAM clock pins earliest; setup and hold are met with it, but a chip-level flat run should keep it in mind.
+- The flow's own timing after extraction differs from sign-off's (+0.924 against +1.324 ns of setup slack at the slow corner), because it extracts with other via resistances; only sign-off's figures are quoted. The flow reads the kit's cell Liberty, while sign-off reads the flow platform's copy of it, an older revision; the views are up to 75 ps pessimistic against sign-off's.
+- The Liberty views model `func` only; scan shift has no arcs in them.
