@@ -205,3 +205,91 @@ raised are listed below with the run that covers them.
        clock pin slew stays within its limit.
      - R4: hold met at every corner (+0.075 ns worst), setup +1.324 ns, and
        clock slew 66 ps at the typical corner
+
+4 Second Review of the Plan
+===========================
+
+A second review of the plan worked six further cases through it. Each case
+was first run on the design as it stood, by a directed testbench run or by the
+reference model, which is bit-exact with the RTL. The outcome on that design
+and the fix are listed below. Figures named "before" come from the design at
+the first full pass, and the runs named in the last column are those of the
+Chaves-MPR Block Specification, section 10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The straight walker adds a constant pixel step, so a line at constant
+       depth z = 400 samples with x/z from -0.5 to +0.5 dips from range 449
+       to 400. The first pixel sets H = 224, and every pixel with r below 438
+       is late. Before: 89 of 101 pixels of each line were late (88%), and
+       the model agreed, so every comparison passed on a black image. No
+       program of the straight walker gives a late-free sector of that width
+       at that depth.
+     - serious
+     - The walkers step each line along an arc of constant range by a second
+       difference (``CURVATURE``), and the range rises from line to line
+       (``STEP_DELTA``). The late rule stays for misprogrammed geometry.
+     - ``slice``: the sector as arcs with no late pixel, and as straight
+       lines with the late count the model predicts
+   * - S2
+     - A misplaced ``beam_first`` while a plane's head pixel needs a later
+       pair. Before: the block did not hang, because the close marked the
+       volume as written, but each unfinished pixel read whatever its bank
+       words held (187 distinct stale values among 256 pixels of one plane),
+       which no model can predict.
+     - moderate
+     - A pixel whose need is at or above the closed volume's beat count is
+       granted without a read and leaves as 0. The held beat starts the next
+       volume, so no good volume is lost.
+     - ``core_reset``: every pixel after the close compared, and the next
+       volume in full
+   * - S3
+     - Plane 0 with twice the pixels per range pair of plane 1, both streams
+       ready. Plane 1 waits for the window behind plane 0, which alone could
+       not pass QUEUE_DEPTH over the 13-cycle credit loop. Before: 879 pixels
+       per kilocycle against 995 required, and a lone plane at 0.615 pixel
+       per cycle.
+     - serious
+     - Each queue has 5 landing entries beyond QUEUE_DEPTH, so a plane's
+       credits cover the whole credit loop at any accepted depth.
+     - ``planes``: ``FIGURE unequal_pixels_per_kilocycle``, and
+       ``lone_rate``
+   * - S4
+     - R = 4096 and a pixel on the axis at depth 3000 samples. A 24-bit
+       coordinate with 12 fraction bits in units of one sample stops below
+       2048, so the depth wrapped to -1096 and the pixel left as outside.
+       No sample from 2048 on could be shown on the axis.
+     - serious
+     - One coordinate unit is two range samples, and the range is taken
+       from ``S >> 6``. The tangents are unchanged.
+     - ``deep``: pixels on and near the axis down to about 4000 samples
+   * - S5
+     - R = 18, the last pixel of a frame at a = 0, e = 0, r = 16 (slot 0),
+       granted after the volume's last beat while the next volume's first
+       beat (the same word in bank 0) waits at the input. The read could meet
+       the write if the writer started the volume on the grant.
+     - none shown
+     - None needed. The read is at edge 2 after the grant, the next volume
+       starts at edge 3 and its first SRAM write is at edge 4, two edges
+       later. The RTL asserts that no word is written and read in one cycle.
+     - ``window``: the case as a directed test, with the pixel compared
+   * - S6
+     - The host arms a commit and starts writing the next plane position
+       before the volume starts. Before: the volume start took the new
+       ``ORIGIN_X`` with the rest of the old geometry. A grid center written
+       during a frame changed the mapping from the next mapped pixel on,
+       which the model could not reproduce.
+     - moderate
+     - A geometry write disarms its plane's commit, and a grid write disarms
+       both. Each plane copies the grid with its own commit and maps with
+       that copy.
+     - ``commit``: a torn write, a grid write during a frame, and two planes
+       on different grids

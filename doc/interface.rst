@@ -121,11 +121,16 @@ volume start.
 
 A beat with ``beam_first`` high that is offered within a volume is
 misplaced. The beat is taken at the port but is not counted in the current
-volume. The writer closes the volume at once by treating every beat of it as
-written, so every pending pixel becomes resident. Each frame in progress
-keeps its pixel count and its markers, but its pixel values are undefined from
-the close on. The framing-error bit of ``STATUS`` is set. The writer then
-waits as at the end of a volume, and the held beat starts the next volume.
+volume. The writer closes the volume with the n beats that it has taken, and
+the framing-error bit of ``STATUS`` is set. Each frame in progress keeps its
+pixel count and its markers. A pixel that is inside and not late, and whose
+need (Chaves-MPR Block Specification, section 4.4) is n or more, can never
+become resident. It is granted without a read and leaves as 0, and it is not
+counted as late. Every other pixel is interpolated as usual, whether it is
+granted before or after the close, because no beat is written after the close
+and the window still holds its samples. The writer then waits as at the end of
+a volume, and the held beat starts the next volume, so no whole volume is
+lost.
 
 A missing ``beam_first`` shows when the first beat taken after a volume has
 ended has ``beam_first`` low. The framing-error bit is set, and that beat and
@@ -304,8 +309,12 @@ The fields behave as follows.
 
 - The enables in ``CONTROL`` are sampled at each volume start.
 - Writing 1 to a commit bit of ``CONTROL`` arms that plane's commit, and
-  writing 0 has no effect. The bit reads 1 while the commit is armed and is
-  cleared by the volume start that takes it.
+  writing 0 has no effect. The bit reads 1 while the commit is armed. It is
+  cleared by the volume start that takes it, by a write to any geometry
+  register of its plane, and by a write to ``AZ_CENTRE``, ``EL_CENTRE``,
+  ``AZ_SCALE`` or ``EL_SCALE``. The host therefore writes the geometry first
+  and arms the commit last, and a volume start never takes a geometry that is
+  only partly written.
 - The framing-error and late bits of ``STATUS`` are sticky. Each is set by
   its event and cleared by writing 1 to it. The frame-in-progress bits follow
   the planes and ignore writes.
@@ -332,7 +341,8 @@ Each plane has a block of registers at base address 0x100 (plane 0) or 0x200
      - ``ORIGIN_X``
      - read and write
      - 0
-     - [23:0] coordinate of pixel (0, 0), two's complement, 12 fraction bits
+     - [23:0] coordinate of pixel (0, 0), two's complement, 12 fraction
+       bits, in units of two range samples
    * - 0x01
      - ``ORIGIN_Y``
      - read and write
@@ -347,7 +357,7 @@ Each plane has a block of registers at base address 0x100 (plane 0) or 0x200
      - ``PIXEL_STEP_X``
      - read and write
      - 0
-     - [23:0] step from one pixel to the next, as ``ORIGIN_X``
+     - [23:0] first step of the first line, as ``ORIGIN_X``
    * - 0x04
      - ``PIXEL_STEP_Y``
      - read and write
@@ -393,11 +403,34 @@ Each plane has a block of registers at base address 0x100 (plane 0) or 0x200
      - read only
      - 0
      - [15:0] frames started, wrapping
+   * - 0x0D
+     - ``STEP_DELTA_X``
+     - read and write
+     - 0
+     - [23:0] change of the first step from one line to the next, two's
+       complement, 24 fraction bits
+   * - 0x0E
+     - ``STEP_DELTA_Y``
+     - read and write
+     - 0
+     - [23:0] as ``STEP_DELTA_X``
+   * - 0x0F
+     - ``STEP_DELTA_Z``
+     - read and write
+     - 0
+     - [23:0] as ``STEP_DELTA_X``
+   * - 0x10
+     - ``CURVATURE``
+     - read and write
+     - 0
+     - [23:0] K of the second difference, unsigned, 32 fraction bits
 
-The geometry registers (offsets 0x00 to 0x0A) are programmed values. A plane
-works from copies of them that are loaded at a volume start that takes its
-commit. A plane whose working P or L is 0 starts no frame, and its
-``FRAME_COUNT`` does not advance.
+The geometry registers (offsets 0x00 to 0x0A and 0x0D to 0x10) are
+programmed values, and offsets 0x11 to 0x1F are unmapped. The walk that they
+define is given in the Chaves-MPR Block Specification, section 4.2. A plane
+works from copies of its geometry and of the four grid registers that are
+loaded at a volume start that takes its commit. A plane whose working P or L
+is 0 starts no frame, and its ``FRAME_COUNT`` does not advance.
 
 6.3 When Writes Take Effect
 ---------------------------
@@ -411,7 +444,8 @@ A write reaches the working logic at the times listed below.
    * - Register
      - Takes effect
    * - Geometry of a plane
-     - At the first volume start that finds the plane's commit armed
+     - At the first volume start that finds the plane's commit armed, which
+       must be armed after the last geometry write
    * - ``CONTROL`` enables
      - At the next volume start
    * - ``CONTROL`` commit bits
@@ -419,14 +453,15 @@ A write reaches the working logic at the times listed below.
    * - ``RANGE_SAMPLES``
      - At the next volume start
    * - ``AZ_CENTRE``, ``EL_CENTRE``, ``AZ_SCALE``, ``EL_SCALE``
-     - At the access edge, for every pixel mapped after it
+     - For each plane, at the first volume start that finds its commit armed
+       after the write
    * - ``STATUS`` clear, ``LATE_COUNT`` clear
      - At the access edge
 
-The grid centers and scales are shared by both planes and are not committed,
-so the host must change them only while both planes are idle. The safe order
-is to clear both enables, wait until ``STATUS`` bits 8 and 9 both read 0,
-write the registers, and set the enables again.
+The grid centers and scales are programmed once for both planes, but each
+plane maps with the copy that it took at its own commit. A plane that is not
+armed again keeps its old grid, so the two planes of one volume may map with
+different grids.
 
 7 Resets
 ========
@@ -492,13 +527,17 @@ why no output depends on it.
    * - A beat and a pixel read on one SRAM word
      - Never in one cycle, by the window rule (section 8.1).
    * - A geometry write during a frame
-     - The frame keeps its working geometry. The new value is taken at the
-       next volume start after a commit is armed, whether the arm comes
-       before or after the write. A geometry write at the edge of a volume
-       start is not in that volume's copy and waits for the next commit.
+     - The frame keeps its working geometry. The write disarms the plane's
+       commit, and the new value is taken at the next volume start after the
+       commit is armed again. A geometry write at the edge of a volume start
+       is not in that volume's copy and waits for the next commit.
+   * - A geometry write after the commit is armed and before the volume
+       start
+     - The commit is disarmed, so the volume start takes nothing for that
+       plane and its next frame keeps the working geometry it had.
    * - A write to a grid center or scale while a plane is in a frame
-     - Takes effect at once. Which pixels were mapped with the old value is
-       not defined, so the host must not do this (section 6.3).
+     - The frame keeps its working grid. The write disarms both commits, and
+       each plane takes the new grid with its next commit.
    * - A write to ``RANGE_SAMPLES`` during a volume
      - The current volume keeps its R. The new value is latched at the next
        volume start.

@@ -317,22 +317,66 @@ Chaves-MPR Interface Specification, section 3.
 ------------------------
 
 Coordinates x, y and z are 24-bit two's complement numbers with 12 fraction
-bits, in units of one range sample, with the origin at the probe's apex. The
-tangent x/z selects the azimuth beam and y/z the elevation beam.
+bits, in units of two range samples, with the origin at the probe's apex. The
+largest coordinate, just below 2048 units, is thus 4096 samples, so every
+range of the largest volume can be reached. The tangent x/z selects the
+azimuth beam and y/z the elevation beam.
 
 A frame has L lines (``LINES_PER_FRAME``) of P pixels (``PIXELS_PER_LINE``),
-with the pixel index i running fastest. Each walker keeps a line-start
-accumulator LS and a pixel accumulator PX for each of the three components.
-LS starts at ``ORIGIN`` and adds ``LINE_STEP`` after each line. PX is loaded
-with LS at i = 0 and adds ``PIXEL_STEP`` after each pixel. All sums wrap
-modulo 2^24, so pixel (i, j) lies at::
+with the pixel index i running fastest. The walkers step each line along an
+arc of constant range about the apex, and the range rises from line to line,
+so that the window of section 4.5 serves an ordinary sector slice without a
+late pixel. The arc is produced by a second difference. For a plane through
+the apex, three consecutive pixels P(i-1), P(i) and P(i+1) on a circle about
+the apex, an angle a apart, satisfy::
+
+    P(i+1) - 2*P(i) + P(i-1) = -K * P(i)        K = 2 * (1 - cos a)
+
+so each step is the previous step less K times the new point. ``CURVATURE``
+holds K, and a straight walk has K = 0.
+
+Each walker keeps, for each of the three components, a line start LS (24
+bits, 12 fraction bits), the first step of the line LD, a point PX and a step
+D (36 bits each, 24 fraction bits). All sums wrap at their width. At the frame
+start::
+
+    LS = ORIGIN
+    LD = PIXEL_STEP * 2^12
+
+At pixel 0 of each line PX = LS * 2^12 and D = LD. The pixel's coordinate is
+PX[35:12]. After each pixel::
+
+    PX = PX + D
+    D  = D - floor(CURVATURE * PX[35:12] / 2^20)
+
+where the product of the unsigned ``CURVATURE`` and the signed coordinate of
+the new point is exact and the division is an arithmetic shift. After each
+line::
+
+    LS = LS + LINE_STEP
+    LD = LD + STEP_DELTA
+
+``STEP_DELTA`` is a signed 24-bit value with 24 fraction bits, because the
+first step of an arc grows with its range by a small fraction of a coordinate
+unit per line. With ``CURVATURE`` and ``STEP_DELTA`` at 0, pixel (i, j) lies
+at::
 
     PX(i, j) = ORIGIN + j*LINE_STEP + i*PIXEL_STEP   (mod 2^24, per component)
 
-The walkers use the working copies of the geometry registers, which are loaded
-at a volume start that takes a commit. The host should program geometry whose
-range rises along the walk, since the window keeps only the history that
-section 4.5 gives.
+To walk a sector of a plane through the apex with in-plane unit vectors u
+(along the first pixel of each line) and v, starting range r0, range step dr
+per line and angle a per pixel, the host programs, in coordinate units::
+
+    ORIGIN     = r0 * u                     LINE_STEP  = dr * u
+    PIXEL_STEP = r0 * (cos(a)*u + sin(a)*v - u)
+    STEP_DELTA = dr * (cos(a)*u + sin(a)*v - u)
+    CURVATURE  = 2 * (1 - cos(a))
+
+The rounding of these values to their fields, and the truncation in each
+step, move a pixel by far less than a range sample over a line of 1,024
+pixels. The walkers use the working copies of the geometry registers, which
+are loaded at a volume start that takes a commit. Geometry whose range falls
+along the walk by more than the history of section 4.5 gives late pixels.
 
 4.3 Inverse Mapping
 -------------------
@@ -361,16 +405,17 @@ round toward minus infinity.
    The shift ``>>>`` is arithmetic, so it rounds toward minus infinity, and A
    and E are signed values of at least 19 bits.
 
-4. Range, with 8 fraction bits. ``S = x*x + y*y + z*z`` is exact, in units of
-   2^-24, and needs up to 50 bits::
+4. Range in samples, with 8 fraction bits. ``S = x*x + y*y + z*z`` is exact,
+   in units of 2^-24, and needs up to 48 bits. One coordinate unit is two
+   samples, so the range is ``2 * sqrt(S) / 2^12`` samples::
 
-       T  = S >> 8
+       T  = S >> 6
        Rq = isqrt(T)     (floor of the square root)
        r  = Rq >> 8      wr = Rq & 255
 
-   This equals the floor of ``sqrt(S / 2^8)``. When ``T >= 2^40`` the range r
-   is 4096 or more, the pixel is outside, and the square root may be skipped
-   or saturate.
+   This equals the floor of ``sqrt(S / 2^6)``. When ``T >= 2^40`` the range r
+   is 4096 or more and the pixel is outside. Rq then saturates at
+   ``2^20 - 1``.
 
 5. Outside test. The pixel is outside when any of the following holds:
    ``outside_z``, ``outside_t`` for x or y, a < 0 or a > 14, e < 0 or e > 14,
@@ -634,24 +679,33 @@ other plane's pixels.
 The credit loop runs from the issue through the mapper, the queue, the head
 register and the grant, to the credit's return at the walker. It must be at
 most 16 cycles, which leaves the mapper at most 11 cycles and the issue,
-queue write, head load, grant and credit return at most 5.
+queue write, head load, grant and credit return at most 5. The block's loop
+is 13 cycles, 10 of them in the mapper.
+
+Each queue holds QUEUE_DEPTH entries and 5 landing entries, and a plane
+starts with as many credits as its queue has entries. The landing entries
+take the pixels that are still in the mapper, so that the credits cover the
+whole 13-cycle loop at the lowest accepted depth of 8.
 
 6.4 Throughput
 --------------
 
-Let D be QUEUE_DEPTH and T the credit loop in cycles. A plane holds at most D
-credits, and a credit returns no sooner than T cycles after it is taken, so a
-plane whose pixels are resident and whose stream is ready issues and is
-granted::
+Let D be QUEUE_DEPTH, E = D + 5 the entries of a queue and T the credit loop
+in cycles. A plane holds at most E credits, and a credit returns no sooner
+than T cycles after it is taken, so a plane whose pixels are resident and
+whose stream is ready issues and is granted::
 
-    rate(one plane alone) = min(1, D / T)   pixels per cycle
+    rate(one plane alone) = min(1, E / T)   pixels per cycle
 
-With D from 8 to 15 and T at most 16, D / T is at least 8/16, so every plane
-can sustain one pixel every two cycles. When both planes request, the issue
+With D from 8 to 15, E is 13 to 20 and T is 13, so a plane alone reaches one
+pixel per cycle at every accepted depth. When both planes request, the issue
 and the grant each alternate between them, so each plane is offered one slot
 every two cycles and fills it. The arbiter then grants in every cycle, and the
-block delivers one pixel per cycle in total, 0.5 pixel per cycle per plane.
-At D = 8 a lone plane reaches at least 8/16 = 0.5 pixel per cycle.
+block delivers one pixel per cycle in total. When one plane waits for
+residency or for its stream, the other takes every slot, so two planes with
+different pixel counts per range pair also share one pixel per cycle.
+QUEUE_DEPTH thus sets only how long a plane can wait while its walker runs
+ahead.
 
 An output FIFO slot is held from the grant until the stream register takes
 the pixel, about 11 cycles with the stream ready. That is fewer than the 16
