@@ -68,7 +68,8 @@
       "+test=port_reset",
       "+test=commit",
       "+test=lone_rate",
-      "+test=deep"
+      "+test=deep",
+      "+test=slice"
     ]
   },
   "spec": "doc/specification.rst",

@@ -4,17 +4,18 @@
 # Writes the testbench cases into tests/cases
 # ============================================================================
 
+import math
 import os
 import random
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from mpr_model import (Block, Frame, HISTORY_PAIRS, fixed, PLANE_BASE, ADDR_ID, ADDR_CONTROL,
+from mpr_model import (Block, Frame, HISTORY_PAIRS, PLANE_BASE, ADDR_ID, ADDR_CONTROL,
                        ADDR_STATUS, ADDR_RANGE, ADDR_AZ_CENTRE, ADDR_EL_CENTRE, ADDR_AZ_SCALE,
                        ADDR_EL_SCALE, ORIGIN_X, ORIGIN_Y, ORIGIN_Z, PIXEL_STEP_X, LINE_STEP_X,
-                       PIXELS_PER_LINE, LINES_PER_FRAME, LATE_COUNT, FRAME_COUNT,
-                       GEOMETRY_MASK)
+                       STEP_DELTA_X, CURVATURE, PIXELS_PER_LINE, LINES_PER_FRAME, LATE_COUNT,
+                       FRAME_COUNT, GEOMETRY_MASK, arc_geometry, coordinate)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASE_DIR = os.path.join(ROOT, "tests", "cases")
@@ -42,6 +43,9 @@ OP_HEADER      = 0x0F
 OP_WATCHDOG    = 0x10
 OP_CHECK_COUNT = 0x11
 OP_CHECK_VALID = 0x12
+OP_PATTERN     = 0x13
+OP_UNEQUAL     = 0x14
+OP_CHECK_BEATS = 0x15
 
 READY_ALWAYS    = 0
 READY_ALTERNATE = 1
@@ -52,8 +56,21 @@ CENTRE = 1920           # 7.5 beams, u8.8
 ALL = 0xFFFFFFFF
 
 
+UNEQUAL_RATE_MIN = 995
+INPUT_SLOTS      = 2
+
+
 def u88(value):
     return int(round(value * 256))
+
+
+def pattern_word(seed, index):
+    """Beat data that the testbench makes itself, to keep large volumes out of the files."""
+    word = (index * 0x9E3779B1 + seed * 0x85EBCA77) & ALL
+    word ^= word >> 16
+    word = (word * 0x7FEB352D) & ALL
+    word ^= word >> 15
+    return word
 
 
 # ----------------------------------------------------------------------------
@@ -68,6 +85,7 @@ class Case:
         self.commands = []
         self.beats = []
         self.notes = []
+        self.patterns = []
 
     def command(self, op, a=0, b=0, c=0):
         self.commands.append((op, a & ALL, b & ALL, c & ALL))
@@ -90,13 +108,30 @@ class Case:
         self.write(ADDR_EL_SCALE, el_scale)
 
     def geometry(self, plane, origin, pixel_step, line_step, pixels, lines):
-        base = PLANE_BASE[plane]
+        """Straight lines; distances in range samples."""
+        registers = {PIXELS_PER_LINE: pixels, LINES_PER_FRAME: lines, CURVATURE: 0}
         for group, values in ((ORIGIN_X, origin), (PIXEL_STEP_X, pixel_step),
-                              (LINE_STEP_X, line_step)):
+                              (LINE_STEP_X, line_step), (STEP_DELTA_X, (0, 0, 0))):
             for axis in range(3):
-                self.write(base + group + axis, fixed(values[axis]))
-        self.write(base + PIXELS_PER_LINE, pixels)
-        self.write(base + LINES_PER_FRAME, lines)
+                registers[group + axis] = coordinate(values[axis])
+        self.program(plane, registers)
+
+    def arc(self, plane, range_start, range_step, first_angle, angle_step, pixels, lines,
+            kind="xz"):
+        """Lines of constant range; see arc_geometry in the model."""
+        self.program(plane, arc_geometry(range_start, range_step, first_angle, angle_step,
+                                         pixels, lines, kind))
+
+    def sector(self, plane, range_start, range_step, half_tangent, pixels, lines, kind="xz"):
+        """Arcs from tangent -half_tangent to +half_tangent."""
+        first = -math.atan(half_tangent)
+        self.arc(plane, range_start, range_step, first, -2 * first / (pixels - 1), pixels,
+                 lines, kind)
+
+    def program(self, plane, registers):
+        base = PLANE_BASE[plane]
+        for offset in sorted(registers):
+            self.write(base + offset, registers[offset])
 
     # Beam input
 
@@ -109,6 +144,14 @@ class Case:
             data = self.random.getrandbits(32)
             beats.append((1 if (first and index == 0) else 0, data))
         return beats
+
+    def pattern_volume(self, seed):
+        """One volume of the current R made by the testbench from a seed."""
+        start = len(self.beats)
+        count = 128 * self.block.range_samples
+        self.patterns.append((start, count))
+        self.command(OP_PATTERN, start, count, seed)
+        return [(1 if index == 0 else 0, pattern_word(seed, index)) for index in range(count)]
 
     def append(self, beats):
         """Adds beats to the stream and to the model; returns the new total."""
@@ -154,6 +197,10 @@ class Case:
         """The plane's stream is held off with pixels pending: tvalid must be high."""
         self.command(OP_CHECK_VALID, plane)
 
+    def check_beats(self, count):
+        """The writer has taken count beats; the input register holds up to two more."""
+        self.command(OP_CHECK_BEATS, count, count + INPUT_SLOTS)
+
     # Output
 
     def save(self, watchdog):
@@ -165,16 +212,25 @@ class Case:
             handle.write(header)
             for command in commands:
                 handle.write("%02x %08x %08x %08x\n" % command)
+        made = set()
+        for start, count in self.patterns:
+            made.update(range(start, start + count))
         with open(os.path.join(CASE_DIR, self.name + ".beats"), "w") as handle:
             handle.write(header)
-            for first, data in self.beats:
+            jump = False
+            for index, (first, data) in enumerate(self.beats):
+                if index in made:
+                    jump = True
+                    continue
+                if jump:
+                    handle.write("@%x\n" % index)
+                    jump = False
                 handle.write("%d%08x\n" % (first, data))
         for plane in range(2):
             with open(os.path.join(CASE_DIR, "%s.pix%d" % (self.name, plane)), "w") as handle:
                 handle.write(header)
-                for data, last, user, frame_last, undefined in self.block.stream[plane]:
-                    handle.write("%05x\n" % (data | last << 16 | user << 17 | frame_last << 18 |
-                                             undefined << 19))
+                for data, last, user, frame_last in self.block.stream[plane]:
+                    handle.write("%05x\n" % (data | last << 16 | user << 17 | frame_last << 18))
         late = [self.block.late_count[p] for p in range(2)]
         print("%-13s beats %6d  pixels %6d %6d  commands %4d  late %s  %s" % (
             self.name, len(self.beats), len(self.block.stream[0]), len(self.block.stream[1]),
@@ -214,6 +270,7 @@ def raster_yz(case, plane, z_start, z_step, half_width, pixels, lines, x=0.0, di
 
 def case_workload():
     case = Case("workload", 101)
+    # Both planes pixel-bound for three volumes: the throughput figure and power run
     start(case, 32, u88(14), u88(14))
 
     # Lines walk toward the lower beams, so a line's first pixel has its highest
@@ -231,6 +288,7 @@ def case_workload():
 
 def case_idle():
     case = Case("idle", 102)
+    # No beats: the block stays idle and answers the register port
     case.read(ADDR_ID)
     case.wait(20000)
     case.read(ADDR_CONTROL)
@@ -239,6 +297,7 @@ def case_idle():
 
 def case_one_plane():
     case = Case("one_plane", 103)
+    # Plane 1 disabled, plane 0 ready every other cycle
     start(case, 32, u88(14), u88(14))
     raster_xz(case, 0, 8.0, 0.34, 3.6, 64, 64)
     raster_yz(case, 1, 8.0, 0.34, 3.6, 64, 64)
@@ -254,6 +313,7 @@ def case_one_plane():
 
 def case_backpressure():
     case = Case("backpressure", 104)
+    # Oblique geometries under random stream ready and paced beats
     start(case, 48, u88(10), u88(9))
     case.geometry(0, (-3.0, -2.5, 5.0), (0.15, 0.02, 0.03), (0.01, 0.11, 0.55), 40, 40)
     case.geometry(1, (2.5, 3.0, 6.0), (-0.02, -0.14, 0.04), (-0.09, 0.02, 0.6), 36, 44)
@@ -317,10 +377,16 @@ def case_window():
     case.save(watchdog=100000)
 
 
+def frame_of(case, plane):
+    """The frame that the plane would start from its programmed registers."""
+    block = case.block
+    return Frame(block.programmed[plane], (tuple(block.centres), tuple(block.scales)),
+                 block.range_samples)
+
+
 def frame_pairs(case, plane):
     """High-water pair, lowest k0 and late count of the frame the plane would start."""
-    block = case.block
-    frame = Frame(block.programmed[plane], block.centres, block.scales, block.range_samples)
+    frame = frame_of(case, plane)
     inside = [m for m, no_read, line_last, frame_first in frame.pixels if not m.outside]
     return max(m.k1 for m in inside), min(m.k0 for m in inside), frame.late
 
@@ -394,6 +460,7 @@ def case_planes():
 
 def case_core_reset():
     case = Case("core_reset", 107)
+    # Core reset mid-frame, realignment, early close and a missing beam_first
     start(case, 32, u88(14), u88(14))
     raster_xz(case, 0, 6.0, 1.0, 2.4, 32, 20)
     raster_yz(case, 1, 7.0, 1.0, 2.8, 24, 20)
@@ -432,13 +499,29 @@ def case_core_reset():
     case.read(ADDR_STATUS)
     case.read(PLANE_BASE[0] + FRAME_COUNT)
 
-    # Misplaced beam_first at beat 700
+    # Early close: a misplaced beam_first after 700 beats, while both planes
+    # wait for pair 3. Plane 1 is held, so pixels that were resident at the
+    # close are granted after it and still interpolate. Pixels short of data
+    # leave as 0, and the held beat starts the next volume, compared in full.
+    case.ready(1, READY_HOLD)
     partial = case.volume_beats()[:700]
-    case.send(partial + case.volume_beats())
+    close = len(case.beats) + 700
+    case.send(partial + case.volume_beats(), wait=False, taken_before_return=700)
+    short = list(case.block.short_of_data)
+    assert short[0] > 0 and short[1] > 0
+    case.notes.append("early close leaves %d and %d pixels at 0" % tuple(short))
+    case.wait(200)
+    case.check_beats(close)
+    case.check_valid(1)
+    case.read(ADDR_STATUS, mask=0x1, expected=0x1)
+    case.ready(1, READY_ALWAYS)
+    case.wait_sent(20000)
     case.sync()
     case.read(ADDR_STATUS, mask=0x7)
     case.write(ADDR_STATUS, 1)
     case.read(ADDR_STATUS, mask=0x7)
+    case.read(PLANE_BASE[0] + LATE_COUNT)
+    case.read(PLANE_BASE[1] + LATE_COUNT)
 
     # Missing beam_first after a completed volume
     case.send(case.volume_beats(count=40, first=False) + case.volume_beats())
@@ -458,17 +541,35 @@ def case_deep():
     case = Case("deep", 111)
     start(case, 1024, u88(8), u88(8))
 
-    # Wide lines deep into a 1024-sample volume, so that every coordinate
-    # bit up to 1000 samples reaches the mapper. Line edges set H and are
+    # Wide lines deep into a 1024-sample volume. Line edges set H and are
     # interpolated; most of each line is late.
     raster_xz(case, 0, 100.0, 25.0, 600.0, 49, 29)
     raster_yz(case, 1, 150.0, 30.0, 500.0, 41, 26, x=50.0, direction=-1)
     enable(case, 3, 3)
-    case.send(case.volume_beats())
+    case.send(case.pattern_volume(1))
     case.sync()
     case.read(PLANE_BASE[0] + LATE_COUNT)
     case.read(PLANE_BASE[1] + LATE_COUNT)
-    case.save(watchdog=200000)
+
+    # Pixels from 2100 to 4000 samples in a 4096-sample volume, where z takes
+    # its top coordinate bit: plane 0 on arcs near the axis, plane 1 on it.
+    # Every pixel is inside and none is late.
+    case.write(PLANE_BASE[0] + LATE_COUNT, 0)
+    case.write(PLANE_BASE[1] + LATE_COUNT, 0)
+    start(case, 4096, u88(14), u88(14))
+    case.sector(0, 2100.0, 20.0, 0.3, 16, 96)
+    case.geometry(1, (0, 0, 2050.375), (0, 0, 50.0), (0, 0, 0), 40, 1)
+    for plane in range(2):
+        frame = frame_of(case, plane)
+        assert not any(no_read for _, no_read, _, _ in frame.pixels)
+        assert min(m.r for m, _, _, _ in frame.pixels) > 2048
+    enable(case, 3, 3)
+    case.send(case.pattern_volume(2))
+    case.sync()
+    case.read(PLANE_BASE[0] + LATE_COUNT, expected=0)
+    case.read(PLANE_BASE[1] + LATE_COUNT, expected=0)
+    case.read(ADDR_STATUS)
+    case.save(watchdog=800000)
 
 
 def case_port_reset():
@@ -523,7 +624,7 @@ def case_commit():
         case.read(base + LATE_COUNT)
         case.write(base + FRAME_COUNT, 0xFFFF)
         case.read(base + FRAME_COUNT)
-    for address in (0x008, 0x0FF, 0x10D, 0x1FF, 0x20D, 0x300, 0x801, 0xFFF):
+    for address in (0x008, 0x0FF, 0x111, 0x1FF, 0x211, 0x300, 0x801, 0xFFF):
         case.write(address, 0xFFFFFFFF)
         case.read(address)
     case.write(ADDR_STATUS, 0xFFFFFFFF)
@@ -570,11 +671,54 @@ def case_commit():
     case.read(PLANE_BASE[0] + FRAME_COUNT)
     case.read(PLANE_BASE[1] + FRAME_COUNT)
     case.read(ADDR_STATUS)
-    case.save(watchdog=80000)
+
+    # A write after the arm disarms: plane 0 is armed after a full arc
+    # geometry, then the first register of the next one is written. The
+    # frame keeps the old working geometry, the next one takes the arcs.
+    case.sector(0, 6.0, 0.5, 0.5, 20, 16)
+    enable(case, 3, 1)
+    case.read(ADDR_CONTROL)
+    case.write(PLANE_BASE[0] + ORIGIN_X, coordinate(-1.0))
+    case.read(ADDR_CONTROL, mask=0x300, expected=0)
+    case.send(case.volume_beats())
+    case.sync()
+    case.sector(0, 6.0, 0.5, 0.5, 20, 16)
+    enable(case, 3, 1)
+    case.send(case.volume_beats())
+    case.sync()
+    case.read(ADDR_CONTROL)
+
+    # A grid write during a frame leaves that frame alone
+    case.sector(1, 5.0, 0.5, 0.5, 24, 16, kind="yz")
+    enable(case, 3, 3)
+    case.send(case.volume_beats(), wait=False, taken_before_return=64)
+    case.grid(u88(10), u88(10), az_centre=1800, el_centre=2000)
+    case.read(ADDR_STATUS, mask=0x300, expected=0x300)
+    case.wait_sent(40000)
+    case.sync()
+
+    # A grid write disarms both commits
+    enable(case, 3, 3)
+    case.write(ADDR_EL_SCALE, u88(12))
+    case.read(ADDR_CONTROL)
+    assert case.block.read(ADDR_CONTROL) & 0x300 == 0
+
+    # Only plane 0 re-armed: plane 0 maps with the new grid, plane 1 with the old
+    enable(case, 3, 1)
+    new_grid = (tuple(case.block.centres), tuple(case.block.scales))
+    case.send(case.volume_beats())
+    assert case.block.working_grid[0] == new_grid
+    assert case.block.working_grid[1] != new_grid
+    case.sync()
+    case.read(ADDR_CONTROL)
+    case.read(PLANE_BASE[0] + FRAME_COUNT)
+    case.read(PLANE_BASE[1] + FRAME_COUNT)
+    case.save(watchdog=120000)
 
 
 def case_lone_rate():
     case = Case("lone_rate", 110)
+    # Residency latency, lone-plane rate, unequal planes and the last read of a volume
     start(case, 16, u88(14), u88(14))
 
     # One pixel at r = 6, a = e = 7: its last beat is 256*3 + 16*8 + 8 = 904
@@ -599,12 +743,87 @@ def case_lone_rate():
     case.command(OP_LONE_RATE, 64, len(case.block.stream[0]), 20000)
     case.wait_sent(20000)
     case.sync()
-    case.save(watchdog=40000)
+
+    # Unequal planes: arcs from 8 to 40 samples, 16 lines a pair, plane 0
+    # with 64 pixels a line and plane 1 with 32. Beats come every cycle and
+    # both streams are ready, so the grants alone limit the rate.
+    start(case, 48, u88(14), u88(14))
+    case.sector(0, 8.0, 0.125, 0.5, 64, 256)
+    case.sector(1, 8.0, 0.125, 0.5, 32, 256, kind="yz")
+    enable(case, 3, 3)
+    case.command(OP_UNEQUAL, 1)
+    case.send(case.volume_beats())
+    case.sync()
+    case.command(OP_UNEQUAL, 0, UNEQUAL_RATE_MIN)
+    case.read(PLANE_BASE[0] + LATE_COUNT)
+    case.read(PLANE_BASE[1] + LATE_COUNT)
+    assert case.block.late_count == [0, 0]
+
+    # Last read at the volume end: R = 18 and 40 pixels on the axis at grid
+    # position (0, 0), the last at r = 16.5 samples, which reads slot 0 of
+    # every bank. The stream is held until the volume's last beat is in and
+    # beat 0 of the next volume, which rewrites that word of banks 0 and 1,
+    # waits at the input. The next volume repeats the frame.
+    start(case, 18, u88(14), u88(14))
+    case.grid(u88(14), u88(14), az_centre=128, el_centre=128)
+    case.geometry(0, (0, 0, 6.75), (0, 0, 0.25), (0, 0, 0), 40, 1)
+    last = frame_of(case, 0).pixels[-1][0]
+    assert (last.a, last.e, last.r, last.outside) == (0, 0, 16, False)
+    enable(case, 1, 1)
+    case.ready(0, READY_HOLD)
+    volume = 128 * 18
+    case.send(case.volume_beats() + case.volume_beats(), wait=False,
+              taken_before_return=volume)
+    case.wait(100)
+    case.check_beats(len(case.beats) - volume)
+    case.check_valid(0)
+    case.ready(0, READY_ALWAYS)
+    case.wait_sent(20000)
+    case.sync()
+    case.save(watchdog=120000)
+
+
+def case_slice():
+    case = Case("slice", 112)
+    start(case, 512, u88(14), u88(14))
+
+    # A sector slice on both planes, walked as arcs from 400 to 447 samples
+    # across tangents -0.5 to +0.5: no pixel is late. Plane 0 is turned 30
+    # degrees about the z axis, plane 1 is the y-z plane.
+    case.sector(0, 400.0, 1.0, 0.5, 33, 48, kind=math.radians(30))
+    case.sector(1, 400.0, 1.0, 0.5, 33, 48, kind="yz")
+    enable(case, 3, 3)
+    case.send(case.pattern_volume(3))
+    case.sync()
+    assert case.block.late_count == [0, 0]
+    case.read(PLANE_BASE[0] + LATE_COUNT)
+    case.read(PLANE_BASE[1] + LATE_COUNT)
+    case.read(ADDR_STATUS)
+
+    # The same sector as straight lines at depth 400 to 447 samples: the
+    # line ends lie 23 pairs above the centre, so most of each line is late
+    half = 200.0
+    turn = math.radians(30)
+    step = 2 * half / 32
+    case.geometry(0, (-half * math.cos(turn), -half * math.sin(turn), 400.0),
+                  (step * math.cos(turn), step * math.sin(turn), 0), (0, 0, 1.0), 33, 48)
+    raster_yz(case, 1, 400.0, 1.0, half, 33, 48)
+    enable(case, 3, 3)
+    case.send(case.pattern_volume(4))
+    case.sync()
+    total = 33 * 48
+    case.notes.append("straight lines late %d and %d of %d (%.1f%% and %.1f%%)" % (
+        case.block.late_count[0], case.block.late_count[1], total,
+        100.0 * case.block.late_count[0] / total, 100.0 * case.block.late_count[1] / total))
+    case.read(PLANE_BASE[0] + LATE_COUNT)
+    case.read(PLANE_BASE[1] + LATE_COUNT)
+    case.read(ADDR_STATUS)
+    case.save(watchdog=200000)
 
 
 CASES = (case_workload, case_idle, case_one_plane, case_backpressure, case_window,
          case_planes, case_core_reset, case_port_reset, case_commit, case_lone_rate,
-         case_deep)
+         case_deep, case_slice)
 
 
 def main():

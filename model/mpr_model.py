@@ -37,6 +37,10 @@ PIXELS_PER_LINE = 0x09
 LINES_PER_FRAME = 0x0A
 LATE_COUNT      = 0x0B
 FRAME_COUNT     = 0x0C
+STEP_DELTA_X    = 0x0D
+STEP_DELTA_Y    = 0x0E
+STEP_DELTA_Z    = 0x0F
+CURVATURE       = 0x10
 
 GEOMETRY_MASK = {
     ORIGIN_X:        0xFFFFFF,
@@ -50,13 +54,27 @@ GEOMETRY_MASK = {
     LINE_STEP_Z:     0xFFFFFF,
     PIXELS_PER_LINE: 0xFFF,
     LINES_PER_FRAME: 0xFFF,
+    STEP_DELTA_X:    0xFFFFFF,
+    STEP_DELTA_Y:    0xFFFFFF,
+    STEP_DELTA_Z:    0xFFFFFF,
+    CURVATURE:       0xFFFFFF,
 }
+
+GRID_ADDRESSES = (ADDR_AZ_CENTRE, ADDR_EL_CENTRE, ADDR_AZ_SCALE, ADDR_EL_SCALE)
 
 # Window history below the high-water pair, in pairs
 HISTORY_PAIRS = 5
 
 COORD_BITS = 24
 COORD_MASK = (1 << COORD_BITS) - 1
+
+# Walker accumulators carry 12 more fraction bits than a coordinate
+WALK_BITS = 36
+WALK_MASK = (1 << WALK_BITS) - 1
+
+# One coordinate unit is two range samples
+SAMPLES_PER_UNIT = 2
+RANGE_SHIFT      = 6
 
 
 # ----------------------------------------------------------------------------
@@ -73,6 +91,18 @@ def to_signed(value, bits=COORD_BITS):
 def fixed(value, fraction_bits=12, bits=COORD_BITS):
     """Real number to a two's complement field, truncated toward zero."""
     return int(value * (1 << fraction_bits)) & ((1 << bits) - 1)
+
+
+def rounded(value, fraction_bits, bits=COORD_BITS):
+    """Real number to a two's complement field, rounded to nearest."""
+    field = int(round(value * (1 << fraction_bits)))
+    assert -(1 << (bits - 1)) <= field < (1 << (bits - 1)), "%g does not fit" % value
+    return field & ((1 << bits) - 1)
+
+
+def coordinate(samples):
+    """Distance in range samples to a coordinate field."""
+    return fixed(samples / SAMPLES_PER_UNIT)
 
 
 def clamp_range(value):
@@ -123,7 +153,7 @@ def map_pixel(x, y, z, centres, scales, range_samples):
     outside = outside or a < 0 or a > 14 or e < 0 or e > 14
 
     square_sum = x * x + y * y + z * z
-    scaled = square_sum >> 8
+    scaled = square_sum >> RANGE_SHIFT
     if scaled >= 1 << 40:
         Rq = (1 << 20) - 1
         outside = True
@@ -164,21 +194,68 @@ def walk(geometry):
     """Yields (x, y, z, line_last, frame_first) in walk order."""
     pixels = geometry[PIXELS_PER_LINE]
     lines = geometry[LINES_PER_FRAME]
-    line_start = [geometry[ORIGIN_X], geometry[ORIGIN_Y], geometry[ORIGIN_Z]]
-    pixel_step = [geometry[PIXEL_STEP_X], geometry[PIXEL_STEP_Y], geometry[PIXEL_STEP_Z]]
-    line_step = [geometry[LINE_STEP_X], geometry[LINE_STEP_Y], geometry[LINE_STEP_Z]]
+    curvature = geometry[CURVATURE]
+    line_start = [geometry[ORIGIN_X + c] for c in range(3)]
+    line_step = [geometry[LINE_STEP_X + c] for c in range(3)]
+    line_delta = [(geometry[PIXEL_STEP_X + c] << 12) & WALK_MASK for c in range(3)]
+    delta_step = [to_signed(geometry[STEP_DELTA_X + c]) & WALK_MASK for c in range(3)]
     for j in range(lines):
-        point = list(line_start)
+        point = [line_start[c] << 12 for c in range(3)]
+        delta = list(line_delta)
         for i in range(pixels):
-            yield point[0], point[1], point[2], i == pixels - 1, (i == 0 and j == 0)
-            point = [(point[c] + pixel_step[c]) & COORD_MASK for c in range(3)]
-        line_start = [(line_start[c] + line_step[c]) & COORD_MASK for c in range(3)]
+            yield (point[0] >> 12, point[1] >> 12, point[2] >> 12,
+                   i == pixels - 1, (i == 0 and j == 0))
+            for c in range(3):
+                point[c] = (point[c] + delta[c]) & WALK_MASK
+                bend = (curvature * to_signed(point[c] >> 12)) >> 20
+                delta[c] = (delta[c] - bend) & WALK_MASK
+        for c in range(3):
+            line_start[c] = (line_start[c] + line_step[c]) & COORD_MASK
+            line_delta[c] = (line_delta[c] + delta_step[c]) & WALK_MASK
+
+
+def arc_geometry(range_start, range_step, first_angle, angle_step, pixels, lines, plane="xz"):
+    """Register values for lines of constant range about the apex.
+
+    Distances are in range samples and angles in radians, measured from the
+    z axis toward the lateral axis. The plane is "xz", "yz", or an angle in
+    radians by which the x-z plane is turned about the z axis.
+    """
+    if plane == "xz":
+        lateral = (1.0, 0.0)
+    elif plane == "yz":
+        lateral = (0.0, 1.0)
+    else:
+        lateral = (math.cos(plane), math.sin(plane))
+
+    def point(radius, angle):
+        side = radius * math.sin(angle) / SAMPLES_PER_UNIT
+        return (side * lateral[0], side * lateral[1],
+                radius * math.cos(angle) / SAMPLES_PER_UNIT)
+
+    start = point(range_start, first_angle)
+    chord = [b - a for a, b in zip(start, point(range_start, first_angle + angle_step))]
+    line_step = point(range_step, first_angle)
+    chord_step = [b - a for a, b in zip(line_step,
+                                        point(range_step, first_angle + angle_step))]
+    curvature = 2.0 * (1.0 - math.cos(angle_step))
+
+    geometry = {PIXELS_PER_LINE: pixels, LINES_PER_FRAME: lines}
+    for c in range(3):
+        geometry[ORIGIN_X + c] = rounded(start[c], 12)
+        geometry[PIXEL_STEP_X + c] = rounded(chord[c], 12)
+        geometry[LINE_STEP_X + c] = rounded(line_step[c], 12)
+        geometry[STEP_DELTA_X + c] = rounded(chord_step[c], 24)
+    geometry[CURVATURE] = int(round(curvature * 2 ** 32))
+    assert geometry[CURVATURE] <= 0xFFFFFF, "angle per pixel too large"
+    return geometry
 
 
 class Frame:
     """One plane's frame: mapping and lateness are fixed at the volume start."""
 
-    def __init__(self, geometry, centres, scales, range_samples):
+    def __init__(self, geometry, grid, range_samples):
+        centres, scales = grid
         self.pixels = []
         self.late = 0
         high_water = 0
@@ -192,20 +269,25 @@ class Frame:
                 self.late += 1
             self.pixels.append((m, m.outside or late, line_last, frame_first))
 
-    def entries(self, samples, undefined):
-        """Expected port words: (data, tlast, tuser, frame_last, data_undefined)."""
+    def entries(self, samples, beats_written):
+        """Expected port words (data, tlast, tuser, frame_last).
+
+        A volume closed early by a misplaced beam_first has fewer beats
+        written than it needs: pixels that are still short of data leave as 0.
+        """
         result = []
         count = len(self.pixels)
         for index, (m, no_read, line_last, frame_first) in enumerate(self.pixels):
-            if no_read:
-                data = 0
-            elif undefined:
+            if no_read or m.need >= beats_written:
                 data = 0
             else:
                 data = interpolate(samples, m)
-            result.append((data, line_last, frame_first, index == count - 1,
-                           undefined and not no_read))
+            result.append((data, line_last, frame_first, index == count - 1))
         return result
+
+    def short_of_data(self, beats_written):
+        return sum(1 for m, no_read, _, _ in self.pixels
+                   if not no_read and m.need >= beats_written)
 
 
 # ----------------------------------------------------------------------------
@@ -236,12 +318,14 @@ class Block:
         self.scales = [0, 0]
         self.programmed = [dict((k, 0) for k in GEOMETRY_MASK) for _ in range(2)]
         self.working = [dict((k, 0) for k in GEOMETRY_MASK) for _ in range(2)]
+        self.working_grid = [((0, 0), (0, 0)) for _ in range(2)]
         self.in_volume = False
         self.volume_done = False
         self.volume_range = 16
         self.beat_count = 0
         self.samples = None
         self.frames = [None, None]
+        self.short_of_data = [0, 0]
 
     # ------------------------------------------------------------------
     # Register port
@@ -264,19 +348,22 @@ class Block:
                 self.late_flag[1] = False
         elif address == ADDR_RANGE:
             self.range_samples = clamp_range(value)
-        elif address == ADDR_AZ_CENTRE:
-            self.centres[0] = value & 0xFFFF
-        elif address == ADDR_EL_CENTRE:
-            self.centres[1] = value & 0xFFFF
-        elif address == ADDR_AZ_SCALE:
-            self.scales[0] = value & 0xFFFF
-        elif address == ADDR_EL_SCALE:
-            self.scales[1] = value & 0xFFFF
+        elif address in GRID_ADDRESSES:
+            if address == ADDR_AZ_CENTRE:
+                self.centres[0] = value & 0xFFFF
+            elif address == ADDR_EL_CENTRE:
+                self.centres[1] = value & 0xFFFF
+            elif address == ADDR_AZ_SCALE:
+                self.scales[0] = value & 0xFFFF
+            else:
+                self.scales[1] = value & 0xFFFF
+            self.armed = [False, False]
         else:
             for plane, base in enumerate(PLANE_BASE):
                 offset = address - base
                 if offset in GEOMETRY_MASK:
                     self.programmed[plane][offset] = value & GEOMETRY_MASK[offset]
+                    self.armed[plane] = False
                 elif offset == LATE_COUNT:
                     self.late_count[plane] = 0
 
@@ -317,7 +404,7 @@ class Block:
     def beat(self, first, data):
         if self.in_volume and first:
             self.framing_error = True
-            self._close_volume(undefined=True)
+            self._close_volume()
         if not self.in_volume:
             if not first:
                 if self.volume_done:
@@ -328,7 +415,7 @@ class Block:
         self._store(data)
         self.beat_count += 1
         if self.beat_count == 128 * self.volume_range:
-            self._close_volume(undefined=False)
+            self._close_volume()
             self.volume_done = True
 
     def _start_volume(self):
@@ -340,12 +427,13 @@ class Block:
         for plane in range(2):
             if self.armed[plane]:
                 self.working[plane] = dict(self.programmed[plane])
+                self.working_grid[plane] = (tuple(self.centres), tuple(self.scales))
                 self.armed[plane] = False
         for plane in range(2):
             geometry = self.working[plane]
             if (self.enable[plane] and geometry[PIXELS_PER_LINE] != 0
                     and geometry[LINES_PER_FRAME] != 0):
-                frame = Frame(geometry, self.centres, self.scales, self.volume_range)
+                frame = Frame(geometry, self.working_grid[plane], self.volume_range)
                 self.frames[plane] = frame
                 self.frame_count[plane] = (self.frame_count[plane] + 1) & 0xFFFF
                 if frame.late:
@@ -360,11 +448,12 @@ class Block:
         self.samples[beam][2 * pair] = data & 0xFFFF
         self.samples[beam][2 * pair + 1] = (data >> 16) & 0xFFFF
 
-    def _close_volume(self, undefined):
+    def _close_volume(self):
         for plane in range(2):
             frame = self.frames[plane]
             if frame is not None:
-                self.stream[plane].extend(frame.entries(self.samples, undefined))
+                self.stream[plane].extend(frame.entries(self.samples, self.beat_count))
+                self.short_of_data[plane] += frame.short_of_data(self.beat_count)
             self.frames[plane] = None
         self.in_volume = False
 
@@ -381,33 +470,51 @@ def self_check():
         status = "ok  " if seen == wanted else "FAIL"
         if seen != wanted:
             failures += 1
-        print("%s %-44s %s (expected %s)" % (status, name, seen, wanted))
+        print("%s %-52s %s (expected %s)" % (status, name, seen, wanted))
+
+    centre = (1920, 1920)
 
     # Worked by hand: x = 3, y = 0, z = 4 samples, centres 7.5, scales 4.0
-    m = map_pixel(fixed(3), 0, fixed(4), (1920, 1920), (1024, 1024), 64)
+    m = map_pixel(coordinate(3), 0, coordinate(4), centre, (1024, 1024), 64)
     expect("tangent 3/4 gives A = 7.5 + 3.0", m.A, 1920 + 768)
     expect("beam a, wa", (m.a, m.wa), (10, 128))
     expect("beam e, we", (m.e, m.we), (7, 128))
-    expect("range 5.0 gives r, wr", (m.r, m.wr), (5, 0))
+    expect("range 5 samples gives r, wr", (m.r, m.wr), (5, 0))
     expect("pairs k0, k1", (m.k0, m.k1), (2, 3))
     expect("need = 256*3 + 16*8 + 11", m.need, 768 + 128 + 11)
     expect("inside", m.outside, False)
 
     # Negative tangent floors toward minus infinity
-    m = map_pixel(fixed(-1), 0, fixed(3), (1920, 1920), (256, 256), 64)
+    m = map_pixel(coordinate(-1), 0, coordinate(3), centre, (256, 256), 64)
     expect("q = trunc(-4096/3) = -1365", ((-1365 * 256) >> 12), -86)
     expect("A = 1920 - 86", m.A, 1834)
     expect("a, wa", (m.a, m.wa), (7, 42))
 
     # Outside rules
-    expect("z = 0 outside", map_pixel(0, 0, 0, (1920, 1920), (256, 256), 64).outside, True)
-    expect("z < 0 outside", map_pixel(0, 0, fixed(-2), (1920, 1920), (256, 256), 64).outside, True)
-    expect("|x| = 8z outside", map_pixel(fixed(8), 0, fixed(1), (1920, 1920), (16, 16), 64).outside, True)
-    expect("|x| < 8z inside", map_pixel(fixed(7.99), 0, fixed(1), (1920, 1920), (16, 16), 64).outside, False)
-    expect("a = 15 outside", map_pixel(0, 0, fixed(4), (15 * 256, 1920), (256, 256), 64).outside, True)
-    expect("a = 14 inside", map_pixel(0, 0, fixed(4), (14 * 256 + 255, 1920), (256, 256), 64).outside, False)
-    expect("r = R - 2 inside", map_pixel(0, 0, fixed(62.5), (1920, 1920), (256, 256), 64).outside, False)
-    expect("r = R - 1 outside", map_pixel(0, 0, fixed(63), (1920, 1920), (256, 256), 64).outside, True)
+    expect("z = 0 outside", map_pixel(0, 0, 0, centre, (256, 256), 64).outside, True)
+    expect("z < 0 outside", map_pixel(0, 0, coordinate(-2), centre, (256, 256), 64).outside, True)
+    expect("|x| = 8z outside",
+           map_pixel(coordinate(8), 0, coordinate(1), centre, (16, 16), 64).outside, True)
+    expect("|x| < 8z inside",
+           map_pixel(coordinate(7.99), 0, coordinate(1), centre, (16, 16), 64).outside, False)
+    expect("a = 15 outside",
+           map_pixel(0, 0, coordinate(4), (15 * 256, 1920), (256, 256), 64).outside, True)
+    expect("a = 14 inside",
+           map_pixel(0, 0, coordinate(4), (14 * 256 + 255, 1920), (256, 256), 64).outside, False)
+    expect("r = R - 2 inside", map_pixel(0, 0, coordinate(62.5), centre, (256, 256), 64).outside,
+           False)
+    expect("r = R - 1 outside", map_pixel(0, 0, coordinate(63), centre, (256, 256), 64).outside,
+           True)
+
+    # Deep pixels on the axis
+    m = map_pixel(0, 0, coordinate(3000), centre, (256, 256), 4096)
+    expect("depth 3000 samples, R 4096: r, wr", (m.r, m.wr, m.outside), (3000, 0, False))
+    m = map_pixel(coordinate(1.5), 0, coordinate(4000), centre, (256, 256), 4096)
+    expect("depth 4000 samples near the axis: r, inside", (m.r, m.outside), (4000, False))
+    m = map_pixel(0, 0, (1 << 23) - 1, centre, (256, 256), 4096)
+    expect("largest z: r = 4095 outside", (m.r, m.outside), (4095, True))
+    m = map_pixel(coordinate(1000), coordinate(1000), coordinate(4000), centre, (16, 16), 4096)
+    expect("T >= 2^40 saturates Rq", (m.Rq, m.outside), ((1 << 20) - 1, True))
 
     # Range clamp
     for value, wanted in ((0, 16), (17, 16), (33, 32), (4095, 4094), (5000, 4096),
@@ -424,17 +531,99 @@ def self_check():
     expect("k0 4 late below H 10", 4 + HISTORY_PAIRS < 10, True)
     expect("k0 5 not late below H 10", 5 + HISTORY_PAIRS < 10, False)
 
-    # Float check of mapping and interpolation
     import random
     generator = random.Random(7)
+
+    # Straight walk when curvature and step delta are zero
+    geometry = dict((k, 0) for k in GEOMETRY_MASK)
+    for c in range(3):
+        geometry[ORIGIN_X + c] = generator.getrandbits(24)
+        geometry[PIXEL_STEP_X + c] = generator.getrandbits(24)
+        geometry[LINE_STEP_X + c] = generator.getrandbits(24)
+    geometry[PIXELS_PER_LINE] = 7
+    geometry[LINES_PER_FRAME] = 5
+    straight = [tuple((geometry[ORIGIN_X + c] + j * geometry[LINE_STEP_X + c] +
+                       i * geometry[PIXEL_STEP_X + c]) & COORD_MASK for c in range(3))
+                for j in range(5) for i in range(7)]
+    expect("zero curvature walks straight lines",
+           [point[:3] for point in walk(geometry)] == straight, True)
+
+    # Worked arc: 33 pixels at 400 samples across tangents -0.5 to +0.5, then
+    # a second line at 401 samples, in each kind of plane
+    first = math.atan(-0.5)
+    step = 2 * math.atan(0.5) / 32
+    for plane in ("xz", "yz", 0.6):
+        geometry = arc_geometry(400.0, 1.0, first, step, 33, 2, plane)
+        worst = 0.0
+        ends = []
+        for index, (x, y, z, line_last, frame_first) in enumerate(walk(geometry)):
+            m = map_pixel(x, y, z, centre, (256, 256), 512)
+            worst = max(worst, abs(m.Rq / 256 - (400 if index < 33 else 401)))
+            if line_last:
+                lateral = math.hypot(to_signed(x), to_signed(y))
+                ends.append(round(lateral / to_signed(z), 3))
+        expect("arc in plane %s: r within 1 sample" % plane, worst <= 1.0, True)
+        expect("arc in plane %s: last tangent of each line" % plane, ends, [0.5, 0.5])
+    print("     arc in plane 0.6: worst range error %.3f samples" % worst)
+
+    # Early close: the misplaced beam_first comes after 700 beats. Pixels at
+    # 2 to 14 samples on the axis need beat 256*k1 + 136, so only r <= 4
+    # (six pixels) have their data.
+    block = Block()
+    block.write(ADDR_AZ_CENTRE, 1920)
+    block.write(ADDR_EL_CENTRE, 1920)
+    block.write(ADDR_AZ_SCALE, 256 * 14)
+    block.write(ADDR_EL_SCALE, 256 * 14)
+    block.write(PLANE_BASE[0] + ORIGIN_Z, coordinate(2.0))
+    block.write(PLANE_BASE[0] + PIXEL_STEP_Z, coordinate(0.5))
+    block.write(PLANE_BASE[0] + PIXELS_PER_LINE, 25)
+    block.write(PLANE_BASE[0] + LINES_PER_FRAME, 1)
+    block.write(ADDR_CONTROL, 0x101)
+    for index in range(700):
+        block.beat(index == 0, generator.getrandbits(32))
+    frame = block.frames[0]
+    samples = block.samples
+    block.beat(True, 5)
+    stream = block.stream[0]
+    short = [index for index, (m, _, _, _) in enumerate(frame.pixels) if m.need >= 700]
+    expect("early close: pixels short of data", len(short), 19)
+    expect("early close: those leave as 0", [stream[i][0] for i in short], [0] * len(short))
+    expect("early close: the others interpolate",
+           [stream[i][0] for i in range(25) if i not in short],
+           [interpolate(samples, frame.pixels[i][0]) for i in range(25) if i not in short])
+    expect("early close: none late, framing error", (block.late_count[0], block.framing_error),
+           (0, True))
+    expect("early close: the held beat starts a volume", (block.in_volume, block.beat_count),
+           (True, 1))
+
+    # Commit: geometry and grid writes disarm, the grid is copied per plane
+    block = Block()
+    block.write(ADDR_CONTROL, 0x303)
+    block.write(PLANE_BASE[1] + CURVATURE, 1)
+    expect("geometry write disarms its own plane", block.read(ADDR_CONTROL), 0x103)
+    block.write(ADDR_CONTROL, 0x303)
+    block.write(ADDR_EL_SCALE, 512)
+    expect("grid write disarms both planes", block.read(ADDR_CONTROL), 0x003)
+    block.write(ADDR_CONTROL, 0x303)
+    block.beat(True, 0)
+    block.write(ADDR_AZ_SCALE, 1024)
+    block.write(ADDR_CONTROL, 0x103)
+    for index in range(1, 128 * 16):
+        block.beat(False, 0)
+    block.beat(True, 0)
+    expect("plane 0 takes the new grid", block.working_grid[0], ((0, 0), (1024, 512)))
+    expect("plane 1 keeps the old grid", block.working_grid[1], ((0, 0), (0, 512)))
+    expect("reads return programmed values", block.read(ADDR_AZ_SCALE), 1024)
+
+    # Float check of mapping and interpolation
     samples = [[generator.randrange(65536) for _ in range(64)] for _ in range(256)]
     worst_map = 0.0
     worst_pixel = 0.0
     checked = 0
     while checked < 400:
-        x = generator.uniform(-20, 20)
-        y = generator.uniform(-20, 20)
-        z = generator.uniform(1, 40)
+        x = generator.uniform(-10, 10)
+        y = generator.uniform(-10, 10)
+        z = generator.uniform(0.5, 20)
         centres = (generator.randrange(1280, 2560), generator.randrange(1280, 2560))
         scales = (generator.randrange(512, 4096), generator.randrange(512, 4096))
         fx, fy, fz = fixed(x), fixed(y), fixed(z)
@@ -444,7 +633,7 @@ def self_check():
         xs, ys, zs = to_signed(fx) / 4096, to_signed(fy) / 4096, to_signed(fz) / 4096
         a_float = centres[0] / 256 + xs / zs * scales[0] / 256
         e_float = centres[1] / 256 + ys / zs * scales[1] / 256
-        r_float = math.sqrt(xs * xs + ys * ys + zs * zs)
+        r_float = SAMPLES_PER_UNIT * math.sqrt(xs * xs + ys * ys + zs * zs)
         worst_map = max(worst_map, abs(a_float - m.A / 256) * 256,
                         abs(e_float - m.E / 256) * 256, abs(r_float - m.Rq / 256) * 256)
         total = 0.0

@@ -12,7 +12,7 @@ module chaves_mpr_tb;
     // ------------------------------------------------------------------------
 
     localparam int MAX_COMMANDS = 16384;
-    localparam int MAX_BEATS    = 262144;
+    localparam int MAX_BEATS    = 1048576;
     localparam int MAX_PIXELS   = 65536;
     localparam int MAX_ERRORS   = 20;
 
@@ -35,14 +35,17 @@ module chaves_mpr_tb;
     localparam int OP_WATCHDOG     = 'h10;
     localparam int OP_CHECK_COUNT  = 'h11;
     localparam int OP_CHECK_VALID  = 'h12;
+    localparam int OP_PATTERN      = 'h13;
+    localparam int OP_UNEQUAL      = 'h14;
+    localparam int OP_CHECK_BEATS  = 'h15;
 
     localparam int READY_ALWAYS    = 0;
     localparam int READY_ALTERNATE = 1;
     localparam int READY_RANDOM    = 2;
     localparam int READY_HOLD      = 3;
 
-    // Lone plane floor: QUEUE_DEPTH / 16 at the chosen depth of 8
-    localparam int LONE_RATE_MIN_X1000 = 500;
+    // Landing entries let a lone plane take a grant every cycle
+    localparam int LONE_RATE_MIN_X1000 = 995;
 
     // Cycles from the beat that completes a pixel's residency to its tvalid
     localparam int RESIDENCY_LATENCY_MAX = 20;
@@ -136,8 +139,8 @@ module chaves_mpr_tb;
 
     logic [31:0] commands  [0:MAX_COMMANDS-1];
     logic [32:0] beats     [0:MAX_BEATS-1];
-    logic [19:0] expected0 [0:MAX_PIXELS-1];
-    logic [19:0] expected1 [0:MAX_PIXELS-1];
+    logic [18:0] expected0 [0:MAX_PIXELS-1];
+    logic [18:0] expected1 [0:MAX_PIXELS-1];
 
     string test_name;
     int    beat_total;
@@ -155,8 +158,18 @@ module chaves_mpr_tb;
         end
     endtask
 
-    function automatic logic [19:0] expected_word(input int plane, input int index);
+    function automatic logic [18:0] expected_word(input int plane, input int index);
         return (plane == 0) ? expected0[index] : expected1[index];
+    endfunction
+
+    // Same function as pattern_word in the case generator
+    function automatic logic [32:0] pattern_beat(input logic [31:0] seed, input int index);
+        logic [31:0] word;
+        word = index * 32'h9E3779B1 + seed * 32'h85EBCA77;
+        word = word ^ (word >> 16);
+        word = word * 32'h7FEB352D;
+        word = word ^ (word >> 15);
+        return {index == 0, word};
     endfunction
 
     always @(posedge clk) begin
@@ -218,11 +231,15 @@ module chaves_mpr_tb;
     logic [17:0] held_word     [2];
     int          reset_edges   = 0;
 
-    // Workload figure: cycles in which both planes are inside a frame
+    // Cycles in which both planes are inside a frame, for the workload and
+    // for the unequal planes
     logic        measure_workload = 1'b0;
+    logic        measure_unequal  = 1'b0;
     logic        in_frame   [2]   = '{1'b0, 1'b0};
     longint      both_cycles      = 0;
     longint      both_pixels      = 0;
+    longint      unequal_cycles   = 0;
+    longint      unequal_pixels   = 0;
 
     always @(posedge clk) begin
         logic [1:0] handshake;
@@ -267,14 +284,12 @@ module chaves_mpr_tb;
                     fail($sformatf("plane %0d pixel %0d beyond the %0d expected", p,
                                    pixel_index[p], pixel_total[p]));
                 end else begin
-                    logic [19:0] want;
+                    logic [18:0] want;
                     want = expected_word(p, pixel_index[p]);
-                    if (stream_last[p] != want[16] || stream_user[p] != want[17] ||
-                        (!want[19] && stream_data[p] != want[15:0])) begin
-                        string data_text;
-                        data_text = want[19] ? "undefined" : $sformatf("%04h", want[15:0]);
-                        fail($sformatf("plane %0d pixel %0d: expected data %s last %0d user %0d, seen data %04h last %0d user %0d",
-                                       p, pixel_index[p], data_text, want[16], want[17],
+                    if (stream_last[p] !== want[16] || stream_user[p] !== want[17] ||
+                        stream_data[p] !== want[15:0]) begin
+                        fail($sformatf("plane %0d pixel %0d: expected data %04h last %0d user %0d, seen data %04h last %0d user %0d",
+                                       p, pixel_index[p], want[15:0], want[16], want[17],
                                        stream_data[p], stream_last[p], stream_user[p]));
                     end
                     if (want[17]) begin
@@ -292,6 +307,10 @@ module chaves_mpr_tb;
         if (measure_workload && framed[0] && framed[1]) begin
             both_cycles = both_cycles + 1;
             both_pixels = both_pixels + handshake[0] + handshake[1];
+        end
+        if (measure_unequal && framed[0] && framed[1]) begin
+            unequal_cycles = unequal_cycles + 1;
+            unequal_pixels = unequal_pixels + handshake[0] + handshake[1];
         end
 
         if (!rst_n && reset_edges >= 2 && beam_ready) begin
@@ -436,6 +455,10 @@ module chaves_mpr_tb;
         $readmemh($sformatf("tests/cases/%s.beats", test_name), beats);
         $readmemh($sformatf("tests/cases/%s.pix0", test_name), expected0);
         $readmemh($sformatf("tests/cases/%s.pix1", test_name), expected1);
+        if (commands[0] !== OP_HEADER) begin
+            $display("BENCH FAIL %s: no case file", test_name);
+            $finish;
+        end
 
         // Both resets fall after time zero so that their edges are seen
         #1;
@@ -470,7 +493,7 @@ module chaves_mpr_tb;
 
                 OP_READ: begin
                     register_access(1'b0, a[11:0], 32'd0, word);
-                    if ((word & c) != b) begin
+                    if ((word & c) !== b) begin
                         fail($sformatf("read %03h: expected %08h under mask %08h, seen %08h",
                                        a[11:0], b, c, word));
                     end
@@ -624,6 +647,39 @@ module chaves_mpr_tb;
                 end
 
                 OP_WORKLOAD: measure_workload = (a != 0);
+
+                OP_PATTERN: begin
+                    for (int index = 0; index < b; index++) begin
+                        beats[a + index] = pattern_beat(c, index);
+                    end
+                end
+
+                OP_UNEQUAL: begin
+                    if (a != 0) begin
+                        unequal_cycles  = 0;
+                        unequal_pixels  = 0;
+                        measure_unequal = 1'b1;
+                    end else begin
+                        int rate;
+                        measure_unequal = 1'b0;
+                        rate = (unequal_cycles == 0) ? 0 :
+                               int'(unequal_pixels * 1000 / unequal_cycles);
+                        $display("unequal planes: %0d pixels in %0d cycles", unequal_pixels,
+                                 unequal_cycles);
+                        $display("FIGURE unequal_pixels_per_kilocycle %0d", rate);
+                        if (rate < b) begin
+                            fail($sformatf("unequal planes %0d pixels per kilocycle over %0d cycles, below %0d",
+                                           rate, unequal_cycles, b));
+                        end
+                    end
+                end
+
+                OP_CHECK_BEATS: begin
+                    if (beats_sent < a || beats_sent > b) begin
+                        fail($sformatf("expected %0d to %0d beats taken, seen %0d (pixels out %0d and %0d)",
+                                       a, b, beats_sent, pixel_index[0], pixel_index[1]));
+                    end
+                end
 
                 OP_END: done = 1'b1;
 
