@@ -38,6 +38,12 @@ module chaves_mpr #(
 
     localparam ENTRY_WIDTH = 71;
 
+    // Landing entries cover the 13-cycle credit loop beyond the lowest accepted
+    // depth of 8, so that QUEUE_DEPTH sets stall tolerance and never the rate
+    localparam CREDIT_LOOP   = 13;
+    localparam LANDING       = CREDIT_LOOP - 8;
+    localparam QUEUE_ENTRIES = QUEUE_DEPTH + LANDING;
+
     // ------------------------------------------------------------------------
     // Resets
     // ------------------------------------------------------------------------
@@ -72,12 +78,8 @@ module chaves_mpr #(
     wire [1:0]   plane_enable;
     wire [1:0]   commit_armed;
     wire [12:0]  range_samples;
-    wire [15:0]  az_centre;
-    wire [15:0]  el_centre;
-    wire [15:0]  az_scale;
-    wire [15:0]  el_scale;
-    wire [239:0] plane0_geometry;
-    wire [239:0] plane1_geometry;
+    wire [399:0] plane0_geometry;
+    wire [399:0] plane1_geometry;
 
     mpr_reg_port u_reg_port (
         .reg_clk    (reg_clk),
@@ -125,10 +127,6 @@ module chaves_mpr #(
         .plane_enable    (plane_enable),
         .commit_armed    (commit_armed),
         .range_samples   (range_samples),
-        .az_centre       (az_centre),
-        .el_centre       (el_centre),
-        .az_scale        (az_scale),
-        .el_scale        (el_scale),
         .plane0_geometry (plane0_geometry),
         .plane1_geometry (plane1_geometry)
     );
@@ -162,6 +160,7 @@ module chaves_mpr #(
     wire [8:0]  write_word;
     wire [31:0] write_data;
     wire [19:0] beats_written;
+    wire        volume_closed;
     wire [12:0] volume_range;
 
     mpr_window_writer u_writer (
@@ -180,6 +179,7 @@ module chaves_mpr #(
         .write_word    (write_word),
         .write_data    (write_data),
         .beats_written (beats_written),
+        .volume_closed (volume_closed),
         .volume_range  (volume_range),
         .volume_start  (volume_start),
         .framing_error (framing_error)
@@ -232,6 +232,8 @@ module chaves_mpr #(
     wire        pixel1_line_last;
     wire        pixel1_frame_first;
     wire        pixel1_frame_last;
+    wire [63:0] working_grid0;
+    wire [63:0] working_grid1;
 
     mpr_plane_walker u_walker0 (
         .clk               (clk),
@@ -249,7 +251,8 @@ module chaves_mpr #(
         .pixel_z           (pixel0_z),
         .pixel_line_last   (pixel0_line_last),
         .pixel_frame_first (pixel0_frame_first),
-        .pixel_frame_last  (pixel0_frame_last)
+        .pixel_frame_last  (pixel0_frame_last),
+        .working_grid      (working_grid0)
     );
 
     mpr_plane_walker u_walker1 (
@@ -268,7 +271,8 @@ module chaves_mpr #(
         .pixel_z           (pixel1_z),
         .pixel_line_last   (pixel1_line_last),
         .pixel_frame_first (pixel1_frame_first),
-        .pixel_frame_last  (pixel1_frame_last)
+        .pixel_frame_last  (pixel1_frame_last),
+        .working_grid      (working_grid1)
     );
 
     wire        pop0;
@@ -283,7 +287,7 @@ module chaves_mpr #(
     wire        issue_frame_last;
 
     mpr_issue_select #(
-        .QUEUE_DEPTH (QUEUE_DEPTH)
+        .QUEUE_ENTRIES (QUEUE_ENTRIES)
     ) u_issue (
         .clk                (clk),
         .rst_n              (core_rst_n),
@@ -346,10 +350,8 @@ module chaves_mpr #(
         .issue_line_last   (issue_line_last),
         .issue_frame_first (issue_frame_first),
         .issue_frame_last  (issue_frame_last),
-        .az_centre         (az_centre),
-        .el_centre         (el_centre),
-        .az_scale          (az_scale),
-        .el_scale          (el_scale),
+        .grid0             (working_grid0),
+        .grid1             (working_grid1),
         .range_samples     (volume_range),
         .map_valid         (map_valid),
         .map_plane         (map_plane),
@@ -383,9 +385,9 @@ module chaves_mpr #(
     wire [ENTRY_WIDTH-1:0] head1_entry;
 
     mpr_request_queue #(
-        .QUEUE_DEPTH (QUEUE_DEPTH),
-        .PLANE       (0),
-        .WIDTH       (ENTRY_WIDTH)
+        .QUEUE_ENTRIES (QUEUE_ENTRIES),
+        .PLANE         (0),
+        .WIDTH         (ENTRY_WIDTH)
     ) u_queue0 (
         .clk        (clk),
         .rst_n      (core_rst_n),
@@ -399,9 +401,9 @@ module chaves_mpr #(
     );
 
     mpr_request_queue #(
-        .QUEUE_DEPTH (QUEUE_DEPTH),
-        .PLANE       (1),
-        .WIDTH       (ENTRY_WIDTH)
+        .QUEUE_ENTRIES (QUEUE_ENTRIES),
+        .PLANE         (1),
+        .WIDTH         (ENTRY_WIDTH)
     ) u_queue1 (
         .clk        (clk),
         .rst_n      (core_rst_n),
@@ -439,6 +441,7 @@ module chaves_mpr #(
         .head1_valid    (head1_valid),
         .head1_entry    (head1_entry),
         .beats_written  (beats_written),
+        .volume_closed  (volume_closed),
         .credit_return0 (credit_return0),
         .credit_return1 (credit_return1),
         .frame_starting (frame_starting),

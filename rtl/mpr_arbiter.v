@@ -14,6 +14,7 @@ module mpr_arbiter #(
     input  wire             head1_valid,
     input  wire [WIDTH-1:0] head1_entry,
     input  wire [19:0]      beats_written,
+    input  wire             volume_closed,
     input  wire             credit_return0,
     input  wire             credit_return1,
     input  wire [1:0]       frame_starting,
@@ -74,15 +75,18 @@ module mpr_arbiter #(
     // Grant decision
     // ------------------------------------------------------------------------
 
-    wire resident0 = head0_no_read | (head0_need < beats_written);
-    wire resident1 = head1_no_read | (head1_need < beats_written);
-    wire ready0    = head0_valid & resident0 & (out_credit0 != 5'd0);
-    wire ready1    = head1_valid & resident1 & (out_credit1 != 5'd0);
+    // After an early close, a pixel whose beats never came is granted at once and leaves as 0
+    wire written0  = head0_need < beats_written;
+    wire written1  = head1_need < beats_written;
+    wire zero0     = head0_no_read | ~written0;
+    wire zero1     = head1_no_read | ~written1;
+    wire ready0    = head0_valid & (head0_no_read | written0 | volume_closed) & (out_credit0 != 5'd0);
+    wire ready1    = head1_valid & (head1_no_read | written1 | volume_closed) & (out_credit1 != 5'd0);
     wire pick1     = ready1 & (~ready0 | ~last_plane);
     wire pick0     = ready0 & ~pick1;
     wire grant     = pick0 | pick1;
 
-    wire        grant_no_read     = pick1 ? head1_no_read : head0_no_read;
+    wire        grant_zero        = pick1 ? zero1 : zero0;
     wire        grant_a0          = pick1 ? head1_a[0] : head0_a[0];
     wire        grant_e0          = pick1 ? head1_e[0] : head0_e[0];
     wire        grant_r0          = pick1 ? head1_r[0] : head0_r[0];
@@ -137,7 +141,7 @@ module mpr_arbiter #(
         end
     endgenerate
 
-    assign read_valid = grant & ~grant_no_read;
+    assign read_valid = grant & ~grant_zero;
     assign pop0       = pick0;
     assign pop1       = pick1;
 
@@ -156,8 +160,8 @@ module mpr_arbiter #(
     wire        stage2_clk;
     wire        stage3_clk;
 
-    // Side word: weights, plane, line_last, frame_first, no_read, e0, a0, r0
-    wire [30:0] grant_side = {grant_r0, grant_a0, grant_e0, grant_no_read,
+    // Side word: weights, plane, line_last, frame_first, zero, e0, a0, r0
+    wire [30:0] grant_side = {grant_r0, grant_a0, grant_e0, grant_zero,
                               grant_frame_first, grant_line_last, pick1, grant_weights};
 
     always @(posedge clk or negedge rst_n) begin

@@ -15,10 +15,8 @@ module mpr_inverse_mapper (
     input  wire        issue_line_last,
     input  wire        issue_frame_first,
     input  wire        issue_frame_last,
-    input  wire [15:0] az_centre,
-    input  wire [15:0] el_centre,
-    input  wire [15:0] az_scale,
-    input  wire [15:0] el_scale,
+    input  wire [63:0] grid0,
+    input  wire [63:0] grid1,
     input  wire [12:0] range_samples,
     output wire        map_valid,
     output wire        map_plane,
@@ -182,6 +180,10 @@ module mpr_inverse_mapper (
     reg         scale_range_outside;
     reg  [6:0]  scale_bundle;
 
+    // Each plane maps with the grid it copied at its own commit
+    wire [15:0] az_scale = tangent_bundle[3] ? grid1[47:32] : grid0[47:32];
+    wire [15:0] el_scale = tangent_bundle[3] ? grid1[63:48] : grid0[63:48];
+
     mpr_clock_gate u_scale_gate (
         .clk         (clk),
         .enable      (stage_valid[7]),
@@ -207,6 +209,8 @@ module mpr_inverse_mapper (
     wire [18:0] shifted_y;
     wire [21:0] offset_x;
     wire [21:0] offset_y;
+    wire [15:0] az_centre;
+    wire [15:0] el_centre;
     wire [21:0] beam_x;
     wire [21:0] beam_y;
     wire        beam_x_outside;
@@ -218,6 +222,8 @@ module mpr_inverse_mapper (
                                             : {3'b000, shifted_x};
     assign offset_y       = scale_bundle[5] ? ~({3'b000, shifted_y} + {21'd0, |product_y[11:0]}) + 22'd1
                                             : {3'b000, shifted_y};
+    assign az_centre      = scale_bundle[3] ? grid1[15:0] : grid0[15:0];
+    assign el_centre      = scale_bundle[3] ? grid1[31:16] : grid0[31:16];
     assign beam_x         = {6'd0, az_centre} + offset_x;
     assign beam_y         = {6'd0, el_centre} + offset_y;
     assign beam_x_outside = beam_x[21] | (beam_x[20:8] > 13'd14);
@@ -240,8 +246,8 @@ module mpr_inverse_mapper (
         .gated_clk   (beam_clk)
     );
 
-    // The range index never exceeds 3547 (root of 3 * 2^38 over 256), so both
-    // pair indices fit 11 bits.
+    // An inside pixel has r at most R - 2 = 4094, so both pair indices fit 11
+    // bits. The saturated index 4095 is always outside and never uses them.
     always @(posedge beam_clk) begin
         beam_a           <= beam_x[11:8];
         beam_e           <= beam_y[11:8];

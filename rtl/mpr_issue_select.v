@@ -4,7 +4,7 @@
 // ============================================================================
 
 module mpr_issue_select #(
-    parameter QUEUE_DEPTH = 12
+    parameter QUEUE_ENTRIES = 17
 ) (
     input  wire        clk,
     input  wire        rst_n,
@@ -42,14 +42,14 @@ module mpr_issue_select #(
     // ------------------------------------------------------------------------
 
     // A credit is a queue slot not yet promised to a pixel in the mapper, so the mapper never stalls
-    localparam [3:0] FULL_CREDIT = QUEUE_DEPTH;
+    localparam [4:0] FULL_CREDIT = QUEUE_ENTRIES;
 
-    reg  [3:0] credit0;
-    reg  [3:0] credit1;
+    reg  [4:0] credit0;
+    reg  [4:0] credit1;
     reg        last_plane;
 
-    wire eligible0 = request0 & (credit0 != 4'd0);
-    wire eligible1 = request1 & (credit1 != 4'd0);
+    wire eligible0 = request0 & (credit0 != 5'd0);
+    wire eligible1 = request1 & (credit1 != 5'd0);
     wire pick1     = eligible1 & (~eligible0 | ~last_plane);
     wire pick0     = eligible0 & ~pick1;
     wire pick      = pick0 | pick1;
@@ -60,8 +60,8 @@ module mpr_issue_select #(
             credit1    <= FULL_CREDIT;
             last_plane <= 1'b0;
         end else begin
-            credit0 <= credit0 - {3'd0, pick0} + {3'd0, pop0};
-            credit1 <= credit1 - {3'd0, pick1} + {3'd0, pop1};
+            credit0 <= credit0 - {4'd0, pick0} + {4'd0, pop0};
+            credit1 <= credit1 - {4'd0, pick1} + {4'd0, pop1};
             if (pick) begin
                 last_plane <= pick1;
             end

@@ -1,6 +1,6 @@
 // ============================================================================
 // mpr_plane_walker.v
-// Pixel coordinate stepping for one plane
+// Pixel coordinate stepping along constant-range arcs
 // ============================================================================
 
 module mpr_plane_walker (
@@ -10,7 +10,7 @@ module mpr_plane_walker (
     input  wire         volume_start,
     input  wire         enable,
     input  wire         commit_armed,
-    input  wire [239:0] geometry,
+    input  wire [399:0] geometry,
     input  wire         issue_grant,
     output wire         frame_starting,
     output wire         pixel_request,
@@ -19,14 +19,15 @@ module mpr_plane_walker (
     output wire [23:0]  pixel_z,
     output wire         pixel_line_last,
     output wire         pixel_frame_first,
-    output wire         pixel_frame_last
+    output wire         pixel_frame_last,
+    output wire [63:0]  working_grid
 );
 
     // ------------------------------------------------------------------------
     // Working geometry
     // ------------------------------------------------------------------------
 
-    reg  [239:0] working;
+    reg  [399:0] working;
     wire         commit = volume_start & commit_armed;
     wire         working_clk;
 
@@ -42,22 +43,22 @@ module mpr_plane_walker (
     end
 
     // A commit and a frame start share one edge, so the start reads the incoming values
-    wire [71:0] starting_origin = commit_armed ? geometry[71:0] : working[71:0];
-    wire [23:0] starting_size   = commit_armed ? geometry[239:216] : working[239:216];
+    wire [71:0] starting_origin     = commit_armed ? geometry[71:0]    : working[71:0];
+    wire [71:0] starting_pixel_step = commit_armed ? geometry[143:72]  : working[143:72];
+    wire [23:0] starting_size       = commit_armed ? geometry[239:216] : working[239:216];
 
     assign frame_starting = volume_start
                           & enable
                           & (starting_size[11:0] != 12'd0)
                           & (starting_size[23:12] != 12'd0);
 
-    wire [23:0] pixel_step_x    = working[95:72];
-    wire [23:0] pixel_step_y    = working[119:96];
-    wire [23:0] pixel_step_z    = working[143:120];
-    wire [23:0] line_step_x     = working[167:144];
-    wire [23:0] line_step_y     = working[191:168];
-    wire [23:0] line_step_z     = working[215:192];
+    wire [71:0] line_step       = working[215:144];
     wire [11:0] pixels_per_line = working[227:216];
     wire [11:0] lines_per_frame = working[239:228];
+    wire [71:0] step_delta      = working[311:240];
+    wire [23:0] curvature       = working[335:312];
+
+    assign working_grid = working[399:336];
 
     // ------------------------------------------------------------------------
     // Frame progress
@@ -66,17 +67,12 @@ module mpr_plane_walker (
     reg         running;
     reg  [11:0] pixel_index;
     reg  [11:0] line_index;
-    reg  [23:0] line_x;
-    reg  [23:0] line_y;
-    reg  [23:0] line_z;
-    reg  [23:0] point_x;
-    reg  [23:0] point_y;
-    reg  [23:0] point_z;
 
     wire line_last   = (pixel_index == pixels_per_line - 12'd1);
     wire frame_first = (pixel_index == 12'd0) & (line_index == 12'd0);
     wire frame_last  = line_last & (line_index == lines_per_frame - 12'd1);
     wire advance     = issue_grant & running;
+    wire line_start  = frame_starting | (advance & line_last);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -89,13 +85,11 @@ module mpr_plane_walker (
     end
 
     // ------------------------------------------------------------------------
-    // Accumulators
+    // Clock gates
     // ------------------------------------------------------------------------
 
-    wire [23:0] next_line_x = line_x + line_step_x;
-    wire [23:0] next_line_y = line_y + line_step_y;
-    wire [23:0] next_line_z = line_z + line_step_z;
-    wire        walk_clk;
+    wire walk_clk;
+    wire line_clk;
 
     mpr_clock_gate u_walk_gate (
         .clk         (clk),
@@ -104,37 +98,81 @@ module mpr_plane_walker (
         .gated_clk   (walk_clk)
     );
 
+    mpr_clock_gate u_line_gate (
+        .clk         (clk),
+        .enable      (line_start),
+        .test_enable (scan_en),
+        .gated_clk   (line_clk)
+    );
+
     always @(posedge walk_clk) begin
         if (frame_starting) begin
             pixel_index <= 12'd0;
             line_index  <= 12'd0;
-            line_x      <= starting_origin[23:0];
-            line_y      <= starting_origin[47:24];
-            line_z      <= starting_origin[71:48];
-            point_x     <= starting_origin[23:0];
-            point_y     <= starting_origin[47:24];
-            point_z     <= starting_origin[71:48];
         end else if (line_last) begin
             pixel_index <= 12'd0;
             line_index  <= line_index + 12'd1;
-            line_x      <= next_line_x;
-            line_y      <= next_line_y;
-            line_z      <= next_line_z;
-            point_x     <= next_line_x;
-            point_y     <= next_line_y;
-            point_z     <= next_line_z;
         end else begin
             pixel_index <= pixel_index + 12'd1;
-            point_x     <= point_x + pixel_step_x;
-            point_y     <= point_y + pixel_step_y;
-            point_z     <= point_z + pixel_step_z;
         end
     end
 
+    // ------------------------------------------------------------------------
+    // Arc accumulators
+    // ------------------------------------------------------------------------
+
+    wire [71:0] points;
+
+    genvar c;
+    generate
+        for (c = 0; c < 3; c = c + 1) begin : g_axis
+
+            reg  [23:0] line_point;
+            reg  [35:0] line_delta;
+            reg  [23:0] point;
+            reg  [35:0] delta;
+            reg  [35:0] next_point;
+
+            // Line start and its first step
+            wire [23:0] new_line_point = frame_starting
+                                       ? starting_origin[24*c +: 24]
+                                       : line_point + line_step[24*c +: 24];
+            wire [35:0] new_line_delta = frame_starting
+                                       ? {starting_pixel_step[24*c +: 24], 12'd0}
+                                       : line_delta + {{12{step_delta[24*c + 23]}}, step_delta[24*c +: 24]};
+
+            always @(posedge line_clk) begin
+                line_point <= new_line_point;
+                line_delta <= new_line_delta;
+            end
+
+            // The next point is held in its own register, so that the
+            // multiplier starts from a flop and the loop is one multiply-add
+            wire signed [47:0] bend      = $signed({1'b0, curvature}) * $signed(next_point[35:12]);
+            wire        [35:0] bend_cut  = {{8{bend[47]}}, bend[47:20]};
+            wire        [35:0] arc_delta = delta - bend_cut;
+
+            always @(posedge walk_clk) begin
+                if (line_start) begin
+                    point      <= new_line_point;
+                    delta      <= new_line_delta;
+                    next_point <= {new_line_point, 12'd0} + new_line_delta;
+                end else begin
+                    point      <= next_point[35:12];
+                    delta      <= arc_delta;
+                    next_point <= next_point + arc_delta;
+                end
+            end
+
+            assign points[24*c +: 24] = point;
+
+        end
+    endgenerate
+
     assign pixel_request     = running;
-    assign pixel_x           = point_x;
-    assign pixel_y           = point_y;
-    assign pixel_z           = point_z;
+    assign pixel_x           = points[23:0];
+    assign pixel_y           = points[47:24];
+    assign pixel_z           = points[71:48];
     assign pixel_line_last   = line_last;
     assign pixel_frame_first = frame_first;
     assign pixel_frame_last  = frame_last;

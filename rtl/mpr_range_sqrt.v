@@ -55,8 +55,10 @@ module mpr_range_sqrt (
     // Sum of squares
     // ------------------------------------------------------------------------
 
-    // The sum stays below 3 * 2^46, so the radicand (sum >> 8) always fits
-    // 40 bits and its root 20 bits.
+    // One coordinate unit is two range samples, so the radicand is the sum
+    // over 2^6. The sum stays below 3 * 2^46, and a radicand of 2^40 or more
+    // (range 4096 and beyond) saturates to a root of all ones, which is
+    // always outside.
     wire        sum_clk;
     wire [47:0] sum_of_squares;
     reg  [39:0] radicand;
@@ -73,7 +75,7 @@ module mpr_range_sqrt (
                             {2'b00, square_z_high, 1'b0, square_z_low};
 
     always @(posedge sum_clk) begin
-        radicand <= sum_of_squares[47:8];
+        radicand <= (|sum_of_squares[47:46]) ? {40{1'b1}} : sum_of_squares[45:6];
     end
 
     // ------------------------------------------------------------------------

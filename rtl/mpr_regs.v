@@ -23,12 +23,8 @@ module mpr_regs (
     output wire [1:0]   plane_enable,
     output wire [1:0]   commit_armed,
     output wire [12:0]  range_samples,
-    output wire [15:0]  az_centre,
-    output wire [15:0]  el_centre,
-    output wire [15:0]  az_scale,
-    output wire [15:0]  el_scale,
-    output wire [239:0] plane0_geometry,
-    output wire [239:0] plane1_geometry
+    output wire [399:0] plane0_geometry,
+    output wire [399:0] plane1_geometry
 );
 
     localparam [31:0] IDENTITY = 32'h4D50_5201;
@@ -63,18 +59,28 @@ module mpr_regs (
     // Address decode
     // ------------------------------------------------------------------------
 
-    wire       global_block = (req_addr[11:4] == 8'h00);
-    wire       plane0_block = (req_addr[11:4] == 8'h10);
-    wire       plane1_block = (req_addr[11:4] == 8'h20);
-    wire [3:0] offset       = req_addr[3:0];
+    wire       global_block = (req_addr[11:5] == 7'h00);
+    wire       plane0_block = (req_addr[11:5] == 7'h08);
+    wire       plane1_block = (req_addr[11:5] == 7'h10);
+    wire [4:0] offset       = req_addr[4:0];
 
-    wire store_control = store & global_block & (offset == 4'h1);
-    wire store_status  = store & global_block & (offset == 4'h2);
-    wire store_range   = store & global_block & (offset == 4'h3);
-    wire store_az_c    = store & global_block & (offset == 4'h4);
-    wire store_el_c    = store & global_block & (offset == 4'h5);
-    wire store_az_s    = store & global_block & (offset == 4'h6);
-    wire store_el_s    = store & global_block & (offset == 4'h7);
+    wire store_control = store & global_block & (offset == 5'h01);
+    wire store_status  = store & global_block & (offset == 5'h02);
+    wire store_range   = store & global_block & (offset == 5'h03);
+    wire store_az_c    = store & global_block & (offset == 5'h04);
+    wire store_el_c    = store & global_block & (offset == 5'h05);
+    wire store_az_s    = store & global_block & (offset == 5'h06);
+    wire store_el_s    = store & global_block & (offset == 5'h07);
+    wire store_grid    = store_az_c | store_el_c | store_az_s | store_el_s;
+
+    // Geometry offsets 0x00 to 0x0A and 0x0D to 0x10
+    wire geometry_offset = (offset <= 5'h0A) | ((offset >= 5'h0D) & (offset <= 5'h10));
+    wire [1:0] geometry_store = {store & plane1_block & geometry_offset,
+                                 store & plane0_block & geometry_offset};
+
+    // A geometry write disarms the commit of every plane that uses it, so a
+    // volume start never takes a half-written geometry
+    wire [1:0] disarm = geometry_store | {2{store_grid}};
 
     // ------------------------------------------------------------------------
     // Global registers
@@ -96,7 +102,7 @@ module mpr_regs (
     // without an edge (a synchronizer already low) still loads them in simulation
     mpr_clock_gate u_control_gate (
         .clk         (clk),
-        .enable      (store_control | volume_start | ~rst_n),
+        .enable      (store_control | volume_start | (|disarm) | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (control_clk)
     );
@@ -110,7 +116,7 @@ module mpr_regs (
             if (store_control) begin
                 enable_q <= req_wdata[1:0];
             end
-            armed_q <= (armed_q & {2{~volume_start}})
+            armed_q <= (armed_q & {2{~volume_start}} & ~disarm)
                      | (req_wdata[9:8] & {2{store_control}});
         end
     end
@@ -216,7 +222,7 @@ module mpr_regs (
     // Plane registers
     // ------------------------------------------------------------------------
 
-    wire [479:0] geometry;
+    wire [671:0] geometry;
     wire [31:0]  late_count;
     wire [31:0]  frame_count;
     wire [1:0]   plane_block = {plane1_block, plane0_block};
@@ -226,36 +232,41 @@ module mpr_regs (
     generate
         for (plane = 0; plane < 2; plane = plane + 1) begin : g_plane
 
-            // Geometry: nine 24-bit coordinates, then pixels per line and lines per frame
-            for (field = 0; field < 11; field = field + 1) begin : g_field
-                localparam WIDTH = (field < 9) ? 24 : 12;
-                localparam LOW   = (field < 9) ? 24 * field : 216 + 12 * (field - 9);
+            // Geometry: nine 24-bit coordinates, pixels per line and lines per frame,
+            // then three step deltas and the curvature at offsets 0x0D to 0x10
+            for (field = 0; field < 17; field = field + 1) begin : g_field
+                localparam WIDTH = (field == 9 || field == 10) ? 12 : 24;
+                localparam LOW   = (field < 9)  ? 24 * field
+                                 : (field < 11) ? 216 + 12 * (field - 9)
+                                 :                240 + 24 * (field - 13);
 
-                reg  [WIDTH-1:0] value;
-                wire             field_clk;
+                if (field != 11 && field != 12) begin : g_register
+                    reg  [WIDTH-1:0] value;
+                    wire             field_clk;
 
-                mpr_clock_gate u_field_gate (
-                    .clk         (clk),
-                    .enable      ((store & plane_block[plane] & (offset == field)) | ~rst_n),
-                    .test_enable (scan_en),
-                    .gated_clk   (field_clk)
-                );
+                    mpr_clock_gate u_field_gate (
+                        .clk         (clk),
+                        .enable      ((store & plane_block[plane] & (offset == field)) | ~rst_n),
+                        .test_enable (scan_en),
+                        .gated_clk   (field_clk)
+                    );
 
-                always @(posedge field_clk or negedge rst_n) begin
-                    if (!rst_n) begin
-                        value <= {WIDTH{1'b0}};
-                    end else begin
-                        value <= req_wdata[WIDTH-1:0];
+                    always @(posedge field_clk or negedge rst_n) begin
+                        if (!rst_n) begin
+                            value <= {WIDTH{1'b0}};
+                        end else begin
+                            value <= req_wdata[WIDTH-1:0];
+                        end
                     end
-                end
 
-                assign geometry[240 * plane + LOW +: WIDTH] = value;
+                    assign geometry[336 * plane + LOW +: WIDTH] = value;
+                end
             end
 
             // Late count saturates, and any write clears it even against a late pixel
             reg  [15:0] late_q;
             reg  [15:0] frames_q;
-            wire        late_clear = store & plane_block[plane] & (offset == 4'hB);
+            wire        late_clear = store & plane_block[plane] & (offset == 5'h0B);
             wire        late_clk;
             wire        frames_clk;
 
@@ -303,38 +314,42 @@ module mpr_regs (
     // ------------------------------------------------------------------------
 
     wire         read_plane     = plane1_block;
-    wire [239:0] read_geometry  = read_plane ? geometry[479:240] : geometry[239:0];
+    wire [335:0] read_geometry  = read_plane ? geometry[671:336] : geometry[335:0];
     reg  [31:0]  read_value;
 
     always @(*) begin
         read_value = 32'd0;
         if (global_block) begin
             case (offset)
-                4'h0:    read_value = IDENTITY;
-                4'h1:    read_value = {22'd0, armed_q, 6'd0, enable_q};
-                4'h2:    read_value = {22'd0, frame_active, 5'd0, sticky_q};
-                4'h3:    read_value = {19'd0, range_q};
-                4'h4:    read_value = {16'd0, az_centre_q};
-                4'h5:    read_value = {16'd0, el_centre_q};
-                4'h6:    read_value = {16'd0, az_scale_q};
-                4'h7:    read_value = {16'd0, el_scale_q};
+                5'h00:   read_value = IDENTITY;
+                5'h01:   read_value = {22'd0, armed_q, 6'd0, enable_q};
+                5'h02:   read_value = {22'd0, frame_active, 5'd0, sticky_q};
+                5'h03:   read_value = {19'd0, range_q};
+                5'h04:   read_value = {16'd0, az_centre_q};
+                5'h05:   read_value = {16'd0, el_centre_q};
+                5'h06:   read_value = {16'd0, az_scale_q};
+                5'h07:   read_value = {16'd0, el_scale_q};
                 default: read_value = 32'd0;
             endcase
         end else if (plane0_block | plane1_block) begin
             case (offset)
-                4'h0:    read_value = {8'd0, read_geometry[23:0]};
-                4'h1:    read_value = {8'd0, read_geometry[47:24]};
-                4'h2:    read_value = {8'd0, read_geometry[71:48]};
-                4'h3:    read_value = {8'd0, read_geometry[95:72]};
-                4'h4:    read_value = {8'd0, read_geometry[119:96]};
-                4'h5:    read_value = {8'd0, read_geometry[143:120]};
-                4'h6:    read_value = {8'd0, read_geometry[167:144]};
-                4'h7:    read_value = {8'd0, read_geometry[191:168]};
-                4'h8:    read_value = {8'd0, read_geometry[215:192]};
-                4'h9:    read_value = {20'd0, read_geometry[227:216]};
-                4'hA:    read_value = {20'd0, read_geometry[239:228]};
-                4'hB:    read_value = {16'd0, late_count[16 * read_plane +: 16]};
-                4'hC:    read_value = {16'd0, frame_count[16 * read_plane +: 16]};
+                5'h00:   read_value = {8'd0, read_geometry[23:0]};
+                5'h01:   read_value = {8'd0, read_geometry[47:24]};
+                5'h02:   read_value = {8'd0, read_geometry[71:48]};
+                5'h03:   read_value = {8'd0, read_geometry[95:72]};
+                5'h04:   read_value = {8'd0, read_geometry[119:96]};
+                5'h05:   read_value = {8'd0, read_geometry[143:120]};
+                5'h06:   read_value = {8'd0, read_geometry[167:144]};
+                5'h07:   read_value = {8'd0, read_geometry[191:168]};
+                5'h08:   read_value = {8'd0, read_geometry[215:192]};
+                5'h09:   read_value = {20'd0, read_geometry[227:216]};
+                5'h0A:   read_value = {20'd0, read_geometry[239:228]};
+                5'h0B:   read_value = {16'd0, late_count[16 * read_plane +: 16]};
+                5'h0C:   read_value = {16'd0, frame_count[16 * read_plane +: 16]};
+                5'h0D:   read_value = {8'd0, read_geometry[263:240]};
+                5'h0E:   read_value = {8'd0, read_geometry[287:264]};
+                5'h0F:   read_value = {8'd0, read_geometry[311:288]};
+                5'h10:   read_value = {8'd0, read_geometry[335:312]};
                 default: read_value = 32'd0;
             endcase
         end
@@ -360,11 +375,11 @@ module mpr_regs (
     assign plane_enable    = enable_q;
     assign commit_armed    = armed_q;
     assign range_samples   = range_q;
-    assign az_centre       = az_centre_q;
-    assign el_centre       = el_centre_q;
-    assign az_scale        = az_scale_q;
-    assign el_scale        = el_scale_q;
-    assign plane0_geometry = geometry[239:0];
-    assign plane1_geometry = geometry[479:240];
+
+    // Each plane copies the shared grid with its own geometry when its commit is taken
+    wire [63:0] grid = {el_scale_q, az_scale_q, el_centre_q, az_centre_q};
+
+    assign plane0_geometry = {grid, geometry[335:0]};
+    assign plane1_geometry = {grid, geometry[671:336]};
 
 endmodule

@@ -4,7 +4,7 @@
 // ============================================================================
 
 module mpr_request_queue #(
-    parameter QUEUE_DEPTH = 12,
+    parameter QUEUE_ENTRIES = 17,
     parameter PLANE       = 0,
     parameter WIDTH       = 71
 ) (
@@ -19,42 +19,42 @@ module mpr_request_queue #(
     output wire [WIDTH-1:0] head_entry
 );
 
-    // Head and next head are two of the QUEUE_DEPTH places, the array holds the rest
-    localparam SLOTS = QUEUE_DEPTH - 2;
-    localparam [3:0] FULL       = QUEUE_DEPTH;
-    localparam [3:0] LAST_SLOT  = SLOTS - 1;
+    // Head and next head are two of the QUEUE_ENTRIES places, the array holds the rest
+    localparam SLOTS = QUEUE_ENTRIES - 2;
+    localparam [4:0] FULL       = QUEUE_ENTRIES;
+    localparam [4:0] LAST_SLOT  = SLOTS - 1;
 
-    reg  [3:0]       count;
-    reg  [3:0]       write_slot;
-    reg  [3:0]       read_slot;
+    reg  [4:0]       count;
+    reg  [4:0]       write_slot;
+    reg  [4:0]       read_slot;
     reg  [WIDTH-1:0] head_q;
     reg  [WIDTH-1:0] next_q;
     wire [SLOTS*WIDTH-1:0] slots;
-    wire [16*WIDTH-1:0]    slots_padded = {{(16-SLOTS)*WIDTH{1'b0}}, slots};
+    wire [32*WIDTH-1:0]    slots_padded = {{(32-SLOTS)*WIDTH{1'b0}}, slots};
 
     // ------------------------------------------------------------------------
     // Occupancy
     // ------------------------------------------------------------------------
 
     wire       push        = map_valid & (map_plane == PLANE);
-    wire [3:0] count_after = count - {3'd0, pop};
-    wire       next_valid  = (count > 4'd1);
-    wire       array_used  = (count > 4'd2);
-    wire       array_write = push & (count_after > 4'd1);
+    wire [4:0] count_after = count - {4'd0, pop};
+    wire       next_valid  = (count > 5'd1);
+    wire       array_used  = (count > 5'd2);
+    wire       array_write = push & (count_after > 5'd1);
     wire       array_read  = pop & array_used;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            count      <= 4'd0;
-            write_slot <= 4'd0;
-            read_slot  <= 4'd0;
+            count      <= 5'd0;
+            write_slot <= 5'd0;
+            read_slot  <= 5'd0;
         end else begin
-            count <= count_after + {3'd0, push};
+            count <= count_after + {4'd0, push};
             if (array_write) begin
-                write_slot <= (write_slot == LAST_SLOT) ? 4'd0 : write_slot + 4'd1;
+                write_slot <= (write_slot == LAST_SLOT) ? 5'd0 : write_slot + 5'd1;
             end
             if (array_read) begin
-                read_slot <= (read_slot == LAST_SLOT) ? 4'd0 : read_slot + 4'd1;
+                read_slot <= (read_slot == LAST_SLOT) ? 5'd0 : read_slot + 5'd1;
             end
         end
     end
@@ -64,8 +64,8 @@ module mpr_request_queue #(
     // ------------------------------------------------------------------------
 
     // Pop only opens the gates, the data selects come from the count, to keep the grant loop short
-    wire head_load = pop | (push & (count == 4'd0));
-    wire next_load = (pop & next_valid) | (push & (count == 4'd1));
+    wire head_load = pop | (push & (count == 5'd0));
+    wire next_load = (pop & next_valid) | (push & (count == 5'd1));
     wire head_clk;
     wire next_clk;
 
@@ -116,7 +116,7 @@ module mpr_request_queue #(
         end
     endgenerate
 
-    assign head_valid = (count != 4'd0);
+    assign head_valid = (count != 5'd0);
     assign head_entry = head_q;
 
     // ------------------------------------------------------------------------
@@ -130,7 +130,7 @@ module mpr_request_queue #(
 
     queue_no_underflow: assert property (
         @(posedge clk) disable iff (!rst_n)
-        !(pop && (count == 4'd0))
+        !(pop && (count == 5'd0))
     );
 
 endmodule

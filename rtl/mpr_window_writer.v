@@ -19,6 +19,7 @@ module mpr_window_writer (
     output wire [8:0]  write_word,
     output wire [31:0] write_data,
     output wire [19:0] beats_written,
+    output wire        volume_closed,
     output wire [12:0] volume_range,
     output wire        volume_start,
     output wire        framing_error
@@ -37,6 +38,7 @@ module mpr_window_writer (
     reg         expect_first;
     reg         volume_start_q;
     reg         framing_error_q;
+    reg         closed_q;
 
     // ------------------------------------------------------------------------
     // Window limit
@@ -75,6 +77,7 @@ module mpr_window_writer (
             expect_first    <= 1'b0;
             volume_start_q  <= 1'b0;
             framing_error_q <= 1'b0;
+            closed_q        <= 1'b0;
         end else begin
             write_pending   <= write_beat;
             volume_start_q  <= start;
@@ -85,6 +88,12 @@ module mpr_window_writer (
                 state <= DRAINING;
             end else if (drain_done) begin
                 state <= BETWEEN;
+            end
+            // The close takes effect with the last write, which lands on the same edge
+            if (misplaced_first) begin
+                closed_q <= 1'b1;
+            end else if (drain_done) begin
+                closed_q <= 1'b0;
             end
             if (drain_done) begin
                 expect_first <= 1'b1;
@@ -124,19 +133,16 @@ module mpr_window_writer (
 
     mpr_clock_gate u_written_gate (
         .clk         (clk),
-        .enable      (write_pending | misplaced_first | drain_done | ~rst_n),
+        .enable      (write_pending | drain_done | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (written_clk)
     );
 
-    // All ones after a misplaced beam_first makes every pending pixel resident
     always @(posedge written_clk or negedge rst_n) begin
         if (!rst_n) begin
             beats_written_q <= 20'd0;
         end else if (drain_done) begin
             beats_written_q <= 20'd0;
-        end else if (misplaced_first) begin
-            beats_written_q <= 20'hfffff;
         end else begin
             beats_written_q <= beats_written_q + 20'd1;
         end
@@ -177,6 +183,7 @@ module mpr_window_writer (
     assign write_word    = {beats_accepted[7:5], beats_accepted[3:1], beats_accepted[10:8]};
     assign write_data    = beat_data;
     assign beats_written = beats_written_q;
+    assign volume_closed = closed_q;
     assign volume_range  = volume_range_q;
     assign volume_start  = volume_start_q;
     assign framing_error = framing_error_q;
