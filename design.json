@@ -3,6 +3,7 @@
   "files": [
     "rtl/chaves_mpr.v",
     "rtl/mpr_arbiter.v",
+    "rtl/mpr_arc_step.v",
     "rtl/mpr_beam_in.v",
     "rtl/mpr_clock_gate.v",
     "rtl/mpr_gather_crossbar.v",

@@ -235,6 +235,19 @@ module chaves_mpr #(
     wire [63:0] working_grid0;
     wire [63:0] working_grid1;
 
+    wire         step_starting0;
+    wire         step_starting1;
+    wire         step_pending0;
+    wire         step_pending1;
+    wire [23:0]  arc_curvature0;
+    wire [23:0]  arc_curvature1;
+    wire [107:0] arc_delta0;
+    wire [107:0] arc_delta1;
+    wire [107:0] arc_next0;
+    wire [107:0] arc_next1;
+    wire [107:0] arc_new_delta;
+    wire [107:0] arc_new_next;
+
     mpr_plane_walker u_walker0 (
         .clk               (clk),
         .rst_n             (core_rst_n),
@@ -252,7 +265,14 @@ module chaves_mpr #(
         .pixel_line_last   (pixel0_line_last),
         .pixel_frame_first (pixel0_frame_first),
         .pixel_frame_last  (pixel0_frame_last),
-        .working_grid      (working_grid0)
+        .working_grid      (working_grid0),
+        .step_starting     (step_starting0),
+        .step_pending      (step_pending0),
+        .arc_curvature     (arc_curvature0),
+        .arc_delta         (arc_delta0),
+        .arc_next          (arc_next0),
+        .arc_new_delta     (arc_new_delta),
+        .arc_new_next      (arc_new_next)
     );
 
     mpr_plane_walker u_walker1 (
@@ -272,7 +292,32 @@ module chaves_mpr #(
         .pixel_line_last   (pixel1_line_last),
         .pixel_frame_first (pixel1_frame_first),
         .pixel_frame_last  (pixel1_frame_last),
-        .working_grid      (working_grid1)
+        .working_grid      (working_grid1),
+        .step_starting     (step_starting1),
+        .step_pending      (step_pending1),
+        .arc_curvature     (arc_curvature1),
+        .arc_delta         (arc_delta1),
+        .arc_next          (arc_next1),
+        .arc_new_delta     (arc_new_delta),
+        .arc_new_next      (arc_new_next)
+    );
+
+    // At most one walker is granted a cycle, so at most one step is pending
+    mpr_arc_step u_arc_step (
+        .clk        (clk),
+        .rst_n      (core_rst_n),
+        .scan_en    (scan_en),
+        .starting0  (step_starting0),
+        .starting1  (step_starting1),
+        .select     (step_pending1),
+        .curvature0 (arc_curvature0),
+        .delta0     (arc_delta0),
+        .next0      (arc_next0),
+        .curvature1 (arc_curvature1),
+        .delta1     (arc_delta1),
+        .next1      (arc_next1),
+        .new_delta  (arc_new_delta),
+        .new_next   (arc_new_next)
     );
 
     wire        pop0;

@@ -20,7 +20,14 @@ module mpr_plane_walker (
     output wire         pixel_line_last,
     output wire         pixel_frame_first,
     output wire         pixel_frame_last,
-    output wire [63:0]  working_grid
+    output wire [63:0]  working_grid,
+    output wire         step_starting,
+    output wire         step_pending,
+    output wire [23:0]  arc_curvature,
+    output wire [107:0] arc_delta,
+    output wire [107:0] arc_next,
+    input  wire [107:0] arc_new_delta,
+    input  wire [107:0] arc_new_next
 );
 
     // ------------------------------------------------------------------------
@@ -65,6 +72,7 @@ module mpr_plane_walker (
     // ------------------------------------------------------------------------
 
     reg         running;
+    reg         pending;
     reg  [11:0] pixel_index;
     reg  [11:0] line_index;
 
@@ -84,12 +92,25 @@ module mpr_plane_walker (
         end
     end
 
+    // An advance within a line leaves the arc step to the shared unit in
+    // the next cycle. A line start in that cycle drops the step's result.
+    wire stepping = advance & ~line_start;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pending <= 1'b0;
+        end else begin
+            pending <= stepping;
+        end
+    end
+
     // ------------------------------------------------------------------------
     // Clock gates
     // ------------------------------------------------------------------------
 
     wire walk_clk;
     wire line_clk;
+    wire arc_clk;
 
     mpr_clock_gate u_walk_gate (
         .clk         (clk),
@@ -103,6 +124,13 @@ module mpr_plane_walker (
         .enable      (line_start),
         .test_enable (scan_en),
         .gated_clk   (line_clk)
+    );
+
+    mpr_clock_gate u_arc_gate (
+        .clk         (clk),
+        .enable      (line_start | pending),
+        .test_enable (scan_en),
+        .gated_clk   (arc_clk)
     );
 
     always @(posedge walk_clk) begin
@@ -121,7 +149,9 @@ module mpr_plane_walker (
     // Arc accumulators
     // ------------------------------------------------------------------------
 
-    wire [71:0] points;
+    wire [71:0]  points;
+    wire [107:0] deltas;
+    wire [107:0] next_points;
 
     genvar c;
     generate
@@ -146,25 +176,33 @@ module mpr_plane_walker (
                 line_delta <= new_line_delta;
             end
 
-            // The next point is held in its own register, so that the
-            // multiplier starts from a flop and the loop is one multiply-add
-            wire signed [47:0] bend      = $signed({1'b0, curvature}) * $signed(next_point[35:12]);
-            wire        [35:0] bend_cut  = {{8{bend[47]}}, bend[47:20]};
-            wire        [35:0] arc_delta = delta - bend_cut;
+            // While a step is pending the next point is still the one just
+            // shown, so a second advance takes the unit's result instead
+            wire [35:0] stepped_next = arc_new_next[36*c +: 36];
 
             always @(posedge walk_clk) begin
                 if (line_start) begin
-                    point      <= new_line_point;
-                    delta      <= new_line_delta;
-                    next_point <= {new_line_point, 12'd0} + new_line_delta;
+                    point <= new_line_point;
+                end else if (pending) begin
+                    point <= stepped_next[35:12];
                 end else begin
-                    point      <= next_point[35:12];
-                    delta      <= arc_delta;
-                    next_point <= next_point + arc_delta;
+                    point <= next_point[35:12];
                 end
             end
 
-            assign points[24*c +: 24] = point;
+            always @(posedge arc_clk) begin
+                if (line_start) begin
+                    delta      <= new_line_delta;
+                    next_point <= {new_line_point, 12'd0} + new_line_delta;
+                end else begin
+                    delta      <= arc_new_delta[36*c +: 36];
+                    next_point <= stepped_next;
+                end
+            end
+
+            assign points[24*c +: 24]      = point;
+            assign deltas[36*c +: 36]      = delta;
+            assign next_points[36*c +: 36] = next_point;
 
         end
     endgenerate
@@ -176,5 +214,10 @@ module mpr_plane_walker (
     assign pixel_line_last   = line_last;
     assign pixel_frame_first = frame_first;
     assign pixel_frame_last  = frame_last;
+    assign step_starting     = stepping;
+    assign step_pending      = pending;
+    assign arc_curvature     = curvature;
+    assign arc_delta         = deltas;
+    assign arc_next          = next_points;
 
 endmodule
