@@ -486,7 +486,9 @@ def case_core_reset():
     case.read(ADDR_CONTROL)
     case.read(ADDR_STATUS)
     case.read(PLANE_BASE[0] + FRAME_COUNT)
-    case.read(PLANE_BASE[1] + ORIGIN_X)
+    for plane in range(2):
+        for offset in GEOMETRY_MASK:
+            case.read(PLANE_BASE[plane] + offset)
     case.wait_sent(20000)
 
     # Realignment on beam_first with R back at its reset value of 16
@@ -499,14 +501,22 @@ def case_core_reset():
     case.read(ADDR_STATUS)
     case.read(PLANE_BASE[0] + FRAME_COUNT)
 
-    # Early close: a misplaced beam_first after 700 beats, while both planes
-    # wait for pair 3. Plane 1 is held, so pixels that were resident at the
-    # close are granted after it and still interpolate. Pixels short of data
-    # leave as 0, and the held beat starts the next volume, compared in full.
+    # Early close: a misplaced beam_first right after the beat that the last
+    # pixel below beat 700 needs, while both planes wait for pair 3. That
+    # beat is still on its way to the SRAMs when the misplaced one arrives,
+    # and its pixel must interpolate. Plane 1 is held, so pixels that were
+    # resident at the close are granted after it and still interpolate.
+    # Pixels short of data leave as 0, and the held beat starts the next
+    # volume, compared in full.
+    needs = [m.need for plane in range(2)
+             for m, no_read, line_last, frame_first in frame_of(case, plane).pixels
+             if not no_read and m.need < 700]
+    taken = max(needs) + 1
+    case.notes.append("close after beat %d, which a pixel needs" % (taken - 1))
     case.ready(1, READY_HOLD)
-    partial = case.volume_beats()[:700]
-    close = len(case.beats) + 700
-    case.send(partial + case.volume_beats(), wait=False, taken_before_return=700)
+    partial = case.volume_beats()[:taken]
+    close = len(case.beats) + taken
+    case.send(partial + case.volume_beats(), wait=False, taken_before_return=taken)
     short = list(case.block.short_of_data)
     assert short[0] > 0 and short[1] > 0
     case.notes.append("early close leaves %d and %d pixels at 0" % tuple(short))
@@ -697,7 +707,20 @@ def case_commit():
     case.wait_sent(40000)
     case.sync()
 
-    # A grid write disarms both commits
+    # Every geometry register disarms its own plane only, and every grid
+    # register disarms both. Rewriting the same value keeps the geometry.
+    for plane in range(2):
+        for offset in GEOMETRY_MASK:
+            enable(case, 3, 3)
+            address = PLANE_BASE[plane] + offset
+            case.write(address, case.block.read(address))
+            case.read(ADDR_CONTROL)
+            assert case.block.read(ADDR_CONTROL) & 0x300 == 0x200 >> plane
+    for address in (ADDR_AZ_CENTRE, ADDR_EL_CENTRE, ADDR_AZ_SCALE):
+        enable(case, 3, 3)
+        case.write(address, case.block.read(address))
+        case.read(ADDR_CONTROL)
+        assert case.block.read(ADDR_CONTROL) & 0x300 == 0
     enable(case, 3, 3)
     case.write(ADDR_EL_SCALE, u88(12))
     case.read(ADDR_CONTROL)
