@@ -249,8 +249,8 @@ Chaves-MPR Block Specification, section 10.
      - A pixel whose need is at or above the closed volume's beat count is
        granted without a read and leaves as 0. The held beat starts the next
        volume, so no good volume is lost.
-     - ``core_reset``: every pixel after the close compared, and the next
-       volume in full
+     - ``core_reset``: the close right after a beat that seven pixels need,
+       every pixel after the close compared, and the next volume in full
    * - S3
      - Plane 0 with twice the pixels per range pair of plane 1, both streams
        ready. Plane 1 waits for the window behind plane 0, which alone could
@@ -260,8 +260,8 @@ Chaves-MPR Block Specification, section 10.
      - serious
      - Each queue has 5 landing entries beyond QUEUE_DEPTH, so a plane's
        credits cover the whole credit loop at any accepted depth.
-     - ``planes``: ``FIGURE unequal_pixels_per_kilocycle``, and
-       ``lone_rate``
+     - ``lone_rate``: ``FIGURE unequal_pixels_per_kilocycle`` and the
+       lone-plane rate, each at least 995 per thousand
    * - S4
      - R = 4096 and a pixel on the axis at depth 3000 samples. A 24-bit
        coordinate with 12 fraction bits in units of one sample stops below
@@ -280,7 +280,7 @@ Chaves-MPR Block Specification, section 10.
      - None needed. The read is at edge 2 after the grant, the next volume
        starts at edge 3 and its first SRAM write is at edge 4, two edges
        later. The RTL asserts that no word is written and read in one cycle.
-     - ``window``: the case as a directed test, with the pixel compared
+     - ``lone_rate``: the case as a directed test, with the pixel compared
    * - S6
      - The host arms a commit and starts writing the next plane position
        before the volume starts. Before: the volume start took the new
@@ -293,3 +293,91 @@ Chaves-MPR Block Specification, section 10.
        that copy.
      - ``commit``: a torn write, a grid write during a frame, and two planes
        on different grids
+
+5 Review of the Changes
+=======================
+
+The changes of section 4 were reviewed in the same way, by a reviewer who had
+only the statement of work and the changed plan. The reviewer worked the
+fixed-point fields, the window, the early close, the commit orderings and the
+throughput through by hand and with small models of the arithmetic. The
+faults shown are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Three exact 24 by 24 multiply-adds per walker make each walker's arc
+       step about 9,600 cells, so the block grows by at least 54% over its
+       planned size.
+     - serious
+     - One arc datapath serves both walkers, because the issue takes at most
+       one pixel per cycle in all. The planned size is corrected in the
+       Chaves-MPR Block Specification, section 5.
+     - Synthesis and the whole sign-off run (``runs/``)
+   * - T2
+     - R = 64 and a misplaced ``beam_first`` right after beat 4114, which a
+       pixel at a = 1, e = 0, r = 31 needs. A writer that wrote nothing after
+       the close would leave that pixel unresident, and the block would hang.
+     - serious
+     - The plan's wording was wrong, and the RTL writes every beat taken
+       before the misplaced one. The close takes effect with the write of
+       beat n - 1, and the interface text now says so.
+     - ``core_reset``: the close right after a beat that seven pixels need
+   * - T3
+     - ``CURVATURE`` is below 2^-8, so a 90-degree sector of 16 pixels per
+       line needs K = 0.011, which wraps.
+     - moderate
+     - The bound is stated: at most 3.58 degrees per pixel, and K = 0 for a
+       coarser line.
+     - Specification, section 4.2
+   * - T4
+     - A 64 by 64 frame over 90 degrees and the whole depth needs a
+       ``STEP_DELTA`` component of 0.578 units, which wraps.
+     - moderate
+     - The bound on ``dr * 2 * sin(a / 2)`` is stated.
+     - Specification, section 4.2
+   * - T5
+     - The accuracy was argued for 1,024 pixels per line only. At 4,095 it is
+       0.82 samples when the host takes the angle from the rounded K.
+     - moderate
+     - The host takes a from the rounded K, and both figures are stated.
+     - Specification, section 4.2
+   * - T6
+     - Five landing entries cover a 13-cycle loop exactly, while the plan still
+       allowed 16. At 14 cycles a lone plane would fall to 0.93.
+     - moderate
+     - The loop is derived edge by edge, the landing count is derived from
+       it in the RTL, and the testbench measures a lone plane at depth 8.
+     - ``lone_rate``: 1000 per thousand
+   * - T7
+     - The landing entries cost about 1,345 cells that the sizing did not
+       show.
+     - moderate
+     - Section 5 of the specification counts them.
+     - Synthesis
+   * - T8
+     - A grid write at the edge of a volume start had no stated outcome.
+     - moderate
+     - The copy holds the grid from before the edge, and the write waits.
+     - Interface specification, section 8
+   * - T9
+     - R is not under the commit. Shrinking R before the new geometry's
+       commit maps an old frame against the smaller R, and about 75% of it
+       leaves as 0.
+     - moderate
+     - The safe order of the two writes is stated.
+     - Interface specification, section 8
+   * - T10
+     - The plan gave A and E at least 19 bits, but legal values need 21
+       (``AZ_SCALE`` 0xE100, ``AZ_CENTRE`` 0xFFFF and q = 32767 give
+       A = 526,320). In 19 bits that wraps to an inside beam.
+     - moderate
+     - The width is stated as 21 bits. The RTL forms A and E in 22 bits.
+     - Specification, section 4.3

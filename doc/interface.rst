@@ -81,8 +81,9 @@ unless one of the following holds it low.
 - A beat with a misplaced ``beam_first`` is held for the next volume
   (section 3).
 
-Because ``beam_ready`` is registered, the block may take one more beat in the
-cycle after the writer stops, and the input skid register holds it.
+Because ``beam_ready`` is registered and the input skid register has two
+entries, the block may take up to two beats that the writer does not take at
+once, and the skid register holds them.
 
 3 Volumes and Framing
 =====================
@@ -121,14 +122,16 @@ volume start.
 
 A beat with ``beam_first`` high that is offered within a volume is
 misplaced. The beat is taken at the port but is not counted in the current
-volume. The writer closes the volume with the n beats that it has taken, and
-the framing-error bit of ``STATUS`` is set. Each frame in progress keeps its
+volume. The writer closes the volume with the n beats that it has taken
+before it, every one of which is still written to the SRAMs, and the
+framing-error bit of ``STATUS`` is set. The close takes effect with the write
+of beat n - 1. Each frame in progress keeps its
 pixel count and its markers. A pixel that is inside and not late, and whose
 need (Chaves-MPR Block Specification, section 4.4) is n or more, can never
 become resident. It is granted without a read and leaves as 0, and it is not
 counted as late. Every other pixel is interpolated as usual, whether it is
-granted before or after the close, because no beat is written after the close
-and the window still holds its samples. The writer then waits as at the end of
+granted before or after the close, because no beat after beat n - 1 is
+written and the window still holds its samples. The writer then waits as at the end of
 a volume, and the held beat starts the next volume, so no whole volume is
 lost.
 
@@ -538,6 +541,15 @@ why no output depends on it.
    * - A write to a grid center or scale while a plane is in a frame
      - The frame keeps its working grid. The write disarms both commits, and
        each plane takes the new grid with its next commit.
+   * - A grid write at the edge of a volume start that takes a commit
+     - The copy holds the grid from before the edge, all four registers
+       alike. The write waits for the next commit.
+   * - A write to ``RANGE_SAMPLES`` and a geometry change for the same
+       volume
+     - R is not under the commit and is latched at the next volume start.
+       When R grows, the host writes R first. When it shrinks, the host
+       commits the new geometry, waits for its volume start, and then writes
+       R, so that no frame maps its geometry against a smaller R.
    * - A write to ``RANGE_SAMPLES`` during a volume
      - The current volume keeps its R. The new value is latched at the next
        volume start.
@@ -591,7 +603,8 @@ k0 + 5, so p stays at or below k0 + 7 until the read is done.
 At the end of a volume the writer takes the next volume's first beat only
 after the last grant of every frame, and that beat reaches the SRAMs later
 than the last grant's read, which comes two edges after the grant. After a
-misplaced ``beam_first`` the writer writes nothing until the frames are done.
+misplaced ``beam_first`` the writer writes no beat after the last one it took
+before it until the frames are done.
 The RTL asserts in every testbench run that no word is written and read in
 one cycle and that no read of a pixel that is not late touches a word
 rewritten since the pixel was mapped.

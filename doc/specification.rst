@@ -372,9 +372,16 @@ per line and angle a per pixel, the host programs, in coordinate units::
     STEP_DELTA = dr * (cos(a)*u + sin(a)*v - u)
     CURVATURE  = 2 * (1 - cos(a))
 
-The rounding of these values to their fields, and the truncation in each
-step, move a pixel by far less than a range sample over a line of 1,024
-pixels. The walkers use the working copies of the geometry registers, which
+The fields bound the walk. ``CURVATURE`` is below 2^-8, so the angle per
+pixel is at most 3.58 degrees and a 90-degree sector needs at least 27 pixels
+per line (K = 0 walks a coarser line straight). Each component of
+``STEP_DELTA`` must stay below 0.5 units, which bounds
+``dr * 2 * sin(a / 2)``, so a 90-degree sector that spans the whole depth of
+the largest volume needs at least 128 lines. The host should take a from the
+rounded K, because the arc then closes on the rounded angle. The rounding of
+the fields and the truncation in each step then move a pixel by less than a
+range sample: 0.63 samples across a line of 1,024 pixels and 0.82 samples
+across one of 4,095, with 4,096 lines over the whole depth. The walkers use the working copies of the geometry registers, which
 are loaded at a volume start that takes a commit. Geometry whose range falls
 along the walk by more than the history of section 4.5 gives late pixels.
 
@@ -403,7 +410,7 @@ round toward minus infinity.
        e  = E >>> 8      we = E & 255
 
    The shift ``>>>`` is arithmetic, so it rounds toward minus infinity, and A
-   and E are signed values of at least 19 bits.
+   and E are signed values of 21 bits (A runs from -524,288 to 589,823).
 
 4. Range in samples, with 8 fraction bits. ``S = x*x + y*y + z*z`` is exact,
    in units of 2^-24, and needs up to 48 bits. One coordinate unit is two
@@ -680,12 +687,16 @@ The credit loop runs from the issue through the mapper, the queue, the head
 register and the grant, to the credit's return at the walker. It must be at
 most 16 cycles, which leaves the mapper at most 11 cycles and the issue,
 queue write, head load, grant and credit return at most 5. The block's loop
-is 13 cycles, 10 of them in the mapper.
+is 13 cycles: the issue register, 10 mapper stages, the queue's head
+register and the grant cycle, whose pop returns the credit at the next edge.
 
 Each queue holds QUEUE_DEPTH entries and 5 landing entries, and a plane
 starts with as many credits as its queue has entries. The landing entries
 take the pixels that are still in the mapper, so that the credits cover the
-whole 13-cycle loop at the lowest accepted depth of 8.
+whole 13-cycle loop at the lowest accepted depth of 8. The count is derived
+from the loop (``LANDING = CREDIT_LOOP - 8`` in ``chaves_mpr``), and a change
+of the loop must change it too. The ``lone_rate`` run measures a lone plane
+at depth 8.
 
 6.4 Throughput
 --------------
