@@ -100,6 +100,21 @@ proc sinks_of {net} {
     return $sinks
 }
 
+# Buffers between a clock net and the clock port
+proc tree_depth {net} {
+    set depth 0
+    set driver [driver_of $net]
+    while {$driver ne "NULL"} {
+        set input [$driver findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            break
+        }
+        incr depth
+        set driver [driver_of [$input getNet]]
+    }
+    return $depth
+}
+
 # A plain register can leave a leaf for a sibling; clock gates and macros stay
 proc movable {iterm} {
     set inst [$iterm getInst]
@@ -144,10 +159,37 @@ foreach inst $macros {
         }
     }
 
-    # Another bank's group can hold the leaf: this one then gets a sibling leaf
+    # Another bank's group can hold the leaf: this one then gets a new leaf at
+    # the same depth, under the leaf's own parent or, when that is full, under
+    # the clock net at the parent's depth that has room and lies nearest the
+    # macro
     if {[llength [sinks_of $leaf_net]] > $room} {
         if {[llength [sinks_of $parent_net]] >= $cts_cluster_size} {
-            error "cts: no leaf near bank $bank has room for its macro and clock gates"
+            set parent_depth [tree_depth $parent_net]
+            lassign [[$inst findITerm A_CLK] getAvgXY] found macro_x macro_y
+            set nearest ""
+            foreach net [$block getNets] {
+                if {[$net getSigType] ne "CLOCK" || [llength [sinks_of $net]] >= $cts_cluster_size} {
+                    continue
+                }
+                set driver [driver_of $net]
+                if {$driver eq "NULL" || [$driver findITerm A] eq "NULL"} {
+                    continue
+                }
+                if {[tree_depth $net] != $parent_depth} {
+                    continue
+                }
+                lassign [$driver getLocation] x y
+                set distance [expr {abs($x - $macro_x) + abs($y - $macro_y)}]
+                if {$nearest eq "" || $distance < $nearest_distance} {
+                    set nearest $net
+                    set nearest_distance $distance
+                }
+            }
+            if {$nearest eq ""} {
+                error "cts: no leaf near bank $bank has room for its macro and clock gates"
+            }
+            set parent_net $nearest
         }
         set leaf [odb::dbInst_create $block [$leaf getMaster] bank${bank}_clock_buffer]
         set leaf_net [odb::dbNet_create $block bank${bank}_clock]
