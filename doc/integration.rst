@@ -12,9 +12,8 @@ Chaves-MPR Integration Notes
 
 ``chaves_mpr`` is a flat hard block in IHP SG13G2, and the SoC carries one.
 Its outline is 4:1, with the long edges south, toward the detector, and north,
-toward the display compositor. The die is 3,257.76 by 812.70 um.
-The outline is derived in the Chaves-MPR Block Specification, section 8.1, and
-is fixed at the first synthesis, when these notes will give the final figure.
+toward the display compositor. The die is 3,565.92 by 892.08 um, as derived
+in the Chaves-MPR Block Specification, section 8.1.
 The block contains eight ``RM_IHPSG13_2P_512x16_c2_bm_bist`` SRAMs at its west
 end.
 
@@ -45,7 +44,7 @@ use at the chip are listed below.
      - Chip assembly, DRC and LVS
    * - LEF
      - ``chaves_mpr.lef``
-     - Abstract of class BLOCK, 3,257.76 by 812.70 um. The 176 signal pins
+     - Abstract of class BLOCK, 3,565.92 by 892.08 um. The 176 signal pins
        are on Metal2 and Metal3 at the edges, ``VDD`` and ``VSS`` on the
        TopMetal1 straps. Metal1 to TopMetal1 are blocked over the whole
        outline.
@@ -127,23 +126,23 @@ load, and times are counted from the clock edge at the block's ``clk`` pin.
      - ``beam_data[0]`` setup (ns), block / model
      - ``beam_data[0]`` hold (ns), block / model
    * - Slow
-     - 2.608 / 2.609
-     - 2.258 / 2.258
-     - -0.883 / -0.883
-     - 1.268 / 1.268
+     - 2.795 / 2.796
+     - 2.470 / 2.470
+     - -0.802 / -0.802
+     - 1.229 / 1.229
    * - Typical
-     - 1.697 / 1.699
-     - 1.463 / 1.463
-     - -0.587 / -0.587
-     - 0.840 / 0.840
+     - 1.801 / 1.801
+     - 1.584 / 1.584
+     - -0.545 / -0.545
+     - 0.821 / 0.821
    * - Fast
-     - 1.176 / 1.177
-     - 1.009 / 1.009
-     - -0.425 / -0.425
-     - 0.590 / 0.590
+     - 1.232 / 1.233
+     - 1.078 / 1.078
+     - -0.398 / -0.398
+     - 0.578 / 0.578
 
-The beam inputs need data held about 1.3 ns past the clock edge at the slow
-corner, because the block's clock tree delays its registers by 1.2 to 2.0 ns.
+The beam inputs need data held about 1.2 ns past the clock edge at the slow
+corner, because the block's clock tree delays its registers by 1.2 to 2.3 ns.
 The chip meets this when its own tree allows for the insertion delay of the
 models.
 
@@ -258,9 +257,9 @@ In shift both clocks run at 25 MHz (40 ns), with ``scan_en`` and
 ``test_mode`` at 1, and each port has 16 ns of the period outside the block,
 in and out. No chain crosses a clock domain. The chains are stitched after
 placement, so ``scan_out`` is tied low in the RTL and the synthesized netlist,
-and only the routed netlist view carries the chains. Chains 0 to 6 hold 825
-or 826 flops each and chain 7 holds 83, 5,860 flops in all. In functional use the chip must hold ``scan_en`` and
-``test_mode`` at 0.
+and only the routed netlist view carries the chains. Chains 0 to 6 hold 1,097
+or 1,098 flops each and chain 7 holds 83, 7,768 flops in all. In functional
+use the chip must hold ``scan_en`` and ``test_mode`` at 0.
 
 The SRAMs' built-in self-test inputs are tied inactive inside the block and
 are not brought to its boundary, so the chip's memory test cannot reach them.

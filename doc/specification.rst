@@ -19,7 +19,9 @@ back onto the beam grid and interpolated from its eight nearest samples.
 The block is one flat level, ``chaves_mpr``, in IHP SG13G2. It runs on one
 core clock at 117.5 MHz, has a register port on an asynchronous 50 MHz fabric
 clock, and contains eight ``RM_IHPSG13_2P_512x16_c2_bm_bist`` two-port SRAMs.
-About 31,000 placed cells are planned. The targets come from the Chaves-MPR
+The statement of work plans about 31,000 placed cells, and the arc walkers
+raise the planned size to about 48,000 synthesized cells (section 5). The
+targets come from the Chaves-MPR
 statement of work (Requirements), which holds wherever this document differs
 from it.
 
@@ -529,11 +531,13 @@ multiply serves each interpolation.
 5 Units
 =======
 
-The units and their planned sizes are listed below. The sizes are placed cells
-with scan flops, before the clock tree and repair. Each unit is a module in a
-file of its own, and the SRAMs, clock gates, synchronizers and reset
-synchronizers sit behind the wrappers ``mpr_sram_2p``, ``mpr_clock_gate``,
-``mpr_sync2`` and ``mpr_reset_sync``.
+The units and their sizes are listed below. Each unit is a module in a file of
+its own, and the SRAMs, clock gates, synchronizers and reset synchronizers sit
+behind the wrappers ``mpr_sram_2p``, ``mpr_clock_gate``, ``mpr_sync2`` and
+``mpr_reset_sync``. The first plan's figures are placed cells with scan flops
+before the clock tree and repair. The synthesized figures are cells of a
+synthesis with the hierarchy kept, at QUEUE_DEPTH 8 and the slow corner,
+before the scan flops are swapped in (the swap changes no cell count).
 
 .. list-table::
    :header-rows: 1
@@ -541,8 +545,8 @@ synchronizers sit behind the wrappers ``mpr_sram_2p``, ``mpr_clock_gate``,
 
    * - Unit
      - Function
-     - Planned cells
-     - Synthesized cells
+     - First plan
+     - Synthesized
    * - ``mpr_beam_in``
      - Input skid register, framing on ``beam_first``
      - 300
@@ -550,27 +554,33 @@ synchronizers sit behind the wrappers ``mpr_sram_2p``, ``mpr_clock_gate``,
    * - ``mpr_window_writer``
      - Bank select, write address and data, beat counters, anchor compare
      - 600
-     - 382
+     - 381
    * - ``mpr_sram_bank`` (8)
      - Macro wrapper, port B address register, read capture register, tie-offs
      - 1,200
      - 616
    * - ``mpr_plane_walker`` (2)
-     - Working geometry registers, pixel and line accumulators, line and frame markers
+     - Working geometry and grid registers, line starts, arc state, line and
+       frame markers
      - 1,800
-     - 3,159
+     - 6,764
+   * - ``mpr_arc_step``
+     - One arc step of either walker, three 24 by 24 multiply-adds
+     -
+     - 10,017
    * - ``mpr_issue_select``
      - Round-robin issue of the two walkers with queue credits
      -
-     - 298
+     - 307
    * - ``mpr_inverse_mapper``
      - Divides for x/z and y/z, ``x*x + y*y + z*z`` and its square root, grid scaling, need, outside and late tests
      - 13,000
-     - 14,494
+     - 14,653
    * - ``mpr_request_queue`` (2)
-     - QUEUE_DEPTH entries of 71 bits, head and next-head registers
+     - QUEUE_DEPTH and 5 landing entries of 71 bits, head and next-head
+       registers
      - 4,500
-     - 2,546
+     - 4,065
    * - ``mpr_arbiter``
      - Residency compare, round-robin pick, bank address select, anchors
      - 1,500
@@ -578,48 +588,48 @@ synchronizers sit behind the wrappers ``mpr_sram_2p``, ``mpr_clock_gate``,
    * - ``mpr_gather_crossbar``
      - Three butterfly levels selected by e[0], a[0] and r[0]
      - 700
-     - 1,086
+     - 1,082
    * - ``mpr_trilinear``
      - Four range, two azimuth and one elevation interpolations
      - 4,700
-     - 5,042
+     - 4,960
    * - ``mpr_pixel_out`` (2)
      - 16-entry output FIFO, grant credits, stream register
      - 1,000
-     - 1,376
+     - 1,373
    * - ``mpr_reg_port``, ``mpr_regs``
      - Fabric-side handshake, synchronizers, core register file
      - 1,800
-     - 1,735
+     - 2,156
    * - Top-level glue and synchronizers
      -
      -
-     - 244
+     - 434
    * - Total
      -
      - about 31,000
-     - 31,881
+     - 47,550
 
-The synthesized column is the first synthesis at QUEUE_DEPTH 8 with the
-hierarchy kept, at the slow corner, before the scan flops are swapped in
-(the swap changes no cell count) and before placement, clock tree and repair.
-The flat synthesis of the flow gives 31,518 cells without buffers and tie
-cells at QUEUE_DEPTH 8, and gave 32,594 at QUEUE_DEPTH 12. Each step of the
-depth moves about 270 cells, so 8, the lowest value accepted, comes nearest to
-31,000 and is the depth of the block. The total stays within 2% of the plan,
-so the planned size stands. The walkers, mapper and crossbar came out larger
-than planned and the queues and arbiter smaller.
+The first plan, at about 31,000 placed cells, walked straight lines. An
+ordinary sector slice needs lines of constant range instead (section 4.2), and
+each step of such a line takes three 24 by 24 multiply-adds. One shared arc
+step serves both walkers, because the issue takes at most one pixel per cycle
+in all, and it costs about 10,000 cells. The walkers' own arc state, their
+grid copies and the queues' landing entries add about 5,600 more. The planned
+size of the block is therefore corrected to about 48,000 synthesized cells.
+The flat synthesis of the flow gives 48,604 cells with its buffers, and the
+placed block holds 58,256 cells with the clock trees, the scan-enable tree,
+the port buffers and the repair, without fill.
 
 The mapper's tangent divider (``mpr_tangent_divider``) and square root
-(``mpr_range_sqrt``) are counted in its figure, and the round-robin issue
-selector (``mpr_issue_select``) with the walkers. A queue entry holds a, e,
-the low four bits of r (all that the bank addresses need), the three weights,
-need, H, the no-read bit and the three markers, 71 bits in all. QUEUE_DEPTH is
-the sizing parameter of the block. It was 12 for the first synthesis and is
-set to 8, the value between 8 and 15 that brings the cells nearest to 31,000. Section
-6 shows that any value in that range keeps the throughput, so the depth sets
-only how long a plane can wait for residency or for its stream while its
-walker runs ahead.
+(``mpr_range_sqrt``) are counted in its figure. A queue entry holds a, e, the
+low four bits of r (all that the bank addresses need), the three weights,
+need, H, the no-read bit and the three markers, 71 bits in all. QUEUE_DEPTH
+sets the queues' size. It was 12 for the first synthesis and is 8, the lowest
+value accepted, because each step of the depth moves about 270 cells and 8
+came nearest to the first plan. Section 6 shows that any value from 8 to 15
+keeps the throughput, so the depth sets only how long a plane can wait for
+residency or for its stream while its walker runs ahead.
 
 6 Pipeline, Latency and Throughput
 ==================================
@@ -759,9 +769,11 @@ starting utilization of 52%::
     height   = width / 4
 
 A_cells is the synthesized cell area with scan flops, and 707,853 um2 is the
-area of the eight macros at 402.61 by 219.77 um each. At the estimated
-750,000 um2 of cells the die area is 2,803,563 um2, so the die is about
-3,350 by 840 um.
+area of the eight macros at 402.61 by 219.77 um each. The floorplan derives
+the die from the netlist that it reads. The straight-walk design of the first
+full pass had 687,788 um2 of cells and a die of 3,257.76 by 812.70 um. The
+arc walkers raise A_cells to 894,105 um2, so the die is 3,565.92 by 892.08 um
+(3,181,086 um2).
 
 8.2 Macros and Regions
 ----------------------
@@ -1092,7 +1104,7 @@ keep.
    * - Port driver and load
      - ``sg13g2_buf_4``, 15 fF
    * - Cells
-     - 31,000 planned, with a ceiling of 62,000
+     - 31,000 planned, with a ceiling of 62,000 synthesized cells
    * - Routing layers
      - signals up to Metal5, supplies up to TopMetal1
    * - Static IR drop
@@ -1103,6 +1115,7 @@ keep.
      - ``bench_pixels_per_kilocycle`` at least 995
 
 After the first full pass the die area that 52% utilization gives is added to
-the limits as a goal. That pass gave a die of 3,257.76 by 812.70 um
-(2,647,582 um2), which the sign-off configuration holds as a goal on
-``die_area_um2`` until the locked limits carry it.
+the limits as a goal. The arc walkers changed the architecture after that
+pass, so the outline was derived again. The die of 3,565.92 by 892.08 um
+(3,181,086 um2) is held as a goal on ``die_area_um2`` in the sign-off
+configuration until the locked limits carry it.

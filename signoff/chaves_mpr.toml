@@ -108,11 +108,11 @@ workload = "test=workload"
 # Outline
 # ----------------------------------------------------------------------------
 
-# The die that 52% starting utilization gave at the first full pass,
-# 3257.76 x 812.70 um
+# The die that 52% starting utilization gives with the arc walkers,
+# 3565.92 x 892.08 um
 [[goal]]
 figure = "die_area_um2"
-max    = 2647600
+max    = 3181100
 
 # ----------------------------------------------------------------------------
 # Decks
