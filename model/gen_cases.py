@@ -374,7 +374,16 @@ def case_window():
     case.read(PLANE_BASE[0] + LATE_COUNT)
     case.read(PLANE_BASE[1] + LATE_COUNT)
     case.read(ADDR_STATUS)
-    case.save(watchdog=100000)
+
+    # Pixels past 4096 samples, where the range root saturates: plane 0 walks
+    # from (3500, 3500, 3500) samples, beside a normal plane 1
+    case.geometry(0, (3500.0, 3500.0, 3500.0), (-40.0, -40.0, 10.0), (0, 0, 0), 8, 2)
+    enable(case, 3, 3)
+    frame = frame_of(case, 0)
+    assert all(m.outside and m.Rq == (1 << 20) - 1 for m, no_read, line_last, first in frame.pixels)
+    case.send(case.volume_beats())
+    case.sync()
+    case.save(watchdog=120000)
 
 
 def frame_of(case, plane):
@@ -601,6 +610,11 @@ def case_port_reset():
     # A second one mid-frame, between requests
     case.command(OP_PORT_RESET, ADDR_RANGE, 1, 3)
     case.read(ADDR_RANGE)
+
+    # More releases with a read raised at once, each at another phase of clk
+    for length in (2, 5, 7, 4):
+        case.command(OP_PORT_RESET, ADDR_ID, 2, length)
+        case.read(ADDR_ID)
     case.wait_sent(40000)
     case.sync()
     case.read(PLANE_BASE[0] + FRAME_COUNT)

@@ -338,17 +338,33 @@ module chaves_mpr_tb;
     // Register port monitor
     // ------------------------------------------------------------------------
 
-    logic ack_before    = 1'b0;
-    int   port_reset_edges = 0;
+    // After reg_rst_n rises the synchronizer holds the fabric side for two
+    // edges, the next edge takes a held request, and reg_ack rises three edges
+    // after the take at the earliest
+    localparam int PORT_RESET_STAGES  = 2;
+    localparam int ACK_EDGES_MIN      = 3;
+    localparam int ACK_EARLIEST_EDGE  = PORT_RESET_STAGES + 1 + ACK_EDGES_MIN;
+
+    logic ack_before         = 1'b0;
+    int   port_reset_edges   = 0;
+    int   port_release_edges = 0;
 
     always @(posedge reg_clk) begin
         if (!reg_rst_n) begin
-            port_reset_edges <= port_reset_edges + 1;
+            port_reset_edges   <= port_reset_edges + 1;
+            port_release_edges <= 0;
             if (port_reset_edges >= 2 && reg_ack) begin
                 fail("reg_ack high during register-port reset");
             end
         end else begin
             port_reset_edges <= 0;
+            if (port_release_edges < ACK_EARLIEST_EDGE) begin
+                port_release_edges <= port_release_edges + 1;
+            end
+            if (reg_ack && port_release_edges < ACK_EARLIEST_EDGE) begin
+                fail($sformatf("reg_ack high after reg_clk edge %0d from the reg_rst_n release, before edge %0d",
+                               port_release_edges, ACK_EARLIEST_EDGE));
+            end
             if (reg_ack && !ack_before && !reg_req) begin
                 fail("reg_ack rose without a request");
             end
