@@ -320,7 +320,8 @@ faults shown are listed below.
      - One arc datapath serves both walkers, because the issue takes at most
        one pixel per cycle in all. The planned size is corrected in the
        Chaves-MPR Block Specification, section 5.
-     - Synthesis and the whole sign-off run (``runs/``)
+     - R6c: 48,596 synthesized cells against 57,268 with an arc datapath per
+       walker
    * - T2
      - R = 64 and a misplaced ``beam_first`` right after beat 4114, which a
        pixel at a = 1, e = 0, r = 31 needs. A writer that wrote nothing after

@@ -994,7 +994,7 @@ clocks, both resets, the register port, the beat stream and the two ``tready``
 patterns, and it compares every pixel, ``tlast`` and ``tuser`` with the model.
 It also checks the AXI4-Stream rules (``tvalid`` held and data stable until
 ``tready``, and ``tvalid`` raised without waiting for ``tready``) and the
-ports' states in reset. Its eleven runs must take less than 40 s together,
+ports' states in reset. Its twelve runs must take less than 40 s together,
 and they are listed below.
 
 .. list-table::
@@ -1020,7 +1020,7 @@ and they are listed below.
    * - ``window``
      - Constant-depth lines whose range dips toward the center, once within
        the history and once beyond it, with outside pixels of every kind,
-       under random back-pressure
+       pixels past 4096 samples among them, under random back-pressure
      - O1, L1
    * - ``planes``
      - Planes at different starting depths with 128 and 256 pixels per line,
@@ -1030,25 +1030,33 @@ and they are listed below.
      - O2, L2
    * - ``core_reset``
      - ``rst_n`` pulsed in mid-volume while beats keep coming, an access in
-       the first cycle after it ends, and a misplaced and a missing
-       ``beam_first``
-     - L3
+       the first cycle after it ends, every register read back, a misplaced
+       ``beam_first`` right after a beat that pixels need, and a missing one
+     - L3, S2, T2
    * - ``port_reset``
-     - ``reg_rst_n`` pulsed during a request and while frames stream, with an
-       access in the first ``reg_clk`` cycle after it ends
+     - ``reg_rst_n`` pulsed during a request, while frames stream and four
+       more times at different ``clk`` phases, with an access in the first
+       ``reg_clk`` cycle after each
      - L3
    * - ``commit``
-     - Geometry rewritten and committed during a frame, and a zero-size plane
-       enabled beside a normal one
-     - L4
+     - Geometry rewritten and committed during a frame, a zero-size plane
+       beside a normal one, a torn geometry write, every disarming write,
+       and two planes on different grids
+     - L4, S6
    * - ``lone_rate``
-     - Plane 0 alone with its data resident and its stream ready
-     - O2
+     - Plane 0 alone with its data resident and its stream ready, two planes
+       with unequal pixels per range pair, and the last read of a volume at
+       R = 18
+     - O2, S3, S5
    * - ``deep``
-     - R of 1024 with wide lines reaching about 1000 samples, so that the
-       high coordinate and beat-counter bits are exercised and most of each
-       line is late
-     - L1
+     - R of 1024 with wide lines reaching about 1000 samples, then R of 4096
+       with arcs and an axis line from 2100 to 4000 samples
+     - L1, S4
+   * - ``slice``
+     - A sector of tangents -0.5 to +0.5 from 400 to 447 samples on both
+       planes, walked as arcs with no late pixel and as straight lines with
+       85% late
+     - S1
 
 The runs print the figures below. ``bench_pixels_per_kilocycle`` is also a
 goal of the sign-off limits.
@@ -1066,7 +1074,11 @@ goal of the sign-off limits.
        planes are inside a frame
    * - ``FIGURE lone_plane_pixels_per_cycle_x1000 N``
      - ``lone_rate``
-     - at least 500 (8/16, since the testbench cannot read QUEUE_DEPTH)
+     - at least 995
+   * - ``FIGURE unequal_pixels_per_kilocycle N``
+     - ``lone_rate``
+     - at least 995 pixels per 1,000 cycles while both planes are inside a
+       frame
    * - ``FIGURE residency_to_pixel_cycles N``
      - ``lone_rate``
      - recorded

@@ -13,7 +13,7 @@ record of its own in this folder. Slack is the worst at the slow corner in
 with ideal clocks until a clock tree exists. Area is the standard-cell area
 from the placed database, macros excluded. From R4 on, slack and hold are
 sign-off's, with extracted parasitics and propagated clocks, hold at the fast
-corner.
+corner, except for R6b, whose figures are the flow's own after extraction.
 
 .. list-table::
    :header-rows: 1
@@ -73,6 +73,33 @@ corner.
      - 0
      - 0
      - 687,788
+   * - R6a
+     - c317bd1
+     - routed, whole sign-off (FAIL: mutants, outline goal)
+     - +0.876
+     - 0.000
+     - +0.069
+     - 0
+     - 0
+     - 1,062,658
+   * - R6b
+     - c20bb6d
+     - routed (flow figures; the sign-off run read a mix of builds)
+     - +0.036
+     - 0.000
+     - +0.066
+     - 0
+     - 0
+     - 979,850
+   * - R6c
+     - 0d3ec36
+     - whole sign-off with the record (SIGNOFF PASS)
+     - +0.738
+     - 0.000
+     - +0.069
+     - 0
+     - 0
+     - 974,634
 
 The synthesis slack of R1 and R2 is the synthesis tool's own report with ideal
 clocks and wires estimated by fanout, before any repair. The R3 overflow is
@@ -89,3 +116,7 @@ Records:
 * ``r05_release_run.rst``: ``make signoff`` from a clean build on the final
   commit, with the lock and record checks (SIGNOFF PASS), and
   ``r05_signoff.txt``.
+* ``r06_arc_walkers.rst``: the second review's changes (arc walkers, landing
+  entries, early-close zeros, commit rules), the per-walker and shared arc
+  datapaths, and the whole sign-off run with the record (SIGNOFF PASS), with
+  ``r06_signoff.txt``. ``final.png`` and ``placed.png`` show the R6 layout.
