@@ -687,6 +687,16 @@ center.
 6.3 Issue and Credits
 ---------------------
 
+Each walker holds its current pixel and the full-precision next point, so an
+issue moves it to the next pixel at once. The arc step that finds the point
+after that runs in the following cycle in ``mpr_arc_step``, which both walkers
+share because the issue takes at most one pixel per cycle in all. Its select
+comes from the walkers' pending-step flops, never from the issue decision, so
+its one-cycle loop runs from a next-point flop through a 2:1 multiplexer and
+the multiply-add back to that flop. A walker issued again while its step is
+pending takes the step's result as its next pixel. The curvature of a step is
+captured when the step is issued.
+
 The walkers issue into the shared mapper, one pixel per cycle at most,
 alternating among the planes that have a frame in progress, pixels left and a
 credit. A plane's credits are its free queue slots less its pixels already in
