@@ -100,6 +100,15 @@ corner, except for R6b, whose figures are the flow's own after extraction.
      - 0
      - 0
      - 974,634
+   * - R7
+     - e9fb830
+     - ``make all signoff`` in the project (SIGNOFF PASS)
+     - +0.738
+     - 0.000
+     - +0.069
+     - 0
+     - 0
+     - 974,634
 
 The synthesis slack of R1 and R2 is the synthesis tool's own report with ideal
 clocks and wires estimated by fanout, before any repair. The R3 overflow is
@@ -120,3 +129,6 @@ Records:
   entries, early-close zeros, commit rules), the per-walker and shared arc
   datapaths, and the whole sign-off run with the record (SIGNOFF PASS), with
   ``r06_signoff.txt``. ``final.png`` and ``placed.png`` show the R6 layout.
+* ``r07_release_run.rst``: ``make all signoff`` from an empty build on the
+  final commit of R6, with the lock and record checks (SIGNOFF PASS), and
+  ``r07_signoff.txt``.

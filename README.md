@@ -4,11 +4,11 @@ Chaves-MPR is the live-slice extractor of a matrix-probe ultrasound SoC. It keep
 
 ![Routed layout: eight SRAMs at the west end, logic to the east](runs/final.png)
 
-**Signed off at R6c.** The whole sign-off run with the record (run R6c, commit 0d3ec36) ended with **SIGNOFF PASS** (29 checks passed, lock included), and every one of the project's own scripts passed on the same layout. The commits after it change only the testbench, its cases and documents; the release run from a clean build is R7 in `runs/`.
+**Signed off.** `make all signoff` (run R7) rebuilt the block from an empty build at commit e9fb830 and ended with **SIGNOFF PASS** (30 checks passed, lock and record included), and every one of the project's own scripts passed on the same layout. The commits after e9fb830 change only documents.
 
 ## Targets and results
 
-The figures come from run R6c (commit 0d3ec36): the sign-off run with extracted parasitics and 5% OCV at every corner, and the project's scripts on the same layout. The runs are described in `runs/`.
+The figures come from run R7 (commit e9fb830): the sign-off run with extracted parasitics and 5% OCV at every corner, and the project's scripts on the same layout. R6c (commit 0d3ec36, the same layout) gave the same figures. The runs are described in `runs/`.
 
 | Target (statement of work) | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -30,9 +30,9 @@ The figures come from run R6c (commit 0d3ec36): the sign-off run with extracted 
 | One-plane power over full load | at most 60% | 41.8% (14.44 of 34.51 mW) | `make check-power` | met |
 | No control output unknown after reset | none | none | `make check-xcheck` | met |
 | DRC, LVS, antennas | clean | 0 markers, LVS clean, 0 antenna violations | sign-off `drc`, `lvs`, `antenna` | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | R6c | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | R7, `make all signoff` | met |
 
-Coverage is 100% of lines and 99.7% of branches (commit d5f2a9d), and the mutants check of R6c caught 27 of 30 mutants over all modules and 17 of 20 in control logic (bars 85% and 70%). Clock insertion delay of `clk` is 1.99, 1.28 and 0.88 ns (mean, slow, typical, fast) and its skew 0.48 ns; `doc/integration.rst` gives the figures for chip integration.
+Coverage is 100% of lines and 99.7% of branches, and the mutants check caught 27 of 30 mutants over all modules and 18 of 20 in control logic (bars 85% and 70%). Clock insertion delay of `clk` is 1.99, 1.28 and 0.88 ns (mean, slow, typical, fast) and its skew 0.48 ns; `doc/integration.rst` gives the figures for chip integration.
 
 ## Using the repository
 
@@ -61,7 +61,7 @@ Open:
 
 ## Known weaknesses
 
-- Three mutants of all and three of control logic survived R6c. The port reset's early release now fails the `port_reset` run (shown on a hand-made copy of the mutant). The others are a clock inverted at one output FIFO entry's gate, which captures the same held data half a cycle earlier; plane 1's mapped H loading plane 0's anchor, which matters only while plane 0's queue is empty and the writer sits at plane 0's limit, a state 60 directed and random cases never reached after the first 13 cycles of a frame; a head register loaded while its queue is empty, which only costs power; and the missing resets of two pipeline valid flops (`u_crossbar.corner_valid`, `u_arbiter.stage1_valid`), which the reset's own clock edges flush. No test at the ports could see them in the two specified modes.
+- Three mutants of all and two of control logic survive R7: a clock inverted at one output FIFO entry's gate, which captures the same held data half a cycle earlier; plane 1's mapped H loading plane 0's anchor, which matters only while plane 0's queue is empty and the writer sits at plane 0's limit, a state that 60 directed and random cases never reached after the first 13 cycles of a frame; a head register loaded while its queue is empty, which only costs power; and the missing resets of two pipeline valid flops (`u_crossbar.corner_valid`, `u_arbiter.stage1_valid`), which the reset's own clock edges flush. No test at the ports could see them in the two specified modes.
 - The branch of `mpr_reset_sync` that selects the raw reset in test mode is never reached by the bench.
 - Setup margin at the slow corner fell from +1.324 to +0.738 ns with the arc design, on the interpolator's range level; synthesis spends the margin of every path on area.
 - The two arc walkers cost about 16,800 cells with their shared arc step, and the sign-off power of the workload rose from 44.8 to 53.1 mW.
