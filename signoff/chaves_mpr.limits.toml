@@ -3,8 +3,9 @@
 kind = "block"
 kit  = "ihp-sg13g2"
 
-# About 31,000 placed cells are planned. The ceiling is twice that, since
-# synthesis settings alone move the count by half.
+# About 31,000 placed cells are planned. This setting is twice that, since
+# synthesis settings alone move the count by half, and the size check holds
+# the synthesized count to 1.5 times the setting.
 cells = 62000
 
 [limits]
@@ -73,3 +74,15 @@ load_ff = 15
 [[goal]]
 figure = "bench_pixels_per_kilocycle"
 min    = 995
+
+# Unequal planes hold the same rate, from the unequal-plane run's
+# FIGURE unequal_pixels_per_kilocycle line
+[[goal]]
+figure = "bench_unequal_pixels_per_kilocycle"
+min    = 995
+
+# Outline fixed at RTL freeze: 4:1 at 52% starting utilization of the
+# frozen RTL, a die of 3,565.92 x 892.08 um
+[[goal]]
+figure = "die_area_um2"
+max    = 3181100

@@ -105,16 +105,6 @@ reason = "register port inputs are timed on reg_clk and reach clk only through t
 workload = "test=workload"
 
 # ----------------------------------------------------------------------------
-# Outline
-# ----------------------------------------------------------------------------
-
-# The die that 52% starting utilization gives with the arc walkers,
-# 3565.92 x 892.08 um
-[[goal]]
-figure = "die_area_um2"
-max    = 3181100
-
-# ----------------------------------------------------------------------------
 # Decks
 # ----------------------------------------------------------------------------
 
