@@ -31,7 +31,7 @@ FINAL_DB      := $(PNR_DIR)/final.odb
 FINAL_DEF     := $(PNR_DIR)/final.def
 FINAL_GDS     := $(PNR_DIR)/final.gds
 
-FLOORPLAN_SCRIPTS := flow/config.tcl flow/floorplan.tcl flow/scan_replace.tcl $(PNR_HOOKS)
+FLOORPLAN_SCRIPTS := flow/config.tcl flow/floorplan.tcl flow/scan_replace.tcl constraints/pins.csv $(PNR_HOOKS)
 PLACE_SCRIPTS     := flow/config.tcl flow/place.tcl flow/scan_stitch.tcl $(PNR_HOOKS)
 CTS_SCRIPTS       := flow/config.tcl flow/stage_report.tcl flow/cts.tcl
 ROUTE_SCRIPTS     := flow/config.tcl flow/stage_report.tcl flow/route.tcl $(PNR_HOOKS)

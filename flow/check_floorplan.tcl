@@ -37,19 +37,33 @@ proc near {value target tolerance} {
 # Settings
 # ----------------------------------------------------------------------------
 check settings:utilisation [near $utilisation 0.52 1e-6] "utilisation $utilisation"
-check settings:aspect      [near $die_aspect 4.0 1e-6] "die aspect $die_aspect"
 check settings:top_layer   [expr {$max_route_layer eq "Metal5"}] "signals up to $max_route_layer"
 
 # ----------------------------------------------------------------------------
-# Die and utilisation
+# Die, core and utilisation
 # ----------------------------------------------------------------------------
+# The outline is a hand-off figure, held here and not taken from config.tcl
+set outline {3565.92 892.08}
 set die  [$block getDieArea]
 set core [$block getCoreArea]
 set die_width  [microns [$die dx]]
 set die_height [microns [$die dy]]
 set core_area  [expr {[microns [$core dx]] * [microns [$core dy]]}]
-check die:aspect [near [expr {$die_width / $die_height}] 4.0 0.04] \
-    [format "%.2f x %.2f um, long edges south and north" $die_width $die_height]
+check die:outline [expr {[$die xMin] == 0 && [$die yMin] == 0 &&
+                         [$die xMax] == round([lindex $outline 0] * $dbu) &&
+                         [$die yMax] == round([lindex $outline 1] * $dbu)}] \
+    [format "%.2f x %.2f um at the origin, hand-off outline %.2f x %.2f um" \
+        $die_width $die_height {*}$outline]
+
+# Margins of whole sites and rows, at least core_margin on every side
+set site [[lindex [$block getRows] 0] getSite]
+set margin_x [expr {int(ceil($core_margin * $dbu / [$site getWidth])) * [$site getWidth]}]
+set margin_y [expr {int(ceil($core_margin * $dbu / [$site getHeight])) * [$site getHeight]}]
+set margins [list [expr {[$core xMin] - [$die xMin]}] [expr {[$core yMin] - [$die yMin]}] \
+                  [expr {[$die xMax] - [$core xMax]}] [expr {[$die yMax] - [$core yMax]}]]
+check die:core [expr {$margins eq [list $margin_x $margin_y $margin_x $margin_y]}] \
+    [format "core %.2f %.2f %.2f %.2f um, margins %s um" [microns [$core xMin]] [microns [$core yMin]] \
+        [microns [$core xMax]] [microns [$core yMax]] [lmap margin $margins {microns $margin}]]
 
 # Cells from the netlist (scan flops included) and macros over the core; the
 # cells that placement adds for ties and repair are left out
@@ -213,37 +227,43 @@ foreach fence {beam_gap pixel_gap} {
 # ----------------------------------------------------------------------------
 # Pins and layers
 # ----------------------------------------------------------------------------
+# Edge, centre along the edge (database units), layer, and the shape's width
+# along the edge and depth into the die, of a pin's first shape
 proc pin_edge {bterm} {
     global block
     set die [$block getDieArea]
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
             set layer [[$box getTechLayer] getName]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
             if {[$box yMin] <= [$die yMin]} {
-                return [list bottom [expr {([$box xMin] + [$box xMax]) / 2}] $layer]
+                return [list bottom $x $layer [$box dx] [$box dy]]
             }
             if {[$box yMax] >= [$die yMax]} {
-                return [list top [expr {([$box xMin] + [$box xMax]) / 2}] $layer]
+                return [list top $x $layer [$box dx] [$box dy]]
             }
             if {[$box xMax] >= [$die xMax]} {
-                return [list right [expr {([$box yMin] + [$box yMax]) / 2}] $layer]
+                return [list right $y $layer [$box dy] [$box dx]]
             }
             if {[$box xMin] <= [$die xMin]} {
-                return [list left [expr {([$box yMin] + [$box yMax]) / 2}] $layer]
+                return [list left $y $layer [$box dy] [$box dx]]
             }
         }
     }
-    return [list none 0 none]
+    return [list none 0 none 0 0]
 }
 
 set misplaced {}
 set high_pins {}
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set signal_ports {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
         continue
     }
     set name [$bterm getName]
+    lappend signal_ports $name
     lassign [pin_edge $bterm] edge position layer
     set position [microns $position]
     if {$layer ni $signal_layers} {
@@ -265,6 +285,40 @@ foreach bterm [$block getBTerms] {
 check pins:sides [expr {[llength $misplaced] == 0}] \
     "beams south and pixels north at the gap, the rest east, clk mid-height $misplaced"
 check pins:layers [expr {[llength $high_pins] == 0}] "signal pins on Metal1 to Metal5 $high_pins"
+
+# Every signal pin exactly where the pin table puts it, with the shape that
+# the floorplan gives it
+set table_name [file tail $pin_table]
+set shape [list [expr {round($pin_width * $dbu)}] [expr {round($pin_depth * $dbu)}]]
+set differ 0
+set listed {}
+foreach row [read_pin_table $pin_table] {
+    lassign $row name edge layer position
+    lappend listed $name
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        puts "check_floorplan: pin $name is in $table_name but not a port"
+        incr differ
+        continue
+    }
+    lassign [pin_edge $bterm] found_edge found_position found_layer width depth
+    if {$found_edge ne $edge || $found_layer ne $layer ||
+        abs($found_position - $position * $dbu) > 0.5 || [list $width $depth] ne $shape} {
+        puts [format "check_floorplan: pin %s at %s %s %.3f (%.2f x %.2f um), %s has %s %s %.3f" \
+            $name $found_edge $found_layer [microns $found_position] [microns $width] [microns $depth] \
+            $table_name $edge $layer $position]
+        incr differ
+    }
+}
+foreach name $signal_ports {
+    if {$name ni $listed} {
+        puts "check_floorplan: pin $name has no row in $table_name"
+        incr differ
+    }
+}
+set duplicates [expr {[llength $listed] - [llength [lsort -unique $listed]]}]
+check pins:table [expr {$differ == 0 && $duplicates == 0}] \
+    "[llength $signal_ports] signal pins against $table_name, $differ differ, $duplicates rows repeated"
 
 set max_layer [$block getMaxRoutingLayer]
 set top_level [[[$db getTech] findLayer Metal5] getRoutingLevel]

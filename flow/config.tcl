@@ -60,9 +60,11 @@ set dont_use     {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Die is 4:1, sized so that cells (with scan flops) and macros fill 52% of the core
+# The die is the hand-off outline that chip integration plans around. It was
+# sized 4:1 for a starting utilisation of 52%, which the floorplan now only
+# measures and prints.
+set die_size      {3565.92 892.08}
 set utilisation   0.52
-set die_aspect    4.0
 set core_margin   10.0
 
 # SRAM block at the west end, two rows of four facing across the channel
@@ -79,8 +81,28 @@ set track_pitch   {0.48 0.42}
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
-set pin_hor_layer   Metal3
-set pin_ver_layer   Metal2
+# Each signal pin is fixed where the table puts it (edge, layer, centre along
+# the edge). Shapes have the minimum width of Metal2 and Metal3 and the depth
+# that gives their minimum area of 0.144 um2.
+set pin_table       $repo_dir/constraints/pins.csv
+set pin_width       0.20
+set pin_depth       0.72
+
+# Rows of port, edge, layer and position, without comments and heading
+proc read_pin_table {path} {
+    set file [open $path]
+    set rows {}
+    foreach line [split [read $file] \n] {
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#" || [string match port,* $line]} {
+            continue
+        }
+        lassign [split $line ,] name edge layer position
+        lappend rows [list $name $edge $layer $position]
+    }
+    close $file
+    return $rows
+}
 
 # ----------------------------------------------------------------------------
 # Power grid

@@ -28,11 +28,12 @@ set dbu   [$block getDefUnits]
 # ----------------------------------------------------------------------------
 # Scan flops
 # ----------------------------------------------------------------------------
-# Swapped before sizing the die, so that the 52% holds with the scan flops
+# Swapped before the areas are counted, so that the starting utilisation
+# includes the scan flops
 source $flow_dir/scan_replace.tcl
 
 # ----------------------------------------------------------------------------
-# Die size
+# Die and core
 # ----------------------------------------------------------------------------
 set cell_area  0.0
 set macro_area 0.0
@@ -62,14 +63,9 @@ set row_height [expr {double([$site_master getHeight]) / $dbu}]
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
 
-# Die of width 4h and height h whose core, inside the margins, has the target area
-set a $die_aspect
-set b [expr {-2.0 * ($a * $margin_y + $margin_x)}]
-set c [expr {4.0 * $margin_x * $margin_y - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-
-set rows  [expr {int(round(($die_height - 2.0 * $margin_y) / $row_height))}]
-set sites [expr {int(round(($a * $die_height - 2.0 * $margin_x) / $site_width))}]
+lassign $die_size die_urx die_ury
+set sites [expr {int(floor(($die_urx - 2.0 * $margin_x) / $site_width + 1e-6))}]
+set rows  [expr {int(floor(($die_ury - 2.0 * $margin_y) / $row_height + 1e-6))}]
 set core_width  [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 
@@ -77,16 +73,14 @@ set core_llx $margin_x
 set core_lly $margin_y
 set core_urx [expr {$margin_x + $core_width}]
 set core_ury [expr {$margin_y + $core_height}]
-set die_urx  [expr {$core_urx + $margin_x}]
-set die_ury  [expr {$core_ury + $margin_y}]
 
 initialize_floorplan -site $site \
     -die_area  [list 0 0 $die_urx $die_ury] \
     -core_area [list $core_llx $core_lly $core_urx $core_ury]
 
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core target %.0f um2" \
-    $cell_area $macro_area $core_target]
-puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um (%d rows), utilisation %.2f%%" \
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core for %.0f%% utilisation %.0f um2" \
+    $cell_area $macro_area [expr {100.0 * $utilisation}] $core_target]
+puts [format "floorplan: die %.2f x %.2f um (fixed), core %.2f x %.2f um (%d rows), starting utilisation %.2f%%" \
     $die_urx $die_ury $core_width $core_height $rows \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
@@ -223,28 +217,55 @@ puts "floorplan: [llength $captures] read capture flops fixed beside their B_DOU
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
-proc port_names {patterns} {
-    lmap port [get_ports $patterns] {get_full_name $port}
+# Every signal port has one row in the pin table, and its pin is fixed there
+set ports {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+        lappend ports [$bterm getName]
+    }
+}
+set pin_rows [read_pin_table $pin_table]
+set listed [lsort [lmap row $pin_rows {lindex $row 0}]]
+if {$listed ne [lsort $ports]} {
+    error "floorplan: the ports and the rows of $pin_table differ"
 }
 
-set gap_pins [format "%.2f-%.2f" [expr {$gap_left + $macro_halo}] [expr {$gap_right - $macro_halo}]]
-set_io_pin_constraint -pin_names [port_names beam_*] -region bottom:$gap_pins
-set_io_pin_constraint -pin_names [port_names {pix0_* pix1_*}] -region top:$gap_pins
-
-# Clock at mid-height of the east edge, register port above it, test and resets below
-set clk_y [snap $mid_y 0 [lindex $track_pitch 1]]
-set_io_pin_constraint -pin_names clk -region right:[format "%.2f-%.2f" [expr {$clk_y - 2.0}] [expr {$clk_y + 2.0}]]
-set east_upper [format "%.2f-%.2f" [expr {$clk_y + 10.0}] [expr {$clk_y + 160.0}]]
-set east_lower [format "%.2f-%.2f" [expr {$clk_y - 160.0}] [expr {$clk_y - 10.0}]]
-set_io_pin_constraint -pin_names [port_names reg_*] -region right:$east_upper
-set_io_pin_constraint -pin_names [port_names {rst_n scan_* test_mode}] -region right:$east_lower
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer
+foreach row $pin_rows {
+    lassign $row name edge layer position
+    switch $edge {
+        bottom {
+            set location [list $position [expr {$pin_depth / 2.0}]]
+            set size     [list $pin_width $pin_depth]
+        }
+        top {
+            set location [list $position [expr {$die_ury - $pin_depth / 2.0}]]
+            set size     [list $pin_width $pin_depth]
+        }
+        left {
+            set location [list [expr {$pin_depth / 2.0}] $position]
+            set size     [list $pin_depth $pin_width]
+        }
+        right {
+            set location [list [expr {$die_urx - $pin_depth / 2.0}] $position]
+            set size     [list $pin_depth $pin_width]
+        }
+        default {
+            error "floorplan: $name has no edge named $edge"
+        }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size
+}
+puts "floorplan: [llength $pin_rows] pins fixed from [file tail $pin_table]"
 
 # ----------------------------------------------------------------------------
 # Gap fences
 # ----------------------------------------------------------------------------
 # Each pin gap is an exclusive region that holds only the port registers of
 # its edge, and the logic that an input port feeds straight.
+proc port_names {patterns} {
+    lmap port [get_ports $patterns] {get_full_name $port}
+}
+
 proc port_cells {pattern} {
     set cells {}
     foreach name [port_names $pattern] {
