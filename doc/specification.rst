@@ -264,6 +264,14 @@ own clock. ``test_mode`` bypasses both synchronizers, so the reset pins
 control the flops directly during test. Either reset can be asserted alone,
 at any time.
 
+A reset has no minimum length. Every flop with a reset takes it
+asynchronously, so a low pulse on either pin clears the state listed below
+even when it spans no clock edge. In ``func`` the synchronizer then holds the
+domain in reset for two more edges of its clock. With ``test_mode`` high and
+``scan_en`` low, as in the capture cycles of a scan test, the core works as
+in ``func`` but leaves reset as soon as ``rst_n`` rises, and ``beam_ready``
+rises at the first ``clk`` edge after that.
+
 The effect of each reset asserted alone is given below.
 
 .. list-table::
@@ -779,11 +787,18 @@ starting utilization of 52%::
     height   = width / 4
 
 A_cells is the synthesized cell area with scan flops, and 707,853 um2 is the
-area of the eight macros at 402.61 by 219.77 um each. The floorplan derives
-the die from the netlist that it reads. The straight-walk design of the first
-full pass had 687,788 um2 of cells and a die of 3,257.76 by 812.70 um. The
-arc walkers raise A_cells to 894,105 um2, so the die is 3,565.92 by 892.08 um
-(3,181,086 um2).
+area of the eight macros at 402.61 by 219.77 um each. The straight-walk design
+of the first full pass had 687,788 um2 of cells and a die of 3,257.76 by
+812.70 um. The arc walkers raise A_cells to 894,105 um2, which gives a die of
+3,565.92 by 892.08 um (3,181,086 um2).
+
+That die is the hand-off outline, and chip integration plans the block and its
+pins around it. The floorplan places the block in this fixed outline and no
+longer derives it from the netlist that it reads. It prints the starting
+utilization instead, which is 51.97% for the frozen RTL. Each signal pin is
+fixed at the edge, layer and position that the pin table
+(``constraints/pins.csv``) gives, and the floorplan check holds the outline
+and every pin to it.
 
 8.2 Macros and Regions
 ----------------------
@@ -1003,9 +1018,10 @@ specification by an engineer other than the RTL's author. It drives both
 clocks, both resets, the register port, the beat stream and the two ``tready``
 patterns, and it compares every pixel, ``tlast`` and ``tuser`` with the model.
 It also checks the AXI4-Stream rules (``tvalid`` held and data stable until
-``tready``, and ``tvalid`` raised without waiting for ``tready``) and the
-ports' states in reset. Its twelve runs must take less than 40 s together,
-and they are listed below.
+``tready``, and ``tvalid`` raised without waiting for ``tready``), the
+ports' states in reset, and the ``clk`` edge after the rise of ``rst_n`` at
+which ``beam_ready`` rises (the third in ``func``, the first in test mode).
+Its twelve runs must take less than 40 s together, and they are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1041,7 +1057,10 @@ and they are listed below.
    * - ``core_reset``
      - ``rst_n`` pulsed in mid-volume while beats keep coming, an access in
        the first cycle after it ends, every register read back, a misplaced
-       ``beam_first`` right after a beat that pixels need, and a missing one
+       ``beam_first`` right after a beat that pixels need, and a missing one.
+       Then ``rst_n`` low for 1 ns, spanning no ``clk`` edge, while both
+       planes stream at one pixel per cycle, once in ``func`` and once with
+       ``test_mode`` high, each followed by a volume compared in full
      - L3, S2, T2
    * - ``port_reset``
      - ``reg_rst_n`` pulsed during a request, while frames stream and four
@@ -1096,7 +1115,12 @@ goal of the sign-off limits.
 The RTL carries assertions, kept through every run, that no SRAM word is
 written and read in the same cycle, that a grant reaches its output FIFO
 write exactly 8 edges after its bank address register, and that no queue or
-output FIFO overflows.
+output FIFO overflows. The grant assertion holds only where the core reset
+was high at each of the 7 edges before, because a reset pulse between edges
+clears the grant pipeline. In ``func`` the synchronizer stretches every pulse
+over an edge, which the assertion sees. In test mode a pulse with no edge
+reaches the core unseen, so the testbench switches the assertions off from
+such a pulse until eight edges after it.
 
 11 Sign-off Set-up
 ==================

@@ -46,6 +46,8 @@ OP_CHECK_VALID = 0x12
 OP_PATTERN     = 0x13
 OP_UNEQUAL     = 0x14
 OP_CHECK_BEATS = 0x15
+OP_TEST_MODE   = 0x16
+OP_RESET_PULSE = 0x17
 
 READY_ALWAYS    = 0
 READY_ALTERNATE = 1
@@ -553,6 +555,35 @@ def case_core_reset():
     case.block.core_reset()
     case.command(OP_RESET_READ, 40, ADDR_RANGE, case.block.read(ADDR_RANGE))
     case.read(ADDR_STATUS)
+
+    # rst_n low for 1 ns inside a clk high phase, with no edge, while both
+    # planes stream at one pixel per cycle and the read pipeline is full.
+    # In func mode the synchronizer still holds the core for two edges. In
+    # test mode the core leaves reset at once, so only the pulse itself can
+    # clear the pipeline's valid flops. Each pulse is followed by a volume
+    # that is compared in full.
+    case.ready(0, READY_ALWAYS)
+    case.ready(1, READY_ALWAYS)
+    for mode in (0, 1):
+        case.command(OP_TEST_MODE, mode)
+        start(case, 32, u88(14), u88(14))
+        raster_xz(case, 0, 9.0, 0.34, 3.6, 64, 64, direction=-1)
+        raster_yz(case, 1, 9.0, 0.34, 3.6, 64, 64, direction=-1)
+        enable(case, 3, 3)
+        start_pixels = [len(stream) for stream in case.block.stream]
+        case.send(case.volume_beats(), wait=False, taken_before_return=1)
+        case.command(OP_WAIT_PIXELS, start_pixels[0] + 700, start_pixels[1] + 700, 20000)
+        case.block.core_reset()
+        case.command(OP_RESET_PULSE, len(case.block.stream[0]), len(case.block.stream[1]))
+        case.wait_sent(20000)
+        start(case, 32, u88(14), u88(14))
+        raster_xz(case, 0, 6.0, 1.0, 2.4, 32, 20)
+        raster_yz(case, 1, 7.0, 1.0, 2.8, 24, 20)
+        enable(case, 3, 3)
+        case.send(case.volume_beats())
+        case.sync()
+        case.read(ADDR_STATUS)
+    case.command(OP_TEST_MODE, 0)
     case.save(watchdog=80000)
 
 

@@ -606,10 +606,14 @@ module chaves_mpr #(
     // ------------------------------------------------------------------------
 
     // Bank address registers load at edge 1 and the output FIFO is written at edge 9, so every
-    // FIFO write is the grant seen 7 cycles earlier at the address register stage
+    // FIFO write is the grant seen 7 cycles earlier at the address register stage. The reset
+    // must be seen high at all 7 edges, because the synchronizer stretches any reset pulse,
+    // however short, over at least one edge.
     grant_reaches_fifo: assert property (
         @(posedge clk) disable iff (!core_rst_n)
-        $past(core_rst_n, 7) |-> (pixel_valid == $past(grant_valid, 7))
+        ($past(core_rst_n, 1) && $past(core_rst_n, 2) && $past(core_rst_n, 3) && $past(core_rst_n, 4) &&
+         $past(core_rst_n, 5) && $past(core_rst_n, 6) && $past(core_rst_n, 7))
+            |-> (pixel_valid == $past(grant_valid, 7))
     );
 
 endmodule

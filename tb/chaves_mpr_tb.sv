@@ -38,6 +38,8 @@ module chaves_mpr_tb;
     localparam int OP_PATTERN      = 'h13;
     localparam int OP_UNEQUAL      = 'h14;
     localparam int OP_CHECK_BEATS  = 'h15;
+    localparam int OP_TEST_MODE    = 'h16;
+    localparam int OP_RESET_PULSE  = 'h17;
 
     localparam int READY_ALWAYS    = 0;
     localparam int READY_ALTERNATE = 1;
@@ -46,6 +48,9 @@ module chaves_mpr_tb;
 
     // Landing entries let a lone plane take a grant every cycle
     localparam int LONE_RATE_MIN_X1000 = 995;
+
+    // grant_reaches_fifo looks 7 edges back, so it is kept off for 8 after a reset pulse
+    localparam int PULSE_QUIET_EDGES = 8;
 
     // Cycles from the beat that completes a pixel's residency to its tvalid
     localparam int RESIDENCY_LATENCY_MAX = 20;
@@ -335,6 +340,40 @@ module chaves_mpr_tb;
     end
 
     // ------------------------------------------------------------------------
+    // Core reset release
+    // ------------------------------------------------------------------------
+
+    // The synchronizer lets the core go two clk edges after rst_n rises and
+    // beam_ready rises at the edge after. Test mode takes rst_n straight to
+    // the flops, so beam_ready rises at the first edge.
+    localparam int CORE_RESET_STAGES = 2;
+    localparam int RELEASE_WATCH     = 8;
+
+    int core_release_edges = RELEASE_WATCH;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            core_release_edges <= 0;
+        end else if (core_release_edges < RELEASE_WATCH) begin
+            core_release_edges <= core_release_edges + 1;
+        end
+    end
+
+    // Sampled between edges, after the edge's own updates
+    always @(negedge clk) begin
+        int ready_edge;
+        ready_edge = test_mode ? 1 : CORE_RESET_STAGES + 1;
+        if (rst_n && core_release_edges < ready_edge && beam_ready) begin
+            fail($sformatf("beam_ready high at clk edge %0d after rst_n rose, before edge %0d (test_mode %0d)",
+                           core_release_edges, ready_edge, test_mode));
+        end
+        if (rst_n && core_release_edges == ready_edge && !beam_ready) begin
+            fail($sformatf("beam_ready still low at clk edge %0d after rst_n rose (test_mode %0d)",
+                           ready_edge, test_mode));
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Register port monitor
     // ------------------------------------------------------------------------
 
@@ -556,6 +595,32 @@ module chaves_mpr_tb;
                     rst_n = 1'b1;
                 end
 
+                // rst_n low for 1 ns inside a clk high phase, so that no edge
+                // sees it. In test mode the pulse bypasses the synchronizer,
+                // so no edge sees it inside the core either, and the RTL's
+                // grant_reaches_fifo assertion would take the pixels lost in
+                // the pulse for missing ones. Assertions are switched off for
+                // the edges that still look back past a test-mode pulse. The
+                // stream hold check also sees no reset here, so both streams
+                // must be ready.
+                OP_RESET_PULSE: begin
+                    @(posedge clk);
+                    #1;
+                    if (test_mode)
+                        $assertoff;
+                    rst_n = 1'b0;
+                    $display("core reset pulse in test_mode %0d after %0d beats, pixels %0d and %0d of frames ending at %0d and %0d",
+                             test_mode, beats_sent, pixel_index[0], pixel_index[1], a, b);
+                    pixel_index[0] = a;
+                    pixel_index[1] = b;
+                    #1;
+                    rst_n = 1'b1;
+                    if (test_mode) begin
+                        repeat (PULSE_QUIET_EDGES) @(posedge clk);
+                        $asserton;
+                    end
+                end
+
                 OP_RESET_READ: begin
                     // A request raised during a core reset must wait for the core
                     int waited;
@@ -695,6 +760,12 @@ module chaves_mpr_tb;
                         fail($sformatf("expected %0d to %0d beats taken, seen %0d (pixels out %0d and %0d)",
                                        a, b, beats_sent, pixel_index[0], pixel_index[1]));
                     end
+                end
+
+                OP_TEST_MODE: begin
+                    @(posedge clk);
+                    #1;
+                    test_mode = a[0];
                 end
 
                 OP_END: done = 1'b1;
