@@ -1,6 +1,6 @@
 # ============================================================================
 # power.tcl
-# Standard-cell power of each load at the typical corner
+# Cell and SRAM power of each load at the typical corner
 # ============================================================================
 
 set kit_dir   $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -39,9 +39,12 @@ if {$::env(POWER_ROUTED)} {
 # ----------------------------------------------------------------------------
 # Loads
 # ----------------------------------------------------------------------------
+set srams [get_cells -filter "ref_name == $sram_cell"]
+
 foreach {load saif} $::env(POWER_SAIFS) {
     read_saif -scope $::env(POWER_SCOPE) $saif
     report_activity_annotation > $out_dir/$load.annotation.rpt
     report_power -digits 6 > $out_dir/$load.power.rpt
+    report_power -instances $srams -digits 6 -format json > $out_dir/$load.sram.json
     puts "power.tcl: $load reported"
 }

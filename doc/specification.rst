@@ -924,9 +924,10 @@ idle, and each SRAM is enabled only for an access.
 9.3 Power Loads
 ---------------
 
-Power is the standard-cell power at the typical corner, from the activity of
-three testbench runs. The loads and their limits are given below, each as a
-share of the full load.
+Power is taken at the typical corner from the activity of three testbench
+runs, for the standard cells and the SRAMs apart. The loads and their limits
+are given below, each as a share of the full load. Each ratio must be within
+its limit both with and without the SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -952,6 +953,67 @@ share of the full load.
      - at most 15%
 
 The ``idle`` and ``one_plane`` runs are each shorter than 50,000 cycles.
+
+Power is computed on the routed netlist written from the final layout, with
+the wires extracted by the flow platform's rules, whose one model is the
+nominal one, and with the kit's Liberty files at the typical corner (1.20 V,
+25 C). The activity comes from a simulation of that netlist without cell
+delays over each load's window (Project Checks, section 3.2). Glitch power is
+therefore not counted. The standard-cell part is the power tool's total less
+the power that it assigns to the macros.
+
+The SRAM part comes from the macro's typical Liberty file. It gives one energy
+for each rising clock edge by the state of ``MEN``, ``WEN`` and ``REN``
+(23.47 pJ for a write, 19.57 pJ for a read), one energy for each toggle of an
+address, data, mask or enable pin, and a leakage of 159.45 nW. Each energy is
+a single value that does not depend on slew or load. The kit provides this
+file at the slow and fast corners too, so the figure does not rest on a
+typical-only model. The simulation counts the clock edges of each macro port
+by state, and every pin toggle, and the energy of these counts over the window
+gives the power. The switching power of the read data nets is added from the
+power tool.
+
+The power tool's own figure for the macros is not used. It weighs each Liberty
+condition by the duties of its pins as if they were independent, whereas
+``MEN`` is tied to ``WEN`` on the write port and to ``REN`` on the read port.
+For the full load it gives 13.73 mW of internal power, against 18.07 mW from
+the counted accesses.
+
+The results of run RUN are given below. ``make check-power`` prints them, and
+it fails when a ratio is over its limit or when a part cannot be measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Load
+     - Standard cells
+     - SRAMs
+     - Total
+     - Share without SRAMs
+     - Share with SRAMs
+     - Limit
+   * - Full two-plane
+     - 34.512 mW
+     - 18.097 mW
+     - 52.608 mW
+     - reference
+     - reference
+     - reference
+   * - One plane at half rate
+     - 14.435 mW
+     - 10.409 mW
+     - 24.844 mW
+     - 41.8%
+     - 47.2%
+     - 60%
+   * - Idle
+     - 3.376 mW
+     - 0.001 mW
+     - 3.377 mW
+     - 9.8%
+     - 6.4%
+     - 15%
 
 9.4 Scan
 --------
