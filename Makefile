@@ -27,6 +27,7 @@ PLACED_DEF    := $(PNR_DIR)/placed.def
 EQUIV_PASS    := $(EQUIV_DIR)/passed
 CTS_DB        := $(PNR_DIR)/cts.odb
 ROUTED_DB     := $(PNR_DIR)/route.odb
+ECO_DB        := $(PNR_DIR)/eco.odb
 FINAL_DB      := $(PNR_DIR)/final.odb
 FINAL_DEF     := $(PNR_DIR)/final.def
 FINAL_GDS     := $(PNR_DIR)/final.gds
@@ -35,6 +36,7 @@ FLOORPLAN_SCRIPTS := flow/config.tcl flow/floorplan.tcl flow/scan_replace.tcl co
 PLACE_SCRIPTS     := flow/config.tcl flow/place.tcl flow/scan_stitch.tcl $(PNR_HOOKS)
 CTS_SCRIPTS       := flow/config.tcl flow/stage_report.tcl flow/cts.tcl
 ROUTE_SCRIPTS     := flow/config.tcl flow/stage_report.tcl flow/route.tcl $(PNR_HOOKS)
+ECO_SCRIPTS       := flow/config.tcl flow/stage_report.tcl flow/eco.tcl
 FINISH_SCRIPTS    := flow/config.tcl flow/stage_report.tcl flow/finish.tcl flow/stream_gds.py
 
 # The layout scripts read their inputs from the environment. They read the
@@ -42,7 +44,7 @@ FINISH_SCRIPTS    := flow/config.tcl flow/stage_report.tcl flow/finish.tcl flow/
 FLOW_ENV := PNR_THREADS=$(PNR_THREADS) PNR_NETLIST=$(NETLIST) PNR_SDC=$(SDC) PNR_HOOKS=$(PNR_HOOKS) \
             PNR_RESULTS=$(PNR_DIR) MODE=flow
 
-.PHONY: all synth floorplan place cts route finish equivalence early bench check-floorplan ci clean FORCE
+.PHONY: all synth floorplan place cts route eco finish equivalence early bench check-floorplan ci clean FORCE
 
 all: finish views
 
@@ -75,8 +77,11 @@ $(STAMPS)/cts.sum: $(PLACED_DB) FORCE
 $(STAMPS)/route.sum: $(CTS_DB) FORCE
 	$(call stamp,route,$(CTS_DB) $(SDC) $(ROUTE_SCRIPTS),$(PNR_VERSION))
 
-$(STAMPS)/finish.sum: $(ROUTED_DB) FORCE
-	$(call stamp,finish,$(ROUTED_DB) $(SDC) $(FINISH_SCRIPTS),$(PNR_VERSION))
+$(STAMPS)/eco.sum: $(ROUTED_DB) FORCE
+	$(call stamp,eco,$(ROUTED_DB) $(SDC) $(ECO_SCRIPTS),$(PNR_VERSION))
+
+$(STAMPS)/finish.sum: $(ECO_DB) FORCE
+	$(call stamp,finish,$(ECO_DB) $(SDC) $(FINISH_SCRIPTS),$(PNR_VERSION))
 
 $(STAMPS)/equivalence.sum: $(PLACED_DB) FORCE
 	$(call stamp,equivalence,$(PLACED_DB) $(NETLIST) $(RTL) tools/equivalence.sh,$(SYNTH_VERSION) $(PNR_VERSION) $(EQUIV_VERSION))
@@ -129,6 +134,15 @@ $(ROUTED_DB): $(STAMPS)/route.sum
 	$(FLOW_ENV) $(PNR_RUN) -log $(PNR_DIR)/route.log flow/route.tcl > /dev/null \
 	    || { tail -n 20 $(PNR_DIR)/route.log; exit 1; }
 	@cat $(PNR_DIR)/route_summary.txt
+
+# Repair on sign-off's parasitics. With nothing to repair, eco.odb is a copy
+# of route.odb.
+eco: $(ECO_DB)
+
+$(ECO_DB): $(STAMPS)/eco.sum
+	$(FLOW_ENV) $(PNR_RUN) -log $(PNR_DIR)/eco.log flow/eco.tcl > /dev/null \
+	    || { tail -n 20 $(PNR_DIR)/eco.log; exit 1; }
+	@cat $(PNR_DIR)/eco_summary.txt
 
 # The database, DEF and GDS come from one run
 finish: $(FINAL_GDS)
@@ -263,7 +277,7 @@ check-clock-tree:
 	    $(CHECK_PNR_RUN) -log $(CHECK_DIR)/clock_tree/clock_tree.log checks/clock_tree.tcl \
 	    > $(CHECK_DIR)/clock_tree/clock_tree.out \
 	    || { tail -n 20 $(CHECK_DIR)/clock_tree/clock_tree.out; echo "clock_tree: FAIL"; exit 1; }; \
-	grep -E '^(corner|slow|typical|fast) |^clock_tree:' $(CHECK_DIR)/clock_tree/clock_tree.out
+	grep -E '^(corner|slow|typical|fast|sram) |^clock_tree:' $(CHECK_DIR)/clock_tree/clock_tree.out
 
 # IR feed points of the sign-off configuration, written again after a change
 # of the floorplan or grid
@@ -279,15 +293,28 @@ feeds: $(FINAL_DEF)
 # The whole sign-off run on the finished layout, then the project's own
 # scripts. The grid current check reads the IR folder of this run, and every
 # script runs even after a failure.
-.PHONY: signoff
+.PHONY: signoff drc-full
+
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run
+SIGNOFF_ARGS ?=
 
 signoff: $(FINAL_GDS)
 	@status=0; \
-	signoff run $(SIGNOFF) -j $(SIGNOFF_WHOLE_THREADS) || status=1; \
+	signoff run $(SIGNOFF) -j $(SIGNOFF_WHOLE_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	for check in check-floorplan scan-flush checks; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
+
+# The drc check alone with the kit's extra rules, which whole runs leave out.
+# It runs from a copy of the configuration that turns them on.
+DRC_FULL_DIR := build/drc_full
+
+drc-full: $(FINAL_GDS)
+	@mkdir -p $(DRC_FULL_DIR)
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF) > $(DRC_FULL_DIR)/$(TOP).toml
+	grep -q '^extra_rules = true$$' $(DRC_FULL_DIR)/$(TOP).toml
+	signoff run $(DRC_FULL_DIR)/$(TOP).toml -j $(SIGNOFF_THREADS) --only drc --out $(DRC_FULL_DIR)/run
 
 # ----------------------------------------------------------------------------
 # Continuous integration

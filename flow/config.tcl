@@ -11,6 +11,8 @@
 #   PNR_SDC        constraints                           [constraints/chaves_mpr.sdc]
 #   PNR_RESULTS    output folder of the layout steps     [build/pnr]
 #   PNR_HOOKS      layout tool's own commands as procs   [tools/layout_hooks.tcl]
+#   PNR_EXTRACTOR  extraction command, as sign-off's     [openroad]
+#   ECO_SETUP_MARGIN and ECO_HOLD_MARGIN, ECO repair margins  [0.01 ns]
 
 # ----------------------------------------------------------------------------
 # Paths
@@ -48,9 +50,15 @@ set tech_lef     $platform_dir/lef/sg13g2_tech.lef
 set cell_lef     $platform_dir/lef/sg13g2_stdcell.lef
 set sram_cell    RM_IHPSG13_2P_512x16_c2_bm_bist
 set sram_lef     $kit_dir/sg13g2_sram/lef/$sram_cell.lef
+
+# Cell timing is the flow platform's Liberty, an older revision than the
+# kit's, because sign-off times with it. The platform has no view of this
+# SRAM, so both read the kit's.
+set cell_lib_dir $platform_dir/lib
+set sram_lib_dir $kit_dir/sg13g2_sram/lib
 set slow_libs    [list \
-    $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-    $kit_dir/sg13g2_sram/lib/${sram_cell}_slow_1p08V_125C.lib]
+    $cell_lib_dir/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $sram_lib_dir/${sram_cell}_slow_1p08V_125C.lib]
 set rc_script    $platform_dir/setRC.tcl
 
 set site         CoreSite
@@ -131,10 +139,14 @@ set max_route_layer Metal5
 # ----------------------------------------------------------------------------
 # Corners
 # ----------------------------------------------------------------------------
-# The clock tree and the stages after it repair setup and hold at both corners
+# The clock tree and the stages after it repair setup and hold at both
+# corners. The typical corner is only reported.
 set fast_libs    [list \
-    $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-    $kit_dir/sg13g2_sram/lib/${sram_cell}_fast_1p32V_m55C.lib]
+    $cell_lib_dir/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $sram_lib_dir/${sram_cell}_fast_1p32V_m55C.lib]
+set typ_libs     [list \
+    $cell_lib_dir/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $sram_lib_dir/${sram_cell}_typ_1p20V_25C.lib]
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -153,6 +165,13 @@ set setup_margin    0.10
 set hold_margin     0.10
 set routed_margin   0.05
 
+# The ECO stage times with sign-off's libraries and parasitics, and read
+# setup and hold within 1 ps of sign-off in run R8. The repaired ends moved
+# by another 1 ps from their estimates to the routed wires, so 10 ps leaves
+# five times what was seen.
+set eco_setup_margin [setting ECO_SETUP_MARGIN 0.01]
+set eco_hold_margin  [setting ECO_HOLD_MARGIN 0.01]
+
 # ----------------------------------------------------------------------------
 # Global and detailed routing
 # ----------------------------------------------------------------------------
@@ -169,9 +188,17 @@ set route_threads    6
 # ----------------------------------------------------------------------------
 # Extraction
 # ----------------------------------------------------------------------------
-# The slow corner reads wire capacitance 12% over nominal and the fast one 12% under
-set extraction_rules $platform_dir/IHP_rcx_patterns.rules
+# The kit's nominal rules, which sign-off reads (the platform holds the same
+# file). The slow corner reads wire capacitance 12% over nominal and the fast
+# one 12% under.
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set rc_scale         {slow 1.12 fast 0.88}
+set extractor        [setting PNR_EXTRACTOR openroad]
+
+# Ohms a cut, from the technology LEF. The platform's setRC.tcl sets a tenth
+# of these for the estimates, and the database keeps them, so they are set
+# again before every extraction.
+set cut_resistance   {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 
 # ----------------------------------------------------------------------------
 # Fill and stream

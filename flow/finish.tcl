@@ -11,7 +11,7 @@ set_thread_count $threads
 # Design
 # ----------------------------------------------------------------------------
 read_corners
-read_db $results_dir/route.odb
+read_db $results_dir/eco.odb
 
 set ::MODE flow
 set ::clock_tree_built 1
@@ -33,7 +33,6 @@ elapsed filler_placement
 # ----------------------------------------------------------------------------
 # Final database
 # ----------------------------------------------------------------------------
-# Written ahead of extraction, which drops the router's patches
 write_db  $results_dir/final.odb
 write_def $results_dir/final.def
 elapsed write
@@ -41,22 +40,7 @@ elapsed write
 # ----------------------------------------------------------------------------
 # Extracted timing
 # ----------------------------------------------------------------------------
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $results_dir/final.spef
-
-# Each corner reads the nominal extraction with its capacitance scaled
-set channel [open $results_dir/final.spef]
-set spef [read $channel]
-close $channel
-foreach {corner scale} $rc_scale {
-    set scaled $results_dir/final_$corner.spef
-    set channel [open $scaled w]
-    puts -nonewline $channel [regsub {\*C_UNIT 1 PF} $spef "*C_UNIT $scale PF"]
-    close $channel
-    read_spef -corner $corner $scaled
-    file delete $scaled
-}
-unset spef
+read_extracted $results_dir/final.def $results_dir/final.spef
 note_timing extracted
 note_clocks extracted
 

@@ -76,13 +76,26 @@ note "antenna nets left after detailed routing: [check_antennas]"
 # ----------------------------------------------------------------------------
 # Extraction times the clock tree differently from the estimates, by a few
 # tenths of a nanosecond at the macro pins, so setup and hold are closed
-# again here. Each round is routed and extracted again.
+# again here. Each round is routed and extracted again. This repair runs on
+# the layout tool's own extractor, which takes neither the corners'
+# capacitance scales nor sign-off's engine, so the ECO stage checks it again.
+dict for {layer ohms} $cut_resistance {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 repair_extracted_timing $routed_margin $hold_margin $extraction_rules $route_iterations
-note_timing routed
 elapsed repair_routed
 
 note "antenna nets left after repair: [check_antennas -report_file $results_dir/route_antennas.rpt]"
 detailed_route -check_only -output_drc $results_dir/route_drc.rpt
 write_db $results_dir/route.odb
+elapsed write
+
+# ----------------------------------------------------------------------------
+# Extracted timing
+# ----------------------------------------------------------------------------
+write_def $results_dir/route.def
+read_extracted $results_dir/route.def $results_dir/route.spef
+file delete $results_dir/route.def $results_dir/route.spef
+note_timing routed
 elapsed done
 close $summary

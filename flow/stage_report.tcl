@@ -4,15 +4,80 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
-# Both corners
+# Corners
 # ----------------------------------------------------------------------------
-proc read_corners {} {
-    define_corners slow fast
-    foreach lib $::slow_libs {
-        read_liberty -corner slow $lib
+# The stages repair at the slow and fast corners, and typ serves reports
+proc read_corners {{corners {slow fast}}} {
+    set ::corners $corners
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [set ::${corner}_libs] {
+            read_liberty -corner $corner $lib
+        }
     }
-    foreach lib $::fast_libs {
-        read_liberty -corner fast $lib
+}
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics
+# ----------------------------------------------------------------------------
+# OpenROAD extracts the routed DEF with the LEFs, rules and cut resistances
+# that sign-off uses, and writes sign-off's SPEF byte for byte. The layout
+# tool's own extractor reads about 4% more wire capacitance from the same
+# rules. Each corner then reads the nominal SPEF with its capacitance scaled.
+proc read_extracted {def spef} {
+    set stem [file rootname $spef]
+    set script [open ${stem}_extract.tcl w]
+    foreach lef [list $::tech_lef $::cell_lef $::sram_lef] {
+        puts $script [list read_lef $lef]
+    }
+    puts $script [list read_def $def]
+    dict for {layer ohms} $::cut_resistance {
+        puts $script "\[\[ord::get_db_tech\] findLayer $layer\] setResistance $ohms"
+    }
+    puts $script "define_process_corner -ext_model_index 0 X"
+    puts $script [list extract_parasitics -ext_model_file $::extraction_rules]
+    puts $script [list write_spef $spef]
+    close $script
+
+    file delete $spef
+    if {[catch {exec {*}$::extractor -no_splash -no_init -threads $::threads -exit \
+                    ${stem}_extract.tcl >& ${stem}_extract.log} message]} {
+        error "extraction of $def failed, see ${stem}_extract.log: $message"
+    }
+    if {![file exists $spef]} {
+        error "extraction of $def wrote no SPEF, see ${stem}_extract.log"
+    }
+    set channel [open $spef]
+    set nominal [read $channel]
+    close $channel
+    if {![string match {*\*D_NET*} $nominal] || ![string match {*\*C_UNIT 1 PF*} $nominal]} {
+        error "extraction of $def found no routed net, see ${stem}_extract.log"
+    }
+
+    foreach corner $::corners {
+        set scale 1.0
+        if {[dict exists $::rc_scale $corner]} {
+            set scale [dict get $::rc_scale $corner]
+        }
+        set channel [open ${stem}_$corner.spef w]
+        puts -nonewline $channel [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $scale PF"]
+        close $channel
+    }
+
+    # The SDC is read again between two readings of the parasitics, as in
+    # sign-off. It ties the port delays to a register whose arrival is the
+    # mean when it is read, and a reference chosen on other wires moved port
+    # paths by up to 15 ps.
+    foreach pass {first second} {
+        foreach corner $::corners {
+            read_spef -corner $corner ${stem}_$corner.spef
+        }
+        if {$pass eq "first"} {
+            uplevel #0 [list read_sdc $::sdc_file]
+        }
+    }
+    foreach corner $::corners {
+        file delete ${stem}_$corner.spef
     }
 }
 
@@ -36,7 +101,7 @@ proc elapsed {step} {
 
 # Worst slack and total negative slack of each clock, setup and hold, per corner
 proc note_timing {label} {
-    foreach corner {slow fast} {
+    foreach corner $::corners {
         foreach {kind delay} {setup max hold min} {
             foreach clock_name {clk reg_clk} {
                 set worst 1e9
@@ -64,7 +129,7 @@ proc note_timing {label} {
 proc note_clocks {label} {
     set report $::results_dir/${::stage}_clocks.rpt
     file delete $report
-    foreach corner {slow fast} {
+    foreach corner $::corners {
         foreach clock_name {clk reg_clk} {
             set part $report.part
             report_clock_latency -corner $corner -clock $clock_name -digits 3 > $part
