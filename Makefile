@@ -158,31 +158,42 @@ $(FINAL_GDS): $(STAMPS)/finish.sum
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-VIEWS_DIR    := build/views
-VIEW_CORNERS := slow typ fast
-VIEW_SCRIPTS := flow/config.tcl flow/views.tcl constraints/views.sdc $(SDC) $(PNR_HOOKS)
-VIEW_STAMPS  := $(foreach corner,$(VIEW_CORNERS),$(STAMPS)/views_$(corner).sum)
-VIEW_LIBS    := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
-VIEW_SPEFS   := $(VIEW_LIBS:.lib=.spef)
-VIEW_SHARED  := $(addprefix $(VIEWS_DIR)/$(TOP),.lef .v .sdc)
-VIEW_GDS     := $(VIEWS_DIR)/$(TOP).gds
+VIEWS_DIR     := build/views
+VIEW_MODES    := func shift
+VIEW_CORNERS  := slow typ fast
+VIEW_SESSIONS := $(foreach mode,$(VIEW_MODES),$(addprefix $(mode)_,$(VIEW_CORNERS)))
+VIEW_SCRIPTS  := flow/config.tcl flow/stage_report.tcl flow/views.tcl constraints/views.sdc $(SDC) $(PNR_HOOKS)
+VIEW_STAMPS   := $(VIEW_SESSIONS:%=$(STAMPS)/views_%.sum)
+VIEW_LIBS     := $(VIEW_SESSIONS:%=$(VIEWS_DIR)/$(TOP)_%.lib)
+SHIFT_LIBS    := $(filter $(VIEWS_DIR)/$(TOP)_shift_%,$(VIEW_LIBS))
+VIEW_SPEFS    := $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.spef)
+VIEW_SDCS     := $(VIEW_MODES:%=$(VIEWS_DIR)/$(TOP)_%.sdc)
+VIEW_SHARED   := $(addprefix $(VIEWS_DIR)/$(TOP),.lef .v)
+VIEW_GDS      := $(VIEWS_DIR)/$(TOP).gds
+VIEW_FILES    := $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SDCS) $(VIEW_SHARED) $(VIEW_GDS)
 
-.PHONY: views
+.PHONY: views check-views
 
-views: $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SHARED) $(VIEW_GDS)
+views: $(VIEW_FILES)
 
 $(VIEW_STAMPS): $(STAMPS)/views_%.sum: $(FINAL_DB) FORCE
 	$(call stamp,views_$*,$(FINAL_DB) $(VIEW_SCRIPTS),$(PNR_VERSION) $*)
 
-# Each corner is one session, which writes its SPEF and then its Liberty. The
-# slow session writes the abstract, netlist and SDC as well.
-$(VIEW_SPEFS): $(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_DIR)/$(TOP)_%.lib
+# One session for each mode and corner. The func session of a corner writes
+# its SPEF before its Liberty, and the shift session reads that SPEF. The slow
+# sessions write their mode's SDC, and the func one the abstract and netlist.
+$(VIEW_SPEFS): $(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_DIR)/$(TOP)_func_%.lib
 
-$(VIEW_SHARED): $(VIEWS_DIR)/$(TOP)_slow.lib
+$(VIEW_SDCS): $(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_DIR)/$(TOP)_%_slow.lib
+
+$(VIEW_SHARED): $(VIEWS_DIR)/$(TOP)_func_slow.lib
+
+$(SHIFT_LIBS): $(VIEWS_DIR)/$(TOP)_shift_%.lib: $(VIEWS_DIR)/$(TOP)_%.spef
 
 $(VIEW_LIBS): $(VIEWS_DIR)/$(TOP)_%.lib: $(STAMPS)/views_%.sum
 	@mkdir -p $(VIEWS_DIR)
-	VIEW_CORNER=$* VIEW_RESULTS=$(VIEWS_DIR) PNR_RESULTS=$(PNR_DIR) PNR_THREADS=$(VIEW_THREADS) \
+	VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) VIEW_RESULTS=$(VIEWS_DIR) \
+	    PNR_RESULTS=$(PNR_DIR) PNR_THREADS=$(VIEW_THREADS) \
 	    $(VIEW_RUN) -log $(VIEWS_DIR)/$*.log flow/views.tcl > /dev/null \
 	    || { tail -n 20 $(VIEWS_DIR)/$*.log; exit 1; }
 	@grep '^views:' $(VIEWS_DIR)/$*.log
@@ -190,6 +201,14 @@ $(VIEW_LIBS): $(VIEWS_DIR)/$(TOP)_%.lib: $(STAMPS)/views_%.sum
 $(VIEW_GDS): $(FINAL_GDS)
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
+
+# The views read back at a wrapper top, the abstract against the floorplan,
+# and the port timing of each Liberty view against the flat routed block
+VIEW_CHECK_DIR := build/checks/views
+
+check-views: $(VIEW_FILES)
+	CHECK_PNR_RUN='$(CHECK_PNR_RUN)' python3 checks/views.py --views $(VIEWS_DIR) \
+	    --pnr-dir $(PNR_DIR) --work $(VIEW_CHECK_DIR)
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -301,7 +320,7 @@ SIGNOFF_ARGS ?=
 signoff: $(FINAL_GDS)
 	@status=0; \
 	signoff run $(SIGNOFF) -j $(SIGNOFF_WHOLE_THREADS) $(SIGNOFF_ARGS) || status=1; \
-	for check in check-floorplan scan-flush checks; do \
+	for check in check-floorplan scan-flush checks check-views; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

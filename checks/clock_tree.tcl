@@ -10,10 +10,9 @@ set routed   $::env(CLOCK_ROUTED)
 set out_dir  [file normalize $::env(CLOCK_OUT)]
 file mkdir $out_dir
 
-set typ_libs [list \
-    $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-    $kit_dir/sg13g2_sram/lib/${sram_cell}_typ_1p20V_25C.lib]
+source $flow_dir/stage_report.tcl
 set corners  {slow typical fast}
+set ::corners $corners
 set clocks   {clk reg_clk}
 
 # ----------------------------------------------------------------------------
@@ -31,40 +30,25 @@ set ::MODE func
 set ::clock_tree_built 1
 read_sdc $sdc_file
 
-# The figures are for integration, so they leave out the derates that the
-# constraints add for sign-off
-unset_timing_derate
-
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
-# Routed wires are extracted with the nominal rules, and each corner reads
+# Routed wires are extracted as sign-off extracts them, and each corner reads
 # them with its capacitance scaled as the layout flow does. The typical corner
 # keeps the nominal values.
-source $rc_script
 if {$routed} {
-    extract_parasitics -ext_model_file $extraction_rules
-    set nominal $out_dir/nominal.spef
-    write_spef $nominal
-    set channel [open $nominal]
-    set spef [read $channel]
-    close $channel
-    foreach corner $corners {
-        set scale 1.0
-        if {[dict exists $rc_scale $corner]} {
-            set scale [dict get $rc_scale $corner]
-        }
-        set scaled $out_dir/$corner.spef
-        set channel [open $scaled w]
-        puts -nonewline $channel [regsub {\*C_UNIT 1 PF} $spef "*C_UNIT $scale PF"]
-        close $channel
-        read_spef -corner $corner $scaled
-        file delete $scaled
-    }
-    unset spef
+    set routed_def $out_dir/routed.def
+    write_def $routed_def
+    read_extracted $routed_def $out_dir/nominal.spef
+    file delete $routed_def
 } else {
+    source $rc_script
     estimate_parasitics -placement
 }
+
+# The figures are for integration, so they leave out the derates that the
+# constraints add for sign-off
+unset_timing_derate
 
 # ----------------------------------------------------------------------------
 # Tree present
@@ -133,3 +117,51 @@ foreach clock_name $clocks {
     lappend parts "$clock_name [join $values {, }]"
 }
 puts "clock_tree: insertion ns (spread) at slow, typical, fast: [join $parts {; }]"
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins against their bank registers
+# ----------------------------------------------------------------------------
+# Each bank's macro clock pins share a leaf with the bank's clock gates, so
+# the macro sees the edge one gate delay before the registers behind those
+# gates. The figures give the worst read path out of the macros and the worst
+# hold check into them, with the clock arrivals at both ends of each path.
+proc path_figures {report} {
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set clock_pins [regexp -all -inline -line {^\s*[-0-9.]+\s+([-0-9.]+) \^ \S+/(?:CLK|A_CLK|B_CLK|GCLK) } $text]
+    if {![regexp {([-0-9.]+)\s+slack} $text -> slack] || [llength $clock_pins] < 4} {
+        error "clock_tree: no complete path in $report"
+    }
+    set arrivals {}
+    foreach {line arrival} $clock_pins {
+        lappend arrivals $arrival
+    }
+    return [list $slack [lindex $arrivals 0] [lindex $arrivals end]]
+}
+
+set sram_clocks [get_pins -quiet {g_bank*u_macro/A_CLK g_bank*u_macro/B_CLK}]
+set sram_inputs [get_pins -quiet {g_bank*u_macro/A_ADDR* g_bank*u_macro/A_DIN* g_bank*u_macro/A_MEN
+    g_bank*u_macro/A_WEN g_bank*u_macro/A_REN g_bank*u_macro/A_BM* g_bank*u_macro/B_ADDR* g_bank*u_macro/B_MEN
+    g_bank*u_macro/B_REN g_bank*u_macro/B_WEN}]
+if {[llength $sram_clocks] != 16 || [llength $sram_inputs] == 0} {
+    error "clock_tree: found [llength $sram_clocks] SRAM clock pins and [llength $sram_inputs] SRAM inputs"
+}
+set period [get_property [get_clocks clk] period]
+set header [format "%-8s %-8s %10s %10s %10s %10s %10s %10s %10s %10s" sram corner \
+    "read ns" "macro ns" "capture ns" "gain ns" "hold ns" "launch ns" "macro ns" "lead ns"]
+puts $header
+foreach corner $corners {
+    set read_report $out_dir/${corner}_sram_read.rpt
+    set hold_report $out_dir/${corner}_sram_hold.rpt
+    report_checks -corner $corner -path_delay max -from [get_pins {g_bank*u_macro/B_CLK}] \
+        -format full_clock_expanded -digits 3 > $read_report
+    report_checks -corner $corner -path_delay min -to $sram_inputs \
+        -format full_clock_expanded -digits 3 > $hold_report
+    lassign [path_figures $read_report] read_slack read_macro read_capture
+    lassign [path_figures $hold_report] hold_slack hold_launch hold_macro
+    set read_capture [expr {$read_capture - $period}]
+    puts [format "%-8s %-8s %10.3f %10.3f %10.3f %10.3f %10.3f %10.3f %10.3f %10.3f" sram $corner \
+        $read_slack $read_macro $read_capture [expr {$read_capture - $read_macro}] \
+        $hold_slack $hold_launch $hold_macro [expr {$hold_launch - $hold_macro}]]
+}

@@ -1,12 +1,16 @@
 # ============================================================================
 # views.sdc
-# Functional constraints for the block's timing views
+# Block constraints for the timing views, without drivers
 # ============================================================================
 
 # The timing model counts a port's driving cell into every arc, the clock
 # port's too. The block's constraints are therefore read with
 # set_driving_cell turned into a no-op, and the command is restored after.
-set ::MODE func
+# The caller sets ::MODE to func or shift.
+if {![info exists ::MODE] || $::MODE ni {func shift}} {
+    error "views.sdc: set ::MODE to func or shift before reading"
+}
+
 rename set_driving_cell views_set_driving_cell
 proc set_driving_cell {args} {}
 

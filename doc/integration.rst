@@ -11,140 +11,112 @@ Chaves-MPR Integration Notes
 =======
 
 ``chaves_mpr`` is a flat hard block in IHP SG13G2, and the SoC carries one.
-Its outline is 4:1, with the long edges south, toward the detector, and north,
-toward the display compositor. The die is 3,565.92 by 892.08 um, as derived
-in the Chaves-MPR Block Specification, section 8.1.
-The block contains eight ``RM_IHPSG13_2P_512x16_c2_bm_bist`` SRAMs at its west
-end.
+Its outline is fixed at 3,565.92 by 892.08 um (4:1), with the long edges
+south, toward the detector, and north, toward the display compositor. The
+outline is derived in the Chaves-MPR Block Specification, section 8.1. The
+block contains eight ``RM_IHPSG13_2P_512x16_c2_bm_bist`` SRAMs at its west
+end, in two rows of four with a gap between the second and third macro of
+each row.
 
 The block uses Metal1 to Metal5 for its signals and Metal5 and TopMetal1 for
 its grid. TopMetal2 belongs to the chip, which may route across the whole
 block on it.
 
-2 Views
-=======
+2 Pins
+======
 
-The views describe the finished layout and are written to ``build/views`` by
-``make views``, from a clean checkout of the repository and the installed
-tools. The layout is built first where it is out of date. Each view and its
-use at the chip are listed below.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 26 38 20
-
-   * - View
-     - File
-     - Content
-     - Use
-   * - GDS
-     - ``chaves_mpr.gds``
-     - Finished layout, top cell ``chaves_mpr``, with the cell and SRAM
-       layouts merged
-     - Chip assembly, DRC and LVS
-   * - LEF
-     - ``chaves_mpr.lef``
-     - Abstract of class BLOCK, 3,565.92 by 892.08 um. The 176 signal pins
-       are on Metal2 and Metal3 at the edges, ``VDD`` and ``VSS`` on the
-       TopMetal1 straps. Metal1 to TopMetal1 are blocked over the whole
-       outline.
-     - Chip floorplan and routing
-   * - Liberty, slow
-     - ``chaves_mpr_slow.lib``
-     - Timing model at 1.08 V and 125 C
-     - Setup at the chip
-   * - Liberty, typical
-     - ``chaves_mpr_typ.lib``
-     - Timing model at 1.20 V and 25 C
-     - Typical timing
-   * - Liberty, fast
-     - ``chaves_mpr_fast.lib``
-     - Timing model at 1.32 V and -40 C (the SRAMs' fast view is at -55 C)
-     - Hold at the chip
-   * - Netlist
-     - ``chaves_mpr.v``
-     - Routed netlist with the scan chains stitched, filler cells left out
-     - Flat timing and gate-level simulation
-   * - SPEF
-     - ``chaves_mpr_slow.spef``, ``chaves_mpr_typ.spef``,
-       ``chaves_mpr_fast.spef``
-     - Extracted parasitics of the routed netlist, with the wire capacitance
-       scaled by 1.12, 1.00 and 0.88
-     - Flat timing with the netlist
-   * - SDC
-     - ``chaves_mpr.sdc``
-     - Constraints of mode ``func`` as plain SDC commands, without driving
-       cells on the inputs
-     - Flat timing, and the port budgets
-
-2.1 Build
----------
-
-``make views`` runs one layout session for each corner, and each session
-loads that corner's cell and SRAM libraries and no others. With the slow
-libraries loaded beside the fast ones, the fast model took the slow corner's
-minimum period (7.60 ns in place of 3.31 ns). The slow session also writes
-the LEF, the netlist and the SDC. The GDS is a copy of the finished layout's.
-
-The constraints are the block's own in mode ``func``, read without the
-``set_driving_cell`` lines, because the timing model would otherwise count
-the driving cell of the clock port into every arc. Extraction uses the via
-resistances of the technology LEF (20 ohm a cut from Via1 to Via4), as
-sign-off does. The nominal extraction is then scaled to each corner like
-sign-off's own.
-
-2.2 Timing Models
------------------
-
-Each model is one cell, ``chaves_mpr``, with setup and hold arcs on the
-inputs, clock-to-output arcs on the outputs and the insertion delay of both
-clock trees. The models cover mode ``func`` only. ``scan_en`` and
-``test_mode`` are held at 0 and carry no arcs, and ``rst_n`` and
-``reg_rst_n`` carry a setup arc from the bound on their release but no hold
-arc. Each output has two arcs from its clock, and the early one is marked
-``sdf_cond : "1'b1"``.
-
-The clock-to-output arcs are written without derates, while the setup and
-hold arcs include the block's 5% derates on its inner paths. Clock
-uncertainty is left to the chip. A chip that derates every cell and net by
-5%, early and late, as the block's sign-off does, therefore times the
-block's ports as the block itself does.
-
-The views were read back in OpenROAD in a top that contains ``chaves_mpr``
-from its LEF and Liberty alone, with the chip's 5% derates. The table below
-compares that top with the block's own timing (the netlist with the SPEF of
-the corner). The clock has zero slew at the port, the output has a 15 fF
-load, and times are counted from the clock edge at the block's ``clk`` pin.
+Every signal pin is a rectangle 0.20 um wide and 0.72 um deep, on Metal2 at
+the north and south edges and on Metal3 at the east edge. The west edge,
+behind the SRAMs, has no pins. The pins are grouped below by port, with the
+range of their centres along the edge (x from the west edge for north and
+south, y from the south edge for east). The bits of a bus are interleaved
+with neighbouring ports, and the LEF gives each pin's exact shape.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 21 21 21 21
+   :widths: 34 10 10 16 30
 
-   * - Corner
-     - ``pix0_tdata[0]`` late clock-to-output (ns), block / model
-     - ``pix0_tdata[0]`` early clock-to-output (ns), block / model
-     - ``beam_data[0]`` setup (ns), block / model
-     - ``beam_data[0]`` hold (ns), block / model
-   * - Slow
-     - 2.795 / 2.796
-     - 2.470 / 2.470
-     - -0.802 / -0.802
-     - 1.229 / 1.229
-   * - Typical
-     - 1.801 / 1.801
-     - 1.584 / 1.584
-     - -0.545 / -0.545
-     - 0.821 / 0.821
-   * - Fast
-     - 1.232 / 1.233
-     - 1.078 / 1.078
-     - -0.398 / -0.398
-     - 0.578 / 0.578
+   * - Ports
+     - Edge
+     - Layer
+     - Pins
+     - Centres (um)
+   * - ``beam_data[31:0]``
+     - south
+     - Metal2
+     - 32
+     - x 879.84 to 945.12
+   * - ``beam_valid``, ``beam_ready``, ``beam_first``
+     - south
+     - Metal2
+     - 3
+     - x 939.36, 940.32, 941.28
+   * - ``pix0_tdata[15:0]``
+     - north
+     - Metal2
+     - 16
+     - x 845.28 to 859.68
+   * - ``pix0_tlast``, ``pix0_tready``, ``pix0_tuser``, ``pix0_tvalid``
+     - north
+     - Metal2
+     - 4
+     - x 860.64, 861.60, 862.56, 863.52
+   * - ``pix1_tdata[15:0]``
+     - north
+     - Metal2
+     - 16
+     - x 864.48 to 941.28
+   * - ``pix1_tlast``, ``pix1_tuser``, ``pix1_tvalid``, ``pix1_tready``
+     - north
+     - Metal2
+     - 4
+     - x 869.28, 893.28, 944.16, 945.12
+   * - ``scan_in[7:0]``
+     - east
+     - Metal3
+     - 8
+     - y 286.86 to 433.86
+   * - ``scan_en``, ``rst_n``, ``test_mode``
+     - east
+     - Metal3
+     - 3
+     - y 364.14, 370.86, 417.90
+   * - ``scan_out[7:0]``
+     - east
+     - Metal3
+     - 8
+     - y 415.38 to 428.82
+   * - ``clk``
+     - east
+     - Metal3
+     - 1
+     - y 444.78
+   * - ``reg_addr[11:0]``
+     - east
+     - Metal3
+     - 12
+     - y 456.54 to 477.54
+   * - ``reg_rdata[31:0]``
+     - east
+     - Metal3
+     - 32
+     - y 463.26 to 511.98
+   * - ``reg_wdata[31:0]``
+     - east
+     - Metal3
+     - 32
+     - y 486.78 to 546.42
+   * - ``reg_write``, ``reg_rst_n``, ``reg_clk``, ``reg_ack``, ``reg_req``
+     - east
+     - Metal3
+     - 5
+     - y 515.34, 518.70, 521.22, 523.74, 524.58
 
-The beam inputs need data held about 1.2 ns past the clock edge at the slow
-corner, because the block's clock tree delays its registers by 1.2 to 2.3 ns.
-The chip meets this when its own tree allows for the insertion delay of the
-models.
+The beam pins lie below the gap of the lower SRAM row and the pixel pins
+above the gap of the upper row, both between x = 835.09 and 955.20 um. The
+beam inputs go straight into flops and every functional output comes straight
+from a flop, so the detector and the compositor can abut the block. ``clk``
+enters 1.26 um below mid-height.
 
 3 Supplies
 ==========
@@ -154,72 +126,192 @@ The block has one supply net, ``VDD``, and one ground net, ``VSS``, at
 SRAMs' ``VDD!`` and ``VDDARRAY!`` pins are on ``VDD`` and their ``VSS!`` pins
 on ``VSS``, inside the block.
 
-The block's supply pins are its vertical TopMetal1 straps. The chip's
-horizontal TopMetal2 straps cross them and connect to them with vias at every
-crossing, and these crossings are the feed points of the block's IR analysis.
-The block's TopMetal1 straps are 2.2 um wide at a pitch of 75.6 um, VDD and
-VSS alternating. The analysis assumes the chip's horizontal TopMetal2 straps
-at a pitch of 100 um, the first 50 um above the die's lower edge, so each
-TopMetal1 strap has a feed point every 100 um. The chip's TopMetal2 grid must
-cross the block at that pitch or finer. ``signoff/feeds.py`` writes these
-feed points from the finished layout (``make feeds``).
+The supply pins are the block's vertical TopMetal1 straps, 2.2 um wide, from
+y = 11.12 to 880.96 um. Each net has a strap every 75.6 um and the two nets
+alternate 37.8 um apart, with 46 ``VDD`` straps (first centre at
+x = 85.68 um) and 47 ``VSS`` straps (x = 47.88 to 3,525.48 um).
+
+The chip's horizontal TopMetal2 straps cross the block's straps and connect
+to them with vias at every crossing. The block's IR analysis feeds the grid
+at exactly these crossings, for chip straps at a pitch of 100 um with the
+first 50 um above the block's south edge. That gives each TopMetal1 strap a
+feed point every 100 um, 414 on ``VDD`` and 423 on ``VSS``
+(``signoff/chaves_mpr.feeds.toml``, written by ``make feeds``). The chip's
+TopMetal2 grid must cross the block at that pitch or finer.
 
 The static IR drop limit is 3% of the supply on each rail (36 mV at 1.20 V),
-and the grid must stay within the technology LEF's DC current limits. The 3%
-is the block's whole budget, from its feed points to its cells. In the chip
-the drop from the pads to the feed points adds to it, so the chip must budget
-its own drop on top of the block's 3%.
+measured from those feed points to the cells, and the grid stays within the
+technology LEF's DC current limits. The drop from the pads to the feed points
+is the chip's and comes on top of the block's 3%.
 
-4 Pins
-======
-
-The signal pins sit on three sides of the block, as listed below. The west
-edge, behind the SRAMs, has no pins.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 40 48
-
-   * - Edge
-     - Ports
-     - Placement
-   * - South
-     - ``beam_valid``, ``beam_ready``, ``beam_data``, ``beam_first``
-     - Below the gap in the lower row of SRAMs, facing the detector
-   * - North
-     - ``pix0_*``, ``pix1_*``
-     - Above the gap in the upper row of SRAMs, facing the compositor
-   * - East
-     - ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``, ``reg_*``,
-       ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - ``clk`` near mid-height, the others around it
-
-Every functional output comes straight from a flop, and the beam
-inputs go straight into flops, so the detector and the compositor can abut
-the block. The port budgets that the chip may use outside the block are given
-in the Chaves-MPR Block Specification, section 11, and the margins they leave
-inside the block in its section 8.3.
-
-5 Clocks and Resets
-===================
+4 Clocks
+========
 
 ``clk`` (117.5 MHz) and ``reg_clk`` (50 MHz) are asynchronous to each other.
 The block synchronizes every signal that crosses between them, so the chip
-needs no phase relation between the two. If the chip derives both from one
-source, the block still treats them as asynchronous. The block builds its own
-clock trees, and the Liberty views carry their insertion delay. In scan shift
+needs no phase relation between the two, and the block treats them as
+asynchronous even where the chip derives both from one source. In scan shift
 both clocks run at 25 MHz.
 
-``rst_n`` and ``reg_rst_n`` are active low. Each is asserted asynchronously and
-released through a two-flop synchronizer on its own clock, so the chip need not
-time their release in functional mode. They may be asserted alone, in any
-order. A core reset alone stops both pixel streams and the beam input and
-clears the configuration, which the host must then program again. What each
-reset does is given in the Chaves-MPR Block Specification, section 3.3. With
-``test_mode`` high both synchronizers are bypassed, and the reset pins must
-then be held high during shift.
+The block builds its own clock trees. Their insertion delays from the clock
+pin to the clock pins of the registers and SRAMs are listed below for the
+routed block, with each corner's extracted wires and without derates. The
+spread is the latest arrival less the earliest. The path skew is the largest
+skew between two clock pins that a path joins, clock gates included.
 
-6 Register Port
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 18 18 18 18
+
+   * - Clock
+     - Corner
+     - Earliest (ns)
+     - Latest (ns)
+     - Spread (ns)
+     - Path skew (ns)
+   * - ``clk``
+     - slow
+     - 1.319
+     - 2.081
+     - 0.762
+     - 0.892
+   * - ``clk``
+     - typical
+     - 0.810
+     - 1.300
+     - 0.490
+     - 0.568
+   * - ``clk``
+     - fast
+     - 0.535
+     - 0.842
+     - 0.307
+     - 0.365
+   * - ``reg_clk``
+     - slow
+     - 0.521
+     - 0.544
+     - 0.023
+     - 0.479
+   * - ``reg_clk``
+     - typical
+     - 0.311
+     - 0.354
+     - 0.043
+     - 0.300
+   * - ``reg_clk``
+     - fast
+     - 0.205
+     - 0.227
+     - 0.022
+     - 0.189
+
+The SRAM clock pins are the earliest sinks of ``clk``. The Liberty views
+carry the insertion delays in their arcs (section 9.2), so a chip that times
+the block from its Liberty must not add them again. ``make check-clock-tree``
+prints these figures from ``build/pnr/final.odb``.
+
+5 Resets
+========
+
+``rst_n`` and ``reg_rst_n`` are active low. Each is asserted asynchronously
+and released through a two-flop synchronizer on its own clock, so the block
+leaves reset on the second rising edge of that clock after the pin rises. The
+clock must therefore run for the release to take effect. The two resets may
+be asserted alone, at any time and in any order, and the chip need not time
+their release in functional mode.
+
+The effect of each reset asserted alone is given below (Chaves-MPR Block
+Specification, section 3.3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 48 36
+
+   * - Reset
+     - Cleared
+     - Kept
+   * - ``rst_n``
+     - Window writer and its beat counters, both walkers, the mapper and its
+       high-water pairs, both queues, the arbiter, the read pipeline, both
+       output FIFOs and stream registers, every configuration register
+       (``RANGE_SAMPLES`` returns to 16), the counters and the status flags
+     - The core-side read data register, which has no reset, and the
+       fabric side of the register port
+   * - ``reg_rst_n``
+     - The fabric side of the register handshake
+     - The whole core, with its configuration, frames in progress and both
+       streams
+
+During a core reset ``beam_ready``, ``pix0_tvalid`` and ``pix1_tvalid`` are
+low, and a register request is left unanswered until the core leaves reset.
+After the reset the block takes and drops beats until one carries
+``beam_first``, so it realigns with a beamformer that kept streaming. The host
+must program the configuration again after every core reset.
+
+After a register-port reset alone, the fabric side waits for the core's
+synchronized acknowledge to be low before it takes a new request, so a stale
+acknowledge is never taken for a new one. A read that meets a core reset
+still returns a whole word. What each port shows during and after each reset
+is specified in the Chaves-MPR Interface Specification, section 7.
+
+With ``test_mode`` high both synchronizers are bypassed and the reset pins
+drive the flops directly. The reset pins must then be held high during shift.
+
+6 Port Budgets
+==============
+
+The block's constraints give the chip the share of each period listed below,
+outside the block, in and out. Every minimum delay is 0. The budgets count
+from the mean clock arrival at the block's registers, not from the clock pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 16 15 15
+
+   * - Ports
+     - Clock
+     - ``func`` (ns)
+     - ``shift`` (ns)
+     - Period ``func``, ``shift`` (ns)
+   * - ``beam_valid``, ``beam_first``, ``beam_data``, ``beam_ready``
+     - ``clk``
+     - 3.8
+     - 16
+     - 8.51, 40
+   * - ``pix0_*``, ``pix1_*``
+     - ``clk``
+     - 3.4
+     - 16
+     - 8.51, 40
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk``
+     - 3.404
+     - 16
+     - 8.51, 40
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``,
+       ``reg_ack``, ``reg_rdata``
+     - ``reg_clk``
+     - 11
+     - 16
+     - 20, 40
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``reg_clk``
+     - 8.0
+     - 16
+     - 20, 40
+
+In ``func`` the scan ports take 40% of their clock's period, the same share
+as the tester's 16 of 40 ns in ``shift``. The setup uncertainty is 3% of each
+period (0.256 and 0.6 ns in ``func``, 1.2 ns in ``shift``) and the hold
+uncertainty 0.05 ns. The block assumes an ``sg13g2_buf_4`` driving each input
+and 15 fF on each output. ``rst_n`` and ``reg_rst_n`` are bounded by one
+period of their own clock, with no hold relation. ``scan_en`` and
+``test_mode`` select the mode (0 and 0 in ``func``, 1 and 1 in ``shift``) and
+must be static in each. The margins that the budgets leave inside the block
+are derived in the Chaves-MPR Block Specification, section 8.3.
+
+7 Register Port
 ===============
 
 The register port connects to a controller across the die on ``reg_clk``. It
@@ -232,8 +324,8 @@ and back inside the block. An access takes about eight ``reg_clk`` cycles. The
 protocol and the register map are specified in the Chaves-MPR Interface
 Specification, sections 5 and 6.
 
-7 Scan
-======
+8 Scan and SRAM Test
+====================
 
 The block is full scan with eight chains. The test ports and chains are listed
 below.
@@ -254,12 +346,294 @@ below.
      - ``scan_in[7]`` to ``scan_out[7]``, clocked by ``reg_clk``
 
 In shift both clocks run at 25 MHz (40 ns), with ``scan_en`` and
-``test_mode`` at 1, and each port has 16 ns of the period outside the block,
-in and out. No chain crosses a clock domain. The chains are stitched after
-placement, so ``scan_out`` is tied low in the RTL and the synthesized netlist,
-and only the routed netlist view carries the chains. Chains 0 to 6 hold 1,097
-or 1,098 flops each and chain 7 holds 83, 7,768 flops in all. In functional
-use the chip must hold ``scan_en`` and ``test_mode`` at 0.
+``test_mode`` at 1. No chain crosses a clock domain. The chains are stitched
+after placement, so ``scan_out`` is tied low in the RTL and the synthesized
+netlist, and only the routed netlist view carries the chains. Chains 0 to 6
+hold 1,097 or 1,098 flops each and chain 7 holds 83, 7,768 flops in all. In
+functional use the chip must hold ``scan_en`` and ``test_mode`` at 0.
 
-The SRAMs' built-in self-test inputs are tied inactive inside the block and
-are not brought to its boundary, so the chip's memory test cannot reach them.
+Each SRAM writes on port A and reads on port B, and both port clocks are on
+the ungated ``clk`` tree. The remaining macro pins are tied inside the block
+as listed below (``rtl/mpr_sram_2p.v``), so none reaches the block's
+boundary.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Macro pins
+     - Tie
+     - Reason
+   * - ``A_DLY``, ``B_DLY``
+     - 1
+     - Value that the SRAM datasheet requires
+   * - ``A_BIST_EN``, ``B_BIST_EN``
+     - 0
+     - Built-in self-test off
+   * - ``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``,
+       ``A_BIST_ADDR``, ``A_BIST_DIN``, ``A_BIST_BM`` and the same pins of
+       port B
+     - 0
+     - Unused while self-test is off
+   * - ``A_REN``
+     - 0
+     - Port A only writes
+   * - ``A_BM``
+     - all 1
+     - Every bit of a word is written
+   * - ``B_WEN``, ``B_DIN``, ``B_BM``
+     - 0
+     - Port B only reads
+   * - ``A_DOUT``
+     - open
+     - Port A is never read
+
+The chip's memory test cannot reach the SRAMs. Their contents are exercised
+only through the functional path and the scan chains around them.
+
+9 Views
+=======
+
+``make views`` writes the views of the finished layout into ``build/views``,
+from a clean checkout of the repository and the installed tools, and builds
+the layout first where it is out of date. Each view and its use at the chip
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 28 34 20
+
+   * - View
+     - File
+     - Content
+     - Use
+   * - GDS
+     - ``chaves_mpr.gds``
+     - Finished layout, top cell ``chaves_mpr``, with the cell and SRAM
+       layouts merged
+     - Chip assembly, DRC and LVS
+   * - LEF
+     - ``chaves_mpr.lef``
+     - Abstract of class BLOCK, 3,565.92 by 892.08 um, with the 176 signal
+       pins of section 2, ``VDD`` and ``VSS`` on the TopMetal1 straps of
+       section 3, and Metal1 to TopMetal1 blocked over the whole outline
+     - Chip floorplan and routing
+   * - Liberty, ``func``
+     - ``chaves_mpr_func_slow.lib``, ``chaves_mpr_func_typ.lib``,
+       ``chaves_mpr_func_fast.lib``
+     - Timing model of mode ``func`` at 1.08 V and 125 C, 1.20 V and 25 C,
+       and 1.32 V and -40 C (the SRAMs' fast view is at -55 C)
+     - Functional timing at the chip, setup at slow and hold at fast
+   * - Liberty, ``shift``
+     - ``chaves_mpr_shift_slow.lib``, ``chaves_mpr_shift_typ.lib``,
+       ``chaves_mpr_shift_fast.lib``
+     - Timing model of mode ``shift`` at the same corners
+     - Scan timing at the chip
+   * - Netlist
+     - ``chaves_mpr.v``
+     - Routed netlist with the scan chains stitched, filler cells left out
+     - Flat timing and gate-level simulation
+   * - SPEF
+     - ``chaves_mpr_slow.spef``, ``chaves_mpr_typ.spef``,
+       ``chaves_mpr_fast.spef``
+     - Extracted parasitics of the routed netlist, with the wire capacitance
+       scaled by 1.12, 1.00 and 0.88
+     - Flat timing with the netlist
+   * - SDC
+     - ``chaves_mpr_func.sdc``, ``chaves_mpr_shift.sdc``
+     - The block's constraints of each mode as plain SDC commands, without
+       driving cells on the inputs
+     - Flat timing, and the port budgets
+
+9.1 Build
+---------
+
+``make views`` runs one layout session for each mode and corner, six in all,
+and each session loads that corner's cell and SRAM libraries and no others.
+With the slow libraries loaded beside the fast ones, the fast model took the
+slow corner's least period of ``clk`` (7.88 ns in place of 3.27 ns). The
+``func`` session of each corner extracts the routed wires and writes the SPEF,
+which the ``shift`` session of that corner reads back, so both models rest on
+one extraction. The slow sessions write each mode's SDC, and the slow ``func``
+session also writes the LEF and the netlist. The GDS is a copy of the
+finished layout's.
+
+Each session reads the block's own constraints of its mode
+(``constraints/views.sdc``), without the ``set_driving_cell`` lines, because
+the timing model would otherwise count the driving cell of the clock port into
+every arc. Extraction uses the via resistances of the technology LEF (20 ohm a
+cut from Via1 to Via4), as sign-off does, and the nominal extraction is then
+scaled to each corner like sign-off's own. The cell timing is the Liberty that
+the layout flow reads.
+
+9.2 Timing Models
+-----------------
+
+Each model is one cell, ``chaves_mpr``, in a library named after its mode and
+corner (``chaves_mpr_func_slow`` and so on). The chip reads the ``func``
+library of a corner for functional analysis and the ``shift`` library for
+scan shift, never both at once. The inputs carry setup and hold arcs, the
+outputs two clock-to-output arcs (the early one marked ``sdf_cond : "1'b1"``),
+and the clock pins their minimum period and pulse width. ``scan_en`` and
+``test_mode`` are held at the mode's values and carry no arcs. ``rst_n`` and
+``reg_rst_n`` carry a setup arc but no hold arc.
+
+The two modes give the same arcs within 1 ps on every port except the
+resets. In ``shift``, where ``test_mode`` takes the reset pins straight to
+every flop, their setup arcs grow from -1.443 to 2.057 ns (``rst_n``) and from
+0.047 to 1.356 ns (``reg_rst_n``) at the slow corner.
+
+The clock-to-output arcs are written without derates, while the setup and
+hold arcs include the block's 5% derates on its inner paths. Clock
+uncertainty is left to the chip. A chip that derates every cell and net by
+5%, early and late, as the block's sign-off does, therefore times the
+block's ports as the block itself does.
+
+9.3 Port Timing of the Views
+----------------------------
+
+``make check-views`` (``checks/views.py`` with ``checks/views_ports.tcl``)
+reads the views back and fails on any of the following: a missing view, a
+warning or error about the block when the LEF and a Liberty view are linked
+under a wrapper top, a LEF pin off its edge or layer or unlike the layout's,
+a supply pin off the TopMetal1 straps, a LEF shape on TopVia2 or TopMetal2,
+or a model that differs from the flat block. The comparison times every port
+of the wrapper with the Liberty view and the same port of the routed netlist
+with the corner's SPEF, each in a session of its own. Both clocks have no
+slew at their pins, each port has no delay outside the block and is timed
+against the edge at its own clock pin, outputs carry 15 fF, and cells and
+nets are derated by 5%. Every port time must agree within 10 ps, and the
+model's least period of ``clk`` within 20 ps of the flat block's.
+
+The worst port times of mode ``func`` are listed below as model / flat, in
+ns. Setup and hold are the times before and after the clock edge at the
+block's pin, and the clock-to-output times count from that edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 20 20 20
+
+   * - Ports
+     - Time
+     - Slow
+     - Typical
+     - Fast
+   * - Beam inputs
+     - setup
+     - -0.175 / -0.175
+     - -0.181 / -0.182
+     - -0.193 / -0.193
+   * - Beam inputs
+     - hold
+     - 1.434 / 1.434
+     - 0.951 / 0.951
+     - 0.667 / 0.667
+   * - ``beam_ready``
+     - late
+     - 2.813 / 2.812
+     - 1.802 / 1.801
+     - 1.231 / 1.231
+   * - ``beam_ready``
+     - early
+     - 2.520 / 2.520
+     - 1.614 / 1.614
+     - 1.104 / 1.104
+   * - ``pix0_tready``, ``pix1_tready``
+     - setup
+     - 1.265 / 1.265
+     - 0.681 / 0.681
+     - 0.350 / 0.350
+   * - ``pix0_tready``, ``pix1_tready``
+     - hold
+     - 1.276 / 1.276
+     - 0.860 / 0.860
+     - 0.631 / 0.631
+   * - Pixel outputs
+     - late
+     - 2.898 / 2.898
+     - 1.854 / 1.854
+     - 1.257 / 1.257
+   * - Pixel outputs
+     - early
+     - 2.448 / 2.448
+     - 1.572 / 1.572
+     - 1.072 / 1.072
+   * - Register inputs
+     - setup
+     - 0.581 / 0.581
+     - 0.343 / 0.343
+     - 0.218 / 0.218
+   * - Register inputs
+     - hold
+     - 0.172 / 0.172
+     - 0.110 / 0.110
+     - 0.079 / 0.079
+   * - Register outputs
+     - late
+     - 1.206 / 1.205
+     - 0.754 / 0.753
+     - 0.494 / 0.493
+   * - Register outputs
+     - early
+     - 0.924 / 0.924
+     - 0.586 / 0.586
+     - 0.392 / 0.392
+   * - ``scan_in[6:0]``
+     - setup
+     - -0.664 / -0.664
+     - -0.513 / -0.513
+     - -0.414 / -0.414
+   * - ``scan_in[6:0]``
+     - hold
+     - 1.365 / 1.365
+     - 0.897 / 0.897
+     - 0.649 / 0.649
+   * - ``scan_out[6:0]``
+     - late
+     - 3.826 / 3.825
+     - 2.382 / 2.382
+     - 1.567 / 1.567
+   * - ``scan_out[6:0]``
+     - early
+     - 2.465 / 2.465
+     - 1.578 / 1.578
+     - 1.076 / 1.076
+   * - ``scan_in[7]``
+     - setup
+     - 0.080 / 0.080
+     - 0.046 / 0.046
+     - 0.021 / 0.021
+   * - ``scan_in[7]``
+     - hold
+     - 0.097 / 0.097
+     - 0.061 / 0.061
+     - 0.046 / 0.046
+   * - ``scan_out[7]``
+     - late
+     - 1.177 / 1.177
+     - 0.739 / 0.739
+     - 0.489 / 0.489
+   * - ``scan_out[7]``
+     - early
+     - 1.054 / 1.054
+     - 0.663 / 0.663
+     - 0.440 / 0.440
+   * - ``rst_n``
+     - setup
+     - -1.443 / -1.443
+     - -0.955 / -0.955
+     - -0.676 / -0.676
+   * - ``reg_rst_n``
+     - setup
+     - 0.047 / 0.047
+     - 0.022 / 0.022
+     - 0.015 / 0.015
+
+The largest difference over all 172 timed ports is 2.4 ps in either mode, at
+the slow corner. The figures for every port, mode and corner are written to
+``build/checks/views/port_timing.csv``.
+
+The beam inputs and ``scan_in[6:0]`` need data held up to 1.43 ns past the
+clock edge at the block's pin at the slow corner, because the ``clk`` tree
+delays the registers behind them by 1.3 to 2.1 ns (section 4). The chip meets
+this when its own tree allows for the insertion delay that the models carry.

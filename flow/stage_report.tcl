@@ -24,7 +24,7 @@ proc read_corners {{corners {slow fast}}} {
 # that sign-off uses, and writes sign-off's SPEF byte for byte. The layout
 # tool's own extractor reads about 4% more wire capacitance from the same
 # rules. Each corner then reads the nominal SPEF with its capacitance scaled.
-proc read_extracted {def spef} {
+proc extract_nominal {def spef} {
     set stem [file rootname $spef]
     set script [open ${stem}_extract.tcl w]
     foreach lef [list $::tech_lef $::cell_lef $::sram_lef] {
@@ -53,6 +53,12 @@ proc read_extracted {def spef} {
     if {![string match {*\*D_NET*} $nominal] || ![string match {*\*C_UNIT 1 PF*} $nominal]} {
         error "extraction of $def found no routed net, see ${stem}_extract.log"
     }
+    return $nominal
+}
+
+proc read_extracted {def spef} {
+    set stem [file rootname $spef]
+    set nominal [extract_nominal $def $spef]
 
     foreach corner $::corners {
         set scale 1.0
