@@ -112,3 +112,58 @@ workload = "test=workload"
 # out above 10,000 cells, so whole runs leave them out too
 [decks]
 extra_rules = false
+
+# ----------------------------------------------------------------------------
+# Planted faults
+# ----------------------------------------------------------------------------
+
+# The make calls hold the damaged file with -o, because a content stamp that
+# differs from the copied build would otherwise rebuild the layout over the
+# fault
+
+[[fault]]
+name    = "one_plane_full_load"
+build   = "for kind in cmd beats pix0 pix1; do cp tests/cases/workload.$kind tests/cases/one_plane.$kind; done"
+command = "make check-power CHECK_THREADS=2"
+says    = "limit 60%: FAIL"
+
+# A sign-off run's folder is copied without its ir results, so the copy runs
+# its own ir check before the grid current is read
+[[fault]]
+name    = "grid_current_tenfold"
+build   = "[ -d build/grid_ir/ir ] || signoff run signoff/chaves_mpr.toml --only ir -j 1 --out build/grid_ir > build/grid_ir.log; python3 tests/faults/scale_current.py build/grid_ir/ir/VDD.current.csv 10"
+command = "[ -d build/grid_ir/ir ] || signoff run signoff/chaves_mpr.toml --only ir -j 1 --out build/grid_ir > build/grid_ir.log; make check-grid-current GRID_IR_DIR=build/grid_ir/ir"
+says    = "in build/grid_ir/ir: FAIL"
+
+# Without final.odb the check reads cts.odb, whose tree is removed. In the
+# routed database the open clock net would stop the extraction before the
+# tree is tested.
+[[fault]]
+name    = "clock_tree_missing"
+build   = "rm build/pnr/final.odb; laypnr -threads 1 -no_splash -exit tests/faults/drop_clock_tree.tcl"
+command = "make check-clock-tree CHECK_THREADS=1"
+says    = "so no tree is built"
+
+[[fault]]
+name    = "pin_off_table"
+build   = "laypnr -threads 1 -no_splash -exit tests/faults/move_pin.tcl"
+command = "make -o build/pnr/placed.odb check-floorplan PNR_THREADS=1"
+says    = "FAIL  pins:table"
+
+[[fault]]
+name    = "scan_flops_swapped"
+build   = "laypnr -threads 1 -no_splash -exit tests/faults/swap_scan_flops.tcl"
+command = "make -o build/pnr/placed.odb scan-flush PNR_THREADS=1 SCAN_THREADS=1"
+says    = "scan_flush: chain 0 FAILED"
+
+[[fault]]
+name    = "walker_gates_bypassed"
+build   = "python3 tests/faults/bypass_gates.py build/synth/chaves_mpr.v --module u_walker0."
+command = "make -o build/synth/chaves_mpr.v check-gating CHECK_THREADS=1"
+says    = "in build/synth/chaves_mpr.v: FAIL"
+
+[[fault]]
+name    = "stream_reset"
+patch   = "tests/faults/stream_reset.patch"
+command = "make check-xcheck"
+says    = "xcheck: FAIL"
