@@ -163,7 +163,9 @@ if {!$added && !$resized && !$removed && ![llength $touched]} {
     if {$output_digest ne $input_digest} {
         error "eco: nothing was repaired, yet the DEF changed ($input_digest, $output_digest)"
     }
+    # A copy keeps the source's date, which make would read as out of date
     file copy -force $results_dir/route.odb $results_dir/eco.odb
+    file mtime $results_dir/eco.odb [clock seconds]
     note "nothing to repair: eco.odb is route.odb unchanged"
     note "DEF sha256 $output_digest before and after"
     note "odb sha256 [checksum $results_dir/route.odb] route.odb, [checksum $results_dir/eco.odb] eco.odb"
