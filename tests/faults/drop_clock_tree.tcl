@@ -12,10 +12,19 @@ set block [ord::get_db_block]
 set root  [[$block findBTerm $clock] getNet]
 
 # ----------------------------------------------------------------------------
-# Tree buffers and their sinks
+# Tree buffers, inverters and their sinks
 # ----------------------------------------------------------------------------
-# The walk stops at the first cell that is not a buffer, so the clock gates
-# keep the subtrees behind them
+# The walk stops at the first cell that is neither a buffer nor an inverter,
+# so the clock gates keep the subtrees behind them
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    error "drop_clock_tree: [$inst getName] has no output"
+}
+
 set buffers {}
 set sinks {}
 set nets [list $root]
@@ -27,9 +36,10 @@ while {[llength $nets] > 0} {
             continue
         }
         set inst [$iterm getInst]
-        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
             lappend buffers $inst
-            lappend nets [[$inst findITerm X] getNet]
+            lappend nets [output_net $inst]
         } else {
             lappend sinks $iterm
         }
@@ -47,7 +57,7 @@ foreach iterm $sinks {
     $iterm connect $root
 }
 foreach inst $buffers {
-    set net [[$inst findITerm X] getNet]
+    set net [output_net $inst]
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
 }
