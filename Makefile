@@ -214,12 +214,15 @@ check-views: $(VIEW_FILES)
 # Checks
 # ----------------------------------------------------------------------------
 
-# The placed netlist against the RTL, with the scan enable held low
+# The synthesized and the placed netlist against the RTL, with the scan
+# enable held low. With sign-off's proof of the final netlist against the
+# synthesized one, the first closes the chain from the RTL to the layout.
 equivalence: $(EQUIV_PASS)
 
 $(EQUIV_PASS): $(STAMPS)/equivalence.sum
 	@rm -f $@
-	EQUIV_THREADS=$(EQUIV_THREADS) $(EQUIV_RUN) $(PLACED_DB) $(SYNTH_DIR)/stages $(EQUIV_DIR) $(RTL)
+	EQUIV_THREADS=$(EQUIV_THREADS) $(EQUIV_RUN) $(NETLIST) $(SYNTH_DIR)/stages $(EQUIV_DIR)/synth $(RTL)
+	EQUIV_THREADS=$(EQUIV_THREADS) $(EQUIV_RUN) $(PLACED_DB) $(SYNTH_DIR)/stages $(EQUIV_DIR)/placed $(RTL)
 	@touch $@
 
 # Constraints and taps of the placed layout, in every mode and corner
@@ -320,7 +323,7 @@ SIGNOFF_ARGS ?=
 signoff: $(FINAL_GDS)
 	@status=0; \
 	signoff run $(SIGNOFF) -j $(SIGNOFF_WHOLE_THREADS) $(SIGNOFF_ARGS) || status=1; \
-	for check in check-floorplan scan-flush checks check-views; do \
+	for check in check-floorplan scan-flush checks check-views equivalence; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

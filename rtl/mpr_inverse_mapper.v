@@ -184,6 +184,94 @@ module mpr_inverse_mapper (
     wire [15:0] az_scale = tangent_bundle[3] ? grid1[47:32] : grid0[47:32];
     wire [15:0] el_scale = tangent_bundle[3] ? grid1[63:48] : grid0[63:48];
 
+    // The products are written out as rows of AND gates and a carry-save
+    // tree. Synthesis keeps logic that is written as gates, so the netlist
+    // holds the same tree and the register-level proof against the RTL can
+    // follow it. A plain multiply is rebuilt in radix 4, which that proof
+    // cannot follow.
+
+    // Rows left after a number of 3:2 compressor levels
+    function integer rows_after;
+        input integer rows;
+        input integer levels;
+        integer       level;
+        begin
+            rows_after = rows;
+            for (level = 0; level < levels; level = level + 1) begin
+                rows_after = 2 * (rows_after / 3) + rows_after % 3;
+            end
+        end
+    endfunction
+
+    function integer tree_levels;
+        input integer rows;
+        integer       level;
+        begin
+            tree_levels = 0;
+            for (level = 0; level < 16; level = level + 1) begin
+                if (rows_after(rows, level) > 2) begin
+                    tree_levels = level + 1;
+                end
+            end
+        end
+    endfunction
+
+    localparam PRODUCT_ROWS = 15;
+    localparam TREE_LEVELS  = tree_levels(PRODUCT_ROWS);
+
+    wire [61:0] scale_products;
+
+    genvar axis, row, level, group;
+    generate
+        for (axis = 0; axis < 2; axis = axis + 1) begin : g_product
+            wire [14:0] quotient = (axis == 0) ? quotient_x : quotient_y;
+            wire [15:0] scale    = (axis == 0) ? az_scale : el_scale;
+
+            // Partial products
+            wire [31*PRODUCT_ROWS-1:0] rows;
+
+            for (row = 0; row < PRODUCT_ROWS; row = row + 1) begin : g_row
+                assign rows[31*row +: 31] = {15'd0, scale & {16{quotient[row]}}} << row;
+            end
+
+            // Carry-save tree
+            for (level = 0; level < TREE_LEVELS; level = level + 1) begin : g_level
+                localparam IN_ROWS  = rows_after(PRODUCT_ROWS, level);
+                localparam OUT_ROWS = rows_after(PRODUCT_ROWS, level + 1);
+                localparam GROUPS   = IN_ROWS / 3;
+
+                wire [31*IN_ROWS-1:0]  in_rows;
+                wire [31*OUT_ROWS-1:0] out_rows;
+
+                if (level == 0) begin : g_first
+                    assign in_rows = rows;
+                end else begin : g_later
+                    assign in_rows = g_level[level-1].out_rows;
+                end
+
+                for (group = 0; group < GROUPS; group = group + 1) begin : g_group
+                    wire [30:0] first_row  = in_rows[31*(3*group)     +: 31];
+                    wire [30:0] second_row = in_rows[31*(3*group + 1) +: 31];
+                    wire [30:0] third_row  = in_rows[31*(3*group + 2) +: 31];
+                    wire [30:0] majority   = (first_row & second_row) | (first_row & third_row) |
+                                             (second_row & third_row);
+
+                    assign out_rows[31*(2*group) +: 31]     = first_row ^ second_row ^ third_row;
+                    assign out_rows[31*(2*group + 1) +: 31] = {majority[29:0], 1'b0};
+                end
+
+                if (IN_ROWS > 3*GROUPS) begin : g_pass
+                    assign out_rows[31*OUT_ROWS-1:62*GROUPS] = in_rows[31*IN_ROWS-1:93*GROUPS];
+                end
+            end
+
+            // Product
+            wire [61:0] last_rows = g_level[TREE_LEVELS-1].out_rows;
+
+            assign scale_products[31*axis +: 31] = last_rows[30:0] + last_rows[61:31];
+        end
+    endgenerate
+
     mpr_clock_gate u_scale_gate (
         .clk         (clk),
         .enable      (stage_valid[7]),
@@ -192,8 +280,8 @@ module mpr_inverse_mapper (
     );
 
     always @(posedge scale_clk) begin
-        product_x           <= quotient_x * az_scale;
-        product_y           <= quotient_y * el_scale;
+        product_x           <= scale_products[30:0];
+        product_y           <= scale_products[61:31];
         scale_range_index   <= range_index;
         scale_range_outside <= range_outside;
         scale_bundle        <= tangent_bundle;
