@@ -155,7 +155,7 @@ both clocks run at 25 MHz.
 
 The block builds its own clock trees. Their insertion delays from the clock
 pin to the clock pins of the registers and SRAMs are listed below for the
-routed block, with each corner's extracted wires and without derates. The
+routed block of run R10, with each corner's extracted wires and without derates. The
 spread is the latest arrival less the earliest. The path skew is the largest
 skew between two clock pins that a path joins, clock gates included.
 
@@ -171,42 +171,46 @@ skew between two clock pins that a path joins, clock gates included.
      - Path skew (ns)
    * - ``clk``
      - slow
-     - 1.319
-     - 2.081
-     - 0.762
-     - 0.892
+     - 1.504
+     - 2.303
+     - 0.799
+     - 0.881
    * - ``clk``
      - typical
-     - 0.810
-     - 1.300
-     - 0.490
-     - 0.568
+     - 0.971
+     - 1.484
+     - 0.513
+     - 0.550
    * - ``clk``
      - fast
-     - 0.535
-     - 0.842
-     - 0.307
-     - 0.365
+     - 0.668
+     - 1.014
+     - 0.346
+     - 0.373
    * - ``reg_clk``
      - slow
-     - 0.521
-     - 0.544
-     - 0.023
-     - 0.479
+     - 0.504
+     - 0.517
+     - 0.013
+     - 0.473
    * - ``reg_clk``
      - typical
-     - 0.311
-     - 0.354
-     - 0.043
-     - 0.300
+     - 0.316
+     - 0.332
+     - 0.016
+     - 0.297
    * - ``reg_clk``
      - fast
-     - 0.205
-     - 0.227
-     - 0.022
-     - 0.189
+     - 0.206
+     - 0.223
+     - 0.017
+     - 0.192
 
-The SRAM clock pins are the earliest sinks of ``clk``. The Liberty views
+The SRAM clock pins are among the earliest sinks of ``clk``, one clock gate
+delay ahead of the bank registers that launch their inputs and capture their
+read data, which adds hold margin at the SRAM inputs and setup margin on the
+read path. The Chaves-MPR Block Specification, section 9.1, gives the
+figures. The Liberty views
 carry the insertion delays in their arcs (section 9.2), so a chip that times
 the block from its Liberty must not add them again. ``make check-clock-tree``
 prints these figures from ``build/pnr/final.odb``.
@@ -461,9 +465,9 @@ finished layout's.
 Each session reads the block's own constraints of its mode
 (``constraints/views.sdc``), without the ``set_driving_cell`` lines, because
 the timing model would otherwise count the driving cell of the clock port into
-every arc. Extraction uses the via resistances of the technology LEF (20 ohm a
-cut from Via1 to Via4), as sign-off does, and the nominal extraction is then
-scaled to each corner like sign-off's own. The cell timing is the Liberty that
+every arc. Extraction runs sign-off's extractor with the via resistances of
+the technology LEF (20 ohm a cut from Via1 to Via4), and the nominal
+extraction is then scaled to each corner like sign-off's own. The cell timing is the Liberty that
 the layout flow reads.
 
 9.2 Timing Models
@@ -480,8 +484,8 @@ and the clock pins their minimum period and pulse width. ``scan_en`` and
 
 The two modes give the same arcs within 1 ps on every port except the
 resets. In ``shift``, where ``test_mode`` takes the reset pins straight to
-every flop, their setup arcs grow from -1.443 to 2.057 ns (``rst_n``) and from
-0.047 to 1.356 ns (``reg_rst_n``) at the slow corner.
+every flop, their setup arcs grow from -1.586 to 1.580 ns (``rst_n``) and from
+-0.060 to 1.061 ns (``reg_rst_n``) at the slow corner (run R10).
 
 The clock-to-output arcs are written without derates, while the setup and
 hold arcs include the block's 5% derates on its inner paths. Clock
@@ -520,120 +524,120 @@ block's pin, and the clock-to-output times count from that edge.
      - Fast
    * - Beam inputs
      - setup
-     - -0.175 / -0.175
-     - -0.181 / -0.182
+     - -0.207 / -0.207
+     - -0.195 / -0.195
      - -0.193 / -0.193
    * - Beam inputs
      - hold
-     - 1.434 / 1.434
-     - 0.951 / 0.951
+     - 1.279 / 1.279
+     - 0.858 / 0.858
+     - 0.604 / 0.604
+   * - ``beam_ready``
+     - late
+     - 2.866 / 2.865
+     - 1.823 / 1.823
+     - 1.231 / 1.230
+   * - ``beam_ready``
+     - early
+     - 2.572 / 2.572
+     - 1.635 / 1.636
+     - 1.105 / 1.105
+   * - ``pix0_tready``, ``pix1_tready``
+     - setup
+     - 1.344 / 1.344
+     - 0.757 / 0.757
+     - 0.425 / 0.425
+   * - ``pix0_tready``, ``pix1_tready``
+     - hold
+     - 1.099 / 1.099
+     - 0.726 / 0.726
+     - 0.515 / 0.515
+   * - Pixel outputs
+     - late
+     - 2.928 / 2.927
+     - 1.849 / 1.849
+     - 1.240 / 1.240
+   * - Pixel outputs
+     - early
+     - 2.443 / 2.443
+     - 1.552 / 1.552
+     - 1.050 / 1.050
+   * - Register inputs
+     - setup
+     - 0.517 / 0.517
+     - 0.309 / 0.309
+     - 0.200 / 0.200
+   * - Register inputs
+     - hold
+     - 0.174 / 0.174
+     - 0.111 / 0.111
+     - 0.078 / 0.078
+   * - Register outputs
+     - late
+     - 1.128 / 1.127
+     - 0.710 / 0.709
+     - 0.467 / 0.467
+   * - Register outputs
+     - early
+     - 0.913 / 0.913
+     - 0.579 / 0.579
+     - 0.388 / 0.388
+   * - ``scan_in[6:0]``
+     - setup
+     - -0.053 / -0.053
+     - -0.161 / -0.161
+     - -0.213 / -0.213
+   * - ``scan_in[6:0]``
+     - hold
+     - 1.425 / 1.425
+     - 0.945 / 0.945
      - 0.667 / 0.667
-   * - ``beam_ready``
-     - late
-     - 2.813 / 2.812
-     - 1.802 / 1.801
-     - 1.231 / 1.231
-   * - ``beam_ready``
-     - early
-     - 2.520 / 2.520
-     - 1.614 / 1.614
-     - 1.104 / 1.104
-   * - ``pix0_tready``, ``pix1_tready``
-     - setup
-     - 1.265 / 1.265
-     - 0.681 / 0.681
-     - 0.350 / 0.350
-   * - ``pix0_tready``, ``pix1_tready``
-     - hold
-     - 1.276 / 1.276
-     - 0.860 / 0.860
-     - 0.631 / 0.631
-   * - Pixel outputs
-     - late
-     - 2.898 / 2.898
-     - 1.854 / 1.854
-     - 1.257 / 1.257
-   * - Pixel outputs
-     - early
-     - 2.448 / 2.448
-     - 1.572 / 1.572
-     - 1.072 / 1.072
-   * - Register inputs
-     - setup
-     - 0.581 / 0.581
-     - 0.343 / 0.343
-     - 0.218 / 0.218
-   * - Register inputs
-     - hold
-     - 0.172 / 0.172
-     - 0.110 / 0.110
-     - 0.079 / 0.079
-   * - Register outputs
-     - late
-     - 1.206 / 1.205
-     - 0.754 / 0.753
-     - 0.494 / 0.493
-   * - Register outputs
-     - early
-     - 0.924 / 0.924
-     - 0.586 / 0.586
-     - 0.392 / 0.392
-   * - ``scan_in[6:0]``
-     - setup
-     - -0.664 / -0.664
-     - -0.513 / -0.513
-     - -0.414 / -0.414
-   * - ``scan_in[6:0]``
-     - hold
-     - 1.365 / 1.365
-     - 0.897 / 0.897
-     - 0.649 / 0.649
    * - ``scan_out[6:0]``
      - late
-     - 3.826 / 3.825
-     - 2.382 / 2.382
-     - 1.567 / 1.567
+     - 3.629 / 3.628
+     - 2.278 / 2.277
+     - 1.513 / 1.512
    * - ``scan_out[6:0]``
      - early
-     - 2.465 / 2.465
-     - 1.578 / 1.578
-     - 1.076 / 1.076
+     - 2.492 / 2.492
+     - 1.597 / 1.597
+     - 1.091 / 1.091
    * - ``scan_in[7]``
      - setup
-     - 0.080 / 0.080
-     - 0.046 / 0.046
-     - 0.021 / 0.021
+     - 0.012 / 0.012
+     - 0.000 / 0.000
+     - -0.011 / -0.011
    * - ``scan_in[7]``
      - hold
-     - 0.097 / 0.097
-     - 0.061 / 0.061
-     - 0.046 / 0.046
+     - 0.156 / 0.156
+     - 0.101 / 0.101
+     - 0.074 / 0.074
    * - ``scan_out[7]``
      - late
-     - 1.177 / 1.177
-     - 0.739 / 0.739
-     - 0.489 / 0.489
+     - 1.134 / 1.133
+     - 0.711 / 0.711
+     - 0.473 / 0.473
    * - ``scan_out[7]``
      - early
-     - 1.054 / 1.054
-     - 0.663 / 0.663
-     - 0.440 / 0.440
+     - 1.018 / 1.018
+     - 0.640 / 0.640
+     - 0.427 / 0.427
    * - ``rst_n``
      - setup
-     - -1.443 / -1.443
-     - -0.955 / -0.955
-     - -0.676 / -0.676
+     - -1.586 / -1.586
+     - -1.039 / -1.039
+     - -0.723 / -0.722
    * - ``reg_rst_n``
      - setup
-     - 0.047 / 0.047
-     - 0.022 / 0.022
-     - 0.015 / 0.015
+     - -0.060 / -0.060
+     - -0.051 / -0.051
+     - -0.034 / -0.034
 
-The largest difference over all 172 timed ports is 2.4 ps in either mode, at
-the slow corner. The figures for every port, mode and corner are written to
+The largest difference over all 172 timed ports is 2.2 ps in either mode, at
+the slow corner (run R10). The figures for every port, mode and corner are written to
 ``build/checks/views/port_timing.csv``.
 
 The beam inputs and ``scan_in[6:0]`` need data held up to 1.43 ns past the
 clock edge at the block's pin at the slow corner, because the ``clk`` tree
-delays the registers behind them by 1.3 to 2.1 ns (section 4). The chip meets
+delays the registers behind them by 1.5 to 2.3 ns (section 4). The chip meets
 this when its own tree allows for the insertion delay that the models carry.

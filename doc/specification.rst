@@ -625,9 +625,14 @@ step serves both walkers, because the issue takes at most one pixel per cycle
 in all, and it costs about 10,000 cells. The walkers' own arc state, their
 grid copies and the queues' landing entries add about 5,600 more. The planned
 size of the block is therefore corrected to about 48,000 synthesized cells.
-The flat synthesis of the flow gives 48,604 cells with its buffers, and the
-placed block holds 58,256 cells with the clock trees, the scan-enable tree,
-the port buffers and the repair, without fill.
+The arc step's multiply-adds and the mapper's scale products are written as
+digit rows and carry-save trees, which synthesis keeps as written, so that
+sign-off can prove them register by register. That costs about 1,150 cells
+over a plain multiply. The flat synthesis of the flow gives 49,757 cells with
+its buffers (49,749 by sign-off's count), and the placed block of run R10
+holds 58,678 cells with the clock trees, the scan-enable tree, the port
+buffers and the repair, without fill. The table above gives the units as
+first synthesized with plain multiplies.
 
 The mapper's tangent divider (``mpr_tangent_divider``) and square root
 (``mpr_range_sqrt``) are counted in its figure. A queue entry holds a, e, the
@@ -795,7 +800,8 @@ of the first full pass had 687,788 um2 of cells and a die of 3,257.76 by
 That die is the hand-off outline, and chip integration plans the block and its
 pins around it. The floorplan places the block in this fixed outline and no
 longer derives it from the netlist that it reads. It prints the starting
-utilization instead, which is 51.97% for the frozen RTL. Each signal pin is
+utilization instead, which is 52.29% for the RTL of release 1.0, whose
+multipliers are written as digit rows (section 5). Each signal pin is
 fixed at the edge, layer and position that the pin table
 (``constraints/pins.csv``) gives, and the floorplan check holds the outline
 and every pin to it.
@@ -911,6 +917,65 @@ fanout limit. Each bank's two clock pins sit on the same branch as its capture
 and address registers. ``reg_clk`` drives a small local tree at the east
 edge.
 
+The ``clk`` tree is balanced at the clock gates' inputs, the macro clock pins
+and the few ungated registers. Every register behind a clock gate, 97% of
+them, sees the edge one gate delay later, so arrivals spread over 0.80 ns at
+the slow corner. The spread is intended. Each bank's macro clock
+pins share a leaf with the bank's clock gates, so the macro takes the edge
+before the registers that launch its inputs and capture its read data. The
+lead adds hold margin at the macro inputs, whose hold times reach 0.74 ns at
+the slow corner, and the later capture clock adds setup margin on the read
+path, which is the bank's longest. The table below gives the worst path of
+each kind and the clock arrivals at its two ends, from ``make
+check-clock-tree`` on the layout of run R10, in ns, with the constraints
+without derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Read path slack
+     - Macro clock
+     - Capture clock
+     - Gain
+     - Hold slack into macro
+     - Launch clock
+     - Macro clock
+     - Lead
+   * - Slow
+     - 2.012
+     - 1.663
+     - 2.137
+     - 0.474
+     - 0.257
+     - 1.656
+     - 1.504
+     - 0.152
+   * - Typical
+     - 4.546
+     - 1.074
+     - 1.369
+     - 0.295
+     - 0.146
+     - 1.069
+     - 0.971
+     - 0.098
+   * - Fast
+     - 5.982
+     - 0.739
+     - 0.932
+     - 0.193
+     - 0.081
+     - 0.734
+     - 0.668
+     - 0.066
+
+Balancing the macro pins with their registers would take the lead away and
+leave the worst macro hold check with 0.11 ns at the slow corner and 0.02 ns
+at the fast corner, and the read path would lose the gain. Chip integration sees only the port registers, whose
+skew is bounded by the port checks (section 8.3), and the insertion delay
+given in the integration notes.
+
 9.2 Clock Gating
 ----------------
 
@@ -955,8 +1020,8 @@ its limit both with and without the SRAMs.
 The ``idle`` and ``one_plane`` runs are each shorter than 50,000 cycles.
 
 Power is computed on the routed netlist written from the final layout, with
-the wires extracted by the flow platform's rules, whose one model is the
-nominal one, and with the kit's Liberty files at the typical corner (1.20 V,
+the wires extracted by the kit's nominal rules, which sign-off reads, and
+with the kit's Liberty files at the typical corner (1.20 V,
 25 C). The activity comes from a simulation of that netlist without cell
 delays over each load's window (Project Checks, section 3.2). Glitch power is
 therefore not counted. The standard-cell part is the power tool's total less
@@ -979,7 +1044,7 @@ condition by the duties of its pins as if they were independent, whereas
 For the full load it gives 13.73 mW of internal power, against 18.07 mW from
 the counted accesses.
 
-The results of run RUN are given below. ``make check-power`` prints them, and
+The results of run R10 are given below. ``make check-power`` prints them, and
 it fails when a ratio is over its limit or when a part cannot be measured.
 
 .. list-table::
@@ -994,25 +1059,25 @@ it fails when a ratio is over its limit or when a part cannot be measured.
      - Share with SRAMs
      - Limit
    * - Full two-plane
-     - 34.512 mW
-     - 18.097 mW
-     - 52.608 mW
+     - 34.434 mW
+     - 18.096 mW
+     - 52.530 mW
      - reference
      - reference
      - reference
    * - One plane at half rate
-     - 14.435 mW
+     - 14.575 mW
      - 10.409 mW
-     - 24.844 mW
-     - 41.8%
-     - 47.2%
+     - 24.984 mW
+     - 42.3%
+     - 47.6%
      - 60%
    * - Idle
-     - 3.376 mW
+     - 3.780 mW
      - 0.001 mW
-     - 3.377 mW
-     - 9.8%
-     - 6.4%
+     - 3.781 mW
+     - 11.0%
+     - 7.2%
      - 15%
 
 9.4 Scan
@@ -1212,18 +1277,19 @@ keep.
    * - Port driver and load
      - ``sg13g2_buf_4``, 15 fF
    * - Cells
-     - 31,000 planned, with a ceiling of 62,000 synthesized cells
+     - 62,000, twice the 31,000 first planned
    * - Routing layers
      - signals up to Metal5, supplies up to TopMetal1
    * - Static IR drop
      - 3.0% per rail
    * - Corners
      - the kit's slow, typical and fast corners
-   * - Goal
-     - ``bench_pixels_per_kilocycle`` at least 995
+   * - Goals
+     - ``bench_pixels_per_kilocycle`` and
+       ``bench_unequal_pixels_per_kilocycle`` at least 995, and
+       ``die_area_um2`` at most 3,181,100 um2
 
-After the first full pass the die area that 52% utilization gives is added to
-the limits as a goal. The arc walkers changed the architecture after that
-pass, so the outline was derived again. The die of 3,565.92 by 892.08 um
-(3,181,086 um2) is held as a goal on ``die_area_um2`` in the sign-off
-configuration until the locked limits carry it.
+The die-area goal is the fixed outline of 3,565.92 by 892.08 um
+(3,181,086 um2) that section 8.1 derives. The cells setting is a ceiling at
+twice the planned size, because synthesis settings alone move the count by
+half, and sign-off's size check holds the synthesized count to 1.5 times it.
