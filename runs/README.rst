@@ -109,6 +109,42 @@ corner, except for R6b, whose figures are the flow's own after extraction.
      - 0
      - 0
      - 974,634
+   * - R8
+     - e9fb830
+     - R7 layout: flow timing against sign-off, ECO stage, extra DRC rules
+     - +0.738
+     - 0.000
+     - +0.069
+     - 0
+     - 0
+     - 974,634
+   * - R9
+     - 7609053
+     - ``make signoff`` in a clone (FAIL: faults, record)
+     - +0.479
+     - 0.000
+     - +0.059
+     - 0
+     - 0
+     - 965,072
+   * - R10
+     - 55af5ca
+     - ``make all signoff`` with the record (SIGNOFF PASS)
+     - +0.639
+     - 0.000
+     - +0.059
+     - 0
+     - 0
+     - 992,087
+   * - R11
+     - 00e1d47
+     - release 1.0: ``make signoff`` and ``signoff run --release`` in a fresh clone (SIGNOFF PASS, release bars passed)
+     - +0.639
+     - 0.000
+     - +0.059
+     - 0
+     - 0
+     - 992,087
 
 The synthesis slack of R1 and R2 is the synthesis tool's own report with ideal
 clocks and wires estimated by fanout, before any repair. The R3 overflow is
@@ -132,3 +168,12 @@ Records:
 * ``r07_release_run.rst``: ``make all signoff`` from an empty build on the
   final commit of R6, with the lock and record checks (SIGNOFF PASS), and
   ``r07_signoff.txt``.
+* ``r08_eco.rst``: the causes of the flow's timing against sign-off's, the
+  flow on sign-off's libraries and extraction, and the ECO stage.
+* ``r08_drc_full.rst``: the drc check with the kit's extra rules on the R8
+  layout, with ``r08_drc_full.txt``.
+* ``r09_integration.rst``: the first whole run of the closure changes and the
+  planted clock tree fault that missed an inverter trunk.
+* ``r10_r11_release.rst``: the recorded run R10 and the release run R11 of
+  release 1.0, with ``r10_signoff.txt`` and ``r11_signoff.txt``. ``final.png``
+  and ``placed.png`` show this layout.

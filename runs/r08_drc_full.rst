@@ -24,6 +24,5 @@ and the GDS checksum.
 Nothing was fixed, since nothing was found. Two things were not checked. The
 SRAMs are the kit's black boxes, checked at their pins and against the
 metal around them but not inside, and the density rules need fill, which the
-block leaves to the chip. The extra rules have not been run on a later
-layout; each later run whose GDS differs from this one has only the main
-deck.
+block leaves to the chip. The extra rules ran again on the release layout of
+R10, with the same result (``r10_r11_release.rst``).
