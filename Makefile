@@ -98,6 +98,17 @@ $(NETLIST): $(STAMPS)/synth.sum
 	    $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@cat $(SYNTH_DIR)/summary.txt
 
+# Cells of each unit, from a synthesis with the hierarchy kept
+UNIT_DIR := build/units
+
+.PHONY: units
+
+units:
+	@mkdir -p $(UNIT_DIR)
+	SYNTH_THREADS=$(SYNTH_THREADS) UNIT_DIR=$(UNIT_DIR) SDC_FILE=$(SDC) \
+	    gatesyn tools/unit_cells.tcl > $(UNIT_DIR)/units.log 2>&1 || { tail -n 20 $(UNIT_DIR)/units.log; exit 1; }
+	python3 tools/unit_cells.py $(UNIT_DIR)/units.txt | tee $(UNIT_DIR)/table.txt
+
 # ----------------------------------------------------------------------------
 # Floorplan and placement
 # ----------------------------------------------------------------------------
