@@ -312,6 +312,23 @@ check-clock-tree:
 	    || { tail -n 20 $(CHECK_DIR)/clock_tree/clock_tree.out; echo "clock_tree: FAIL"; exit 1; }; \
 	grep -E '^(corner|slow|typical|fast|sram) |^clock_tree:' $(CHECK_DIR)/clock_tree/clock_tree.out
 
+# Cells of the finished layout by kind, fill left out. The script fails on a
+# cell that no kind takes, or on kinds that do not add up to the total.
+CELL_KINDS_DIR := $(CHECK_DIR)/cell_kinds
+
+.PHONY: cell-kinds
+
+cell-kinds:
+	@mkdir -p $(CELL_KINDS_DIR)
+	@if [ ! -f $(FINAL_DB) ] || [ ! -f $(NETLIST) ]; then \
+	    echo "cell_kinds: FAIL, no $(FINAL_DB) or $(NETLIST)"; exit 1; fi
+	@CELL_DB=$(FINAL_DB) CELL_NETLIST=$(NETLIST) CELL_OUT=$(CELL_KINDS_DIR)/final.txt \
+	    $(CHECK_PNR_RUN) -log $(CELL_KINDS_DIR)/cell_kinds.log checks/cell_kinds.tcl \
+	    > $(CELL_KINDS_DIR)/cell_kinds.out \
+	    || { tail -n 20 $(CELL_KINDS_DIR)/cell_kinds.out; echo "cell_kinds: FAIL"; exit 1; }
+	@cat $(CELL_KINDS_DIR)/final.txt
+	@grep '^cell_kinds:' $(CELL_KINDS_DIR)/cell_kinds.out
+
 # IR feed points of the sign-off configuration, written again after a change
 # of the floorplan or grid
 .PHONY: feeds

@@ -103,8 +103,12 @@ dict for {clock_name period} [dict get $periods $mode] {
 set_propagated_clock [all_clocks]
 set_clock_groups -asynchronous -group clk -group reg_clk
 
+# test_mode is static in both modes, and scan_en is timed in shift mode
 set test_value [expr {$mode eq "shift" ? 1 : 0}]
-set_case_analysis $test_value [get_ports {scan_en test_mode}]
+set_case_analysis $test_value [get_ports test_mode]
+if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 set_input_transition 0 [all_inputs]
 set_load 0.015 [all_outputs]
@@ -123,7 +127,7 @@ proc port_clock {name} {
 set timed {}
 foreach port [concat [all_inputs] [all_outputs]] {
     set name [get_full_name $port]
-    if {$name in {clk reg_clk scan_en test_mode}} {
+    if {$name in {clk reg_clk test_mode} || ($name eq "scan_en" && $mode eq "func")} {
         continue
     }
     if {[get_property $port direction] eq "input"} {

@@ -27,11 +27,14 @@ if {$mode ni {func shift flow}} {
 # Mode values
 # ----------------------------------------------------------------------------
 
+set shift_period          40.0
+set shift_setup_margin    1.2
+
 if {$mode eq "shift"} {
-    set clk_period        40.0
-    set reg_clk_period    40.0
-    set clk_setup_margin  1.2
-    set reg_setup_margin  1.2
+    set clk_period        $shift_period
+    set reg_clk_period    $shift_period
+    set clk_setup_margin  $shift_setup_margin
+    set reg_setup_margin  $shift_setup_margin
 } else {
     set clk_period        8.51
     set reg_clk_period    20.0
@@ -75,8 +78,8 @@ if {$mode eq "func"} {
     # Functional mode: resets come through both reset synchronizers
     set_case_analysis 0 [get_ports test_mode]
 } elseif {$mode eq "shift"} {
-    # Shift mode: every scan flop takes its scan input, every clock gate is open
-    set_case_analysis 1 [get_ports scan_en]
+    # Shift mode: scan_en is timed on the tester budget below, since a scan
+    # test switches it between shift and capture
     # Shift mode: the reset pins drive the flops directly, bypassing the synchronizers
     set_case_analysis 1 [get_ports test_mode]
 }
@@ -156,11 +159,30 @@ set_input_delay  {*}$port_outside -min 0.0               $port_scan_inputs
 set_output_delay {*}$port_outside -max $port_scan_budget $port_scan_outputs
 set_output_delay {*}$port_outside -min 0.0               $port_scan_outputs
 
-# Scan enable and test mode, timed only where no case analysis holds them
+# Scan enable, on the tester budget of the shift clock at both clocks. The
+# flow builds its tree for the fanout limit alone and times it from the clock
+# edge in a functional period (8.25 of the 22.8 ns that shift mode gives), so
+# repair never buffers it for speed.
+set scan_enable [get_ports scan_en]
+if {$mode eq "shift"} {
+    set scan_enable_budget $shift_budget
+} elseif {$mode eq "flow"} {
+    set scan_enable_budget 0.0
+}
+if {$mode ne "func"} {
+    set_input_delay {*}$core_outside -max $scan_enable_budget $scan_enable
+    set_input_delay {*}$core_outside -min 0.0                 $scan_enable
+    set_input_delay {*}$port_outside -max $scan_enable_budget $scan_enable -add_delay
+    set_input_delay {*}$port_outside -min 0.0                 $scan_enable -add_delay
+}
+
+# Test mode is static in every test. Only the flow times it, from the clock
+# edge, so that the reset trees behind its multiplexers are not rebuilt for a
+# path that never switches in use.
 if {$mode eq "flow"} {
-    set test_controls [get_ports {scan_en test_mode}]
-    set_input_delay {*}$core_outside -max $core_scan_budget $test_controls
-    set_input_delay {*}$core_outside -min 0.0               $test_controls
+    set test_control [get_ports test_mode]
+    set_input_delay {*}$core_outside -max 0.0 $test_control
+    set_input_delay {*}$core_outside -min 0.0 $test_control
 }
 
 # ----------------------------------------------------------------------------

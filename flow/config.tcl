@@ -156,13 +156,25 @@ set cts_cluster_size 8
 set cts_max_skew     0.15
 set clock_root_cell  sg13g2_buf_4
 
+# Leaves aim at 150 ps at the slow corner, about 97 ps at typical, which
+# leaves room for the routed wires under sign-off's 150 ps. The builder's
+# own aim from the libraries is 84 ps, which splits leaves well below 8
+# sinks and adds levels. At 200 ps the skew and the spread grew again.
+set cts_max_slew     0.150
+
+# Without a list the builder also takes sg13g2_buf_1 and buf_2, which it
+# uses as weak leaves and delay pads that lengthen every branch
+set cts_buffers      {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
-# Hold is repaired to 0.1 ns, about what extraction takes off the estimates.
-# The SRAM hold times reach 0.78 ns at the slow corner.
+# Hold is repaired to 30 ps at every stage. At 0.1 ns, release 1.0 padded
+# about 1,000 ends that met hold, 700 of them after routing, where the
+# repair already times the routed wires. The ECO stage catches what sign-off's
+# extraction still finds under 10 ps.
 set setup_margin    0.10
-set hold_margin     0.10
+set hold_margin     0.03
 set routed_margin   0.05
 
 # The ECO stage times with sign-off's libraries and parasitics, and read

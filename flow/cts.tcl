@@ -69,7 +69,8 @@ foreach inst [$block getInsts] {
 # Clock trees
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
+    -max_slew $cts_max_slew -buf_list $cts_buffers
 elapsed clock_tree_synthesis
 
 # ----------------------------------------------------------------------------
@@ -115,6 +116,20 @@ proc tree_depth {net} {
     return $depth
 }
 
+# A buffer whose sinks are all registers, gates or macros
+proc leaf_buffer {inst} {
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        return 0
+    }
+    foreach sink [sinks_of [$output getNet]] {
+        if {[[$sink getInst] findITerm X] ne "NULL"} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # A plain register can leave a leaf for a sibling; clock gates and macros stay
 proc movable {iterm} {
     set inst [$iterm getInst]
@@ -150,6 +165,9 @@ foreach inst $macros {
             continue
         }
         foreach sibling [sinks_of $parent_net] {
+            if {![leaf_buffer [$sibling getInst]]} {
+                continue
+            }
             set sibling_net [[[$sibling getInst] findITerm X] getNet]
             if {$sibling_net ne $leaf_net && [llength [sinks_of $sibling_net]] < $cts_cluster_size} {
                 $sink disconnect
@@ -208,12 +226,24 @@ foreach inst $macros {
         [$leaf getName] [llength [sinks_of $leaf_net]]]
 }
 
-# Leaves that gave up all their sinks go
-foreach net [lsort -unique $emptied] {
-    if {[llength [sinks_of $net]] == 0} {
-        odb::dbInst_destroy [driver_of $net]
+# Leaves that gave up all their sinks go, and so does every buffer above
+# them that is then left driving nothing
+set idle [lsort -unique $emptied]
+while {[llength $idle] > 0} {
+    set above {}
+    foreach net $idle {
+        set driver [driver_of $net]
+        if {[llength [sinks_of $net]] > 0 || $driver eq "NULL" || [$driver findITerm A] eq "NULL"} {
+            continue
+        }
+        set input [[$driver findITerm A] getNet]
+        if {$input ne "NULL"} {
+            lappend above $input
+        }
+        odb::dbInst_destroy $driver
         odb::dbNet_destroy $net
     }
+    set idle [lsort -unique $above]
 }
 
 # A clock of a few registers can be left without a tree, which sign-off fails
@@ -252,7 +282,7 @@ note_clocks built
 repair_timing -setup -setup_margin $setup_margin
 elapsed repair_setup
 
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 elapsed repair_hold
 
 detailed_placement

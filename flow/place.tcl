@@ -40,6 +40,76 @@ proc elapsed {step} {
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 
+# ----------------------------------------------------------------------------
+# Shared ties on macro pins
+# ----------------------------------------------------------------------------
+# repair_design later shares tie cells between neighbouring register pins, but
+# leaves one on every macro pin, about 140 for each SRAM. Tied pins of a macro
+# that lie within tie_span of each other share one tie cell here, up to the
+# fanout limit.
+set tie_span   [expr {int(40.0 * $dbu)}]
+set tie_fanout 8
+set ties_before 0
+set ties_after  0
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+foreach macro $macros {
+    foreach tie_master {sg13g2_tielo sg13g2_tiehi} {
+        set tied {}
+        foreach iterm [$macro getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] eq $tie_master} {
+                    lassign [$iterm getAvgXY] found x y
+                    lappend tied [list $x $iterm [$other getInst] $net]
+                }
+            }
+        }
+        incr ties_before [llength $tied]
+
+        set group_x  ""
+        set group_net ""
+        set members 0
+        foreach entry [lsort -integer -index 0 $tied] {
+            lassign $entry x iterm tie net
+            if {$group_net ne "" && $members < $tie_fanout && $x - $group_x <= $tie_span} {
+                $iterm disconnect
+                odb::dbInst_destroy $tie
+                odb::dbNet_destroy $net
+                $iterm connect $group_net
+                incr members
+                continue
+            }
+            set group_x   $x
+            set group_net $net
+            set members   1
+            incr ties_after
+        }
+    }
+}
+
+# repair_design would put a buffer behind every shared macro tie again
+foreach macro $macros {
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] > 2} {
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+                    $net setDoNotTouch 1
+                }
+            }
+        }
+    }
+}
+note "macro pin ties: $ties_before tie cells shared as $ties_after"
+
 global_placement -timing_driven -density $place_density
 elapsed global_placement
 
@@ -52,6 +122,248 @@ foreach line $chain_summary {
     note $line
 }
 elapsed scan_stitch
+
+# ----------------------------------------------------------------------------
+# Scan enable and reset trees
+# ----------------------------------------------------------------------------
+# The timed placement buffers scan_en and the two resets like functional
+# nets, in chains up to 27 buffers deep. Their buffers go again, on scan_en
+# with the inverters, after a check that every pin sits behind an even number
+# of them, and each net gets a tree by place: the pins are split into groups
+# of at most 8, level by level, each group under a buffer at its centre. That
+# gives the fewest levels and buffers that the fanout limit allows. scan_en
+# has the 40 ns shift clock's tester budget, and its tree is kept from later
+# repairs, which would split it into chains again. The resets have a
+# functional period over a few pins spread across the die, so their buffers
+# are stronger.
+set tree_fanout 8
+
+proc split_by_place {items groups} {
+    if {$groups <= 1} {
+        return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$span_x >= $span_y ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $items]
+    set low_groups [expr {$groups / 2}]
+    set count [llength $sorted]
+    set low_count [expr {($count * $low_groups + $groups / 2) / $groups}]
+    set low_count [expr {min($low_count, $::tree_fanout * $low_groups)}]
+    set low_count [expr {max($low_count, $count - $::tree_fanout * ($groups - $low_groups))}]
+    concat [split_by_place [lrange $sorted 0 [expr {$low_count - 1}]] $low_groups] \
+           [split_by_place [lrange $sorted $low_count end] [expr {$groups - $low_groups}]]
+}
+
+proc is_buffer {inst} {
+    set cell [[$inst getMaster] getName]
+    expr {[string match sg13g2_buf_* $cell] || [string match sg13g2_inv_* $cell]}
+}
+
+proc build_tree {root name with_inverters masters} {
+    set block [ord::get_db_block]
+
+    # Buffers and inverters below the root go
+    set stripped {}
+    set nets [list [list $root 0]]
+    set pins {}
+    while {[llength $nets] > 0} {
+        set next_nets {}
+        foreach entry $nets {
+            lassign $entry net inversions
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set cell [[$inst getMaster] getName]
+                if {[string match sg13g2_buf_* $cell] || ($with_inverters && [string match sg13g2_inv_* $cell])} {
+                    set inverting [string match sg13g2_inv_* [[$inst getMaster] getName]]
+                    lappend next_nets [list [[$inst getFirstOutput] getNet] [expr {$inversions ^ $inverting}]]
+                    lappend stripped $inst
+                } elseif {$inversions} {
+                    error "place: [$inst getName] sits behind an odd number of inverters on $name"
+                } else {
+                    lappend pins $iterm
+                }
+            }
+        }
+        set nets $next_nets
+    }
+    foreach iterm $pins {
+        if {[$iterm getNet] ne $root} {
+            $iterm disconnect
+            $iterm connect $root
+        }
+    }
+    foreach inst $stripped {
+        set net [[$inst getFirstOutput] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
+
+    # Groups of at most tree_fanout by place, level by level
+    set items {}
+    foreach iterm $pins {
+        lassign [$iterm getAvgXY] found x y
+        lappend items [list [expr {int($x)}] [expr {int($y)}] $iterm]
+    }
+    set level 0
+    set buffers 0
+    set built {}
+    while {[llength $items] > $::tree_fanout} {
+        incr level
+        set master [[ord::get_db] findMaster [lindex $masters [expr {min($level, [llength $masters]) - 1}]]]
+        set groups [expr {([llength $items] + $::tree_fanout - 1) / $::tree_fanout}]
+        set next_items {}
+        set index 0
+        foreach group [split_by_place $items $groups] {
+            set buffer [odb::dbInst_create $block $master ${name}_tree_${level}_$index]
+            set net    [odb::dbNet_create $block ${name}_tree_${level}_$index]
+            [$buffer findITerm X] connect $net
+            set sum_x 0
+            set sum_y 0
+            foreach item $group {
+                lassign $item x y iterm
+                $iterm disconnect
+                $iterm connect $net
+                incr sum_x $x
+                incr sum_y $y
+            }
+            set x [expr {$sum_x / [llength $group]}]
+            set y [expr {$sum_y / [llength $group]}]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            lappend built $buffer $net
+            lappend next_items [list $x $y [$buffer findITerm A]]
+            incr index
+            incr buffers
+        }
+        set items $next_items
+    }
+    foreach item $items {
+        [lindex $item 2] connect $root
+    }
+    foreach object $built {
+        $object setDoNotTouch 1
+    }
+    note "$name tree: [llength $stripped] buffers and inverters taken out, $buffers buffers in $level levels\
+          for [llength $pins] pins"
+    return [lmap object $built {expr {[string match *dbNet* $object] ? $object : [continue]}}]
+}
+
+# Reset roots: the nets that reach register reset pins through buffers alone,
+# tie cells aside
+set reset_roots {}
+foreach inst [$block getInsts] {
+    set pin [$inst findITerm RESET_B]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+        continue
+    }
+    set net [$pin getNet]
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![is_buffer $driver]} {
+            break
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    if {$driver ne "" && ![string match sg13g2_tie* [[$driver getMaster] getName]]} {
+        dict set reset_roots [$net getName] $net
+    }
+}
+
+build_tree [[$block findBTerm scan_en] getNet] scan_en 1 {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+# Long reset wires beside switching ones could pick up glitches. Repair
+# buffers the nets where it finds that risk, so the reset trees are left open
+# to it.
+set index 0
+foreach root [dict values $reset_roots] {
+    foreach net [build_tree $root reset_$index 0 {sg13g2_buf_4 sg13g2_buf_16}] {
+        $net setDoNotTouch 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                [$iterm getInst] setDoNotTouch 0
+            }
+        }
+    }
+    incr index
+}
+
+# ----------------------------------------------------------------------------
+# Reset ties
+# ----------------------------------------------------------------------------
+# Every register has a reset pin, so the 6,584 registers without a reset have
+# theirs tied high. repair_design shares a tie cell only among close
+# neighbours, which left about 1,040 tie cells for them. The pins are grouped
+# by place into eights like the trees' leaves, each under one tie cell.
+set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
+set tied {}
+foreach inst [$block getInsts] {
+    set pin [$inst findITerm RESET_B]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+        continue
+    }
+    set driver ""
+    foreach iterm [[$pin getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver ne "" && [[$driver getMaster] getName] eq "sg13g2_tiehi"} {
+        lassign [$pin getAvgXY] found x y
+        lappend tied [list [expr {int($x)}] [expr {int($y)}] $pin]
+    }
+}
+set old_ties {}
+foreach item $tied {
+    set pin [lindex $item 2]
+    set net [$pin getNet]
+    $pin disconnect
+    dict set old_ties [$net getName] $net
+}
+set removed 0
+foreach net [dict values $old_ties] {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    if {$loads == 0} {
+        foreach iterm [$net getITerms] {
+            odb::dbInst_destroy [$iterm getInst]
+        }
+        odb::dbNet_destroy $net
+        incr removed
+    }
+}
+set index 0
+foreach group [split_by_place $tied [expr {([llength $tied] + $tree_fanout - 1) / $tree_fanout}]] {
+    set tie [odb::dbInst_create $block $tie_master reset_tie_$index]
+    set net [odb::dbNet_create $block reset_tie_$index]
+    [$tie findITerm L_HI] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach item $group {
+        lassign $item x y pin
+        $pin connect $net
+        incr sum_x $x
+        incr sum_y $y
+    }
+    $tie setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $tie setPlacementStatus PLACED
+    $net setDoNotTouch 1
+    incr index
+}
+note "reset ties: [llength $tied] pins on $removed tie cells regrouped under $index"
 
 estimate_parasitics -placement
 repair_design

@@ -42,7 +42,7 @@ note_timing global
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 check_placement
 global_route -end_incremental

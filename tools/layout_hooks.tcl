@@ -16,6 +16,7 @@ proc placed_routability {report} {
 # Setup and hold repair on extracted wires, rerouting and extracting each round
 proc repair_extracted_timing {setup_margin hold_margin rules iterations} {
     repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+        -hold_args [list -hold_missed_only] \
         -extract_args [list -ext_model_file $rules] \
         -route_args [list -droute_end_iter $iterations]
 }
