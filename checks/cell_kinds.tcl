@@ -336,7 +336,7 @@ proc net_kind {inst} {
 # Fill, decap and tap cells are left out, as sign-off leaves them out of its
 # cell count. The order of the tests below decides the kind of a cell that
 # two rules would take.
-set repair_patterns {rebuffer* fanout* load_slew* split* clone* remap*}
+set repair_patterns {rebuffer* fanout* load_slew* max_cap* max_length* wire* split* clone* remap*}
 set kinds [dict create]
 set left_out [dict create]
 set unclassified {}

@@ -166,19 +166,17 @@ module mpr_inverse_mapper (
     assign tangent_bundle = bundle_block[7].bundle_q;
 
     // ------------------------------------------------------------------------
-    // Edge 8: scale products and range index
+    // Edge 8: scale products
     // ------------------------------------------------------------------------
 
-    wire range_outside;
-
-    assign range_outside = ({1'b0, range_index} + 13'd2) > range_samples;
-
-    wire        scale_clk;
-    reg  [30:0] product_x;
-    reg  [30:0] product_y;
-    reg  [11:0] scale_range_index;
-    reg         scale_range_outside;
-    reg  [6:0]  scale_bundle;
+    wire         scale_clk;
+    reg  [27:12] product_x;
+    reg  [27:12] product_y;
+    reg          fraction_x;
+    reg          fraction_y;
+    reg          overflow_x;
+    reg          overflow_y;
+    reg  [6:0]   scale_bundle;
 
     // Each plane maps with the grid it copied at its own commit
     wire [15:0] az_scale = tangent_bundle[3] ? grid1[47:32] : grid0[47:32];
@@ -279,12 +277,17 @@ module mpr_inverse_mapper (
         .gated_clk   (scale_clk)
     );
 
+    // Edge 9 reads the twelve fraction bits only as a sticky bit for the floor.
+    // An offset of 2^16 or more puts the pixel outside for either sign, since
+    // a centre is below 2^16, so the top three bits are kept as one flag.
     always @(posedge scale_clk) begin
-        product_x           <= scale_products[30:0];
-        product_y           <= scale_products[61:31];
-        scale_range_index   <= range_index;
-        scale_range_outside <= range_outside;
-        scale_bundle        <= tangent_bundle;
+        product_x    <= scale_products[27:12];
+        product_y    <= scale_products[58:43];
+        fraction_x   <= |scale_products[11:0];
+        fraction_y   <= |scale_products[42:31];
+        overflow_x   <= |scale_products[30:28];
+        overflow_y   <= |scale_products[61:59];
+        scale_bundle <= tangent_bundle;
     end
 
     // ------------------------------------------------------------------------
@@ -292,30 +295,32 @@ module mpr_inverse_mapper (
     // ------------------------------------------------------------------------
 
     // A negative tangent takes the floor of -product / 4096, which is
-    // -(product >> 12) less one whenever the low twelve bits are not zero.
-    wire [18:0] shifted_x;
-    wire [18:0] shifted_y;
-    wire [21:0] offset_x;
-    wire [21:0] offset_y;
+    // -(product >> 12) less one whenever the fraction bits are not zero. That
+    // is centre + ~(product >> 12) + ~fraction, so one adder with a carry in
+    // serves both signs.
+    wire [17:0] offset_x;
+    wire [17:0] offset_y;
+    wire        carry_x;
+    wire        carry_y;
     wire [15:0] az_centre;
     wire [15:0] el_centre;
-    wire [21:0] beam_x;
-    wire [21:0] beam_y;
+    wire [17:0] beam_x;
+    wire [17:0] beam_y;
     wire        beam_x_outside;
     wire        beam_y_outside;
+    wire        range_outside;
 
-    assign shifted_x      = product_x[30:12];
-    assign shifted_y      = product_y[30:12];
-    assign offset_x       = scale_bundle[6] ? ~({3'b000, shifted_x} + {21'd0, |product_x[11:0]}) + 22'd1
-                                            : {3'b000, shifted_x};
-    assign offset_y       = scale_bundle[5] ? ~({3'b000, shifted_y} + {21'd0, |product_y[11:0]}) + 22'd1
-                                            : {3'b000, shifted_y};
+    assign offset_x       = scale_bundle[6] ? {2'b11, ~product_x} : {2'b00, product_x};
+    assign offset_y       = scale_bundle[5] ? {2'b11, ~product_y} : {2'b00, product_y};
+    assign carry_x        = scale_bundle[6] & ~fraction_x;
+    assign carry_y        = scale_bundle[5] & ~fraction_y;
     assign az_centre      = scale_bundle[3] ? grid1[15:0] : grid0[15:0];
     assign el_centre      = scale_bundle[3] ? grid1[31:16] : grid0[31:16];
-    assign beam_x         = {6'd0, az_centre} + offset_x;
-    assign beam_y         = {6'd0, el_centre} + offset_y;
-    assign beam_x_outside = beam_x[21] | (beam_x[20:8] > 13'd14);
-    assign beam_y_outside = beam_y[21] | (beam_y[20:8] > 13'd14);
+    assign beam_x         = {2'b00, az_centre} + offset_x + {17'd0, carry_x};
+    assign beam_y         = {2'b00, el_centre} + offset_y + {17'd0, carry_y};
+    assign beam_x_outside = overflow_x | beam_x[17] | (beam_x[16:8] > 9'd14);
+    assign beam_y_outside = overflow_y | beam_y[17] | (beam_y[16:8] > 9'd14);
+    assign range_outside  = ({1'b0, range_index} + 13'd2) > range_samples;
 
     wire        beam_clk;
     reg  [3:0]  beam_a;
@@ -323,7 +328,6 @@ module mpr_inverse_mapper (
     reg  [7:0]  weight_a;
     reg  [7:0]  weight_e;
     reg  [11:0] beam_range_index;
-    reg  [10:0] pair_high;
     reg         beam_inside;
     reg  [3:0]  beam_sideband;
 
@@ -334,16 +338,13 @@ module mpr_inverse_mapper (
         .gated_clk   (beam_clk)
     );
 
-    // An inside pixel has r at most R - 2 = 4094, so both pair indices fit 11
-    // bits. The saturated index 4095 is always outside and never uses them.
     always @(posedge beam_clk) begin
         beam_a           <= beam_x[11:8];
         beam_e           <= beam_y[11:8];
         weight_a         <= beam_x[7:0];
         weight_e         <= beam_y[7:0];
-        beam_range_index <= scale_range_index;
-        pair_high        <= scale_range_index[11:1] + {10'd0, scale_range_index[0]};
-        beam_inside      <= ~(scale_bundle[4] | scale_range_outside | beam_x_outside | beam_y_outside);
+        beam_range_index <= range_index;
+        beam_inside      <= ~(scale_bundle[4] | range_outside | beam_x_outside | beam_y_outside);
         beam_sideband    <= scale_bundle[3:0];
     end
 
@@ -356,11 +357,15 @@ module mpr_inverse_mapper (
     wire [10:0] high_water_base;
     wire [10:0] high_water_next;
     wire [10:0] pair_low;
+    wire [10:0] pair_high;
     wire        late;
     wire        beam_plane;
     wire        beam_frame_first;
 
+    // An inside pixel has r at most R - 2 = 4094, so both pair indices fit 11
+    // bits. The saturated index 4095 is always outside and never uses them.
     assign pair_low         = beam_range_index[11:1];
+    assign pair_high        = pair_low + {10'd0, beam_range_index[0]};
     assign beam_plane       = beam_sideband[3];
     assign beam_frame_first = beam_sideband[1];
     assign high_water_base  = beam_frame_first ? 11'd0 : (beam_plane ? high_water1 : high_water0);
@@ -394,7 +399,7 @@ module mpr_inverse_mapper (
     reg [7:0]  map_wa_q;
     reg [7:0]  map_we_q;
     reg [7:0]  map_wr_q;
-    reg [18:0] map_need_q;
+    reg [10:0] map_need_q;
     reg [10:0] map_h_q;
     reg        map_no_read_q;
     reg        map_late_q;
@@ -402,16 +407,18 @@ module mpr_inverse_mapper (
     reg        map_frame_first_q;
     reg        map_frame_last_q;
 
-    // Outside pixels leave with zero indices, weights and need
+    // Indices, weights and need of a no-read pixel are never used downstream:
+    // the arbiter grants it without a read and the crossbar zeroes its corners.
+    // Outside pixels therefore carry them unmasked, as late pixels always have.
     always @(posedge map_clk) begin
         map_plane_q       <= beam_plane;
-        map_a_q           <= beam_inside ? beam_a : 4'd0;
-        map_e_q           <= beam_inside ? beam_e : 4'd0;
-        map_r_q           <= beam_inside ? beam_range_index : 12'd0;
-        map_wa_q          <= beam_inside ? weight_a : 8'd0;
-        map_we_q          <= beam_inside ? weight_e : 8'd0;
-        map_wr_q          <= beam_inside ? range_weight : 8'd0;
-        map_need_q        <= beam_inside ? {pair_high, beam_e + 4'd1, beam_a + 4'd1} : 19'd0;
+        map_a_q           <= beam_a;
+        map_e_q           <= beam_e;
+        map_r_q           <= beam_range_index;
+        map_wa_q          <= weight_a;
+        map_we_q          <= weight_e;
+        map_wr_q          <= range_weight;
+        map_need_q        <= pair_high;
         map_h_q           <= high_water_next;
         map_no_read_q     <= ~beam_inside | late;
         map_late_q        <= late;
@@ -428,7 +435,7 @@ module mpr_inverse_mapper (
     assign map_wa          = map_wa_q;
     assign map_we          = map_we_q;
     assign map_wr          = map_wr_q;
-    assign map_need        = {1'b0, map_need_q};
+    assign map_need        = {1'b0, map_need_q, map_e_q + 4'd1, map_a_q + 4'd1};
     assign map_h           = map_h_q;
     assign map_no_read     = map_no_read_q;
     assign map_late        = map_late_q;

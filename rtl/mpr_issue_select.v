@@ -42,14 +42,27 @@ module mpr_issue_select #(
     // ------------------------------------------------------------------------
 
     // A credit is a queue slot not yet promised to a pixel in the mapper, so the mapper never stalls
-    localparam [4:0] FULL_CREDIT = QUEUE_ENTRIES;
+    function integer bits_for;
+        input integer value;
+        begin
+            bits_for = 1;
+            while ((1 << bits_for) <= value) begin
+                bits_for = bits_for + 1;
+            end
+        end
+    endfunction
 
-    reg  [4:0] credit0;
-    reg  [4:0] credit1;
-    reg        last_plane;
+    // A count never exceeds the queue's entries, 13 at the lowest depth
+    localparam CREDIT_BITS = bits_for(QUEUE_ENTRIES);
 
-    wire eligible0 = request0 & (credit0 != 5'd0);
-    wire eligible1 = request1 & (credit1 != 5'd0);
+    localparam [CREDIT_BITS-1:0] FULL_CREDIT = QUEUE_ENTRIES;
+
+    reg  [CREDIT_BITS-1:0] credit0;
+    reg  [CREDIT_BITS-1:0] credit1;
+    reg                    last_plane;
+
+    wire eligible0 = request0 & (credit0 != {CREDIT_BITS{1'b0}});
+    wire eligible1 = request1 & (credit1 != {CREDIT_BITS{1'b0}});
     wire pick1     = eligible1 & (~eligible0 | ~last_plane);
     wire pick0     = eligible0 & ~pick1;
     wire pick      = pick0 | pick1;
@@ -60,8 +73,8 @@ module mpr_issue_select #(
             credit1    <= FULL_CREDIT;
             last_plane <= 1'b0;
         end else begin
-            credit0 <= credit0 - {4'd0, pick0} + {4'd0, pop0};
-            credit1 <= credit1 - {4'd0, pick1} + {4'd0, pop1};
+            credit0 <= credit0 - {{(CREDIT_BITS-1){1'b0}}, pick0} + {{(CREDIT_BITS-1){1'b0}}, pop0};
+            credit1 <= credit1 - {{(CREDIT_BITS-1){1'b0}}, pick1} + {{(CREDIT_BITS-1){1'b0}}, pop1};
             if (pick) begin
                 last_plane <= pick1;
             end

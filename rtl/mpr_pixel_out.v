@@ -27,8 +27,6 @@ module mpr_pixel_out #(
     // ------------------------------------------------------------------------
 
     reg  [4:0] count;
-    reg  [3:0] write_slot;
-    reg  [3:0] read_slot;
     reg        tvalid_q;
     reg        credit_q;
 
@@ -37,21 +35,13 @@ module mpr_pixel_out #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            count      <= 5'd0;
-            write_slot <= 4'd0;
-            read_slot  <= 4'd0;
-            tvalid_q   <= 1'b0;
-            credit_q   <= 1'b0;
+            count    <= 5'd0;
+            tvalid_q <= 1'b0;
+            credit_q <= 1'b0;
         end else begin
             count    <= count + {4'd0, push} - {4'd0, load};
             tvalid_q <= load | (tvalid_q & ~tready);
             credit_q <= load;
-            if (push) begin
-                write_slot <= write_slot + 4'd1;
-            end
-            if (load) begin
-                read_slot <= read_slot + 4'd1;
-            end
         end
     end
 
@@ -59,28 +49,22 @@ module mpr_pixel_out #(
     // FIFO entries
     // ------------------------------------------------------------------------
 
-    wire [16*18-1:0] entries;
+    // The entries shift on every push, so the pixel drives entry 0 alone and
+    // needs no write decode. The oldest pixel is at entry count - 1.
+    reg  [16*18-1:0] entries;
+    wire [3:0]       oldest = count[3:0] - 4'd1;
+    wire             entry_clk;
 
-    genvar index;
-    generate
-        for (index = 0; index < 16; index = index + 1) begin : g_entry
-            reg  [17:0] data;
-            wire        entry_clk;
+    mpr_clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (push),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+    );
 
-            mpr_clock_gate u_entry_gate (
-                .clk         (clk),
-                .enable      (push & (write_slot == index)),
-                .test_enable (scan_en),
-                .gated_clk   (entry_clk)
-            );
-
-            always @(posedge entry_clk) begin
-                data <= {pixel_frame_first, pixel_line_last, pixel_value};
-            end
-
-            assign entries[18*index +: 18] = data;
-        end
-    endgenerate
+    always @(posedge entry_clk) begin
+        entries <= {entries[15*18-1:0], pixel_frame_first, pixel_line_last, pixel_value};
+    end
 
     // ------------------------------------------------------------------------
     // Stream register
@@ -101,7 +85,7 @@ module mpr_pixel_out #(
         if (!rst_n) begin
             stream_q <= 18'd0;
         end else begin
-            stream_q <= entries[18*read_slot +: 18];
+            stream_q <= entries[18*oldest +: 18];
         end
     end
 

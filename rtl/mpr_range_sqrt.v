@@ -182,8 +182,9 @@ module mpr_range_sqrt (
         end
     endgenerate
 
-    // Root bits 19..8 are final after the fourth stage, bits 7..0 after the last
-    assign range_index  = stage_block[3].root_q[13:2];
+    // The index is taken from the fifth stage, which holds it anyway for the
+    // last trial, and so comes one edge after the fourth stage finds it
+    assign range_index  = stage_block[4].root_q[16:5];
     assign range_weight = stage_block[5].root_q;
 
 endmodule
