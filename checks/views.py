@@ -15,7 +15,7 @@ import sys
 TOP = "chaves_mpr"
 MODES = ("func", "shift")
 CORNERS = ("slow", "typ", "fast")
-OUTLINE_UM = (3565.92, 892.08)
+OUTLINE_UM = (3522.72, 880.74)
 
 # Agreement of a model's port time with the flat block's, in ns
 TOLERANCE_NS = 0.010

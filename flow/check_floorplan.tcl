@@ -43,7 +43,7 @@ check settings:top_layer   [expr {$max_route_layer eq "Metal5"}] "signals up to 
 # Die, core and utilisation
 # ----------------------------------------------------------------------------
 # The outline is a hand-off figure, held here and not taken from config.tcl
-set outline {3565.92 892.08}
+set outline {3522.72 880.74}
 set die  [$block getDieArea]
 set core [$block getCoreArea]
 set die_width  [microns [$die dx]]

@@ -5,9 +5,12 @@
 
 source [file join [file dirname [info script]] config.tcl]
 
-# Written once from the signed-off floorplan, whose pins place_pins had
-# placed. The floorplan now takes every pin from the table, so a port added
-# later gets its row by hand, on a free track of its edge.
+# First written from the floorplan whose pins place_pins had placed. The
+# floorplan takes every pin from the table, so a port added later gets its
+# row by hand, on a free track of its edge. When the outline changes, the
+# rows are moved by hand and the table is written again from the new
+# floorplan: the east pins keep their places about the mid-height, and the
+# north and south pins, which sit in the gaps of the SRAM block, keep theirs.
 #   PIN_SOURCE_DB=FLOORPLAN.odb laypnr -exit flow/write_pin_table.tcl
 set source_db [file normalize [setting PIN_SOURCE_DB $results_dir/floorplan.odb]]
 read_db $source_db
