@@ -220,8 +220,8 @@ proc build_tree {root name with_inverters masters} {
         set next_items {}
         set index 0
         foreach group [split_by_place $items $groups] {
-            set buffer [odb::dbInst_create $block $master ${name}_tree_${level}_$index]
-            set net    [odb::dbNet_create $block ${name}_tree_${level}_$index]
+            set buffer [odb::dbInst_create $block $master ${name}_tree_buffer_${level}_$index]
+            set net    [odb::dbNet_create $block ${name}_tree_net_${level}_$index]
             [$buffer findITerm X] connect $net
             set sum_x 0
             set sum_y 0
@@ -347,8 +347,8 @@ foreach net [dict values $old_ties] {
 }
 set index 0
 foreach group [split_by_place $tied [expr {([llength $tied] + $tree_fanout - 1) / $tree_fanout}]] {
-    set tie [odb::dbInst_create $block $tie_master reset_tie_$index]
-    set net [odb::dbNet_create $block reset_tie_$index]
+    set tie [odb::dbInst_create $block $tie_master reset_tie_cell_$index]
+    set net [odb::dbNet_create $block reset_tie_net_$index]
     [$tie findITerm L_HI] connect $net
     set sum_x 0
     set sum_y 0

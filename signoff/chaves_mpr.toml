@@ -6,6 +6,11 @@
 include = ["signoff/chaves_mpr.limits.toml", "signoff/chaves_mpr.feeds.toml"]
 design  = "design.json"
 
+# The RTL-to-netlist proof of the range root's squares ends on the prover's
+# time-out. With twice the time-outs, 206 compare points of this netlist rest
+# on random cycles instead of 229.
+patience = 2
+
 [files]
 synth = "build/synth/chaves_mpr.v"
 def   = "build/pnr/final.def"
