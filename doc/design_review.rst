@@ -380,5 +380,78 @@ faults shown are listed below.
        (``AZ_SCALE`` 0xE100, ``AZ_CENTRE`` 0xFFFF and q = 32767 give
        A = 526,320). In 19 bits that wraps to an inside beam.
      - moderate
-     - The width is stated as 21 bits. The RTL forms A and E in 22 bits.
+     - The width is stated as 21 bits. The RTL of release 1.0 formed A and E
+       in 22 bits. Release 1.1 forms them in 18 bits with a flag that marks
+       any offset of 2^16 or more as outside (section 6, U1).
      - Specification, section 4.3
+
+6 Review of the Release 1.1 Changes
+===================================
+
+The RTL changes of release 1.1 were reviewed in the same way, by a reviewer
+who had only the changed RTL, the specification and the reference model. The
+changes shift the output FIFO and the queue array on every write, keep 59 of
+the 71 entry bits in the queue array and next-head register, narrow the
+mapper's beam adder with a flag for large offsets, take the range index from
+a later root stage, reduce the arc step's digit rows column by column, and
+size the issue credits from the queue entries. The reviewer worked the cases
+below by hand, and compared each changed module with its release 1.0 form in
+simulation on the same stimulus, at QUEUE_DEPTH 8 and 15. A comparison with a
+deliberately wrong queue read slot failed, so the comparisons can fail. No
+case failed, and the cases worked are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - Id
+     - Case
+     - Covered by
+   * - U1
+     - ``AZ_SCALE`` 0xE100, ``AZ_CENTRE`` 0xFFFF and q = 32767 (finding
+       T10). Product bits 30:28 are 7, so A = 526,320 stays outside.
+     - Model of the edge 9 arithmetic
+   * - U2
+     - Every q at scale 0xFFFF with centres 0, 0x0EFF, 0x0F00 and 0xFFFF,
+       which gives the largest offsets in both directions, and the negative
+       floor at fraction 0 and 1
+     - Model of the edge 9 arithmetic, 3,347,797 cases
+   * - U3
+     - Pixels that read at a = 14, e = 14, r = 4094, r = 0 and odd and even
+       r, with the need that the queue forms again at the head
+     - Mapper and queue comparison
+   * - U4
+     - An outside pixel whose indices reach the queue unmasked, and a late
+       pixel, both granted without a read and leaving as 0
+     - Mapper comparison, testbench
+   * - U5
+     - R taken one edge later in the mapper. A volume starts only with no
+       frame in progress, so no pixel is in the mapper when R changes.
+     - Interface specification, section 3
+   * - U6
+     - Queue of 13 and 20 entries when full, empty, and with a push and a
+       pop in one cycle at every count
+     - Queue comparison, 2,000,000 cycles at each size
+   * - U7
+     - Output FIFO at 0, 1, 15 and 16 entries with ``tready`` low, and a
+       push and a load in one cycle at 16
+     - FIFO comparison, 2,000,000 cycles
+   * - U8
+     - Issue credits at 13 and 20 entries, in 4 and 5 bits
+     - Issue comparison
+   * - U9
+     - Arc step with the top digit's negation bit moved into the constant
+     - Arc step comparison, 400,000 steps
+   * - U10
+     - Grant-to-pixel latency, credit loop and both throughput figures
+     - ``lone_rate``, ``workload``: 1000 per thousand, 13 cycles
+
+The review made four statements of the specification untrue, and section 5
+of the Chaves-MPR Block Specification now gives the queue entry as stored,
+the rebuilt need bits and the undefined fields of a pixel that needs no
+read. Two costs were noted for the layout runs to measure: an 11-bit
+increment now stands in series before the mapper's high-water compare at edge
+10, and every FIFO push and queue array write clocks all entries. The first
+leaves the layout's setup slack positive (run record R13), and the second is
+counted in the power loads of section 9.3 of the specification.
+

@@ -11,7 +11,7 @@ Chaves-MPR Integration Notes
 =======
 
 ``chaves_mpr`` is a flat hard block in IHP SG13G2, and the SoC carries one.
-Its outline is fixed at 3,565.92 by 892.08 um (4:1), with the long edges
+Its outline is fixed at 3,522.72 by 880.74 um (4:1), with the long edges
 south, toward the detector, and north, toward the display compositor. The
 outline is derived in the Chaves-MPR Block Specification, section 8.1. The
 block contains eight ``RM_IHPSG13_2P_512x16_c2_bm_bist`` SRAMs at its west
@@ -75,48 +75,48 @@ with neighbouring ports, and the LEF gives each pin's exact shape.
      - east
      - Metal3
      - 8
-     - y 286.86 to 433.86
+     - y 280.98 to 427.98
    * - ``scan_en``, ``rst_n``, ``test_mode``
      - east
      - Metal3
      - 3
-     - y 364.14, 370.86, 417.90
+     - y 358.26, 364.98, 412.02
    * - ``scan_out[7:0]``
      - east
      - Metal3
      - 8
-     - y 415.38 to 428.82
+     - y 409.50 to 422.94
    * - ``clk``
      - east
      - Metal3
      - 1
-     - y 444.78
+     - y 438.90
    * - ``reg_addr[11:0]``
      - east
      - Metal3
      - 12
-     - y 456.54 to 477.54
+     - y 450.66 to 471.66
    * - ``reg_rdata[31:0]``
      - east
      - Metal3
      - 32
-     - y 463.26 to 511.98
+     - y 457.38 to 506.10
    * - ``reg_wdata[31:0]``
      - east
      - Metal3
      - 32
-     - y 486.78 to 546.42
+     - y 480.90 to 540.54
    * - ``reg_write``, ``reg_rst_n``, ``reg_clk``, ``reg_ack``, ``reg_req``
      - east
      - Metal3
      - 5
-     - y 515.34, 518.70, 521.22, 523.74, 524.58
+     - y 509.46, 512.82, 515.34, 517.86, 518.70
 
 The beam pins lie below the gap of the lower SRAM row and the pixel pins
 above the gap of the upper row, both between x = 835.09 and 955.20 um. The
 beam inputs go straight into flops and every functional output comes straight
 from a flop, so the detector and the compositor can abut the block. ``clk``
-enters 1.26 um below mid-height.
+enters 1.47 um below mid-height.
 
 3 Supplies
 ==========
@@ -126,16 +126,17 @@ The block has one supply net, ``VDD``, and one ground net, ``VSS``, at
 SRAMs' ``VDD!`` and ``VDDARRAY!`` pins are on ``VDD`` and their ``VSS!`` pins
 on ``VSS``, inside the block.
 
-The supply pins are the block's vertical TopMetal1 straps, 2.2 um wide, from
-y = 11.12 to 880.96 um. Each net has a strap every 75.6 um and the two nets
-alternate 37.8 um apart, with 46 ``VDD`` straps (first centre at
-x = 85.68 um) and 47 ``VSS`` straps (x = 47.88 to 3,525.48 um).
+The supply pins are the block's vertical TopMetal1 straps, 2.2 um wide,
+from y = 11.12 to 870.03 um on ``VDD`` and from y = 10.71 to 869.62 um on
+``VSS``. Each net has a strap every 75.6 um and the two nets alternate
+37.8 um apart, with 46 ``VDD`` straps (x = 85.68 to 3,487.68 um) and 46
+``VSS`` straps (x = 47.88 to 3,449.88 um).
 
 The chip's horizontal TopMetal2 straps cross the block's straps and connect
 to them with vias at every crossing. The block's IR analysis feeds the grid
 at exactly these crossings, for chip straps at a pitch of 100 um with the
 first 50 um above the block's south edge. That gives each TopMetal1 strap a
-feed point every 100 um, 414 on ``VDD`` and 423 on ``VSS``
+feed point every 100 um, 414 on ``VDD`` and 414 on ``VSS``
 (``signoff/chaves_mpr.feeds.toml``, written by ``make feeds``). The chip's
 TopMetal2 grid must cross the block at that pitch or finer.
 
@@ -155,7 +156,8 @@ both clocks run at 25 MHz.
 
 The block builds its own clock trees. Their insertion delays from the clock
 pin to the clock pins of the registers and SRAMs are listed below for the
-routed block of run R10, with each corner's extracted wires and without derates. The
+routed block of run R13, with each corner's extracted wires and without
+derates. The
 spread is the latest arrival less the earliest. The path skew is the largest
 skew between two clock pins that a path joins, clock gates included.
 
@@ -171,47 +173,47 @@ skew between two clock pins that a path joins, clock gates included.
      - Path skew (ns)
    * - ``clk``
      - slow
-     - 1.504
-     - 2.303
-     - 0.799
-     - 0.881
+     - 1.724
+     - 2.426
+     - 0.702
+     - 1.118
    * - ``clk``
      - typical
-     - 0.971
-     - 1.484
-     - 0.513
-     - 0.550
+     - 1.093
+     - 1.532
+     - 0.439
+     - 0.709
    * - ``clk``
      - fast
-     - 0.668
-     - 1.014
-     - 0.346
-     - 0.373
+     - 0.729
+     - 1.021
+     - 0.292
+     - 0.471
    * - ``reg_clk``
      - slow
-     - 0.504
-     - 0.517
-     - 0.013
-     - 0.473
+     - 0.483
+     - 0.513
+     - 0.030
+     - 0.447
    * - ``reg_clk``
      - typical
-     - 0.316
-     - 0.332
-     - 0.016
-     - 0.297
+     - 0.302
+     - 0.326
+     - 0.024
+     - 0.278
    * - ``reg_clk``
      - fast
-     - 0.206
-     - 0.223
-     - 0.017
-     - 0.192
+     - 0.202
+     - 0.218
+     - 0.016
+     - 0.186
 
 The SRAM clock pins are among the earliest sinks of ``clk``, one clock gate
 delay ahead of the bank registers that launch their inputs and capture their
 read data, which adds hold margin at the SRAM inputs and setup margin on the
 read path. The Chaves-MPR Block Specification, section 9.1, gives the
-figures. The Liberty views
-carry the insertion delays in their arcs (section 9.2), so a chip that times
+figures. The Liberty views carry the insertion delays in their arcs
+(section 9.2), so a chip that times
 the block from its Liberty must not add them again. ``make check-clock-tree``
 prints these figures from ``build/pnr/final.odb``.
 
@@ -304,16 +306,23 @@ from the mean clock arrival at the block's registers, not from the clock pin.
      - 8.0
      - 16
      - 20, 40
+   * - ``scan_en``
+     - ``clk`` and ``reg_clk``
+     - held at 0
+     - 16
+     - 40
 
 In ``func`` the scan ports take 40% of their clock's period, the same share
 as the tester's 16 of 40 ns in ``shift``. The setup uncertainty is 3% of each
 period (0.256 and 0.6 ns in ``func``, 1.2 ns in ``shift``) and the hold
 uncertainty 0.05 ns. The block assumes an ``sg13g2_buf_4`` driving each input
 and 15 fF on each output. ``rst_n`` and ``reg_rst_n`` are bounded by one
-period of their own clock, with no hold relation. ``scan_en`` and
-``test_mode`` select the mode (0 and 0 in ``func``, 1 and 1 in ``shift``) and
-must be static in each. The margins that the budgets leave inside the block
-are derived in the Chaves-MPR Block Specification, section 8.3.
+period of their own clock, with no hold relation. ``test_mode`` selects the
+mode (0 in ``func``, 1 in ``shift``) and must be static in each. ``scan_en``
+is held at 0 in ``func``. In ``shift`` it switches between shift and capture,
+so it is timed like a data input on the tester's 16 ns at both clocks. The
+margins that the budgets leave inside the block are derived in the
+Chaves-MPR Block Specification, section 8.3.
 
 7 Register Port
 ===============
@@ -349,12 +358,17 @@ below.
    * - Chain 7
      - ``scan_in[7]`` to ``scan_out[7]``, clocked by ``reg_clk``
 
-In shift both clocks run at 25 MHz (40 ns), with ``scan_en`` and
-``test_mode`` at 1. No chain crosses a clock domain. The chains are stitched
-after placement, so ``scan_out`` is tied low in the RTL and the synthesized
-netlist, and only the routed netlist view carries the chains. Chains 0 to 6
-hold 1,097 or 1,098 flops each and chain 7 holds 83, 7,768 flops in all. In
-functional use the chip must hold ``scan_en`` and ``test_mode`` at 0.
+In a scan test both clocks run at 25 MHz (40 ns) and ``test_mode`` is held
+at 1, while ``scan_en`` is 1 during shift and 0 during capture. No chain
+crosses a clock domain. The chains are stitched after placement, so
+``scan_out`` is tied low in the RTL and the synthesized netlist, and only the
+routed netlist view carries the chains. Chains 0 to 6 hold 1,043 flops each
+and chain 7 holds 83, 7,384 flops in all (run R13). In functional use the
+chip must hold ``scan_en`` and ``test_mode`` at 0.
+
+Inside the block ``scan_en`` drives the 7,384 scan flops and 124 clock gates
+through a buffer tree built by place, with at most eight loads on each
+buffer. Its setup and hold at the pin in ``shift`` are given in section 9.3.
 
 Each SRAM writes on port A and reads on port B, and both port clocks are on
 the ungated ``clk`` tree. The remaining macro pins are tied inside the block
@@ -418,7 +432,7 @@ are listed below.
      - Chip assembly, DRC and LVS
    * - LEF
      - ``chaves_mpr.lef``
-     - Abstract of class BLOCK, 3,565.92 by 892.08 um, with the 176 signal
+     - Abstract of class BLOCK, 3,522.72 by 880.74 um, with the 176 signal
        pins of section 2, ``VDD`` and ``VSS`` on the TopMetal1 straps of
        section 3, and Metal1 to TopMetal1 blocked over the whole outline
      - Chip floorplan and routing
@@ -478,14 +492,17 @@ corner (``chaves_mpr_func_slow`` and so on). The chip reads the ``func``
 library of a corner for functional analysis and the ``shift`` library for
 scan shift, never both at once. The inputs carry setup and hold arcs, the
 outputs two clock-to-output arcs (the early one marked ``sdf_cond : "1'b1"``),
-and the clock pins their minimum period and pulse width. ``scan_en`` and
-``test_mode`` are held at the mode's values and carry no arcs. ``rst_n`` and
+and the clock pins their minimum period and pulse width. ``test_mode`` is
+held at the mode's value and carries no arcs. ``scan_en`` is held at 0 in
+the ``func`` views and carries no arcs there, while the ``shift`` views give
+it setup and hold arcs against both ``clk`` and ``reg_clk``. ``rst_n`` and
 ``reg_rst_n`` carry a setup arc but no hold arc.
 
-The two modes give the same arcs within 1 ps on every port except the
-resets. In ``shift``, where ``test_mode`` takes the reset pins straight to
-every flop, their setup arcs grow from -1.586 to 1.580 ns (``rst_n``) and from
--0.060 to 1.061 ns (``reg_rst_n``) at the slow corner (run R10).
+The two modes give the same arcs within 1 ps on every port that both time,
+except the resets. In ``shift``, where ``test_mode`` takes the reset pins
+straight to every flop, their setup arcs grow from -1.693 to 3.613 ns
+(``rst_n``) and from 0.014 to 1.107 ns (``reg_rst_n``) at the slow corner
+(run R13).
 
 The clock-to-output arcs are written without derates, while the setup and
 hold arcs include the block's 5% derates on its inner paths. Clock
@@ -509,9 +526,9 @@ against the edge at its own clock pin, outputs carry 15 fF, and cells and
 nets are derated by 5%. Every port time must agree within 10 ps, and the
 model's least period of ``clk`` within 20 ps of the flat block's.
 
-The worst port times of mode ``func`` are listed below as model / flat, in
-ns. Setup and hold are the times before and after the clock edge at the
-block's pin, and the clock-to-output times count from that edge.
+The worst port times of mode ``func`` in run R13 are listed below as
+model / flat, in ns. Setup and hold are the times before and after the clock
+edge at the block's pin, and the clock-to-output times count from that edge.
 
 .. list-table::
    :header-rows: 1
@@ -524,120 +541,161 @@ block's pin, and the clock-to-output times count from that edge.
      - Fast
    * - Beam inputs
      - setup
-     - -0.207 / -0.207
-     - -0.195 / -0.195
-     - -0.193 / -0.193
+     - -0.719 / -0.719
+     - -0.484 / -0.484
+     - -0.354 / -0.354
    * - Beam inputs
      - hold
-     - 1.279 / 1.279
-     - 0.858 / 0.858
-     - 0.604 / 0.604
+     - 1.741 / 1.741
+     - 1.117 / 1.117
+     - 0.756 / 0.756
    * - ``beam_ready``
      - late
-     - 2.866 / 2.865
-     - 1.823 / 1.823
-     - 1.231 / 1.230
+     - 3.083 / 3.082
+     - 1.944 / 1.944
+     - 1.293 / 1.293
    * - ``beam_ready``
      - early
-     - 2.572 / 2.572
-     - 1.635 / 1.636
-     - 1.105 / 1.105
+     - 2.771 / 2.771
+     - 1.747 / 1.747
+     - 1.163 / 1.163
    * - ``pix0_tready``, ``pix1_tready``
      - setup
-     - 1.344 / 1.344
-     - 0.757 / 0.757
-     - 0.425 / 0.425
+     - 0.657 / 0.657
+     - 0.337 / 0.337
+     - 0.181 / 0.181
    * - ``pix0_tready``, ``pix1_tready``
      - hold
-     - 1.099 / 1.099
-     - 0.726 / 0.726
-     - 0.515 / 0.515
+     - 1.786 / 1.786
+     - 1.138 / 1.138
+     - 0.769 / 0.769
    * - Pixel outputs
      - late
-     - 2.928 / 2.927
-     - 1.849 / 1.849
-     - 1.240 / 1.240
+     - 3.071 / 3.070
+     - 1.932 / 1.932
+     - 1.284 / 1.284
    * - Pixel outputs
      - early
-     - 2.443 / 2.443
-     - 1.552 / 1.552
-     - 1.050 / 1.050
+     - 2.588 / 2.588
+     - 1.627 / 1.627
+     - 1.083 / 1.083
    * - Register inputs
      - setup
-     - 0.517 / 0.517
-     - 0.309 / 0.309
-     - 0.200 / 0.200
+     - 0.508 / 0.508
+     - 0.304 / 0.304
+     - 0.197 / 0.197
    * - Register inputs
      - hold
-     - 0.174 / 0.174
-     - 0.111 / 0.111
-     - 0.078 / 0.078
+     - 0.166 / 0.166
+     - 0.108 / 0.108
+     - 0.076 / 0.076
    * - Register outputs
      - late
-     - 1.128 / 1.127
-     - 0.710 / 0.709
+     - 1.153 / 1.152
+     - 0.715 / 0.715
      - 0.467 / 0.467
    * - Register outputs
      - early
-     - 0.913 / 0.913
-     - 0.579 / 0.579
-     - 0.388 / 0.388
+     - 0.916 / 0.916
+     - 0.573 / 0.573
+     - 0.380 / 0.380
    * - ``scan_in[6:0]``
      - setup
-     - -0.053 / -0.053
-     - -0.161 / -0.161
-     - -0.213 / -0.213
+     - -1.226 / -1.226
+     - -0.805 / -0.805
+     - -0.544 / -0.544
    * - ``scan_in[6:0]``
      - hold
-     - 1.425 / 1.425
-     - 0.945 / 0.945
-     - 0.667 / 0.667
+     - 1.889 / 1.889
+     - 1.192 / 1.192
+     - 0.809 / 0.809
    * - ``scan_out[6:0]``
      - late
-     - 3.629 / 3.628
-     - 2.278 / 2.277
-     - 1.513 / 1.512
+     - 3.409 / 3.408
+     - 2.113 / 2.112
+     - 1.379 / 1.379
    * - ``scan_out[6:0]``
      - early
-     - 2.492 / 2.492
-     - 1.597 / 1.597
-     - 1.091 / 1.091
+     - 2.803 / 2.805
+     - 1.754 / 1.754
+     - 1.160 / 1.160
    * - ``scan_in[7]``
      - setup
-     - 0.012 / 0.012
-     - 0.000 / 0.000
-     - -0.011 / -0.011
+     - 0.004 / 0.004
+     - -0.004 / -0.004
+     - -0.014 / -0.014
    * - ``scan_in[7]``
      - hold
-     - 0.156 / 0.156
-     - 0.101 / 0.101
-     - 0.074 / 0.074
+     - 0.160 / 0.160
+     - 0.104 / 0.104
+     - 0.076 / 0.076
    * - ``scan_out[7]``
      - late
-     - 1.134 / 1.133
+     - 1.132 / 1.131
      - 0.711 / 0.711
-     - 0.473 / 0.473
+     - 0.475 / 0.474
    * - ``scan_out[7]``
      - early
-     - 1.018 / 1.018
-     - 0.640 / 0.640
-     - 0.427 / 0.427
+     - 1.014 / 1.014
+     - 0.638 / 0.638
+     - 0.426 / 0.426
    * - ``rst_n``
      - setup
-     - -1.586 / -1.586
-     - -1.039 / -1.039
-     - -0.723 / -0.722
+     - -1.693 / -1.693
+     - -1.078 / -1.078
+     - -0.725 / -0.725
    * - ``reg_rst_n``
      - setup
-     - -0.060 / -0.060
-     - -0.051 / -0.051
-     - -0.034 / -0.034
+     - 0.014 / 0.014
+     - -0.003 / -0.003
+     - -0.010 / -0.010
 
-The largest difference over all 172 timed ports is 2.2 ps in either mode, at
-the slow corner (run R10). The figures for every port, mode and corner are written to
+The largest difference is 1.9 ps in either mode, over the 172 ports timed in
+``func`` and the 173 timed in ``shift``, at the slow corner (run R13). The
+figures for every port, mode and corner are written to
 ``build/checks/views/port_timing.csv``.
 
-The beam inputs and ``scan_in[6:0]`` need data held up to 1.43 ns past the
+The beam inputs and ``scan_in[6:0]`` need data held up to 1.89 ns past the
 clock edge at the block's pin at the slow corner, because the ``clk`` tree
-delays the registers behind them by 1.5 to 2.3 ns (section 4). The chip meets
+delays the registers behind them by 1.7 to 2.4 ns (section 4). The chip meets
 this when its own tree allows for the insertion delay that the models carry.
+
+The requirement at the ``scan_en`` pin in ``shift`` is listed below, in ns.
+The check times ``scan_en`` against ``clk`` only, so its figures are given
+as model / flat, and those against ``reg_clk`` are the arcs of the
+``shift`` Liberty views alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 20 20 20
+
+   * - Clock
+     - Time
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk``
+     - setup
+     - 1.315 / 1.315
+     - 0.751 / 0.751
+     - 0.439 / 0.439
+   * - ``clk``
+     - hold
+     - 1.330 / 1.330
+     - 0.822 / 0.822
+     - 0.538 / 0.538
+   * - ``reg_clk``
+     - setup
+     - 1.300
+     - 0.807
+     - 0.526
+   * - ``reg_clk``
+     - hold
+     - -0.710
+     - -0.439
+     - -0.284
+
+The ``scan_en`` tree is shorter than the ``clk`` insertion, so ``scan_en``
+must be held for 1.33 ns past the ``clk`` edge at the block's pin at the slow
+corner. Against ``reg_clk``, whose tree is shorter than that of
+``scan_en``, no hold time is needed.

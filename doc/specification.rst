@@ -543,80 +543,97 @@ The units and their sizes are listed below. Each unit is a module in a file of
 its own, and the SRAMs, clock gates, synchronizers and reset synchronizers sit
 behind the wrappers ``mpr_sram_2p``, ``mpr_clock_gate``, ``mpr_sync2`` and
 ``mpr_reset_sync``. The first plan's figures are placed cells with scan flops
-before the clock tree and repair. The synthesized figures are cells of a
-synthesis with the hierarchy kept, at QUEUE_DEPTH 8 and the slow corner,
-before the scan flops are swapped in (the swap changes no cell count).
+before the clock tree and repair. The release figures are cells of a synthesis
+with every module kept at its ports (``make units``), at QUEUE_DEPTH 8 and the
+slow corner, before the scan flops are swapped in (the swap changes no cell
+count). Release 1.0 is commit 00e1d47, and release 1.1 recovers the cells
+that did not serve the function (runs/r12_cell_kinds.rst).
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 46 14 14
+   :widths: 24 40 12 12 12
 
    * - Unit
      - Function
      - First plan
-     - Synthesized
+     - Release 1.0
+     - Release 1.1
    * - ``mpr_beam_in``
      - Input skid register, framing on ``beam_first``
      - 300
-     - 163
+     - 165
+     - 165
    * - ``mpr_window_writer``
      - Bank select, write address and data, beat counters, anchor compare
      - 600
-     - 381
+     - 440
+     - 440
    * - ``mpr_sram_bank`` (8)
      - Macro wrapper, port B address register, read capture register, tie-offs
      - 1,200
-     - 616
+     - 480
+     - 480
    * - ``mpr_plane_walker`` (2)
      - Working geometry and grid registers, line starts, arc state, line and
        frame markers
      - 1,800
-     - 6,764
+     - 7,020
+     - 6,946
    * - ``mpr_arc_step``
      - One arc step of either walker, three 24 by 24 multiply-adds
      -
-     - 10,017
+     - 10,780
+     - 9,831
    * - ``mpr_issue_select``
      - Round-robin issue of the two walkers with queue credits
      -
      - 307
+     - 296
    * - ``mpr_inverse_mapper``
      - Divides for x/z and y/z, ``x*x + y*y + z*z`` and its square root, grid scaling, need, outside and late tests
      - 13,000
-     - 14,653
+     - 15,683
+     - 15,412
    * - ``mpr_request_queue`` (2)
-     - QUEUE_DEPTH and 5 landing entries of 71 bits, head and next-head
-       registers
+     - QUEUE_DEPTH and 5 landing entries, head and next-head registers
      - 4,500
-     - 4,065
+     - 4,036
+     - 3,241
    * - ``mpr_arbiter``
      - Residency compare, round-robin pick, bank address select, anchors
      - 1,500
-     - 579
+     - 650
+     - 655
    * - ``mpr_gather_crossbar``
      - Three butterfly levels selected by e[0], a[0] and r[0]
      - 700
-     - 1,082
+     - 1,091
+     - 1,091
    * - ``mpr_trilinear``
      - Four range, two azimuth and one elevation interpolations
      - 4,700
-     - 4,960
+     - 5,023
+     - 5,039
    * - ``mpr_pixel_out`` (2)
      - 16-entry output FIFO, grant credits, stream register
      - 1,000
-     - 1,373
+     - 1,433
+     - 1,222
    * - ``mpr_reg_port``, ``mpr_regs``
      - Fabric-side handshake, synchronizers, core register file
      - 1,800
-     - 2,156
+     - 2,252
+     - 2,251
    * - Top-level glue and synchronizers
      -
      -
-     - 434
+     - 240
+     - 45
    * - Total
      -
      - about 31,000
-     - 47,550
+     - 49,600
+     - 47,114
 
 The first plan, at about 31,000 placed cells, walked straight lines. An
 ordinary sector slice needs lines of constant range instead (section 4.2), and
@@ -627,21 +644,33 @@ grid copies and the queues' landing entries add about 5,600 more. The planned
 size of the block is therefore corrected to about 48,000 synthesized cells.
 The arc step's multiply-adds and the mapper's scale products are written as
 digit rows and carry-save trees, which synthesis keeps as written, so that
-sign-off can prove them register by register. That costs about 1,150 cells
-over a plain multiply. The flat synthesis of the flow gives 49,757 cells with
-its buffers (49,749 by sign-off's count), and the placed block of run R10
-holds 58,678 cells with the clock trees, the scan-enable tree, the port
-buffers and the repair, without fill. The table above gives the units as
-first synthesized with plain multiplies.
+sign-off can prove them register by register.
+
+Release 1.1 keeps the function and takes out what did not serve it. The
+queues and output FIFOs shift on every push behind one clock gate, which
+drops both slot pointers, the write decode and 25 clock gates per pair. The
+mapper no longer keeps a copy of the range index, the low product bits
+(only their OR is read) or the top product bits (one outside flag), and no
+longer zeroes the fields of an outside pixel. The arc step's carry-save trees
+reduce column by column, and the low carry of the new delta and the new point
+is formed once. The issue's credit counters are 4 bits, which holds the 13
+credits of QUEUE_DEPTH 8. The flat synthesis of the flow gives 47,584 cells
+(release 1.0: 49,757), with 7,384 registers and 124 clock gates.
 
 The mapper's tangent divider (``mpr_tangent_divider``) and square root
 (``mpr_range_sqrt``) are counted in its figure. A queue entry holds a, e, the
 low four bits of r (all that the bank addresses need), the three weights,
-need, H, the no-read bit and the three markers, 71 bits in all. QUEUE_DEPTH
-sets the queues' size. It was 12 for the first synthesis and is 8, the lowest
-value accepted, because each step of the depth moves about 270 cells and 8
-came nearest to the first plan. Section 6 shows that any value from 8 to 15
-keeps the throughput, so the depth sets only how long a plane can wait for
+need, H, the no-read bit and the three markers, 71 bits in all. The head
+register holds the whole entry. The next-head register and the array hold 59
+bits of it and leave out need[7:0], need[10:8] and need[19], which are
+rebuilt on the way into the head as a + 1, e + 1, bits 3:1 of r[3:0] + 1 and
+0. That is exact for every pixel that reads, since a and e are then at most
+14 and r at most 4094 (section 4.4). For a pixel that needs no read, the
+indices, weights and need are undefined and never used. QUEUE_DEPTH sets the
+queues' size. It was 12 for the first synthesis and is 8, the lowest value
+accepted, because each step of the depth moves about 270 cells and 8 came
+nearest to the first plan. Section 6 shows that any value from 8 to 15 keeps
+the throughput, so the depth sets only how long a plane can wait for
 residency or for its stream while its walker runs ahead.
 
 6 Pipeline, Latency and Throughput
@@ -784,27 +813,54 @@ sections 5, 6 and 8.
 -----------
 
 The die is 4:1, with its long edges south and north between the detector and
-the display compositor. Its area is set once, at the first synthesis, for a
-starting utilization of 52%::
+the display compositor. Its area is set for a starting utilization of 52% of
+the core, which lies a 10 um margin inside the die in whole sites (0.48 um)
+and rows (3.78 um)::
 
-    die area = (A_cells + 707,853 um2) / 0.52
-    width    = 2 * sqrt(die area)
-    height   = width / 4
+    core area = (A_cells + 707,853 um2) / 0.52
+    (4 * height - 20.16) * (height - 22.68) = core area
+    width     = 4 * height
 
-A_cells is the synthesized cell area with scan flops, and 707,853 um2 is the
-area of the eight macros at 402.61 by 219.77 um each. The straight-walk design
-of the first full pass had 687,788 um2 of cells and a die of 3,257.76 by
-812.70 um. The arc walkers raise A_cells to 894,105 um2, which gives a die of
-3,565.92 by 892.08 um (3,181,086 um2).
+A_cells is the synthesized cell area with scan flops, as the floorplan
+prints it, and 707,853 um2 is the area of the eight macros at 402.61 by
+219.77 um each. The height is rounded to whole rows and the width to whole
+sites, to the pair whose starting utilization lies nearest 52%. The outline is
+derived again whenever the cell area falls, and the table below gives both
+releases.
 
-That die is the hand-off outline, and chip integration plans the block and its
-pins around it. The floorplan places the block in this fixed outline and no
-longer derives it from the netlist that it reads. It prints the starting
-utilization instead, which is 52.29% for the RTL of release 1.0, whose
-multipliers are written as digit rows (section 5). Each signal pin is
-fixed at the edge, layer and position that the pin table
-(``constraints/pins.csv``) gives, and the floorplan check holds the outline
-and every pin to it.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - A_cells
+     - 904,105 um2
+     - 859,706 um2
+   * - Die
+     - 3,565.92 by 892.08 um
+     - 3,522.72 by 880.74 um
+   * - Die area
+     - 3,181,086 um2
+     - 3,102,600 um2
+   * - Core
+     - 3,545.76 by 869.40 um, 230 rows
+     - 3,502.56 by 858.06 um, 227 rows
+   * - Starting utilization
+     - 52.29%
+     - 52.16%
+
+The release 1.0 die was derived for the arc walkers' first netlist (894,105
+um2) and held while its multipliers were written as digit rows. The die is
+the hand-off outline, and chip integration plans the block and its pins
+around it. The floorplan places the block in this fixed outline and prints
+the starting utilization. Each signal pin is fixed at the edge, layer and
+position that the pin table (``constraints/pins.csv``) gives, and the
+floorplan check holds the outline and every pin to it. The SRAM block stands
+at the west end in both outlines, so the north and south pins in its gaps
+keep their places, and the east pins of release 1.1 lie 5.88 um (14 Metal3
+tracks) lower, about the new mid-height.
 
 8.2 Macros and Regions
 ----------------------
@@ -913,22 +969,25 @@ them, at the pitch that the Chaves-MPR Integration Notes state.
 
 ``clk`` enters at the middle of the east edge and runs on a trunk along the
 die's mid-height to the SRAM block. Leaves drive at most 8 sinks, the kit's
-fanout limit. Each bank's two clock pins sit on the same branch as its capture
-and address registers. ``reg_clk`` drives a small local tree at the east
-edge.
+fanout limit, and aim at 150 ps of slew at the slow corner, about 97 ps at the
+typical corner, which leaves room for the routed wires under sign-off's
+150 ps limit. The tree takes ``sg13g2_buf_4`` and larger cells only, because
+weaker cells closed leaves early and padded the branches (run record R12).
+Each bank's two clock pins sit on the same branch as its capture and address
+registers. ``reg_clk`` drives a small local tree at the east edge.
 
 The ``clk`` tree is balanced at the clock gates' inputs, the macro clock pins
-and the few ungated registers. Every register behind a clock gate, 97% of
-them, sees the edge one gate delay later, so arrivals spread over 0.80 ns at
-the slow corner. The spread is intended. Each bank's macro clock
-pins share a leaf with the bank's clock gates, so the macro takes the edge
-before the registers that launch its inputs and capture its read data. The
-lead adds hold margin at the macro inputs, whose hold times reach 0.74 ns at
-the slow corner, and the later capture clock adds setup margin on the read
-path, which is the bank's longest. The table below gives the worst path of
-each kind and the clock arrivals at its two ends, from ``make
-check-clock-tree`` on the layout of run R10, in ns, with the constraints
-without derates.
+and the few ungated registers. Every register behind a clock gate, 98% of
+them, sees the edge one gate delay later, so arrivals spread over 0.70 ns at
+the slow corner. The spread is intended. Each bank's macro clock pins share a
+leaf with the bank's clock gates, so the macro takes the edge before the
+registers that launch its inputs and capture its read data. The lead adds
+hold margin at the macro inputs, whose hold times reach 0.74 ns at the slow
+corner and 0.34 ns at the fast corner, and the later capture clock adds setup
+margin on the read path, which is the bank's longest. The table below gives
+the worst path of each kind and the clock arrivals at its two ends, from
+``make check-clock-tree`` on the layout of run R13, in ns, with the
+constraints without derates.
 
 .. list-table::
    :header-rows: 1
@@ -943,38 +1002,39 @@ without derates.
      - Macro clock
      - Lead
    * - Slow
-     - 2.012
-     - 1.663
-     - 2.137
-     - 0.474
-     - 0.257
-     - 1.656
-     - 1.504
-     - 0.152
+     - 2.028
+     - 1.811
+     - 2.304
+     - 0.493
+     - 0.189
+     - 1.948
+     - 1.745
+     - 0.203
    * - Typical
-     - 4.546
-     - 1.074
-     - 1.369
-     - 0.295
-     - 0.146
-     - 1.069
-     - 0.971
-     - 0.098
+     - 4.555
+     - 1.130
+     - 1.435
+     - 0.305
+     - 0.105
+     - 1.226
+     - 1.129
+     - 0.097
    * - Fast
-     - 5.982
-     - 0.739
-     - 0.932
-     - 0.193
-     - 0.081
-     - 0.734
-     - 0.668
-     - 0.066
+     - 5.989
+     - 0.741
+     - 0.942
+     - 0.201
+     - 0.058
+     - 0.806
+     - 0.741
+     - 0.065
 
-Balancing the macro pins with their registers would take the lead away and
-leave the worst macro hold check with 0.11 ns at the slow corner and 0.02 ns
-at the fast corner, and the read path would lose the gain. Chip integration sees only the port registers, whose
-skew is bounded by the port checks (section 8.3), and the insertion delay
-given in the integration notes.
+The lead covers only part of the macro hold times at the fast corner, so
+about 250 macro inputs carry a hold buffer (run record R12). Balancing the
+macro pins with their registers would take the lead away and cost more hold
+buffers, and the read path would lose the gain. Chip integration sees only
+the port registers, whose skew is bounded by the port checks (section 8.3),
+and the insertion delay given in the integration notes.
 
 9.2 Clock Gating
 ----------------
@@ -1044,8 +1104,9 @@ condition by the duties of its pins as if they were independent, whereas
 For the full load it gives 13.73 mW of internal power, against 18.07 mW from
 the counted accesses.
 
-The results of run R10 are given below. ``make check-power`` prints them, and
-it fails when a ratio is over its limit or when a part cannot be measured.
+The results of run R13 (release 1.1) are given below. ``make check-power``
+prints them, and it fails when a ratio is over its limit or when a part
+cannot be measured.
 
 .. list-table::
    :header-rows: 1
@@ -1059,26 +1120,32 @@ it fails when a ratio is over its limit or when a part cannot be measured.
      - Share with SRAMs
      - Limit
    * - Full two-plane
-     - 34.434 mW
+     - 33.074 mW
      - 18.096 mW
-     - 52.530 mW
+     - 51.169 mW
      - reference
      - reference
      - reference
    * - One plane at half rate
-     - 14.575 mW
+     - 13.983 mW
      - 10.409 mW
-     - 24.984 mW
+     - 24.392 mW
      - 42.3%
-     - 47.6%
+     - 47.7%
      - 60%
    * - Idle
-     - 3.780 mW
+     - 2.533 mW
      - 0.001 mW
-     - 3.781 mW
-     - 11.0%
-     - 7.2%
+     - 2.535 mW
+     - 7.7%
+     - 5.0%
      - 15%
+
+Release 1.0 (run R10) drew 34.434 mW in its standard cells at full load,
+14.575 mW for one plane and 3.780 mW idle. Release 1.1 draws 1.36 mW less at
+full load, although its shifting queues and FIFOs clock every entry on each
+push. The power was not broken down by kind of cell, so the parts of the
+change are not known.
 
 9.4 Scan
 --------
@@ -1289,7 +1356,8 @@ keep.
        ``bench_unequal_pixels_per_kilocycle`` at least 995, and
        ``die_area_um2`` at most 3,181,100 um2
 
-The die-area goal is the fixed outline of 3,565.92 by 892.08 um
-(3,181,086 um2) that section 8.1 derives. The cells setting is a ceiling at
+The die-area goal is a ceiling at release 1.0's outline of 3,565.92 by
+892.08 um (3,181,086 um2). Release 1.1's outline of 3,522.72 by 880.74 um
+(3,102,600 um2), which section 8.1 derives, lies below it. The cells setting is a ceiling at
 twice the planned size, because synthesis settings alone move the count by
 half, and sign-off's size check holds the synthesized count to 1.5 times it.

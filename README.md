@@ -4,6 +4,8 @@ Chaves-MPR is the live-slice extractor of a matrix-probe ultrasound SoC. It keep
 
 ![Routed layout: eight SRAMs at the west end, logic to the east](runs/final.png)
 
+**Release 1.1 in progress.** Release 1.0 (commit 00e1d47) is the signed-off release until 1.1 is cut. Release 1.1 recovers cells at the same function: run R13 (`make all signoff` with `--record`, commit e75048b, fresh clone, empty build) ended with SIGNOFF PASS, 30 checks passed, every project script passed, 53,129 placed cells against R10's 58,678, and 0 markers with the kit's extra DRC rules. The release run R14 in a fresh clone of the release commit is open.
+
 **Release 1.0, signed off.** Release 1.0 is commit 00e1d47. Run R11 rebuilt the block from a fresh clone of that commit with an empty build: `make signoff` ended with **SIGNOFF PASS** (31 checks passed, lock, faults and record included) and every one of the project's own scripts passed, and `signoff run --release` on the same build ended with SIGNOFF PASS at the release bars (31 checks passed, nothing open). Run R10 (`make all signoff` with `--record`, commit 55af5ca, the same sources) gave the same layout and wrote the record. Later commits change only documents and run records. `doc/release_notes.rst` lists what is delivered, what is signed off, the known weaknesses and what was run.
 
 ## Targets and results
