@@ -1,14 +1,135 @@
 .. ============================================================================
 .. release_notes.rst
-.. Chaves-MPR release 1.0
+.. Chaves-MPR release notes
 .. ============================================================================
 
-=============================
-Chaves-MPR Release 1.0 Notes
-=============================
+========================
+Chaves-MPR Release Notes
+========================
 
-1 Release
-=========
+1 Release 1.1
+=============
+
+1.1 Release
+-----------
+
+Release 1.1 delivers ``chaves_mpr`` with the same function, ports, register
+map and targets as release 1.0, in fewer cells and a smaller outline of
+3,522.72 by 880.74 um (release 1.0: 3,565.92 by 892.08 um). The release is
+commit 28b6154 of the repository. The previous release, 1.0, is commit
+00e1d47 and can be rebuilt by checking it out. The items delivered are those
+of release 1.0 (section 2.2), built again from the release commit.
+
+1.2 Changes
+-----------
+
+The changes of release 1.1 are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Change
+   * - RTL
+     - The queues and output FIFOs shift behind one clock gate, the queue
+       array stores 59 of the 71 entry bits, the mapper drops state held
+       twice or wider than its bound, the arc step's carry-save trees reduce
+       column by column, and the issue's credit counters are 4 bits. The
+       function is unchanged, and the changes were reviewed against the plan
+       (Chaves-MPR Design Review, section 6).
+   * - Cells
+     - 47,576 synthesized and 53,129 placed (release 1.0: 49,749 and
+       58,678), 7,384 registers and 124 clock gates
+   * - Outline and pins
+     - Derived again at 52% starting utilization. The north and south pins
+       keep their places, and the east pins lie 5.88 um lower.
+   * - Scan enable
+     - Timed in ``shift`` on the tester budget (16 of 40 ns at both
+       clocks), built as a tree of the fanout limit, and carried with setup
+       and hold arcs in the ``shift`` Liberty views (Chaves-MPR Integration Notes,
+       sections 6 and 9)
+   * - Clock tree
+     - Leaves aimed at 150 ps with ``sg13g2_buf_4`` and larger cells,
+       ``clk`` insertion 1.72 to 2.43 ns at the slow corner (spread 0.70 ns)
+   * - Flow
+     - Scan-enable and reset trees by place, shared SRAM and reset ties,
+       hold repaired to 30 ps on missed ends only, placement density 0.7,
+       the count of the layout's cells by kind (``make cell-kinds``) and of
+       the units (``make units``)
+
+1.3 Sign-off
+------------
+
+Run R13 (``make all signoff`` with ``--record``, commit e75048b, whose
+sources are those of the release commit, fresh clone, empty build) ended
+with SIGNOFF PASS, 30 checks passed with the lock and faults checks and the
+record written, and every project script passed. ``make drc-full`` on the
+same layout found 0 markers with the kit's extra rules. The release run R14
+(``make signoff`` and ``signoff run --release`` in a fresh clone of the
+release commit) is open. The main figures of R13 are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Setup slack, ``func``, slow / typical / fast
+     - +0.632 / +3.006 / +3.676 ns
+   * - Hold slack, worst (fast corner)
+     - +0.038 ns
+   * - Setup slack, ``shift``, slow
+     - +18.872 ns
+   * - Cells, synthesized / placed
+     - 47,576 / 53,129
+   * - Outline, starting utilization
+     - 3,522.72 by 880.74 um, 52.16%
+   * - Static IR drop, worst rail
+     - 0.079% (0.95 mV)
+   * - Sign-off power, workload
+     - 51.70 mW
+   * - Full-load standard-cell power, one plane and idle shares
+     - 33.074 mW, 42.3%, 7.7%
+   * - Flops behind clock gates
+     - 97.8%
+   * - DRC, LVS, antennas
+     - 0 markers, clean, 0 violations
+   * - Coverage, lines and branches
+     - 100%, 100%
+   * - Mutants caught, all and control
+     - 29 of 30, 20 of 20
+   * - RTL check, compare points on random cycles
+     - 206
+
+1.4 Known Weaknesses
+--------------------
+
+The weaknesses of release 1.0 (section 2.4) stand, but for two mutants that
+no longer survive and the 228 compare points, now 206. Release 1.1 adds the
+ones below, which the README lists too.
+
+* The placed cell count misses the aim of 52,800 by 329 cells after three
+  attempts (run record R12).
+* The new RTL forms were compared with the release 1.0 forms by simulation
+  and the locked testbench, not by a formal proof between the two.
+* Hold slack is +0.038 ns, and about 250 SRAM inputs carry a hold buffer.
+* The indices, weights and need of a queue entry that needs no read are
+  undefined.
+
+1.5 Run and Not Run
+-------------------
+
+R13 ran the whole sign-off, the project scripts and the extra DRC rules,
+and CI (``.ci/run``) passed on e75048b from a fresh clone with an empty
+``HOME`` in 338 s. The density rules, a gate-level simulation with cell
+delays and chip-level flat timing with the views were not run.
+
+2 Release 1.0
+=============
+
+2.1 Release
+-----------
 
 Release 1.0 delivers ``chaves_mpr``, the live-slice extractor of the
 matrix-probe ultrasound SoC, as a flat hard block in IHP SG13G2 at 117.5 MHz
@@ -18,8 +139,8 @@ repository. The design, its ports and registers are specified in the
 Chaves-MPR Block Specification and the Chaves-MPR Interface Specification,
 and the Chaves-MPR Integration Notes describe the block at the chip.
 
-2 Delivered
-===========
+2.2 Delivered
+-------------
 
 The release contains the items below. Every view is built by ``make views``
 from a clean checkout of the release commit and the installed tools.
@@ -55,8 +176,8 @@ from a clean checkout of the release commit and the installed tools.
      - specification, interface, design review, integration notes, these
        notes, and the run records in ``runs/``
 
-3 Sign-off
-==========
+2.3 Sign-off
+------------
 
 The release is signed off by run R11. A fresh clone of the release commit
 with an empty build ran ``make signoff``, which rebuilt the layout, the GDS
@@ -98,8 +219,8 @@ The main figures of the signed-off layout are listed below.
      - 27 of 30, 20 of 20
 
 
-4 Known Weaknesses
-==================
+2.4 Known Weaknesses
+--------------------
 
 The weaknesses below are also listed in the README.
 
@@ -127,8 +248,8 @@ The weaknesses below are also listed in the README.
   grant assertion, which the bench switches off around it.
 
 
-5 Run and Not Run
-=================
+2.5 Run and Not Run
+-------------------
 
 The runs and checks of the release, and what was left out, are listed
 below.

@@ -145,6 +145,24 @@ corner, except for R6b, whose figures are the flow's own after extraction.
      - 0
      - 0
      - 992,087
+   * - R12
+     - 85662a5 to 6266493
+     - trial layouts of the cell recovery, ECO stage's slack (best: 53,129 placed cells)
+     - +0.631
+     - 0.000
+     - +0.039
+     - 0
+     - 0
+     - 915,720
+   * - R13
+     - e75048b
+     - ``make all signoff`` with the record (SIGNOFF PASS), 53,129 placed cells
+     - +0.632
+     - 0.000
+     - +0.038
+     - 0
+     - 0
+     - 915,720
 
 The synthesis slack of R1 and R2 is the synthesis tool's own report with ideal
 clocks and wires estimated by fanout, before any repair. The R3 overflow is
@@ -175,5 +193,9 @@ Records:
 * ``r09_integration.rst``: the first whole run of the closure changes and the
   planted clock tree fault that missed an inverter trunk.
 * ``r10_r11_release.rst``: the recorded run R10 and the release run R11 of
-  release 1.0, with ``r10_signoff.txt`` and ``r11_signoff.txt``. ``final.png``
-  and ``placed.png`` show this layout.
+  release 1.0, with ``r10_signoff.txt`` and ``r11_signoff.txt``.
+* ``r12_cell_kinds.rst``: the layout's cells by kind, their causes and fixes,
+  the RTL recovery and the trial layouts of release 1.1.
+* ``r13_r14_release.rst``: the recorded run R13 and the release run R14 of
+  release 1.1, with ``r13_signoff.txt`` and ``r13_drc_full.txt``.
+  ``final.png`` and ``placed.png`` show the R13 layout.
