@@ -61,13 +61,17 @@ The changes of release 1.1 are listed below.
 1.3 Sign-off
 ------------
 
-Run R13 (``make all signoff`` with ``--record``, commit e75048b, whose
-sources are those of the release commit, fresh clone, empty build) ended
-with SIGNOFF PASS, 30 checks passed with the lock and faults checks and the
-record written, and every project script passed. ``make drc-full`` on the
-same layout found 0 markers with the kit's extra rules. The release run R14
-(``make signoff`` and ``signoff run --release`` in a fresh clone of the
-release commit) is open. The main figures of R13 are listed below.
+The release is signed off by run R14. A fresh clone of the release commit
+with an empty build ran ``make signoff``, which rebuilt the layout, the GDS
+and the views, ran the whole sign-off command and then the project's own
+scripts, and ``signoff run --release`` then ran on the same build. The
+sign-off command ended with SIGNOFF PASS, 31 checks passed with the lock,
+faults and record checks included, and the release run ended with SIGNOFF
+PASS at the release bars, 31 checks passed and nothing open. Every project
+script passed. Run R13 at commit e75048b, whose sources are the same, built
+the same layout (the same DEF) and wrote the record of figures, and ``make
+drc-full`` on it found 0 markers with the kit's extra rules.
+The main figures of R13 are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -120,9 +124,10 @@ ones below, which the README lists too.
 1.5 Run and Not Run
 -------------------
 
-R13 ran the whole sign-off, the project scripts and the extra DRC rules,
-and CI (``.ci/run``) passed on e75048b from a fresh clone with an empty
-``HOME`` in 338 s. The density rules, a gate-level simulation with cell
+R13 and R14 ran the whole sign-off and the project scripts, R14 the release
+run, and R13's layout the extra DRC rules. CI (``.ci/run``) passed, 6 checks,
+from fresh clones of e75048b (338 s) and c8a3cf3 (363 s) with an empty
+``HOME``. The density rules, a gate-level simulation with cell
 delays and chip-level flat timing with the views were not run.
 
 2 Release 1.0

@@ -163,6 +163,15 @@ corner, except for R6b, whose figures are the flow's own after extraction.
      - 0
      - 0
      - 915,720
+   * - R14
+     - 28b6154
+     - release 1.1: ``make signoff`` and ``signoff run --release`` in a fresh clone (SIGNOFF PASS, release bars passed)
+     - +0.632
+     - 0.000
+     - +0.038
+     - 0
+     - 0
+     - 915,720
 
 The synthesis slack of R1 and R2 is the synthesis tool's own report with ideal
 clocks and wires estimated by fanout, before any repair. The R3 overflow is
@@ -197,5 +206,6 @@ Records:
 * ``r12_cell_kinds.rst``: the layout's cells by kind, their causes and fixes,
   the RTL recovery and the trial layouts of release 1.1.
 * ``r13_r14_release.rst``: the recorded run R13 and the release run R14 of
-  release 1.1, with ``r13_signoff.txt`` and ``r13_drc_full.txt``.
+  release 1.1, with ``r13_signoff.txt``, ``r13_drc_full.txt`` and
+  ``r14_signoff.txt``.
   ``final.png`` and ``placed.png`` show the R13 layout.

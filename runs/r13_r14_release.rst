@@ -30,7 +30,12 @@ runs are in ``r13_signoff.txt`` and ``r13_drc_full.txt``.
 
 R14 ran ``make signoff`` and then ``signoff run --release`` at the release
 commit 28b6154, whose sources are those of R13 with R13's record of figures.
-Its results are given in the last section.
+``make signoff`` ended with SIGNOFF PASS, 31 checks passed with the record
+compared (20 of 20 figures within 2%), and every project script passed, in 51
+minutes. The release run on the same build ended with SIGNOFF PASS at the
+release bars, 31 checks passed, the release flag set and nothing open, in 37
+minutes. The final DEF of R14 equals R13's byte for byte (sha256 544b35ae...).
+The lines of both are in ``r14_signoff.txt``.
 
 Before and After
 ================
@@ -200,8 +205,3 @@ Neither run measured the kit's density rules, since fill is left to the
 chip, or timed the block flat at a chip top with its views. No gate-level
 simulation with cell delays was run. The power is from simulations without
 cell delays, so glitch power is not counted.
-
-R14
-===
-
-R14's results follow once the run has ended.

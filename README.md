@@ -4,11 +4,11 @@ Chaves-MPR is the live-slice extractor of a matrix-probe ultrasound SoC. It keep
 
 ![Routed layout of release 1.1: eight SRAMs at the west end, logic to the east](runs/final.png)
 
-**Release 1.1, in its release run.** Release 1.1 recovers the cells that did not serve the function, at the same function and targets, and gives chip integration a smaller block. Its release commit is 28b6154. Run R13 (`make all signoff` with `--record`, commit e75048b, the same sources, fresh clone, empty build) ended with **SIGNOFF PASS** (30 checks passed, lock and faults included, record written), and every one of the project's own scripts passed. The release run R14 (`make signoff` and `signoff run --release` in a fresh clone of 28b6154) is open, so release 1.0 (commit 00e1d47) stays the signed-off release until R14 passes. Release 1.0 can still be rebuilt by checking out its commit. `doc/release_notes.rst` lists both releases.
+**Release 1.1, signed off.** Release 1.1 recovers the cells that did not serve the function, at the same function and targets, and gives chip integration a smaller block. Its release commit is 28b6154. Run R14 rebuilt the block from a fresh clone of that commit with an empty build: `make signoff` ended with **SIGNOFF PASS** (31 checks passed, lock, faults and record included) and every one of the project's own scripts passed, and `signoff run --release` on the same build ended with SIGNOFF PASS at the release bars (31 checks passed, nothing open). Run R13 (`make all signoff` with `--record`, commit e75048b, the same sources) built the same layout, byte for byte in its DEF, and wrote the record. Later commits change only documents and run records. The previous release, 1.0, is commit 00e1d47 and can still be rebuilt by checking it out. `doc/release_notes.rst` lists both releases.
 
 ## Targets and results
 
-The figures come from run R13: the sign-off run with extracted parasitics and 5% OCV at every corner, and the project's scripts on the same layout. The runs are described in `runs/`.
+The figures come from run R13, confirmed by R14: the sign-off run with extracted parasitics and 5% OCV at every corner, and the project's scripts on the same layout. The runs are described in `runs/`.
 
 | Target (statement of work) | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -31,7 +31,7 @@ The figures come from run R13: the sign-off run with extracted parasitics and 5%
 | No control output unknown after reset | none | none | `make check-xcheck` | met |
 | DRC, LVS, antennas | clean | 0 markers, LVS clean, 0 antenna violations; 0 markers with the kit's extra rules too | sign-off `drc`, `lvs`, `antenna`; `make drc-full` | met |
 | Hand-off views | LEF, Liberty per mode and corner, SPEF, SDC, netlist, GDS | all 28 view checks pass, models within 1.9 ps of the flat block; the `shift` views carry `scan_en`'s setup and hold arcs | `make check-views` | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed with the record written (R13); release run R14 open | R13 | met for R13 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed with the record (R14) and at the release bars, 30 with the record written (R13) | R13, R14 | met |
 
 Coverage is 100% of lines and branches, and the mutants check caught 29 of 30 mutants over all modules and 20 of 20 in control logic (bars 85% and 70%). Sign-off's RTL-to-netlist check leaves 206 of 23,696 compare points on random cycles (R10: 228). Clock insertion delay of `clk` is 1.72 to 2.43 ns at the slow corner and 0.73 to 1.02 ns at the fast corner; `doc/integration.rst` gives every corner for chip integration.
 
@@ -81,10 +81,9 @@ The project needs the installed `signoff` command, which is its sign-off, and th
 
 RTL freeze: the first full pass froze the RTL at commit 45cdad0, and the second review's findings moved the freeze to bba1bce. Release 1.0 added two changes with a reason each (f17898c, a failing reset-pulse test; 55af5ca, 859 compare points of sign-off's RTL check on random cycles). Release 1.1 changed the RTL in d4a8e9a for the cells that the sign-off `size` figures and the layout's count by kind showed (run record R12), at the same function: the locked testbench passes, and the changes were reviewed against the plan (Chaves-MPR Design Review, section 6), with no case failing.
 
-Closed: the specification and review tables, the reference model and the locked testbench with twelve runs, the RTL at QUEUE_DEPTH 8 with arc walkers, constraints for both modes with `scan_en` timed in shift, synthesis, the outline derived again at 52% and its pin table, scan, clock trees, routing, the ECO stage, GDS, the hand-off views with `scan_en`'s shift arcs and their checks, the whole sign-off run with SIGNOFF PASS and the planted faults of every project check (R13), the power, gating, reset, grid current and clock tree scripts, the count of the layout's cells by kind, and the equivalence of the synthesized and placed netlists with the RTL. `tb/pending` and `signoff/pending` are not needed, because nothing fails.
+Closed: the specification and review tables, the reference model and the locked testbench with twelve runs, the RTL at QUEUE_DEPTH 8 with arc walkers, constraints for both modes with `scan_en` timed in shift, synthesis, the outline derived again at 52% and its pin table, scan, clock trees, routing, the ECO stage, GDS, the hand-off views with `scan_en`'s shift arcs and their checks, the whole sign-off run and the release run with SIGNOFF PASS and the planted faults of every project check (R13, R14), the power, gating, reset, grid current and clock tree scripts, the count of the layout's cells by kind, and the equivalence of the synthesized and placed netlists with the RTL. `tb/pending` and `signoff/pending` are not needed, because nothing fails.
 
 Open:
-- The release run R14 of commit 28b6154.
 - The aim of 52,800 placed cells, missed by 329 cells after three attempts (above and run record R12).
 - 206 of the 23,696 compare points of sign-off's RTL-to-netlist check rest on 20,000 random cycles instead of a proof (the range root's squares and the interpolator's products), with the sign-off configuration's patience at 2; at 1 the 1.1 netlist leaves 229. The project's own equivalence check proves the synthesized netlist equal to the RTL at every output and SRAM pin, with `scan_en` held low, and sign-off's `equiv` proves the final netlist equal to the synthesized one register by register.
 - The kit's density rules are not run, because fill is left to the chip.
