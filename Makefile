@@ -11,14 +11,39 @@ SHELL         := /bin/bash
 .DELETE_ON_ERROR:
 
 TOP           := chaves_mpr
-RTL           := $(sort $(wildcard rtl/*.v))
 SDC           := constraints/$(TOP).sdc
-SIGNOFF       := signoff/$(TOP).toml
 
-SYNTH_DIR     := build/synth
-PNR_DIR       := build/pnr
-EQUIV_DIR     := build/equivalence
-STAMPS        := build/stamps
+# Release 1.2 is a functional ECO on the routed 1.1 layout. VARIANT=eco builds
+# and checks it in build/eco from the patched copy of the sources that eco/
+# carries, with the 1.1 layout as its base.
+VARIANT       ?= base
+
+ifeq ($(VARIANT),eco)
+BUILD         := build/eco
+ECO_SOURCE    := $(BUILD)/src
+RTL_DIR       := $(ECO_SOURCE)/rtl
+SIGNOFF       := signoff/$(TOP)_eco.toml
+SIGNOFF_NAME  := $(TOP)_eco
+BENCH_FILE    := $(ECO_SOURCE)/tb/$(TOP)_tb.sv
+CASE_DIR      := $(ECO_SOURCE)/tests/cases
+BENCH_ARGS    := --plusarg +cases=$(CASE_DIR)
+else
+BUILD         := build
+RTL_DIR       := rtl
+SIGNOFF       := signoff/$(TOP).toml
+SIGNOFF_NAME  := $(TOP)
+BENCH_FILE    := tb/$(TOP)_tb.sv
+CASE_DIR      := tests/cases
+BENCH_ARGS    :=
+endif
+
+# The ECO's copy holds the same files as rtl/, once the patches are applied
+RTL           := $(addprefix $(RTL_DIR)/,$(notdir $(sort $(wildcard rtl/*.v))))
+
+SYNTH_DIR     := $(BUILD)/synth
+PNR_DIR       := $(BUILD)/pnr
+EQUIV_DIR     := $(BUILD)/equivalence
+STAMPS        := $(BUILD)/stamps
 
 NETLIST       := $(SYNTH_DIR)/$(TOP).v
 FLOORPLAN_DB  := $(PNR_DIR)/floorplan.odb
@@ -32,10 +57,18 @@ FINAL_DB      := $(PNR_DIR)/final.odb
 FINAL_DEF     := $(PNR_DIR)/final.def
 FINAL_GDS     := $(PNR_DIR)/final.gds
 
+# The ECO's checks of placement and scan read its layout before fill
+ifeq ($(VARIANT),eco)
+CHECKED_DB    := $(ECO_DB)
+else
+CHECKED_DB    := $(PLACED_DB)
+endif
+
 FLOORPLAN_SCRIPTS := flow/config.tcl flow/floorplan.tcl flow/scan_replace.tcl constraints/pins.csv $(PNR_HOOKS)
 PLACE_SCRIPTS     := flow/config.tcl flow/place.tcl flow/scan_stitch.tcl $(PNR_HOOKS)
 CTS_SCRIPTS       := flow/config.tcl flow/stage_report.tcl flow/cts.tcl
 ROUTE_SCRIPTS     := flow/config.tcl flow/stage_report.tcl flow/route.tcl $(PNR_HOOKS)
+PATCH_SCRIPTS     := flow/config.tcl flow/stage_report.tcl flow/eco_patch.tcl
 ECO_SCRIPTS       := flow/config.tcl flow/stage_report.tcl flow/eco.tcl
 FINISH_SCRIPTS    := flow/config.tcl flow/stage_report.tcl flow/finish.tcl flow/stream_gds.py
 
@@ -46,7 +79,12 @@ FLOW_ENV := PNR_THREADS=$(PNR_THREADS) PNR_NETLIST=$(NETLIST) PNR_SDC=$(SDC) PNR
 
 .PHONY: all synth floorplan place cts route eco finish equivalence early bench check-floorplan ci clean FORCE
 
+ifeq ($(VARIANT),eco)
 all: finish views
+else
+all: finish views
+	$(MAKE) --no-print-directory VARIANT=eco finish views
+endif
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -62,9 +100,14 @@ define stamp
 	@rm -f $(STAMPS)/$(1).new
 endef
 
+ifeq ($(VARIANT),eco)
+$(STAMPS)/synth.sum: $(ECO_SOURCE)/applied FORCE
+else
 $(STAMPS)/synth.sum: FORCE
+endif
 	$(call stamp,synth,$(RTL) $(SDC) tools/synth.tcl,$(SYNTH_VERSION))
 
+ifeq ($(VARIANT),base)
 $(STAMPS)/floorplan.sum: $(NETLIST) FORCE
 	$(call stamp,floorplan,$(NETLIST) $(SDC) $(FLOORPLAN_SCRIPTS),$(PNR_VERSION))
 
@@ -76,6 +119,7 @@ $(STAMPS)/cts.sum: $(PLACED_DB) FORCE
 
 $(STAMPS)/route.sum: $(CTS_DB) FORCE
 	$(call stamp,route,$(CTS_DB) $(SDC) $(ROUTE_SCRIPTS),$(PNR_VERSION))
+endif
 
 $(STAMPS)/eco.sum: $(ROUTED_DB) FORCE
 	$(call stamp,eco,$(ROUTED_DB) $(SDC) $(ECO_SCRIPTS),$(PNR_VERSION))
@@ -83,8 +127,8 @@ $(STAMPS)/eco.sum: $(ROUTED_DB) FORCE
 $(STAMPS)/finish.sum: $(ECO_DB) FORCE
 	$(call stamp,finish,$(ECO_DB) $(SDC) $(FINISH_SCRIPTS),$(PNR_VERSION))
 
-$(STAMPS)/equivalence.sum: $(PLACED_DB) FORCE
-	$(call stamp,equivalence,$(PLACED_DB) $(NETLIST) $(RTL) tools/equivalence.sh,$(SYNTH_VERSION) $(PNR_VERSION) $(EQUIV_VERSION))
+$(STAMPS)/equivalence.sum: $(CHECKED_DB) FORCE
+	$(call stamp,equivalence,$(CHECKED_DB) $(NETLIST) $(RTL) tools/equivalence.sh,$(SYNTH_VERSION) $(PNR_VERSION) $(EQUIV_VERSION))
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -94,7 +138,7 @@ synth: $(NETLIST)
 
 $(NETLIST): $(STAMPS)/synth.sum
 	@mkdir -p $(SYNTH_DIR)
-	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_DIR=$(SYNTH_DIR) SDC_FILE=$(SDC) \
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_DIR=$(SYNTH_DIR) SDC_FILE=$(SDC) RTL_FILES='$(RTL)' \
 	    $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@cat $(SYNTH_DIR)/summary.txt
 
@@ -113,6 +157,7 @@ units:
 # Floorplan and placement
 # ----------------------------------------------------------------------------
 
+ifeq ($(VARIANT),base)
 floorplan: $(FLOORPLAN_DB)
 
 $(FLOORPLAN_DB): $(STAMPS)/floorplan.sum
@@ -145,6 +190,65 @@ $(ROUTED_DB): $(STAMPS)/route.sum
 	$(FLOW_ENV) $(PNR_RUN) -log $(PNR_DIR)/route.log flow/route.tcl > /dev/null \
 	    || { tail -n 20 $(PNR_DIR)/route.log; exit 1; }
 	@cat $(PNR_DIR)/route_summary.txt
+endif
+
+# ----------------------------------------------------------------------------
+# Release 1.2 ECO on the 1.1 layout
+# ----------------------------------------------------------------------------
+
+ifeq ($(VARIANT),eco)
+BASE_NETLIST := build/synth/$(TOP).v
+BASE_ROUTED  := build/pnr/route.odb
+BASE_DEF     := build/pnr/final.def
+ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
+ECO_COPIED   := $(sort $(wildcard rtl/*.v tb/* tests/cases/* model/*.py))
+CHANGED      := $(BUILD)/changed_registers.txt
+
+# The base layout comes from the frozen sources, by their own rules
+$(BASE_NETLIST) $(BASE_ROUTED) $(BASE_DEF): FORCE
+	$(MAKE) --no-print-directory VARIANT=base $@
+
+$(STAMPS)/source.sum: FORCE
+	$(call stamp,source,$(ECO_COPIED) $(ECO_PATCHES),patch)
+
+# A fresh copy of the frozen sources with every patch of eco/ applied
+$(ECO_SOURCE)/applied: $(STAMPS)/source.sum
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)/tests
+	cp -r rtl tb model $(ECO_SOURCE)/
+	cp -r tests/cases $(ECO_SOURCE)/tests/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE) < $$patch; done
+	@touch $@
+
+.PHONY: eco-source
+
+eco-source: $(ECO_SOURCE)/applied
+
+$(STAMPS)/changed.sum: $(NETLIST) $(BASE_NETLIST) FORCE
+	$(call stamp,changed,$(NETLIST) $(BASE_NETLIST) tools/eco_compare.py,$(EQUIV_VERSION))
+
+# Registers whose next state the change alters, by a register-by-register
+# comparison of the two netlists
+$(CHANGED): $(STAMPS)/changed.sum
+	python3 tools/eco_compare.py --new $(NETLIST) --base $(BASE_NETLIST) \
+	    --work $(BUILD)/compare --out $@ --threads $(EQUIV_THREADS)
+
+$(STAMPS)/route.sum: $(BASE_ROUTED) $(CHANGED) FORCE
+	$(call stamp,route,$(BASE_ROUTED) $(CHANGED) $(NETLIST) $(SDC) $(PATCH_SCRIPTS),$(PNR_VERSION))
+
+route: $(ROUTED_DB)
+
+# The patch works on a copy of the base's routed database and chain tables,
+# and writes the patched, incrementally routed database as route.odb
+$(ROUTED_DB): $(STAMPS)/route.sum
+	@mkdir -p $(PNR_DIR)/base
+	cp build/pnr/route.odb build/pnr/scan_order.txt build/pnr/scan_chains.txt $(PNR_DIR)/base/
+	sha256sum build/pnr/route.odb $(BASE_DEF) > $(PNR_DIR)/base/digests.txt
+	$(FLOW_ENV) ECO_BASE=$(PNR_DIR)/base/route.odb ECO_BASE_CHAINS=$(PNR_DIR)/base/scan_order.txt \
+	    ECO_REGISTERS=$(CHANGED) $(PNR_RUN) -log $(PNR_DIR)/patch.log flow/eco_patch.tcl > /dev/null \
+	    || { tail -n 20 $(PNR_DIR)/patch.log; exit 1; }
+	@cat $(PNR_DIR)/patch_summary.txt
+endif
 
 # Repair on sign-off's parasitics. With nothing to repair, eco.odb is a copy
 # of route.odb.
@@ -169,7 +273,7 @@ $(FINAL_GDS): $(STAMPS)/finish.sum
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-VIEWS_DIR     := build/views
+VIEWS_DIR     := $(BUILD)/views
 VIEW_MODES    := func shift
 VIEW_CORNERS  := slow typ fast
 VIEW_SESSIONS := $(foreach mode,$(VIEW_MODES),$(addprefix $(mode)_,$(VIEW_CORNERS)))
@@ -215,7 +319,7 @@ $(VIEW_GDS): $(FINAL_GDS)
 
 # The views read back at a wrapper top, the abstract against the floorplan,
 # and the port timing of each Liberty view against the flat routed block
-VIEW_CHECK_DIR := build/checks/views
+VIEW_CHECK_DIR := $(BUILD)/checks/views
 
 check-views: $(VIEW_FILES)
 	CHECK_PNR_RUN='$(CHECK_PNR_RUN)' python3 checks/views.py --views $(VIEWS_DIR) \
@@ -233,38 +337,42 @@ equivalence: $(EQUIV_PASS)
 $(EQUIV_PASS): $(STAMPS)/equivalence.sum
 	@rm -f $@
 	EQUIV_THREADS=$(EQUIV_THREADS) $(EQUIV_RUN) $(NETLIST) $(SYNTH_DIR)/stages $(EQUIV_DIR)/synth $(RTL)
-	EQUIV_THREADS=$(EQUIV_THREADS) $(EQUIV_RUN) $(PLACED_DB) $(SYNTH_DIR)/stages $(EQUIV_DIR)/placed $(RTL)
+	EQUIV_THREADS=$(EQUIV_THREADS) $(EQUIV_RUN) $(CHECKED_DB) $(SYNTH_DIR)/stages $(EQUIV_DIR)/placed $(RTL)
 	@touch $@
 
 # Constraints and taps of the placed layout, in every mode and corner
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF) -j $(SIGNOFF_THREADS) --early $(PLACED_DEF) --out build/signoff_early
 
+ifeq ($(VARIANT),eco)
+bench: $(ECO_SOURCE)/applied
+else
 bench:
-	signoff run $(SIGNOFF) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_bench
+endif
+	signoff run $(SIGNOFF) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
 
-check-floorplan: $(PLACED_DB)
-	$(FLOW_ENV) $(PNR_RUN) -log $(PNR_DIR)/check_floorplan.log flow/check_floorplan.tcl
+check-floorplan: $(CHECKED_DB)
+	$(FLOW_ENV) PNR_CHECK_DB=$(CHECKED_DB) $(PNR_RUN) -log $(PNR_DIR)/check_floorplan.log flow/check_floorplan.tcl
 
 # ----------------------------------------------------------------------------
 # Scan flush
 # ----------------------------------------------------------------------------
 
-SCAN_FLUSH_DIR := build/scan_flush
+SCAN_FLUSH_DIR := $(BUILD)/scan_flush
 SCAN_THREADS   := 2
 
 .PHONY: scan-flush
 
 # Every chain of the placed netlist shifts its pattern back after its length
-scan-flush: $(PLACED_DB)
+scan-flush: $(CHECKED_DB)
 	SIM_RUN='$(SIM_RUN)' PNR_RUN='$(PNR_RUN)' SIM_THREADS=$(SCAN_THREADS) bash tools/scan_flush.sh \
-	    $(PLACED_DB) $(PNR_DIR)/scan_chains.txt $(SCAN_FLUSH_DIR)
+	    $(CHECKED_DB) $(PNR_DIR)/scan_chains.txt $(SCAN_FLUSH_DIR)
 
 # ----------------------------------------------------------------------------
 # Project checks
 # ----------------------------------------------------------------------------
 
-CHECK_DIR   := build/checks
+CHECK_DIR   := $(BUILD)/checks
 KIT_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 TYP_LIBS    := $(KIT_LIB_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                $(KIT_LIB_DIR)/sg13g2_sram/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_typ_1p20V_25C.lib
@@ -272,7 +380,7 @@ CHECK_ENV   := CHECK_THREADS=$(CHECK_THREADS) CHECK_PNR_RUN='$(CHECK_PNR_RUN)' \
                CELL_MODEL_RUN='$(CELL_MODEL_RUN)' VERILATE_RUN='$(VERILATE_RUN)' SIM_RUN='$(SIM_RUN)'
 
 # IR folder of a sign-off run, for the grid current check
-GRID_IR_DIR ?= build/signoff/$(TOP)/ir
+GRID_IR_DIR ?= build/signoff/$(SIGNOFF_NAME)/ir
 
 .PHONY: checks check-gating check-power check-xcheck check-grid-current check-clock-tree
 
@@ -291,10 +399,10 @@ check-gating: $(NETLIST)
 
 # The routed layout once it exists, else the placed one
 check-power:
-	$(CHECK_ENV) python3 checks/power.py --pnr-dir $(PNR_DIR) --work $(CHECK_DIR)/power
+	$(CHECK_ENV) python3 checks/power.py --pnr-dir $(PNR_DIR) --work $(CHECK_DIR)/power --bench $(BENCH_FILE) $(BENCH_ARGS)
 
 check-xcheck:
-	$(CHECK_ENV) bash tools/xcheck.sh rtl $(CHECK_DIR)/xcheck
+	$(CHECK_ENV) bash tools/xcheck.sh $(RTL_DIR) $(CHECK_DIR)/xcheck
 
 check-grid-current:
 	python3 checks/grid_current.py $(GRID_IR_DIR)
@@ -348,23 +456,25 @@ feeds: $(FINAL_DEF)
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run
 SIGNOFF_ARGS ?=
 
+# The base signs off release 1.1, and then the ECO signs off release 1.2.
 signoff: $(FINAL_GDS)
 	@status=0; \
 	signoff run $(SIGNOFF) -j $(SIGNOFF_WHOLE_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	for check in check-floorplan scan-flush checks check-views equivalence; do \
-	    $(MAKE) --no-print-directory $$check || status=1; \
+	    $(MAKE) --no-print-directory VARIANT=$(VARIANT) $$check || status=1; \
 	done; \
+	if [ $(VARIANT) = base ]; then $(MAKE) --no-print-directory VARIANT=eco signoff || status=1; fi; \
 	exit $$status
 
 # The drc check alone with the kit's extra rules, which whole runs leave out.
 # It runs from a copy of the configuration that turns them on.
-DRC_FULL_DIR := build/drc_full
+DRC_FULL_DIR := $(BUILD)/drc_full
 
 drc-full: $(FINAL_GDS)
 	@mkdir -p $(DRC_FULL_DIR)
-	sed -e 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF) > $(DRC_FULL_DIR)/$(TOP).toml
-	grep -q '^extra_rules = true$$' $(DRC_FULL_DIR)/$(TOP).toml
-	signoff run $(DRC_FULL_DIR)/$(TOP).toml -j $(SIGNOFF_THREADS) --only drc --out $(DRC_FULL_DIR)/run
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF) > $(DRC_FULL_DIR)/$(SIGNOFF_NAME).toml
+	grep -q '^extra_rules = true$$' $(DRC_FULL_DIR)/$(SIGNOFF_NAME).toml
+	signoff run $(DRC_FULL_DIR)/$(SIGNOFF_NAME).toml -j $(SIGNOFF_THREADS) --only drc --out $(DRC_FULL_DIR)/run
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -373,12 +483,18 @@ drc-full: $(FINAL_GDS)
 # Every check runs even after a failure, and the last line counts them. The
 # layout checks are not retried after a failed placement, since each retry
 # would rebuild the layout; they count as failed instead.
-CI_CHECKS := bench place equivalence scan-flush early check-floorplan
+CI_CHECKS := bench eco-bench place equivalence scan-flush early check-floorplan
+
+.PHONY: eco-bench
+
+# The patched bench of release 1.2 on the patched RTL
+eco-bench:
+	$(MAKE) --no-print-directory VARIANT=eco bench
 
 ci:
 	@passed=0; failed=0; placed=yes; \
 	for check in $(CI_CHECKS); do \
-	    if [ $$check != bench ] && [ $$check != place ] && [ $$placed = no ]; then \
+	    if [ $$check != bench ] && [ $$check != eco-bench ] && [ $$check != place ] && [ $$placed = no ]; then \
 	        echo "ci: $$check FAILED (no placed layout)"; failed=$$((failed + 1)); continue; \
 	    fi; \
 	    echo "ci: $$check"; \
@@ -393,6 +509,6 @@ ci:
 	[ $$failed -eq 0 ]
 
 clean:
-	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(EQUIV_DIR) $(STAMPS) build/signoff_early build/signoff_bench $(VIEWS_DIR) build/scan_flush build/checks
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(EQUIV_DIR) $(STAMPS) build/signoff_early $(BUILD)/signoff_bench $(VIEWS_DIR) $(SCAN_FLUSH_DIR) $(CHECK_DIR)
 
 FORCE:

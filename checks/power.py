@@ -413,6 +413,8 @@ def main():
     parser.add_argument("--work", default="build/checks/power")
     parser.add_argument("--sdc", default="constraints/chaves_mpr.sdc")
     parser.add_argument("--bench", default="tb/chaves_mpr_tb.sv")
+    parser.add_argument("--plusarg", action="append", default=[],
+                        help="a further plusarg of every bench run, such as a case folder")
     parser.add_argument("--jobs", type=int, default=int(os.environ.get("CHECK_THREADS", "2")))
     args = parser.parse_args()
 
@@ -495,7 +497,7 @@ def main():
             if os.path.exists(saif):
                 os.remove(saif)
             run([simulator, f"+test={test}", f"+window={window}", f"+stop={stop}",
-                 f"+saif={saif}"], log, cwd=root)
+                 f"+saif={saif}"] + args.plusarg, log, cwd=root)
             text = open(log).read()
             mark = re.search(rf"^POWER WINDOW {stop} ([0-9.]+) ns(?: errors (\d+))?", text, re.M)
             if not mark:

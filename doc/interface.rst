@@ -54,6 +54,10 @@ Every input is sampled on the rising edge of its clock, and every output
 changes only after a rising edge. Cycle counts are in ``clk`` cycles unless
 ``reg_clk`` is named.
 
+This specification describes release 1.2, the revision 2 block. Release 1.1
+differs only in its ``ID`` value and in having no ``LINES_OUT`` register
+(section 6).
+
 2 Beam Input
 ============
 
@@ -164,7 +168,8 @@ and ``tlast`` on the last pixel of every line, so a frame of one pixel has both
 markers on that pixel. ``tdata`` is the interpolated value of the pixel, or 0
 for a pixel that is outside or late. A plane sends at most one frame per
 volume, and its frames follow in volume order. Nothing is sent outside a
-frame.
+frame. The lines of the current frame that have left each stream are counted
+in the plane's ``LINES_OUT`` register (section 6.2).
 
 4.3 Timing
 ----------
@@ -268,8 +273,8 @@ are listed below.
    * - 0x000
      - ``ID``
      - read only
-     - 0x4D505201
-     - Constant
+     - 0x4D505202
+     - Constant, revision 2 of the block. Release 1.1 reads 0x4D505201.
    * - 0x001
      - ``CONTROL``
      - read and write
@@ -427,13 +432,30 @@ Each plane has a block of registers at base address 0x100 (plane 0) or 0x200
      - read and write
      - 0
      - [23:0] K of the second difference, unsigned, 32 fraction bits
+   * - 0x11
+     - ``LINES_OUT``
+     - read only
+     - 0
+     - [11:0] lines of the current frame that have left the stream,
+       [16] frame started and none of its pixels sent
 
 The geometry registers (offsets 0x00 to 0x0A and 0x0D to 0x10) are
-programmed values, and offsets 0x11 to 0x1F are unmapped. The walk that they
+programmed values, and offsets 0x12 to 0x1F are unmapped. Release 1.1 has
+no ``LINES_OUT``, and offset 0x11 is unmapped there too. The walk that they
 define is given in the Chaves-MPR Block Specification, section 4.2. A plane
 works from copies of its geometry and of the four grid registers that are
 loaded at a volume start that takes its commit. A plane whose working P or L
 is 0 starts no frame, and its ``FRAME_COUNT`` does not advance.
+
+``LINES_OUT`` follows the transfers of the plane's own stream (section 4.1).
+A transfer with ``tuser`` high sets the count to 1 if it also has ``tlast``
+and to 0 otherwise, and every other transfer with ``tlast`` adds one. After
+the last pixel of a frame the count thus reads L until the first transfer of
+the next frame, and it never exceeds L. Bit 16 is set at the edge at which
+the plane's ``FRAME_COUNT`` advances (section 3.1), and the first transfer
+with ``tuser`` after that edge clears it. While bit 16 is set, bits 11:0
+still hold the count of the frame before, so a new frame that waits for
+residency can be told from the end of the old one.
 
 6.3 When Writes Take Effect
 ---------------------------
@@ -497,7 +519,8 @@ two ``clk`` edges later. ``beam_ready`` then rises, and a beat offered from the
 first cycle after the reset is taken once ``beam_ready`` is high. The writer
 is between volumes, so the beats before the first ``beam_first`` are dropped.
 Every register holds its reset value, and the host must program the block
-again.
+again. ``LINES_OUT`` reads 0, with bit 16 clear, until the plane's first
+frame start.
 
 A register request that is raised during a core reset, or that is pending when
 the reset begins, is answered after the core leaves reset. Its access is
@@ -567,8 +590,16 @@ why no output depends on it.
        counted.
    * - A write of 1 to a ``STATUS`` flag at the edge its event sets it
      - The set wins. The flag reads 1 afterward.
-   * - A read at the edge a counter or flag changes
+   * - A read at the edge a counter or flag changes, ``LINES_OUT`` and its
+       bit 16 included
      - The read returns the value from before that edge.
+   * - A frame start while the frame before is still leaving on the stream
+     - Bit 16 of ``LINES_OUT`` is set, and bits 11:0 go on counting the
+       frame before until the first transfer of the new frame.
+   * - A frame start at the edge of a transfer with ``tuser``
+     - Bit 16 of ``LINES_OUT`` is set and stays set, because the transfer is
+       the first pixel of the frame before. The count restarts for that
+       frame, and the next transfer with ``tuser`` clears the bit.
    * - Heads of both planes grantable in one cycle
      - Round-robin. The plane that was not granted last wins. After a core
        reset the arbiter acts as if plane 0 was granted last, so plane 1 wins

@@ -197,8 +197,8 @@ placed.
 The pixel outputs, ``beam_ready``, ``reg_ack`` and ``reg_rdata`` are driven
 straight from flops. The beam inputs go straight into the input skid register,
 and ``pix0_tready`` and ``pix1_tready`` feed only a short path into their
-stream register. The protocols are specified in the Chaves-MPR Interface
-Specification.
+stream register and, in release 1.2, its line counter (section 8.5). The
+protocols are specified in the Chaves-MPR Interface Specification.
 
 3 Clocks, Resets and Modes
 ==========================
@@ -657,6 +657,13 @@ is formed once. The issue's credit counters are 4 bits, which holds the 13
 credits of QUEUE_DEPTH 8. The flat synthesis of the flow gives 47,584 cells
 (release 1.0: 49,757), with 7,384 registers and 124 clock gates.
 
+Release 1.2 adds a line counter to each ``mpr_pixel_out`` and one entry to
+the read multiplexer of ``mpr_regs`` (section 12). A flat synthesis of the
+release 1.2 RTL with the flow's script gives 47,724 cells, about 140 more
+than release 1.1, with 7,410 registers and the same 124 clock gates. The
+units were not synthesized again, so the table keeps the release 1.1
+figures.
+
 The mapper's tangent divider (``mpr_tangent_divider``) and square root
 (``mpr_range_sqrt``) are counted in its figure. A queue entry holds a, e, the
 low four bits of r (all that the bank addresses need), the three weights,
@@ -802,7 +809,8 @@ the synchronized acknowledge. No data bit passes through a synchronizer.
 The register map has a global block (identification, plane enables and
 commits, status, R, grid centers and scales) and one block for each plane
 (origin and steps in x, y and z, pixels per line, lines per frame, late
-counter, frame counter). The handshake timing, the map and the order of
+counter, frame counter and, from release 1.2, the count of lines that have
+left the stream). The handshake timing, the map and the order of
 requests that meet are specified in the Chaves-MPR Interface Specification,
 sections 5, 6 and 8.
 
@@ -899,7 +907,10 @@ The regions hold the logic as follows.
   bits make at most 68 scan flops, about 4,300 um2 or 16% of the gap.
 - The pixel pins sit on the north edge above the upper gap, and the upper gap
   holds only the two stream registers (19 flops each) with their ``tready``
-  logic, about 2,400 um2 or 9% of the gap.
+  logic, about 2,400 um2 or 9% of the gap. Release 1.2 adds a line counter of
+  13 flops beside each stream register (section 8.5). Even as scan flops of
+  63.50 um2 the 26 flops take only 1,651 um2, 6% of the gap, before their
+  next-state logic.
 - Each bank's address and capture registers sit in the channel beside its own
   pins. The arbiter, crossbar, interpolator, output FIFOs and the writer's
   counters sit at the channel center.
@@ -960,6 +971,40 @@ macros' Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``), and vertical
 TopMetal1 straps. TopMetal2 belongs to the chip. The block's supply pins are
 its TopMetal1 straps, and the chip feeds them where its TopMetal2 straps cross
 them, at the pitch that the Chaves-MPR Integration Notes state.
+
+8.5 Line Counters
+-----------------
+
+The line counters of release 1.2 (section 12) are enabled by the transfers
+of their stream, so each count's enable comes from its port's ``tready`` and
+arrives at the pixel gap. The count is read through the read multiplexer of
+the register file, which sits by the east edge, about 2.5 mm away along the
+die (the pixel pins lie between x = 835 and 955 um on a die 3,522.72 um
+wide). Either the count bits
+or the enables must therefore cross the block.
+
+The counters sit beside each plane's stream register. ``tready`` then reaches
+only local logic, an AND with ``tvalid`` and the counter's next-state logic.
+Its input budget is 3.4 ns of the 8.51 ns period, which leaves about 5.1 ns,
+and 4.85 ns after the setup uncertainty of 0.256 ns (section 8.3), less the
+setup of the counter flop. The 13 bits of each plane cross the block to the
+read multiplexer on a path from register to register, which has the whole
+period less uncertainty and setup. The read data register loads only at the
+access edge that the synchronized request gives, and the fabric side takes
+its value tens of ns later, but the path is timed as a single-cycle path and
+nothing relies on the extra time.
+
+Had the enables crossed instead, the path from the ``tready`` pin would carry
+the 2.5 mm wire. Its buffered delay at the slow corner would take a large
+share of the remaining 4.85 ns, which is why the counters stay at the gap.
+The measured slack of these paths is given in the run record of release 1.2.
+
+Bit 16 of each count is set by the enable that advances ``FRAME_COUNT``,
+which the register file forms from the plane's frame start and the core
+reset. The same core reset holds the flag clear, so the flag reads 0 after a
+reset. The register file sends the enable to the stream side, so one more
+net per plane crosses the block, from the register-file side to the pixel
+gap. It is a register-to-register path as well, with the whole period.
 
 9 Clocks, Power and Test Structures
 ===================================
@@ -1045,6 +1090,16 @@ valid or write enable opens, with ``scan_en`` on the gate's test enable. At
 least 90% of all flops must be behind a clock gate. The operands of the
 multipliers and dividers come from gated registers, so they hold still while
 idle, and each SRAM is enabled only for an access.
+
+The 26 flops of the line counters of release 1.2 (12 count bits and the bit
+16 flag of each plane) have no clock gate. They are plain flops whose
+next-state logic holds their value when no transfer counts. Their enable
+follows ``tready`` late in the cycle, and a gate would be a new clock-tree
+cell, which the ECO does not add to the frozen tree. The power of 26
+free-running flops is small, and its measured figure is given with the power
+loads in the run record of release 1.2. The share of gated flops still meets
+the target by a wide margin. Release 1.1 has 7,218 of 7,384 flops behind a
+gate (97.8%), and the 26 ungated flops take the share to about 97.4%.
 
 9.3 Power Loads
 ---------------
@@ -1361,3 +1416,50 @@ The die-area goal is a ceiling at release 1.0's outline of 3,565.92 by
 (3,102,600 um2), which section 8.1 derives, lies below it. The cells setting is a ceiling at
 twice the planned size, because synthesis settings alone move the count by
 half, and sign-off's size check holds the synthesized count to 1.5 times it.
+
+12 Release 1.2
+==============
+
+12.1 Change
+-----------
+
+Release 1.2 adds one read-only register to each plane block, ``LINES_OUT`` at
+offset 0x11. It counts the lines of the plane's current frame that have left
+its stream, and its bit 16 marks a frame that has started but has sent no
+pixel yet, so a host can tell a new frame that still waits for residency from
+the last count of the frame before. ``ID`` reads 0x4D505202, revision 2 of
+the block. The ports, every pixel value, the timing of both streams and every
+other register are those of release 1.1. The register, its reset and its
+reads at the edge of a change are specified in the Chaves-MPR Interface
+Specification, sections 6.2, 7 and 8.
+
+Release 1.1 stays as built by its frozen sources, the RTL, testbench, cases
+and scripts of its release commit. It reads ``ID`` as 0x4D505201 and has no
+``LINES_OUT``, so offset 0x11 reads 0 there as an unmapped address. Release
+1.2 is the revision 2 block, made as a late functional change on the frozen
+layout of release 1.1. Its parts are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Item
+     - Release 1.2
+   * - RTL, testbench and cases
+     - Patches that the build applies to a copy of the frozen sources. The RTL
+       patch (``eco/rtl.patch``) is the design as built.
+   * - Layout
+     - An ECO script on the routed database of release 1.1, which keeps its
+       outline, pins, macros and clock tree and adds no clock-tree cell
+   * - Sign-off
+     - A sign-off configuration of its own
+   * - Size
+     - Synthesized cells and registers in section 5
+   * - Placement of the counters
+     - Beside each plane's stream register in the upper gap (sections 8.2
+       and 8.5)
+   * - Clock gating
+     - The counter flops are not gated (section 9.2)
+
+No layout of release 1.2 is measured in this document. Its slack, gating
+share and power are given in its run record.

@@ -81,8 +81,9 @@ min    = 995
 figure = "bench_unequal_pixels_per_kilocycle"
 min    = 995
 
-# Outline fixed at RTL freeze: 4:1 at 52% starting utilization of the
-# frozen RTL, a die of 3,565.92 x 892.08 um
+# Outline derived again at 52% starting utilization from the cell area of
+# release 1.1: 4:1, a die of 3,522.72 x 880.74 um (release 1.0 had
+# 3,565.92 x 892.08 um). Later changes keep this outline.
 [[goal]]
 figure = "die_area_um2"
-max    = 3181100
+max    = 3102700
