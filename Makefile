@@ -80,7 +80,7 @@ FLOW_ENV := PNR_THREADS=$(PNR_THREADS) PNR_NETLIST=$(NETLIST) PNR_SDC=$(SDC) PNR
 .PHONY: all synth floorplan place cts route eco finish equivalence early bench check-floorplan ci clean FORCE
 
 ifeq ($(VARIANT),eco)
-all: finish views
+all: finish views eco-picture
 else
 all: finish views
 	$(MAKE) --no-print-directory VARIANT=eco finish views
@@ -200,12 +200,13 @@ ifeq ($(VARIANT),eco)
 BASE_NETLIST := build/synth/$(TOP).v
 BASE_ROUTED  := build/pnr/route.odb
 BASE_DEF     := build/pnr/final.def
+BASE_LEF     := build/views/$(TOP).lef
 ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
 ECO_COPIED   := $(sort $(wildcard rtl/*.v tb/* tests/cases/* model/*.py))
 CHANGED      := $(BUILD)/changed_registers.txt
 
 # The base layout comes from the frozen sources, by their own rules
-$(BASE_NETLIST) $(BASE_ROUTED) $(BASE_DEF): FORCE
+$(BASE_NETLIST) $(BASE_ROUTED) $(BASE_DEF) $(BASE_LEF): FORCE
 	$(MAKE) --no-print-directory VARIANT=base $@
 
 $(STAMPS)/source.sum: FORCE
@@ -248,6 +249,15 @@ $(ROUTED_DB): $(STAMPS)/route.sum
 	    ECO_REGISTERS=$(CHANGED) $(PNR_RUN) -log $(PNR_DIR)/patch.log flow/eco_patch.tcl > /dev/null \
 	    || { tail -n 20 $(PNR_DIR)/patch.log; exit 1; }
 	@cat $(PNR_DIR)/patch_summary.txt
+
+.PHONY: eco-picture
+
+# The cells that the ECO added, over the finished layout
+eco-picture: $(FINAL_DEF) $(BASE_DEF)
+	$${PYTHON_EXE:-python3} tools/eco_picture.py --base $(BASE_DEF) --def $(FINAL_DEF) \
+	    --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	    --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x16_c2_bm_bist.lef \
+	    --out $(PNR_DIR)/eco_cells.png
 endif
 
 # Repair on sign-off's parasitics. With nothing to repair, eco.odb is a copy
@@ -324,6 +334,14 @@ VIEW_CHECK_DIR := $(BUILD)/checks/views
 check-views: $(VIEW_FILES)
 	CHECK_PNR_RUN='$(CHECK_PNR_RUN)' python3 checks/views.py --views $(VIEWS_DIR) \
 	    --pnr-dir $(PNR_DIR) --work $(VIEW_CHECK_DIR)
+
+ifeq ($(VARIANT),eco)
+.PHONY: check-eco-pins
+
+# The abstract's pins and size as in release 1.1
+check-eco-pins: $(BASE_LEF) $(VIEWS_DIR)/$(TOP).lef
+	python3 checks/lef_pins.py $(BASE_LEF) $(VIEWS_DIR)/$(TOP).lef
+endif
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -456,11 +474,16 @@ feeds: $(FINAL_DEF)
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run
 SIGNOFF_ARGS ?=
 
+SIGNOFF_SCRIPTS := check-floorplan scan-flush checks check-views equivalence
+ifeq ($(VARIANT),eco)
+SIGNOFF_SCRIPTS += check-eco-pins
+endif
+
 # The base signs off release 1.1, and then the ECO signs off release 1.2.
 signoff: $(FINAL_GDS)
 	@status=0; \
 	signoff run $(SIGNOFF) -j $(SIGNOFF_WHOLE_THREADS) $(SIGNOFF_ARGS) || status=1; \
-	for check in check-floorplan scan-flush checks check-views equivalence; do \
+	for check in $(SIGNOFF_SCRIPTS); do \
 	    $(MAKE) --no-print-directory VARIANT=$(VARIANT) $$check || status=1; \
 	done; \
 	if [ $(VARIANT) = base ]; then $(MAKE) --no-print-directory VARIANT=eco signoff || status=1; fi; \

@@ -455,3 +455,273 @@ increment now stands in series before the mapper's high-water compare at edge
 leaves the layout's setup slack positive (run record R13), and the second is
 counted in the power loads of section 9.3 of the specification.
 
+7 Review of the Release 1.2 Change
+==================================
+
+Release 1.2 adds ``LINES_OUT`` to each plane block and moves ``ID`` to
+revision 2, made as an ECO on the frozen layout of release 1.1 (Chaves-MPR
+Block Specification, section 12). The change was reviewed twice: its plan
+before it was built, and the change as built, by working cases through its
+RTL. For a change to a signed-off layout, a finding is also serious when it
+keeps the change from passing sign-off.
+
+The review of the plan gave five findings, and each is fixed in the change as
+built. They are listed below with the check that covers each. The checks on
+the 1.2 layout are those of the change's own sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The revision change failed the cases that read ``ID``. The ``idle``,
+       ``commit`` and ``port_reset`` command files read ``ID`` seven times
+       and expect revision 1. The bench opens its cases from the project's
+       root, so a patched bench would still read the frozen cases, and three
+       runs and the idle power load would fail.
+     - serious
+     - The case patch also changes those reads in the copy's command files,
+       which are generated from the patched model. The patched bench takes
+       its case folder from the plusarg ``+cases``.
+     - The ECO configuration's ``bench``, ``gatesim`` and ``mutants``
+       checks, and the power loads on the 1.2 layout
+       (``make VARIANT=eco check-power``)
+   * - E2
+     - The nets that the change adds across the block were not buffered. The
+       stream registers sit at the pixel gap and the register file by the
+       east edge, about 2.5 mm apart. One unbuffered count bit carries over
+       0.35 pF against the 0.3 pF limit of a small flop's output, and the
+       timing ECO stage repairs only slack.
+     - serious
+     - The patch stage repairs the design rules of the new and changed nets
+       before the incremental route, with every start cell held. Its buffers
+       count in the cell goal.
+     - Sign-off's ``electrical`` check on the 1.2 layout
+   * - E3
+     - A 12-bit counter behind one new clock gate gives that gate 12 sinks
+       against the fanout limit of 8. The gate is also a new clock-tree cell
+       and a new leaf sink, which the ``except`` list of ``[frozen]`` did
+       not name.
+     - serious
+     - The counter flops have no clock gate, because their enable follows
+       ``tready`` late in the cycle (Chaves-MPR Block Specification,
+       section 9.2). Each new leaf buffer drives at most 8 flops, and the
+       ``except`` list of ``[frozen]`` names the new flops and the new clock
+       leaf buffers.
+     - Sign-off's ``electrical`` and ``frozen`` checks on the 1.2 layout
+   * - E4
+     - The low read-data bits change for both ``LINES_OUT`` and ``ID``, and
+       the fan-in cone of each such bit is the whole read multiplexer of
+       about 40 inputs. Copying the resynthesized cones brings about 500
+       renamed cells and overruns the cell goal.
+     - moderate
+     - The patch keeps the old logic and adds one term in front of each
+       changed bit of the read data register, and two gates for ``ID``.
+       Sign-off's ``equiv`` proves the result equal to the new netlist.
+     - The frozen figure ``cells_added`` against its goal of 530
+   * - E5
+     - A plane ends a frame of 64 lines, the host commits a geometry of 16
+       lines and the next volume starts. ``FRAME_COUNT`` advances at once, but
+       a count that resets only on the first pixel still reads 64 while the
+       new frame waits for residency, for up to about 256,000 cycles. Clearing
+       the count at the frame start instead would miscount an old last pixel
+       still held by back-pressure.
+     - moderate
+     - The count belongs to the frame on the stream. Bit 16 is set at the
+       frame start and cleared by the transfer with ``tuser``.
+     - The ``planes`` and ``backpressure`` runs of the release 1.2 bench,
+       across a volume start with the old last pixel held and a long wait
+       for residency
+
+The change as built was then reviewed by working cases through the RTL change,
+against the Chaves-MPR Interface Specification, sections 3, 4 and 6 to 8, and
+the RTL around it. The cases were run on the patched RTL in a directed
+testbench of the whole block, simulated four-state with Poppy and the kit's
+cell and SRAM models. That testbench was written for the review and is not
+part of the project. It polls ``FRAME_COUNT`` and ``LINES_OUT`` through the
+register port, checks the count and bit 16 against a reference of the function
+at every ``clk`` edge, and checks every read of ``LINES_OUT`` against the
+value from before its access edge. Its cases are ``deep``, ``held``, ``tall``,
+``random``, ``enable``, ``reset`` and ``map``. The project bench also ran, all
+12 runs, on the patched RTL with a copy of the frozen cases. A copy of the RTL
+with the fix proposed for V7 ran through the same directed cases, and a timing
+report of the release 1.1 layout sized the margins of the new paths.
+Synthesis, a layout of the change, sign-off, the project's own checks, the
+equivalence check and the scan flush were not run, and case V9 was worked by
+reading only. Two faults were shown, V7 and V14, and every case worked is
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 30 19
+
+   * - Id
+     - Case worked through
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - A frame of one pixel (P = L = 1). Its only transfer carries ``tuser``
+       and ``tlast``, so the count loads 1 and bit 16 clears at that edge.
+       ``LINES_OUT`` reads 0x00010000 from the start and 0x00000001 after
+       the transfer, which is counted once.
+     - none shown
+     - None needed. The ``tuser`` term takes priority over the ``tlast``
+       term and loads ``tlast`` itself.
+     - Directed ``deep`` and ``held``
+   * - V2
+     - P = 1 and L = 4,095. The first transfer sets 1 and each of the 4,094
+       later ones adds one, so the count ends at 0xFFF. It reads 0x00010FFF
+       after the next start and restarts at 1 with the next ``tuser``
+       transfer.
+     - none shown
+     - None needed. L is at most 4,095 and every frame starts with a
+       ``tuser`` transfer, so the 12 bits never wrap.
+     - Directed ``tall``, two frames
+   * - V3
+     - Back-pressure holds a pixel with ``tlast``. The count moves only at
+       the edge at which the pixel leaves, so it reads the line before for
+       the whole hold, whether 1 cycle or 10,000.
+     - none shown
+     - None needed. The count follows the transfer, not the load of the
+       stream register.
+     - Directed ``random``: 60,000 cycles of random ``tready`` with holds
+       of up to 4,000 cycles, the count equal to the reference at every edge
+   * - V4
+     - The enable is cleared while frame 2 streams. The frame finishes,
+       ``LINES_OUT`` reads 0x00000008 (L = 8), ``FRAME_COUNT`` stays 2 and
+       bit 16 is not set again.
+     - none shown
+     - None needed. The enable acts only at a volume start.
+     - Directed ``enable``
+   * - V5
+     - A core reset in mid-frame with the count at 2. The count and bit 16
+       clear with the core reset and read 0 at each of the 40 edges around
+       the pulse. The host then reads ``LINES_OUT`` 0 and ``FRAME_COUNT`` 0.
+     - none shown
+     - None needed. The reset term of the frame-start enable is high only
+       while the same reset holds bit 16 clear (V10).
+     - Directed ``reset``
+   * - V6
+     - A read whose access edge is the edge of a ``tlast`` transfer. The
+       read data register samples the read multiplexer at the access edge,
+       and the multiplexer is fed by the count as it stood before that edge.
+     - none shown
+     - None needed. The read returns the value from before the edge
+       (Chaves-MPR Interface Specification, section 8).
+     - Directed ``tall`` and ``random``: 156 reads met a change of the
+       count, and all returned the earlier value
+   * - V7
+     - A volume start while the old frame's first pixel is still in the
+       block. A frame ends at the grant of its last pixel, about 10 cycles
+       before that pixel leaves, and the next volume can start in that gap.
+       Plane 0 alone at R = 16 with P = L = 1, its pixel needing the
+       volume's last beat and ``pix0_tready`` always high: bit 16 is set 3
+       edges after the grant, and the old pixel, which carries ``tuser``,
+       leaves 7 edges later and clears it. For the next 2,051 cycles, while
+       frame 2 waits for its beats, the host reads ``FRAME_COUNT`` 2 with
+       ``LINES_OUT`` 0x00000001, the word of a finished frame with nothing
+       waiting. Without back-pressure this needs a frame of up to 7 pixels
+       granted at the end of a volume. With back-pressure the old first
+       pixel can also be held past the start, and the outcome then depends
+       on the cycle in which ``tready`` returns.
+     - moderate
+     - Not made in release 1.2. The review proposed a count of started
+       frames whose first pixel has not left, 5 bits per plane, with bit 16
+       set while the count is not 0. The function of release 1.2 defines
+       the clear of bit 16 as the transfer with ``tuser``, and the RTL
+       implements that definition.
+     - The review's directed ``deep``, ``held`` and ``random``, which found
+       the state on the RTL as built and not with the proposed count. No
+       test of the project covers it.
+   * - V8
+     - A new frame waits long for residency, with the frame before fully
+       sent. Bit 16 stays set and the count holds L for the whole wait
+       (0x00010008 for 659 cycles in ``enable``).
+     - none shown
+     - None beyond V7, which is the only way the bit clears early.
+     - Directed ``enable`` and ``held``
+   * - V9
+     - Test mode and scan. The 26 new flops are on the free-running clock,
+       reset by the core reset, with no gate. The scan replacement swaps
+       them like every other flop, so they shift chain data while
+       ``scan_en`` is high. In capture their inputs are pins and scan flops,
+       and they are seen on the chains and through the read data register.
+       The change adds no clock, reset or gate, and leaves the reset
+       synchronizer and the ``test_mode`` multiplexer alone.
+     - none shown
+     - None needed. Nothing in the change depends on ``scan_en`` or
+       ``test_mode``.
+     - Worked by reading. The scan flush (``make scan-flush``) on the 1.2
+       layout, not run by the review
+   * - V10
+     - What else sets bit 16. Its enable is that of ``FRAME_COUNT``, a frame
+       start or the core reset. The synchronizer releases the core reset
+       just after an edge, so the reset term is low again by the next edge.
+     - none shown
+     - None needed. In operation only a frame start sets the bit. In test
+       mode a reset released at the pin just before an edge could set it,
+       which is the exposure ``FRAME_COUNT`` has had since release 1.0. A
+       tester that releases reset with the clock stopped avoids both.
+     - Directed ``reset``: bit 16 low at all 40 edges around the pulse
+   * - V11
+     - A frame start and a ``tuser`` transfer in one cycle, with
+       back-pressure or when a frame's first pixel was granted 7 edges
+       before its last. The count restarts for the frame before, and bit 16
+       stays set because the start wins.
+     - none shown
+     - None needed. This is the outcome that the Chaves-MPR Interface
+       Specification, section 8, gives. One edge later the same transfer
+       clears the bit (V7).
+     - Directed ``held`` with ``tready`` returning at the start edge
+   * - V12
+     - The register map, read after two planes had run: all 32 offsets of
+       the global block and of both plane blocks, and offsets 0x00, 0x01 and
+       0x11 of every other block up to 0x3FF. Against release 1.1 only
+       0x000 (``ID`` bits 1:0), 0x111 and 0x211 differ. Offsets 0x12 to 0x1F
+       of both planes read 0, a write to ``LINES_OUT`` is ignored, and
+       offset 0x11 disarms no commit and clears no late count.
+     - none shown
+     - None needed.
+     - Directed ``map`` on both RTLs, 212 reads compared
+   * - V13
+     - The read data register samples once at the access edge and holds
+       while the acknowledge crosses to ``reg_clk``, so no later change of
+       the count reaches the host for that access.
+     - none shown
+     - None needed, as V6.
+     - Directed cases: over 6,000 checked reads of ``LINES_OUT`` with no
+       error
+   * - V14
+     - The project bench on the patched RTL with the frozen cases, as a
+       bench without the case patch reads them. ``idle``, ``port_reset``
+       and ``commit`` fail on the ``ID`` read, which expects 0x4D505201,
+       and the other nine runs pass bit-exact. The frozen model also reads
+       0 at offset 0x11, so no frozen case can expect a nonzero
+       ``LINES_OUT``.
+     - serious
+     - Finding E1, fixed by the case patch. The patched model reads
+       revision 2 and ``LINES_OUT``, and the cases are generated from it.
+     - As E1
+   * - V15
+     - Timing and placement. The fence of the pixel gap holds only the cells
+       on the pixel ports, so the placer places the count. On the release
+       1.1 layout at the slow corner, ``tready`` to the existing stream
+       counter has +1.794 ns through nine cells, where the new path needs
+       about three, and a register-file source to the read data register
+       has +3.490 ns. The count bits cross about 2.4 mm to the read
+       multiplexer.
+     - none shown
+     - None shown without a layout. About 1 to 1.5 ns of repeated wire, an
+       estimate, still leaves the read path positive.
+     - Sign-off's slow-corner setup on the 1.2 layout, from ``tready`` to
+       the count and from the count to the read data register
+
+V7 is not fixed in release 1.2. The behaviour is given in the Chaves-MPR
+Interface Specification, section 8, and the README lists it among the known
+weaknesses.

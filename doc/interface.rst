@@ -437,7 +437,8 @@ Each plane has a block of registers at base address 0x100 (plane 0) or 0x200
      - read only
      - 0
      - [11:0] lines of the current frame that have left the stream,
-       [16] frame started and none of its pixels sent
+       [16] set at a frame start, cleared by the next transfer with
+       ``tuser`` (section 8)
 
 The geometry registers (offsets 0x00 to 0x0A and 0x0D to 0x10) are
 programmed values, and offsets 0x12 to 0x1F are unmapped. Release 1.1 has
@@ -453,9 +454,11 @@ and to 0 otherwise, and every other transfer with ``tlast`` adds one. After
 the last pixel of a frame the count thus reads L until the first transfer of
 the next frame, and it never exceeds L. Bit 16 is set at the edge at which
 the plane's ``FRAME_COUNT`` advances (section 3.1), and the first transfer
-with ``tuser`` after that edge clears it. While bit 16 is set, bits 11:0
-still hold the count of the frame before, so a new frame that waits for
-residency can be told from the end of the old one.
+with ``tuser`` after that edge clears it, even when that transfer carries
+the first pixel of the frame before and the new frame has sent no pixel
+(section 8). While bit 16 is set, bits 11:0 still hold the count of the frame
+before, so a new frame that waits for residency can be told from the end of
+the old one.
 
 6.3 When Writes Take Effect
 ---------------------------
@@ -600,6 +603,12 @@ why no output depends on it.
      - Bit 16 of ``LINES_OUT`` is set and stays set, because the transfer is
        the first pixel of the frame before. The count restarts for that
        frame, and the next transfer with ``tuser`` clears the bit.
+   * - A frame start before the first pixel of the frame before has left
+       the stream (without back-pressure only a frame of up to 7 pixels
+       granted at the end of a volume)
+     - The first pixel's transfer, which carries ``tuser``, clears bit 16
+       although the new frame has not sent a pixel. ``FRAME_COUNT`` shows
+       the start.
    * - Heads of both planes grantable in one cycle
      - Round-robin. The plane that was not granted last wins. After a core
        reset the arbiter acts as if plane 0 was granted last, so plane 1 wins

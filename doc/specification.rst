@@ -1095,11 +1095,11 @@ The 26 flops of the line counters of release 1.2 (12 count bits and the bit
 16 flag of each plane) have no clock gate. They are plain flops whose
 next-state logic holds their value when no transfer counts. Their enable
 follows ``tready`` late in the cycle, and a gate would be a new clock-tree
-cell, which the ECO does not add to the frozen tree. The power of 26
-free-running flops is small, and its measured figure is given with the power
-loads in the run record of release 1.2. The share of gated flops still meets
-the target by a wide margin. Release 1.1 has 7,218 of 7,384 flops behind a
-gate (97.8%), and the 26 ungated flops take the share to about 97.4%.
+cell driven ahead of its leaf, which the ECO avoids in the frozen tree. The
+power of 26 free-running flops is small, and its measured figure is given
+with the power loads in the run record of release 1.2. The share of gated
+flops still meets the target by a wide margin: release 1.1 has 7,218 of 7,384
+flops behind a gate (97.8%), and release 1.2 has 7,218 of 7,410 (97.4%).
 
 9.3 Power Loads
 ---------------
@@ -1449,8 +1449,10 @@ layout of release 1.1. Its parts are listed below.
      - Patches that the build applies to a copy of the frozen sources. The RTL
        patch (``eco/rtl.patch``) is the design as built.
    * - Layout
-     - An ECO script on the routed database of release 1.1, which keeps its
-       outline, pins, macros and clock tree and adds no clock-tree cell
+     - An ECO script on the routed database of release 1.1. It keeps the
+       outline, pins, macros and every start cell in place, and adds no clock
+       gate. The new flops join the free-running clock through new leaf
+       buffers where no leaf near them has room under the fanout limit of 8.
    * - Sign-off
      - A sign-off configuration of its own
    * - Size

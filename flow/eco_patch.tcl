@@ -141,6 +141,36 @@ proc gate {master anchor inputs output_pin} {
     return $net
 }
 
+# The new logic reads a start net through a buffer beside its driver, so
+# that the start cells see one small load, and the port timing of the
+# stream and register port stays as in release 1.1. A buffer joins its
+# driver's fence, so that it can sit beside it.
+proc tap {net} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq ""} {
+        error "patch: [$net getName] has no driving cell to tap"
+    }
+    set output [gate sg13g2_buf_1 [cell_xy $driver] [list A $net] X]
+    lassign [cell_xy $driver] x y
+    foreach group [$::block getGroups] {
+        set region [$group getRegion]
+        if {$region eq "NULL"} {
+            continue
+        }
+        foreach box [$region getBoundaries] {
+            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                $group addInst [lindex $::new_cells end]
+            }
+        }
+    }
+    return $output
+}
+
 # ----------------------------------------------------------------------------
 # LINES_OUT counters beside each stream register
 # ----------------------------------------------------------------------------
@@ -151,10 +181,10 @@ set new_flops  {}
 
 foreach plane {0 1} {
     set unit     u_pixel_out$plane
-    set tvalid   [pin_net $unit.tvalid_q\$_DFF_PP0_ Q]
-    set tlast    [pin_net $unit.stream_q${lb}16$rb\$_DFF_PP0_ Q]
-    set tuser    [pin_net $unit.stream_q${lb}17$rb\$_DFF_PP0_ Q]
-    set frame_start [pin_net u_regs.g_plane${lb}$plane$rb.u_frames_gate.u_gate GATE]
+    set tvalid   [tap [pin_net $unit.tvalid_q\$_DFF_PP0_ Q]]
+    set tlast    [tap [pin_net $unit.stream_q${lb}16$rb\$_DFF_PP0_ Q]]
+    set tuser    [tap [pin_net $unit.stream_q${lb}17$rb\$_DFF_PP0_ Q]]
+    set frame_start [tap [pin_net u_regs.g_plane${lb}$plane$rb.u_frames_gate.u_gate GATE]]
 
     # The port's input buffer feeds the stream logic
     set tready ""
@@ -164,6 +194,7 @@ foreach plane {0 1} {
     if {$tready eq ""} {
         error "patch: pix${plane}_tready has no input buffer"
     }
+    set tready [tap $tready]
 
     set anchor [centroid [list [find_cell $unit.tvalid_q\$_DFF_PP0_] \
         [find_cell $unit.stream_q${lb}16$rb\$_DFF_PP0_] [find_cell $unit.stream_q${lb}17$rb\$_DFF_PP0_]]]
@@ -227,7 +258,7 @@ foreach plane {0 1} {
 # two low bits are corrected at global offset 0x00.
 set address {}
 for {set bit 0} {$bit < 12} {incr bit} {
-    lappend address [pin_net u_reg_port.addr_q$lb$bit$rb\$_DFF_P_ Q]
+    lappend address [tap [pin_net u_reg_port.addr_q$lb$bit$rb\$_DFF_P_ Q]]
 }
 lassign [lreverse $address] a11 a10 a9 a8 a7 a6 a5 a4 a3 a2 a1 a0
 
@@ -446,9 +477,13 @@ proc join_tree {pin reference flops} {
     }
 
     # New leaves of up to tree_fanout flops, from the net above the nearest leaf
-    # that has room, with the master of that leaf's buffer
+    # that has room, with the master of that leaf's buffer. On the clock, the
+    # new leaves hang from one branch buffer beside that net's driver, which
+    # adds one load to it: four leaf buffers there delayed the stream
+    # registers' leaf beside them by 0.12 ns.
     set joined [expr {[llength $flops] - [llength $left]}]
     set built 0
+    set branch ""
     while {[llength $left] > 0} {
         set group [lrange $left 0 [expr {$::tree_fanout - 1}]]
         set left  [lrange $left $::tree_fanout end]
@@ -470,8 +505,20 @@ proc join_tree {pin reference flops} {
                 set best_distance $d
             }
         }
+        if {$branch ne ""} {
+            set parent $branch
+        }
         if {$parent eq ""} {
             error "patch: no net of the $pin tree has room for a new leaf"
+        }
+        if {$pin eq "CLK" && $branch eq "" && [llength $left] > 0} {
+            set source [[driver_of $parent] getInst]
+            set branch [new_net]
+            set buffer [add_cell [[$source getMaster] getName] [cell_xy $source] {} eco_${pin}_branch_[incr ::serial]]
+            connect_pin [$buffer findITerm A] $parent
+            [$buffer findITerm X] connect $branch
+            lappend ::tree_buffers $buffer
+            set parent $branch
         }
         set net    [new_net]
         set buffer [add_cell $master $here {} eco_${pin}_leaf_[incr ::serial]]
@@ -489,7 +536,8 @@ proc join_tree {pin reference flops} {
         dict set room $net [expr {$::tree_fanout - [llength $group]}]
         incr built
     }
-    note "$pin: [llength $flops] flops, $joined on start leaves, $built new leaf buffers"
+    note "$pin: [llength $flops] flops, $joined on start leaves, $built new leaf buffers,\
+        [expr {$branch ne "" ? 1 : 0}] branch buffer"
 }
 
 foreach plane {0 1} {

@@ -25,8 +25,8 @@ gds   = "build/eco/pnr/final.gds"
 [frozen]
 start  = "build/pnr/final.def"
 keep   = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
-except = ["u_pixel_out*.lines_q*", "u_pixel_out*.waiting_q*", "eco_CLK_leaf_*"]
-reason = "lines_q and waiting_q are the LINES_OUT flops that release 1.2 adds, new sinks of the free-running clock; eco_CLK_leaf cells are new leaf buffers of that tree, where no start leaf near the stream registers had room under the fanout limit of 8"
+except = ["u_pixel_out*.lines_q*", "u_pixel_out*.waiting_q*", "eco_CLK_leaf_*", "eco_CLK_branch_*"]
+reason = "lines_q and waiting_q are the LINES_OUT flops that release 1.2 adds, new sinks of the free-running clock; eco_CLK_leaf cells are new leaf buffers of that tree, where no start leaf near the stream registers had room under the fanout limit of 8, and each plane's eco_CLK_branch cell drives its new leaves from one load on the start tree"
 
 # The change's own targets on the frozen figures
 [[goal]]
@@ -127,8 +127,9 @@ reason = "register port inputs are timed on reg_clk and reach clk only through t
 # Power
 # ----------------------------------------------------------------------------
 
+# The workload run of the patched bench, named as sign-off names it
 [power]
-workload = "test=workload"
+workload = "test=workload,cases=cases"
 
 # ----------------------------------------------------------------------------
 # Decks
@@ -138,3 +139,17 @@ workload = "test=workload"
 # out above 10,000 cells, so whole runs leave them out too
 [decks]
 extra_rules = false
+
+# ----------------------------------------------------------------------------
+# Planted faults
+# ----------------------------------------------------------------------------
+
+# The patch stage must stop when the netlist comparison names a register
+# that its patch does not change. The stage runs alone here, on the copied
+# base, so that the fault does not rebuild the layout.
+[[fault]]
+name    = "patch_misses_register"
+build   = "sed -i '/read_data_q\\[16\\]/d' build/eco/changed_registers.txt"
+command = "mkdir -p build/eco/fault_patch && PNR_RESULTS=build/eco/fault_patch ECO_BASE=build/eco/pnr/base/route.odb ECO_BASE_CHAINS=build/eco/pnr/base/scan_order.txt ECO_REGISTERS=build/eco/changed_registers.txt laypnr -threads 1 -no_splash -exit flow/eco_patch.tcl"
+says    = "patch: changed registers"
+needs   = ["build/eco/pnr/base/route.odb"]
