@@ -442,13 +442,20 @@ check-clock-tree:
 # cell that no kind takes, or on kinds that do not add up to the total.
 CELL_KINDS_DIR := $(CHECK_DIR)/cell_kinds
 
+# The ECO layout keeps the base's synthesized cells and adds the new registers
+ifeq ($(VARIANT),eco)
+CELL_NETLISTS := CELL_NETLIST=build/synth/$(TOP).v CELL_PATCH_NETLIST=$(NETLIST)
+else
+CELL_NETLISTS := CELL_NETLIST=$(NETLIST)
+endif
+
 .PHONY: cell-kinds
 
 cell-kinds:
 	@mkdir -p $(CELL_KINDS_DIR)
 	@if [ ! -f $(FINAL_DB) ] || [ ! -f $(NETLIST) ]; then \
 	    echo "cell_kinds: FAIL, no $(FINAL_DB) or $(NETLIST)"; exit 1; fi
-	@CELL_DB=$(FINAL_DB) CELL_NETLIST=$(NETLIST) CELL_OUT=$(CELL_KINDS_DIR)/final.txt \
+	@CELL_DB=$(FINAL_DB) $(CELL_NETLISTS) CELL_OUT=$(CELL_KINDS_DIR)/final.txt \
 	    $(CHECK_PNR_RUN) -log $(CELL_KINDS_DIR)/cell_kinds.log checks/cell_kinds.tcl \
 	    > $(CELL_KINDS_DIR)/cell_kinds.out \
 	    || { tail -n 20 $(CELL_KINDS_DIR)/cell_kinds.out; echo "cell_kinds: FAIL"; exit 1; }

@@ -39,6 +39,28 @@ if {[dict size $synthesized] == 0} {
     error "cell_kinds: no instances read from $netlist"
 }
 
+# After an ECO the layout keeps the base's synthesized cells, and the
+# registers that the change adds come from the changed RTL's netlist
+set patch_registers [dict create]
+if {[info exists ::env(CELL_PATCH_NETLIST)] && $::env(CELL_PATCH_NETLIST) ne ""} {
+    set channel [open $::env(CELL_PATCH_NETLIST)]
+    foreach line [split [read $channel] \n] {
+        if {![regexp {^\s+(sg13g2_df\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\($} $line -> cell name]} {
+            continue
+        }
+        if {[string index $name 0] eq "\\"} {
+            set name [string map {[ \\[ ] \\]} [string range $name 1 end]]
+        }
+        if {![dict exists $synthesized $name]} {
+            dict set patch_registers $name $cell
+        }
+    }
+    close $channel
+    if {[dict size $patch_registers] == 0} {
+        error "cell_kinds: no new register in $::env(CELL_PATCH_NETLIST)"
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Cell functions
 # ----------------------------------------------------------------------------
@@ -413,6 +435,10 @@ foreach inst [$block getInsts] {
             scan  { count "scan_en tree" [expr {[is_inverter $cell] ? "inverters" : "buffers"}] }
             reset { count "reset trees" [expr {[is_inverter $cell] ? "inverters" : "buffers"}] }
         }
+    } elseif {[dict exists $patch_registers $name]} {
+        count "ECO patch" registers
+    } elseif {[string match eco_* $name]} {
+        count "ECO patch" [expr {[is_buffer $cell] ? "buffers" : "logic"}]
     } elseif {[string match input* $name] || [string match output* $name]} {
         set side [expr {[string match input* $name] ? "inputs" : "outputs"}]
         if {[is_delay $cell]} {
@@ -466,6 +492,7 @@ set order {
     "port buffers"      {inputs "inputs, delay cells" outputs "outputs, delay cells"}
     "tie cells"         {sg13g2_tiehi sg13g2_tielo}
     "antenna diodes"    {}
+    "ECO patch"         {registers logic buffers}
 }
 set sum 0
 foreach {kind parts} $order {
