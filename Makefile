@@ -83,7 +83,7 @@ ifeq ($(VARIANT),eco)
 all: finish views eco-picture
 else
 all: finish views
-	$(MAKE) --no-print-directory VARIANT=eco finish views
+	$(MAKE) --no-print-directory VARIANT=eco all
 endif
 
 # ----------------------------------------------------------------------------

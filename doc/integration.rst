@@ -699,3 +699,82 @@ The ``scan_en`` tree is shorter than the ``clk`` insertion, so ``scan_en``
 must be held for 1.33 ns past the ``clk`` edge at the block's pin at the slow
 corner. Against ``reg_clk``, whose tree is shorter than that of
 ``scan_en``, no hold time is needed.
+
+10 Release 1.2
+==============
+
+Release 1.2 is the revision 2 block. It adds the read-only register
+``LINES_OUT`` to each plane block, at 0x111 and 0x211, and ``ID`` reads
+0x4D505202. The register and its behaviour at the edges of a frame are
+specified in the Chaves-MPR Interface Specification, sections 6.1, 6.2, 7
+and 8. Software that checks ``ID`` for revision 1 must accept revision 2.
+
+The change was made as an ECO on the routed layout of release 1.1, so the
+ports, the outline, the pin shapes and their order, the supply straps and
+the SRAM placement are those of release 1.1. The release 1.2 abstract has
+the same 178 pins and size as that of release 1.1, by ``make VARIANT=eco
+check-eco-pins``, and sign-off's ``frozen`` check finds the ports, pins, pin
+order, outline and the place of every start cell unchanged. A chip
+floorplan made for release 1.1 takes release 1.2 unchanged, and only the
+GDS, the netlist, the SPEF and the Liberty views are new.
+
+10.1 Timing Views
+-----------------
+
+The counters add loads at the stream registers and at the ``tready``
+inputs, and their flops hang from new clock leaves one buffer below the
+tree of release 1.1. The arcs of the ``func`` views that changed by more
+than 20 ps at the slow or the fast corner are listed below, as
+``tools/view_changes.py`` reads them from the views of the two releases
+(run R15). A positive change makes the block slower or asks more of the
+chip. Every other arc, ``scan_en``'s included, changed by less than 20 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 16 16 16
+
+   * - Port
+     - Arc
+     - Slow, 1.1
+     - Slow, 1.2
+     - Fast, change
+   * - ``pix0_tready``
+     - setup against ``clk``
+     - -0.189 ns
+     - 0.001 ns
+     - +0.046 ns
+   * - ``pix0_tready``
+     - hold against ``clk``
+     - 2.061 ns
+     - 1.986 ns
+     - -0.032 ns
+   * - ``pix1_tready``
+     - setup against ``clk``
+     - 0.392 ns
+     - 0.455 ns
+     - +0.023 ns
+   * - ``pix0_tlast``, ``pix0_tuser``
+     - ``clk`` to output, rising
+     - 4.090 ns
+     - 4.235, 4.219 ns
+     - +0.050, +0.043 ns
+   * - ``pix1_tlast``, ``pix1_tuser``
+     - ``clk`` to output, rising
+     - 4.169, 4.168 ns
+     - 4.243, 4.246 ns
+     - +0.026, +0.027 ns
+   * - ``pix0_tvalid``, ``pix1_tvalid``
+     - ``clk`` to output, rising
+     - 3.728, 4.250 ns
+     - 3.801, 4.337 ns
+     - +0.028, +0.033 ns
+   * - ``clk``
+     - latest insertion (``max_clock_tree_path``)
+     - 2.487 ns
+     - 2.668 ns
+     - +0.074 ns
+
+The port budgets of section 6 still hold with these arcs, as sign-off's
+slack check on the release 1.2 layout shows. In the ``shift`` views the setup
+time of ``rst_n`` against ``clk`` grows by 0.41 ns at the slow corner (3.004
+to 3.418 ns), because the new flops sit at the end of the core reset tree.

@@ -7,10 +7,129 @@
 Chaves-MPR Release Notes
 ========================
 
-1 Release 1.1
+1 Release 1.2
 =============
 
 1.1 Release
+-----------
+
+Release 1.2 is the revision 2 block. It adds the read-only register
+``LINES_OUT`` at offset 0x11 of each plane block, which counts the lines of
+the plane's current frame that have left its stream and marks in bit 16 a
+frame that has started and sent nothing yet, and ``ID`` reads 0x4D505202
+(Chaves-MPR Interface Specification, sections 6 to 8). Everything else is
+that of release 1.1, whose ports, outline, pins and abstract it keeps.
+
+The change was made as an ECO on the frozen layout of release 1.1. The 1.1
+sources stay as they are, and the build rebuilds the 1.1 database from them
+before it applies the change. The RTL, testbench, case and model changes are
+patches in ``eco/`` that the build applies to a copy, and ``flow/eco_patch.tcl``
+adds the change to a copy of the 1.1 routed database. Release 1.2 has its
+own sign-off configuration, ``signoff/chaves_mpr_eco.toml``, with the same
+locked limits, a ``[frozen]`` table against the 1.1 layout and the change's
+own goals. Release 1.1 (commit 28b6154) stays the hand-off until release 1.2
+is signed off.
+
+1.2 Changes
+-----------
+
+The changes of release 1.2 are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Change
+   * - Function
+     - ``LINES_OUT`` at 0x111 and 0x211, ``ID`` revision 2. The counters sit
+       beside each stream register and have no clock gate (Chaves-MPR Block
+       Specification, sections 8.5 and 9.2).
+   * - RTL and bench
+     - ``eco/rtl.patch`` (three files), and the bench, case and model patches
+       with the ``LINES_OUT`` and ``ID`` checks in the existing twelve runs
+       (Chaves-MPR Block Specification, section 10)
+   * - Netlist comparison
+     - 13 read-data register bits changed and 26 registers added, by a
+       register-by-register comparison of the 1.1 and 1.2 netlists
+   * - Layout
+     - 298 cells added to the 1.1 layout (185 of the patch, 6 clock, 4
+       scan-enable and 3 reset tree buffers, 64 repair buffers on the new
+       nets, 36 hold cells of the timing ECO stage), none removed, resized or
+       moved, 427 nets routed again. The 26 flops sit on scan chain 6.
+   * - Pins, outline, abstract
+     - Unchanged (``make VARIANT=eco check-eco-pins``)
+   * - Timing views
+     - The stream outputs and ``tready`` inputs moved by up to 0.19 ns at the
+       slow corner (Chaves-MPR Integration Notes, section 10.1)
+
+1.3 Sign-off
+------------
+
+Run R15 ran ``make all signoff SIGNOFF_ARGS=--record`` in a fresh clone of
+commit dcc3def with an empty build. It rebuilt release 1.1 and then release
+1.2, and both configurations ended with SIGNOFF PASS, ``frozen`` included for
+release 1.2, with every project script of both passing. ``make drc-full`` on
+the release 1.2 layout ran in a copy of the build. The release run of the
+release commit is still to run. The main figures of release 1.2 in R15 are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Setup slack, ``func``, slow / typical / fast
+     - +0.634 / +2.974 / +3.656 ns
+   * - Hold slack, worst (fast corner)
+     - +0.038 ns
+   * - Setup slack, ``shift``, slow
+     - +18.869 ns
+   * - Cells, patched RTL synthesized / placed
+     - 47,716 / 53,427
+   * - Frozen figures: added, removed, resized, moved, nets rerouted
+     - 298, 0, 0, 0, 427
+   * - Static IR drop, worst rail
+     - 0.079% (0.95 mV)
+   * - Sign-off power, workload
+     - 51.78 mW
+   * - Full-load standard-cell power, one plane and idle shares
+     - 33.262 mW, 42.5%, 8.1%
+   * - Flops behind clock gates
+     - 97.4%
+   * - Coverage, lines and branches
+     - 100%, 100%
+   * - Mutants caught, all and control
+     - 29 of 30, 20 of 20
+   * - RTL check, compare points on random cycles
+     - 207
+
+1.4 Known Weaknesses
+--------------------
+
+The weaknesses of release 1.1 (section 2.4) stand. Release 1.2 adds the ones
+below, which the README lists too.
+
+* Bit 16 of ``LINES_OUT`` is cleared by the first pixel of the frame before
+  when that pixel leaves after the next frame's start (Chaves-MPR Design
+  Review, finding V7). The project's bench does not reach this case.
+* The counters and their buffers sit outside the pixel-gap fence, and the
+  stream ports' timing moved by up to 0.19 ns at the slow corner.
+* The patched bench takes bit 16's expected value from its cases.
+
+1.5 Run and Not Run
+-------------------
+
+R15 ran the whole sign-off of both releases and the project scripts, and the
+extra DRC rules on the release 1.2 layout. The density rules, a gate-level
+simulation with cell delays and chip-level flat timing with the views were
+not run.
+
+2 Release 1.1
+=============
+
+2.1 Release
 -----------
 
 Release 1.1 delivers ``chaves_mpr`` with the same function, ports, register
@@ -18,9 +137,9 @@ map and targets as release 1.0, in fewer cells and a smaller outline of
 3,522.72 by 880.74 um (release 1.0: 3,565.92 by 892.08 um). The release is
 commit 28b6154 of the repository. The previous release, 1.0, is commit
 00e1d47 and can be rebuilt by checking it out. The items delivered are those
-of release 1.0 (section 2.2), built again from the release commit.
+of release 1.0 (section 3.2), built again from the release commit.
 
-1.2 Changes
+2.2 Changes
 -----------
 
 The changes of release 1.1 are listed below.
@@ -58,7 +177,7 @@ The changes of release 1.1 are listed below.
        the count of the layout's cells by kind (``make cell-kinds``) and of
        the units (``make units``)
 
-1.3 Sign-off
+2.3 Sign-off
 ------------
 
 The release is signed off by run R14. A fresh clone of the release commit
@@ -106,10 +225,10 @@ The main figures of R13 are listed below.
    * - RTL check, compare points on random cycles
      - 206
 
-1.4 Known Weaknesses
+2.4 Known Weaknesses
 --------------------
 
-The weaknesses of release 1.0 (section 2.4) stand, but for two mutants that
+The weaknesses of release 1.0 (section 3.4) stand, but for two mutants that
 no longer survive and the 228 compare points, now 206. Release 1.1 adds the
 ones below, which the README lists too.
 
@@ -121,7 +240,7 @@ ones below, which the README lists too.
 * The indices, weights and need of a queue entry that needs no read are
   undefined.
 
-1.5 Run and Not Run
+2.5 Run and Not Run
 -------------------
 
 R13 and R14 ran the whole sign-off and the project scripts, R14 the release
@@ -130,10 +249,10 @@ from fresh clones of e75048b (338 s) and c8a3cf3 (363 s) with an empty
 ``HOME``. The density rules, a gate-level simulation with cell
 delays and chip-level flat timing with the views were not run.
 
-2 Release 1.0
+3 Release 1.0
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.0 delivers ``chaves_mpr``, the live-slice extractor of the
@@ -144,7 +263,7 @@ repository. The design, its ports and registers are specified in the
 Chaves-MPR Block Specification and the Chaves-MPR Interface Specification,
 and the Chaves-MPR Integration Notes describe the block at the chip.
 
-2.2 Delivered
+3.2 Delivered
 -------------
 
 The release contains the items below. Every view is built by ``make views``
@@ -181,7 +300,7 @@ from a clean checkout of the release commit and the installed tools.
      - specification, interface, design review, integration notes, these
        notes, and the run records in ``runs/``
 
-2.3 Sign-off
+3.3 Sign-off
 ------------
 
 The release is signed off by run R11. A fresh clone of the release commit
@@ -224,7 +343,7 @@ The main figures of the signed-off layout are listed below.
      - 27 of 30, 20 of 20
 
 
-2.4 Known Weaknesses
+3.4 Known Weaknesses
 --------------------
 
 The weaknesses below are also listed in the README.
@@ -253,7 +372,7 @@ The weaknesses below are also listed in the README.
   grant assertion, which the bench switches off around it.
 
 
-2.5 Run and Not Run
+3.5 Run and Not Run
 -------------------
 
 The runs and checks of the release, and what was left out, are listed

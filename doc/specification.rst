@@ -1371,6 +1371,39 @@ over an edge, which the assertion sees. In test mode a pulse with no edge
 reaches the core unseen, so the testbench switches the assertions off from
 such a pulse until eight edges after it.
 
+The release 1.2 testbench is the frozen one with its patch (section 12). It
+reads its cases from the folder that the plusarg ``+cases`` names, the
+patched copy of the cases, and it keeps its own count of each plane's lines
+from the transfers at the stream ports. Reads of ``LINES_OUT`` are checked
+against that count, with any value that the count held while the read was in
+flight accepted. Bit 16 is checked against the case, since a frame start
+cannot be seen at the ports. The reads sit in the existing runs, which stay
+twelve, and no pixel file changes. They are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - ``LINES_OUT`` and ``ID`` checks of release 1.2
+   * - ``planes``
+     - Plane 0 held in mid-frame while plane 1 waits for residency with bit
+       16 set. Plane 0's last pixel held by ``tready`` while the next volume
+       starts (bit 16 set, count L - 1), released (count L), a wait of 5,000
+       cycles with nothing on either stream, and the first transfer of the
+       new frame (bit 16 clear, count 0).
+   * - ``backpressure``
+     - Halfway through both frames under random ``tready``
+   * - ``core_reset``
+     - Both planes read 0 after the reset in mid-frame
+   * - ``lone_rate``
+     - A frame of one pixel, with ``tuser`` and ``tlast`` together, counts
+       one line
+   * - ``commit``
+     - A write to ``LINES_OUT`` is ignored, and offsets 0x12 and 0x1F read 0
+   * - every run
+     - ``LINES_OUT`` of both planes and ``ID`` (0x4D505202) at the end
+
 11 Sign-off Set-up
 ==================
 

@@ -172,6 +172,15 @@ corner, except for R6b, whose figures are the flow's own after extraction.
      - 0
      - 0
      - 915,720
+   * - R15
+     - dcc3def
+     - release 1.1 and the release 1.2 ECO: ``make all signoff`` with ``--record`` in a fresh clone (SIGNOFF PASS for both, ``frozen`` included), and ``make VARIANT=eco drc-full``; figures of 1.2
+     - +0.634
+     - 0.000
+     - +0.038
+     - 0
+     - 0
+     - 920,019
 
 The synthesis slack of R1 and R2 is the synthesis tool's own report with ideal
 clocks and wires estimated by fanout, before any repair. The R3 overflow is
@@ -208,4 +217,9 @@ Records:
 * ``r13_r14_release.rst``: the recorded run R13 and the release run R14 of
   release 1.1, with ``r13_signoff.txt``, ``r13_drc_full.txt`` and
   ``r14_signoff.txt``.
-  ``final.png`` and ``placed.png`` show the R13 layout.
+  ``placed.png`` shows the R13 layout.
+* ``r15_r16_release.rst``: the release 1.2 ECO, its trial layouts, the
+  recorded run R15 of both releases and the release run R16, with
+  ``r15_signoff.txt`` and ``r15_drc_full.txt``. ``final.png`` shows the
+  release 1.2 layout of R15 and ``eco_cells.png`` the cells that the ECO
+  added.
