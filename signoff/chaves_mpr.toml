@@ -124,13 +124,16 @@ extra_rules = false
 
 # The make calls hold the damaged file with -o, because a content stamp that
 # differs from the copied build would otherwise rebuild the layout over the
-# fault
+# fault. Once the build folder holds the ECO of release 1.2 too, it passes
+# 3 GB, and sign-off then copies a large built file into a fault's copy only
+# when the fault lists it under needs.
 
 [[fault]]
 name    = "one_plane_full_load"
 build   = "for kind in cmd beats pix0 pix1; do cp tests/cases/workload.$kind tests/cases/one_plane.$kind; done"
 command = "make check-power CHECK_THREADS=2"
 says    = "limit 60%: FAIL"
+needs   = ["build/pnr/final.odb"]
 
 # A sign-off run's folder is copied without its ir results, so the copy runs
 # its own ir check before the grid current is read
@@ -148,18 +151,21 @@ name    = "clock_tree_missing"
 build   = "rm build/pnr/final.odb; laypnr -threads 1 -no_splash -exit tests/faults/drop_clock_tree.tcl"
 command = "make check-clock-tree CHECK_THREADS=1"
 says    = "so no tree is built"
+needs   = ["build/pnr/final.odb", "build/pnr/cts.odb"]
 
 [[fault]]
 name    = "pin_off_table"
 build   = "laypnr -threads 1 -no_splash -exit tests/faults/move_pin.tcl"
 command = "make -o build/pnr/placed.odb check-floorplan PNR_THREADS=1"
 says    = "FAIL  pins:table"
+needs   = ["build/pnr/placed.odb"]
 
 [[fault]]
 name    = "scan_flops_swapped"
 build   = "laypnr -threads 1 -no_splash -exit tests/faults/swap_scan_flops.tcl"
 command = "make -o build/pnr/placed.odb scan-flush PNR_THREADS=1 SCAN_THREADS=1"
 says    = "scan_flush: chain 0 FAILED"
+needs   = ["build/pnr/placed.odb"]
 
 [[fault]]
 name    = "walker_gates_bypassed"
