@@ -510,9 +510,10 @@ the 1.2 layout are those of the change's own sign-off configuration.
      - serious
      - The counter flops have no clock gate, because their enable follows
        ``tready`` late in the cycle (Chaves-MPR Block Specification,
-       section 9.2). Each new leaf buffer drives at most 8 flops, and the
+       section 9.2). Each new leaf buffer drives at most 8 flops, each
+       plane's new leaves hang from one new branch buffer, and the
        ``except`` list of ``[frozen]`` names the new flops and the new clock
-       leaf buffers.
+       leaf and branch buffers.
      - Sign-off's ``electrical`` and ``frozen`` checks on the 1.2 layout
    * - E4
      - The low read-data bits change for both ``LINES_OUT`` and ``ID``, and

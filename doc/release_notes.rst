@@ -27,8 +27,8 @@ patches in ``eco/`` that the build applies to a copy, and ``flow/eco_patch.tcl``
 adds the change to a copy of the 1.1 routed database. Release 1.2 has its
 own sign-off configuration, ``signoff/chaves_mpr_eco.toml``, with the same
 locked limits, a ``[frozen]`` table against the 1.1 layout and the change's
-own goals. Release 1.1 (commit 28b6154) stays the hand-off until release 1.2
-is signed off.
+own goals. The release is commit dcd44fd. Release 1.1 (commit 28b6154) and
+release 1.0 (commit 00e1d47) can still be rebuilt by checking them out.
 
 1.2 Changes
 -----------
@@ -70,9 +70,19 @@ Run R15 ran ``make all signoff SIGNOFF_ARGS=--record`` in a fresh clone of
 commit dcc3def with an empty build. It rebuilt release 1.1 and then release
 1.2, and both configurations ended with SIGNOFF PASS, ``frozen`` included for
 release 1.2, with every project script of both passing. ``make drc-full`` on
-the release 1.2 layout ran in a copy of the build. The release run of the
-release commit is still to run. The main figures of release 1.2 in R15 are
-listed below.
+the release 1.2 layout ran in a copy of the build and found 0 markers. The
+release is signed off by run R16: a fresh clone of the release commit with an
+empty build ran ``make signoff``, which ended with SIGNOFF PASS for release
+1.1 (31 checks) and release 1.2 (32 checks, ``frozen``, the record and the
+planted fault included) with every project script passing, and ``signoff run
+--release`` on the same build then ended with SIGNOFF PASS at the release bars
+for release 1.2 (32 checks, nothing open). The release run of the release 1.1
+configuration first failed in its faults check, because four planted faults
+did not list the databases they read, which sign-off leaves out of a fault's
+copy once the build folder passes 3 GB. Commit fe44d5d lists them, and the
+run repeated on the same build passed at the release bars (31 checks). Both
+layouts equal R15's, byte for byte in their DEFs. The main figures of release 1.2 in R15 are listed
+below.
 
 .. list-table::
    :header-rows: 1
@@ -121,8 +131,10 @@ below, which the README lists too.
 1.5 Run and Not Run
 -------------------
 
-R15 ran the whole sign-off of both releases and the project scripts, and the
-extra DRC rules on the release 1.2 layout. The density rules, a gate-level
+R15 and R16 ran the whole sign-off of both releases and the project scripts,
+R16 also the release runs, and R15 the extra DRC rules on the release 1.2
+layout. CI (``.ci/run``, 7 checks) passed from fresh clones of dcc3def
+(561 s), dcd44fd (656 s) and fe44d5d (614 s) with an empty ``HOME``. The density rules, a gate-level
 simulation with cell delays and chip-level flat timing with the views were
 not run.
 

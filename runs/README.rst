@@ -181,6 +181,15 @@ corner, except for R6b, whose figures are the flow's own after extraction.
      - 0
      - 0
      - 920,019
+   * - R16
+     - dcd44fd
+     - release 1.2: ``make signoff`` and ``signoff run --release`` on both configurations in a fresh clone (SIGNOFF PASS, release bars passed; 1.1's release run repeated at fe44d5d after a faults failure)
+     - +0.634
+     - 0.000
+     - +0.038
+     - 0
+     - 0
+     - 920,019
 
 The synthesis slack of R1 and R2 is the synthesis tool's own report with ideal
 clocks and wires estimated by fanout, before any repair. The R3 overflow is
@@ -220,6 +229,7 @@ Records:
   ``placed.png`` shows the R13 layout.
 * ``r15_r16_release.rst``: the release 1.2 ECO, its trial layouts, the
   recorded run R15 of both releases and the release run R16, with
-  ``r15_signoff.txt`` and ``r15_drc_full.txt``. ``final.png`` shows the
+  ``r15_signoff.txt``, ``r15_drc_full.txt`` and ``r16_signoff.txt``.
+  ``final.png`` shows the
   release 1.2 layout of R15 and ``eco_cells.png`` the cells that the ECO
   added.

@@ -138,6 +138,30 @@ and ``final.png`` the release 1.2 layout.
    note: clock_tree: frozen.except allows 32 changes
    cells_added 298, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 427
 
+R16 ran ``make signoff`` at the release commit dcd44fd in a fresh clone with
+an empty build, and then ``signoff run --release`` on both configurations on
+the same build. ``make signoff`` rebuilt both layouts, equal to R15's byte for
+byte in their DEFs, and ended with SIGNOFF PASS for release 1.1 (31 checks,
+record 20 of 20, faults 7 of 7) and release 1.2 (32 checks, ``frozen``, goals,
+record 20 of 20 and the planted fault), with every project script of both
+passing, in 82 minutes. Its mutants check drew mutant 7 of release 1.1 and
+left it as a survivor, 28 of 30 as in R14. The release run of release 1.2
+ended with SIGNOFF PASS at the release bars, 32 checks passed and nothing
+open, in 12 minutes.
+
+The first release run of release 1.1 on the same build failed in ``faults``,
+3 of 7 caught. With the ECO's files the build folder holds 8.5 GB, and above
+3 GB sign-off copies a built file of over 1 MB into a fault's copy only when
+the run reads it or the fault lists it under ``needs``. ``pin_off_table``,
+``scan_flops_swapped``, ``clock_tree_missing`` and ``one_plane_full_load``
+read ``placed.odb``, ``cts.odb`` or ``final.odb``, so their commands failed
+on the clean copy too (``build/pnr/placed.odb does not exist``). ``make
+signoff`` had passed all seven, because it signs off the base before the ECO
+is built. Commit fe44d5d lists those files under ``needs`` and changes
+nothing else, and the release run repeated on the same build at that commit
+ended with SIGNOFF PASS at the release bars, 31 checks passed and nothing
+open, in 37 minutes. The lines of all four runs are in ``r16_signoff.txt``.
+
 Before and After
 ================
 

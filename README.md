@@ -4,13 +4,11 @@ Chaves-MPR is the live-slice extractor of a matrix-probe ultrasound SoC. It keep
 
 ![Routed layout of release 1.2 (run R15): eight SRAMs at the west end, logic to the east](runs/final.png)
 
-**Release 1.1 is the signed-off release.** Its release commit is 28b6154, signed off by run R14 (`make signoff` and `signoff run --release` from a fresh clone with an empty build, both SIGNOFF PASS with every project script passing), and it stays the hand-off until release 1.2 replaces it. The previous release, 1.0, is commit 00e1d47. Both can be rebuilt by checking them out. `doc/release_notes.rst` lists the releases.
-
-**Release 1.2, in its release run.** Release 1.2 adds the read-only register `LINES_OUT` to each plane block and moves `ID` to revision 2 (0x4D505202), as a late functional change made as an ECO on the frozen 1.1 layout. The 1.1 sources stay as they are and `make` rebuilds the 1.1 database from them. The RTL, testbench, case and model changes are patches in `eco/`, which make applies to a copy, and `flow/eco_patch.tcl` adds the change to a copy of the 1.1 routed database. Run R15 (`make all signoff SIGNOFF_ARGS=--record` in a fresh clone of commit dcc3def with an empty build) ended with SIGNOFF PASS for both configurations, `frozen` included for release 1.2, every project script of both passed, and the record was written. The release run of the release commit, `make signoff` with the release bars on both configurations from a fresh clone, is still to run. Until it passes, release 1.1 is the hand-off.
+**Release 1.2, signed off.** Release 1.2 adds the read-only register `LINES_OUT` to each plane block and moves `ID` to revision 2 (0x4D505202), as a late functional change made as an ECO on the frozen 1.1 layout. The 1.1 sources stay as they are and `make` rebuilds the 1.1 database from them. The RTL, testbench, case and model changes are patches in `eco/`, which make applies to a copy, and `flow/eco_patch.tcl` adds the change to a copy of the 1.1 routed database. Its release commit is dcd44fd. Run R16 rebuilt both releases from a fresh clone of that commit with an empty build: `make signoff` ended with **SIGNOFF PASS** for release 1.1 (31 checks, lock, faults and record included) and for release 1.2 (32 checks, `frozen`, the change's goals, its planted fault and the record included), and every project script of both passed. `signoff run --release` on the same build then ended with SIGNOFF PASS at the release bars for release 1.2 (32 checks passed, nothing open). The release run of the release 1.1 configuration on that build first failed in its faults check: with the ECO in it the build folder passes 3 GB, above which sign-off copies a large built file into a fault's copy only when the fault lists it, and four planted faults did not list the databases they read. Commit fe44d5d lists them and changes nothing else, and the run repeated on the same build at that commit ended with SIGNOFF PASS at the release bars (31 checks passed, nothing open). Run R15 (`make all signoff SIGNOFF_ARGS=--record`, commit dcc3def, the same sources but for one Makefile line that draws the ECO's picture) built the same two layouts, byte for byte in their DEFs, and wrote the record. Release 1.2 is the hand-off. Release 1.1 (commit 28b6154, signed off by R14) and release 1.0 (commit 00e1d47) are earlier releases that can still be rebuilt by checking them out, and `doc/release_notes.rst` lists all three. The release 1.1 database is `build/pnr/final.odb` (with `final.def` and `final.gds`) and its views `build/views/`; the release 1.2 database is `build/eco/pnr/final.odb` and its views `build/eco/views/`.
 
 ## Targets and results
 
-The figures come from run R15 (commit dcc3def): the sign-off run of each release with extracted parasitics and 5% OCV at every corner, and the project's scripts on the same layouts. The 1.1 figures equal those of R13 and R14, from the same DEF (sha256 544b35ae...). The runs are described in `runs/`.
+The figures come from run R15 (commit dcc3def), confirmed by R16 (release commit dcd44fd): the sign-off run of each release with extracted parasitics and 5% OCV at every corner, and the project's scripts on the same layouts. The 1.1 figures equal those of R13 and R14, from the same DEF (sha256 544b35ae...). The runs are described in `runs/`.
 
 | Target (statement of work) | Limit | Release 1.1 | Release 1.2 | Source | State |
 |---|---|---|---|---|---|
@@ -36,9 +34,9 @@ The figures come from run R15 (commit dcc3def): the sign-off run of each release
 | No control output unknown after reset | none | none | none | `make check-xcheck` | met |
 | DRC, LVS, antennas | clean | 0 markers, LVS clean; 0 with the extra rules | 0 markers, LVS clean; extra rules by `make drc-full` | sign-off `drc`, `lvs`, `antenna`; `make drc-full` | met |
 | Hand-off views | LEF, Liberty, SPEF, SDC, netlist, GDS | 28 of 28 view checks | 28 of 28 view checks | `make check-views` | met |
-| Sign-off | SIGNOFF PASS | R13, R14, R15 | R15 with `frozen`; release run to come | R13 to R15 | 1.1 signed off, 1.2 in its release run |
+| Sign-off | SIGNOFF PASS | R13 to R16 | R15 and R16 with `frozen`, R16 at the release bars | R13 to R16 | met |
 
-Coverage is 100% of lines and branches in both releases. The mutants check caught 29 of 30 mutants over all modules and 20 of 20 in control logic in R15 for both releases (bars 85% and 70%); R14 caught 28 of 30 (see the weaknesses below). Sign-off's RTL-to-netlist check leaves between 206 and 229 compare points of release 1.1 on random cycles, depending on the prover's time-outs: 206 in R13, R14 and R15 at a patience of 2, 229 in a `make signoff` from a clean clone of 9bb147f (its log is not kept in `runs/`), and 229 at a patience of 1 (run record R13); release 1.0 left 228 in R10. For release 1.2 it left 207 in R15 and 209 in a trial run of the same netlist. `doc/integration.rst` gives the clock insertion delays of every corner, and its section 10 what release 1.2 changes for chip integration.
+Coverage is 100% of lines and branches in both releases. The mutants check caught 29 of 30 mutants over all modules and 20 of 20 in control logic for release 1.2 in R15 and R16, and 29 of 30 (R15) or 28 of 30 (R14, R16) for release 1.1 (bars 85% and 70%; see the weaknesses below). Sign-off's RTL-to-netlist check leaves between 206 and 229 compare points of release 1.1 on random cycles, depending on the prover's time-outs: 206 in R13, R14 and R15 at a patience of 2, 229 in a `make signoff` from a clean clone of 9bb147f (its log is not kept in `runs/`), and 229 at a patience of 1 (run record R13); release 1.0 left 228 in R10. For release 1.2 it left 207 in R15 and 209 in a trial run of the same netlist. `doc/integration.rst` gives the clock insertion delays of every corner, and its section 10 what release 1.2 changes for chip integration.
 
 The power of the three loads at the typical corner, from the bench activity on the routed netlist of each release (Chaves-MPR Block Specification, section 9.3), is given below. The activity comes from a simulation without cell delays, so glitch power is not counted.
 
@@ -90,17 +88,17 @@ The project needs the installed `signoff` command, which is its sign-off, and th
 
 RTL freeze: the first full pass froze the RTL at commit 45cdad0, and the second review's findings moved the freeze to bba1bce. Release 1.0 added two changes with a reason each (f17898c, a failing reset-pulse test; 55af5ca, 859 compare points of sign-off's RTL check on random cycles). Release 1.1 changed the RTL in d4a8e9a for the cells that the sign-off `size` figures and the layout's count by kind showed (run record R12), at the same function. Release 1.2's RTL change is the change request for `LINES_OUT` and `ID` revision 2, carried in `eco/rtl.patch` and never applied to `rtl/`.
 
-Closed: the specification and review tables, the reference model and the locked testbench with twelve runs, the RTL at QUEUE_DEPTH 8 with arc walkers, constraints for both modes with `scan_en` timed in shift, synthesis, the outline and its pin table, scan, clock trees, routing, the timing ECO stage, GDS, the hand-off views and their checks, the power, gating, reset, grid current and clock tree scripts, the count of the layout's cells by kind, the equivalence of the synthesized and placed netlists with the RTL, and release 1.1 signed off (R13, R14, R15). For release 1.2: the function in the specification and interface specification, the patches of the RTL, testbench, cases and model with the bench's `LINES_OUT` and `ID` checks, the register-by-register comparison of the netlists, the ECO script, its sign-off configuration with the `[frozen]` table and the change's goals, the views and the integration notes, the review of the plan and of the change as built (Chaves-MPR Design Review, section 7), and run R15 with SIGNOFF PASS for both configurations. `tb/pending` and `signoff/pending` are not needed, because nothing fails.
+Closed: the specification and review tables, the reference model and the locked testbench with twelve runs, the RTL at QUEUE_DEPTH 8 with arc walkers, constraints for both modes with `scan_en` timed in shift, synthesis, the outline and its pin table, scan, clock trees, routing, the timing ECO stage, GDS, the hand-off views and their checks, the power, gating, reset, grid current and clock tree scripts, the count of the layout's cells by kind, the equivalence of the synthesized and placed netlists with the RTL, and release 1.1 signed off (R13, R14, R15). For release 1.2: the function in the specification and interface specification, the patches of the RTL, testbench, cases and model with the bench's `LINES_OUT` and `ID` checks, the register-by-register comparison of the netlists, the ECO script, its sign-off configuration with the `[frozen]` table and the change's goals, the views and the integration notes, the review of the plan and of the change as built (Chaves-MPR Design Review, section 7), and runs R15 and R16 with SIGNOFF PASS for both configurations, R16 also at the release bars. `tb/pending` and `signoff/pending` are not needed, because nothing fails.
 
 Open:
-- Release 1.2's release run: `make signoff` with the release bars on both configurations from a fresh clone of the release commit.
+- Finding V7 of the review of release 1.2: bit 16 of `LINES_OUT` is cleared early in a rare sequence, as the change request defines it (below).
 - Release 1.1's aim of 52,800 placed cells, missed by 329 cells after three attempts (above and run record R12).
 - 206 to 229 of the 23,696 compare points of sign-off's RTL-to-netlist check of release 1.1, and 207 to 209 of the 23,774 of release 1.2, rest on 20,000 random cycles instead of a proof (the range root's squares and the interpolator's products), with the sign-off configurations' patience at 2. The project's own equivalence check proves the synthesized netlists equal to their RTL at every output and SRAM pin, with `scan_en` held low, and sign-off's `equiv` proves each final netlist equal to its synthesized one register by register.
 - The kit's density rules are not run, because fill is left to the chip.
 
 ## Known weaknesses
 
-- Two mutants over all modules survive when sign-off's mutants check draws them, and neither can be reached from the ports. The check sets some mutants aside by rule and draws others in each run, so its figure moves: R13 set mutant 7 aside by rule without proof and redrew it, and so did R15 for both releases (29 of 30 caught), while R14 drew it and left it as a survivor (28 of 30). Release 1.1's account that R13's draw did not take mutant 7 was wrong. Mutant 7 (`push & (count == 5'd0)` in queue 0 with `push` stuck at 1) loads queue 0's head register whenever the queue is empty. The head is then invalid, the next push into the empty queue loads the same entry in both designs, and every use of the head waits for its valid bit or a grant, so no port changes in any cycle. Mutant 3 (`map_plane` in the arbiter) lets plane 1's H load plane 0's anchor. The anchor takes its mapped H only while queue 0 has been empty for two cycles in a frame, which the 13 entries of a queue against the 13-cycle credit loop allow only in the first 13 cycles of a frame, while the writer has taken at most 14 beats and plane 0's window is open whatever the anchor holds. An instrumented copy counted at most 14 beats at every such edge over all twelve runs, and both mutants applied by hand pass all twelve runs, so no directed test was added.
+- Two mutants over all modules survive when sign-off's mutants check draws them, and neither can be reached from the ports. The check sets some mutants aside by rule and draws others in each run, so its figure moves: R13 set mutant 7 aside by rule without proof and redrew it, and so did R15 for both releases and R16 for release 1.2 (29 of 30 caught), while R14 and R16 drew it for release 1.1 and left it as a survivor (28 of 30). Release 1.1's account that R13's draw did not take mutant 7 was wrong. Mutant 7 (`push & (count == 5'd0)` in queue 0 with `push` stuck at 1) loads queue 0's head register whenever the queue is empty. The head is then invalid, the next push into the empty queue loads the same entry in both designs, and every use of the head waits for its valid bit or a grant, so no port changes in any cycle. Mutant 3 (`map_plane` in the arbiter) lets plane 1's H load plane 0's anchor. The anchor takes its mapped H only while queue 0 has been empty for two cycles in a frame, which the 13 entries of a queue against the 13-cycle credit loop allow only in the first 13 cycles of a frame, while the writer has taken at most 14 beats and plane 0's window is open whatever the anchor holds. An instrumented copy counted at most 14 beats at every such edge over all twelve runs, and both mutants applied by hand pass all twelve runs, so no directed test was added.
 - In release 1.2, bit 16 of `LINES_OUT` can read 0 while a started frame still waits (Chaves-MPR Design Review, finding V7). A frame's last pixel is granted about 10 cycles before it leaves, and the next volume can start in that gap. For a frame of up to 7 pixels without back-pressure, or a longer one under back-pressure, the old frame's first pixel can then leave after the new frame's start, and its `tuser` transfer clears bit 16 as the change request defines. A count of started frames would fix it and is not made. The project's bench does not reach this case; the review's own directed cases did.
 - The patched bench takes bit 16's expected value from the case, because a frame start cannot be seen at the ports. A frame start in the same cycle as a `tuser` transfer is not reached by any run.
 - The release 1.2 counters and their tap buffers sit outside the pixel-gap fence, up to 129 um from the stream registers, so the stream outputs' clock-to-output grew by 0.07 to 0.15 ns and the setup time of `pix0_tready` by 0.19 ns at the slow corner (Chaves-MPR Integration Notes, section 10.1). The new flops hang from new clock leaves one buffer below their neighbours.
