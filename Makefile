@@ -13,32 +13,14 @@ SHELL         := /bin/bash
 TOP           := chaves_mpr
 SDC           := constraints/$(TOP).sdc
 
-# Release 1.2 is a functional ECO on the routed 1.1 layout. VARIANT=eco builds
-# and checks it in build/eco from the patched copy of the sources that eco/
-# carries, with the 1.1 layout as its base.
-VARIANT       ?= base
-
-ifeq ($(VARIANT),eco)
-BUILD         := build/eco
-ECO_SOURCE    := $(BUILD)/src
-RTL_DIR       := $(ECO_SOURCE)/rtl
-SIGNOFF       := signoff/$(TOP)_eco.toml
-SIGNOFF_NAME  := $(TOP)_eco
-BENCH_FILE    := $(ECO_SOURCE)/tb/$(TOP)_tb.sv
-CASE_DIR      := $(ECO_SOURCE)/tests/cases
-BENCH_ARGS    := --plusarg +cases=$(CASE_DIR)
-else
 BUILD         := build
 RTL_DIR       := rtl
 SIGNOFF       := signoff/$(TOP).toml
 SIGNOFF_NAME  := $(TOP)
 BENCH_FILE    := tb/$(TOP)_tb.sv
 CASE_DIR      := tests/cases
-BENCH_ARGS    :=
-endif
 
-# The ECO's copy holds the same files as rtl/, once the patches are applied
-RTL           := $(addprefix $(RTL_DIR)/,$(notdir $(sort $(wildcard rtl/*.v))))
+RTL           := $(sort $(wildcard rtl/*.v))
 
 SYNTH_DIR     := $(BUILD)/synth
 PNR_DIR       := $(BUILD)/pnr
@@ -57,18 +39,13 @@ FINAL_DB      := $(PNR_DIR)/final.odb
 FINAL_DEF     := $(PNR_DIR)/final.def
 FINAL_GDS     := $(PNR_DIR)/final.gds
 
-# The ECO's checks of placement and scan read its layout before fill
-ifeq ($(VARIANT),eco)
-CHECKED_DB    := $(ECO_DB)
-else
+# The checks of placement and scan read the placed layout
 CHECKED_DB    := $(PLACED_DB)
-endif
 
 FLOORPLAN_SCRIPTS := flow/config.tcl flow/floorplan.tcl flow/scan_replace.tcl constraints/pins.csv $(PNR_HOOKS)
 PLACE_SCRIPTS     := flow/config.tcl flow/place.tcl flow/scan_stitch.tcl $(PNR_HOOKS)
 CTS_SCRIPTS       := flow/config.tcl flow/stage_report.tcl flow/cts.tcl
 ROUTE_SCRIPTS     := flow/config.tcl flow/stage_report.tcl flow/route.tcl $(PNR_HOOKS)
-PATCH_SCRIPTS     := flow/config.tcl flow/stage_report.tcl flow/eco_patch.tcl
 ECO_SCRIPTS       := flow/config.tcl flow/stage_report.tcl flow/eco.tcl
 FINISH_SCRIPTS    := flow/config.tcl flow/stage_report.tcl flow/finish.tcl flow/stream_gds.py
 
@@ -79,12 +56,7 @@ FLOW_ENV := PNR_THREADS=$(PNR_THREADS) PNR_NETLIST=$(NETLIST) PNR_SDC=$(SDC) PNR
 
 .PHONY: all synth floorplan place cts route eco finish equivalence early bench check-floorplan ci clean FORCE
 
-ifeq ($(VARIANT),eco)
-all: finish views eco-picture
-else
 all: finish views
-	$(MAKE) --no-print-directory VARIANT=eco all
-endif
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -100,14 +72,9 @@ define stamp
 	@rm -f $(STAMPS)/$(1).new
 endef
 
-ifeq ($(VARIANT),eco)
-$(STAMPS)/synth.sum: $(ECO_SOURCE)/applied FORCE
-else
 $(STAMPS)/synth.sum: FORCE
-endif
 	$(call stamp,synth,$(RTL) $(SDC) tools/synth.tcl,$(SYNTH_VERSION))
 
-ifeq ($(VARIANT),base)
 $(STAMPS)/floorplan.sum: $(NETLIST) FORCE
 	$(call stamp,floorplan,$(NETLIST) $(SDC) $(FLOORPLAN_SCRIPTS),$(PNR_VERSION))
 
@@ -119,7 +86,6 @@ $(STAMPS)/cts.sum: $(PLACED_DB) FORCE
 
 $(STAMPS)/route.sum: $(CTS_DB) FORCE
 	$(call stamp,route,$(CTS_DB) $(SDC) $(ROUTE_SCRIPTS),$(PNR_VERSION))
-endif
 
 $(STAMPS)/eco.sum: $(ROUTED_DB) FORCE
 	$(call stamp,eco,$(ROUTED_DB) $(SDC) $(ECO_SCRIPTS),$(PNR_VERSION))
@@ -157,7 +123,6 @@ units:
 # Floorplan and placement
 # ----------------------------------------------------------------------------
 
-ifeq ($(VARIANT),base)
 floorplan: $(FLOORPLAN_DB)
 
 $(FLOORPLAN_DB): $(STAMPS)/floorplan.sum
@@ -190,75 +155,6 @@ $(ROUTED_DB): $(STAMPS)/route.sum
 	$(FLOW_ENV) $(PNR_RUN) -log $(PNR_DIR)/route.log flow/route.tcl > /dev/null \
 	    || { tail -n 20 $(PNR_DIR)/route.log; exit 1; }
 	@cat $(PNR_DIR)/route_summary.txt
-endif
-
-# ----------------------------------------------------------------------------
-# Release 1.2 ECO on the 1.1 layout
-# ----------------------------------------------------------------------------
-
-ifeq ($(VARIANT),eco)
-BASE_NETLIST := build/synth/$(TOP).v
-BASE_ROUTED  := build/pnr/route.odb
-BASE_DEF     := build/pnr/final.def
-BASE_LEF     := build/views/$(TOP).lef
-ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
-ECO_COPIED   := $(sort $(wildcard rtl/*.v tb/* tests/cases/* model/*.py))
-CHANGED      := $(BUILD)/changed_registers.txt
-
-# The base layout comes from the frozen sources, by their own rules
-$(BASE_NETLIST) $(BASE_ROUTED) $(BASE_DEF) $(BASE_LEF): FORCE
-	$(MAKE) --no-print-directory VARIANT=base $@
-
-$(STAMPS)/source.sum: FORCE
-	$(call stamp,source,$(ECO_COPIED) $(ECO_PATCHES),patch)
-
-# A fresh copy of the frozen sources with every patch of eco/ applied
-$(ECO_SOURCE)/applied: $(STAMPS)/source.sum
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)/tests
-	cp -r rtl tb model $(ECO_SOURCE)/
-	cp -r tests/cases $(ECO_SOURCE)/tests/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE) < $$patch; done
-	@touch $@
-
-.PHONY: eco-source
-
-eco-source: $(ECO_SOURCE)/applied
-
-$(STAMPS)/changed.sum: $(NETLIST) $(BASE_NETLIST) FORCE
-	$(call stamp,changed,$(NETLIST) $(BASE_NETLIST) tools/eco_compare.py,$(EQUIV_VERSION))
-
-# Registers whose next state the change alters, by a register-by-register
-# comparison of the two netlists
-$(CHANGED): $(STAMPS)/changed.sum
-	python3 tools/eco_compare.py --new $(NETLIST) --base $(BASE_NETLIST) \
-	    --work $(BUILD)/compare --out $@ --threads $(EQUIV_THREADS)
-
-$(STAMPS)/route.sum: $(BASE_ROUTED) $(CHANGED) FORCE
-	$(call stamp,route,$(BASE_ROUTED) $(CHANGED) $(NETLIST) $(SDC) $(PATCH_SCRIPTS),$(PNR_VERSION))
-
-route: $(ROUTED_DB)
-
-# The patch works on a copy of the base's routed database and chain tables,
-# and writes the patched, incrementally routed database as route.odb
-$(ROUTED_DB): $(STAMPS)/route.sum
-	@mkdir -p $(PNR_DIR)/base
-	cp build/pnr/route.odb build/pnr/scan_order.txt build/pnr/scan_chains.txt $(PNR_DIR)/base/
-	sha256sum build/pnr/route.odb $(BASE_DEF) > $(PNR_DIR)/base/digests.txt
-	$(FLOW_ENV) ECO_BASE=$(PNR_DIR)/base/route.odb ECO_BASE_CHAINS=$(PNR_DIR)/base/scan_order.txt \
-	    ECO_REGISTERS=$(CHANGED) $(PNR_RUN) -log $(PNR_DIR)/patch.log flow/eco_patch.tcl > /dev/null \
-	    || { tail -n 20 $(PNR_DIR)/patch.log; exit 1; }
-	@cat $(PNR_DIR)/patch_summary.txt
-
-.PHONY: eco-picture
-
-# The cells that the ECO added, over the finished layout
-eco-picture: $(FINAL_DEF) $(BASE_DEF)
-	$${PYTHON_EXE:-python3} tools/eco_picture.py --base $(BASE_DEF) --def $(FINAL_DEF) \
-	    --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-	    --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x16_c2_bm_bist.lef \
-	    --out $(PNR_DIR)/eco_cells.png
-endif
 
 # Repair on sign-off's parasitics. With nothing to repair, eco.odb is a copy
 # of route.odb.
@@ -335,13 +231,6 @@ check-views: $(VIEW_FILES)
 	CHECK_PNR_RUN='$(CHECK_PNR_RUN)' python3 checks/views.py --views $(VIEWS_DIR) \
 	    --pnr-dir $(PNR_DIR) --work $(VIEW_CHECK_DIR)
 
-ifeq ($(VARIANT),eco)
-.PHONY: check-eco-pins
-
-# The abstract's pins and size as in release 1.1
-check-eco-pins: $(BASE_LEF) $(VIEWS_DIR)/$(TOP).lef
-	python3 checks/lef_pins.py $(BASE_LEF) $(VIEWS_DIR)/$(TOP).lef
-endif
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -362,11 +251,7 @@ $(EQUIV_PASS): $(STAMPS)/equivalence.sum
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF) -j $(SIGNOFF_THREADS) --early $(PLACED_DEF) --out build/signoff_early
 
-ifeq ($(VARIANT),eco)
-bench: $(ECO_SOURCE)/applied
-else
 bench:
-endif
 	signoff run $(SIGNOFF) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
 
 check-floorplan: $(CHECKED_DB)
@@ -417,7 +302,7 @@ check-gating: $(NETLIST)
 
 # The routed layout once it exists, else the placed one
 check-power:
-	$(CHECK_ENV) python3 checks/power.py --pnr-dir $(PNR_DIR) --work $(CHECK_DIR)/power --bench $(BENCH_FILE) $(BENCH_ARGS)
+	$(CHECK_ENV) python3 checks/power.py --pnr-dir $(PNR_DIR) --work $(CHECK_DIR)/power --bench $(BENCH_FILE)
 
 check-xcheck:
 	$(CHECK_ENV) bash tools/xcheck.sh $(RTL_DIR) $(CHECK_DIR)/xcheck
@@ -442,12 +327,7 @@ check-clock-tree:
 # cell that no kind takes, or on kinds that do not add up to the total.
 CELL_KINDS_DIR := $(CHECK_DIR)/cell_kinds
 
-# The ECO layout keeps the base's synthesized cells and adds the new registers
-ifeq ($(VARIANT),eco)
-CELL_NETLISTS := CELL_NETLIST=build/synth/$(TOP).v CELL_PATCH_NETLIST=$(NETLIST)
-else
 CELL_NETLISTS := CELL_NETLIST=$(NETLIST)
-endif
 
 .PHONY: cell-kinds
 
@@ -482,18 +362,13 @@ feeds: $(FINAL_DEF)
 SIGNOFF_ARGS ?=
 
 SIGNOFF_SCRIPTS := check-floorplan scan-flush checks check-views equivalence
-ifeq ($(VARIANT),eco)
-SIGNOFF_SCRIPTS += check-eco-pins
-endif
 
-# The base signs off release 1.1, and then the ECO signs off release 1.2.
 signoff: $(FINAL_GDS)
 	@status=0; \
 	signoff run $(SIGNOFF) -j $(SIGNOFF_WHOLE_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(SIGNOFF_SCRIPTS); do \
-	    $(MAKE) --no-print-directory VARIANT=$(VARIANT) $$check || status=1; \
+	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
-	if [ $(VARIANT) = base ]; then $(MAKE) --no-print-directory VARIANT=eco signoff || status=1; fi; \
 	exit $$status
 
 # The drc check alone with the kit's extra rules, which whole runs leave out.
@@ -513,18 +388,12 @@ drc-full: $(FINAL_GDS)
 # Every check runs even after a failure, and the last line counts them. The
 # layout checks are not retried after a failed placement, since each retry
 # would rebuild the layout; they count as failed instead.
-CI_CHECKS := bench eco-bench place equivalence scan-flush early check-floorplan
-
-.PHONY: eco-bench
-
-# The patched bench of release 1.2 on the patched RTL
-eco-bench:
-	$(MAKE) --no-print-directory VARIANT=eco bench
+CI_CHECKS := bench place equivalence scan-flush early check-floorplan
 
 ci:
 	@passed=0; failed=0; placed=yes; \
 	for check in $(CI_CHECKS); do \
-	    if [ $$check != bench ] && [ $$check != eco-bench ] && [ $$check != place ] && [ $$placed = no ]; then \
+	    if [ $$check != bench ] && [ $$check != place ] && [ $$placed = no ]; then \
 	        echo "ci: $$check FAILED (no placed layout)"; failed=$$((failed + 1)); continue; \
 	    fi; \
 	    echo "ci: $$check"; \

@@ -11,7 +11,7 @@ import sys
 # Register map
 # ----------------------------------------------------------------------------
 
-ID_VALUE        = 0x4D505201
+ID_VALUE        = 0x4D505202
 
 ADDR_ID         = 0x000
 ADDR_CONTROL    = 0x001
@@ -41,6 +41,10 @@ STEP_DELTA_X    = 0x0D
 STEP_DELTA_Y    = 0x0E
 STEP_DELTA_Z    = 0x0F
 CURVATURE       = 0x10
+LINES_OUT       = 0x11
+
+# LINES_OUT holds the count in [11:0] and the waiting flag in bit 16
+LINES_WAITING   = 1 << 16
 
 GEOMETRY_MASK = {
     ORIGIN_X:        0xFFFFFF,
@@ -256,6 +260,7 @@ class Frame:
 
     def __init__(self, geometry, grid, range_samples):
         centres, scales = grid
+        self.lines = geometry[LINES_PER_FRAME]
         self.pixels = []
         self.late = 0
         high_water = 0
@@ -313,6 +318,7 @@ class Block:
         self.late_flag = [False, False]
         self.late_count = [0, 0]
         self.frame_count = [0, 0]
+        self.lines_out = [0, 0]
         self.range_samples = 16
         self.centres = [0, 0]
         self.scales = [0, 0]
@@ -368,7 +374,11 @@ class Block:
                     self.late_count[plane] = 0
 
     def read(self, address):
-        """Frame-in-progress bits read 0: reads are placed between frames."""
+        """Frame-in-progress bits read 0: reads are placed between frames.
+
+        LINES_OUT reads as it stands once every pixel of the closed volumes has
+        left, and with the waiting flag of a frame started since.
+        """
         if address == ADDR_ID:
             return ID_VALUE
         if address == ADDR_CONTROL:
@@ -395,6 +405,8 @@ class Block:
                 return self.late_count[plane]
             if offset == FRAME_COUNT:
                 return self.frame_count[plane]
+            if offset == LINES_OUT:
+                return self.lines_out[plane]
         return 0
 
     # ------------------------------------------------------------------
@@ -436,6 +448,7 @@ class Block:
                 frame = Frame(geometry, self.working_grid[plane], self.volume_range)
                 self.frames[plane] = frame
                 self.frame_count[plane] = (self.frame_count[plane] + 1) & 0xFFFF
+                self.lines_out[plane] |= LINES_WAITING
                 if frame.late:
                     self.late_flag[plane] = True
                 self.late_count[plane] = min(self.late_count[plane] + frame.late, 0xFFFF)
@@ -454,6 +467,7 @@ class Block:
             if frame is not None:
                 self.stream[plane].extend(frame.entries(self.samples, self.beat_count))
                 self.short_of_data[plane] += frame.short_of_data(self.beat_count)
+                self.lines_out[plane] = frame.lines
             self.frames[plane] = None
         self.in_volume = False
 
@@ -566,6 +580,11 @@ def self_check():
         expect("arc in plane %s: last tangent of each line" % plane, ends, [0.5, 0.5])
     print("     arc in plane 0.6: worst range error %.3f samples" % worst)
 
+    # LINES_OUT is read only and resets to 0
+    block = Block()
+    block.write(PLANE_BASE[1] + LINES_OUT, 0xFFF)
+    expect("LINES_OUT resets to 0, writes ignored", block.read(PLANE_BASE[1] + LINES_OUT), 0)
+
     # Early close: the misplaced beam_first comes after 700 beats. Pixels at
     # 2 to 14 samples on the axis need beat 256*k1 + 136, so only r <= 4
     # (six pixels) have their data.
@@ -595,6 +614,8 @@ def self_check():
            (0, True))
     expect("early close: the held beat starts a volume", (block.in_volume, block.beat_count),
            (True, 1))
+    expect("early close: LINES_OUT 1 line, next frame waiting",
+           block.read(PLANE_BASE[0] + LINES_OUT), LINES_WAITING | 1)
 
     # Commit: geometry and grid writes disarm, the grid is copied per plane
     block = Block()

@@ -106,6 +106,9 @@ module chaves_mpr #(
     wire         map_valid;
     wire         map_plane;
     wire         map_late;
+    wire [1:0]   frame_counting;
+    wire [12:0]  lines_out0;
+    wire [12:0]  lines_out1;
 
     mpr_regs u_regs (
         .clk             (clk),
@@ -121,6 +124,9 @@ module chaves_mpr #(
         .volume_start    (volume_start),
         .frame_starting  (frame_starting),
         .frame_active    (frame_active),
+        .frame_counting  (frame_counting),
+        .lines_out0      (lines_out0),
+        .lines_out1      (lines_out1),
         .map_valid       (map_valid),
         .map_plane       (map_plane),
         .map_late        (map_late),
@@ -571,6 +577,8 @@ module chaves_mpr #(
         .pixel_value       (pixel_value),
         .pixel_line_last   (pixel_sideband[1]),
         .pixel_frame_first (pixel_sideband[2]),
+        .frame_start       (frame_counting[0]),
+        .lines_out         (lines_out0),
         .credit_return     (credit_return0),
         .tvalid            (pix0_tvalid),
         .tready            (pix0_tready),
@@ -590,6 +598,8 @@ module chaves_mpr #(
         .pixel_value       (pixel_value),
         .pixel_line_last   (pixel_sideband[1]),
         .pixel_frame_first (pixel_sideband[2]),
+        .frame_start       (frame_counting[1]),
+        .lines_out         (lines_out1),
         .credit_return     (credit_return1),
         .tvalid            (pix1_tvalid),
         .tready            (pix1_tready),

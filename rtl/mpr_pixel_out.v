@@ -14,6 +14,8 @@ module mpr_pixel_out #(
     input  wire [15:0] pixel_value,
     input  wire        pixel_line_last,
     input  wire        pixel_frame_first,
+    input  wire        frame_start,
+    output wire [12:0] lines_out,
     output wire        credit_return,
     output wire        tvalid,
     input  wire        tready,
@@ -89,6 +91,39 @@ module mpr_pixel_out #(
         end
     end
 
+    // ------------------------------------------------------------------------
+    // Lines out (LINES_OUT)
+    // ------------------------------------------------------------------------
+
+    // The count sits beside the stream register, so that tready, which
+    // arrives late in the cycle, reaches only local logic; the count bits
+    // cross the block to the read multiplexer with a whole cycle. The
+    // transfer with tuser starts the count, and every other transfer with
+    // tlast adds one. The waiting flag is set by the enable that advances
+    // FRAME_COUNT and cleared by the tuser transfer; a start wins over a
+    // tuser transfer of the frame before in the same cycle. These flops have
+    // no clock gate: their enable follows tready late in the cycle.
+    wire        transfer    = tvalid_q & tready;
+    wire        first_out   = transfer & stream_q[17];
+    wire        last_out    = transfer & stream_q[16];
+    reg  [11:0] lines_q;
+    reg         waiting_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lines_q   <= 12'd0;
+            waiting_q <= 1'b0;
+        end else begin
+            if (first_out) begin
+                lines_q <= {11'd0, stream_q[16]};
+            end else if (last_out) begin
+                lines_q <= lines_q + 12'd1;
+            end
+            waiting_q <= frame_start | (waiting_q & ~first_out);
+        end
+    end
+
+    assign lines_out     = {waiting_q, lines_q};
     assign tvalid        = tvalid_q;
     assign tdata         = stream_q[15:0];
     assign tlast         = stream_q[16];

@@ -17,6 +17,9 @@ module mpr_regs (
     input  wire         volume_start,
     input  wire [1:0]   frame_starting,
     input  wire [1:0]   frame_active,
+    output wire [1:0]   frame_counting,
+    input  wire [12:0]  lines_out0,
+    input  wire [12:0]  lines_out1,
     input  wire         map_valid,
     input  wire         map_plane,
     input  wire         map_late,
@@ -27,7 +30,7 @@ module mpr_regs (
     output wire [399:0] plane1_geometry
 );
 
-    localparam [31:0] IDENTITY = 32'h4D50_5201;
+    localparam [31:0] IDENTITY = 32'h4D50_5202;
 
     // ------------------------------------------------------------------------
     // Request detection
@@ -289,9 +292,12 @@ module mpr_regs (
                 end
             end
 
+            // The same enable starts the plane's LINES_OUT frame at the stream
+            assign frame_counting[plane] = frame_starting[plane] | ~rst_n;
+
             mpr_clock_gate u_frames_gate (
                 .clk         (clk),
-                .enable      (frame_starting[plane] | ~rst_n),
+                .enable      (frame_counting[plane]),
                 .test_enable (scan_en),
                 .gated_clk   (frames_clk)
             );
@@ -315,6 +321,7 @@ module mpr_regs (
 
     wire         read_plane     = plane1_block;
     wire [335:0] read_geometry  = read_plane ? geometry[671:336] : geometry[335:0];
+    wire [12:0]  read_lines     = read_plane ? lines_out1 : lines_out0;
     reg  [31:0]  read_value;
 
     always @(*) begin
@@ -350,6 +357,7 @@ module mpr_regs (
                 5'h0E:   read_value = {8'd0, read_geometry[287:264]};
                 5'h0F:   read_value = {8'd0, read_geometry[311:288]};
                 5'h10:   read_value = {8'd0, read_geometry[335:312]};
+                5'h11:   read_value = {15'd0, read_lines[12], 4'd0, read_lines[11:0]};
                 default: read_value = 32'd0;
             endcase
         end

@@ -124,9 +124,9 @@ extra_rules = false
 
 # The make calls hold the damaged file with -o, because a content stamp that
 # differs from the copied build would otherwise rebuild the layout over the
-# fault. Once the build folder holds the ECO of release 1.2 too, it passes
-# 3 GB, and sign-off then copies a large built file into a fault's copy only
-# when the fault lists it under needs.
+# fault. Above 3 GB of build folder, sign-off copies a large built file into
+# a fault's copy only when the fault lists it under needs, so each fault lists
+# the databases that it reads.
 
 [[fault]]
 name    = "one_plane_full_load"

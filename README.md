@@ -4,7 +4,13 @@ Chaves-MPR is the live-slice extractor of a matrix-probe ultrasound SoC. It keep
 
 ![Routed layout of release 1.2 (run R15): eight SRAMs at the west end, logic to the east](runs/final.png)
 
-**Release 1.2, signed off.** Release 1.2 adds the read-only register `LINES_OUT` to each plane block and moves `ID` to revision 2 (0x4D505202), as a late functional change made as an ECO on the frozen 1.1 layout. The 1.1 sources stay as they are and `make` rebuilds the 1.1 database from them. The RTL, testbench, case and model changes are patches in `eco/`, which make applies to a copy, and `flow/eco_patch.tcl` adds the change to a copy of the 1.1 routed database. Its release commit is dcd44fd. Run R16 rebuilt both releases from a fresh clone of that commit with an empty build: `make signoff` ended with **SIGNOFF PASS** for release 1.1 (31 checks, lock, faults and record included) and for release 1.2 (32 checks, `frozen`, the change's goals, its planted fault and the record included), and every project script of both passed. `signoff run --release` on the same build then ended with SIGNOFF PASS at the release bars for release 1.2 (32 checks passed, nothing open). The release run of the release 1.1 configuration on that build first failed in its faults check: with the ECO in it the build folder passes 3 GB, above which sign-off copies a large built file into a fault's copy only when the fault lists it, and four planted faults did not list the databases they read. Commit fe44d5d lists them and changes nothing else, and the run repeated on the same build at that commit ended with SIGNOFF PASS at the release bars (31 checks passed, nothing open). Run R15 (`make all signoff SIGNOFF_ARGS=--record`, commit dcc3def, the same sources but for one Makefile line that draws the ECO's picture) built the same two layouts, byte for byte in their DEFs, and wrote the record. Release 1.2 is the hand-off. Release 1.1 (commit 28b6154, signed off by R14) and release 1.0 (commit 00e1d47) are earlier releases that can still be rebuilt by checking them out, and `doc/release_notes.rst` lists all three. The release 1.1 database is `build/pnr/final.odb` (with `final.def` and `final.gds`) and its views `build/views/`; the release 1.2 database is `build/eco/pnr/final.odb` and its views `build/eco/views/`.
+**Release 1.2 is the signed-off release** (release commit dcd44fd, release run R16). It added the read-only register `LINES_OUT` to each plane block and moved `ID` to revision 2 (0x4D505202) as a late functional change made as an ECO on the frozen 1.1 layout. Run R16 rebuilt it from a fresh clone of that commit with an empty build: `make signoff` ended with **SIGNOFF PASS** for release 1.1 (31 checks) and release 1.2 (32 checks, `frozen` included), and `signoff run --release` ended with SIGNOFF PASS at the release bars for both (the 1.1 configuration at fe44d5d, which lists the databases that four planted faults read). Release 1.1 (commit 28b6154) and release 1.0 (commit 00e1d47) are earlier releases.
+
+**Release 2.0 is in work on this branch and is not signed off.** Release 2.0 is the next base-layer revision: the release 1.2 function made in the sources, with a layout of its own and spare cells for metal-only changes (Chaves-MPR Block Specification, sections 13 and 14). Done so far: the 1.2 RTL, testbench, cases and model changes are folded into `rtl/`, `tb/`, `tests/cases/` and `model/`, equal to the locked bench and cases, and the ECO build of release 1.2 is removed from this branch. Open: everything else of release 2.0. The figures below are those of releases 1.1 and 1.2 and come from their release commits, not from this branch.
+
+### Rebuilding an earlier release
+
+Each earlier release is rebuilt by checking out its commit into a fresh clone and running `make` there (for 1.2 and 1.1 at dcd44fd, where `make` builds both; 1.1 alone at 28b6154; 1.0 at 00e1d47), with `make signoff` for its sign-off. The sign-off lock now holds the release 2.0 testbench and cases, so sign-off of an earlier release now fails `lock` and only `lock`; its other checks are as its run records give them.
 
 ## Targets and results
 
@@ -68,25 +74,24 @@ Release 1.1 aimed at 52,800 placed cells and missed by three attempts: the layou
 
 ## Using the repository
 
-The RTL is in `rtl/`, the testbench in `tb/`, the reference model and the generator of the test cases in `model/`, and the generated cases in `tests/cases/`. These are the frozen sources of release 1.1, and the testbench and its cases are locked with the sign-off limits. Release 1.2 is an ECO on the 1.1 layout: `eco/` holds its RTL, testbench, case and model changes as patches, which make applies to a copy in `build/eco/src`, `flow/eco_patch.tcl` is the ECO script, and `signoff/chaves_mpr_eco.toml` its sign-off configuration. The specification, interface, review table and integration notes are in `doc/`. The constraints are in `constraints/`, the layout scripts in `flow/`, the project's own checks in `checks/`, and the run records in `runs/`.
+The RTL is in `rtl/`, the testbench in `tb/`, the reference model and the generator of the test cases in `model/`, and the generated cases in `tests/cases/`. They hold the release 1.2 function, and the testbench and its cases are locked with the sign-off limits. The specification, interface, review table and integration notes are in `doc/`. The constraints are in `constraints/`, the layout scripts in `flow/`, the project's own checks in `checks/`, and the run records in `runs/`.
 
 | Command | What it does |
 |---|---|
-| `make` | release 1.1: synthesis, floorplan, placement with scan chains, clock trees, routing, the timing ECO stage and GDS into `build/pnr/`, and the hand-off views into `build/views/`; then release 1.2 (`VARIANT=eco`): the patched copy, its synthesis, the register comparison, the patch on the 1.1 routed database, the timing ECO stage and GDS into `build/eco/pnr/`, its views into `build/eco/views/` and the picture of the added cells |
-| `make signoff` | for each release in turn, the whole sign-off run on the finished layout (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), then the floorplan check, the scan flush, the project checks, the views check and the equivalence proofs, and for release 1.2 the pin check against 1.1 |
-| `make VARIANT=eco TARGET` | any target below on release 1.2, in `build/eco/` |
+| `make` | synthesis, floorplan, placement with scan chains, clock trees, routing, the timing ECO stage and GDS into `build/pnr/`, and the hand-off views into `build/views/` |
+| `make signoff` | the whole sign-off run on the finished layout (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), then the floorplan check, the scan flush, the project checks, the views check and the equivalence proofs |
 | `make bench` | sign-off's lock, design, bench, coverage and mutants checks |
 | `make checks` | gating share, power of the three loads, four-state reset check, grid current, clock tree figures |
 | `make views`, `make check-views` | the hand-off views, and their check at a wrapper top and against the flat block |
 | `make units`, `make cell-kinds` | the cells of each unit from a synthesis with the hierarchy kept, and the cells of the finished layout by kind |
 | `make drc-full` | sign-off's drc check alone with the kit's extra rules (about 45 minutes) |
-| `.ci/run` | the CI test: `make ci` (bench with coverage and mutants of both releases, placement, equivalence, scan flush, early sign-off, floorplan check) |
+| `.ci/run` | the CI test: `make ci` (bench with coverage and mutants, placement, equivalence, scan flush, early sign-off, floorplan check) |
 
 The project needs the installed `signoff` command, which is its sign-off, and the synthesis, layout, simulation and equivalence tools that `tools/README.rst` lists with their versions. Their commands and thread counts are set in `tools/tools.mk`. The layout scripts also call OpenROAD, for pictures and for the extraction that sign-off uses, and the planted faults in the sign-off configuration call the layout tool. The IHP SG13G2 kit is read from `$PDK_ROOT` and the flow platform's LEF and RC files from `$FLOW_HOME`.
 
 ## Closed and open
 
-RTL freeze: the first full pass froze the RTL at commit 45cdad0, and the second review's findings moved the freeze to bba1bce. Release 1.0 added two changes with a reason each (f17898c, a failing reset-pulse test; 55af5ca, 859 compare points of sign-off's RTL check on random cycles). Release 1.1 changed the RTL in d4a8e9a for the cells that the sign-off `size` figures and the layout's count by kind showed (run record R12), at the same function. Release 1.2's RTL change is the change request for `LINES_OUT` and `ID` revision 2, carried in `eco/rtl.patch` and never applied to `rtl/`.
+RTL freeze: the first full pass froze the RTL at commit 45cdad0, and the second review's findings moved the freeze to bba1bce. Release 1.0 added two changes with a reason each (f17898c, a failing reset-pulse test; 55af5ca, 859 compare points of sign-off's RTL check on random cycles). Release 1.1 changed the RTL in d4a8e9a for the cells that the sign-off `size` figures and the layout's count by kind showed (run record R12), at the same function. Release 1.2's RTL change, the change request for `LINES_OUT` and `ID` revision 2, was carried as a patch at dcd44fd and is folded into `rtl/` for release 2.0, with the bench, cases and model changes.
 
 Closed: the specification and review tables, the reference model and the locked testbench with twelve runs, the RTL at QUEUE_DEPTH 8 with arc walkers, constraints for both modes with `scan_en` timed in shift, synthesis, the outline and its pin table, scan, clock trees, routing, the timing ECO stage, GDS, the hand-off views and their checks, the power, gating, reset, grid current and clock tree scripts, the count of the layout's cells by kind, the equivalence of the synthesized and placed netlists with the RTL, and release 1.1 signed off (R13, R14, R15). For release 1.2: the function in the specification and interface specification, the patches of the RTL, testbench, cases and model with the bench's `LINES_OUT` and `ID` checks, the register-by-register comparison of the netlists, the ECO script, its sign-off configuration with the `[frozen]` table and the change's goals, the views and the integration notes, the review of the plan and of the change as built (Chaves-MPR Design Review, section 7), and runs R15 and R16 with SIGNOFF PASS for both configurations, R16 also at the release bars. `tb/pending` and `signoff/pending` are not needed, because nothing fails.
 
