@@ -323,6 +323,26 @@ check-clock-tree:
 	    || { tail -n 20 $(CHECK_DIR)/clock_tree/clock_tree.out; echo "clock_tree: FAIL"; exit 1; }; \
 	grep -E '^(corner|slow|typical|fast|sram) |^clock_tree:' $(CHECK_DIR)/clock_tree/clock_tree.out
 
+# Scan paths into and out of every spare flop in shift, at the slow and fast
+# corners on the views' parasitics. It stands in for sign-off's timer, which
+# holds a spare clock gate's output at 0 while its GATE is tied, whatever
+# scan_en does.
+SPARE_TIMING_DIR := $(CHECK_DIR)/spare_timing
+SPARE_TIMING_RUN ?= $(CHECK_PNR_RUN)
+
+.PHONY: check-spare-timing
+
+check-spare-timing: $(FINAL_DB) $(VIEW_SPEFS)
+	@mkdir -p $(SPARE_TIMING_DIR)
+	@status=0; for corner in slow fast; do \
+	    SPARE_CORNER=$$corner SPARE_VIEWS=$(VIEWS_DIR) SPARE_DB=$(FINAL_DB) \
+	    SPARE_REPORT=$(SPARE_TIMING_DIR)/$$corner.txt \
+	        $(SPARE_TIMING_RUN) -log $(SPARE_TIMING_DIR)/$$corner.log checks/spare_timing.tcl \
+	        > $(SPARE_TIMING_DIR)/$$corner.out 2>&1 || status=1; \
+	    grep '^spare_timing:' $(SPARE_TIMING_DIR)/$$corner.out \
+	        || { echo "spare_timing: FAIL, no verdict at $$corner"; tail -n 5 $(SPARE_TIMING_DIR)/$$corner.out; status=1; }; \
+	done; exit $$status
+
 # Cells of the finished layout by kind, fill left out. The script fails on a
 # cell that no kind takes, or on kinds that do not add up to the total.
 CELL_KINDS_DIR := $(CHECK_DIR)/cell_kinds
@@ -361,7 +381,7 @@ feeds: $(FINAL_DEF)
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run
 SIGNOFF_ARGS ?=
 
-SIGNOFF_SCRIPTS := check-floorplan scan-flush checks check-views equivalence
+SIGNOFF_SCRIPTS := check-floorplan scan-flush checks check-views check-spare-timing equivalence
 
 signoff: $(FINAL_GDS)
 	@status=0; \

@@ -292,6 +292,7 @@ def gated_share(netlist, cells, path):
 
     flops = 0
     gated = 0
+    spares = 0
     ungated = []
     for cell_name, instance, pins in netlist.instances:
         cell = cells[cell_name]
@@ -302,11 +303,13 @@ def gated_share(netlist, cells, path):
             raise CheckError(f"{path}: flop {instance} has no {cell.clock_pin} net")
         if behind_gate(pins[cell.clock_pin]):
             gated += 1
+            if instance.lstrip("\\").startswith("spare_"):
+                spares += 1
         else:
             ungated.append(instance)
     if flops == 0:
         raise CheckError(f"{path}: no flop found")
-    return flops, gated, ungated
+    return flops, gated, spares, ungated
 
 
 def main():
@@ -324,11 +327,15 @@ def main():
             cells.update(read_liberty(path))
         for path in args.netlists:
             netlist = read_netlist(path, args.top)
-            flops, gated, ungated = gated_share(netlist, cells, path)
+            flops, gated, spares, ungated = gated_share(netlist, cells, path)
             share = 100.0 * gated / flops
             verdict = "pass" if share >= TARGET_PCT else "FAIL"
             print(f"gating: {gated} of {flops} flops behind a clock gate "
                   f"({share:.1f}%, target at least {TARGET_PCT:.0f}%) in {path}: {verdict}")
+            if spares:
+                own = 100.0 * (gated - spares) / (flops - spares)
+                print(f"gating: {spares} of the gated flops are spare flops; without them "
+                      f"{gated - spares} of {flops - spares} ({own:.1f}%)")
             if args.list:
                 with open(args.list, "w") as listing:
                     listing.write("\n".join(sorted(ungated)) + "\n")

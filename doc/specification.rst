@@ -907,10 +907,12 @@ The regions hold the logic as follows.
   bits make at most 68 scan flops, about 4,300 um2 or 16% of the gap.
 - The pixel pins sit on the north edge above the upper gap, and the upper gap
   holds only the two stream registers (19 flops each) with their ``tready``
-  logic, about 2,400 um2 or 9% of the gap. Release 1.2 adds a line counter of
-  13 flops beside each stream register (section 8.5). Even as scan flops of
-  63.50 um2 the 26 flops take only 1,651 um2, 6% of the gap, before their
-  next-state logic.
+  logic, about 2,400 um2 or 9% of the gap. From release 2.0 the fence also
+  holds each plane's line counter (section 8.5) with its clock gate, the copy
+  of ``tlast`` and ``tuser`` and the logic that feeds only them, and the two
+  local spare groups of the stream registers (section 13). The counters' 32
+  flops take 2,032 um2 as scan flops, 8% of the gap, before their next-state
+  logic, and the two spare groups 3,415 um2, 13%.
 - Each bank's address and capture registers sit in the channel beside its own
   pins. The arbiter, crossbar, interpolator, output FIFOs and the writer's
   counters sit at the channel center.
@@ -983,8 +985,14 @@ die (the pixel pins lie between x = 835 and 955 um on a die 3,522.72 um
 wide). Either the count bits
 or the enables must therefore cross the block.
 
-The counters sit beside each plane's stream register. ``tready`` then reaches
-only local logic, an AND with ``tvalid`` and the counter's next-state logic.
+The counters sit beside each plane's stream register, inside the pixel-gap
+fence, which the floorplan extends by the counter flops, their clock gate and
+every gate whose loads are all among them. ``tready`` then reaches only local
+logic, an AND with ``tvalid`` and a copy of the stream register's ``tlast``
+and ``tuser`` bits that opens the counter's clock gate. The copy is two flops
+loaded with the stream register, so the stream register's own ``tlast`` and
+``tuser`` outputs drive only their port buffers, as in release 1.1, and the
+counter adds no load to the stream outputs.
 Its input budget is 3.4 ns of the 8.51 ns period, which leaves about 5.1 ns,
 and 4.85 ns after the setup uncertainty of 0.256 ns (section 8.3), less the
 setup of the counter flop. The 13 bits of each plane cross the block to the
@@ -1091,15 +1099,20 @@ least 90% of all flops must be behind a clock gate. The operands of the
 multipliers and dividers come from gated registers, so they hold still while
 idle, and each SRAM is enabled only for an access.
 
-The 26 flops of the line counters of release 1.2 (12 count bits and the bit
-16 flag of each plane) have no clock gate. They are plain flops whose
-next-state logic holds their value when no transfer counts. Their enable
-follows ``tready`` late in the cycle, and a gate would be a new clock-tree
-cell driven ahead of its leaf, which the ECO avoids in the frozen tree. The
-power of 26 free-running flops is small, and its measured figure is given
-with the power loads in the run record of release 1.2. The share of gated
-flops still meets the target by a wide margin: release 1.1 has 7,218 of 7,384
-flops behind a gate (97.8%), and release 1.2 has 7,218 of 7,410 (97.4%).
+From release 2.0 the 12 count bits of each plane's line counter sit behind a
+clock gate of their own, which a transfer with ``tlast`` or ``tuser`` opens.
+The counter then loads a new value whenever its clock runs, so its
+next-state logic needs neither a hold term nor ``tready``. The gate's enable
+comes from ``tready`` through two gates beside it, the same kind of path as
+the stream register's own gate. Each gate drives 12 flops, so the clock tree
+puts a buffer beneath it. The bit 16 flag of each plane stays on the free
+clock: it is one flop, and a gate of its own would toggle its clock pin on
+every edge as the flop does. In release 1.2 the 26 counter flops had no clock
+gate (run record of release 1.2).
+
+The spare flops of section 13 sit behind spare clock gates, whose ``GATE`` is
+tied low. They count as gated flops, and ``make check-gating`` says how many
+of the gated flops are spares.
 
 9.3 Power Loads
 ---------------
@@ -1498,3 +1511,267 @@ layout of release 1.1. Its parts are listed below.
 
 No layout of release 1.2 is measured in this document. Its slack, gating
 share and power are given in its run record.
+
+13 Spare Cells
+==============
+
+13.1 Purpose and Sizing
+-----------------------
+
+Release 2.0 carries spare cells, so that a later fix can be made in the
+metal layers alone, with no cell added, moved or resized. Spares serve later
+fixes and are counted apart from the function. They are never a way to reach
+a size target.
+
+The spares are sized from this block's own history. The release 1.2 change
+needed, at one plane, 13 flops, about 70 gates and the tap buffers that read
+the stream register. The same change must be possible by metal alone near
+each of the four places where the block's late changes land:
+
+- each plane's stream register in the upper pin gap (``u_pixel_out0``,
+  ``u_pixel_out1``, ``stream_q``),
+- the register file's read data register (``u_regs``, ``read_data_q``),
+- the input skid register in the lower pin gap (``u_beam_in``, ``slot0``
+  and ``slot1``).
+
+Each of these places gets a local group. A regular grid of small groups
+covers the rest of the standard-cell area, the channel between the SRAM
+rows included, and its buffers let a net cross the block along its long
+axis within the slew and capacitance limits (section 13.3). A small group at
+the east edge on ``reg_clk`` serves a fix in the register-port logic.
+
+13.2 Mix and Number
+-------------------
+
+The mix maps any next-state term: NAND2, NOR2, inverters, AND-OR
+(``a21oi``) and OR-AND (``o21ai``), a 2:1 multiplexer, XOR2, a buffer of
+medium drive, scan flops with reset, spare clock gates and tie cells. Each
+group holds the cells below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 13 13 13
+
+   * - Kind
+     - Cell
+     - Local group
+     - Grid group
+     - ``reg_clk`` group
+   * - Scan flop with reset
+     - ``sg13g2_sdfrbpq_1``
+     - 13
+     - 2
+     - 4
+   * - Spare clock gate
+     - ``sg13g2_slgcp_1``
+     - 2
+     - 1
+     - 1
+   * - NAND2
+     - ``sg13g2_nand2_1``
+     - 16
+     - 2
+     - 4
+   * - NOR2
+     - ``sg13g2_nor2_1``
+     - 12
+     - 2
+     - 2
+   * - Inverter
+     - ``sg13g2_inv_1``
+     - 12
+     - 2
+     - 2
+   * - AND-OR
+     - ``sg13g2_a21oi_1``
+     - 8
+     - 1
+     - 1
+   * - OR-AND
+     - ``sg13g2_o21ai_1``
+     - 8
+     - 1
+     - 1
+   * - 2:1 multiplexer
+     - ``sg13g2_mux2_1``
+     - 6
+     - 1
+     - 1
+   * - XOR2
+     - ``sg13g2_xor2_1``
+     - 6
+     - 1
+     - 0
+   * - Buffer
+     - ``sg13g2_buf_4``
+     - 4
+     - 2
+     - 1
+   * - Tie low
+     - ``sg13g2_tielo``
+     - 21
+     - 4
+     - 4
+   * - Cells
+     -
+     - 108
+     - 19
+     - 21
+   * - Area
+     -
+     - 1,707.4 um2
+     - 306.6 um2
+     - 419.1 um2
+
+There are four local groups (``pix0``, ``pix1``, ``regs``, ``beam``), 24 grid
+groups (``grid_C_R``) and one ``reg_clk`` group (``reg``): 909 cells and
+14,608 um2 in all, 0.49% of the core's 3,005,415 um2. Of about 54,400 placed
+cells that is 1.7%, inside the bounds of 1% and 2% of the placed cells.
+Each tie takes at most 8 inputs, so a group has one tie for every 8 of its
+tied pins (165 in a local group, 26 in a grid group and 29 in the ``reg``
+group). The
+spares hold 104 flops (52 local, 48 grid, 4 on ``reg_clk``) and 33 spare
+clock gates.
+
+The two clock gates of a local group drive 7 and 6 flops, so that every gate
+stays within the fanout limit of 8 without a buffer beneath it.
+
+13.3 Places
+-----------
+
+Each local group stands beside its register, on the side towards the die's
+mid-height, and within 100 um of the register's centre (the distance from
+the register's centre to the group's centre, along x plus along y). The two
+plane groups and the ``beam`` group lie inside their pin gap's fence. The
+``reg`` group stands within 100 um of the east edge.
+
+The grid groups stand in three rows, at the die's mid-height and 215 um
+above and below it, at a pitch of 300 um along x. The mid-height row runs
+from the west end, through the channel between the SRAM rows, to the east
+edge, and the two other rows cover the logic east of the SRAM block. Every
+point of the standard-cell area then lies within 300 um of a group (along x
+plus along y), and a net can cross the block along its long axis from one
+grid buffer to the next at most 320 um away. A ``sg13g2_buf_4`` driving
+320 um of wire and one buffer input loads about 70 fF at the slow corner,
+against the cell's limit of 300 fF, and its output slew stays well below
+the 2.5 ns limit of the kit's Liberty.
+
+Spares are created after global placement at these places, in whole sites
+of free rows, and fixed (``FIRM``), so that detailed placement and every
+later stage keep them where they are.
+
+13.4 Connections
+----------------
+
+A spare flop is usable by metal alone: each pin is connected so that it can
+be cut and joined without a cell being added, moved or resized.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Pin
+     - Connection
+   * - Spare flop ``CLK``
+     - the output of a spare clock gate of its group
+   * - Spare flop ``RESET_B``
+     - the core reset tree (the ``reg`` group: the ``reg_rst_n`` tree)
+   * - Spare flop ``SCE``
+     - ``scan_en``, through its tree
+   * - Spare flop ``SCD``, ``Q``
+     - a scan chain, stitched by place with the other flops, so that the
+       scan flush shifts through every spare flop
+   * - Spare flop ``D``
+     - a tie-low cell
+   * - Spare clock gate ``CLK``
+     - the ``clk`` tree (the ``reg`` group: the ``reg_clk`` tree)
+   * - Spare clock gate ``GATE``
+     - a tie-low cell
+   * - Spare clock gate ``SCE``
+     - ``scan_en``, through its tree, so that the flops behind it shift
+   * - Every input of a spare logic gate or buffer
+     - a tie-low cell, at most 8 inputs on a tie
+   * - Output of a spare logic gate or buffer
+     - open
+
+No chain crosses a clock domain: the ``reg`` group's flops join chain 7 on
+``reg_clk``, and every other spare flop joins a chain on ``clk``.
+
+The scan-enable and reset tree builds and clock tree synthesis reconnect
+every sink pin on their nets, so spare clock gates and flops stay free while
+they run. Spare logic gates, buffers and their ties are set ``dont_touch``
+when they are created, since they sit on no tree. Spare clock gates and
+flops are set ``dont_touch`` after the scan chains and the scan-enable and
+reset trees are built, which keeps them from the repair at placement, free
+again for clock tree synthesis, and ``dont_touch`` from there to the end, so
+that no repair stage resizes, moves or buffers them.
+
+13.5 Power
+----------
+
+While the spares are unused, only the spare clock gates' clock pins and
+latches toggle: each gate's ``GATE`` is tied low, so its output and the
+flops behind it hold still in ``func``, and the spare gates and buffers have
+tied inputs. Each spare clock gate adds the internal energy of its clock pin
+on every edge, and its clock leaf's wire and pin load. The idle power of one
+spare clock gate and the idle load with and without spares are measured on
+the routed layout (``make check-power``) and given in the run record of
+release 2.0.
+
+13.6 Checks
+-----------
+
+The floorplan check (``make check-floorplan``) holds the spares to this
+section: the count and mix of every group, the distance from each of the
+four places, and from the east edge for the ``reg`` group, to its group,
+the grid's pitch and reach, the connections of section 13.4, the fanout of
+each tie, the fixed placement, and the spares' area, at most 0.6% of the
+core, apart from the function's starting utilization. The count of the
+layout's cells by kind (``make cell-kinds``) gives the spares as a kind of
+their own.
+
+In ``func`` a spare flop's clock is off, because its gate's ``GATE`` is tied
+low and ``scan_en`` is held low, so the scan data pin of the flop after it on
+its chain has no timed path in that mode, and no chain ends on a spare flop.
+In ``shift`` ``scan_en`` opens the spare gates and the spare flops shift with
+their chains. The scan paths into and out of every spare flop are timed in
+``shift`` at the slow and fast corners by ``make check-spare-timing``.
+
+14 Release 2.0
+==============
+
+Release 2.0 is the next base-layer revision of the block. Its function is
+release 1.2's, unchanged, now in the sources, with ``ID`` 0x4D505202, and it
+has a layout of its own with the spares of section 13. Chip integration
+takes it as a drop-in for release 1.2 in ``func``: the same outline, pin
+table, abstract pins, register map and ``ID``, and every cycle at the ports
+the same. In ``shift`` the chains are longer by the spare flops, so test
+patterns are generated again from the release 2.0 netlist. The table below
+gives what changes against release 1.2 and why.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - Release 1.2
+     - Release 2.0
+   * - Sources
+     - Release 1.1 sources with patches applied at build time
+     - The release 1.2 change made in ``rtl/``, ``tb/``, ``tests/cases/``
+       and ``model/``
+   * - Layout
+     - An ECO on the routed release 1.1 database
+     - A new layout in the release 1.1 outline, with the same pin table and
+       SRAM block
+   * - Line counters
+     - Ungated flops outside the pixel-gap fence, reading the stream
+       register's outputs
+     - Count bits behind a clock gate (section 9.2), inside the pixel-gap
+       fence, reading a copy of ``tlast`` and ``tuser`` (section 8.5)
+   * - Spare cells
+     - None
+     - 909, in local groups, a grid and a ``reg_clk`` group (section 13)
+   * - Scan chains
+     - Lengths of release 1.2
+     - Longer by the spare flops; patterns generated again

@@ -68,6 +68,11 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
+# The builder reconnects every sink pin, so the spare clock gates and flops
+# are free while it runs, and held again before repair
+source $flow_dir/spares.tcl
+hold_spares 0
+
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
     -max_slew $cts_max_slew -buf_list $cts_buffers
@@ -261,6 +266,8 @@ foreach clock_name {clk reg_clk} {
         note "$clock_name had no tree, a root buffer was inserted"
     }
 }
+
+hold_spares 1
 
 detailed_placement
 check_placement

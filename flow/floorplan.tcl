@@ -300,11 +300,79 @@ proc make_fence {name box cells} {
         $name $llx $lly $urx $ury [llength $cells]]
 }
 
+# The line counters of each plane, with the copy of tlast and tuser, their
+# clock gate and the logic that feeds only them, stand beside the stream
+# register (Chaves-MPR Block Specification, section 8.5)
+proc counter_cells {plane} {
+    set block [ord::get_db_block]
+    set cells {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        foreach pattern [list u_pixel_out$plane.lines_q* u_pixel_out$plane.waiting_q* \
+                             u_pixel_out$plane.mark_q* u_pixel_out$plane.u_lines_gate.*] {
+            if {[string match $pattern $name]} {
+                lappend cells $inst
+                break
+            }
+        }
+    }
+    if {[llength $cells] != 16} {
+        error "floorplan: plane $plane has [llength $cells] counter cells, 16 expected"
+    }
+    # Combinational drivers whose every load is already in the set join it
+    set members [dict create]
+    foreach inst $cells {
+        dict set members [$inst getName] 1
+    }
+    set added 1
+    while {$added} {
+        set added 0
+        foreach inst $cells {
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                    continue
+                }
+                set driver [[$iterm getNet] getFirstOutput]
+                if {$driver eq "NULL"} {
+                    continue
+                }
+                set candidate [$driver getInst]
+                set master [$candidate getMaster]
+                if {[dict exists $members [$candidate getName]] || [$master isSequential] || [$master isBlock]} {
+                    continue
+                }
+                set own 1
+                foreach output [$candidate getITerms] {
+                    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+                        continue
+                    }
+                    if {[llength [[$output getNet] getBTerms]] > 0} {
+                        set own 0
+                    }
+                    foreach load [[$output getNet] getITerms] {
+                        if {[$load isInputSignal] && ![dict exists $members [[$load getInst] getName]]} {
+                            set own 0
+                        }
+                    }
+                }
+                if {$own} {
+                    dict set members [$candidate getName] 1
+                    lappend cells $candidate
+                    set added 1
+                }
+            }
+        }
+    }
+    return $cells
+}
+
 set fence_left  [expr {$gap_left + $macro_halo}]
 set fence_right [expr {$gap_right - $macro_halo}]
 make_fence beam_gap  [list $fence_left $core_lly $fence_right $lower_top] [port_cells beam_*]
+set counters [concat [counter_cells 0] [counter_cells 1]]
+puts "floorplan: [llength $counters] line counter cells join the pixel gap"
 make_fence pixel_gap [list $fence_left $upper_y $fence_right $core_ury] \
-    [port_cells {pix0_* pix1_*}]
+    [lsort -unique [concat [port_cells {pix0_* pix1_*}] $counters]]
 
 # ----------------------------------------------------------------------------
 # Power grid

@@ -114,6 +114,16 @@ global_placement -timing_driven -density $place_density
 elapsed global_placement
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Created at their places and fixed once the logic has its global places
+# (Chaves-MPR Block Specification, section 13), before the chains and trees
+# are built, so that the spare flops join the chains and the trees
+source $flow_dir/spares.tcl
+create_spares
+elapsed spares
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 # Stitched before repair and detailed placement, so that both see the chains
@@ -365,6 +375,10 @@ foreach group [split_by_place $tied [expr {([llength $tied] + $tree_fanout - 1) 
 }
 note "reset ties: [llength $tied] pins on $removed tie cells regrouped under $index"
 
+# The spare clock gates and flops now have their chain, scan_en, reset and
+# clock nets, and repair keeps off them
+hold_spares 1
+
 estimate_parasitics -placement
 repair_design
 elapsed repair_design
@@ -385,9 +399,53 @@ set ::MODE func
 read_sdc $sdc_file
 estimate_parasitics -placement
 
-# Every endpoint timed and every register clocked
-if {![check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks]} {
-    error "place: the constraints leave endpoints or registers untimed"
+# Every endpoint timed and every register clocked, but for the spare flops.
+# A spare flop's clock gate has its GATE tied low, so in func its clock and
+# the scan data pins that it and the flop after it read are untimed by
+# design (Chaves-MPR Block Specification, section 13.4). Each such item is
+# named; any other untimed item stops the stage.
+proc spare_scan_pin {pin_name} {
+    if {[string match spare_*_flop_*/CLK $pin_name] || [string match spare_*_flop_*/SCD $pin_name]} {
+        return 1
+    }
+    if {![string match */SCD $pin_name]} {
+        return 0
+    }
+    set pin [get_pins $pin_name]
+    set net [get_nets -of_objects $pin]
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+        if {[string match spare_*_flop_*/Q [get_full_name $driver]]} {
+            return 1
+        }
+    }
+    return 0
+}
+set setup_report $results_dir/placed_check_setup.txt
+check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks > $setup_report
+set spare_items 0
+set other_items {}
+set finding ""
+set report [open $setup_report]
+foreach line [split [read $report] \n] {
+    if {[string trim $line] eq ""} {
+        continue
+    }
+    if {[string match "Warning: *" $line]} {
+        set finding $line
+        continue
+    }
+    set label [string trim $line]
+    if {[string match "  *" $line] && $finding ne "" && [spare_scan_pin $label]} {
+        incr spare_items
+    } else {
+        lappend other_items "$finding $label"
+    }
+}
+close $report
+note "untimed in func by design: $spare_items spare flop clock and scan data pins"
+if {[llength $other_items] > 0} {
+    puts [join $other_items \n]
+    error "place: the constraints leave [llength $other_items] endpoints or registers untimed"
 }
 
 set timing_report $results_dir/placed_timing.rpt

@@ -275,6 +275,17 @@ for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
     }
     lassign $best serpentine_wire bands order
     set order [untangle $order $in_port $out_port $untangle_window]
+
+    # A spare flop's clock is off in func, so no chain ends on one: the last
+    # other flop of the chain moves behind the spares at its end
+    set last [llength $order]
+    while {$last > 0 && [string match spare_* [[lindex [lindex $order [expr {$last - 1}]] 2] getName]]} {
+        incr last -1
+    }
+    if {$last > 0 && $last < [llength $order]} {
+        set unit [lindex $order [expr {$last - 1}]]
+        set order [concat [lreplace $order [expr {$last - 1}] [expr {$last - 1}]] [list $unit]]
+    }
     set wire  [chain_wire $order $in_port $out_port]
 
     # Rewire

@@ -101,24 +101,53 @@ module mpr_pixel_out #(
     // transfer with tuser starts the count, and every other transfer with
     // tlast adds one. The waiting flag is set by the enable that advances
     // FRAME_COUNT and cleared by the tuser transfer; a start wins over a
-    // tuser transfer of the frame before in the same cycle. These flops have
-    // no clock gate: their enable follows tready late in the cycle.
+    // tuser transfer of the frame before in the same cycle.
+    //
+    // The count reads tlast and tuser from a copy of those two bits, loaded
+    // with the stream register, so that the stream register's own outputs
+    // drive only their port buffers. The count bits are behind a clock gate
+    // that the counting transfers open, so their next-state logic needs no
+    // hold term and no tready. The waiting flag is a single flop on the free
+    // clock: a gate of its own would toggle its clock pin every cycle as the
+    // flop does.
+    reg  [1:0]  mark_q;
+
+    always @(posedge stream_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mark_q <= 2'd0;
+        end else begin
+            mark_q <= entries[18*oldest + 16 +: 2];
+        end
+    end
+
     wire        transfer    = tvalid_q & tready;
-    wire        first_out   = transfer & stream_q[17];
-    wire        last_out    = transfer & stream_q[16];
+    wire        first_out   = transfer & mark_q[1];
+    wire        count_out   = transfer & (mark_q[1] | mark_q[0]);
+    wire        lines_clk;
     reg  [11:0] lines_q;
     reg         waiting_q;
 
+    mpr_clock_gate u_lines_gate (
+        .clk         (clk),
+        .enable      (count_out),
+        .test_enable (scan_en),
+        .gated_clk   (lines_clk)
+    );
+
+    always @(posedge lines_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lines_q <= 12'd0;
+        end else if (mark_q[1]) begin
+            lines_q <= {11'd0, mark_q[0]};
+        end else begin
+            lines_q <= lines_q + 12'd1;
+        end
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            lines_q   <= 12'd0;
             waiting_q <= 1'b0;
         end else begin
-            if (first_out) begin
-                lines_q <= {11'd0, stream_q[16]};
-            end else if (last_out) begin
-                lines_q <= lines_q + 12'd1;
-            end
             waiting_q <= frame_start | (waiting_q & ~first_out);
         end
     end
@@ -137,6 +166,12 @@ module mpr_pixel_out #(
     fifo_no_overflow: assert property (
         @(posedge clk) disable iff (!rst_n)
         !(push && !load && (count == 5'd16))
+    );
+
+    // The copy holds the stream register's tlast and tuser
+    mark_copy: assert property (
+        @(posedge clk) disable iff (!rst_n)
+        mark_q == stream_q[17:16]
     );
 
 endmodule
