@@ -43,8 +43,8 @@ FINAL_GDS     := $(PNR_DIR)/final.gds
 CHECKED_DB    := $(PLACED_DB)
 
 FLOORPLAN_SCRIPTS := flow/config.tcl flow/floorplan.tcl flow/scan_replace.tcl constraints/pins.csv $(PNR_HOOKS)
-PLACE_SCRIPTS     := flow/config.tcl flow/place.tcl flow/scan_stitch.tcl $(PNR_HOOKS)
-CTS_SCRIPTS       := flow/config.tcl flow/stage_report.tcl flow/cts.tcl
+PLACE_SCRIPTS     := flow/config.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl $(PNR_HOOKS)
+CTS_SCRIPTS       := flow/config.tcl flow/stage_report.tcl flow/cts.tcl flow/spares.tcl
 ROUTE_SCRIPTS     := flow/config.tcl flow/stage_report.tcl flow/route.tcl $(PNR_HOOKS)
 ECO_SCRIPTS       := flow/config.tcl flow/stage_report.tcl flow/eco.tcl
 FINISH_SCRIPTS    := flow/config.tcl flow/stage_report.tcl flow/finish.tcl flow/stream_gds.py
@@ -232,6 +232,16 @@ check-views: $(VIEW_FILES)
 	    --pnr-dir $(PNR_DIR) --work $(VIEW_CHECK_DIR)
 
 
+# The abstract against the pin table and the hand-off outline. The outline is
+# a figure of its own here, not taken from the flow's settings.
+PIN_TABLE := constraints/pins.csv
+OUTLINE   := 3522.72 880.74
+
+.PHONY: check-pins
+
+check-pins: $(VIEWS_DIR)/$(TOP).lef
+	python3 checks/lef_pins.py --table $(PIN_TABLE) --die $(OUTLINE) $(VIEWS_DIR)/$(TOP).lef
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
@@ -270,6 +280,14 @@ SCAN_THREADS   := 2
 scan-flush: $(CHECKED_DB)
 	SIM_RUN='$(SIM_RUN)' PNR_RUN='$(PNR_RUN)' SIM_THREADS=$(SCAN_THREADS) bash tools/scan_flush.sh \
 	    $(CHECKED_DB) $(PNR_DIR)/scan_chains.txt $(SCAN_FLUSH_DIR)
+
+.PHONY: scan-flush-final
+
+# The same on the finished layout, with the clock trees, hold buffers and
+# repairs that the later stages add to the chains
+scan-flush-final: $(FINAL_DB)
+	SIM_RUN='$(SIM_RUN)' PNR_RUN='$(PNR_RUN)' SIM_THREADS=$(SCAN_THREADS) bash tools/scan_flush.sh \
+	    $(FINAL_DB) $(PNR_DIR)/scan_chains.txt $(SCAN_FLUSH_DIR)_final
 
 # ----------------------------------------------------------------------------
 # Project checks
@@ -329,13 +347,14 @@ check-clock-tree:
 # scan_en does.
 SPARE_TIMING_DIR := $(CHECK_DIR)/spare_timing
 SPARE_TIMING_RUN ?= $(CHECK_PNR_RUN)
+SPARE_DB         ?= $(FINAL_DB)
 
 .PHONY: check-spare-timing
 
-check-spare-timing: $(FINAL_DB) $(VIEW_SPEFS)
+check-spare-timing: $(SPARE_DB) $(VIEW_SPEFS)
 	@mkdir -p $(SPARE_TIMING_DIR)
 	@status=0; for corner in slow fast; do \
-	    SPARE_CORNER=$$corner SPARE_VIEWS=$(VIEWS_DIR) SPARE_DB=$(FINAL_DB) \
+	    SPARE_CORNER=$$corner SPARE_VIEWS=$(VIEWS_DIR) SPARE_DB=$(SPARE_DB) \
 	    SPARE_REPORT=$(SPARE_TIMING_DIR)/$$corner.txt \
 	        $(SPARE_TIMING_RUN) -log $(SPARE_TIMING_DIR)/$$corner.log checks/spare_timing.tcl \
 	        > $(SPARE_TIMING_DIR)/$$corner.out 2>&1 || status=1; \
@@ -381,7 +400,7 @@ feeds: $(FINAL_DEF)
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run
 SIGNOFF_ARGS ?=
 
-SIGNOFF_SCRIPTS := check-floorplan scan-flush checks check-views check-spare-timing equivalence
+SIGNOFF_SCRIPTS := check-floorplan scan-flush scan-flush-final checks check-views check-pins check-spare-timing equivalence
 
 signoff: $(FINAL_GDS)
 	@status=0; \

@@ -359,6 +359,8 @@ proc net_kind {inst} {
 # cell count. The order of the tests below decides the kind of a cell that
 # two rules would take.
 set repair_patterns {rebuffer* fanout* load_slew* max_cap* max_length* wire* split* clone* remap*}
+set spare_local {pix0 pix1 regs beam}
+set spare_names {^spare_(.+)_(flop|gate|nand2|nor2|inv|a21oi|o21ai|mux2|xor2|buf|tie)_\d+$}
 set kinds [dict create]
 set left_out [dict create]
 set unclassified {}
@@ -393,11 +395,26 @@ foreach inst [$block getInsts] {
     } elseif {[string first . $name] > 0} {
         incr hierarchical_named
     }
-    if {![dict exists $synthesized $name] && $cell ni {sg13g2_tiehi sg13g2_tielo}} {
+    if {[string match spare_* $name]} {
+        dict incr added_names spare_*
+    } elseif {![dict exists $synthesized $name] && $cell ni {sg13g2_tiehi sg13g2_tielo}} {
         dict incr added_names [name_prefix $name]
     }
 
-    if {$type eq "CORE_ANTENNACELL" || [string match sg13g2_antenna* $cell]} {
+    # Spares first, by the kind of their group
+    if {[string match spare_* $name]} {
+        if {![regexp $spare_names $name -> group]} {
+            lappend unclassified "$name ($cell)"
+        } elseif {$group in $spare_local} {
+            count "spare cells" "local groups"
+        } elseif {[regexp {^(grid|edge)_\d+_\d+$} $group]} {
+            count "spare cells" "grid groups"
+        } elseif {$group eq "reg"} {
+            count "spare cells" "reg_clk group"
+        } else {
+            lappend unclassified "$name ($cell)"
+        }
+    } elseif {$type eq "CORE_ANTENNACELL" || [string match sg13g2_antenna* $cell]} {
         count "antenna diodes"
     } elseif {$cell in {sg13g2_tiehi sg13g2_tielo}} {
         count "tie cells" $cell
@@ -492,6 +509,7 @@ set order {
     "port buffers"      {inputs "inputs, delay cells" outputs "outputs, delay cells"}
     "tie cells"         {sg13g2_tiehi sg13g2_tielo}
     "antenna diodes"    {}
+    "spare cells"       {"local groups" "grid groups" "reg_clk group"}
     "ECO patch"         {registers logic buffers}
 }
 set sum 0

@@ -6,6 +6,7 @@
 
 import argparse
 import concurrent.futures
+import fnmatch
 import hashlib
 import json
 import os
@@ -25,6 +26,8 @@ MIN_ANNOTATED_PCT = 95.0
 SCOPE = "power_top/tb/dut"
 TOP = "chaves_mpr"
 SRAM = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+SPARE = "spare_*"
+SPARE_GATE = "spare_*_gate_*"
 
 
 class CheckError(Exception):
@@ -390,6 +393,28 @@ def read_macro_power(path):
         raise CheckError(f"{path}: cannot read the SRAM report ({error})")
 
 
+def netlist_spares(path):
+    """Master of every spare instance of the netlist, by name."""
+    instance = re.compile(r"^\s*(\w+)\s+\\?(spare_\S*)\s*\(", re.M)
+    return {name: master for master, name in instance.findall(open(path).read())}
+
+
+def spare_power(path, spares, gates):
+    """Power of the spares and of the spare clock gates alone, in watts."""
+    if not os.path.isfile(path):
+        raise CheckError(f"no spare report {path}, although the netlist has {len(spares)} spares")
+    try:
+        listed = [(row["name"].replace("\\", ""), float(row["total"]))
+                  for row in json.load(open(path))]
+    except (ValueError, KeyError, TypeError) as error:
+        raise CheckError(f"{path}: cannot read the spare report ({error})")
+    rows = dict(listed)
+    if len(listed) != len(rows) or set(rows) != set(spares):
+        raise CheckError(f"{path}: {len(rows)} spares reported, {len(spares)} in the netlist, "
+                         f"{len(set(spares) ^ set(rows))} names differ")
+    return sum(rows.values()), sum(rows[name] for name in gates)
+
+
 def window_counts(opened, closed, test):
     counts = {}
     for key, count in closed.items():
@@ -469,6 +494,16 @@ def main():
         macros = len(re.findall(rf"^\s*{SRAM}\s", open(netlist).read(), re.M))
         if macros == 0:
             raise CheckError(f"{netlist}: no {SRAM} instance")
+        spares = netlist_spares(netlist)
+        gates = sorted(name for name in spares if fnmatch.fnmatchcase(name, SPARE_GATE))
+        if spares:
+            masters = sorted(set(spares[name] for name in gates))
+            print(f"power: spares from the per-instance report: {len(spares)} instances "
+                  f"{SPARE}, {len(gates)} of them spare clock gates {SPARE_GATE} "
+                  f"({', '.join(masters) or 'none'})")
+        else:
+            print(f"power: spares: 0 instances {SPARE} in the netlist, so the figures without "
+                  f"spares equal the whole layout's")
 
         # Simulator, rebuilt only when a source or the command changes
         sources = [os.path.join(root, "checks", "power_top.sv"), os.path.abspath(args.bench),
@@ -526,7 +561,7 @@ def main():
                    POWER_SDC=os.path.abspath(args.sdc), POWER_OUT=work,
                    POWER_SAIFS=" ".join(saifs), POWER_SCOPE=SCOPE)
         for name, _, _, _ in LOADS:
-            for suffix in ("power.rpt", "annotation.rpt", "sram.json"):
+            for suffix in ("power.rpt", "annotation.rpt", "sram.json", "spares.json"):
                 path = os.path.join(work, f"{name}.{suffix}")
                 if os.path.exists(path):
                     os.remove(path)
@@ -535,6 +570,7 @@ def main():
             os.path.join(work, "power.out"), env=env)
 
         results = {}
+        spare_results = {}
         for name, test, _, _ in LOADS:
             groups = read_power(os.path.join(work, f"{name}.power.rpt"))
             annotated = read_annotation(os.path.join(work, f"{name}.annotation.rpt"))
@@ -572,6 +608,21 @@ def main():
                   f"(accesses {access_mw:.3f}, output nets {output_mw:.3f}, leakage "
                   f"{leakage_mw:.4f}), total {cell_mw + sram_mw:8.3f} mW; the tool's own SRAM "
                   f"internal power {tool_internal_mw:.3f} mW is not used")
+
+            # Spares: each instance's internal, output net and leakage power
+            if spares:
+                spare_w, gate_w = spare_power(os.path.join(work, f"{name}.spares.json"),
+                                              spares, gates)
+                spare_mw, gate_mw = 1000.0 * spare_w, 1000.0 * gate_w
+            else:
+                spare_mw, gate_mw = 0.0, 0.0
+            if not 0.0 <= gate_mw <= spare_mw <= cell_mw:
+                raise CheckError(f"{name}: spares {spare_mw} mW, of them clock gates {gate_mw} mW, "
+                                 f"against {cell_mw} mW of standard cells")
+            spare_results[name] = (spare_mw, gate_mw)
+            print(f"power: {name:<9} spares {spare_mw:8.3f} mW ({len(spares)} instances), spare "
+                  f"clock gates {gate_mw:.3f} mW ({len(gates)}), cells without spares "
+                  f"{cell_mw - spare_mw:8.3f} mW")
             if annotated < MIN_ANNOTATED_PCT:
                 raise CheckError(f"activity on only {annotated:.1f}% of pins for {name} "
                                  f"(at least {MIN_ANNOTATED_PCT:.0f}%)")
@@ -593,6 +644,26 @@ def main():
                   f"({cells_mw:.3f} of {full_cells:.3f} mW), {within:.1f}% with SRAMs "
                   f"({cells_mw + srams_mw:.3f} of {full_cells + full_srams:.3f} mW), "
                   f"limit {limit:.0f}%: {'FAIL' if over else 'pass'}")
+
+        # Shares without the spares, for information only
+        base_mw = full_cells - spare_results["full"][0]
+        if base_mw <= 0.0:
+            raise CheckError(f"full load power without spares is {base_mw} mW")
+        for name, _, _, limit in LOADS:
+            if limit is None:
+                continue
+            cells_mw, srams_mw = results[name]
+            cells_mw -= spare_results[name][0]
+            print(f"power: {name}/full without spares {100.0 * cells_mw / base_mw:.1f}% without "
+                  f"SRAMs ({cells_mw:.3f} of {base_mw:.3f} mW), "
+                  f"{100.0 * (cells_mw + srams_mw) / (base_mw + full_srams):.1f}% with SRAMs "
+                  f"({cells_mw + srams_mw:.3f} of {base_mw + full_srams:.3f} mW), no limit")
+        idle_gates_mw = spare_results["idle"][1]
+        if gates:
+            print(f"power: idle power of one spare clock gate {1e3 * idle_gates_mw / len(gates):.3f} uW "
+                  f"({idle_gates_mw:.4f} mW over {len(gates)} gates)")
+        else:
+            print("power: idle power of one spare clock gate not given, the layout has none")
         print(f"power: {'FAIL' if failed else 'pass'}")
         return 1 if failed else 0
     except (CheckError, KeyError, OSError) as error:

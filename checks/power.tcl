@@ -1,6 +1,6 @@
 # ============================================================================
 # power.tcl
-# Cell and SRAM power of each load at the typical corner
+# Cell, SRAM and spare power of each load
 # ============================================================================
 
 set kit_dir   $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -39,12 +39,17 @@ if {$::env(POWER_ROUTED)} {
 # ----------------------------------------------------------------------------
 # Loads
 # ----------------------------------------------------------------------------
-set srams [get_cells -filter "ref_name == $sram_cell"]
+set srams  [get_cells -filter "ref_name == $sram_cell"]
+set spares [get_cells -quiet spare_*]
+puts "power.tcl: [llength $spares] spare instances"
 
 foreach {load saif} $::env(POWER_SAIFS) {
     read_saif -scope $::env(POWER_SCOPE) $saif
     report_activity_annotation > $out_dir/$load.annotation.rpt
     report_power -digits 6 > $out_dir/$load.power.rpt
     report_power -instances $srams -digits 6 -format json > $out_dir/$load.sram.json
+    if {[llength $spares] > 0} {
+        report_power -instances $spares -digits 6 -format json > $out_dir/$load.spares.json
+    }
     puts "power.tcl: $load reported"
 }

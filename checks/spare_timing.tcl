@@ -87,8 +87,9 @@ foreach flop [lsort -dictionary $flops] {
 }
 close $output
 
-set summary [format "%d spare flops at %s, %d path ends untimed, %d failing, worst setup %s ns, worst hold %s ns" \
-    [llength $flops] $corner $missing $failing $worst_setup $worst_hold]
+set summary [format "%d spare flops at %s, %d path ends untimed, %d failing, worst setup %.3f ns, worst hold %.3f ns" \
+    [llength $flops] $corner $missing $failing \
+    [expr {$worst_setup eq "" ? "nan" : $worst_setup}] [expr {$worst_hold eq "" ? "nan" : $worst_hold}]]
 if {$missing > 0 || $failing > 0} {
     puts "spare_timing: FAIL, $summary"
     exit 1

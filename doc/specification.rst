@@ -1082,6 +1082,14 @@ constraints without derates.
      - 0.741
      - 0.065
 
+From release 2.0 a short chain of buffers between the ``clk`` pin and the
+tree holds the insertion delay at the pixel port registers to that of
+release 1.1. Chip integration balances its clock against the block's
+insertion delay, so a new tree that came out shorter would move every port
+arc of the abstract. The flow adds buffers until the mean clock arrival at
+the registers of the pixel ports reaches release 1.1's at the tree stage
+(2.447 ns at the slow corner with the constraints' derates).
+
 The lead covers only part of the macro hold times at the fast corner, so
 about 250 macro inputs carry a hold buffer (run record R12). Balancing the
 macro pins with their registers would take the lead away and cost more hold
@@ -1623,38 +1631,41 @@ group holds the cells below.
      - 306.6 um2
      - 419.1 um2
 
-There are four local groups (``pix0``, ``pix1``, ``regs``, ``beam``), 24 grid
-groups (``grid_C_R``) and one ``reg_clk`` group (``reg``): 909 cells and
-14,608 um2 in all, 0.49% of the core's 3,005,415 um2. Of about 54,400 placed
-cells that is 1.7%, inside the bounds of 1% and 2% of the placed cells.
-Each tie takes at most 8 inputs, so a group has one tie for every 8 of its
-tied pins (165 in a local group, 26 in a grid group and 29 in the ``reg``
-group). The
-spares hold 104 flops (52 local, 48 grid, 4 on ``reg_clk``) and 33 spare
-clock gates.
+There are four local groups (``pix0``, ``pix1``, ``regs``, ``beam``), 32
+grid groups (24 ``grid_C_R`` and 8 ``edge_K_R``) and one ``reg_clk`` group
+(``reg``): 1,061 cells and 17,061 um2 in all, 0.57% of the core's 3,005,415
+um2. Of about 54,700 placed cells that is 1.9%, inside the bounds of 1% and
+2% of the placed cells. Each tie takes at most 8 inputs, so a group has one
+tie for every 8 of its tied pins (165 in a local group, 26 in a grid group
+and 29 in the ``reg`` group). The spares hold 120 flops (52 local, 64 grid,
+4 on ``reg_clk``) and 41 spare clock gates.
 
-The two clock gates of a local group drive 7 and 6 flops, so that every gate
-stays within the fanout limit of 8 without a buffer beneath it.
+The two clock gates of a local group drive 7 and 6 flops, within the fanout
+limit of 8. Clock tree synthesis may still put a buffer beneath a spare gate,
+which then holds still with the gate's output.
 
 13.3 Places
 -----------
 
 Each local group stands beside its register, on the side towards the die's
 mid-height, and within 100 um of the register's centre (the distance from
-the register's centre to the group's centre, along x plus along y). The two
+the register's centre to the mean of the group's cell centres, along x plus
+along y). The two
 plane groups and the ``beam`` group lie inside their pin gap's fence. The
 ``reg`` group stands within 100 um of the east edge.
 
-The grid groups stand in three rows, at the die's mid-height and 215 um
-above and below it, at a pitch of 300 um along x. The mid-height row runs
+The grid groups stand in three rows. The row at the die's mid-height runs
 from the west end, through the channel between the SRAM rows, to the east
-edge, and the two other rows cover the logic east of the SRAM block. Every
-point of the standard-cell area then lies within 300 um of a group (along x
-plus along y), and a net can cross the block along its long axis from one
-grid buffer to the next at most 320 um away. A ``sg13g2_buf_4`` driving
-320 um of wire and one buffer input loads about 70 fF at the slow corner,
-against the cell's limit of 300 fF, and its output slew stays well below
-the 2.5 ns limit of the kit's Liberty.
+edge, with a group every 300 um from x = 110 um. East of the SRAM block two
+more rows stand 285 um above and below it, in the same columns. The rows
+between the SRAM block and the die's long edges, about 110 um high, get four
+edge groups each, every 450 um from x = 175 um. Every point of the
+standard-cell area then lies within 300 um of a group (along x plus along
+y), and a net can cross the block along its long axis from one grid buffer
+to the next at most 300 um away. A ``sg13g2_buf_4`` driving 300 um of wire
+(0.173 fF/um in the flow's estimates, 12% more at the slow corner) and one
+buffer input (3.5 fF) loads about 62 fF, against the cell's limit of 1.2 pF,
+and its output slew stays well below the 2.5 ns limit of the kit's Liberty.
 
 Spares are created after global placement at these places, in whole sites
 of free rows, and fixed (``FIRM``), so that detailed placement and every
@@ -1771,7 +1782,7 @@ gives what changes against release 1.2 and why.
        fence, reading a copy of ``tlast`` and ``tuser`` (section 8.5)
    * - Spare cells
      - None
-     - 909, in local groups, a grid and a ``reg_clk`` group (section 13)
+     - 1,061, in local groups, a grid and a ``reg_clk`` group (section 13)
    * - Scan chains
      - Lengths of release 1.2
      - Longer by the spare flops; patterns generated again

@@ -66,22 +66,30 @@ check die:core [expr {$margins eq [list $margin_x $margin_y $margin_x $margin_y]
         [microns [$core xMax]] [microns [$core yMax]] [lmap margin $margins {microns $margin}]]
 
 # Cells from the netlist (scan flops included) and macros over the core; the
-# cells that placement adds for ties and repair are left out
+# cells that placement adds for ties and repair are left out, and the spares
+# are counted apart from the function
 set start_area 0.0
 set added_area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-    if {[$inst getSourceType] ne "TIMING"} {
+    if {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+    } elseif {[$inst getSourceType] ne "TIMING"} {
         set start_area [expr {$start_area + $area}]
     } else {
         set added_area [expr {$added_area + $area}]
     }
 }
 set start_use  [expr {$start_area / $core_area}]
-set placed_use [expr {($start_area + $added_area) / $core_area}]
+set spare_use  [expr {$spare_area / $core_area}]
+set placed_use [expr {($start_area + $spare_area + $added_area) / $core_area}]
 check utilisation:start [near $start_use 0.52 0.01] \
-    [format "%.2f%% at the start, %.2f%% placed" [expr {100 * $start_use}] [expr {100 * $placed_use}]]
+    [format "%.2f%% at the start, %.2f%% with the spares, %.2f%% placed" [expr {100 * $start_use}] \
+        [expr {100 * ($start_use + $spare_use)}] [expr {100 * $placed_use}]]
+check spares:area [expr {$spare_area > 0.0 && $spare_use <= 0.006}] \
+    [format "%.1f um2 of spares, %.3f%% of the core, at most 0.6%%" $spare_area [expr {100 * $spare_use}]]
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -396,6 +404,638 @@ foreach inst [$block getInsts] {
 }
 check scan:flops [expr {$plain == 0 && $scan > 0 && $loose == 0}] \
     "$scan scan flops, $gates clock gates, $plain plain flops, $loose test enables not on scan_en"
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# The plan of the Chaves-MPR Block Specification, section 13, is held here
+# and not taken from spares.tcl. Every spare instance is named
+# spare_GROUP_KIND_N.
+set spare_cells {
+    flop  sg13g2_sdfrbpq_1
+    gate  sg13g2_slgcp_1
+    nand2 sg13g2_nand2_1
+    nor2  sg13g2_nor2_1
+    inv   sg13g2_inv_1
+    a21oi sg13g2_a21oi_1
+    o21ai sg13g2_o21ai_1
+    mux2  sg13g2_mux2_1
+    xor2  sg13g2_xor2_1
+    buf   sg13g2_buf_4
+    tie   sg13g2_tielo
+}
+set spare_mix {
+    local {flop 13 gate 2 nand2 16 nor2 12 inv 12 a21oi 8 o21ai 8 mux2 6 xor2 6 buf 4 tie 21}
+    grid  {flop  2 gate 1 nand2  2 nor2  2 inv  2 a21oi 1 o21ai 1 mux2 1 xor2 1 buf 2 tie  4}
+    reg   {flop  4 gate 1 nand2  4 nor2  2 inv  2 a21oi 1 o21ai 1 mux2 1 xor2 0 buf 1 tie  4}
+}
+set spare_sites {
+    pix0 {u_pixel_out0.stream_q*}
+    pix1 {u_pixel_out1.stream_q*}
+    regs {u_regs.read_data_q*}
+    beam {u_beam_in.slot0* u_beam_in.slot1*}
+}
+set spare_fences {pix0 pixel_gap pix1 pixel_gap beam beam_gap}
+set site_reach  100.0
+set tie_fanout  8
+
+# Grid of twelve columns on the mid-height row (1), with rows 0 and 2 in the
+# six columns east of the SRAM block, and four edge groups in each of the
+# rows between the SRAM block and the die's long edges
+set grid_dx        300.0
+set grid_dy        285.0
+set edge_dx        450.0
+set edge_count     4
+set grid_tolerance 5.0
+set grid_reach     300.0
+set grid_hop       320.0
+set grid_sample    20.0
+
+set spare_groups [dict create]
+foreach group [dict keys $spare_sites] {
+    dict set spare_groups $group local
+}
+for {set column 0} {$column < 12} {incr column} {
+    foreach row [expr {$column < 6 ? {1} : {0 1 2}}] {
+        dict set spare_groups grid_${column}_$row grid
+    }
+}
+for {set index 0} {$index < $edge_count} {incr index} {
+    foreach row {0 2} {
+        dict set spare_groups edge_${index}_$row grid
+    }
+}
+dict set spare_groups reg reg
+
+# Spares by group, and the kind of each
+set members [dict create]
+set spare_kind [dict create]
+set unnamed {}
+set kind_names [join [dict keys $spare_cells] |]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} {
+        continue
+    }
+    if {![regexp "^spare_(.+)_($kind_names)_\\d+\$" $name -> group kind]} {
+        lappend unnamed $name
+        continue
+    }
+    dict lappend members $group $inst
+    dict set spare_kind $name [list $group $kind]
+}
+
+# Mean of the cell centres, the place that the place stage reports for a group
+proc centre {insts} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $insts {
+        set box [$inst getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    list [microns [expr {$sum_x / [llength $insts]}]] [microns [expr {$sum_y / [llength $insts]}]]
+}
+
+proc kind_count {group kind} {
+    set count 0
+    foreach inst [dict get $::members $group] {
+        if {[lindex [dict get $::spare_kind [$inst getName]] 1] eq $kind} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# Groups and mix
+set found   [lsort -dictionary [dict keys $members]]
+set missing [lmap group [dict keys $spare_groups] {
+    if {[dict exists $members $group]} continue
+    set group
+}]
+set strange [lmap group $found {
+    if {[dict exists $spare_groups $group]} continue
+    set group
+}]
+set on_grid [llength [lsearch -all -glob $found grid_*]]
+set detail "[llength $found] groups, $on_grid on the grid"
+foreach {label names} [list missing $missing "not planned" $strange "names not parsed" [lrange $unnamed 0 4]] {
+    if {[llength $names] > 0} {
+        append detail ", $label $names"
+    }
+}
+check spares:groups [expr {[llength $missing] == 0 && [llength $strange] == 0 && [llength $unnamed] == 0}] $detail
+
+set planned 0
+dict for {group kind} $spare_groups {
+    foreach {cell count} [dict get $spare_mix $kind] {
+        incr planned $count
+    }
+}
+set off_mix {}
+set off_cell 0
+dict for {group insts} $members {
+    foreach inst $insts {
+        set kind [lindex [dict get $spare_kind [$inst getName]] 1]
+        if {[[$inst getMaster] getName] ne [dict get $spare_cells $kind]} {
+            incr off_cell
+        }
+    }
+    if {![dict exists $spare_groups $group]} {
+        continue
+    }
+    foreach {kind count} [dict get $spare_mix [dict get $spare_groups $group]] {
+        set actual [kind_count $group $kind]
+        if {$actual != $count} {
+            lappend off_mix "$group $kind $actual of $count"
+        }
+    }
+}
+check spares:mix [expr {[dict size $spare_kind] == $planned && [llength $off_mix] == 0 && $off_cell == 0}] \
+    "[dict size $spare_kind] cells of $planned planned, $off_cell of another cell [lrange $off_mix 0 4]"
+
+# Places of the local groups and the reg_clk group
+set registers [dict create]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential]} {
+        continue
+    }
+    dict for {group patterns} $spare_sites {
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                dict lappend registers $group $inst
+                break
+            }
+        }
+    }
+}
+set distances {}
+set good 1
+dict for {group patterns} $spare_sites {
+    if {![dict exists $members $group] || ![dict exists $registers $group]} {
+        lappend distances "$group none"
+        set good 0
+        continue
+    }
+    lassign [centre [dict get $members $group]] x y
+    lassign [centre [dict get $registers $group]] register_x register_y
+    set distance [expr {abs($x - $register_x) + abs($y - $register_y)}]
+    lappend distances [format "%s %.1f" $group $distance]
+    if {$distance > $site_reach} {
+        set good 0
+    }
+    if {[dict exists $spare_fences $group]} {
+        set outside 0
+        foreach inst [dict get $members $group] {
+            set region [$inst getRegion]
+            if {$region eq "NULL" || [$region getName] ne [dict get $spare_fences $group]} {
+                incr outside
+            }
+        }
+        if {$outside > 0} {
+            lappend distances "($outside outside [dict get $spare_fences $group])"
+            set good 0
+        }
+    }
+}
+set east_gap none
+if {[dict exists $members reg]} {
+    set east_gap [expr {[microns [$core xMax]] - [lindex [centre [dict get $members reg]] 0]}]
+    set good [expr {$good && $east_gap <= $site_reach}]
+    set east_gap [format %.1f $east_gap]
+} else {
+    set good 0
+}
+check spares:sites $good \
+    "[join $distances {, }] um from their registers, reg $east_gap um from the east edge, at most $site_reach um"
+
+# Grid pitch, reach of the buffers and steps along the mid-height row
+set grid [dict create]
+dict for {group insts} $members {
+    if {[regexp {^grid_(\d+)_(\d+)$} $group -> column row]} {
+        dict set grid "$column $row" [centre $insts]
+    }
+}
+set pitches_x {}
+set pitches_y {}
+set off_pitch {}
+dict for {place point} $grid {
+    lassign $place column row
+    lassign $point x y
+    if {$row == 1 && abs($y - $mid_y) > $grid_tolerance} {
+        lappend off_pitch "grid_${column}_$row off mid-height"
+    }
+    set east "[expr {$column + 1}] $row"
+    if {[dict exists $grid $east]} {
+        lassign [dict get $grid $east] next_x next_y
+        lappend pitches_x [expr {$next_x - $x}]
+        if {abs($next_x - $x - $grid_dx) > $grid_tolerance || abs($next_y - $y) > $grid_tolerance} {
+            lappend off_pitch "grid_${column}_$row to its east"
+        }
+    }
+    set north "$column [expr {$row + 1}]"
+    if {[dict exists $grid $north]} {
+        lassign [dict get $grid $north] next_x next_y
+        lappend pitches_y [expr {$next_y - $y}]
+        if {abs($next_y - $y - $grid_dy) > $grid_tolerance || abs($next_x - $x) > $grid_tolerance} {
+            lappend off_pitch "grid_${column}_$row to its north"
+        }
+    }
+}
+# Edge groups: one row each side, edge_dx apart
+for {set index 1} {$index < $edge_count} {incr index} {
+    foreach row {0 2} {
+        set west "edge_[expr {$index - 1}]_$row"
+        set east "edge_${index}_$row"
+        if {![dict exists $members $west] || ![dict exists $members $east]} {
+            continue
+        }
+        lassign [centre [dict get $members $west]] x y
+        lassign [centre [dict get $members $east]] next_x next_y
+        lappend pitches_x [expr {$next_x - $x}]
+        if {abs($next_x - $x - $edge_dx) > $grid_tolerance || abs($next_y - $y) > $grid_tolerance} {
+            lappend off_pitch "$west to its east"
+        }
+    }
+}
+
+proc span {values {form %.1f}} {
+    if {[llength $values] == 0} {
+        return none
+    }
+    format "$form to $form" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
+}
+
+set buffer_points {}
+dict for {group insts} $members {
+    if {[kind_count $group buf] > 0} {
+        lappend buffer_points [centre $insts]
+    }
+}
+set samples 0
+set beyond  0
+set farthest 0.0
+set far_point {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y  [microns [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    set x0 [microns [$box xMin]]
+    set x1 [microns [$box xMax]]
+    set steps [expr {max(1, int(ceil(($x1 - $x0) / $grid_sample)))}]
+    for {set step 0} {$step <= $steps} {incr step} {
+        set x [expr {$x0 + ($x1 - $x0) * $step / $steps}]
+        set nearest 1e9
+        foreach point $buffer_points {
+            set nearest [expr {min($nearest, abs($x - [lindex $point 0]) + abs($y - [lindex $point 1]))}]
+        }
+        incr samples
+        if {$nearest > $grid_reach} {
+            incr beyond
+        }
+        if {$nearest > $farthest} {
+            set farthest $nearest
+            set far_point [format "%.1f %.1f" $x $y]
+        }
+    }
+}
+
+set along [lsort -real -index 0 [lmap point $buffer_points {
+    if {abs([lindex $point 1] - $mid_y) > $grid_tolerance} continue
+    set point
+}]]
+set longest [expr {[microns [$core xMax]] - [microns [$core xMin]]}]
+if {[llength $along] > 0} {
+    set longest [expr {[lindex $along 0 0] - [microns [$core xMin]]}]
+    foreach from [lrange $along 0 end-1] to [lrange $along 1 end] {
+        set hop [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+        set longest [expr {max($longest, $hop)}]
+    }
+    set longest [expr {max($longest, [microns [$core xMax]] - [lindex $along end 0])}]
+}
+check spares:grid [expr {[llength $off_pitch] == 0 && [llength $pitches_x] > 0 && [llength $pitches_y] > 0 &&
+                         $beyond == 0 && $longest <= $grid_hop}] \
+    [format "pitch %s by %s um, %d of %d row sites beyond %.0f um of a buffer, farthest %.1f um at %s, longest step %.1f um along mid-height %s" \
+        [span $pitches_x] [span $pitches_y] $beyond $samples $grid_reach $farthest $far_point $longest \
+        [lrange $off_pitch 0 4]]
+
+# Connections of section 13.4. Trees, repair and hold may put buffers, delay
+# cells and pairs of inverters on a spare's clock, reset, test and chain nets,
+# so those nets are traced to their roots.
+proc tree_root {net} {
+    set inverted 0
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [list $net $inverted]
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set cell [[[$driver getInst] getMaster] getName]
+        if {[string match *_inv_* $cell]} {
+            set inverted [expr {!$inverted}]
+        } elseif {![string match *_buf_* $cell] && ![string match *_dlygate* $cell]} {
+            break
+        }
+        set input [[$driver getInst] getFirstInput]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    list $net $inverted
+}
+
+proc input_port {net} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            return [$bterm getName]
+        }
+    }
+    return ""
+}
+
+# Whether a net reaches a scan data pin or a scan output port, through
+# buffers, delay cells and pairs of inverters
+proc reaches_chain {net} {
+    set hops [list [list $net 0]]
+    for {set depth 0} {$depth < 64 && [llength $hops] > 0} {incr depth} {
+        set next {}
+        foreach hop $hops {
+            lassign $hop net inverted
+            foreach bterm [$net getBTerms] {
+                if {!$inverted && [string match scan_out* [$bterm getName]]} {
+                    return 1
+                }
+            }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set load [$iterm getInst]
+                set cell [[$load getMaster] getName]
+                if {!$inverted && [[$iterm getMTerm] getName] eq "SCD" && [[$load getMaster] isSequential]} {
+                    return 1
+                }
+                if {[string match *_buf_* $cell] || [string match *_dlygate* $cell] || [string match *_inv_* $cell]} {
+                    foreach output [$load getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend next [list [$output getNet] [expr {$inverted ^ [string match *_inv_* $cell]}]]
+                        }
+                    }
+                }
+            }
+        }
+        set hops $next
+    }
+    return 0
+}
+
+# Reset roots of each domain, from the registers that the reset reaches
+set reset_roots [dict create]
+foreach inst [$block getInsts] {
+    set domain [expr {[string match u_pixel_out0.* [$inst getName]] ? "core" :
+                      [string match u_reg_port.* [$inst getName]] ? "reg" : ""}]
+    set pin [$inst findITerm RESET_B]
+    if {$domain eq "" || $pin eq "NULL" || [$pin getNet] eq "NULL"} {
+        continue
+    }
+    lassign [tree_root [$pin getNet]] root inverted
+    if {$root eq "" || $inverted} {
+        continue
+    }
+    set driver [$root getFirstOutput]
+    if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    dict set reset_roots $domain [$root getName] 1
+}
+
+set tie_nets [dict create]
+dict for {group insts} $members {
+    foreach inst $insts {
+        if {[lindex [dict get $spare_kind [$inst getName]] 1] eq "tie"} {
+            set net [[$inst findITerm L_LO] getNet]
+            if {$net ne "NULL"} {
+                dict set tie_nets [$net getName] $group
+            }
+        }
+    }
+}
+proc own_tie {iterm group} {
+    set net [$iterm getNet]
+    expr {$net ne "NULL" && [dict exists $::tie_nets [$net getName]] && [dict get $::tie_nets [$net getName]] eq $group}
+}
+
+set wrong {}
+set pins 0
+set under_buffer 0
+dict for {group insts} $members {
+    set domain [expr {$group eq "reg" ? "reg" : "core"}]
+    set clock  [expr {$group eq "reg" ? "reg_clk" : "clk"}]
+    foreach inst $insts {
+        set kind [lindex [dict get $spare_kind [$inst getName]] 1]
+        set name [$inst getName]
+        set bad {}
+        switch $kind {
+            tie {
+                continue
+            }
+            flop {
+                set net [[$inst findITerm CLK] getNet]
+                set root [expr {$net eq "NULL" ? "" : [tree_root $net]}]
+                set driver [expr {$root eq "" ? "NULL" : [[lindex $root 0] getFirstOutput]}]
+                if {$driver eq "NULL" || [lindex $root 1] || [[$driver getMTerm] getName] ne "GCLK" ||
+                    ![string match spare_${group}_gate_* [[$driver getInst] getName]]} {
+                    lappend bad CLK
+                } elseif {[lindex $root 0] ne $net} {
+                    incr under_buffer
+                }
+                set net [[$inst findITerm RESET_B] getNet]
+                set root [expr {$net eq "NULL" ? "" : [tree_root $net]}]
+                if {$root eq "" || [lindex $root 1] || ![dict exists $reset_roots $domain [[lindex $root 0] getName]]} {
+                    lappend bad RESET_B
+                }
+                set net [[$inst findITerm SCD] getNet]
+                set root [expr {$net eq "NULL" ? "" : [tree_root $net]}]
+                set driver [expr {$root eq "" ? "NULL" : [[lindex $root 0] getFirstOutput]}]
+                if {$root eq "" || [lindex $root 1] ||
+                    !([string match scan_in* [input_port [lindex $root 0]]] ||
+                      $driver ne "NULL" && [[$driver getMTerm] getName] eq "Q" &&
+                      [[[$driver getInst] getMaster] isSequential])} {
+                    lappend bad SCD
+                }
+                set net [[$inst findITerm Q] getNet]
+                if {$net eq "NULL" || ![reaches_chain $net]} {
+                    lappend bad Q
+                }
+                if {![own_tie [$inst findITerm D] $group]} {
+                    lappend bad D
+                }
+                incr pins 6
+            }
+            gate {
+                set net [[$inst findITerm CLK] getNet]
+                set root [expr {$net eq "NULL" ? "" : [tree_root $net]}]
+                if {$root eq "" || [lindex $root 1] || [input_port [lindex $root 0]] ne $clock} {
+                    lappend bad CLK
+                }
+                if {![own_tie [$inst findITerm GATE] $group]} {
+                    lappend bad GATE
+                }
+                incr pins 2
+            }
+            default {
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm isInputSignal]} {
+                        if {![own_tie $iterm $group]} {
+                            lappend bad [[$iterm getMTerm] getName]
+                        }
+                        incr pins
+                    } elseif {[$iterm isOutputSignal]} {
+                        set net [$iterm getNet]
+                        if {$net ne "NULL" && ([llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1)} {
+                            lappend bad [[$iterm getMTerm] getName]
+                        }
+                        incr pins
+                    }
+                }
+            }
+        }
+        if {$kind in {flop gate}} {
+            set net [[$inst findITerm SCE] getNet]
+            set root [expr {$net eq "NULL" ? "" : [tree_root $net]}]
+            if {$root eq "" || [lindex $root 1] || [input_port [lindex $root 0]] ne "scan_en"} {
+                lappend bad SCE
+            }
+            incr pins
+        }
+        foreach pin $bad {
+            lappend wrong $name/$pin
+        }
+    }
+}
+check spares:connections [expr {$pins > 0 && [llength $wrong] == 0}] \
+    "[llength $wrong] of $pins pins off their nets, $under_buffer spare flops clocked through a buffer [lrange $wrong 0 4]"
+
+# Tie fanout
+set loads {}
+set overloaded {}
+dict for {group insts} $members {
+    foreach inst $insts {
+        if {[lindex [dict get $spare_kind [$inst getName]] 1] ne "tie"} {
+            continue
+        }
+        set net [[$inst findITerm L_LO] getNet]
+        set count 0
+        if {$net ne "NULL"} {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    incr count
+                }
+            }
+        }
+        lappend loads $count
+        if {$count > $tie_fanout} {
+            lappend overloaded [$inst getName]
+        }
+    }
+}
+check spares:ties [expr {[llength $loads] > 0 && [llength $overloaded] == 0}] \
+    "[llength $loads] ties with [span $loads %d] inputs each, at most $tie_fanout [lrange $overloaded 0 4]"
+
+# Fixed and held: the whole spare after the place stage, and its tie nets
+set loose_place 0
+set loose_touch 0
+dict for {name kind} $spare_kind {
+    set inst [$block findInst $name]
+    if {[$inst getPlacementStatus] ne "FIRM"} {
+        incr loose_place
+    }
+    if {![$inst isDoNotTouch]} {
+        incr loose_touch
+    }
+}
+set loose_nets 0
+foreach name [dict keys $tie_nets] {
+    if {![[$block findNet $name] isDoNotTouch]} {
+        incr loose_nets
+    }
+}
+check spares:fixed [expr {[dict size $spare_kind] > 0 && $loose_place == 0 && $loose_touch == 0 && $loose_nets == 0}] \
+    "[dict size $spare_kind] spares, $loose_place not FIRM, $loose_touch without dont_touch, $loose_nets of [dict size $tie_nets] tie nets without it"
+
+# Chains from the stitcher's tables, each end against the database
+set order_file  $results_dir/scan_order.txt
+set chains_file $results_dir/scan_chains.txt
+if {![file exists $order_file] || ![file exists $chains_file]} {
+    check spares:chains 0 "no scan_order.txt or scan_chains.txt in $results_dir"
+} else {
+    set chain_clock [dict create]
+    set unread 0
+    set channel [open $chains_file]
+    foreach line [split [read $channel] \n] {
+        if {[string trim $line] eq "" || [string match "#*" $line]} {
+            continue
+        }
+        if {[regexp {^\s*(\d+)\s+(\S+)\s+\d+} $line -> chain clock]} {
+            dict set chain_clock $chain $clock
+        } else {
+            incr unread
+        }
+    }
+    close $channel
+    set chain_of [dict create]
+    set last [dict create]
+    set channel [open $order_file]
+    foreach line [split [read $channel] \n] {
+        if {[string trim $line] eq "" || [string match "#*" $line]} {
+            continue
+        }
+        if {![regexp {^(\d+) (\d+) (\S+)$} $line -> chain position name]} {
+            incr unread
+            continue
+        }
+        dict set chain_of $name $chain
+        if {![dict exists $last $chain] || $position > [lindex [dict get $last $chain] 0]} {
+            dict set last $chain [list $position $name]
+        }
+    }
+    close $channel
+
+    set problems {}
+    dict for {chain end} $last {
+        set name [lindex $end 1]
+        if {[string match spare_* $name]} {
+            lappend problems "chain $chain ends on $name"
+        }
+        set bterm [$block findBTerm "scan_out\[$chain\]"]
+        set root [expr {$bterm eq "NULL" ? "" : [tree_root [$bterm getNet]]}]
+        set driver [expr {$root eq "" ? "NULL" : [[lindex $root 0] getFirstOutput]}]
+        if {$driver eq "NULL" || [[$driver getInst] getName] ne $name} {
+            lappend problems "scan_out\[$chain\] not driven by $name"
+        }
+        if {![dict exists $chain_clock $chain]} {
+            lappend problems "chain $chain not in scan_chains.txt"
+        }
+    }
+    set off_chain 0
+    dict for {name kind} $spare_kind {
+        lassign $kind group cell
+        if {$cell ne "flop"} {
+            continue
+        }
+        set clock [expr {$group eq "reg" ? "reg_clk" : "clk"}]
+        if {![dict exists $chain_of $name] || ![dict exists $chain_clock [dict get $chain_of $name]] ||
+            [dict get $chain_clock [dict get $chain_of $name]] ne $clock} {
+            incr off_chain
+        }
+    }
+    check spares:chains [expr {[dict size $last] > 0 && $unread == 0 && $off_chain == 0 && [llength $problems] == 0}] \
+        "[dict size $last] chains, $off_chain spare flops off a chain of their clock, $unread lines unread [lrange $problems 0 3]"
+}
 
 # ----------------------------------------------------------------------------
 # Verdict

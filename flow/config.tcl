@@ -169,6 +169,13 @@ set cts_max_slew     0.150
 # uses as weak leaves and delay pads that lengthen every branch
 set cts_buffers      {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
+# Chip integration balances its clock against the block's insertion delay,
+# so buffers between the clk pin and the tree hold the mean clock arrival at
+# the pixel port registers to release 1.1's: 2.447 ns at the slow corner at
+# the tree stage, with the constraints' derates, from its cts.odb
+set clock_port_arrival 2.447
+set clock_delay_cell   sg13g2_buf_2
+
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------

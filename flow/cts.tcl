@@ -267,6 +267,31 @@ foreach clock_name {clk reg_clk} {
     }
 }
 
+# ----------------------------------------------------------------------------
+# Insertion delay
+# ----------------------------------------------------------------------------
+# Buffers go in between the clk pin and the tree until the pixel port
+# registers see the clock as late as in release 1.1
+set ::clock_tree_built 1
+read_sdc $sdc_file
+estimate_parasitics -placement
+set arrival [pixel_port_arrival slow]
+set delay_buffers 0
+while {$arrival < $clock_port_arrival - 0.02 && $delay_buffers < 12} {
+    insert_buffer -buffer_cell $clock_delay_cell -net [get_nets clk] \
+        -buffer_name clk_delay_buffer_$delay_buffers -net_name clk_delay_$delay_buffers
+    foreach inst [$block getInsts] {
+        if {[string match clk_delay_buffer_$delay_buffers* [$inst getName]]} {
+            [[$inst findITerm X] getNet] setSigType CLOCK
+        }
+    }
+    estimate_parasitics -placement
+    set arrival [pixel_port_arrival slow]
+    incr delay_buffers
+}
+note [format "clk: %d delay buffers at the root, pixel port registers at %.3f ns (aim %.3f ns)" \
+    $delay_buffers $arrival $clock_port_arrival]
+
 hold_spares 1
 
 detailed_placement

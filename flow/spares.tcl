@@ -43,15 +43,19 @@ set spare_sites {
 }
 
 # Widths of the laid-out groups along a row, in um
-set spare_local_width 40.0
+set spare_local_width 60.0
 set spare_grid_width  20.0
 
-# Grid: rows at the die's mid-height and spare_grid_dy above and below it,
-# columns every spare_grid_dx from spare_grid_x0. The mid-height row runs the
-# whole length through the channel; the two others only east of the SRAMs.
+# Grid: a row at the die's mid-height through the channel and the logic, and
+# rows spare_grid_dy above and below it east of the SRAMs, with columns every
+# spare_grid_dx from spare_grid_x0. The rows between the SRAMs and the die's
+# long edges get a row of edge groups each, every spare_edge_dx.
 set spare_grid_dx 300.0
-set spare_grid_dy 215.0
+set spare_grid_dy 285.0
 set spare_grid_x0 110.0
+set spare_edge_x0 175.0
+set spare_edge_dx 450.0
+set spare_edge_count 4
 
 # The reg_clk group stands this far from the east edge of the core, in um
 set spare_reg_inset 30.0
@@ -308,10 +312,15 @@ proc spare_group {group kind x_centre first_y width direction region clock_net r
     }
     set ties [expr {($tied_pins + $spare_tie_fanout - 1) / $spare_tie_fanout}]
     set tie_master [$db findMaster [dict get $spare_masters tie]]
+    set tie_names {}
+    set tie_masters {}
     for {set i 0} {$i < $ties} {incr i} {
-        lappend names spare_${group}_tie_$i
-        lappend masters $tie_master
+        lappend tie_names spare_${group}_tie_$i
+        lappend tie_masters $tie_master
     }
+    # Ties are laid out first, nearest the group's register
+    set names   [concat $tie_names $names]
+    set masters [concat $tie_masters $masters]
 
     set region_box ""
     if {$region ne ""} {
@@ -339,7 +348,7 @@ proc spare_group {group kind x_centre first_y width direction region clock_net r
     }
 
     # Tie nets, filled in order
-    set tie_insts [lrange $insts end-[expr {$ties - 1}] end]
+    set tie_insts [lrange $insts 0 [expr {$ties - 1}]]
     set tie_nets {}
     set index 0
     foreach tie $tie_insts {
@@ -417,7 +426,7 @@ proc spare_group {group kind x_centre first_y width direction region clock_net r
 # ----------------------------------------------------------------------------
 proc create_spares {} {
     global spare_sites spare_local_width spare_grid_width spare_grid_dx spare_grid_dy spare_grid_x0
-    global spare_reg_inset dbu
+    global spare_edge_x0 spare_edge_dx spare_edge_count spare_reg_inset dbu
     set block [ord::get_db_block]
     spare_taken_init
 
@@ -428,11 +437,16 @@ proc create_spares {} {
     set core_reset  [spare_reset_net u_pixel_out0.*]
     set reg_reset   [spare_reset_net u_reg_port.*]
 
-    # SRAM block's east end, from the macros
-    set sram_east 0
+    # SRAM block's east end and its south and north edges, from the macros
+    set sram_east  0
+    set sram_south ""
+    set sram_north ""
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} {
-            set sram_east [expr {max($sram_east, [[$inst getBBox] xMax])}]
+            set box [$inst getBBox]
+            set sram_east  [expr {max($sram_east, [$box xMax])}]
+            set sram_south [expr {$sram_south eq "" ? [$box yMin] : min($sram_south, [$box yMin])}]
+            set sram_north [expr {$sram_north eq "" ? [$box yMax] : max($sram_north, [$box yMax])}]
         }
     }
 
@@ -498,6 +512,17 @@ proc create_spares {} {
         }
         incr column
         set x [expr {$x + round($spare_grid_dx * $dbu)}]
+    }
+
+    # Edge groups in the rows between the SRAMs and the die's long edges
+    set south_y [expr {([$core yMin] + $sram_south) / 2}]
+    set north_y [expr {([$core yMax] + $sram_north) / 2}]
+    for {set index 0} {$index < $spare_edge_count} {incr index} {
+        set x [expr {[$core xMin] + round(($spare_edge_x0 + $index * $spare_edge_dx) * $dbu)}]
+        foreach {row y} [list 0 $south_y 2 $north_y] {
+            lappend all {*}[spare_group edge_${index}_$row grid $x $y $spare_grid_width 0 "" \
+                                $clk_net $core_reset]
+        }
     }
 
     # reg_clk group at the east edge, by the register port

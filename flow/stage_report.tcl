@@ -154,3 +154,38 @@ proc note_clocks {label} {
         }
     }
 }
+
+# ----------------------------------------------------------------------------
+# Clock arrival at the pixel ports
+# ----------------------------------------------------------------------------
+# Mean clock arrival at the registers that launch the pixel outputs and
+# capture pix0_tready and pix1_tready, at one corner, read from each port's
+# worst path with the clock expanded
+proc pixel_port_arrival {corner} {
+    set sum 0.0
+    set count 0
+    set report $::results_dir/pixel_port_arrival.rpt
+    foreach port [get_ports {pix0_t* pix1_t*}] {
+        set input [expr {[get_property $port direction] eq "input"}]
+        set ends [expr {$input ? "-from" : "-to"}]
+        report_checks $ends $port -path_delay max -corner $corner -format full_clock_expanded -digits 4 > $report
+        set channel [open $report]
+        set clock_pins {}
+        foreach line [split [read $channel] \n] {
+            if {[regexp {^\s*[-0-9.]+\s+([-0-9.]+)\s+\^\s+\S+/CLK\s} $line -> time]} {
+                lappend clock_pins $time
+            }
+        }
+        close $channel
+        if {[llength $clock_pins] != 2} {
+            error "pixel_port_arrival: [get_full_name $port] has [llength $clock_pins] clock pins on its worst path, 2 expected"
+        }
+        # The launch register of an output, the capture register of an input
+        set period [get_property [get_clocks clk] period]
+        set arrival [expr {$input ? [lindex $clock_pins 1] - $period : [lindex $clock_pins 0]}]
+        set sum [expr {$sum + $arrival}]
+        incr count
+    }
+    file delete $report
+    expr {$sum / $count}
+}

@@ -178,3 +178,27 @@ name    = "stream_reset"
 patch   = "tests/faults/stream_reset.patch"
 command = "make check-xcheck"
 says    = "xcheck: FAIL"
+
+# The plane 0 spare group gone from the placed layout, its chain closed over it
+[[fault]]
+name    = "spare_group_removed"
+build   = "laypnr -threads 1 -no_splash -exit tests/faults/remove_spare_group.tcl"
+command = "make -o build/pnr/placed.odb check-floorplan PNR_THREADS=1"
+says    = "FAIL  spares:groups"
+needs   = ["build/pnr/placed.odb"]
+
+# A spare clock gate with its test enable tied, so its flops no longer shift
+[[fault]]
+name    = "spare_enable_tied"
+build   = "laypnr -threads 1 -no_splash -exit tests/faults/tie_spare_enable.tcl"
+command = "make -o build/pnr/final.odb -o build/views/chaves_mpr_slow.spef -o build/views/chaves_mpr_fast.spef check-spare-timing CHECK_THREADS=1"
+says    = "spare_timing: FAIL"
+needs   = ["build/pnr/final.odb", "build/views/chaves_mpr_slow.spef", "build/views/chaves_mpr_fast.spef"]
+
+# One abstract pin 10 nm off its pin table position
+[[fault]]
+name    = "abstract_pin_moved"
+build   = "sed -i 's/RECT  894.14 0 894.34 0.72 ;/RECT  894.15 0 894.35 0.72 ;/' build/views/chaves_mpr.lef"
+command = "make -o build/views/chaves_mpr.lef check-pins"
+says    = "lef_pins: beam_data[0] at bottom Metal2 894.2500"
+needs   = ["build/views/chaves_mpr.lef"]
