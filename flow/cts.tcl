@@ -34,6 +34,21 @@ foreach inst [$block getInsts] {
 }
 buffer_ports
 
+# A reset pin that already drove a repair buffer keeps it as its port buffer.
+# Setup repair may take such a buffer out, so the reset pins' buffers are held.
+foreach port {rst_n reg_rst_n} {
+    set held 0
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            [$iterm getInst] setDoNotTouch 1
+            incr held
+        }
+    }
+    if {$held != 1} {
+        error "cts: $port drives $held buffers after buffer_ports, 1 expected"
+    }
+}
+
 foreach inst [$block getInsts] {
     if {[dict exists $earlier [$inst getName]]} {
         continue
