@@ -175,6 +175,15 @@ $(FINAL_GDS): $(STAMPS)/finish.sum
 	    || { tail -n 20 $(PNR_DIR)/finish.log; exit 1; }
 	@cat $(PNR_DIR)/finish_summary.txt
 
+.PHONY: spare-picture
+
+# The spare cells over the finished layout
+spare-picture: $(FINAL_DEF)
+	$${PYTHON_EXE:-python3} tools/eco_picture.py --match '^spare_' --def $(FINAL_DEF) \
+	    --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	    --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x16_c2_bm_bist.lef \
+	    --out $(PNR_DIR)/spare_cells.png
+
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------

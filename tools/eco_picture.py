@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # eco_picture.py
-# Picture of the cells that an ECO added
+# Picture of the cells that an ECO added, or of named cells
 # ============================================================================
 
 import argparse
@@ -11,11 +11,14 @@ import klayout.db as db
 import klayout.lay as lay
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--base", required=True, help="DEF of the start layout")
+parser.add_argument("--base", help="DEF of the start layout")
+parser.add_argument("--match", help="pattern of the cell names to mark, in place of a start layout")
 parser.add_argument("--def", dest="changed", required=True, help="DEF of the ECO layout")
 parser.add_argument("--lef", action="append", required=True, help="cell and macro LEFs")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
+if (args.base is None) == (args.match is None):
+    parser.error("give either --base or --match")
 
 
 # ----------------------------------------------------------------------------
@@ -46,10 +49,15 @@ def read_def(path):
 
 
 sizes = read_sizes(args.lef)
-die, base = read_def(args.base)
-_, changed = read_def(args.changed)
-added = {name: cell for name, cell in changed.items()
-         if name not in base and not cell[0].startswith("sg13g2_fill")}
+die, changed = read_def(args.changed)
+if args.base:
+    _, base = read_def(args.base)
+    added = {name: cell for name, cell in changed.items()
+             if name not in base and not cell[0].startswith("sg13g2_fill")}
+else:
+    added = {name: cell for name, cell in changed.items() if re.match(args.match, name)}
+if not added:
+    parser.exit(1, "eco_picture: no cell to mark\n")
 
 # ----------------------------------------------------------------------------
 # Drawing

@@ -52,7 +52,9 @@ if {[llength $buffers] == 0} {
 # ----------------------------------------------------------------------------
 # Removal
 # ----------------------------------------------------------------------------
+# The spare clock gates are held from repair, so they are freed first
 foreach iterm $sinks {
+    [$iterm getInst] setDoNotTouch 0
     $iterm disconnect
     $iterm connect $root
 }
