@@ -726,3 +726,353 @@ listed below.
 V7 is not fixed in release 1.2. The behaviour is given in the Chaves-MPR
 Interface Specification, section 8, and the README lists it among the known
 weaknesses.
+
+8 Review of the Release 2.0 Plan and Spares
+============================================
+
+Release 2.0 takes the function of release 1.2 into the sources and gives the
+block a new layout that carries spare cells for later fixes in the metal
+layers alone (Chaves-MPR Block Specification, sections 13 and 14). The plan
+was reviewed before the layout was built, and the spares were then reviewed
+on two layouts as built, an early one and the current one that replaced it.
+A finding is minor when it leaves a statement of the specification or a test
+short, or costs only power or area, with no failing case in function, timing
+or sign-off.
+
+The review of the plan gave nine findings. They are listed below with the
+fix and the test or run that covers each. Where the review ran the covering
+test on the current layout, its result is added. Cases A1 to A11 are those
+of the layouts as built, given further below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The fold of the release 1.2 sources could not pass CI. A lock that
+       still held the release 1.1 bench failed ``lock``. A copy taken from
+       it brought back the 1.1 bench, whose ``idle``, ``commit`` and
+       ``port_reset`` runs expect ``ID`` revision 1. The ECO bench and the
+       ``VARIANT=eco`` build of CI applied the ``eco/`` patches to sources
+       that already held them.
+     - serious
+     - The lock holds the release 1.2 bench and command files before the
+       fold. The first commit checks the folded files against the lock and
+       removes the ECO bench, the ``VARIANT=eco`` build and ``eco/``. The
+       README says that earlier releases rebuild by make at their own
+       commits and now fail sign-off only at ``lock``.
+     - CI on the commit that lands the fold, and sign-off's ``lock`` check.
+       CI passed on the fold's commit (6 checks), and ``lock`` passes in
+       run R18.
+   * - F2
+     - The plan called release 2.0 a drop-in for release 1.2, which is false
+       in ``shift``. Release 1.2 has chains of 1,043 flops (chain 6: 1,069)
+       and 83, and release 2.0 adds the spare flops and stitches by location
+       again.
+     - serious
+     - Release 2.0 is a drop-in in ``func`` only. The integration notes give
+       the new chain lengths and say that test patterns are generated again
+       from the release 2.0 netlist.
+     - The scan flush on the 2.0 layout (A1), and the chain lengths in the
+       integration notes. On the current layout the chains hold 1,064 flops
+       (chain 3: 1,063) and 87, the lengths that the Chaves-MPR Integration
+       Notes, section 11.1, give.
+   * - F3
+     - Tying every spare input stopped the chains. A spare clock gate with
+       its test enable tied keeps its clock off in ``shift``, and a spare
+       flop with an open Q is off its chain.
+     - moderate
+     - Each spare pin is connected as section 13.4 of the specification
+       gives.
+     - ``make scan-flush`` and the scan rule of ``make check-floorplan`` on
+       the 2.0 layout. A1 shows the failing case on a copy. Both pass on a
+       copy of the current layout, and the flush also passes on the
+       finished one.
+   * - F4
+     - Spare clock gates are not free. The clock pin and latch of each gate
+       toggle on every cycle, and the 26 free-running flops of release 1.2
+       cost 0.15 mW idle.
+     - moderate
+     - The specification gives the idle power of one spare gate, and the
+       idle load is measured with and without spares.
+     - ``make check-power`` on the 2.0 layout, and A4. On a copy of the
+       current layout it passes, and gives one gate 1.722 uW idle.
+   * - F5
+     - A ``dont_touch`` spare gate stopped the tree builders, because the
+       scan-enable tree build and clock tree synthesis reconnect every sink
+       pin.
+     - moderate
+     - Spare gates and flops stay free through scan stitching, the
+       scan-enable and reset tree builds and clock tree synthesis, and are
+       set ``dont_touch`` after.
+     - The placement stage in CI and the clock tree stage (A7). Every spare
+       of the current layout is ``FIRM`` and ``dont_touch`` from placement
+       to the end.
+   * - F6
+     - The port arcs could not stay at release 1.1's. In release 1.1 the
+       stream registers drive only their port buffers, and in release 2.0
+       the counters read them too.
+     - moderate
+     - The counters read the stream registers through a duplicate flop or a
+       tap buffer beside each driver. The aim is release 1.1's arcs within
+       0.03 ns.
+     - The views' arcs against the release 1.1 figures of the integration
+       notes. The counters read a copy of ``tlast`` and ``tuser``, so the
+       stream registers drive only their port buffers. The arcs of run R18
+       still differ from release 1.1's by up to 0.82 ns (``pix0_tready``
+       setup at the slow corner) after three attempts, because the new
+       tree and the new netlist's ready paths moved them (Chaves-MPR
+       Integration Notes, section 11.3). The aim stays open.
+   * - F7
+     - Spares could push the starting utilization out of its band of 52%
+       within 1% (release 1.1 read 52.32%).
+     - moderate
+     - The check holds the function's cells to the band and bounds the
+       spares' area apart, at most 0.6% of the core.
+     - ``make check-floorplan`` in CI, seen failing once with a spare group
+       removed. On a copy of the current layout it passes with 52.38% at
+       the start and spares on 0.568% of the core.
+   * - F8
+     - The aim for the clock spread was tighter than release 1.1's own
+       figure, 0.702 ns (1.724 to 2.426 ns).
+     - moderate
+     - The aim is 0.702 ns.
+     - ``make check-clock-tree`` on the 2.0 layout. On a copy of the
+       reviewed layout the spread is 0.784 ns at the slow corner (1.785 to
+       2.569 ns), and 0.769 ns (1.805 to 2.574 ns) on the layout of run
+       R18, 0.067 ns over the aim, which stays open.
+   * - F9
+     - No spare flop could serve the register port.
+     - moderate
+     - A small group at the east edge on ``reg_clk``, behind a spare gate of
+       its own, reset by ``reg_rst_n`` and on chain 7.
+     - The spare rule of ``make check-floorplan`` and the scan flush of
+       chain 7 (A1, A8). Both pass on the current layout.
+
+The spares were first reviewed on an early layout with 909 spare cells in 29
+groups, on which cases A9 to A11 failed. The layout was then built again.
+After the review it was built once more from the clock tree stage, with the
+reset pins' port buffers held through repair, and that is the layout of run
+R18. Its placement and spares are those reviewed here, and its clock tree
+and the figures that follow from the tree differ a little (run record of
+release 2.0, trials L3 and L6). The
+current layout carries 1,061 spare cells in 37 groups: the local groups
+``pix0``, ``pix1``, ``regs`` and ``beam``, 24 grid groups ``grid_C_R``, 8
+edge groups ``edge_K_R`` between the SRAM block and the die's long edges, and
+the ``reg`` group. They hold 120 spare flops and 41 spare clock gates. Five
+``sg13g2_buf_2`` between the ``clk`` pin and the tree hold the clock arrival
+at the pixel port registers to release 1.1's (Chaves-MPR Block
+Specification, section 9.1).
+
+Every case was worked again on copies of the current layout's placed, routed
+and final databases, its chain table, the final netlist and parasitics of its
+views, and the kit's Liberty files. Simulations ran four-state in Poppy on
+the final netlist with the kit's cell and SRAM models and without delays. The
+scan flush bench and the project bench each ran beside probes of every spare
+flop and spare clock gate. The probes, a metal-only trial on copies of the
+routed and finished databases and a power estimate were written for the
+review and are not part of the project. The project's own scripts were run
+on the copies without make: the floorplan check on the placed database, the
+scan flush on the placed and the finished databases, the power check, the
+spare timing check at the slow and fast corners and the clock tree check.
+Sign-off itself was not run by the review, and the result of its
+``constrained`` check was read from the log of a sign-off run of the current
+layout while that run was still going. ``make check-pins``, ``make
+check-views``, the equivalence checks and the planted faults were not run.
+Every case worked is listed below with its result on the current layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 30 19
+
+   * - Id
+     - Case worked through
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - A known stream through every chain in ``shift``. All eight chains
+       returned their streams after exactly their lengths (1,064 on chains
+       0 to 2 and 4 to 6, 1,063 on chain 3 and 87 on chain 7). Each of the
+       120 spare flops held the bit that its chain position predicts at
+       every edge, 2,192 bits on ``clk`` and 238 on chain 7. The spare flops
+       lie in 61 runs on chains 0, 2, 5, 6 and 7. The ``regs`` group, for
+       one, sits at positions 1,046 to 1,058 of chain 2 and shifted in order
+       through both its gates. In a copy of the netlist with the test enable
+       of one ``regs`` gate tied low, that gate never clocked, and chain 2
+       failed on all 2,192 bits (finding F3).
+     - none shown
+     - None needed. The flush of the final netlist that the early layout's
+       review proposed is now ``make scan-flush-final``, and its script
+       passes on a copy of the current layout.
+     - The review's flush of the final netlist, and ``make
+       scan-flush-final``
+   * - A2
+     - ``scan_en`` low for 50 ``clk`` cycles after the flush, with the scan
+       inputs toggling, then high for 20. Every spare gate gave 3,258 clock
+       pulses in the flush (2,506 on ``reg_clk``), none while ``scan_en``
+       was low, and 21 (16) once it was high again. No spare flop changed
+       while ``scan_en`` was low. In ``func`` the tied ``GATE`` holds the
+       spare flops in the same way.
+     - none shown
+     - None needed.
+     - The review's flush of the final netlist
+   * - A3
+     - The project bench's ``core_reset`` run, with a core reset after
+       7,019 beats while pixels flow, a read across a core reset and two
+       reset pulses, one of them in test mode. The run passed bit-exact.
+       All 120 spare flops read 0 at each of the 42,612 ``clk`` edges from
+       the first reset on, with no unknown value. No spare flop clock pin
+       and no spare gate output rose, while the spare gates' clock pins
+       rose on every edge. With every spare flop output forced unknown
+       after the first reset, the run still passed bit-exact, so the
+       function does not depend on the spares. The ``port_reset`` run, with
+       ``reg_rst_n`` pulsed during a read, gave the same results with the
+       ``reg`` group.
+     - none shown
+     - None needed.
+     - The review's runs of ``core_reset`` and ``port_reset`` on the final
+       netlist
+   * - A4
+     - Idle power of an unused group, at 117.5 MHz from the kit's typical
+       Liberty and the typical parasitics. The power check passes on a copy
+       of the current layout, with 3.193 mW idle in the standard cells, 9.3%
+       of the full load's 34.175 mW. It books 0.071 mW idle to the spares,
+       all of it in the 41 spare gates, or 1.722 uW a gate, and 0.094 mW at
+       full load, where the scan data pins of 33 spare flops follow the
+       flops before them. That figure holds each instance's internal power,
+       output switching and leakage alone. It leaves out the switching of
+       each gate's clock pin and its branch of the leaf wire, which the
+       power tool books to the leaf buffer, and the leaf buffers that serve
+       only spare gates. By the review's estimate, the clock pin takes
+       14.6 fJ a cycle at the 97 ps clock slew of section 9.1 of the
+       specification (1.71 uW), its 4.98 fF pin adds 0.84 uW and its own
+       branch of the leaf wire 13.4 fF on average (0 to 54.5 fF, 2.27 uW).
+       The longest branches serve the edge groups. One gate then costs about
+       4.8 uW, and the 41 gates about 0.20 mW with the ``reg`` gate at
+       50 MHz. Five leaf buffers drive spare gates alone and add about
+       30 uW. The spares leak 0.21 uW.
+     - minor
+     - About 0.23 mW in all, against 0.15 mW for the free-running flops of
+       release 1.2. The idle load without spares that ``make check-power``
+       prints is therefore about 0.16 mW high, and a figure for one gate
+       must be read as its internal power alone. The limits are met with
+       and without the spares.
+     - ``make check-power`` on a copy of the current layout, and the
+       review's estimate
+   * - A5
+     - Tie fanout at the limit. Of the 216 spare ties, 179 drive 8 inputs,
+       5 drive 5 and 32 drive 2 (1,521 tied pins). The fullest, tie 19 of
+       the ``pix1`` group, drives eight XOR2 inputs and loads 50.0 fF at
+       the slow corner with 8.6 fF of wire, 17% of the 300 fF that the
+       slow Liberty gives every output without a limit of its own. The tie
+       has no timing arc, so its net carries no transition, and the design
+       has no slew, capacitance or fanout violation at that corner in
+       ``func``.
+     - none shown
+     - None needed. Eight loads equal the kit's fanout limit of 8.
+     - The review's reading of the final database and the slow
+       parasitics
+   * - A6
+     - A fix by metal alone. On copies of the routed and the finished
+       databases, the output of a NAND2 was joined to the D pin of a spare
+       flop in every group, and a buffer output to a second flop in each
+       local group. The 78 nets touched were routed again incrementally
+       with no router violation, and no cell was added, moved or changed.
+       The longest new net is 73 um.
+     - none shown
+     - None needed. All 684 spare gate and buffer outputs are open, and the
+       41 tried were reached in every group.
+     - The review's metal-only trial
+   * - A7
+     - The connections of section 13.4 of the specification, read from the
+       final netlist and database. Every spare flop takes its clock from a
+       gate of its own group, its reset from the core reset (the ``reg``
+       group from the ``reg_rst_n`` reset) behind the ``test_mode``
+       multiplexer, ``scan_en`` through its tree and a tie on D, and its Q
+       drives only the scan data pin of the next flop. Each gate takes
+       ``clk`` through the five ``sg13g2_buf_2`` and the tree (``reg_clk``
+       at the root of its tree for the ``reg`` group), ``scan_en`` and a tie
+       on ``GATE``. All 1,360 logic inputs are tied and all 684 outputs are
+       open. All 1,061 spares are ``FIRM`` and ``dont_touch`` from placement
+       to the end, each in the same place. Clock tree synthesis put a
+       ``sg13g2_buf_4`` beneath each of the 8 gates of the local groups, so
+       their 52 flops clock through it.
+     - none shown
+     - None needed. Section 13.2 of the specification allows the buffer,
+       which holds still with its gate. On the early layout the same
+       buffers were a minor finding, because the specification then said
+       that none would be needed.
+     - The review's reading of the final netlist and database
+   * - A8
+     - Chains and clock domains. Every flop of chains 0 to 6 is clocked
+       from ``clk`` and every flop of chain 7 from ``reg_clk``. The 4 flops
+       of the ``reg`` group are positions 0 and 10 to 12 of chain 7. In the
+       final netlist each of the 7,534 scan data pins follows the flop
+       before it in the chain table, or the chain's scan input, and no chain
+       ends on a spare flop.
+     - none shown
+     - None needed.
+     - The review's reading of the final netlist
+   * - A9
+     - Scan paths through the spare flops in sign-off. Sign-off's timer
+       holds the output of a spare gate at 0 while ``GATE`` is tied, in
+       ``func`` and in ``shift``, and still with ``scan_en`` set to 1, so
+       the spare flops are unclocked in every mode. The flop after each run
+       of spare flops on the chains then has an unconstrained scan data
+       pin, and sign-off's ``constrained`` check fails in both modes. It
+       gave "33 endpoints are unconstrained" on the early layout and "61
+       endpoints are unconstrained" on the current one, the first of them
+       ``g_bank[0].u_bank.write_data_q[2]$_DFF_P_/SCD``. ``make
+       check-spare-timing`` times these paths on the layout tool's own
+       timer. On a copy of the current layout it timed all 480 path ends
+       of the 120 spare flops and passed, with worst setup 21.867 ns and
+       worst hold 0.247 ns at the slow corner, and 22.438 ns and 0.057 ns
+       at the fast corner.
+     - serious
+     - Open in sign-off. Both endpoint items, and those of the early run,
+       are now pending rows of the sign-off configuration
+       (``signoff/pending``) with a ``tool:`` reason, so the check is
+       reported open, and ``make check-spare-timing`` stands in for them.
+       In a timer probe on the early layout, a ``GATE`` driven by a flop of
+       its own group gave the spare flops a clock in both modes, and a
+       ``GATE`` on ``scan_en`` in ``shift`` only. The first leaves the gate
+       open after a scan test until a core reset. Spare flops on the free
+       clock would also be timed, at the idle cost of finding F4.
+     - Sign-off's ``constrained`` check, pending, and ``make
+       check-spare-timing``
+   * - A10
+     - Places of the local groups, centre to centre. On the placed layout
+       the floorplan check gives ``pix0`` 51.2 um, ``pix1`` 78.5 um,
+       ``regs`` 82.6 um and ``beam`` 87.0 um from their registers, against
+       100 um (51.4, 79.5, 82.1 and 87.0 um on the finished layout). The
+       ``reg`` group stands 32.2 um from the east edge, and the fenced
+       groups lie inside their fences. On the early layout the ``beam``
+       group stood 101.1 um from its registers and missed the rule by
+       1.1 um.
+     - moderate
+     - Closed on the current layout.
+     - The spare rule of ``make check-floorplan``
+   * - A11
+     - Reach of the grid. The grid groups stand 300.0 um apart along x,
+       with the outer rows 283.5 um above and below mid-height, and the
+       edge groups 449.8 to 450.2 um apart. Of the row sites sampled every
+       20 um, none of 29,555 lies beyond 300 um of a group, the farthest
+       290.4 um at (2067.9, 296.7). Nor does any of the 53,379 placed cells
+       of the finished layout outside the spares, the farthest 291.3 um
+       away. The longest step along mid-height is 300.0 um. On the early
+       layout, with rows 215 um from mid-height and no edge groups, 4,711 of
+       the row sites and 2,516 of 53,506 placed cells (4.7%) lay beyond
+       300 um, the farthest cell 536 um from every group.
+     - moderate
+     - Closed on the current layout.
+     - The grid rule of ``make check-floorplan``
+
+On the current layout A9 stays open in sign-off as a pending item, with
+``make check-spare-timing`` in its place, and A10 and A11 are closed. The
+clock spread misses the aim of finding F8.

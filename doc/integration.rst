@@ -362,11 +362,12 @@ In a scan test both clocks run at 25 MHz (40 ns) and ``test_mode`` is held
 at 1, while ``scan_en`` is 1 during shift and 0 during capture. No chain
 crosses a clock domain. The chains are stitched after placement, so
 ``scan_out`` is tied low in the RTL and the synthesized netlist, and only the
-routed netlist view carries the chains. Chains 0 to 6 hold 1,043 flops each
-and chain 7 holds 83, 7,384 flops in all (run R13). In functional use the
-chip must hold ``scan_en`` and ``test_mode`` at 0.
+routed netlist view carries the chains. In release 2.0 chains 0 to 6 hold
+1,063 or 1,064 flops each and chain 7 holds 87, 7,534 flops in all, 120 of
+them spare flops (section 11.1). In functional use the chip must hold
+``scan_en`` and ``test_mode`` at 0.
 
-Inside the block ``scan_en`` drives the 7,384 scan flops and 124 clock gates
+Inside the block ``scan_en`` drives the 7,534 scan flops and 167 clock gates
 through a buffer tree built by place, with at most eight loads on each
 buffer. Its setup and hold at the pin in ``shift`` are given in section 9.3.
 
@@ -703,7 +704,8 @@ corner. Against ``reg_clk``, whose tree is shorter than that of
 10 Release 1.2
 ==============
 
-Release 1.2 is the revision 2 block. It adds the read-only register
+This section describes release 1.2 as built at its release commit
+(dcd44fd). Release 1.2 is the revision 2 block. It adds the read-only register
 ``LINES_OUT`` to each plane block, at 0x111 and 0x211, and ``ID`` reads
 0x4D505202. The register and its behaviour at the edges of a frame are
 specified in the Chaves-MPR Interface Specification, sections 6.1, 6.2, 7
@@ -778,3 +780,187 @@ The port budgets of section 6 still hold with these arcs, as sign-off's
 slack check on the release 1.2 layout shows. In the ``shift`` views the setup
 time of ``rst_n`` against ``clk`` grows by 0.41 ns at the slow corner (3.004
 to 3.418 ns), because the new flops sit at the end of the core reset tree.
+
+11 Release 2.0
+==============
+
+Release 2.0 is a new base-layer revision of the release 1.2 block. Its
+function, register map and ``ID`` (0x4D505202) are those of release 1.2, and
+every cycle at the ports in ``func`` is the same. It has a layout of its own
+in the same outline, with the same pin table, pin shapes and SRAM block, and
+it carries spare cells for later fixes in the metal layers alone (Chaves-MPR
+Block Specification, section 13). ``make check-pins`` holds its abstract to
+the pin table and the outline: 176 signal pins at their table places on
+their table layers, VDD and VSS, and the size of 3,522.72 by 880.74 um, the
+same as release 1.2's. A chip floorplan made for release 1.2 takes release
+2.0 unchanged in ``func``, and the GDS, the netlist, the SPEF, the SDC and
+the Liberty views are new.
+
+11.1 Scan
+---------
+
+Release 2.0 is a drop-in for release 1.2 in ``func`` only. The spare flops
+sit on the scan chains, which were stitched again by place, so every chain
+is longer. Test patterns must be generated again from the release 2.0
+netlist (``build/views/chaves_mpr.v``). The chain lengths are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Chain
+     - Release 1.2
+     - Release 2.0
+     - Spare flops in 2.0
+   * - 0, 1, 2, 4, 5 (``clk``)
+     - 1,043 each
+     - 1,064 each
+     - 33, 0, 37, 0, 21
+   * - 3 (``clk``)
+     - 1,043
+     - 1,063
+     - 0
+   * - 6 (``clk``)
+     - 1,069
+     - 1,064
+     - 25
+   * - 7 (``reg_clk``)
+     - 83
+     - 87
+     - 4
+   * - All
+     - 7,410
+     - 7,534
+     - 120
+
+The spare flops are clocked through spare clock gates whose enable is tied
+low, so in ``func`` they hold 0 from the core reset (``reg_rst_n`` for the
+four on chain 7) and never switch. In ``shift`` ``scan_en`` opens their gates
+and they shift with their chains, as the scan flush on the finished netlist
+shows (``make scan-flush-final``).
+
+11.2 Clocks
+-----------
+
+The clock trees of release 2.0 are new. Five buffers between the ``clk`` pin
+and the tree hold the clock arrival at the pixel port registers to that of
+release 1.1, so that a chip clock balanced against the block's insertion
+delay stays balanced. The insertion delays of the routed block of run
+R18, measured as in section 4, are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 18 18 18 18
+
+   * - Clock
+     - Corner
+     - Earliest (ns)
+     - Latest (ns)
+     - Spread (ns)
+     - Path skew (ns)
+   * - ``clk``
+     - slow
+     - 1.805
+     - 2.574
+     - 0.769
+     - 0.930
+   * - ``clk``
+     - typical
+     - 1.194
+     - 1.662
+     - 0.468
+     - 0.600
+   * - ``clk``
+     - fast
+     - 0.848
+     - 1.152
+     - 0.304
+     - 0.410
+   * - ``reg_clk``
+     - slow
+     - 0.375
+     - 0.507
+     - 0.132
+     - 0.337
+   * - ``reg_clk``
+     - typical
+     - 0.232
+     - 0.321
+     - 0.089
+     - 0.209
+   * - ``reg_clk``
+     - fast
+     - 0.153
+     - 0.215
+     - 0.062
+     - 0.138
+
+The earliest ``clk`` sinks are again the SRAM clock pins. The spread is 0.067
+ns wider than release 1.1's at the slow corner, and narrower than release
+1.2's 0.88 ns.
+
+11.3 Timing Views
+-----------------
+
+The port arcs of the ``func`` views changed against those of releases 1.1
+and 1.2, because the layout and its trees are new. The largest change over
+each arc's table at the slow and the fast corner, as ``tools/view_changes.py``
+reads them from the views, is listed below for the pixel ports. A positive
+change makes the block slower or asks more of the chip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 13 13 13 13
+
+   * - Ports
+     - Arc
+     - Slow, against 1.1
+     - Fast, against 1.1
+     - Slow, against 1.2
+     - Fast, against 1.2
+   * - ``pix0_tready``
+     - setup against ``clk``
+     - +0.816 ns
+     - +0.298 ns
+     - +0.633 ns
+     - +0.252 ns
+   * - ``pix0_tready``
+     - hold against ``clk``
+     - -0.273 ns
+     - -0.110 ns
+     - -0.203 ns
+     - -0.078 ns
+   * - ``pix1_tready``
+     - setup against ``clk``
+     - +0.266 ns
+     - +0.115 ns
+     - +0.203 ns
+     - +0.091 ns
+   * - ``pix1_tready``
+     - hold against ``clk``
+     - -0.127 ns
+     - +0.112 ns
+     - +0.121 ns
+     - +0.109 ns
+   * - ``pix0_tdata``, ``pix0_tlast``, ``pix0_tuser``, ``pix0_tvalid``
+     - ``clk`` to output, rising
+     - -0.172 to +0.170 ns
+     - +0.090 to +0.151 ns
+     - -0.185 to +0.153 ns
+     - +0.069 to +0.146 ns
+   * - ``pix1_tdata``, ``pix1_tlast``, ``pix1_tuser``, ``pix1_tvalid``
+     - ``clk`` to output, rising
+     - -0.182 to -0.091 ns
+     - +0.072 to +0.116 ns
+     - -0.250 to -0.106 ns
+     - -0.093 to +0.111 ns
+
+The release 2.0 flow aimed at release 1.1's arcs within 0.03 ns and did not
+reach it. The ``tready`` setup arcs grew because the ready paths of the new
+netlist are longer, and the clock-to-output arcs moved with the new tree's
+arrivals at the stream registers, bit by bit (Chaves-MPR Design Review,
+section 8, finding F6, and the run record of release 2.0).
+
+The port budgets of section 6 hold with these arcs, as sign-off's slack
+check on the release 2.0 layout shows. A chip that closed its timing on the
+release 1.2 views must time the block again with the release 2.0 views.

@@ -7,10 +7,118 @@
 Chaves-MPR Release Notes
 ========================
 
-1 Release 1.2
+1 Release 2.0
 =============
 
 1.1 Release
+-----------
+
+Release 2.0 is the next base-layer revision of the block. Its function is
+release 1.2's, now made in the sources, with ``ID`` 0x4D505202, and it has a
+layout of its own in the release 1.1 outline, with the same pin table, pin
+shapes and SRAM block, and with spare cells for later fixes in the metal
+layers alone (Chaves-MPR Block Specification, sections 13 and 14). Chip
+integration takes it as a drop-in for release 1.2 in ``func``. In ``shift``
+the chains are longer, so test patterns are generated again from the release
+2.0 netlist (Chaves-MPR Integration Notes, section 11).
+
+Release 2.0 is not cut. Its build commit is 74a1ce1, and run R18 built it
+from an empty build folder and ended with SIGNOFF OPEN: every check passed
+but ``constrained``, whose two items stand as pending rows with a ``tool:``
+reason (section 1.3). Release 1.2 stays the signed-off release.
+
+1.2 Changes
+-----------
+
+The changes of release 2.0 against release 1.2 are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Change
+   * - Sources
+     - The release 1.2 RTL, testbench, case and model patches are folded into
+       ``rtl/``, ``tb/``, ``tests/cases/`` and ``model/``, equal to the locked
+       bench and cases. The ECO build of release 1.2 is removed.
+   * - Line counters
+     - The 12 count bits of each plane sit behind a clock gate that counting
+       transfers open, and read a copy of ``tlast`` and ``tuser`` loaded with
+       the stream register, so the stream register's outputs drive only their
+       port buffers. The counters and the logic that feeds only them stand
+       inside the pixel-gap fence beside the stream registers.
+   * - Spare cells
+     - 1,061 spare cells (0.57% of the core, 1.9% of the placed cells): four
+       local groups beside the stream registers, the read data register and
+       the input skid register, 32 grid and edge groups over the rest of the
+       standard-cell area, and a ``reg_clk`` group at the east edge on chain
+       7. 120 spare flops with reset, on the scan chains behind 41 spare clock
+       gates whose enable is tied low.
+   * - Clock tree
+     - A new tree, with five buffers at the ``clk`` pin that hold the clock
+       arrival at the pixel port registers to release 1.1's.
+   * - Layout
+     - A new layout of 54,440 placed cells, 53,379 without the spares
+       (release 1.2: 53,427).
+   * - Scan chains
+     - 7,534 flops in eight chains (release 1.2: 7,410)
+   * - Checks
+     - The floorplan check holds the spares to the plan. New checks: the
+       abstract against the pin table and outline (``check-pins``), the scan
+       paths through the spare flops in ``shift`` (``check-spare-timing``)
+       and the scan flush of the finished netlist (``scan-flush-final``).
+       Three new planted faults.
+
+1.3 Sign-off
+------------
+
+Run R18 (``make all signoff SIGNOFF_ARGS=--record``, fresh clone of 74a1ce1,
+empty build folder) ran every sign-off check. All passed, the 10 planted
+faults included, but ``constrained``, which is open on two pending rows.
+Sign-off's timer holds the output of a spare clock gate
+(``sg13g2_slgcp_1``) at 0 while its ``GATE`` is tied low, in ``shift`` too
+and even with ``SCE`` at 1. It therefore sees the 120 spare flops as
+unclocked, and the scan data pin that follows each of the 61 runs of spare
+flops on the chains as untimed, in ``func`` and in ``shift``. The layout
+tool's timer passes ``SCE``, and ``make check-spare-timing`` times every
+path into and out of a spare flop in ``shift`` at the slow and fast corners
+(worst setup 21.856 ns, worst hold 0.067 ns at the fast corner), and the
+scan flush of the finished netlist shifts through every spare flop. Every
+project script of R18 passed. Run R19 repeats ``make signoff`` and runs
+``signoff run --release`` in a fresh clone of the candidate release commit.
+
+1.4 Known Weaknesses
+--------------------
+
+- Sign-off cannot judge the scan paths through the spare flops (section
+  1.3), and the release cannot pass the release bars while the two rows
+  stand.
+- The ``clk`` arrival spread is 0.769 ns at the slow corner, against the aim
+  of 0.702 ns.
+- The pixel port arcs differ from release 1.1's by up to 0.82 ns
+  (``pix0_tready`` setup at the slow corner), against the aim of 0.03 ns. A
+  chip that closed its timing on the release 1.2 views must time the block
+  again (Chaves-MPR Integration Notes, section 11.3).
+- The power check books to each spare clock gate its own power only; the
+  review estimated about 4.8 uW a gate with its pin and wire, against the
+  1.72 uW booked.
+- Finding V7 of release 1.2 stands: bit 16 of ``LINES_OUT`` can be cleared
+  early in a rare sequence, as the change request defines it.
+
+1.5 Run and Not Run
+-------------------
+
+Run: R17 and R18 from empty build folders (R17 stopped in the faults check
+on the clock tree fault, which the held spare gates refused; the fault was
+mended), ``make drc-full`` on the R18 layout, and R19, ``make signoff`` and
+``signoff run --release`` in a fresh clone of the candidate release commit.
+Not run: the kit's density rules, because fill is left to the chip.
+
+2 Release 1.2
+=============
+
+2.1 Release
 -----------
 
 Release 1.2 is the revision 2 block. It adds the read-only register
@@ -30,7 +138,7 @@ locked limits, a ``[frozen]`` table against the 1.1 layout and the change's
 own goals. The release is commit dcd44fd. Release 1.1 (commit 28b6154) and
 release 1.0 (commit 00e1d47) can still be rebuilt by checking them out.
 
-1.2 Changes
+2.2 Changes
 -----------
 
 The changes of release 1.2 are listed below.
@@ -63,7 +171,7 @@ The changes of release 1.2 are listed below.
      - The stream outputs and ``tready`` inputs moved by up to 0.19 ns at the
        slow corner (Chaves-MPR Integration Notes, section 10.1)
 
-1.3 Sign-off
+2.3 Sign-off
 ------------
 
 Run R15 ran ``make all signoff SIGNOFF_ARGS=--record`` in a fresh clone of
@@ -115,7 +223,7 @@ below.
    * - RTL check, compare points on random cycles
      - 207
 
-1.4 Known Weaknesses
+2.4 Known Weaknesses
 --------------------
 
 The weaknesses of release 1.1 (section 2.4) stand. Release 1.2 adds the ones
@@ -128,7 +236,7 @@ below, which the README lists too.
   stream ports' timing moved by up to 0.19 ns at the slow corner.
 * The patched bench takes bit 16's expected value from its cases.
 
-1.5 Run and Not Run
+2.5 Run and Not Run
 -------------------
 
 R15 and R16 ran the whole sign-off of both releases and the project scripts,
@@ -138,10 +246,10 @@ layout. CI (``.ci/run``, 7 checks) passed from fresh clones of dcc3def
 simulation with cell delays and chip-level flat timing with the views were
 not run.
 
-2 Release 1.1
+3 Release 1.1
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.1 delivers ``chaves_mpr`` with the same function, ports, register
@@ -151,7 +259,7 @@ commit 28b6154 of the repository. The previous release, 1.0, is commit
 00e1d47 and can be rebuilt by checking it out. The items delivered are those
 of release 1.0 (section 3.2), built again from the release commit.
 
-2.2 Changes
+3.2 Changes
 -----------
 
 The changes of release 1.1 are listed below.
@@ -189,7 +297,7 @@ The changes of release 1.1 are listed below.
        the count of the layout's cells by kind (``make cell-kinds``) and of
        the units (``make units``)
 
-2.3 Sign-off
+3.3 Sign-off
 ------------
 
 The release is signed off by run R14. A fresh clone of the release commit
@@ -237,7 +345,7 @@ The main figures of R13 are listed below.
    * - RTL check, compare points on random cycles
      - 206
 
-2.4 Known Weaknesses
+3.4 Known Weaknesses
 --------------------
 
 The weaknesses of release 1.0 (section 3.4) stand, but for two mutants that
@@ -252,7 +360,7 @@ ones below, which the README lists too.
 * The indices, weights and need of a queue entry that needs no read are
   undefined.
 
-2.5 Run and Not Run
+3.5 Run and Not Run
 -------------------
 
 R13 and R14 ran the whole sign-off and the project scripts, R14 the release
@@ -261,10 +369,10 @@ from fresh clones of e75048b (338 s) and c8a3cf3 (363 s) with an empty
 ``HOME``. The density rules, a gate-level simulation with cell
 delays and chip-level flat timing with the views were not run.
 
-3 Release 1.0
+4 Release 1.0
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.0 delivers ``chaves_mpr``, the live-slice extractor of the
@@ -275,7 +383,7 @@ repository. The design, its ports and registers are specified in the
 Chaves-MPR Block Specification and the Chaves-MPR Interface Specification,
 and the Chaves-MPR Integration Notes describe the block at the chip.
 
-3.2 Delivered
+4.2 Delivered
 -------------
 
 The release contains the items below. Every view is built by ``make views``
@@ -312,7 +420,7 @@ from a clean checkout of the release commit and the installed tools.
      - specification, interface, design review, integration notes, these
        notes, and the run records in ``runs/``
 
-3.3 Sign-off
+4.3 Sign-off
 ------------
 
 The release is signed off by run R11. A fresh clone of the release commit
@@ -355,7 +463,7 @@ The main figures of the signed-off layout are listed below.
      - 27 of 30, 20 of 20
 
 
-3.4 Known Weaknesses
+4.4 Known Weaknesses
 --------------------
 
 The weaknesses below are also listed in the README.
@@ -384,7 +492,7 @@ The weaknesses below are also listed in the README.
   grant assertion, which the bench switches off around it.
 
 
-3.5 Run and Not Run
+4.5 Run and Not Run
 -------------------
 
 The runs and checks of the release, and what was left out, are listed

@@ -662,7 +662,9 @@ the read multiplexer of ``mpr_regs`` (section 12). A flat synthesis of the
 release 1.2 RTL with the flow's script gives 47,724 cells, about 140 more
 than release 1.1, with 7,410 registers and the same 124 clock gates. The
 units were not synthesized again, so the table keeps the release 1.1
-figures.
+figures. Release 2.0 gates the counters and adds the copy of ``tlast`` and
+``tuser``, and its flat synthesis gives 47,620 cells with 7,414 registers and
+126 clock gates.
 
 The mapper's tangent divider (``mpr_tangent_divider``) and square root
 (``mpr_range_sqrt``) are counted in its figure. A queue entry holds a, e, the
@@ -859,6 +861,12 @@ releases.
      - 52.29%
      - 52.16%
 
+Release 2.0 keeps the release 1.1 die, because chip integration takes it as
+a drop-in. Its synthesized cells with scan flops give a starting utilization
+of 52.36%, inside the band of 52% plus or minus 1%, and 52.93% with the
+spare cells of section 13, which are bounded apart (at most 0.6% of the
+core; they take 0.568%).
+
 The release 1.0 die was derived for the arc walkers' first netlist (894,105
 um2) and held while its multipliers were written as digit rows. The die is
 the hand-off outline, and chip integration plans the block and its pins
@@ -1032,7 +1040,10 @@ registers. ``reg_clk`` drives a small local tree at the east edge.
 The ``clk`` tree is balanced at the clock gates' inputs, the macro clock pins
 and the few ungated registers. Every register behind a clock gate, 98% of
 them, sees the edge one gate delay later, so arrivals spread over 0.70 ns at
-the slow corner. The spread is intended. Each bank's macro clock pins share a
+the slow corner in release 1.1 and 0.78 ns in release 2.0, from a macro clock
+pin to the bank register behind the deepest gated branch. The spread is
+intended, and the aim of 0.702 ns set for release 2.0 is not met (run record
+of release 2.0). Each bank's macro clock pins share a
 leaf with the bank's clock gates, so the macro takes the edge before the
 registers that launch its inputs and capture its read data. The lead adds
 hold margin at the macro inputs, whose hold times reach 0.74 ns at the slow
@@ -1217,6 +1228,47 @@ cannot be measured.
      - 5.0%
      - 15%
 
+The results of run R18 (release 2.0) are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Load
+     - Standard cells
+     - SRAMs
+     - Total
+     - Share without SRAMs
+     - Share with SRAMs
+     - Limit
+   * - Full two-plane
+     - 34.243 mW
+     - 18.096 mW
+     - 52.338 mW
+     - reference
+     - reference
+     - reference
+   * - One plane at half rate
+     - 14.939 mW
+     - 10.409 mW
+     - 25.348 mW
+     - 43.6%
+     - 48.4%
+     - 60%
+   * - Idle
+     - 3.194 mW
+     - 0.001 mW
+     - 3.195 mW
+     - 9.3%
+     - 6.1%
+     - 15%
+
+Release 2.0 draws 0.98 mW more at full load and 0.51 mW more idle in its
+standard cells than release 1.2 (33.262 and 2.686 mW). Of the idle figure
+the power check books 0.071 mW to the spare cells (section 13.5). The rest
+was not broken down, and the new clock tree (1,440 buffers, against 1,409)
+and the five buffers at the ``clk`` pin run in every load.
+
 Release 1.0 (run R10) drew 34.434 mW in its standard cells at full load,
 14.575 mW for one plane and 3.780 mW idle. Release 1.1 draws 1.36 mW less at
 full load, although its shifting queues and FIFOs clock every entry on each
@@ -1270,9 +1322,15 @@ sign-off command. They are held by the project's own scripts, listed below.
      - none unknown
      - ``checks/xcheck_tb.sv`` (``make check-xcheck``)
    * - Utilization, keep-outs, pin sides, macro orientation, chains, routing
-       layers
-     - sections 8 and 9.4
+       layers, spare cells
+     - sections 8, 9.4 and 13
      - ``flow/check_floorplan.tcl`` (``make check-floorplan``)
+   * - Abstract pins and size against the pin table and outline
+     - section 8.1
+     - ``checks/lef_pins.py`` (``make check-pins``)
+   * - Scan paths through the spare flops in ``shift``
+     - timed, setup and hold met at the slow and fast corners
+     - ``checks/spare_timing.tcl`` (``make check-spare-timing``)
 
 10 Verification
 ===============
@@ -1473,6 +1531,11 @@ half, and sign-off's size check holds the synthesized count to 1.5 times it.
 
 12 Release 1.2
 ==============
+
+This section describes release 1.2 as it was built at its release commit,
+as patches on the release 1.1 sources and an ECO on the release 1.1 layout.
+Release 2.0 makes the same change in the sources and has a layout of its own
+(section 14).
 
 12.1 Change
 -----------
@@ -1724,10 +1787,16 @@ While the spares are unused, only the spare clock gates' clock pins and
 latches toggle: each gate's ``GATE`` is tied low, so its output and the
 flops behind it hold still in ``func``, and the spare gates and buffers have
 tied inputs. Each spare clock gate adds the internal energy of its clock pin
-on every edge, and its clock leaf's wire and pin load. The idle power of one
-spare clock gate and the idle load with and without spares are measured on
-the routed layout (``make check-power``) and given in the run record of
-release 2.0.
+on every edge, and its clock leaf's wire and pin load. The power check books
+to each spare clock gate its own internal power and leakage, 1.72 uW at
+the typical corner in the idle load of run R18 (0.071 mW for the 41
+gates). The switching of the gate's clock pin and of its branch of the leaf
+wire is booked to the leaf buffer, and the review of the spares estimated
+about 4.8 uW a gate in all (Chaves-MPR Design Review, section 8, case A4).
+The first spare flop of each run on a chain has its scan data pin on the
+flop before it, which switches under load, so the spares take 0.094 mW at
+full load against 0.071 mW idle. The idle load is 3.194 mW in the standard
+cells with the spares and 3.123 mW without the power booked to them.
 
 13.6 Checks
 -----------

@@ -190,6 +190,33 @@ corner, except for R6b, whose figures are the flow's own after extraction.
      - 0
      - 0
      - 920,019
+   * - R17
+     - f3a52ef
+     - release 2.0: ``make all signoff`` with ``--record`` in a fresh clone; SIGNOFF FAIL in ``faults`` (the clock tree fault's build refused by the held spare gates), ``constrained`` open on two ``tool:`` rows; 54,415 placed cells
+     - +0.955
+     - 0.000
+     - +0.037
+     - 0
+     - 0
+     - 940,726
+   * - R18
+     - 74a1ce1
+     - release 2.0: ``make all signoff`` with ``--record`` in a fresh clone (SIGNOFF OPEN, ``constrained`` on two ``tool:`` rows, every other check passed), and ``make drc-full`` on the same layout
+     - +0.955
+     - 0.000
+     - +0.037
+     - 0
+     - 0
+     - 940,726
+   * - R19
+     - candidate
+     - release 2.0 candidate: ``make signoff`` and ``signoff run --release`` in a fresh clone (run record)
+     - +0.955
+     - 0.000
+     - +0.037
+     - 0
+     - 0
+     - 940,726
 
 The synthesis slack of R1 and R2 is the synthesis tool's own report with ideal
 clocks and wires estimated by fanout, before any repair. The R3 overflow is
@@ -230,6 +257,10 @@ Records:
 * ``r15_r16_release.rst``: the release 1.2 ECO, its trial layouts, the
   recorded run R15 of both releases and the release run R16, with
   ``r15_signoff.txt``, ``r15_drc_full.txt`` and ``r16_signoff.txt``.
-  ``final.png`` shows the
-  release 1.2 layout of R15 and ``eco_cells.png`` the cells that the ECO
-  added.
+  ``eco_cells.png`` shows the cells that the ECO added to the release 1.1
+  layout.
+* ``r17_r19_release.rst``: release 2.0, its trial layouts, the runs R17 and
+  R18 from empty build folders and the release run R19, with
+  ``r18_signoff.txt``, ``r18_drc_full.txt`` and ``r19_signoff.txt``.
+  ``final.png`` shows the release 2.0 layout of R18 and ``spare_cells.png``
+  its spare cells.
