@@ -25,7 +25,7 @@ The release 2.0 figures come from run R18 (commit 74a1ce1): the sign-off run wit
 | Throughput, both planes | at least 995 pixels per kilocycle | 1000, and 1000 unequal | 1000, and 1000 unequal | bench `workload`, `lone_rate`; sign-off goals | met |
 | Lone plane rate | one pixel per cycle at QUEUE_DEPTH 8 | 1.000 | 1.000 | bench `lone_rate` | met |
 | Grant-to-pixel latency | at most 13 cycles | 13 | 13 | bench | met |
-| Placed cells | about 48,000 synthesized; 2.0 aims at no more than 1.2's 53,427 without the spares | 47,716 synthesized, 53,427 placed | 47,620 synthesized, 54,415 placed, 53,354 without the spares | sign-off `size`, `make cell-kinds` | aim met |
+| Placed cells | about 48,000 synthesized; 2.0 aims at no more than 1.2's 53,427 without the spares | 47,716 synthesized, 53,427 placed | 47,612 synthesized, 54,415 placed, 53,354 without the spares | sign-off `size`, `make cell-kinds` | aim met |
 | Spare cells | 1% to 2% of the placed cells, at most 0.6% of the core | | 1,061 cells, 1.95% of the placed cells, 0.568% of the core | `make check-floorplan`, `make cell-kinds` | met |
 | Outline, pin table, abstract | 1.1's outline and pins | 3,522.72 x 880.74 um, 176 pins at their table places | the same, abstract equal to the table and outline | `make check-floorplan check-pins` | met |
 | `clk` arrival spread, slow corner | 2.0 aims at 0.702 ns or less | 0.88 ns | 0.769 ns (1.805 to 2.574 ns) | `make check-clock-tree` | aim open |
@@ -105,7 +105,7 @@ Closed for release 2.0: the fold of the 1.2 sources, equal to the lock; the coun
 
 Open:
 - Sign-off of release 2.0: `constrained` in `func` and `shift`, pending with a `tool:` reason (above). Release 2.0 cannot be cut until sign-off's timer passes the spare gates' test enable, or the spare hook-up is changed.
-- The `clk` arrival spread of 0.769 ns at the slow corner against the aim of 0.702 ns (run record R17 to R19, trials L1 to L6).
+- The `clk` arrival spread of 0.769 ns at the slow corner against the aim of 0.702 ns. It runs from a bank's macro clock pins, which lead the bank registers by design, to the bank register behind the deepest gated branch. One attempt, bypassing the single-load buffers below the clock gates (trial L5), made it wider (0.804 ns), and two more are still to be made (run record R17 to R19).
 - The pixel port arcs against release 1.1's: up to 0.82 ns (`pix0_tready` setup at the slow corner) against the aim of 0.03 ns, after three attempts (run record R17 to R19).
 - Finding V7 of the review of release 1.2: bit 16 of `LINES_OUT` is cleared early in a rare sequence, as the change request defines it (below).
 - 206 of the 23,786 compare points of sign-off's RTL-to-netlist check of release 2.0 rest on 20,000 random cycles instead of a proof (the range root's squares and the interpolator's products), with the sign-off configuration's patience at 2. The project's own equivalence check proves the synthesized netlist equal to the RTL at every output and SRAM pin, with `scan_en` held low, and sign-off's `equiv` proves the final netlist equal to the synthesized one register by register.
