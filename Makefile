@@ -411,7 +411,9 @@ SIGNOFF_ARGS ?=
 
 SIGNOFF_SCRIPTS := check-floorplan scan-flush scan-flush-final checks check-views check-pins check-spare-timing equivalence
 
-signoff: $(FINAL_GDS)
+# The planted faults read the abstract and the views' SPEF, so the views are
+# built first
+signoff: $(FINAL_GDS) $(VIEW_FILES)
 	@status=0; \
 	signoff run $(SIGNOFF) -j $(SIGNOFF_WHOLE_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(SIGNOFF_SCRIPTS); do \
