@@ -85,8 +85,9 @@ tool's timer passes ``SCE``, and ``make check-spare-timing`` times every
 path into and out of a spare flop in ``shift`` at the slow and fast corners
 (worst setup 21.856 ns, worst hold 0.067 ns at the fast corner), and the
 scan flush of the finished netlist shifts through every spare flop. Every
-project script of R18 passed. Run R19 repeats ``make signoff`` and runs
-``signoff run --release`` in a fresh clone of the candidate release commit.
+project script of R18 passed. Run R20 (fresh clone of e8d5c4c) repeated
+``make signoff`` with the same result and ran ``signoff run --release``,
+which ended with SIGNOFF FAIL at the release bars, failing only ``constrained`` (30 checks passed, faults 10 of 10), so release 2.0 is not cut.
 
 1.4 Known Weaknesses
 --------------------
@@ -112,7 +113,9 @@ project script of R18 passed. Run R19 repeats ``make signoff`` and runs
 Run: R17 and R18 from empty build folders (R17 stopped in the faults check
 on the clock tree fault, which the held spare gates refused; the fault was
 mended), ``make drc-full`` on the R18 layout, and R19, ``make signoff`` and
-``signoff run --release`` in a fresh clone of the candidate release commit.
+``signoff run --release`` in a fresh clone of the candidate release commit;
+R19 (1b41fd9) failed two planted faults because ``make signoff`` built the
+views after sign-off, which e8d5c4c mends, and R20 (e8d5c4c) repeated both.
 Not run: the kit's density rules, because fill is left to the chip.
 
 2 Release 1.2

@@ -209,8 +209,17 @@ corner, except for R6b, whose figures are the flow's own after extraction.
      - 0
      - 940,726
    * - R19
-     - candidate
-     - release 2.0 candidate: ``make signoff`` and ``signoff run --release`` in a fresh clone (run record)
+     - 1b41fd9
+     - release 2.0 candidate: ``make signoff`` in a fresh clone without ``make all``; SIGNOFF FAIL in ``faults`` (two faults' commands found no views), stopped
+     - +0.955
+     - 0.000
+     - +0.037
+     - 0
+     - 0
+     - 940,726
+   * - R20
+     - e8d5c4c
+     - release 2.0 candidate: ``make signoff`` and ``signoff run --release`` in a fresh clone (SIGNOFF OPEN on the two ``tool:`` rows, every project script passed; the release run ended with SIGNOFF FAIL at the release bars, failing only ``constrained`` (30 checks passed, faults 10 of 10))
      - +0.955
      - 0.000
      - +0.037
@@ -259,8 +268,9 @@ Records:
   ``r15_signoff.txt``, ``r15_drc_full.txt`` and ``r16_signoff.txt``.
   ``eco_cells.png`` shows the cells that the ECO added to the release 1.1
   layout.
-* ``r17_r19_release.rst``: release 2.0, its trial layouts, the runs R17 and
-  R18 from empty build folders and the release run R19, with
-  ``r18_signoff.txt``, ``r18_drc_full.txt`` and ``r19_signoff.txt``.
+* ``r17_r20_release.rst``: release 2.0, its trial layouts, the runs R17 and
+  R18 from empty build folders and the release runs R19 and R20, with
+  ``r18_signoff.txt``, ``r18_drc_full.txt``, ``r19_signoff.txt`` and
+  ``r20_signoff.txt``.
   ``final.png`` shows the release 2.0 layout of R18 and ``spare_cells.png``
   its spare cells.

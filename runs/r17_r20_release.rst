@@ -1,10 +1,10 @@
 .. ============================================================================
-.. r17_r19_release.rst
-.. Recorded run and release run of release 2.0
+.. r17_r20_release.rst
+.. Recorded runs and release runs of release 2.0
 .. ============================================================================
 
 =================================================
-R17 to R19: Release 2.0, a New Base Layout
+R17 to R20: Release 2.0, a New Base Layout
 =================================================
 
 Release 2.0 is the release 1.2 function made in the sources, with a layout
@@ -12,8 +12,9 @@ of its own in the release 1.1 outline and spare cells for later fixes in the
 metal layers alone (Chaves-MPR Block Specification, sections 13 and 14). R17
 and R18 are runs of ``make all signoff SIGNOFF_ARGS=--record`` from an empty
 build folder in a fresh clone, R17 stopped by a planted fault that the spares
-broke and R18 the recorded run. R19 is the run of ``make signoff`` and
-``signoff run --release`` in a fresh clone of the candidate release commit.
+broke and R18 the recorded run. R19 and R20 are runs of ``make signoff`` and
+``signoff run --release`` in fresh clones of the candidate release commits,
+R19 stopped by a Makefile fault and R20 the release run.
 
 Trial Layouts
 =============
@@ -179,11 +180,45 @@ stream register's bits (``mark_copy``) was seen failing once, on a copy of
 the RTL whose copy loads bits 15 and 16 of the FIFO entry: 11 of the 12 runs
 of the bench failed on it.
 
-R19: Release Run
-================
+R19 and R20: Release Runs
+=========================
 
-R19 runs ``make signoff`` and then ``signoff run --release`` in a fresh clone of
-the candidate release commit, which holds the records of R17 and R18.
+R19 ran ``make signoff`` at 1b41fd9, the commit that holds the records of R17
+and R18, in a fresh clone with an empty build folder and without ``make
+all`` before it. It built the same layout (DEF sha256 67d6f4d7...), and its
+sign-off ended with SIGNOFF FAIL in ``faults`` (``r19_signoff.txt``): the
+planted faults ``abstract_pin_moved`` and ``spare_enable_tied`` failed
+without their fault, because their commands read the abstract and the
+views' SPEF, which ``make signoff`` built only afterwards, for
+``check-views``. R18 had built the views with ``make all`` first. Every other
+check passed as in R18, ``record`` included (20 of 20 figures equal to
+R18's), and ``constrained`` was open on the two rows. ``make signoff`` now
+builds the views before sign-off (e8d5c4c). R19's project scripts and its
+release run were stopped.
+
+R20 ran ``make signoff`` at e8d5c4c in a fresh clone with an empty build
+folder, and then ``signoff run --release`` on the same build with its own
+output folder, once the whole run of ``make signoff`` had given its verdict
+(``r20_signoff.txt``). It built the same layout (DEF sha256 67d6f4d7...).
+``make signoff`` ended as below, with every project script after it
+passing (the floorplan check, both scan flushes, gating, power,
+xcheck, grid current, clock tree, views 28 of 28, the abstract pins, the
+spare timing and both equivalence proofs).
+
+.. code-block:: text
+
+    OPEN  constrained  17 of 19 items passed
+    PASS  faults       10 of 10 items passed, 1234 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF OPEN chaves_mpr (not signed off): 30 passed; open: constrained; not applicable: frozen, rebuilt, levels
+
+The release run on the same build ended as below. The release bars leave
+nothing open, so the two pending rows of ``constrained`` keep release 2.0
+from being cut.
+
+.. code-block:: text
+
+    SIGNOFF FAIL chaves_mpr (not signed off): 30 passed; failed: constrained; not applicable: frozen, rebuilt, levels
 
 Release 1.2 Against 2.0
 =======================

@@ -6,7 +6,7 @@ Chaves-MPR is the live-slice extractor of a matrix-probe ultrasound SoC. It keep
 
 **Release 1.2 is the signed-off release** (release commit dcd44fd, release run R16). Release 1.1 (commit 28b6154) and release 1.0 (commit 00e1d47) are earlier releases.
 
-**Release 2.0 is built and checked on this branch and is not signed off.** Release 2.0 is the next base-layer revision of the block: the release 1.2 function made in the sources, with a layout of its own in the 1.1 outline and 1,061 spare cells for later fixes in the metal layers alone (Chaves-MPR Block Specification, sections 13 and 14). Its build commit is 74a1ce1. Run R18 (`make all signoff SIGNOFF_ARGS=--record` from an empty build folder in a fresh clone) ended with **SIGNOFF OPEN**: every check passed but `constrained`, whose two items stand in `signoff/pending` with a `tool:` reason. Sign-off's timer holds the output of the spare clock gates (`sg13g2_slgcp_1`) at 0 while their `GATE` is tied low, in `shift` too and even with `SCE` at 1, so it finds the scan data pin after each run of spare flops untimed (61 in each mode). `make check-spare-timing` times those paths in `shift` at the slow and fast corners on the layout tool's timer, which passes `SCE`, and passes. Every project script of R18 passed. With a pending row sign-off cannot end with SIGNOFF PASS or pass the release bars, so release 2.0 is not cut. Run R19 repeats `make signoff` and runs `signoff run --release` in a fresh clone of the candidate release commit (run record R17 to R19).
+**Release 2.0 is built and checked on this branch and is not signed off.** Release 2.0 is the next base-layer revision of the block: the release 1.2 function made in the sources, with a layout of its own in the 1.1 outline and 1,061 spare cells for later fixes in the metal layers alone (Chaves-MPR Block Specification, sections 13 and 14). Its build commit is 74a1ce1. Run R18 (`make all signoff SIGNOFF_ARGS=--record` from an empty build folder in a fresh clone) ended with **SIGNOFF OPEN**: every check passed but `constrained`, whose two items stand in `signoff/pending` with a `tool:` reason. Sign-off's timer holds the output of the spare clock gates (`sg13g2_slgcp_1`) at 0 while their `GATE` is tied low, in `shift` too and even with `SCE` at 1, so it finds the scan data pin after each run of spare flops untimed (61 in each mode). `make check-spare-timing` times those paths in `shift` at the slow and fast corners on the layout tool's timer, which passes `SCE`, and passes. Every project script of R18 passed. With a pending row sign-off cannot end with SIGNOFF PASS or pass the release bars, so release 2.0 is not cut. Run R20 (fresh clone of e8d5c4c, empty build folder) repeated `make signoff`, which ended with SIGNOFF OPEN on the same two rows with every project script passing, and then ran `signoff run --release`, which ended with SIGNOFF FAIL at the release bars, failing only `constrained` (30 checks passed, faults 10 of 10) (run record R17 to R20). R19 at 1b41fd9 had failed two planted faults only because `make signoff` built the views after sign-off; e8d5c4c builds them first.
 
 ### Rebuilding an earlier release
 
@@ -39,7 +39,7 @@ The release 2.0 figures come from run R18 (commit 74a1ce1): the sign-off run wit
 | No control output unknown after reset | none | none | none | `make check-xcheck` | met |
 | DRC, LVS, antennas | clean | 0 markers, LVS clean; 0 with the extra rules | 0 markers, LVS clean; 0 with the extra rules (862 rules, `make drc-full`) | sign-off `drc`, `lvs`, `antenna`; `make drc-full` | met |
 | Hand-off views | LEF, Liberty, SPEF, SDC, netlist, GDS | 28 of 28 view checks | 28 of 28 view checks | `make check-views` | met |
-| Sign-off | SIGNOFF PASS | R15, R16, R16 at the release bars | SIGNOFF OPEN in R18 on two `tool:` rows; R19 at the candidate commit | R18, R19 | open |
+| Sign-off | SIGNOFF PASS | R15, R16, R16 at the release bars | SIGNOFF OPEN in R18 and R20 on two `tool:` rows; SIGNOFF FAIL at the release bars, failing only `constrained` (30 checks passed, faults 10 of 10) in R20 | R18, R20 | open |
 
 Coverage is 100% of lines and branches. The mutants check caught 28 of 30 (93.3%) over all modules and 20 of 20 in control logic in R18 (bars 85% and 70%; see the weaknesses below). Sign-off's RTL-to-netlist check left 206 of the 23,786 compare points of release 2.0 on random cycles in R18 (release 1.2: 207 in R15 and R16). `doc/integration.rst` gives the clock insertion delays of every corner, and its section 11 what release 2.0 changes for chip integration.
 
@@ -101,12 +101,12 @@ The project needs the installed `signoff` command, which is its sign-off, and th
 
 RTL freeze: the first full pass froze the RTL at commit 45cdad0, and the second review's findings moved the freeze to bba1bce. Release 1.0 added two changes with a reason each (f17898c, a failing reset-pulse test; 55af5ca, 859 compare points of sign-off's RTL check on random cycles). Release 1.1 changed the RTL in d4a8e9a for the cells that the sign-off `size` figures and the layout's count by kind showed (run record R12), at the same function. Release 1.2's RTL change, the change request for `LINES_OUT` and `ID` revision 2, was carried as a patch at dcd44fd and is folded into `rtl/` for release 2.0 (52445ea), with the bench, cases and model changes. Release 2.0 changes the RTL once more (0efc4a8), for the review of its plan (Chaves-MPR Design Review, section 8, findings F6 and the clock gating of the counters): the count bits go behind a clock gate and read a copy of `tlast` and `tuser`, at the same function, which a new bench assertion holds.
 
-Closed for release 2.0: the fold of the 1.2 sources, equal to the lock; the counters behind a clock gate inside the pixel-gap fence; the spare plan in the specification and its build, with the floorplan check's spare rules, the cell kinds, the power and gating figures of the spares and three new planted faults; the layout in the 1.1 outline with the 1.1 pin table and SRAM block, its abstract held to the pin table and outline; setup, hold, power, gating, scan, IR drop, grid current, DRC, LVS and the views; the review of the plan and of the spares as built (Chaves-MPR Design Review, section 8); the specification, integration notes and release notes; runs R17 to R19.
+Closed for release 2.0: the fold of the 1.2 sources, equal to the lock; the counters behind a clock gate inside the pixel-gap fence; the spare plan in the specification and its build, with the floorplan check's spare rules, the cell kinds, the power and gating figures of the spares and three new planted faults; the layout in the 1.1 outline with the 1.1 pin table and SRAM block, its abstract held to the pin table and outline; setup, hold, power, gating, scan, IR drop, grid current, DRC, LVS and the views; the review of the plan and of the spares as built (Chaves-MPR Design Review, section 8); the specification, integration notes and release notes; runs R17 to R20.
 
 Open:
 - Sign-off of release 2.0: `constrained` in `func` and `shift`, pending with a `tool:` reason (above). Release 2.0 cannot be cut until sign-off's timer passes the spare gates' test enable, or the spare hook-up is changed.
-- The `clk` arrival spread of 0.769 ns at the slow corner against the aim of 0.702 ns. It runs from a bank's macro clock pins, which lead the bank registers by design, to the bank register behind the deepest gated branch. One attempt, bypassing the single-load buffers below the clock gates (trial L5), made it wider (0.804 ns), and two more are still to be made (run record R17 to R19).
-- The pixel port arcs against release 1.1's: up to 0.82 ns (`pix0_tready` setup at the slow corner) against the aim of 0.03 ns, after three attempts (run record R17 to R19).
+- The `clk` arrival spread of 0.769 ns at the slow corner against the aim of 0.702 ns. It runs from a bank's macro clock pins, which lead the bank registers by design, to the bank register behind the deepest gated branch. One attempt, bypassing the single-load buffers below the clock gates (trial L5), made it wider (0.804 ns), and two more are still to be made (run record R17 to R20).
+- The pixel port arcs against release 1.1's: up to 0.82 ns (`pix0_tready` setup at the slow corner) against the aim of 0.03 ns, after three attempts (run record R17 to R20).
 - Finding V7 of the review of release 1.2: bit 16 of `LINES_OUT` is cleared early in a rare sequence, as the change request defines it (below).
 - 206 of the 23,786 compare points of sign-off's RTL-to-netlist check of release 2.0 rest on 20,000 random cycles instead of a proof (the range root's squares and the interpolator's products), with the sign-off configuration's patience at 2. The project's own equivalence check proves the synthesized netlist equal to the RTL at every output and SRAM pin, with `scan_en` held low, and sign-off's `equiv` proves the final netlist equal to the synthesized one register by register.
 - The kit's density rules are not run, because fill is left to the chip.
@@ -116,7 +116,7 @@ Open:
 - Up to two mutants over all modules survive when sign-off's mutants check draws them, and neither can be reached from the ports. The check sets some mutants aside by rule and draws others in each run, so its figure moves: R13 set mutant 7 aside by rule without proof and redrew it, and so did R15 for both releases and R16 for release 1.2 (29 of 30 caught), while R14 and R16 drew it for release 1.1 and left it as a survivor (28 of 30). Release 1.1's account that R13's draw did not take mutant 7 was wrong. Mutant 7 (`push & (count == 5'd0)` in queue 0 with `push` stuck at 1) loads queue 0's head register whenever the queue is empty. The head is then invalid, the next push into the empty queue loads the same entry in both designs, and every use of the head waits for its valid bit or a grant, so no port changes in any cycle. Mutant 3 (`map_plane` in the arbiter) lets plane 1's H load plane 0's anchor. The anchor takes its mapped H only while queue 0 has been empty for two cycles in a frame, which the 13 entries of a queue against the 13-cycle credit loop allow only in the first 13 cycles of a frame, while the writer has taken at most 14 beats and plane 0's window is open whatever the anchor holds. An instrumented copy counted at most 14 beats at every such edge over all twelve runs, and both mutants applied by hand pass all twelve runs, so no directed test was added. In release 2.0 the check drew both in R17 and R18 and left them as survivors (28 of 30, 93.3%).
 - In releases 1.2 and 2.0, bit 16 of `LINES_OUT` can read 0 while a started frame still waits (Chaves-MPR Design Review, finding V7). A frame's last pixel is granted about 10 cycles before it leaves, and the next volume can start in that gap. For a frame of up to 7 pixels without back-pressure, or a longer one under back-pressure, the old frame's first pixel can then leave after the new frame's start, and its `tuser` transfer clears bit 16 as the change request defines. A count of started frames would fix it and is not made. The project's bench does not reach this case; the review's own directed cases did.
 - The bench takes bit 16's expected value from the case, because a frame start cannot be seen at the ports. A frame start in the same cycle as a `tuser` transfer is not reached by any run.
-- Release 2.0's new layout and tree move the pixel port arcs of the views against release 1.1's, up to 0.82 ns for `pix0_tready`'s setup time at the slow corner, whose path is 0.55 ns longer after the synthesis of the folded sources (run record R17 to R19). A chip that closed its timing on the release 1.2 views must time the block again with the release 2.0 views (Chaves-MPR Integration Notes, section 11.3).
+- Release 2.0's new layout and tree move the pixel port arcs of the views against release 1.1's, up to 0.82 ns for `pix0_tready`'s setup time at the slow corner, whose path is 0.55 ns longer after the synthesis of the folded sources (run record R17 to R20). A chip that closed its timing on the release 1.2 views must time the block again with the release 2.0 views (Chaves-MPR Integration Notes, section 11.3).
 - Sign-off's timer cannot time the scan paths through the spare flops, because it holds a spare clock gate's output at 0 while its `GATE` is tied low, whatever `scan_en` does. The layout tool's timer stands in (`make check-spare-timing`), and the scan flush of the finished netlist shows the chains shift through every spare flop.
 - The power check books to a spare clock gate only its own internal power and leakage, 1.7 uW idle. The switching of its clock pin and its branch of the leaf wire is booked to the leaf buffer, and the review estimated about 4.8 uW a gate in all, about 0.2 mW idle for the 41 gates (Chaves-MPR Design Review, section 8, case A4). The first spare flop of each run on a chain also sees its scan data pin follow the flop before it under load.
 - Clock tree synthesis put a buffer beneath each of the eight spare clock gates of the local groups. It holds still with the gate.
