@@ -184,6 +184,16 @@ spare-picture: $(FINAL_DEF)
 	    --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x16_c2_bm_bist.lef \
 	    --out $(PNR_DIR)/spare_cells.png
 
+.PHONY: spare-trial
+
+# A metal-only use of a spare group on a copy of the finished layout: the
+# first gate of a group opened by a spare inverter (TRIAL_GROUP, default pix0)
+spare-trial: $(FINAL_DB)
+	@mkdir -p $(CHECK_DIR)/spare_trial
+	$(PNR_RUN) -log $(CHECK_DIR)/spare_trial/trial.log tools/spare_trial.tcl > $(CHECK_DIR)/spare_trial/trial.out 2>&1 \
+	    || { grep '^spare_trial:' $(CHECK_DIR)/spare_trial/trial.out; tail -n 5 $(CHECK_DIR)/spare_trial/trial.out; exit 1; }
+	@grep '^spare_trial:' $(CHECK_DIR)/spare_trial/trial.out
+
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
@@ -350,26 +360,15 @@ check-clock-tree:
 	    || { tail -n 20 $(CHECK_DIR)/clock_tree/clock_tree.out; echo "clock_tree: FAIL"; exit 1; }; \
 	grep -E '^(corner|slow|typical|fast|sram) |^clock_tree:' $(CHECK_DIR)/clock_tree/clock_tree.out
 
-# Scan paths into and out of every spare flop in shift, at the slow and fast
-# corners on the views' parasitics. It stands in for sign-off's timer, which
-# holds a spare clock gate's output at 0 while its GATE is tied, whatever
-# scan_en does.
-SPARE_TIMING_DIR := $(CHECK_DIR)/spare_timing
-SPARE_TIMING_RUN ?= $(CHECK_PNR_RUN)
-SPARE_DB         ?= $(FINAL_DB)
+# mpr_pixel_out against release 1.2's, every output at every edge after a
+# core reset in func (Chaves-MPR Block Specification, section 9.2)
+PIXEL_OUT_RTL ?= rtl/mpr_pixel_out.v
 
-.PHONY: check-spare-timing
+.PHONY: check-pixel-out
 
-check-spare-timing: $(SPARE_DB) $(VIEW_SPEFS)
-	@mkdir -p $(SPARE_TIMING_DIR)
-	@status=0; for corner in slow fast; do \
-	    SPARE_CORNER=$$corner SPARE_VIEWS=$(VIEWS_DIR) SPARE_DB=$(SPARE_DB) \
-	    SPARE_REPORT=$(SPARE_TIMING_DIR)/$$corner.txt \
-	        $(SPARE_TIMING_RUN) -log $(SPARE_TIMING_DIR)/$$corner.log checks/spare_timing.tcl \
-	        > $(SPARE_TIMING_DIR)/$$corner.out 2>&1 || status=1; \
-	    grep '^spare_timing:' $(SPARE_TIMING_DIR)/$$corner.out \
-	        || { echo "spare_timing: FAIL, no verdict at $$corner"; tail -n 5 $(SPARE_TIMING_DIR)/$$corner.out; status=1; }; \
-	done; exit $$status
+check-pixel-out:
+	@mkdir -p $(CHECK_DIR)/pixel_out
+	EQUIV_THREADS=$(EQUIV_THREADS) bash tools/pixel_out_equivalence.sh $(PIXEL_OUT_RTL) $(CHECK_DIR)/pixel_out
 
 # Cells of the finished layout by kind, fill left out. The script fails on a
 # cell that no kind takes, or on kinds that do not add up to the total.
@@ -409,10 +408,9 @@ feeds: $(FINAL_DEF)
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run
 SIGNOFF_ARGS ?=
 
-SIGNOFF_SCRIPTS := check-floorplan scan-flush scan-flush-final checks check-views check-pins check-spare-timing equivalence
+SIGNOFF_SCRIPTS := check-floorplan scan-flush scan-flush-final checks check-views check-pins check-pixel-out equivalence
 
-# The planted faults read the abstract and the views' SPEF, so the views are
-# built first
+# The planted faults read the abstract, so the views are built first
 signoff: $(FINAL_GDS) $(VIEW_FILES)
 	@status=0; \
 	signoff run $(SIGNOFF) -j $(SIGNOFF_WHOLE_THREADS) $(SIGNOFF_ARGS) || status=1; \
@@ -438,7 +436,7 @@ drc-full: $(FINAL_GDS)
 # Every check runs even after a failure, and the last line counts them. The
 # layout checks are not retried after a failed placement, since each retry
 # would rebuild the layout; they count as failed instead.
-CI_CHECKS := bench place equivalence scan-flush early check-floorplan
+CI_CHECKS := bench check-pixel-out place equivalence scan-flush early check-floorplan
 
 ci:
 	@passed=0; failed=0; placed=yes; \

@@ -829,6 +829,38 @@ proc own_tie {iterm group} {
     expr {$net ne "NULL" && [dict exists $::tie_nets [$net getName]] && [dict get $::tie_nets [$net getName]] eq $group}
 }
 
+# A spare gate's GATE comes from the Q of its hold flop: a spare flop of the
+# same group with a tied D whose clock comes from this gate's output, through
+# the buffer beneath the gate if there is one. A hold flop clocked by another
+# gate could keep a gate open after a scan test (section 13.4).
+set hold_flops 0
+proc hold_flop_of {gate group} {
+    set net [[$gate findITerm GATE] getNet]
+    set root [expr {$net eq "NULL" ? "" : [tree_root $net]}]
+    if {$root eq "" || [lindex $root 1]} {
+        return 0
+    }
+    set driver [[lindex $root 0] getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getMTerm] getName] ne "Q"} {
+        return 0
+    }
+    set flop [$driver getInst]
+    if {![string match spare_${group}_flop_* [$flop getName]] || ![own_tie [$flop findITerm D] $group]} {
+        return 0
+    }
+    set clock [[$flop findITerm CLK] getNet]
+    set clock_root [expr {$clock eq "NULL" ? "" : [tree_root $clock]}]
+    if {$clock_root eq "" || [lindex $clock_root 1]} {
+        return 0
+    }
+    set source [[lindex $clock_root 0] getFirstOutput]
+    if {$source eq "NULL" || [$source getInst] ne $gate || [[$source getMTerm] getName] ne "GCLK"} {
+        return 0
+    }
+    incr ::hold_flops
+    return 1
+}
+
 set wrong {}
 set pins 0
 set under_buffer 0
@@ -882,7 +914,7 @@ dict for {group insts} $members {
                 if {$root eq "" || [lindex $root 1] || [input_port [lindex $root 0]] ne $clock} {
                     lappend bad CLK
                 }
-                if {![own_tie [$inst findITerm GATE] $group]} {
+                if {![hold_flop_of $inst $group]} {
                     lappend bad GATE
                 }
                 incr pins 2
@@ -918,7 +950,7 @@ dict for {group insts} $members {
     }
 }
 check spares:connections [expr {$pins > 0 && [llength $wrong] == 0}] \
-    "[llength $wrong] of $pins pins off their nets, $under_buffer spare flops clocked through a buffer [lrange $wrong 0 4]"
+    "[llength $wrong] of $pins pins off their nets, $hold_flops gates held by a flop of their own, $under_buffer spare flops clocked through a buffer [lrange $wrong 0 4]"
 
 # Tie fanout
 set loads {}

@@ -295,13 +295,14 @@ proc spare_group {group kind x_centre first_y width direction region clock_net r
         }
     }
 
-    # Tied inputs: flop D, gate GATE and every input of the logic and buffers
+    # Tied inputs: flop D and every input of the logic and buffers. A gate's
+    # GATE takes its hold flop's Q and no tie.
     set tied_pins 0
     foreach name $names master $masters {
         if {[string match *_flop_* $name]} {
             incr tied_pins
         } elseif {[string match *_gate_* $name]} {
-            incr tied_pins
+            continue
         } else {
             foreach mterm [$master getMTerms] {
                 if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} {
@@ -368,21 +369,30 @@ proc spare_group {group kind x_centre first_y width direction region clock_net r
         set gate [$block findInst $name]
         [$gate findITerm CLK] connect $clock_net
         [$gate findITerm SCE] connect $scan_net
-        spare_tie_pin [$gate findITerm GATE]
         set gclk [odb::dbNet_create $block spare_${group}_gclk_$index]
         [$gate findITerm GCLK] connect $gclk
         lappend gclk_nets $gclk
         incr index
     }
-    # Flops split over the gates as evenly as the order allows: 7 and 6 of 13
+    # Flops split over the gates as evenly as the order allows: 7 and 6 of 13.
+    # The first flop of each gate is its hold flop, whose Q drives the gate's
+    # GATE: a core reset clears it and so closes the gate in func, scan_en
+    # opens the gate in shift, and the edge after scan_en falls loads the
+    # tied D and closes the gate again (section 13.4).
     set index 0
     set per_gate [expr {([llength $flops] + $gate_count - 1) / $gate_count}]
     foreach name $flops {
         set flop [$block findInst $name]
-        [$flop findITerm CLK] connect [lindex $gclk_nets [expr {$index / $per_gate}]]
+        set gate_index [expr {$index / $per_gate}]
+        [$flop findITerm CLK] connect [lindex $gclk_nets $gate_index]
         [$flop findITerm RESET_B] connect $reset_net
         [$flop findITerm SCE] connect $scan_net
         spare_tie_pin [$flop findITerm D]
+        if {$index % $per_gate == 0} {
+            set hold [odb::dbNet_create $block spare_${group}_hold_$gate_index]
+            [$flop findITerm Q] connect $hold
+            [[$block findInst [lindex $gates $gate_index]] findITerm GATE] connect $hold
+        }
         incr index
     }
     foreach inst $insts {
@@ -450,8 +460,46 @@ proc create_spares {} {
         }
     }
 
-    # Local groups beside their registers, on the side towards mid-height
     set all {}
+
+    # Grid
+    set column 0
+    set x [expr {round($spare_grid_x0 * $dbu) + [$core xMin]}]
+    while {$x < [$core xMax]} {
+        set row 0
+        foreach dy [list [expr {-$spare_grid_dy}] 0.0 $spare_grid_dy] {
+            if {$dy != 0.0 && $x < $sram_east} {
+                incr row
+                continue
+            }
+            set y [expr {$mid_y + round($dy * $dbu)}]
+            lappend all {*}[spare_group grid_${column}_$row grid $x $y $spare_grid_width 0 "" \
+                                $clk_net $core_reset]
+            incr row
+        }
+        incr column
+        set x [expr {$x + round($spare_grid_dx * $dbu)}]
+    }
+
+    # Edge groups in the rows between the SRAMs and the die's long edges
+    set south_y [expr {([$core yMin] + $sram_south) / 2}]
+    set north_y [expr {([$core yMax] + $sram_north) / 2}]
+    for {set index 0} {$index < $spare_edge_count} {incr index} {
+        set x [expr {[$core xMin] + round(($spare_edge_x0 + $index * $spare_edge_dx) * $dbu)}]
+        foreach {row y} [list 0 $south_y 2 $north_y] {
+            lappend all {*}[spare_group edge_${index}_$row grid $x $y $spare_grid_width 0 "" \
+                                $clk_net $core_reset]
+        }
+    }
+
+    # reg_clk group at the east edge, by the register port
+    set x [expr {[$core xMax] - round($spare_reg_inset * $dbu)}]
+    lappend all {*}[spare_group reg reg $x $mid_y $spare_local_width 0 "" $reg_clk_net $reg_reset]
+
+    # Local groups beside their registers, on the side towards mid-height.
+    # They are laid out last, since they follow their registers and may move
+    # a little, while a grid group must keep its row and column: laid out
+    # first, the regs group once took the sites of grid_10_1.
     dict for {group patterns} $spare_sites {
         set regs {}
         foreach inst [$block getInsts] {
@@ -494,40 +542,6 @@ proc create_spares {} {
         lappend all {*}[spare_group $group local $x $first_y $spare_local_width $direction $region \
                             $clk_net $core_reset]
     }
-
-    # Grid
-    set column 0
-    set x [expr {round($spare_grid_x0 * $dbu) + [$core xMin]}]
-    while {$x < [$core xMax]} {
-        set row 0
-        foreach dy [list [expr {-$spare_grid_dy}] 0.0 $spare_grid_dy] {
-            if {$dy != 0.0 && $x < $sram_east} {
-                incr row
-                continue
-            }
-            set y [expr {$mid_y + round($dy * $dbu)}]
-            lappend all {*}[spare_group grid_${column}_$row grid $x $y $spare_grid_width 0 "" \
-                                $clk_net $core_reset]
-            incr row
-        }
-        incr column
-        set x [expr {$x + round($spare_grid_dx * $dbu)}]
-    }
-
-    # Edge groups in the rows between the SRAMs and the die's long edges
-    set south_y [expr {([$core yMin] + $sram_south) / 2}]
-    set north_y [expr {([$core yMax] + $sram_north) / 2}]
-    for {set index 0} {$index < $spare_edge_count} {incr index} {
-        set x [expr {[$core xMin] + round(($spare_edge_x0 + $index * $spare_edge_dx) * $dbu)}]
-        foreach {row y} [list 0 $south_y 2 $north_y] {
-            lappend all {*}[spare_group edge_${index}_$row grid $x $y $spare_grid_width 0 "" \
-                                $clk_net $core_reset]
-        }
-    }
-
-    # reg_clk group at the east edge, by the register port
-    set x [expr {[$core xMax] - round($spare_reg_inset * $dbu)}]
-    lappend all {*}[spare_group reg reg $x $mid_y $spare_local_width 0 "" $reg_clk_net $reg_reset]
 
     set area 0.0
     foreach inst $all {

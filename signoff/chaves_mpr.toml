@@ -187,13 +187,24 @@ command = "make -o build/pnr/placed.odb check-floorplan PNR_THREADS=1"
 says    = "FAIL  spares:groups"
 needs   = ["build/pnr/placed.odb"]
 
-# A spare clock gate with its test enable tied, so its flops no longer shift
+# A spare clock gate with its test enable tied, so its flops no longer shift:
+# the gate then passes the clock only while its hold flop holds a 1, and the
+# chain through the group breaks in the flush of the finished netlist
 [[fault]]
 name    = "spare_enable_tied"
 build   = "laypnr -threads 1 -no_splash -exit tests/faults/tie_spare_enable.tcl"
-command = "make -o build/pnr/final.odb -o build/views/chaves_mpr_slow.spef -o build/views/chaves_mpr_fast.spef check-spare-timing CHECK_THREADS=1"
-says    = "spare_timing: FAIL"
-needs   = ["build/pnr/final.odb", "build/views/chaves_mpr_slow.spef", "build/views/chaves_mpr_fast.spef"]
+command = "make -o build/pnr/final.odb scan-flush-final PNR_THREADS=1 SCAN_THREADS=1"
+says    = "scan_flush: chain 6 FAILED"
+needs   = ["build/pnr/final.odb"]
+
+# The hold flops of the plane 0 group's two spare clock gates crossed in the
+# placed layout, so each gate takes GATE from a flop that the other clocks
+[[fault]]
+name    = "spare_hold_crossed"
+build   = "laypnr -threads 1 -no_splash -exit tests/faults/cross_hold_flops.tcl"
+command = "make -o build/pnr/placed.odb check-floorplan PNR_THREADS=1"
+says    = "FAIL  spares:connections"
+needs   = ["build/pnr/placed.odb"]
 
 # One abstract pin 10 nm off its pin table position
 [[fault]]
