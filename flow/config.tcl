@@ -176,14 +176,21 @@ set cts_buffers      {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_port_arrival 2.447
 set clock_delay_cell   sg13g2_buf_2
 
+# Delay cell on the D pin of each plane's transfer record (cts.tcl)
+set transfer_delay_cell sg13g2_dlygate4sd1_1
+
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
 # Hold is repaired to 30 ps at every stage. At 0.1 ns, release 1.0 padded
 # about 1,000 ends that met hold, 700 of them after routing, where the
 # repair already times the routed wires. The ECO stage catches what sign-off's
-# extraction still finds under 10 ps.
-set setup_margin    0.10
+# extraction still finds under 10 ps. Setup is repaired to 0.4 ns at the
+# tree and routing stages: release 2.0 aims at +0.53 ns at the slow corner,
+# and with a margin of 0.1 ns the trial layouts of release 2.0 ended anywhere
+# from +0.36 to +1.06 ns, with the same margin on nearly the same netlist
+# (run record of release 2.0).
+set setup_margin    0.40
 set hold_margin     0.03
 set routed_margin   0.05
 

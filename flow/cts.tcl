@@ -301,11 +301,110 @@ while {$arrival < $clock_port_arrival - 0.02 && $delay_buffers < 12} {
         }
     }
     estimate_parasitics -placement
+    set previous $arrival
     set arrival [pixel_port_arrival slow]
     incr delay_buffers
 }
+# A buffer adds about 0.1 ns, so the last one goes again when the arrival
+# without it lay nearer the aim
+if {$delay_buffers > 0 && $arrival - $clock_port_arrival > $clock_port_arrival - $previous} {
+    incr delay_buffers -1
+    set last [$block findInst clk_delay_buffer_$delay_buffers]
+    if {$last eq "NULL"} {
+        foreach inst [$block getInsts] {
+            if {[string match clk_delay_buffer_$delay_buffers* [$inst getName]]} {
+                set last $inst
+            }
+        }
+    }
+    # remove_buffers strips every buffer when its argument matches nothing
+    set cells [get_cells -quiet [$last getName]]
+    if {[llength $cells] != 1} {
+        error "cts: delay buffer [$last getName] not found for removal"
+    }
+    remove_buffers $cells
+    estimate_parasitics -placement
+    set arrival [pixel_port_arrival slow]
+}
 note [format "clk: %d delay buffers at the root, pixel port registers at %.3f ns (aim %.3f ns)" \
     $delay_buffers $arrival $clock_port_arrival]
+
+# ----------------------------------------------------------------------------
+# Bank leaves in balance
+# ----------------------------------------------------------------------------
+# The clk spread runs from the earliest macro clock pin to the register
+# behind the latest bank branch. Within a bank it is one clock gate and its
+# small tree, but the builder left the banks' leaves up to 0.14 ns apart, so
+# the earliest macro of one bank stood against the latest branch of another
+# (Chaves-MPR Block Specification, section 9.1). A bank leaf that the clock
+# reaches more than bank_balance_step earlier than the latest bank leaf gets
+# a buffer at its input, round by round, which delays its macro, its gates
+# and their registers alike. The step is about half a buffer's delay, so no
+# leaf passes the latest.
+proc macro_clock_arrival {inst} {
+    get_property [get_pins "[$inst getName]/A_CLK"] arrival_max_rise
+}
+set bank_balance_step 0.06
+set bank_buffers 0
+for {set round 0} {$round < 4} {incr round} {
+    set arrivals {}
+    foreach inst $macros {
+        lappend arrivals [macro_clock_arrival $inst]
+    }
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    set added 0
+    foreach inst $macros arrival $arrivals {
+        if {$arrival >= $latest - $bank_balance_step} {
+            continue
+        }
+        regexp {(\d+)} [$inst getName] -> bank
+        set leaf [driver_of [[$inst findITerm A_CLK] getNet]]
+        set name bank${bank}_balance_buffer_$round
+        insert_buffer -buffer_cell $clock_delay_cell -load_pins [get_pins "[$leaf getName]/A"] \
+            -buffer_name $name -net_name bank${bank}_balance_$round
+        foreach buffer [$block getInsts] {
+            if {[string match $name* [$buffer getName]]} {
+                [[$buffer findITerm X] getNet] setSigType CLOCK
+            }
+        }
+        incr added
+        incr bank_buffers
+    }
+    if {$added == 0} {
+        break
+    }
+    estimate_parasitics -placement
+}
+# A buffer is the coarse step. A leaf still more than bank_balance_fine
+# early takes the next smaller buffer, sg13g2_buf_8 for sg13g2_buf_16 or
+# sg13g2_buf_4 for sg13g2_buf_8, which adds a few tens of ps, and keeps it
+# unless that takes its macro past the latest.
+set bank_balance_fine 0.025
+set resized 0
+set arrivals [lmap inst $macros {macro_clock_arrival $inst}]
+set latest [tcl::mathfunc::max {*}$arrivals]
+foreach inst $macros arrival $arrivals {
+    if {$arrival >= $latest - $bank_balance_fine} {
+        continue
+    }
+    set leaf [driver_of [[$inst findITerm A_CLK] getNet]]
+    set master [$leaf getMaster]
+    set smaller [dict create sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4]
+    if {![dict exists $smaller [$master getName]]} {
+        continue
+    }
+    $leaf swapMaster [[ord::get_db] findMaster [dict get $smaller [$master getName]]]
+    estimate_parasitics -placement
+    if {[macro_clock_arrival $inst] > $latest + 0.01} {
+        $leaf swapMaster $master
+        estimate_parasitics -placement
+    } else {
+        incr resized
+    }
+}
+set arrivals [lmap inst $macros {macro_clock_arrival $inst}]
+note [format "bank leaves: %d balance buffers, %d leaves one size smaller, macro clock pins at %.3f to %.3f ns" \
+    $bank_buffers $resized [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 
 hold_spares 1
 
@@ -322,6 +421,30 @@ read_sdc $sdc_file
 estimate_parasitics -placement
 note_timing built
 note_clocks built
+
+# ----------------------------------------------------------------------------
+# Transfer records
+# ----------------------------------------------------------------------------
+# Each plane's transfer record (transfer_q) takes tready through one AND
+# gate, the shortest path from the port, and misses hold by a little. Hold
+# repair mended it with a buffer on the port's own net, ahead of the port
+# buffer, where it slowed every tready path into the FIFO control. A delay
+# cell on the record's D pin alone, before repair, keeps the fix on that
+# branch.
+foreach plane {0 1} {
+    set record ""
+    foreach inst [$block getInsts] {
+        if {[string match u_pixel_out$plane.transfer_q* [$inst getName]]} {
+            set record $inst
+        }
+    }
+    if {$record eq ""} {
+        error "cts: no transfer record in u_pixel_out$plane"
+    }
+    insert_buffer -buffer_cell $transfer_delay_cell -load_pins [get_pins "[$record getName]/D"] \
+        -buffer_name pix${plane}_transfer_delay -net_name pix${plane}_transfer_delayed
+}
+estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Timing repair

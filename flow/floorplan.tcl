@@ -300,24 +300,27 @@ proc make_fence {name box cells} {
         $name $llx $lly $urx $ury [llength $cells]]
 }
 
-# The line counters of each plane, with the copy of tlast and tuser, their
-# clock gate and the logic that feeds only them, stand beside the stream
-# register (Chaves-MPR Block Specification, section 8.5)
+# The line counters of each plane, with the copy of tlast and tuser, the
+# flops that record a transfer and a frame start for them, their clock gate
+# and the logic that feeds only them, stand beside the stream register
+# (Chaves-MPR Block Specification, section 8.5)
 proc counter_cells {plane} {
     set block [ord::get_db_block]
     set cells {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         foreach pattern [list u_pixel_out$plane.lines_q* u_pixel_out$plane.waiting_q* \
-                             u_pixel_out$plane.mark_q* u_pixel_out$plane.u_lines_gate.*] {
+                             u_pixel_out$plane.mark_q* u_pixel_out$plane.u_lines_gate.* \
+                             u_pixel_out$plane.transfer_q* u_pixel_out$plane.sent_q* \
+                             u_pixel_out$plane.start_q*] {
             if {[string match $pattern $name]} {
                 lappend cells $inst
                 break
             }
         }
     }
-    if {[llength $cells] != 16} {
-        error "floorplan: plane $plane has [llength $cells] counter cells, 16 expected"
+    if {[llength $cells] != 20} {
+        error "floorplan: plane $plane has [llength $cells] counter cells, 20 expected"
     }
     # Combinational drivers whose every load is already in the set join it
     set members [dict create]
@@ -371,8 +374,21 @@ set fence_right [expr {$gap_right - $macro_halo}]
 make_fence beam_gap  [list $fence_left $core_lly $fence_right $lower_top] [port_cells beam_*]
 set counters [concat [counter_cells 0] [counter_cells 1]]
 puts "floorplan: [llength $counters] line counter cells join the pixel gap"
+# The credit register of each plane loads the FIFO's load term, which tready
+# drives, so it stands at the gap too and its output crosses the block from
+# a register. Left free, it was placed by the arbiter and the load term took
+# 0.14 pF of wire on the tready path.
+set credits {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match {u_pixel_out[01].credit_q*} [$inst getName]]} {
+        lappend credits $inst
+    }
+}
+if {[llength $credits] != 2} {
+    error "floorplan: [llength $credits] credit registers, 2 expected"
+}
 make_fence pixel_gap [list $fence_left $upper_y $fence_right $core_ury] \
-    [lsort -unique [concat [port_cells {pix0_* pix1_*}] $counters]]
+    [lsort -unique [concat [port_cells {pix0_* pix1_*}] $counters $credits]]
 
 # ----------------------------------------------------------------------------
 # Power grid

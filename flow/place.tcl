@@ -114,6 +114,77 @@ global_placement -timing_driven -density $place_density
 elapsed global_placement
 
 # ----------------------------------------------------------------------------
+# Bank registers on the pin side
+# ----------------------------------------------------------------------------
+# Every pin of an SRAM lies on the edge that faces the channel. Global
+# placement put some registers that drive those pins, and a bank's write clock
+# gate with them, in the rows beyond the far edge of the macro, so the gate
+# hung 250 um from its leaf and its branch became the latest of the clk tree
+# (Chaves-MPR Block Specification, section 9.1). Each register that drives a
+# macro input straight, and each bank clock gate, that lies beyond its
+# macro's far edge is taken to the channel rows beside the macro's pins, at
+# the same x within the macro's span; the gates go to the mean place of the
+# registers that they clock. Legalization finds each a free site later. The
+# annealing of improve_placement drew such registers back beyond the macro
+# along their scan chain, so all of these registers and gates are held in
+# place while it runs.
+set moved_registers 0
+set moved_gates 0
+set pin_side_cells {}
+foreach macro $macros {
+    set box [$macro getBBox]
+    set facing_up [expr {[$macro getOrient] eq "MX"}]
+    set pin_side_y [expr {$facing_up ? [$box yMax] + int(2 * $macro_halo * $dbu) : [$box yMin] - int(2 * $macro_halo * $dbu)}]
+    set prefix [string range [$macro getName] 0 [expr {[string first .u_sram [$macro getName]] - 1}]]
+    set beyond [expr {$facing_up ? "\$y < [$box yMin]" : "\$y > [$box yMax]"}]
+    foreach iterm [$macro getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isSequential]} {
+            continue
+        }
+        set register [$driver getInst]
+        lappend pin_side_cells $register
+        lassign [$register getLocation] x y
+        if {[expr $beyond]} {
+            set x [expr {max([$box xMin], min($x, [$box xMax] - [[$register getMaster] getWidth]))}]
+            $register setLocation $x $pin_side_y
+            incr moved_registers
+        }
+    }
+    foreach gate_name {u_capture_gate.u_gate u_read_gate.u_gate u_write_gate.u_gate} {
+        set inst [$block findInst $prefix.$gate_name]
+        if {$inst eq "NULL"} {
+            error "place: no $prefix.$gate_name"
+        }
+        lappend pin_side_cells $inst
+        lassign [$inst getLocation] x y
+        if {![expr $beyond]} {
+            continue
+        }
+        set sum_x 0
+        set sum_y 0
+        set count 0
+        foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {[$load isInputSignal]} {
+                lassign [[$load getInst] getLocation] load_x load_y
+                incr sum_x $load_x
+                incr sum_y $load_y
+                incr count
+            }
+        }
+        if {$count > 0} {
+            set x [expr {$sum_x / $count}]
+        }
+        $inst setLocation [expr {max([$box xMin], min($x, [$box xMax]))}] $pin_side_y
+        incr moved_gates
+    }
+}
+note "bank registers: $moved_registers registers and $moved_gates clock gates taken to the macro pin side"
+
+# ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------
 # Created at their places and fixed once the logic has its global places
@@ -384,7 +455,15 @@ repair_design
 elapsed repair_design
 
 detailed_placement
+set pin_side_cells [lsort -unique $pin_side_cells]
+foreach inst $pin_side_cells {
+    $inst setPlacementStatus FIRM
+}
 improve_placement
+foreach inst $pin_side_cells {
+    $inst setPlacementStatus PLACED
+}
+note "bank registers: [llength $pin_side_cells] registers and gates on the macro pin side held through improve_placement"
 check_placement
 elapsed detailed_placement
 

@@ -95,21 +95,25 @@ module mpr_pixel_out #(
     // Lines out (LINES_OUT)
     // ------------------------------------------------------------------------
 
-    // The count sits beside the stream register, so that tready, which
-    // arrives late in the cycle, reaches only local logic; the count bits
-    // cross the block to the read multiplexer with a whole cycle. The
-    // transfer with tuser starts the count, and every other transfer with
+    // The transfer with tuser starts the count, and every other transfer with
     // tlast adds one. The waiting flag is set by the enable that advances
     // FRAME_COUNT and cleared by the tuser transfer; a start wins over a
     // tuser transfer of the frame before in the same cycle.
     //
+    // tready arrives late in the cycle, so it reaches only the FIFO control
+    // above and one flop, transfer_q, which records a transfer at the edge
+    // where it happens. sent_q copies tlast and tuser of the stream register
+    // at every edge, so it holds those of the pixel that transfer_q records.
+    // The count and the flag then take the transfer one edge later, and the
+    // value that the register port reads adds the recorded transfer to them,
+    // so every read sees the transfers up to the edge before it, as it would
+    // if they took each transfer at its own edge.
+    //
     // The count reads tlast and tuser from a copy of those two bits, loaded
     // with the stream register, so that the stream register's own outputs
     // drive only their port buffers. The count bits are behind a clock gate
-    // that the counting transfers open, so their next-state logic needs no
-    // hold term and no tready. The waiting flag is a single flop on the free
-    // clock: a gate of its own would toggle its clock pin every cycle as the
-    // flop does.
+    // that the recorded counting transfers open. The waiting flag and the
+    // recording flops are single flops on the free clock.
     reg  [1:0]  mark_q;
 
     always @(posedge stream_clk or negedge rst_n) begin
@@ -120,16 +124,33 @@ module mpr_pixel_out #(
         end
     end
 
-    wire        transfer    = tvalid_q & tready;
-    wire        first_out   = transfer & mark_q[1];
-    wire        count_out   = transfer & (mark_q[1] | mark_q[0]);
+    reg         transfer_q;
+    reg  [1:0]  sent_q;
+    reg         start_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            transfer_q <= 1'b0;
+            sent_q     <= 2'd0;
+            start_q    <= 1'b0;
+        end else begin
+            transfer_q <= tvalid_q & tready;
+            sent_q     <= mark_q;
+            start_q    <= frame_start;
+        end
+    end
+
+    wire        first_sent  = transfer_q & sent_q[1];
+    wire        count_sent  = transfer_q & (sent_q[1] | sent_q[0]);
     wire        lines_clk;
     reg  [11:0] lines_q;
+    wire [11:0] lines_next  = sent_q[1] ? {11'd0, sent_q[0]} : lines_q + 12'd1;
     reg         waiting_q;
+    wire        waiting     = waiting_q & ~(first_sent & ~start_q);
 
     mpr_clock_gate u_lines_gate (
         .clk         (clk),
-        .enable      (count_out),
+        .enable      (count_sent),
         .test_enable (scan_en),
         .gated_clk   (lines_clk)
     );
@@ -137,10 +158,8 @@ module mpr_pixel_out #(
     always @(posedge lines_clk or negedge rst_n) begin
         if (!rst_n) begin
             lines_q <= 12'd0;
-        end else if (mark_q[1]) begin
-            lines_q <= {11'd0, mark_q[0]};
         end else begin
-            lines_q <= lines_q + 12'd1;
+            lines_q <= lines_next;
         end
     end
 
@@ -148,11 +167,11 @@ module mpr_pixel_out #(
         if (!rst_n) begin
             waiting_q <= 1'b0;
         end else begin
-            waiting_q <= frame_start | (waiting_q & ~first_out);
+            waiting_q <= frame_start | waiting;
         end
     end
 
-    assign lines_out     = {waiting_q, lines_q};
+    assign lines_out     = {waiting, count_sent ? lines_next : lines_q};
     assign tvalid        = tvalid_q;
     assign tdata         = stream_q[15:0];
     assign tlast         = stream_q[16];
