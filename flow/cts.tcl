@@ -337,74 +337,11 @@ note [format "clk: %d delay buffers at the root, pixel port registers at %.3f ns
 # small tree, but the builder left the banks' leaves up to 0.14 ns apart, so
 # the earliest macro of one bank stood against the latest branch of another
 # (Chaves-MPR Block Specification, section 9.1). A bank leaf that the clock
-# reaches more than bank_balance_step earlier than the latest bank leaf gets
-# a buffer at its input, round by round, which delays its macro, its gates
-# and their registers alike. The step is about half a buffer's delay, so no
-# leaf passes the latest.
-proc macro_clock_arrival {inst} {
-    get_property [get_pins "[$inst getName]/A_CLK"] arrival_max_rise
-}
-set bank_balance_step 0.06
-set bank_buffers 0
-for {set round 0} {$round < 4} {incr round} {
-    set arrivals {}
-    foreach inst $macros {
-        lappend arrivals [macro_clock_arrival $inst]
-    }
-    set latest [tcl::mathfunc::max {*}$arrivals]
-    set added 0
-    foreach inst $macros arrival $arrivals {
-        if {$arrival >= $latest - $bank_balance_step} {
-            continue
-        }
-        regexp {(\d+)} [$inst getName] -> bank
-        set leaf [driver_of [[$inst findITerm A_CLK] getNet]]
-        set name bank${bank}_balance_buffer_$round
-        insert_buffer -buffer_cell $clock_delay_cell -load_pins [get_pins "[$leaf getName]/A"] \
-            -buffer_name $name -net_name bank${bank}_balance_$round
-        foreach buffer [$block getInsts] {
-            if {[string match $name* [$buffer getName]]} {
-                [[$buffer findITerm X] getNet] setSigType CLOCK
-            }
-        }
-        incr added
-        incr bank_buffers
-    }
-    if {$added == 0} {
-        break
-    }
-    estimate_parasitics -placement
-}
-# A buffer is the coarse step. A leaf still more than bank_balance_fine
-# early takes the next smaller buffer, sg13g2_buf_8 for sg13g2_buf_16 or
-# sg13g2_buf_4 for sg13g2_buf_8, which adds a few tens of ps, and keeps it
-# unless that takes its macro past the latest.
-set bank_balance_fine 0.025
-set resized 0
-set arrivals [lmap inst $macros {macro_clock_arrival $inst}]
-set latest [tcl::mathfunc::max {*}$arrivals]
-foreach inst $macros arrival $arrivals {
-    if {$arrival >= $latest - $bank_balance_fine} {
-        continue
-    }
-    set leaf [driver_of [[$inst findITerm A_CLK] getNet]]
-    set master [$leaf getMaster]
-    set smaller [dict create sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4]
-    if {![dict exists $smaller [$master getName]]} {
-        continue
-    }
-    $leaf swapMaster [[ord::get_db] findMaster [dict get $smaller [$master getName]]]
-    estimate_parasitics -placement
-    if {[macro_clock_arrival $inst] > $latest + 0.01} {
-        $leaf swapMaster $master
-        estimate_parasitics -placement
-    } else {
-        incr resized
-    }
-}
-set arrivals [lmap inst $macros {macro_clock_arrival $inst}]
-note [format "bank leaves: %d balance buffers, %d leaves one size smaller, macro clock pins at %.3f to %.3f ns" \
-    $bank_buffers $resized [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+# reaches early is delayed until its macro's arrival lies within a few tens
+# of ps of the latest, which
+# delays its macro, its gates and their registers alike (balance_bank_leaves
+# in stage_report.tcl). The routing stage does it again on global routes.
+balance_bank_leaves tree -placement
 
 hold_spares 1
 

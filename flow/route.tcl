@@ -40,6 +40,10 @@ note_timing global
 # Repair on global routes
 # ----------------------------------------------------------------------------
 global_route -start_incremental
+# The tree stage balanced the bank leaves on placement estimates, which the
+# routed arrivals missed by up to 0.07 ns in trial L12; global routes come
+# nearer (Chaves-MPR Block Specification, section 9.1)
+balance_bank_leaves global -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only

@@ -189,3 +189,94 @@ proc pixel_port_arrival {corner} {
     file delete $report
     expr {$sum / $count}
 }
+
+# ----------------------------------------------------------------------------
+# Bank leaves in balance
+# ----------------------------------------------------------------------------
+# The leaf that drives a bank's macro clock pins and clock gates is delayed
+# until the macro's clock arrival lies within bank_balance_fine of the latest
+# macro's. A leaf more than bank_balance_step early gets a buffer at its
+# input, round by round; the step is about half a buffer's delay, so no leaf
+# passes the latest. A leaf still more than bank_balance_fine early takes the
+# next smaller buffer, sg13g2_buf_8 for sg13g2_buf_16 or sg13g2_buf_4 for
+# sg13g2_buf_8, and keeps it unless that takes its macro past the latest.
+# STAGE names the new buffers, and PARASITICS is the estimate_parasitics
+# option of the stage. Returns the buffers added and the leaves resized.
+set bank_balance_step 0.06
+set bank_balance_fine 0.025
+
+proc macro_clock_arrival {inst} {
+    get_property [get_pins "[$inst getName]/A_CLK"] arrival_max_rise
+}
+
+proc clock_leaf_of {inst} {
+    foreach iterm [[[$inst findITerm A_CLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    error "balance_bank_leaves: no driver on the clock net of [$inst getName]"
+}
+
+proc balance_bank_leaves {stage parasitics} {
+    set block [ord::get_db_block]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $inst
+        }
+    }
+    set buffers 0
+    for {set round 0} {$round < 4} {incr round} {
+        set arrivals [lmap inst $macros {macro_clock_arrival $inst}]
+        set latest [tcl::mathfunc::max {*}$arrivals]
+        set added 0
+        foreach inst $macros arrival $arrivals {
+            if {$arrival >= $latest - $::bank_balance_step} {
+                continue
+            }
+            regexp {(\d+)} [$inst getName] -> bank
+            set leaf [clock_leaf_of $inst]
+            set name bank${bank}_${stage}_balance_buffer_$round
+            insert_buffer -buffer_cell $::clock_delay_cell -load_pins [get_pins "[$leaf getName]/A"] \
+                -buffer_name $name -net_name bank${bank}_${stage}_balance_$round
+            foreach buffer [$block getInsts] {
+                if {[string match $name* [$buffer getName]]} {
+                    [[$buffer findITerm X] getNet] setSigType CLOCK
+                }
+            }
+            incr added
+            incr buffers
+        }
+        if {$added == 0} {
+            break
+        }
+        estimate_parasitics $parasitics
+    }
+    set resized 0
+    set smaller [dict create sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4]
+    set arrivals [lmap inst $macros {macro_clock_arrival $inst}]
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    foreach inst $macros arrival $arrivals {
+        if {$arrival >= $latest - $::bank_balance_fine} {
+            continue
+        }
+        set leaf [clock_leaf_of $inst]
+        set master [$leaf getMaster]
+        if {![dict exists $smaller [$master getName]]} {
+            continue
+        }
+        $leaf swapMaster [[ord::get_db] findMaster [dict get $smaller [$master getName]]]
+        estimate_parasitics $parasitics
+        if {[macro_clock_arrival $inst] > $latest + 0.01} {
+            $leaf swapMaster $master
+            estimate_parasitics $parasitics
+        } else {
+            incr resized
+        }
+    }
+    set arrivals [lmap inst $macros {macro_clock_arrival $inst}]
+    note [format "bank leaves (%s): %d balance buffers, %d leaves one size smaller, macro clock pins at %.3f to %.3f ns" \
+        $stage $buffers $resized [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+    list $buffers $resized
+}
