@@ -176,8 +176,10 @@ set cts_buffers      {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_port_arrival 2.447
 set clock_delay_cell   sg13g2_buf_2
 
-# Delay cell on the D pin of each plane's transfer record (cts.tcl)
+# Delay cell on the D pin of each plane's transfer record (cts.tcl), and on
+# each pin that the ECO stage's second round finds under its hold margin
 set transfer_delay_cell sg13g2_dlygate4sd1_1
+set hold_delay_cell     sg13g2_dlygate4sd1_1
 
 # ----------------------------------------------------------------------------
 # Timing repair

@@ -280,3 +280,74 @@ proc balance_bank_leaves {stage parasitics} {
         $stage $buffers $resized [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
     list $buffers $resized
 }
+
+# Changes to the bank leaves from the timing that is loaded, for the ECO
+# stage: a list of {macro action} with action resize or buffer
+proc bank_balance_plan {} {
+    set block [ord::get_db_block]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $inst
+        }
+    }
+    # The latest register of each bank and of the whole clk tree
+    set latest_register 0.0
+    set bank_latest [dict create]
+    foreach pin [get_pins -hierarchical */CLK] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+            continue
+        }
+        set name [get_full_name $pin]
+        if {[regexp {^g_bank\[(\d)\]\.u_bank\.} $name -> bank] && ![string match *_gate* $name]} {
+            if {![dict exists $bank_latest $bank] || $arrival > [dict get $bank_latest $bank]} {
+                dict set bank_latest $bank $arrival
+            }
+        }
+        if {![string match *_gate* $name]} {
+            set latest_register [expr {max($latest_register, $arrival)}]
+        }
+    }
+    set arrivals [lmap inst $macros {macro_clock_arrival $inst}]
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    set smaller [dict create sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4]
+    set plan {}
+    foreach inst $macros arrival $arrivals {
+        set early [expr {$latest - $arrival}]
+        if {$early <= $::bank_balance_fine} {
+            continue
+        }
+        regexp {(\d+)} [$inst getName] -> bank
+        set leaf [clock_leaf_of $inst]
+        if {[dict exists $smaller [[$leaf getMaster] getName]]} {
+            lappend plan [list [$inst getName] resize]
+        } elseif {[dict get $bank_latest $bank] + 0.1 < $latest_register} {
+            lappend plan [list [$inst getName] buffer]
+        }
+    }
+    return $plan
+}
+
+proc apply_bank_balance {plan stage} {
+    set block [ord::get_db_block]
+    set smaller [dict create sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4]
+    foreach item $plan {
+        lassign $item name action
+        set inst [$block findInst $name]
+        set leaf [clock_leaf_of $inst]
+        regexp {(\d+)} $name -> bank
+        if {$action eq "resize"} {
+            $leaf swapMaster [[ord::get_db] findMaster [dict get $smaller [[$leaf getMaster] getName]]]
+        } else {
+            set buffer_name bank${bank}_${stage}_balance_buffer
+            insert_buffer -buffer_cell $::clock_delay_cell -load_pins [get_pins "[$leaf getName]/A"] \
+                -buffer_name $buffer_name -net_name bank${bank}_${stage}_balance
+            foreach buffer [$block getInsts] {
+                if {[string match $buffer_name* [$buffer getName]]} {
+                    [[$buffer findITerm X] getNet] setSigType CLOCK
+                }
+            }
+        }
+    }
+}
