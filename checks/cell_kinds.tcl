@@ -454,7 +454,9 @@ foreach inst [$block getInsts] {
         }
     } elseif {[dict exists $patch_registers $name]} {
         count "ECO patch" registers
-    } elseif {[string match eco_* $name]} {
+    } elseif {[string match eco_* $name] && ![string match eco_hold_delay* $name]} {
+        # The timing ECO stage's own hold delay cells (eco_hold_delay_N) are
+        # hold buffers, counted below
         count "ECO patch" [expr {[is_buffer $cell] ? "buffers" : "logic"}]
     } elseif {[string match input* $name] || [string match output* $name]} {
         set side [expr {[string match input* $name] ? "inputs" : "outputs"}]
