@@ -1073,6 +1073,109 @@ Every case worked is listed below with its result on the current layout.
      - Closed on the current layout.
      - The grid rule of ``make check-floorplan``
 
-On the current layout A9 stays open in sign-off as a pending item, with
-``make check-spare-timing`` in its place, and A10 and A11 are closed. The
-clock spread misses the aim of finding F8.
+On the layout of R18 A9 stayed open in sign-off as a pending item, with
+``make check-spare-timing`` in its place, and A10 and A11 were closed. The
+clock spread missed the aim of finding F8 there. The hook-up of section 9
+closes A9, and the release 2.0 layout meets the spread's aim (0.661 ns in
+run R22).
+
+9 Review of the Release 2.0 Spare Gate Hook-up
+==============================================
+
+The hook-up of finding F3 was built as planned and failed sign-off: each
+spare clock gate (``sg13g2_slgcp_1``) had ``GATE`` on a tie-low cell and
+``SCE`` on ``scan_en``, and ``constrained`` found 61 unconstrained scan data
+pins in ``func`` and in ``shift`` (case A9). The release 2.0 candidate of
+211553a listed both items as pending with a ``tool:`` reason. The reason was
+wrong for ``func``: there the gate is closed by design, so the spare flops
+have no clock, and the scan data pin of the flop after each run of spare
+flops has no timed path. That is a fault of the hook-up, not of the timer.
+The timer's behaviour in ``shift`` stands as a fact of the tool: it holds the
+output of ``sg13g2_slgcp_1`` at 0 while ``GATE`` is constant 0, even with
+``SCE`` set to 1, so a tied ``GATE`` leaves the flops behind the gate
+unclocked in every mode.
+
+The new hook-up drives each gate's ``GATE`` from the ``Q`` of a spare flop
+that the gate itself clocks, its hold flop, whose ``D`` stays tied low
+(Chaves-MPR Block Specification, section 13.4). One reviewer read the change
+against the specification as built, the review of the spares and the
+sign-off configuration, by reading alone, and gave the five findings below.
+Each is listed with its fix and the test or run that covers it, and the
+result of that test in runs R21 and R22, whose layout is the release's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The tied enable left the spare flops unclocked in both modes, and
+       ``constrained`` failed on 61 scan data pins in each.
+     - serious
+     - ``GATE`` from the gate's hold flop. A core reset clears it and closes
+       the gate in ``func``, ``SCE`` opens the gate in ``shift``, and the
+       edge after ``scan_en`` falls loads the tied ``D`` and closes it. The
+       four pending rows and ``make check-spare-timing`` are removed.
+       In R21 and R22 ``constrained`` passed 19 of 19 items in both modes with no
+       pending row, and the scan flush of the finished netlist passed on all
+       eight chains.
+     - Sign-off's ``constrained`` in both modes, and ``make
+       scan-flush-final``
+   * - G2
+     - The planted fault ``spare_enable_tied`` expected a failure of the
+       removed stand-in script, and a gate whose ``SCE`` is tied low now
+       times clean, since the timer clocks the group through its hold flop.
+     - serious
+     - The fault is caught by the scan flush of the finished netlist, on
+       its chain failure line: with ``SCE`` tied the gate passes the clock
+       only while its hold flop holds a 1. In R21 and R22 ``faults`` caught it by the
+       line "scan_flush: chain 6 FAILED".
+     - Sign-off's ``faults``
+   * - G3
+     - A hold flop clocked by another gate of its group could keep a gate
+       open in ``func`` after a scan test, until the next core reset.
+     - serious
+     - The floorplan check's connection rule requires each gate's ``GATE``
+       on the ``Q`` of a spare flop of its group with a tied ``D``, whose
+       clock comes from that gate, through the buffer beneath it if there
+       is one. The planted fault ``spare_hold_crossed`` crosses the hold
+       flops of the ``pix0`` group's two gates. The rule passed on the release layout with 41 of 41 gates held by a flop of
+       their own, and the planted fault failed it on ``spares:connections``
+       in R21 and R22.
+     - ``make check-floorplan`` and sign-off's ``faults``
+   * - G4
+     - In a four-state simulation ``GATE`` and the gated clock are unknown
+       until the first reset, so the self-closing before any reset holds in
+       silicon only.
+     - moderate
+     - The specification says so (section 13.4). The X-check bench applies
+       both resets before it samples, and the scan flush holds ``scan_en``
+       at 1 throughout. Both passed in R22.
+     - ``make check-xcheck`` and ``make scan-flush-final``
+   * - G5
+     - The first flop of chain 7 could take the place of the ``scan_in[7]``
+       port register with a clock up to 0.25 ns before the mean of the
+       port registers.
+     - moderate
+     - None planned; the first run confirms it. In the release layout the
+       stitch put the ``reg`` group at positions 81 to 84 of chain 7, and
+       the chain's first flop is
+       ``u_reg_port.rdata_q[26]``, at 0.489 ns against the port registers'
+       mean of 0.491 ns at the slow corner without derates. The four spare
+       flops stand at 0.421 ns. Sign-off's ``clocks`` check in ``shift``
+       gave the widest port register 0.118 ns from the mean
+       (``u_reg_port.u_ack_sync.stage2``), against 1.2 ns.
+     - Sign-off's ``clocks`` in ``shift``
+
+A metal-only use of a group with the new hook-up was tried once (``make
+spare-trial``, ``tools/spare_trial.tcl``) on a copy of the finished layout
+of R22: the first gate of the ``pix0`` group took its ``GATE`` from a spare
+inverter of the group whose input stays tied low, the two touched nets
+(100.5 um of wire) were routed again with no router violation, no cell was
+added, removed, resized or moved, and the gate's 7 flops kept their clock
+(2.406 ns). The trial script failed, as it should, on a copy whose inverter
+output already drove a net.

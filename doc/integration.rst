@@ -363,11 +363,11 @@ at 1, while ``scan_en`` is 1 during shift and 0 during capture. No chain
 crosses a clock domain. The chains are stitched after placement, so
 ``scan_out`` is tied low in the RTL and the synthesized netlist, and only the
 routed netlist view carries the chains. In release 2.0 chains 0 to 6 hold
-1,063 or 1,064 flops each and chain 7 holds 87, 7,534 flops in all, 120 of
-them spare flops (section 11.1). In functional use the chip must hold
+1,065 flops each and chain 7 holds 87, 7,542 flops in all, 120 of them
+spare flops (section 11.1). In functional use the chip must hold
 ``scan_en`` and ``test_mode`` at 0.
 
-Inside the block ``scan_en`` drives the 7,534 scan flops and 167 clock gates
+Inside the block ``scan_en`` drives the 7,542 scan flops and 167 clock gates
 through a buffer tree built by place, with at most eight loads on each
 buffer. Its setup and hold at the pin in ``shift`` are given in section 9.3.
 
@@ -800,8 +800,8 @@ the Liberty views are new.
 ---------
 
 Release 2.0 is a drop-in for release 1.2 in ``func`` only. The spare flops
-sit on the scan chains, which were stitched again by place, so every chain
-is longer. Test patterns must be generated again from the release 2.0
+and the four new flops of each plane's line counter sit on the scan chains,
+which were stitched again by place, so every chain is longer. Test patterns must be generated again from the release 2.0
 netlist (``build/views/chaves_mpr.v``). The chain lengths are listed below.
 
 .. list-table::
@@ -812,41 +812,46 @@ netlist (``build/views/chaves_mpr.v``). The chain lengths are listed below.
      - Release 1.2
      - Release 2.0
      - Spare flops in 2.0
-   * - 0, 1, 2, 4, 5 (``clk``)
+   * - 0 to 5 (``clk``)
      - 1,043 each
-     - 1,064 each
-     - 33, 0, 37, 0, 21
-   * - 3 (``clk``)
-     - 1,043
-     - 1,063
-     - 0
+     - 1,065 each
+     - 33, 0, 37, 0, 0, 19
    * - 6 (``clk``)
      - 1,069
-     - 1,064
-     - 25
+     - 1,065
+     - 27
    * - 7 (``reg_clk``)
      - 83
      - 87
      - 4
    * - All
      - 7,410
-     - 7,534
+     - 7,542
      - 120
 
-The spare flops are clocked through spare clock gates whose enable is tied
-low, so in ``func`` they hold 0 from the core reset (``reg_rst_n`` for the
-four on chain 7) and never switch. In ``shift`` ``scan_en`` opens their gates
-and they shift with their chains, as the scan flush on the finished netlist
-shows (``make scan-flush-final``).
+The spare flops are clocked through spare clock gates, each held closed in
+``func`` by a hold flop of its own group (Chaves-MPR Block Specification,
+section 13.4), so in ``func`` they hold 0 from the core reset (``reg_rst_n``
+for the four on chain 7) and never switch. In ``shift`` ``scan_en`` opens
+their gates and they shift with their chains, as the scan flush on the
+finished netlist shows (``make scan-flush-final``). In a capture cycle, a
+spare gate whose hold flop holds a 1 passes one edge and its flops load 0,
+while a gate whose hold flop holds a 0 stays closed and its flops keep the
+values shifted in. Patterns generated from the release 2.0 netlist follow
+this from the netlist itself. Before the first reset a four-state simulation
+shows the spare gates' outputs unknown; the gate-level benches reset the
+block first.
 
 11.2 Clocks
 -----------
 
-The clock trees of release 2.0 are new. Five buffers between the ``clk`` pin
+The clock trees of release 2.0 are new. Two buffers between the ``clk`` pin
 and the tree hold the clock arrival at the pixel port registers to that of
 release 1.1, so that a chip clock balanced against the block's insertion
-delay stays balanced. The insertion delays of the routed block of run
-R18, measured as in section 4, are listed below.
+delay stays balanced. The bank registers and clock gates stand on the
+macros' pin side and the bank leaves are balanced (Chaves-MPR Block
+Specification, section 9.1). The insertion delays of the routed block of run
+R22, measured as in section 4, are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -860,44 +865,44 @@ R18, measured as in section 4, are listed below.
      - Path skew (ns)
    * - ``clk``
      - slow
-     - 1.805
-     - 2.574
-     - 0.769
-     - 0.930
+     - 1.988
+     - 2.649
+     - 0.661
+     - 0.984
    * - ``clk``
      - typical
-     - 1.194
-     - 1.662
-     - 0.468
-     - 0.600
+     - 1.284
+     - 1.715
+     - 0.431
+     - 0.619
    * - ``clk``
      - fast
-     - 0.848
-     - 1.152
-     - 0.304
-     - 0.410
+     - 0.891
+     - 1.178
+     - 0.287
+     - 0.413
    * - ``reg_clk``
      - slow
-     - 0.375
-     - 0.507
-     - 0.132
-     - 0.337
+     - 0.373
+     - 0.518
+     - 0.145
+     - 0.336
    * - ``reg_clk``
      - typical
-     - 0.232
-     - 0.321
-     - 0.089
-     - 0.209
+     - 0.231
+     - 0.328
+     - 0.097
+     - 0.207
    * - ``reg_clk``
      - fast
      - 0.153
-     - 0.215
-     - 0.062
-     - 0.138
+     - 0.219
+     - 0.066
+     - 0.137
 
-The earliest ``clk`` sinks are again the SRAM clock pins. The spread is 0.067
-ns wider than release 1.1's at the slow corner, and narrower than release
-1.2's 0.88 ns.
+The earliest ``clk`` sinks are again the SRAM clock pins. The spread is 0.04
+ns narrower than release 1.1's at the slow corner and 0.22 ns narrower than
+release 1.2's 0.88 ns.
 
 11.3 Timing Views
 -----------------
@@ -920,46 +925,50 @@ change makes the block slower or asks more of the chip.
      - Fast, against 1.2
    * - ``pix0_tready``
      - setup against ``clk``
-     - +0.816 ns
-     - +0.298 ns
-     - +0.633 ns
-     - +0.252 ns
+     - +0.240 ns
+     - +0.113 ns
+     - -0.101 ns
+     - +0.067 ns
    * - ``pix0_tready``
      - hold against ``clk``
-     - -0.273 ns
-     - -0.110 ns
-     - -0.203 ns
-     - -0.078 ns
+     - -0.227 ns
+     - -0.101 ns
+     - -0.160 ns
+     - +0.072 ns
    * - ``pix1_tready``
      - setup against ``clk``
-     - +0.266 ns
-     - +0.115 ns
-     - +0.203 ns
-     - +0.091 ns
+     - +0.278 ns
+     - +0.114 ns
+     - +0.215 ns
+     - +0.090 ns
    * - ``pix1_tready``
      - hold against ``clk``
-     - -0.127 ns
-     - +0.112 ns
-     - +0.121 ns
-     - +0.109 ns
+     - +0.171 ns
+     - +0.126 ns
+     - +0.180 ns
+     - +0.123 ns
    * - ``pix0_tdata``, ``pix0_tlast``, ``pix0_tuser``, ``pix0_tvalid``
      - ``clk`` to output, rising
-     - -0.172 to +0.170 ns
-     - +0.090 to +0.151 ns
-     - -0.185 to +0.153 ns
-     - +0.069 to +0.146 ns
+     - -0.188 to +0.087 ns
+     - +0.072 to +0.111 ns
+     - -0.300 to +0.080 ns
+     - -0.100 to +0.108 ns
    * - ``pix1_tdata``, ``pix1_tlast``, ``pix1_tuser``, ``pix1_tvalid``
      - ``clk`` to output, rising
-     - -0.182 to -0.091 ns
-     - +0.072 to +0.116 ns
-     - -0.250 to -0.106 ns
-     - -0.093 to +0.111 ns
+     - -0.227 to -0.114 ns
+     - -0.073 to +0.095 ns
+     - -0.304 to -0.129 ns
+     - -0.100 to +0.089 ns
 
 The release 2.0 flow aimed at release 1.1's arcs within 0.03 ns and did not
-reach it. The ``tready`` setup arcs grew because the ready paths of the new
-netlist are longer, and the clock-to-output arcs moved with the new tree's
-arrivals at the stream registers, bit by bit (Chaves-MPR Design Review,
-section 8, finding F6, and the run record of release 2.0).
+reach it. The release 2.0 candidate of 211553a moved the ``pix0_tready``
+setup arc by +0.816 ns, because its ``tready`` also opened the line
+counter's clock gate; release 2.0 takes ``tready`` into the FIFO control and
+one flop only, and the change fell to +0.240 ns. What is left is the FIFO
+count path behind ``tready``, the same logic as release 1.1's mapped into
+other gates, and the clock-to-output arcs moved with the new tree's arrivals
+at the stream registers, bit by bit (Chaves-MPR Design Review, section 8,
+finding F6, and the run records of release 2.0).
 
 The port budgets of section 6 hold with these arcs, as sign-off's slack
 check on the release 2.0 layout shows. A chip that closed its timing on the

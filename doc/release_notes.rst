@@ -22,15 +22,14 @@ integration takes it as a drop-in for release 1.2 in ``func``. In ``shift``
 the chains are longer, so test patterns are generated again from the release
 2.0 netlist (Chaves-MPR Integration Notes, section 11).
 
-Release 2.0 is not cut. Its build commit is 74a1ce1, and run R18 built it
-from an empty build folder and ended with SIGNOFF OPEN: every check passed
-but ``constrained``, whose two items stand as pending rows with a ``tool:``
-reason (section 1.3). Release 1.2 stays the signed-off release.
+Run R22 (``make all signoff SIGNOFF_ARGS=--record`` from an empty build
+folder in a fresh clone of 1a0bd44) ended with SIGNOFF PASS, with no pending
+row and every project script passing. The release run R23 runs ``make
+signoff`` and ``signoff run --release`` in a fresh clone of the release
+commit (section 1.4).
 
-1.2 Changes
------------
-
-The changes of release 2.0 against release 1.2 are listed below.
+1.2 Changes Against Release 1.2
+-------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -43,80 +42,125 @@ The changes of release 2.0 against release 1.2 are listed below.
        ``rtl/``, ``tb/``, ``tests/cases/`` and ``model/``, equal to the locked
        bench and cases. The ECO build of release 1.2 is removed.
    * - Line counters
-     - The 12 count bits of each plane sit behind a clock gate that counting
-       transfers open, and read a copy of ``tlast`` and ``tuser`` loaded with
-       the stream register, so the stream register's outputs drive only their
-       port buffers. The counters and the logic that feeds only them stand
-       inside the pixel-gap fence beside the stream registers.
+     - The 12 count bits of each plane sit behind a clock gate and read a copy
+       of ``tlast`` and ``tuser`` loaded with the stream register, so the
+       stream register's outputs drive only their port buffers. ``tready``
+       reaches the FIFO control and one flop that records the transfer; the
+       count and the flag take it one edge later, and every read of
+       ``LINES_OUT`` returns release 1.2's value, which ``make
+       check-pixel-out`` proves. The counters, the credit registers and the
+       logic that feeds only them stand inside the pixel-gap fence.
    * - Spare cells
      - 1,061 spare cells (0.57% of the core, 1.9% of the placed cells): four
        local groups beside the stream registers, the read data register and
        the input skid register, 32 grid and edge groups over the rest of the
        standard-cell area, and a ``reg_clk`` group at the east edge on chain
        7. 120 spare flops with reset, on the scan chains behind 41 spare clock
-       gates whose enable is tied low.
+       gates, each gate held closed in ``func`` by a spare flop of its own.
    * - Clock tree
-     - A new tree, with five buffers at the ``clk`` pin that hold the clock
-       arrival at the pixel port registers to release 1.1's.
+     - A new tree, with buffers at the ``clk`` pin that hold the clock arrival
+       at the pixel port registers to release 1.1's, bank registers and clock
+       gates on the macros' pin side, and bank leaves balanced at the tree
+       stage, on global routes and on sign-off's extraction.
    * - Layout
-     - A new layout of 54,440 placed cells, 53,379 without the spares
+     - A new layout of 54,661 placed cells, 53,600 without the spares
        (release 1.2: 53,427).
    * - Scan chains
-     - 7,534 flops in eight chains (release 1.2: 7,410)
+     - 7,542 flops in eight chains (release 1.2: 7,410)
    * - Checks
-     - The floorplan check holds the spares to the plan. New checks: the
-       abstract against the pin table and outline (``check-pins``), the scan
-       paths through the spare flops in ``shift`` (``check-spare-timing``)
-       and the scan flush of the finished netlist (``scan-flush-final``).
-       Three new planted faults.
+     - The floorplan check holds the spares to the plan, the hold flop rule
+       included. New checks: the abstract against the pin table and outline
+       (``check-pins``), the scan flush of the finished netlist
+       (``scan-flush-final``) and ``mpr_pixel_out`` against release 1.2's
+       (``check-pixel-out``). Four new planted faults.
 
-1.3 Sign-off
+1.3 Changes Against the Candidate of 211553a
+--------------------------------------------
+
+The release 2.0 candidate of 211553a was not cut: sign-off's ``constrained``
+check was open on pending rows. Release 2.0 differs from it as listed below
+(run record of releases R21 to R23).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Change
+   * - Spare clock gate hook-up
+     - ``GATE`` takes the ``Q`` of the gate's hold flop, the first spare flop
+       that it clocks, whose ``D`` stays tied low, in place of a tie. A core
+       reset closes every spare gate in ``func``, ``scan_en`` opens them in
+       ``shift``, and the edge after ``scan_en`` falls closes them again.
+       Sign-off's timer now clocks the spare flops, so ``constrained``
+       passes in both modes with no pending row; ``make check-spare-timing``
+       is removed. The floorplan check requires each gate's hold flop to be
+       clocked by that gate, the planted fault ``spare_hold_crossed`` crosses
+       two, and ``spare_enable_tied`` is caught by the scan flush of the
+       finished netlist.
+   * - ``tready``
+     - RTL change: ``tready`` no longer reaches the line counter's gate enable
+       or the waiting flag, only the FIFO control and one flop. Every cycle at
+       the ports in ``func`` stays release 1.2's (``make check-pixel-out``,
+       the locked bench and the model).
+   * - Pixel-gap fence
+     - The credit registers join it, and each transfer record has a delay
+       cell on its ``D`` pin so that hold repair leaves the ``tready`` port
+       nets alone.
+   * - Clock spread
+     - Bank registers and clock gates on the macros' pin side, bank leaves
+       balanced; the ``clk`` spread at the slow corner is 0.661 ns
+       (candidate: 0.769 ns).
+   * - Setup repair
+     - The tree and routing stages repair setup to 0.4 ns (was 0.1 ns).
+   * - ECO stage
+     - Balances the bank leaves on sign-off's extraction and works in up to
+       two rounds, the second putting a delay cell on each hold end under
+       10 ps.
+   * - Pixel port arcs against release 1.1, slow corner
+     - Up to 0.278 ns (candidate: 0.82 ns, ``pix0_tready`` setup).
+
+1.4 Sign-off
 ------------
 
-Run R18 (``make all signoff SIGNOFF_ARGS=--record``, fresh clone of 74a1ce1,
-empty build folder) ran every sign-off check. All passed, the 10 planted
-faults included, but ``constrained``, which is open on two pending rows.
-Sign-off's timer holds the output of a spare clock gate
-(``sg13g2_slgcp_1``) at 0 while its ``GATE`` is tied low, in ``shift`` too
-and even with ``SCE`` at 1. It therefore sees the 120 spare flops as
-unclocked, and the scan data pin that follows each of the 61 runs of spare
-flops on the chains as untimed, in ``func`` and in ``shift``. The layout
-tool's timer passes ``SCE``, and ``make check-spare-timing`` times every
-path into and out of a spare flop in ``shift`` at the slow and fast corners
-(worst setup 21.856 ns, worst hold 0.067 ns at the fast corner), and the
-scan flush of the finished netlist shifts through every spare flop. Every
-project script of R18 passed. Run R20 (fresh clone of e8d5c4c) repeated
-``make signoff`` with the same result and ran ``signoff run --release``,
-which ended with SIGNOFF FAIL at the release bars, failing only ``constrained`` (30 checks passed, faults 10 of 10), so release 2.0 is not cut.
+Run R22 (``make all signoff SIGNOFF_ARGS=--record``, fresh clone of 1a0bd44,
+empty build folder) ran every sign-off check and ended with SIGNOFF PASS: 30
+checks passed, ``constrained`` 19 of 19 with no pending row, ``faults`` 11 of
+11, setup +0.822 ns and hold +0.014 ns. Every project script after it passed:
+the floorplan check, both scan flushes, gating, power, xcheck, grid current,
+clock tree, views 28 of 28, the abstract pins, the ``mpr_pixel_out`` proof
+and both equivalence proofs. ``make drc-full`` ran on its layout. The release
+run R23, ``make signoff`` and ``signoff run --release`` in a fresh clone of
+the release commit, is recorded in the run record of R21 to R23.
 
-1.4 Known Weaknesses
+1.5 Known Weaknesses
 --------------------
 
-- Sign-off cannot judge the scan paths through the spare flops (section
-  1.3), and the release cannot pass the release bars while the two rows
-  stand.
-- The ``clk`` arrival spread is 0.769 ns at the slow corner, against the aim
-  of 0.702 ns.
-- The pixel port arcs differ from release 1.1's by up to 0.82 ns
-  (``pix0_tready`` setup at the slow corner), against the aim of 0.03 ns. A
+- The pixel port arcs differ from release 1.1's by up to 0.278 ns
+  (``pix1_tready`` setup at the slow corner), against the aim of 0.03 ns. A
   chip that closed its timing on the release 1.2 views must time the block
   again (Chaves-MPR Integration Notes, section 11.3).
+- The layout has 53,600 placed cells without the spares, 173 over the aim
+  of release 1.2's 53,427.
+- Hold slack is +0.014 ns at the fast corner, into a macro input.
+- A spare clock gate whose test enable is tied low times clean in sign-off;
+  only the scan flush of the finished netlist catches it.
 - The power check books to each spare clock gate its own power only; the
   review estimated about 4.8 uW a gate with its pin and wire, against the
-  1.72 uW booked.
+  1.71 uW booked.
 - Finding V7 of release 1.2 stands: bit 16 of ``LINES_OUT`` can be cleared
   early in a rare sequence, as the change request defines it.
 
-1.5 Run and Not Run
+1.6 Run and Not Run
 -------------------
 
-Run: R17 and R18 from empty build folders (R17 stopped in the faults check
-on the clock tree fault, which the held spare gates refused; the fault was
-mended), ``make drc-full`` on the R18 layout, and R19, ``make signoff`` and
-``signoff run --release`` in a fresh clone of the candidate release commit;
-R19 (1b41fd9) failed two planted faults because ``make signoff`` built the
-views after sign-off, which e8d5c4c mends, and R20 (e8d5c4c) repeated both.
-Not run: the kit's density rules, because fill is left to the chip.
+Run: R21 (10d63aa, the layout of trial L13) from an empty build folder,
+SIGNOFF PASS, its remaining project scripts stopped once the layout was
+replaced; R22 (1a0bd44) from an empty build folder, SIGNOFF PASS, every
+project script passing, and ``make drc-full`` on its layout; ``make
+spare-trial`` on a copy of the R22 layout; the trial layouts L7 to L19. The
+release run R23 follows at the release commit. Not run: the kit's density
+rules, because fill is left to the chip.
 
 2 Release 1.2
 =============

@@ -994,16 +994,30 @@ wide). Either the count bits
 or the enables must therefore cross the block.
 
 The counters sit beside each plane's stream register, inside the pixel-gap
-fence, which the floorplan extends by the counter flops, their clock gate and
-every gate whose loads are all among them. ``tready`` then reaches only local
-logic, an AND with ``tvalid`` and a copy of the stream register's ``tlast``
-and ``tuser`` bits that opens the counter's clock gate. The copy is two flops
-loaded with the stream register, so the stream register's own ``tlast`` and
-``tuser`` outputs drive only their port buffers, as in release 1.1, and the
-counter adds no load to the stream outputs.
-Its input budget is 3.4 ns of the 8.51 ns period, which leaves about 5.1 ns,
-and 4.85 ns after the setup uncertainty of 0.256 ns (section 8.3), less the
-setup of the counter flop. The 13 bits of each plane cross the block to the
+fence, which the floorplan extends by the counter flops, the flops that
+record a transfer and a frame start for them, their clock gate and every gate
+whose loads are all among them. ``tready`` reaches the FIFO control, as in
+release 1.1, and one flop beside it, ``transfer_q``, through an AND with
+``tvalid``. ``transfer_q`` records a transfer at the edge where it happens,
+and ``sent_q`` copies the ``tlast`` and ``tuser`` bits of the stream register
+at every edge, so it holds those of the recorded transfer. The counter's
+clock gate opens on a recorded transfer with ``tlast`` or ``tuser``, one edge
+after the transfer, and the value that the read multiplexer takes adds the
+recorded transfer to the count and the flag, so that every read sees what
+release 1.2 gives at each edge (section 9.2). The stream register's ``tlast``
+and ``tuser`` bits are read from a copy of two flops loaded with the stream
+register, so the stream register's own outputs drive only their port buffers,
+as in release 1.1, and the counter adds no load to the stream outputs.
+The credit register of each plane, which loads the FIFO's load term, stands
+in the fence too, and its output crosses the block to the arbiter from the
+register; left free in a trial layout of release 2.0 it stood by the arbiter,
+and the load term carried 0.14 pF of wire on the ``tready`` path. The
+shortest path from ``tready``, through one AND gate into ``transfer_q``,
+takes a delay cell on the flop's own ``D`` pin before hold repair, so that
+the repair does not delay the port's net, which every ``tready`` path shares.
+``tready``'s input budget is 3.4 ns of the 8.51 ns period, which leaves about
+5.1 ns, and 4.85 ns after the setup uncertainty of 0.256 ns (section 8.3),
+less the setup of the flops that it reaches. The 13 bits of each plane cross the block to the
 read multiplexer on a path from register to register, which has the whole
 period less uncertainty and setup. The read data register loads only at the
 access edge that the synchronized request gives, and the fabric side takes
@@ -1040,10 +1054,23 @@ registers. ``reg_clk`` drives a small local tree at the east edge.
 The ``clk`` tree is balanced at the clock gates' inputs, the macro clock pins
 and the few ungated registers. Every register behind a clock gate, 98% of
 them, sees the edge one gate delay later, so arrivals spread over 0.70 ns at
-the slow corner in release 1.1 and 0.78 ns in release 2.0, from a macro clock
-pin to the bank register behind the deepest gated branch. The spread is
-intended, and the aim of 0.702 ns set for release 2.0 is not met (run record
-of release 2.0). Each bank's macro clock pins share a
+the slow corner in release 1.1, from a macro clock pin to the bank register
+behind the deepest gated branch. The spread is intended. Release 2.0 aims at
+0.702 ns or less, and two causes had taken its first layouts past it: a
+bank's write clock gate and some of its registers placed in the rows beyond
+the far edge of their macro, 250 um from the bank's leaf, and bank leaves
+that the tree builder left up to 0.14 ns apart, so that the earliest macro
+of one bank stood against the latest branch of another. The flow now takes
+every register that drives a macro input, and each bank clock gate, to the
+macro's pin side after global placement and holds them there through the
+annealing of the placement. It balances the bank leaves at the tree stage
+and again on global routes, with buffers at their inputs and one size of
+leaf buffer, and once more in the timing ECO stage on sign-off's extraction
+of the routed layout, since the estimates of the earlier stages left the
+routed macro clock pins up to 0.075 ns apart. A later macro clock takes hold
+margin from the macro's inputs that come from outside its bank, so the ECO
+stage routes and extracts the change and then repairs hold wherever it
+fails (run record of release 2.0). Each bank's macro clock pins share a
 leaf with the bank's clock gates, so the macro takes the edge before the
 registers that launch its inputs and capture its read data. The lead adds
 hold margin at the macro inputs, whose hold times reach 0.74 ns at the slow
@@ -1119,19 +1146,32 @@ multipliers and dividers come from gated registers, so they hold still while
 idle, and each SRAM is enabled only for an access.
 
 From release 2.0 the 12 count bits of each plane's line counter sit behind a
-clock gate of their own, which a transfer with ``tlast`` or ``tuser`` opens.
-The counter then loads a new value whenever its clock runs, so its
-next-state logic needs neither a hold term nor ``tready``. The gate's enable
-comes from ``tready`` through two gates beside it, the same kind of path as
-the stream register's own gate. Each gate drives 12 flops, so the clock tree
-puts a buffer beneath it. The bit 16 flag of each plane stays on the free
-clock: it is one flop, and a gate of its own would toggle its clock pin on
-every edge as the flop does. In release 1.2 the 26 counter flops had no clock
-gate (run record of release 1.2).
+clock gate of their own. The counter then loads a new value whenever its
+clock runs, so its next-state logic needs no hold term. In the 2.0 candidate
+of 211553a the gate's enable came from ``tready``, and a clock gate's enable
+is checked at the gate, ahead of the gated flops, so the enable path took the
+branch's insertion delay and the ``pix0_tready`` setup arc of the views grew
+by 0.82 ns against release 1.1 (run record of release 2.0). Release 2.0 takes
+``tready`` into one flop, ``transfer_q``, which records the transfer, and the
+gate opens on a recorded transfer with ``tlast`` or ``tuser``, one edge later,
+from flops alone. The count and the bit 16 flag thus take each transfer one
+edge late, and the value that the register port reads is formed from them
+and the recorded transfer: the count's next value while a counting transfer
+is recorded, and the flag cleared while a ``tuser`` transfer is recorded
+without a frame start in the same cycle. Every read therefore returns release
+1.2's value at its access edge. ``make check-pixel-out`` proves with eqcheck
+that ``mpr_pixel_out`` gives release 1.2's value on every output at every
+edge from a core reset on, with ``scan_en`` at 0, for either plane, and the
+testbench and the model agree. Each gate drives 12 flops, so the clock tree
+puts a buffer beneath it. The bit 16 flag, ``transfer_q``, the frame start
+record ``start_q`` and the two ``sent_q`` flops of each plane are on the free
+clock: five single flops, each of which would need a gate of its own that
+would toggle its clock pin on every edge. In release 1.2 the 26 counter flops
+had no clock gate (run record of release 1.2).
 
-The spare flops of section 13 sit behind spare clock gates, whose ``GATE`` is
-tied low. They count as gated flops, and ``make check-gating`` says how many
-of the gated flops are spares.
+The spare flops of section 13 sit behind spare clock gates, each held closed
+in ``func`` by its hold flop (section 13.4). They count as gated flops, and
+``make check-gating`` says how many of the gated flops are spares.
 
 9.3 Power Loads
 ---------------
@@ -1228,7 +1268,7 @@ cannot be measured.
      - 5.0%
      - 15%
 
-The results of run R18 (release 2.0) are given below.
+The results of run R22 (release 2.0) are given below.
 
 .. list-table::
    :header-rows: 1
@@ -1242,32 +1282,34 @@ The results of run R18 (release 2.0) are given below.
      - Share with SRAMs
      - Limit
    * - Full two-plane
-     - 34.243 mW
+     - 34.315 mW
      - 18.096 mW
-     - 52.338 mW
+     - 52.411 mW
      - reference
      - reference
      - reference
    * - One plane at half rate
-     - 14.939 mW
+     - 14.905 mW
      - 10.409 mW
-     - 25.348 mW
-     - 43.6%
-     - 48.4%
+     - 25.314 mW
+     - 43.4%
+     - 48.3%
      - 60%
    * - Idle
-     - 3.194 mW
+     - 3.209 mW
      - 0.001 mW
-     - 3.195 mW
-     - 9.3%
+     - 3.210 mW
+     - 9.4%
      - 6.1%
      - 15%
 
-Release 2.0 draws 0.98 mW more at full load and 0.51 mW more idle in its
+Release 2.0 draws 1.05 mW more at full load and 0.52 mW more idle in its
 standard cells than release 1.2 (33.262 and 2.686 mW). Of the idle figure
-the power check books 0.071 mW to the spare cells (section 13.5). The rest
-was not broken down, and the new clock tree (1,440 buffers, against 1,409)
-and the five buffers at the ``clk`` pin run in every load.
+the power check books 0.070 mW to the spare cells (section 13.5). The rest
+was not broken down; the new clock tree (1,489 buffers, against 1,409), the
+buffers at the ``clk`` pin and the five flops of each plane's line counter
+on the free clock run in every load. The release 2.0 candidate of run R18
+drew 34.243, 14.939 and 3.194 mW.
 
 Release 1.0 (run R10) drew 34.434 mW in its standard cells at full load,
 14.575 mW for one plane and 3.780 mW idle. Release 1.1 draws 1.36 mW less at
@@ -1328,9 +1370,10 @@ sign-off command. They are held by the project's own scripts, listed below.
    * - Abstract pins and size against the pin table and outline
      - section 8.1
      - ``checks/lef_pins.py`` (``make check-pins``)
-   * - Scan paths through the spare flops in ``shift``
-     - timed, setup and hold met at the slow and fast corners
-     - ``checks/spare_timing.tcl`` (``make check-spare-timing``)
+   * - Every output of ``mpr_pixel_out`` against release 1.2's, in
+       ``func``, from a core reset on
+     - equal at every edge
+     - ``tools/pixel_out_equivalence.sh`` (``make check-pixel-out``)
 
 10 Verification
 ===============
@@ -1760,7 +1803,8 @@ be cut and joined without a cell being added, moved or resized.
    * - Spare clock gate ``CLK``
      - the ``clk`` tree (the ``reg`` group: the ``reg_clk`` tree)
    * - Spare clock gate ``GATE``
-     - a tie-low cell
+     - the ``Q`` of the gate's hold flop: the first spare flop of its group
+       that the gate clocks, whose ``D`` is tied low like the others
    * - Spare clock gate ``SCE``
      - ``scan_en``, through its tree, so that the flops behind it shift
    * - Every input of a spare logic gate or buffer
@@ -1770,6 +1814,31 @@ be cut and joined without a cell being added, moved or resized.
 
 No chain crosses a clock domain: the ``reg`` group's flops join chain 7 on
 ``reg_clk``, and every other spare flop joins a chain on ``clk``.
+
+The hold flop keeps its gate closed in ``func`` and lets it open in
+``shift``. A core reset clears every hold flop, so every spare gate is closed
+in ``func``. In ``shift``, ``scan_en`` on the gate's ``SCE`` opens it, and the
+flops behind it shift with their chain. When ``scan_en`` falls with a 1 in a
+hold flop, the gate passes one more edge, the flops behind it load their
+tied-low ``D`` inputs, and the gate stays closed from then on; a gate whose
+hold flop holds a 0 stays closed at once, and its flops keep the values
+shifted in. The same holds in silicon before the
+first reset: a hold flop that powers up at 1 passes one edge and then holds
+0. A four-state simulation does not show this, since ``GATE`` and the gated
+clock are unknown until the first reset, so the gate-level benches apply a
+reset before they check anything, and the scan flush holds ``scan_en`` at 1
+throughout. Because ``GATE`` comes from a register, the sign-off timer
+clocks the spare flops in both modes (section 13.6).
+
+A hold flop must be clocked by the gate that it holds. One clocked by another
+gate of its group could keep its gate open in ``func`` after a scan test
+that left it at 1 and the other gate's hold flop at 0, until the next core
+reset; the floorplan check holds this (section 13.6).
+
+To use a group in a later fix by metal alone, the gate's ``GATE`` moves to
+the fix's own enable, or, for a free-running clock, to the output of a spare
+inverter of the group whose input stays tied low. The hold flop is then free
+like the other spare flops of the group.
 
 The scan-enable and reset tree builds and clock tree synthesis reconnect
 every sink pin on their nets, so spare clock gates and flops stay free while
@@ -1784,19 +1853,21 @@ that no repair stage resizes, moves or buffers them.
 ----------
 
 While the spares are unused, only the spare clock gates' clock pins and
-latches toggle: each gate's ``GATE`` is tied low, so its output and the
-flops behind it hold still in ``func``, and the spare gates and buffers have
-tied inputs. Each spare clock gate adds the internal energy of its clock pin
-on every edge, and its clock leaf's wire and pin load. The power check books
-to each spare clock gate its own internal power and leakage, 1.72 uW at
-the typical corner in the idle load of run R18 (0.071 mW for the 41
-gates). The switching of the gate's clock pin and of its branch of the leaf
+latches toggle: each gate's hold flop holds ``GATE`` low from the core reset
+on, so its output and the flops behind it hold still in ``func``, and the
+spare gates and buffers have tied inputs. Each spare clock gate adds the
+internal energy of its clock pin on every edge, and its clock leaf's wire
+and pin load. The power check books to each spare clock gate its own
+internal power and leakage, 1.710 uW at the typical corner in the idle load
+of run R22 (0.070 mW for the 41 gates; 1.722 uW with the tied ``GATE`` of run
+R18). The switching of the gate's clock pin and of its branch of the leaf
 wire is booked to the leaf buffer, and the review of the spares estimated
 about 4.8 uW a gate in all (Chaves-MPR Design Review, section 8, case A4).
 The first spare flop of each run on a chain has its scan data pin on the
-flop before it, which switches under load, so the spares take 0.094 mW at
-full load against 0.071 mW idle. The idle load is 3.194 mW in the standard
-cells with the spares and 3.123 mW without the power booked to them.
+flop before it, which switches under load, so the spares take 0.088 mW at
+full load against 0.070 mW idle. The idle load is 3.209 mW in the standard
+cells with the spares and 3.139 mW without the power booked to them, 9.4%
+and 9.2% of full load.
 
 13.6 Checks
 -----------
@@ -1804,18 +1875,22 @@ cells with the spares and 3.123 mW without the power booked to them.
 The floorplan check (``make check-floorplan``) holds the spares to this
 section: the count and mix of every group, the distance from each of the
 four places, and from the east edge for the ``reg`` group, to its group,
-the grid's pitch and reach, the connections of section 13.4, the fanout of
+the grid's pitch and reach, the connections of section 13.4 (each spare
+gate's ``GATE`` on the ``Q`` of a spare flop of its group with a tied ``D``,
+whose clock comes from that gate's output, through the buffer beneath the
+gate if there is one), the fanout of
 each tie, the fixed placement, and the spares' area, at most 0.6% of the
 core, apart from the function's starting utilization. The count of the
 layout's cells by kind (``make cell-kinds``) gives the spares as a kind of
 their own.
 
-In ``func`` a spare flop's clock is off, because its gate's ``GATE`` is tied
-low and ``scan_en`` is held low, so the scan data pin of the flop after it on
-its chain has no timed path in that mode, and no chain ends on a spare flop.
-In ``shift`` ``scan_en`` opens the spare gates and the spare flops shift with
-their chains. The scan paths into and out of every spare flop are timed in
-``shift`` at the slow and fast corners by ``make check-spare-timing``.
+Because each spare gate's ``GATE`` comes from its hold flop, the sign-off
+timer propagates the clock through every spare gate in both modes, and the
+scan paths into and out of every spare flop are timed by sign-off's own
+checks in ``func`` and ``shift``. The scan flush of the finished netlist
+(``make scan-flush-final``) shifts through every spare flop, and a spare gate
+whose ``SCE`` is tied low breaks its chain there, since the gate then passes
+the clock only while its hold flop holds a 1.
 
 14 Release 2.0
 ==============
@@ -1849,9 +1924,21 @@ gives what changes against release 1.2 and why.
        register's outputs
      - Count bits behind a clock gate (section 9.2), inside the pixel-gap
        fence, reading a copy of ``tlast`` and ``tuser`` (section 8.5)
+   * - Loads of ``tready``
+     - The FIFO control, the counter's enable and the waiting flag
+     - The FIFO control, as in release 1.1, and one flop that records the
+       transfer; the count and the flag take it one edge later, and every
+       read returns release 1.2's value (sections 8.5 and 9.2)
    * - Spare cells
      - None
-     - 1,061, in local groups, a grid and a ``reg_clk`` group (section 13)
+     - 1,061, in local groups, a grid and a ``reg_clk`` group, each spare
+       clock gate held closed in ``func`` by a hold flop of its own (section
+       13)
    * - Scan chains
      - Lengths of release 1.2
-     - Longer by the spare flops; patterns generated again
+     - Longer by the spare flops and the four new flops of each plane's
+       line counter; patterns generated again
+   * - Clock tree at the banks
+     - The release 1.1 tree
+     - Bank registers and clock gates on the macros' pin side, bank leaves
+       balanced (section 9.1)

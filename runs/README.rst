@@ -227,6 +227,25 @@ corner, except for R6b, whose figures are the flow's own after extraction.
      - 0
      - 940,726
 
+   * - R21
+     - 10d63aa
+     - release 2.0, the layout of trial L13: ``make all signoff`` with ``--record`` in a fresh clone (SIGNOFF PASS, 30 checks, ``constrained`` 19 of 19, faults 11 of 11); its later project scripts and ``make drc-full`` stopped once the layout was replaced; 54,659 placed cells
+     - +0.822
+     - 0.000
+     - +0.039
+     - 0
+     - 0
+     - 940,102
+   * - R22
+     - 1a0bd44
+     - release 2.0: ``make all signoff`` with ``--record`` in a fresh clone (SIGNOFF PASS, 30 checks, faults 11 of 11, every project script passed), and ``make drc-full`` on the same layout; 54,661 placed cells
+     - +0.822
+     - 0.000
+     - +0.014
+     - 0
+     - 0
+     - 940,108
+
 The synthesis slack of R1 and R2 is the synthesis tool's own report with ideal
 clocks and wires estimated by fanout, before any repair. The R3 overflow is
 from a global route of the placed DEF with the layer adjustments of the flow.
@@ -272,5 +291,10 @@ Records:
   R18 from empty build folders and the release runs R19 and R20, with
   ``r18_signoff.txt``, ``r18_drc_full.txt``, ``r19_signoff.txt`` and
   ``r20_signoff.txt``.
-  ``final.png`` shows the release 2.0 layout of R18 and ``spare_cells.png``
-  its spare cells.
+  The pictures of the R18 layout were replaced by those of R22.
+* ``r21_r23_release.rst``: release 2.0 cut: the spare gate hook-up, the
+  ``tready`` change, the clock spread attempts, the trial layouts L7 to L19,
+  the recorded runs R21 and R22 and the release run R23, with
+  ``r21_signoff.txt``, ``r22_signoff.txt``, ``r22_drc_full.txt`` and the
+  release run's record once it has run. ``final.png`` shows the release 2.0 layout of R22 and
+  ``spare_cells.png`` its spare cells.
