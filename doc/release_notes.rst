@@ -22,11 +22,12 @@ integration takes it as a drop-in for release 1.2 in ``func``. In ``shift``
 the chains are longer, so test patterns are generated again from the release
 2.0 netlist (Chaves-MPR Integration Notes, section 11).
 
-Run R22 (``make all signoff SIGNOFF_ARGS=--record`` from an empty build
-folder in a fresh clone of 1a0bd44) ended with SIGNOFF PASS, with no pending
-row and every project script passing. The release run R23 runs ``make
-signoff`` and ``signoff run --release`` in a fresh clone of the release
-commit (section 1.4).
+Release 2.0 is signed off. Its release commit is 7dd253a (tag
+``release-2.0``), and the release run R23 (``make signoff`` and ``signoff
+run --release`` in a fresh clone of 7dd253a with an empty build folder)
+ended with SIGNOFF PASS in both, with no pending row and every project
+script passing (section 1.4). Release 1.2 (dcd44fd) is the previous
+release.
 
 1.2 Changes Against Release 1.2
 -------------------------------
@@ -130,8 +131,10 @@ checks passed, ``constrained`` 19 of 19 with no pending row, ``faults`` 11 of
 the floorplan check, both scan flushes, gating, power, xcheck, grid current,
 clock tree, views 28 of 28, the abstract pins, the ``mpr_pixel_out`` proof
 and both equivalence proofs. ``make drc-full`` ran on its layout. The release
-run R23, ``make signoff`` and ``signoff run --release`` in a fresh clone of
-the release commit, is recorded in the run record of R21 to R23.
+run R23 ran ``make signoff`` and then ``signoff run --release`` in a fresh
+clone of the release commit 7dd253a with an empty build folder. Both ended
+with SIGNOFF PASS, with every project script passing after ``make signoff``
+(run record of R21 to R23).
 
 1.5 Known Weaknesses
 --------------------
@@ -159,7 +162,7 @@ SIGNOFF PASS, its remaining project scripts stopped once the layout was
 replaced; R22 (1a0bd44) from an empty build folder, SIGNOFF PASS, every
 project script passing, and ``make drc-full`` on its layout; ``make
 spare-trial`` on a copy of the R22 layout; the trial layouts L7 to L19. The
-release run R23 follows at the release commit. Not run: the kit's density
+release run R23 at the release commit 7dd253a. Not run: the kit's density
 rules, because fill is left to the chip.
 
 2 Release 1.2

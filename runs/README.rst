@@ -245,6 +245,15 @@ corner, except for R6b, whose figures are the flow's own after extraction.
      - 0
      - 0
      - 940,108
+   * - R23
+     - 7dd253a
+     - release 2.0 release run: ``make signoff`` and ``signoff run --release`` in a fresh clone (both SIGNOFF PASS, every project script passed); tagged ``release-2.0``
+     - +0.822
+     - 0.000
+     - +0.014
+     - 0
+     - 0
+     - 940,108
 
 The synthesis slack of R1 and R2 is the synthesis tool's own report with ideal
 clocks and wires estimated by fanout, before any repair. The R3 overflow is
@@ -295,6 +304,6 @@ Records:
 * ``r21_r23_release.rst``: release 2.0 cut: the spare gate hook-up, the
   ``tready`` change, the clock spread attempts, the trial layouts L7 to L19,
   the recorded runs R21 and R22 and the release run R23, with
-  ``r21_signoff.txt``, ``r22_signoff.txt``, ``r22_drc_full.txt`` and the
-  release run's record once it has run. ``final.png`` shows the release 2.0 layout of R22 and
+  ``r21_signoff.txt``, ``r22_signoff.txt``, ``r22_drc_full.txt`` and
+  ``r23_signoff.txt``. ``final.png`` shows the release 2.0 layout of R22 and
   ``spare_cells.png`` its spare cells.

@@ -481,6 +481,32 @@ clock spread is ``make check-clock-tree``'s without derates.
 R23: Release Run
 ================
 
-R23 runs ``make signoff`` and ``signoff run --release`` in a fresh clone of
-the release commit, with an empty build folder. Its result is recorded here
-once it has run.
+R23 ran ``make signoff`` at the release commit 7dd253a in a fresh clone with
+an empty build folder, and then ``signoff run --release`` on the same build
+with its own output folder, once the whole run of ``make signoff`` had given
+its verdict (``r23_signoff.txt``). It built the same layout as R22 (DEF
+sha256 a7d031b1...). ``make signoff`` ended as below, with every project
+script after it passing (the floorplan check, both scan flushes, gating,
+power, xcheck, grid current, clock tree, views 28 of 28, the abstract pins,
+the ``mpr_pixel_out`` proof and both equivalence proofs).
+
+.. code-block:: text
+
+    PASS  faults       11 of 11 items passed, 1255 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS chaves_mpr: 31 passed; not applicable: frozen, rebuilt, levels
+
+``record`` compared the figures with those that R22 wrote to
+``runs/signoff.csv``, 20 of 20 equal. The release run on the same build
+ended as below. The release bars leave
+nothing open, and nothing was. Sign-off noted that the kit's extra DRC rules
+are not run in a release of over 10,000 cells; ``make drc-full`` ran them on
+the same layout in R22.
+
+.. code-block:: text
+
+    PASS  faults       11 of 11 items passed, 1385 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS chaves_mpr: 31 passed; not applicable: frozen, rebuilt, levels
+
+The release commit is tagged ``release-2.0``.

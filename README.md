@@ -4,17 +4,17 @@ Chaves-MPR is the live-slice extractor of a matrix-probe ultrasound SoC. It keep
 
 ![Routed layout of release 2.0 (run R22): eight SRAMs at the west end, logic to the east](runs/final.png)
 
-**Release 1.2 is the signed-off release** (release commit dcd44fd, release run R16), and it stays the hand-off until release 2.0 replaces it. Release 1.1 (commit 28b6154) and release 1.0 (commit 00e1d47) are earlier releases.
+**Release 2.0 is the signed-off release.** Its release commit is 7dd253a (tag `release-2.0`), signed off by run R23: `make signoff` and `signoff run --release` in a fresh clone of 7dd253a with an empty build folder, both SIGNOFF PASS with every project script passing. Release 2.0 is the next base-layer revision of the block: the release 1.2 function made in the sources, with a layout of its own in the 1.1 outline and 1,061 spare cells for later fixes in the metal layers alone (Chaves-MPR Block Specification, sections 13 and 14). Each spare clock gate is held closed in `func` by a spare flop of its own group, so sign-off's timer clocks every spare flop and `constrained` passes in both modes with no pending row. `tready` reaches only the FIFO control and one flop, every read of `LINES_OUT` still returns release 1.2's value (`make check-pixel-out`), and the bank registers, clock gates and leaves were placed and balanced to narrow the `clk` spread. Run R22 (`make all signoff SIGNOFF_ARGS=--record` at 1a0bd44, the same layout, from an empty build folder) recorded the figures, and `make drc-full` ran on its layout. The run record R21 to R23 gives the changes, the trial layouts and the runs, and `doc/release_notes.rst` lists what changed against release 1.2 and against the candidate of 211553a, which was not cut.
 
-**Release 2.0, in its release run.** Release 2.0 is the next base-layer revision of the block: the release 1.2 function made in the sources, with a layout of its own in the 1.1 outline and 1,061 spare cells for later fixes in the metal layers alone (Chaves-MPR Block Specification, sections 13 and 14). Each spare clock gate is held closed in `func` by a spare flop of its own group, so sign-off's timer clocks every spare flop and `constrained` passes in both modes with no pending row. `tready` reaches only the FIFO control and one flop, every read of `LINES_OUT` still returns release 1.2's value (`make check-pixel-out`), and the bank registers, clock gates and leaves were placed and balanced to narrow the `clk` spread. Run R22 (`make all signoff SIGNOFF_ARGS=--record` at 1a0bd44 in a fresh clone with an empty build folder) ended with **SIGNOFF PASS**, 30 checks passed, faults 11 of 11, and every project script passing; `make drc-full` ran on its layout. The release run R23 (`make signoff` and `signoff run --release` in a fresh clone of the release commit) follows; the run record R21 to R23 gives the changes, the trial layouts and the runs. `doc/release_notes.rst` lists what changed against release 1.2 and against the candidate of 211553a, which was not cut.
+Release 1.2 (commit dcd44fd), release 1.1 (commit 28b6154) and release 1.0 (commit 00e1d47) are earlier releases.
 
 ### Rebuilding an earlier release
 
-Each earlier release is rebuilt by checking out its commit into a fresh clone and running `make` there (for 1.2 and 1.1 at dcd44fd, where `make` builds both; 1.1 alone at 28b6154; 1.0 at 00e1d47), with `make signoff` for its sign-off. The sign-off lock now holds the release 2.0 testbench and cases, so sign-off of an earlier release now fails `lock`: `signoff lock` in a clone of dcd44fd reports 9 of 50 locked files changed (the testbench and eight command files). Nothing else that those sign-off runs read has changed, so their other checks stand as their run records give them; they were not run again.
+Each release is rebuilt by checking out its commit into a fresh clone and running `make` there (2.0 at 7dd253a; 1.2 and 1.1 at dcd44fd, where `make` builds both; 1.1 alone at 28b6154; 1.0 at 00e1d47), with `make signoff` for its sign-off. The sign-off lock now holds the release 2.0 testbench and cases, so sign-off of an earlier release now fails `lock`: `signoff lock` in a clone of dcd44fd reports 9 of 50 locked files changed (the testbench and eight command files). Nothing else that those sign-off runs read has changed, so their other checks stand as their run records give them; they were not run again.
 
 ## Targets and results
 
-The release 2.0 figures come from run R22 (commit 1a0bd44, the layout of the release): the sign-off run with extracted parasitics and 5% OCV at every corner, and the project's scripts on the same layout. The release 1.2 figures come from R15 and R16 (release commit dcd44fd). The runs are described in `runs/`.
+The release 2.0 figures come from run R22 (commit 1a0bd44, the layout of the release, which R23 built again from the release commit): the sign-off run with extracted parasitics and 5% OCV at every corner, and the project's scripts on the same layout. The release 1.2 figures come from R15 and R16 (release commit dcd44fd). The runs are described in `runs/`.
 
 | Target (statement of work) | Limit or aim | Release 1.2 | Release 2.0 | Source | State |
 |---|---|---|---|---|---|
@@ -39,7 +39,7 @@ The release 2.0 figures come from run R22 (commit 1a0bd44, the layout of the rel
 | No control output unknown after reset | none | none | none | `make check-xcheck` | met |
 | DRC, LVS, antennas | clean | 0 markers, LVS clean; 0 with the extra rules | 0 markers, LVS clean; 0 with the extra rules (862 rules, `make drc-full`) | sign-off `drc`, `lvs`, `antenna`; `make drc-full` | met |
 | Hand-off views | LEF, Liberty, SPEF, SDC, netlist, GDS | 28 of 28 view checks | 28 of 28 view checks | `make check-views` | met |
-| Sign-off | SIGNOFF PASS | R15, R16, R16 at the release bars | SIGNOFF PASS in R22 (30 checks, faults 11 of 11, no pending row); release run R23 to follow | R22 | met in R22 |
+| Sign-off | SIGNOFF PASS | R15, R16, R16 at the release bars | SIGNOFF PASS in R22 (30 checks) and R23 (31 checks with `record`, 20 of 20 figures equal to R22's), faults 11 of 11, no pending row; SIGNOFF PASS at the release bars in R23 | R22, R23 | met |
 
 Coverage is 100% of lines (633) and branches (286). The mutants check caught 29 of 30 (96.7%) over all modules and 20 of 20 in control logic in R22, with mutant 7 set aside by rule and redrawn (bars 85% and 70%; see the weaknesses below). Sign-off's RTL-to-netlist check left 206 of the 23,810 compare points of release 2.0 on random cycles in R22 (release 1.2: 207 in R15 and R16). `make check-pixel-out` proves the output FIFO and stream unit equal to release 1.2's at every output and edge in `func`. `doc/integration.rst` gives the clock insertion delays of every corner, and its section 11 what release 2.0 changes for chip integration.
 
@@ -102,10 +102,9 @@ The project needs the installed `signoff` command, which is its sign-off, and th
 
 RTL freeze: the first full pass froze the RTL at commit 45cdad0, and the second review's findings moved the freeze to bba1bce. Release 1.0 added two changes with a reason each (f17898c, a failing reset-pulse test; 55af5ca, 859 compare points of sign-off's RTL check on random cycles). Release 1.1 changed the RTL in d4a8e9a for the cells that the sign-off `size` figures and the layout's count by kind showed (run record R12), at the same function. Release 1.2's RTL change, the change request for `LINES_OUT` and `ID` revision 2, was carried as a patch at dcd44fd and is folded into `rtl/` for release 2.0 (52445ea), with the bench, cases and model changes. Release 2.0 changes the RTL once more (0efc4a8), for the review of its plan (Chaves-MPR Design Review, section 8, findings F6 and the clock gating of the counters): the count bits go behind a clock gate and read a copy of `tlast` and `tuser`, at the same function, which a new bench assertion holds. The release 2.0 run record's arc analysis (trials L3 and L4 of R17 to R20) was the reason for one more change (45196da): `tready` reaches only the FIFO control and one flop, and the line counter and waiting flag take the recorded transfer one edge later, with every read of `LINES_OUT` unchanged, which `make check-pixel-out` proves against release 1.2's unit.
 
-Closed for release 2.0: the fold of the 1.2 sources, equal to the lock; the counters behind a clock gate inside the pixel-gap fence; the spare plan in the specification and its build, with the floorplan check's spare rules, the cell kinds, the power and gating figures of the spares and four new planted faults; the spare clock gates held by a flop of their own, so that sign-off's `constrained` passes in both modes with no pending row (the `tool:` reason given for `func` in R18 to R20 was wrong: the tied `GATE` closed the gate there by design, Chaves-MPR Design Review, section 9); `tready` into one flop, proved against release 1.2's unit; the `clk` spread within its aim (0.661 ns); the layout in the 1.1 outline with the 1.1 pin table and SRAM block, its abstract held to the pin table and outline; setup, hold, power, gating, scan, IR drop, grid current, DRC, LVS and the views; the reviews of the plan, of the spares as built and of the hook-up (Chaves-MPR Design Review, sections 8 and 9); the specification, integration notes and release notes; runs R17 to R22.
+Closed for release 2.0: the fold of the 1.2 sources, equal to the lock; the counters behind a clock gate inside the pixel-gap fence; the spare plan in the specification and its build, with the floorplan check's spare rules, the cell kinds, the power and gating figures of the spares and four new planted faults; the spare clock gates held by a flop of their own, so that sign-off's `constrained` passes in both modes with no pending row (the `tool:` reason given for `func` in R18 to R20 was wrong: the tied `GATE` closed the gate there by design, Chaves-MPR Design Review, section 9); `tready` into one flop, proved against release 1.2's unit; the `clk` spread within its aim (0.661 ns); the layout in the 1.1 outline with the 1.1 pin table and SRAM block, its abstract held to the pin table and outline; setup, hold, power, gating, scan, IR drop, grid current, DRC, LVS and the views; the reviews of the plan, of the spares as built and of the hook-up (Chaves-MPR Design Review, sections 8 and 9); the specification, integration notes and release notes; runs R17 to R23 and the tag `release-2.0` on 7dd253a.
 
 Open:
-- The release run R23 of release 2.0 (`make signoff` and `signoff run --release` in a fresh clone of the release commit) and the tag.
 - The pixel port arcs against release 1.1's: up to 0.278 ns (`pix1_tready` setup at the slow corner; `pix0_tready` +0.240 ns, from +0.82 ns) against the aim of 0.03 ns, after three attempts (L1 is the first layout; L3, L4 and the `tready` change of R21 to R23). What is left is the FIFO count path behind `tready`, the same RTL as release 1.1's, which synthesis maps into other gates in the 2.0 netlist (0.18 ns longer on `pix1_tready`), and the new tree's arrivals at the stream and count registers.
 - Placed cells without the spares: 53,600 in R22 against the aim of 53,427 (release 1.2's). R18 met it with 53,354; the trial layouts of the release sources ranged from 53,340 to 53,792, so the count is within the spread of the layout's own results rather than set by one cause (run record R21 to R23). No attempt was made at it after the release 2.0 changes.
 - Finding V7 of the review of release 1.2: bit 16 of `LINES_OUT` is cleared early in a rare sequence, as the change request defines it (below).
