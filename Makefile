@@ -13,14 +13,30 @@ SHELL         := /bin/bash
 TOP           := chaves_mpr
 SDC           := constraints/$(TOP).sdc
 
+# Release 2.1 is a metal-only ECO on the finished 2.0 layout. VARIANT=eco
+# builds and checks it in build/eco from the patched copy of the sources that
+# eco/ carries, with the finished 2.0 layout as its base.
+VARIANT       ?= base
+
+ifeq ($(VARIANT),eco)
+BUILD         := build/eco
+ECO_SOURCE    := $(BUILD)/src
+RTL_DIR       := $(ECO_SOURCE)/rtl
+SIGNOFF       := signoff/$(TOP)_eco.toml
+SIGNOFF_NAME  := $(TOP)_eco
+BENCH_FILE    := $(ECO_SOURCE)/tb/$(TOP)_tb.sv
+CASE_DIR      := $(ECO_SOURCE)/tests/cases
+else
 BUILD         := build
 RTL_DIR       := rtl
 SIGNOFF       := signoff/$(TOP).toml
 SIGNOFF_NAME  := $(TOP)
 BENCH_FILE    := tb/$(TOP)_tb.sv
 CASE_DIR      := tests/cases
+endif
 
-RTL           := $(sort $(wildcard rtl/*.v))
+# The ECO's copy holds the same files as rtl/, once the patches are applied
+RTL           := $(addprefix $(RTL_DIR)/,$(notdir $(sort $(wildcard rtl/*.v))))
 
 SYNTH_DIR     := $(BUILD)/synth
 PNR_DIR       := $(BUILD)/pnr
@@ -39,8 +55,13 @@ FINAL_DB      := $(PNR_DIR)/final.odb
 FINAL_DEF     := $(PNR_DIR)/final.def
 FINAL_GDS     := $(PNR_DIR)/final.gds
 
-# The checks of placement and scan read the placed layout
+# The checks of placement and scan read the placed layout, and in the ECO
+# the finished 2.1 layout, which is the only one that it has
+ifeq ($(VARIANT),eco)
+CHECKED_DB    := $(FINAL_DB)
+else
 CHECKED_DB    := $(PLACED_DB)
+endif
 
 FLOORPLAN_SCRIPTS := flow/config.tcl flow/floorplan.tcl flow/scan_replace.tcl constraints/pins.csv $(PNR_HOOKS)
 PLACE_SCRIPTS     := flow/config.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl $(PNR_HOOKS)
@@ -48,6 +69,7 @@ CTS_SCRIPTS       := flow/config.tcl flow/stage_report.tcl flow/cts.tcl flow/spa
 ROUTE_SCRIPTS     := flow/config.tcl flow/stage_report.tcl flow/route.tcl $(PNR_HOOKS)
 ECO_SCRIPTS       := flow/config.tcl flow/stage_report.tcl flow/eco.tcl
 FINISH_SCRIPTS    := flow/config.tcl flow/stage_report.tcl flow/finish.tcl flow/stream_gds.py
+PATCH_SCRIPTS     := flow/config.tcl flow/stage_report.tcl flow/eco_patch.tcl flow/stream_gds.py
 
 # The layout scripts read their inputs from the environment. They read the
 # constraints in the flow mode, with scan_en and test_mode left free.
@@ -56,7 +78,12 @@ FLOW_ENV := PNR_THREADS=$(PNR_THREADS) PNR_NETLIST=$(NETLIST) PNR_SDC=$(SDC) PNR
 
 .PHONY: all synth floorplan place cts route eco finish equivalence early bench check-floorplan ci clean FORCE
 
+ifeq ($(VARIANT),eco)
 all: finish views
+else
+all: finish views
+	$(MAKE) --no-print-directory VARIANT=eco all
+endif
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -72,9 +99,14 @@ define stamp
 	@rm -f $(STAMPS)/$(1).new
 endef
 
+ifeq ($(VARIANT),eco)
+$(STAMPS)/synth.sum: $(ECO_SOURCE)/applied FORCE
+else
 $(STAMPS)/synth.sum: FORCE
+endif
 	$(call stamp,synth,$(RTL) $(SDC) tools/synth.tcl,$(SYNTH_VERSION))
 
+ifeq ($(VARIANT),base)
 $(STAMPS)/floorplan.sum: $(NETLIST) FORCE
 	$(call stamp,floorplan,$(NETLIST) $(SDC) $(FLOORPLAN_SCRIPTS),$(PNR_VERSION))
 
@@ -92,6 +124,7 @@ $(STAMPS)/eco.sum: $(ROUTED_DB) FORCE
 
 $(STAMPS)/finish.sum: $(ECO_DB) FORCE
 	$(call stamp,finish,$(ECO_DB) $(SDC) $(FINISH_SCRIPTS),$(PNR_VERSION))
+endif
 
 $(STAMPS)/equivalence.sum: $(CHECKED_DB) FORCE
 	$(call stamp,equivalence,$(CHECKED_DB) $(NETLIST) $(RTL) tools/equivalence.sh,$(SYNTH_VERSION) $(PNR_VERSION) $(EQUIV_VERSION))
@@ -123,6 +156,7 @@ units:
 # Floorplan and placement
 # ----------------------------------------------------------------------------
 
+ifeq ($(VARIANT),base)
 floorplan: $(FLOORPLAN_DB)
 
 $(FLOORPLAN_DB): $(STAMPS)/floorplan.sum
@@ -174,6 +208,71 @@ $(FINAL_GDS): $(STAMPS)/finish.sum
 	$(FLOW_ENV) $(PNR_RUN) -log $(PNR_DIR)/finish.log flow/finish.tcl > /dev/null \
 	    || { tail -n 20 $(PNR_DIR)/finish.log; exit 1; }
 	@cat $(PNR_DIR)/finish_summary.txt
+endif
+
+# ----------------------------------------------------------------------------
+# Release 2.1 ECO on the finished 2.0 layout
+# ----------------------------------------------------------------------------
+
+ifeq ($(VARIANT),eco)
+BASE_NETLIST := build/synth/$(TOP).v
+BASE_FINAL   := build/pnr/final.odb
+BASE_DEF     := build/pnr/final.def
+BASE_GDS     := build/pnr/final.gds
+BASE_LEF     := build/views/$(TOP).lef
+ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
+ECO_COPIED   := $(sort $(wildcard rtl/*.v tb/* tests/cases/* model/*.py))
+CHANGED      := $(BUILD)/changed_registers.txt
+SPARES_USED  := $(PNR_DIR)/spares_used.txt
+
+# The base layout comes from the frozen sources, by their own rules
+$(BASE_NETLIST) $(BASE_FINAL) $(BASE_DEF) $(BASE_GDS) $(BASE_LEF): FORCE
+	$(MAKE) --no-print-directory VARIANT=base $@
+
+$(STAMPS)/source.sum: FORCE
+	$(call stamp,source,$(ECO_COPIED) $(ECO_PATCHES),patch)
+
+# A fresh copy of the frozen sources with every patch of eco/ applied
+$(ECO_SOURCE)/applied: $(STAMPS)/source.sum
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)/tests
+	cp -r rtl tb model $(ECO_SOURCE)/
+	cp -r tests/cases $(ECO_SOURCE)/tests/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE) < $$patch; done
+	@touch $@
+
+.PHONY: eco-source
+
+eco-source: $(ECO_SOURCE)/applied
+
+$(STAMPS)/changed.sum: $(NETLIST) $(BASE_NETLIST) FORCE
+	$(call stamp,changed,$(NETLIST) $(BASE_NETLIST) tools/eco_compare.py,$(EQUIV_VERSION))
+
+# Registers whose next state the change alters, by a register-by-register
+# comparison of the two netlists
+$(CHANGED): $(STAMPS)/changed.sum
+	python3 tools/eco_compare.py --new $(NETLIST) --base $(BASE_NETLIST) \
+	    --work $(BUILD)/compare --out $@ --threads $(EQUIV_THREADS)
+
+$(STAMPS)/patch.sum: $(BASE_FINAL) $(BASE_DEF) $(CHANGED) FORCE
+	$(call stamp,patch,$(BASE_FINAL) $(CHANGED) $(NETLIST) $(SDC) $(PATCH_SCRIPTS),$(PNR_VERSION))
+
+# The patch works on a copy of the finished 2.0 database, after 2.0's timing
+# ECO stage, and writes the finished 2.1 database, DEF and GDS
+finish: $(FINAL_GDS)
+
+$(FINAL_DB) $(FINAL_DEF) $(SPARES_USED): $(FINAL_GDS)
+
+$(FINAL_GDS): $(STAMPS)/patch.sum
+	@mkdir -p $(PNR_DIR)/base
+	cp $(BASE_FINAL) build/pnr/scan_order.txt build/pnr/scan_chains.txt $(PNR_DIR)/base/
+	cp build/pnr/scan_chains.txt $(PNR_DIR)/scan_chains.txt
+	sha256sum $(BASE_FINAL) $(BASE_DEF) > $(PNR_DIR)/base/digests.txt
+	$(FLOW_ENV) ECO_BASE=$(PNR_DIR)/base/final.odb ECO_REGISTERS=$(CHANGED) \
+	    $(PNR_RUN) -log $(PNR_DIR)/patch.log flow/eco_patch.tcl > /dev/null \
+	    || { tail -n 20 $(PNR_DIR)/patch.log; exit 1; }
+	@cat $(PNR_DIR)/patch_summary.txt
+endif
 
 .PHONY: spare-picture
 

@@ -1,0 +1,147 @@
+# ============================================================================
+# chaves_mpr_eco.toml
+# Sign-off configuration of the release 2.1 ECO
+# ============================================================================
+
+include = ["signoff/chaves_mpr.limits.toml", "signoff/chaves_mpr.feeds.toml"]
+design  = "design_eco.json"
+
+# As for release 2.0, the range root's squares need twice the time-outs
+patience = 2
+
+# The patched RTL's netlist, and the layout of the ECO on the 2.0 database
+[files]
+synth = "build/eco/synth/chaves_mpr.v"
+def   = "build/eco/pnr/final.def"
+gds   = "build/eco/pnr/final.gds"
+
+# ----------------------------------------------------------------------------
+# Frozen layout
+# ----------------------------------------------------------------------------
+
+# The finished 2.0 layout is the start. The change is made in the metal
+# layers alone, with spare cells.
+[frozen]
+start  = "build/pnr/final.def"
+keep   = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["TopVia1", "TopMetal1"]
+
+# The change's own targets on the frozen figures
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/chaves_mpr.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/chaves_mpr.sdc"]
+vars = { MODE = "shift" }
+
+# ----------------------------------------------------------------------------
+# Scan port budgets outside shift
+# ----------------------------------------------------------------------------
+
+# The chains reach the scan ports in every mode, so functional mode gives them
+# the same 40% share of their own clock as the tester gets in shift mode
+[[timing.port]]
+name      = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_in[4]", "scan_in[5]", "scan_in[6]",
+             "scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]", "scan_out[4]", "scan_out[5]", "scan_out[6]"]
+modes     = ["func"]
+input_ns  = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+
+[[timing.port]]
+name      = ["scan_in[7]", "scan_out[7]"]
+modes     = ["func"]
+input_ns  = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+# ----------------------------------------------------------------------------
+# Macros and inserted test logic
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "reg_rst_n"]
+reason = "each reset pin is released through its own two-flop reset synchroniser"
+
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["rst_n", "reg_rst_n"]
+reason = "test_mode routes the reset pins straight to the flops while the chains shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_port*req_level_q*"]
+reason = "request level from the register port, taken by a two-flop synchroniser on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs*ack_q*"]
+reason = "acknowledge level from the core, taken by a two-flop synchroniser on reg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port*write_q*", "u_reg_port*addr_q*", "u_reg_port*wdata_q*"]
+reason = "held from the request until the acknowledge, used only on the synchronised request edge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs*read_data_q*"]
+reason = "loaded before the acknowledge level rises, captured only on its synchronised edge"
+
+[[crossing]]
+scheme = "other"
+from   = ["reg_req", "reg_write", "reg_addr", "reg_wdata"]
+reason = "register port inputs are timed on reg_clk and reach clk only through the level handshake above"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+
+# The extra rules take most of an hour on this die and a release leaves them
+# out above 10,000 cells, so whole runs leave them out too
+[decks]
+extra_rules = false
+
