@@ -266,12 +266,29 @@ $(FINAL_DB) $(FINAL_DEF) $(SPARES_USED): $(FINAL_GDS)
 $(FINAL_GDS): $(STAMPS)/patch.sum
 	@mkdir -p $(PNR_DIR)/base
 	cp $(BASE_FINAL) build/pnr/scan_order.txt build/pnr/scan_chains.txt $(PNR_DIR)/base/
-	cp build/pnr/scan_chains.txt $(PNR_DIR)/scan_chains.txt
+	cp build/pnr/scan_chains.txt build/pnr/scan_order.txt $(PNR_DIR)/
 	sha256sum $(BASE_FINAL) $(BASE_DEF) > $(PNR_DIR)/base/digests.txt
 	$(FLOW_ENV) ECO_BASE=$(PNR_DIR)/base/final.odb ECO_REGISTERS=$(CHANGED) \
 	    $(PNR_RUN) -log $(PNR_DIR)/patch.log flow/eco_patch.tcl > /dev/null \
 	    || { tail -n 20 $(PNR_DIR)/patch.log; exit 1; }
 	@cat $(PNR_DIR)/patch_summary.txt
+
+.PHONY: check-masks
+
+# Layers that differ between the 2.0 and 2.1 streams. A metal-only ECO may
+# change only the metal stack, so any other layer that differs fails here.
+KIT_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+MASKS_FILE := $(BUILD)/checks/masks.txt
+
+check-masks: $(BASE_GDS) $(FINAL_GDS)
+	@mkdir -p $(dir $(MASKS_FILE))
+	@rm -f $(MASKS_FILE)
+	$${PYTHON_EXE:-python3} tools/gds_layers.py --layers $(KIT_LAYERS) --out $(MASKS_FILE) $(BASE_GDS) $(FINAL_GDS)
+else
+.PHONY: check-masks
+
+check-masks:
+	@echo "check-masks: FAIL, the 2.0 and 2.1 streams are compared with VARIANT=eco"; exit 1
 endif
 
 .PHONY: spare-picture
@@ -285,11 +302,19 @@ spare-picture: $(FINAL_DEF)
 
 .PHONY: spare-trial
 
+# The ECO uses a spare gate of each plane group, so its trial takes the beam
+# group, which the fix leaves free
+ifeq ($(VARIANT),eco)
+TRIAL_GROUP ?= beam
+else
+TRIAL_GROUP ?= pix0
+endif
+
 # A metal-only use of a spare group on a copy of the finished layout: the
 # first gate of a group opened by a spare inverter (TRIAL_GROUP, default pix0)
 spare-trial: $(FINAL_DB)
 	@mkdir -p $(CHECK_DIR)/spare_trial
-	$(PNR_RUN) -log $(CHECK_DIR)/spare_trial/trial.log tools/spare_trial.tcl > $(CHECK_DIR)/spare_trial/trial.out 2>&1 \
+	PNR_RESULTS=$(PNR_DIR) TRIAL_GROUP=$(TRIAL_GROUP) TRIAL_OUT=$(CHECK_DIR)/spare_trial $(PNR_RUN) -log $(CHECK_DIR)/spare_trial/trial.log tools/spare_trial.tcl > $(CHECK_DIR)/spare_trial/trial.out 2>&1 \
 	    || { grep '^spare_trial:' $(CHECK_DIR)/spare_trial/trial.out; tail -n 5 $(CHECK_DIR)/spare_trial/trial.out; exit 1; }
 	@grep '^spare_trial:' $(CHECK_DIR)/spare_trial/trial.out
 
@@ -360,6 +385,20 @@ OUTLINE   := 3522.72 880.74
 check-pins: $(VIEWS_DIR)/$(TOP).lef
 	python3 checks/lef_pins.py --table $(PIN_TABLE) --die $(OUTLINE) $(VIEWS_DIR)/$(TOP).lef
 
+.PHONY: check-lef
+
+# The 2.1 abstract equals the 2.0 one, line for line, once the writer's
+# header comments are left out
+ifeq ($(VARIANT),eco)
+check-lef: $(VIEWS_DIR)/$(TOP).lef $(BASE_LEF)
+	@diff <(grep -v '^#' $(BASE_LEF)) <(grep -v '^#' $(VIEWS_DIR)/$(TOP).lef) > $(BUILD)/lef.diff \
+	    || { head -n 20 $(BUILD)/lef.diff; echo "check_lef: FAIL, $(VIEWS_DIR)/$(TOP).lef differs from $(BASE_LEF)"; exit 1; }
+	@echo "check_lef: pass, $(VIEWS_DIR)/$(TOP).lef equals $(BASE_LEF) ($$(grep -c '^ *PIN ' $(BASE_LEF)) pins)"
+else
+check-lef:
+	@echo "check_lef: FAIL, the 2.0 and 2.1 abstracts are compared with VARIANT=eco"; exit 1
+endif
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
@@ -382,8 +421,12 @@ early: $(PLACED_DEF)
 bench:
 	signoff run $(SIGNOFF) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
 
+ifeq ($(VARIANT),eco)
+FLOORPLAN_USED := PNR_SPARES_USED=$(SPARES_USED)
+endif
+
 check-floorplan: $(CHECKED_DB)
-	$(FLOW_ENV) PNR_CHECK_DB=$(CHECKED_DB) $(PNR_RUN) -log $(PNR_DIR)/check_floorplan.log flow/check_floorplan.tcl
+	$(FLOW_ENV) $(FLOORPLAN_USED) PNR_CHECK_DB=$(CHECKED_DB) $(PNR_RUN) -log $(PNR_DIR)/check_floorplan.log flow/check_floorplan.tcl
 
 # ----------------------------------------------------------------------------
 # Scan flush
@@ -507,15 +550,22 @@ feeds: $(FINAL_DEF)
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run
 SIGNOFF_ARGS ?=
 
+ifeq ($(VARIANT),eco)
+SIGNOFF_SCRIPTS := check-floorplan scan-flush-final checks check-views check-pins check-lef check-pixel-out \
+                   equivalence spare-trial check-masks
+else
 SIGNOFF_SCRIPTS := check-floorplan scan-flush scan-flush-final checks check-views check-pins check-pixel-out equivalence
+endif
 
-# The planted faults read the abstract, so the views are built first
+# The planted faults read the abstract, so the views are built first. The base
+# signs off release 2.0, and then the ECO signs off release 2.1.
 signoff: $(FINAL_GDS) $(VIEW_FILES)
 	@status=0; \
 	signoff run $(SIGNOFF) -j $(SIGNOFF_WHOLE_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(SIGNOFF_SCRIPTS); do \
-	    $(MAKE) --no-print-directory $$check || status=1; \
+	    $(MAKE) --no-print-directory VARIANT=$(VARIANT) $$check || status=1; \
 	done; \
+	if [ $(VARIANT) = base ]; then $(MAKE) --no-print-directory VARIANT=eco signoff || status=1; fi; \
 	exit $$status
 
 # The drc check alone with the kit's extra rules, which whole runs leave out.

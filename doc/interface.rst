@@ -54,9 +54,10 @@ Every input is sampled on the rising edge of its clock, and every output
 changes only after a rising edge. Cycle counts are in ``clk`` cycles unless
 ``reg_clk`` is named.
 
-This specification describes release 1.2, the revision 2 block. Release 1.1
-differs only in its ``ID`` value and in having no ``LINES_OUT`` register
-(section 6).
+This specification describes release 2.1, the revision 3 block. Releases 1.2
+and 2.0, the revision 2 block, differ only in their ``ID`` value and in bit
+16 of ``LINES_OUT`` (sections 6.2, 7 and 8). Release 1.1 also has no
+``LINES_OUT`` register.
 
 2 Beam Input
 ============
@@ -273,8 +274,9 @@ are listed below.
    * - 0x000
      - ``ID``
      - read only
-     - 0x4D505202
-     - Constant, revision 2 of the block. Release 1.1 reads 0x4D505201.
+     - 0x4D505203
+     - Constant, revision 3 of the block. Releases 1.2 and 2.0 read
+       0x4D505202, and release 1.1 reads 0x4D505201.
    * - 0x001
      - ``CONTROL``
      - read and write
@@ -437,8 +439,8 @@ Each plane has a block of registers at base address 0x100 (plane 0) or 0x200
      - read only
      - 0
      - [11:0] lines of the current frame that have left the stream,
-       [16] set at a frame start, cleared by the next transfer with
-       ``tuser`` (section 8)
+       [16] set while a frame has started and its first pixel has not
+       left the stream (section 8)
 
 The geometry registers (offsets 0x00 to 0x0A and 0x0D to 0x10) are
 programmed values, and offsets 0x12 to 0x1F are unmapped. Release 1.1 has
@@ -452,13 +454,22 @@ is 0 starts no frame, and its ``FRAME_COUNT`` does not advance.
 A transfer with ``tuser`` high sets the count to 1 if it also has ``tlast``
 and to 0 otherwise, and every other transfer with ``tlast`` adds one. After
 the last pixel of a frame the count thus reads L until the first transfer of
-the next frame, and it never exceeds L. Bit 16 is set at the edge at which
-the plane's ``FRAME_COUNT`` advances (section 3.1), and the first transfer
-with ``tuser`` after that edge clears it, even when that transfer carries
-the first pixel of the frame before and the new frame has sent no pixel
-(section 8). While bit 16 is set, bits 11:0 still hold the count of the frame
-before, so a new frame that waits for residency can be told from the end of
-the old one.
+the next frame, and it never exceeds L.
+
+Bit 16 reads 1 while at least one frame of the plane has started and its
+first pixel has not yet left the stream. The block counts these frames. A
+frame start adds one at the edge at which the plane's ``FRAME_COUNT``
+advances (section 3.1), and each transfer with ``tuser`` takes one away at
+its own edge, so a start and a ``tuser`` transfer at the same edge leave the
+count unchanged. Frames leave in order, each beginning with its ``tuser``
+pixel, so bit 16 clears at the transfer of the first pixel of the latest
+frame started. Up to 18 frames of a plane can wait at once, when the stream
+is held off (Chaves-MPR Block Specification, section 15.2). While bit 16 is
+set, bits 11:0 still count the frame that is leaving on the stream, or the
+last frame that left, so a new frame that waits for residency can be told
+from the end of the old one. Releases 1.2 and 2.0 clear bit 16 at the first
+transfer with ``tuser`` after the frame start, even when that pixel belongs
+to an older frame (section 8).
 
 6.3 When Writes Take Effect
 ---------------------------
@@ -523,7 +534,18 @@ first cycle after the reset is taken once ``beam_ready`` is high. The writer
 is between volumes, so the beats before the first ``beam_first`` are dropped.
 Every register holds its reset value, and the host must program the block
 again. ``LINES_OUT`` reads 0, with bit 16 clear, until the plane's first
-frame start.
+frame start. A core reset clears the count of waiting frames together with
+the pixels held in the block, so no frame that started before the reset
+keeps bit 16 set.
+
+With ``test_mode`` high the core leaves reset as soon as ``rst_n`` rises. A
+release at the pin just before a ``clk`` edge can then advance
+``FRAME_COUNT`` to 1 at that edge, with no frame started, as in every
+release since 1.0. The count behind bit 16 takes only frame starts, so bit
+16 stays clear at that edge and is set by the plane's first real frame
+start. Until the next core reset ``FRAME_COUNT`` then reads one more than
+the frames started. In releases 1.2 and 2.0 the same edge could also set
+bit 16, which then stayed set until the first transfer with ``tuser``.
 
 A register request that is raised during a core reset, or that is pending when
 the reset begins, is answered after the core leaves reset. Its access is
@@ -600,15 +622,42 @@ why no output depends on it.
      - Bit 16 of ``LINES_OUT`` is set, and bits 11:0 go on counting the
        frame before until the first transfer of the new frame.
    * - A frame start at the edge of a transfer with ``tuser``
-     - Bit 16 of ``LINES_OUT`` is set and stays set, because the transfer is
-       the first pixel of the frame before. The count restarts for that
-       frame, and the next transfer with ``tuser`` clears the bit.
+     - The transfer is the first pixel of an older frame, so at least one
+       frame waited before the edge. The start adds one and the transfer
+       takes one away, so bit 16 stays set: a read whose access edge is
+       that edge and a read at the next edge both return it set. Bits 11:0
+       restart at the edge for the frame of the transfer, so the first of
+       those reads returns the old line count and the second 0, or 1 if
+       the pixel also has ``tlast``. Bit 16 clears at the new frame's own
+       ``tuser`` transfer unless a later frame has started by then.
    * - A frame start before the first pixel of the frame before has left
        the stream (without back-pressure only a frame of up to 7 pixels
        granted at the end of a volume)
-     - The first pixel's transfer, which carries ``tuser``, clears bit 16
-       although the new frame has not sent a pixel. ``FRAME_COUNT`` shows
-       the start.
+     - Two frames wait. The older first pixel's transfer takes one away,
+       and bit 16 stays set until the new frame's first pixel leaves. With
+       plane 0 alone, P = L = 1 and the stream always ready, the old pixel
+       leaves 7 edges after the new start. Every read whose access edge
+       lies from one edge after the start up to and including the edge of
+       the new pixel's transfer returns bit 16 set, 0x00010001 once the old
+       pixel has left, and later reads return 0x00000001. Releases 1.2 and
+       2.0 return 0x00000001 from one edge after the old pixel's transfer,
+       while the new frame still waits.
+   * - Several frames started while the stream is held off
+     - Each start adds one, up to 18 frames of one pixel. Each ``tuser``
+       transfer restarts bits 11:0 for its own frame and takes one away,
+       and bit 16 clears only at the first pixel of the latest frame.
+       ``FRAME_COUNT`` shows every start.
+   * - A volume start that starts no frame for a plane (plane disabled, or
+       working P or L of 0) while an older frame of it still waits
+     - The count is unchanged, and bit 16 stays set until the waiting
+       frame's first pixel leaves.
+   * - A core reset while frames wait
+     - The count is cleared with the pixels held in the block, and
+       ``LINES_OUT`` and ``FRAME_COUNT`` read 0 (section 7).
+   * - A core reset released at ``rst_n`` just before a ``clk`` edge with
+       ``test_mode`` high
+     - ``FRAME_COUNT`` may advance to 1 at that edge, and bit 16 stays clear
+       until the first frame start (section 7).
    * - Heads of both planes grantable in one cycle
      - Round-robin. The plane that was not granted last wins. After a core
        reset the arbiter acts as if plane 0 was granted last, so plane 1 wins

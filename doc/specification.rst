@@ -1029,12 +1029,16 @@ the 2.5 mm wire. Its buffered delay at the slow corner would take a large
 share of the remaining 4.85 ns, which is why the counters stay at the gap.
 The measured slack of these paths is given in the run record of release 1.2.
 
-Bit 16 of each count is set by the enable that advances ``FRAME_COUNT``,
-which the register file forms from the plane's frame start and the core
-reset. The same core reset holds the flag clear, so the flag reads 0 after a
-reset. The register file sends the enable to the stream side, so one more
-net per plane crosses the block, from the register-file side to the pixel
-gap. It is a register-to-register path as well, with the whole period.
+Bit 16 of each count comes from a frame count beside the line counter, 5
+flops per plane from release 2.1 (section 15). The count takes the plane's
+frame start alone, ``frame_starting``, which also advances ``FRAME_COUNT``.
+It does not take the enable of ``FRAME_COUNT``, which the register file
+forms from the frame start and the core reset, and which set the single flag
+of releases 1.2 and 2.0. The core reset clears the count, so bit 16 reads 0
+after a reset. One net per plane carries the frame start across the block,
+from the register-file side to the pixel gap. It is a register-to-register
+path that ends at the enable of the frame count's clock gate, so it is timed
+to the gate's clock pin, ahead of the gated flops (section 9.2).
 
 9 Clocks, Power and Test Structures
 ===================================
@@ -1157,17 +1161,29 @@ gate opens on a recorded transfer with ``tlast`` or ``tuser``, one edge later,
 from flops alone. The count and the bit 16 flag thus take each transfer one
 edge late, and the value that the register port reads is formed from them
 and the recorded transfer: the count's next value while a counting transfer
-is recorded, and the flag cleared while a ``tuser`` transfer is recorded
-without a frame start in the same cycle. Every read therefore returns release
-1.2's value at its access edge. ``make check-pixel-out`` proves with eqcheck
-that ``mpr_pixel_out`` gives release 1.2's value on every output at every
-edge from a core reset on, with ``scan_en`` at 0, for either plane, and the
-testbench and the model agree. Each gate drives 12 flops, so the clock tree
-puts a buffer beneath it. The bit 16 flag, ``transfer_q``, the frame start
-record ``start_q`` and the two ``sent_q`` flops of each plane are on the free
+is recorded, and, in release 2.0, the flag cleared while a ``tuser`` transfer
+is recorded without a frame start in the same cycle. Every read of release
+2.0 therefore returns release 1.2's value at its access edge. ``make
+check-pixel-out`` proves with eqcheck that the release 2.0 ``mpr_pixel_out``
+gives release 1.2's value on every output at every edge from a core reset
+on, with ``scan_en`` at 0, for either plane, and the testbench and the model
+agree. Each gate drives 12 flops, so the clock tree puts a buffer beneath
+it. In release 2.0 the bit 16 flag, ``transfer_q``, the frame start record
+``start_q`` and the two ``sent_q`` flops of each plane are on the free
 clock: five single flops, each of which would need a gate of its own that
 would toggle its clock pin on every edge. In release 1.2 the 26 counter flops
 had no clock gate (run record of release 1.2).
+
+From release 2.1 the 5 flops of each plane's frame count (section 15) sit
+behind a clock gate of their own. It opens on a frame start or on a recorded
+``tuser`` transfer, but not on both in one cycle, because the two together
+leave the count unchanged. The count thus loads a new value whenever its
+clock runs, one more on a start and one less on a recorded transfer.
+``transfer_q`` and the two ``sent_q`` flops stay on the free clock. The
+flag and ``start_q`` of release 2.0 are left in the layout with no load.
+Bit 16 of release 2.1 differs from release 1.2's by design (Chaves-MPR
+Interface Specification, section 8), so the proof of ``make
+check-pixel-out`` holds for release 2.0 only.
 
 The spare flops of section 13 sit behind spare clock gates, each held closed
 in ``func`` by its hold flop (section 13.4). They count as gated flops, and
@@ -1942,3 +1958,220 @@ gives what changes against release 1.2 and why.
      - The release 1.1 tree
      - Bank registers and clock gates on the macros' pin side, bank leaves
        balanced (section 9.1)
+
+15 Release 2.1
+==============
+
+Release 2.1 is a metal-only revision of release 2.0. The base layers of the
+signed-off 2.0 layout are frozen, so no cell is added, removed, moved or
+resized, and the change is made in the metal layers with the spare cells of
+section 13. It fixes finding V7 of the review of release 1.2 (Chaves-MPR
+Design Review, section 7), where bit 16 of ``LINES_OUT`` can read 0 while a
+started frame still waits, and sets ``ID`` to 0x4D505203, revision 3 of the
+block. The ports, every pixel and marker, the timing of both streams, bits
+11:0 of ``LINES_OUT`` and every other register are those of release 2.0,
+and so are the outline, the pin table and the abstract.
+
+15.1 Change
+-----------
+
+Bit 16 of each plane's ``LINES_OUT`` is set while a frame of that plane has
+started and its first pixel has not yet left the stream. Each
+``mpr_pixel_out`` keeps a count of such frames, ``frames_q`` (5 bits),
+beside its stream register. A frame start adds one and the transfer with
+``tuser`` takes one away, and the two in one cycle leave the count as it
+was. The count takes a transfer one edge late, as the line counter does
+(section 9.2): ``transfer_q`` and ``sent_q`` record the transfer, and the
+recorded ``tuser`` transfer (``first_sent``) is taken from the value that is
+read, so that::
+
+    bit 16 = (frames_q - first_sent) != 0
+
+The frame start reaches the count at its own edge, the edge at which
+``FRAME_COUNT`` advances. Every read therefore returns the value from before
+its access edge (Chaves-MPR Interface Specification, section 8).
+
+The start term is the plane walker's frame start, ``frame_starting``, alone.
+The enable of ``FRAME_COUNT``, ``frame_counting``, also carries the core
+reset, and in test mode a reset released at the pin just before an edge
+advances ``FRAME_COUNT`` at that edge (Chaves-MPR Design Review, section 7,
+V10). Added to the count, that edge would never be taken away, and bit 16
+would stay set until the next core reset.
+
+The table below compares bit 16 with releases 1.2 and 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - Releases 1.2 and 2.0
+     - Release 2.1
+   * - State
+     - One flag per plane (with ``start_q`` in 2.0)
+     - A count of 5 flops per plane
+   * - Set by
+     - The enable of ``FRAME_COUNT``: a frame start or the core reset
+     - A frame start alone
+   * - Cleared by
+     - The first transfer with ``tuser`` after the start, of any frame
+     - The ``tuser`` transfer of the latest frame started, each ``tuser``
+       transfer taking one from the count
+   * - Start and ``tuser`` transfer at one edge
+     - The start wins, and the bit stays set
+     - The count keeps its value, at least 1
+   * - Start before the older first pixel has left
+     - Cleared by the older pixel's transfer
+     - Set until the new frame's first pixel leaves
+   * - Clock
+     - Free clock
+     - Behind a clock gate opened by a frame start or a recorded ``tuser``
+       transfer (section 9.2)
+   * - ``ID``
+     - 0x4D505202
+     - 0x4D505203
+
+15.2 Count Width
+----------------
+
+The count must hold the most frames of one plane that can have started
+while their first pixels have not left. A plane starts a frame only at a
+volume start, and the writer starts a volume only after no plane has a frame
+in progress, that is, after the last pixel of every frame has been granted
+(Chaves-MPR Interface Specification, section 3). When a frame starts, every
+older frame of the plane has thus been granted whole. The mapper, the queue
+and its landing entries hold pixels of the newest frame only, so QUEUE_DEPTH
+does not enter the bound.
+
+A granted pixel holds one of its plane's 16 output FIFO credits from its
+grant until the stream register takes it (section 6.1). The credits cover
+the read pipeline (9 edges from the grant to the FIFO write, section 6.2)
+and the 16 FIFO entries together, and the stream register holds one pixel
+more, so at most 17 granted pixels of a plane have not left. Pixels leave in
+walk order, so a frame whose first pixel has not left still holds all its
+pixels, at least one, among those 17. At most 17 whole frames of one pixel
+(P = L = 1) can thus wait behind a stream that is held off, and an 18th can
+start behind them. Its pixel is not granted until a credit returns, so its
+frame stays in progress and no further volume starts. The count therefore
+reaches at most 18, which needs 5 bits. Four bits would wrap at 16.
+
+Without back-pressure time sets the bound. Two frame starts of one plane are
+at least 16 edges apart: 13 edges of the credit loop (section 6.3) to the
+grant of the only pixel of a one-pixel frame, and 3 more for the end of the
+frame, the writer's return between volumes and the next volume start. A
+misplaced ``beam_first`` ends a volume that early, and a whole volume of
+R = 16 takes at least 2,048 beats. A first pixel leaves at least 23 edges
+after its frame start, 13 to its grant and 10 from the grant to the
+transfer. With the stream always ready a pixel leaves within 13 edges of its
+grant (Chaves-MPR Interface Specification, section 4.3). An older frame,
+granted whole at least 3 edges before the next start, has then left by 10
+edges after it, before the start after that, which comes at least 16 edges
+later. At most 2 frames of a plane then wait at once. The figures are
+summarized below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 14 30
+
+   * - Figure
+     - Value
+     - Source
+   * - Output FIFO credits of a plane, read pipeline and FIFO together
+     - 16
+     - Section 6.1
+   * - Stream register
+     - 1
+     - Section 6.2
+   * - Granted pixels of a plane not yet left, at most
+     - 17
+     - 16 + 1
+   * - Frame in progress, not yet granted
+     - 1
+     - Interface Specification, section 3
+   * - Frames waiting, at most
+     - 18
+     - 17 + 1, frames of one pixel
+   * - Count width
+     - 5 bits
+     - 18 > 15
+   * - Shortest time between two frame starts of a plane
+     - 16 edges
+     - 13 + 3
+   * - Shortest time from a frame start to its first pixel's transfer
+     - 23 edges
+     - 13 + 10
+   * - Frames waiting with the stream always ready, at most
+     - 2
+     - 16 > 13 - 3
+
+15.3 Frames That Send No First Pixel
+------------------------------------
+
+The count returns to 0 only if every counted frame sends its first pixel or
+a core reset clears it. Once started, a frame runs to its last pixel: its
+walker stops only at the frame's last pixel or at a core reset, and nothing
+else in the core drops a pixel. The cases in which a frame might start and
+not send its first pixel are listed below with their outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Core reset in ``func``
+     - The reset clears the count together with the walkers, the queues,
+       the read pipeline, the output FIFO and the stream register (section
+       3.3), so the frames and their pixels go together and bit 16 reads 0.
+   * - Core reset in test mode, released just before an edge
+     - As in ``func``. ``FRAME_COUNT`` may advance at that edge, but no
+       frame starts, because the volume start flop is held clear by the
+       same reset, and the count stays 0 (section 15.1).
+   * - Register-port reset
+     - The core keeps running (section 3.3), so every waiting frame sends
+       its first pixel and the count returns to 0.
+   * - Plane disabled at a volume start
+     - No frame starts and nothing is counted. A frame that started earlier
+       finishes.
+   * - Enable cleared during a frame
+     - The enable acts only at a volume start, so the frame finishes.
+   * - Working P or L of 0
+     - No frame starts. ``frame_starting`` needs both nonzero, as
+       ``FRAME_COUNT`` does, so nothing is counted.
+   * - Misplaced ``beam_first``
+     - The volume closes early, but each frame in progress keeps its pixel
+       count and markers. A pixel whose beats never came is granted without
+       a read and leaves as 0, its ``tuser`` included, so the first pixel
+       leaves.
+   * - Missing ``beam_first``
+     - Beats are dropped between volumes and no volume starts, so no frame
+       starts.
+   * - First pixel outside or late
+     - It needs no read and leaves as 0 with ``tuser``.
+   * - Geometry, grid, commit or ``RANGE_SAMPLES`` write during a frame
+     - The frame keeps its working copies and finishes.
+   * - Stream held off
+     - The first pixel waits and bit 16 stays set, as it should. Nothing is
+       lost, and the count falls as the pixels leave. Up to 18 frames wait
+       (section 15.2).
+   * - Other plane's stream held off
+     - Its anchor holds the writer, and this plane may stop for beats. Its
+       pixels resume when that stream takes pixels again (Chaves-MPR
+       Interface Specification, section 4.3).
+   * - Scan shift and capture
+     - The count's flops are on the scan chains and may take any value.
+       The core reset that follows a scan test clears them.
+
+In ``func`` the count thus returns to 0 in every case. It can take a
+``tuser`` transfer at 0, and wrap to 31, only if a pixel with ``tuser`` left
+without a counted frame start. Every such pixel is the first pixel of a
+frame whose walker was started by ``frame_starting``, the term that the
+count takes, and it leaves at least 23 edges after that start. The count
+holds a value other than one reached in ``func`` only after a scan test
+without the core reset that must follow it.
+
+15.4 Implementation
+-------------------
+
+The change is built from spare cells of the ``pix0``, ``pix1`` and ``regs``
+groups by metal alone.

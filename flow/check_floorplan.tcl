@@ -14,6 +14,19 @@ set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 set failures 0
 
+# A finished database holds filler cells, which no rule here covers. They are
+# taken out of the copy in memory, which is never written.
+set fillers 0
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $fill_cells [[$inst getMaster] getName]] >= 0} {
+        odb::dbInst_destroy $inst
+        incr fillers
+    }
+}
+if {$fillers > 0} {
+    puts "check_floorplan: $fillers filler cells left out"
+}
+
 proc check {name passed detail} {
     global failures
     if {$passed} {
@@ -861,9 +874,39 @@ proc hold_flop_of {gate group} {
     return 1
 }
 
+# Spares that a metal-only fix has used, from the list that the patch writes.
+# A used flop takes D from the fix, a used gate GATE from the fix's enable,
+# and a used logic cell has no tied input and drives a load.
+set used_spares [dict create]
+set used_file [setting PNR_SPARES_USED ""]
+if {$used_file ne ""} {
+    set channel [open $used_file]
+    foreach line [split [read $channel] "\n"] {
+        if {$line eq "" || [string match "#*" $line]} {
+            continue
+        }
+        dict set used_spares [lindex $line 0] 1
+    }
+    close $channel
+}
+set used_unknown {}
+foreach name [dict keys $used_spares] {
+    if {![dict exists $spare_kind $name]} {
+        lappend used_unknown $name
+    }
+}
+proc fix_driven {net} {
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set driver [$net getFirstOutput]
+    expr {$driver ne "NULL" && [dict exists $::used_spares [[$driver getInst] getName]]}
+}
+
 set wrong {}
 set pins 0
 set under_buffer 0
+set used_count 0
 dict for {group insts} $members {
     set domain [expr {$group eq "reg" ? "reg" : "core"}]
     set clock  [expr {$group eq "reg" ? "reg_clk" : "clk"}]
@@ -903,7 +946,11 @@ dict for {group insts} $members {
                 if {$net eq "NULL" || ![reaches_chain $net]} {
                     lappend bad Q
                 }
-                if {![own_tie [$inst findITerm D] $group]} {
+                if {[dict exists $used_spares $name]} {
+                    if {![fix_driven [[$inst findITerm D] getNet]]} {
+                        lappend bad D
+                    }
+                } elseif {![own_tie [$inst findITerm D] $group]} {
                     lappend bad D
                 }
                 incr pins 6
@@ -914,12 +961,34 @@ dict for {group insts} $members {
                 if {$root eq "" || [lindex $root 1] || [input_port [lindex $root 0]] ne $clock} {
                     lappend bad CLK
                 }
-                if {![hold_flop_of $inst $group]} {
+                if {[dict exists $used_spares $name]} {
+                    if {![fix_driven [[$inst findITerm GATE] getNet]]} {
+                        lappend bad GATE
+                    }
+                } elseif {![hold_flop_of $inst $group]} {
                     lappend bad GATE
                 }
                 incr pins 2
             }
             default {
+                if {[dict exists $used_spares $name]} {
+                    foreach iterm [$inst getITerms] {
+                        set net [$iterm getNet]
+                        if {[$iterm isInputSignal]} {
+                            if {$net eq "NULL" || [own_tie $iterm $group]} {
+                                lappend bad [[$iterm getMTerm] getName]
+                            }
+                            incr pins
+                        } elseif {[$iterm isOutputSignal]} {
+                            if {$net eq "NULL" || [llength [$net getITerms]] < 2} {
+                                lappend bad [[$iterm getMTerm] getName]
+                            }
+                            incr pins
+                        }
+                    }
+                    incr used_count
+                    continue
+                }
                 foreach iterm [$inst getITerms] {
                     if {[$iterm isInputSignal]} {
                         if {![own_tie $iterm $group]} {
@@ -949,8 +1018,14 @@ dict for {group insts} $members {
         }
     }
 }
-check spares:connections [expr {$pins > 0 && [llength $wrong] == 0}] \
-    "[llength $wrong] of $pins pins off their nets, $hold_flops gates held by a flop of their own, $under_buffer spare flops clocked through a buffer [lrange $wrong 0 4]"
+foreach name [dict keys $used_spares] {
+    if {[dict exists $spare_kind $name] && [lindex [dict get $spare_kind $name] 1] in {flop gate}} {
+        incr used_count
+    }
+}
+check spares:connections [expr {$pins > 0 && [llength $wrong] == 0 && [llength $used_unknown] == 0 &&
+                                $used_count == [dict size $used_spares]}] \
+    "[llength $wrong] of $pins pins off their nets, $hold_flops gates held by a flop of their own, $used_count of [dict size $used_spares] listed as used by a fix, $under_buffer spare flops clocked through a buffer [lrange $wrong 0 4] [lrange $used_unknown 0 4]"
 
 # Tie fanout
 set loads {}

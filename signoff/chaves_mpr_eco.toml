@@ -24,7 +24,7 @@ gds   = "build/eco/pnr/final.gds"
 [frozen]
 start  = "build/pnr/final.def"
 keep   = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["TopVia1", "TopMetal1"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
 # The change's own targets on the frozen figures
 [[goal]]
@@ -145,3 +145,57 @@ workload = "test=workload"
 [decks]
 extra_rules = false
 
+# ----------------------------------------------------------------------------
+# Planted faults
+# ----------------------------------------------------------------------------
+
+# The faults sit in the 2.1 database and its lists, on spares that the fix
+# leaves free. Each lists the large built files that it reads, since sign-off
+# copies them into a fault's copy only when listed. The make calls hold the
+# damaged file with -o, so that its stamp does not rebuild it over the fault.
+
+# One register more in the comparison's list than the patch makes: the patch
+# stage stops before it changes anything
+[[fault]]
+name    = "patch_register_extra"
+build   = "echo 'changed u_regs.read_data_q[1]$_DFF_P_' >> build/eco/changed_registers.txt"
+command = "mkdir -p build/eco/fault && PNR_THREADS=1 PNR_NETLIST=build/eco/synth/chaves_mpr.v PNR_RESULTS=build/eco/fault ECO_BASE=build/pnr/final.odb ECO_REGISTERS=build/eco/changed_registers.txt laypnr -threads 1 -no_splash -exit flow/eco_patch.tcl"
+says    = "eco_patch: the register comparison found"
+needs   = ["build/pnr/final.odb"]
+
+# The hold flops of the beam group's two spare gates crossed, so each gate
+# takes GATE from a flop that the other clocks
+[[fault]]
+name    = "spare_hold_crossed"
+build   = "FAULT_GROUP=beam FAULT_DB=build/eco/pnr/final.odb laypnr -threads 1 -no_splash -exit tests/faults/cross_hold_flops.tcl"
+command = "make -o build/eco/pnr/final.odb VARIANT=eco check-floorplan PNR_THREADS=1"
+says    = "FAIL  spares:connections"
+needs   = ["build/eco/pnr/final.odb"]
+
+# A used spare left off the list that the patch writes: the floorplan check
+# then takes it for a free spare, whose inputs must be tied
+[[fault]]
+name    = "spare_used_unlisted"
+build   = "sed -i '/^spare_pix0_xor2_0 /d' build/eco/pnr/spares_used.txt"
+command = "make -o build/eco/pnr/final.odb VARIANT=eco check-floorplan PNR_THREADS=1"
+says    = "FAIL  spares:connections"
+needs   = ["build/eco/pnr/final.odb"]
+
+# The second spare gate of the pix0 group, which the fix leaves free, with its
+# test enable tied: its flops stop shifting and chain 6 breaks in the flush
+# of the 2.1 netlist
+[[fault]]
+name    = "spare_enable_tied"
+build   = "FAULT_GROUP=pix0 FAULT_GATE=1 FAULT_DB=build/eco/pnr/final.odb laypnr -threads 1 -no_splash -exit tests/faults/tie_spare_enable.tcl"
+command = "make -o build/eco/pnr/final.odb VARIANT=eco scan-flush-final PNR_THREADS=1 SCAN_THREADS=1"
+says    = "scan_flush: chain 6 FAILED"
+needs   = ["build/eco/pnr/final.odb"]
+
+# One standard cell moved by one track in the 2.1 stream: a base layer
+# differs from 2.0
+[[fault]]
+name    = "mask_cell_moved"
+build   = "$PYTHON_EXE tests/faults/move_gds_cell.py build/eco/pnr/final.gds build/eco/pnr/final.gds"
+command = "make -o build/pnr/final.gds -o build/eco/pnr/final.gds VARIANT=eco check-masks"
+says    = "base layers differ"
+needs   = ["build/pnr/final.gds", "build/eco/pnr/final.gds"]

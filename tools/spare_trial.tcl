@@ -36,10 +36,19 @@ proc trial {text} {
 # ----------------------------------------------------------------------------
 # Before
 # ----------------------------------------------------------------------------
-set gate  [$block findInst spare_${group}_gate_0]
-set inv   [$block findInst spare_${group}_inv_0]
+# The gate of the group's first free inverter, whose output is open
+set gate_index [setting TRIAL_GATE 0]
+set gate  [$block findInst spare_${group}_gate_$gate_index]
+set inv   NULL
+for {set index 0} {[$block findInst spare_${group}_inv_$index] ne "NULL"} {incr index} {
+    set candidate [$block findInst spare_${group}_inv_$index]
+    if {[[$candidate findITerm Y] getNet] eq "NULL"} {
+        set inv $candidate
+        break
+    }
+}
 if {$gate eq "NULL" || $inv eq "NULL"} {
-    error "spare_trial: no spare_${group}_gate_0 or spare_${group}_inv_0"
+    error "spare_trial: no spare_${group}_gate_$gate_index or free inverter in group $group"
 }
 # The gate's flops, through the clock buffer beneath it if there is one
 set flops {}
@@ -88,7 +97,7 @@ foreach inst [$block getInsts] {
 set hold_net [[$gate findITerm GATE] getNet]
 set inv_out  [$inv findITerm Y]
 if {[$inv_out getNet] ne "NULL" && [llength [[$inv_out getNet] getITerms]] > 1} {
-    error "spare_trial: spare_${group}_inv_0/Y is not open"
+    error "spare_trial: [$inv getName]/Y is not open"
 }
 global_route -start_incremental
 foreach inst [list $gate $inv] {
@@ -97,7 +106,7 @@ foreach inst [list $gate $inv] {
 [$gate findITerm GATE] disconnect
 set enable [$inv_out getNet]
 if {$enable eq "NULL"} {
-    set enable [odb::dbNet_create $block spare_${group}_enable_0]
+    set enable [odb::dbNet_create $block spare_${group}_enable_$gate_index]
     $inv_out connect $enable
 }
 [$gate findITerm GATE] connect $enable
@@ -143,7 +152,7 @@ foreach net $touched {
         set length [expr {$length + [$wire getLength] / double([$block getDbUnitsPerMicron])}]
     }
 }
-trial "spare_${group}_gate_0/GATE moved from [$hold_net getName] to [$enable getName] (spare_${group}_inv_0/Y, input tied low)"
+trial "[$gate getName]/GATE moved from [$hold_net getName] to [$enable getName] ([$inv getName]/Y, input tied low)"
 trial [format "%d flops behind the gate, clock arrival %s ns before and %s ns after" [llength $flops] \
     [join [lmap a [lrange $before_arrivals 0 0] {format %.3f $a}]] [join [lmap a [lrange $after_arrivals 0 0] {format %.3f $a}]]]
 trial [format "cells added %d, removed, resized or moved %d; nets rerouted %d, %.1f um of wire; router violations %d" \

@@ -13,7 +13,7 @@ proc setting {name default} {
 }
 set in_db  [setting FAULT_DB build/pnr/placed.odb]
 set out_db [setting FAULT_OUT $in_db]
-set group  pix0
+set group  [setting FAULT_GROUP pix0]
 read_db $in_db
 set block [ord::get_db_block]
 

@@ -17,14 +17,16 @@ read_db $in_db
 # ----------------------------------------------------------------------------
 # Tie
 # ----------------------------------------------------------------------------
-# The first spare gate of the pix0 group takes its SCE from the group's first
-# tie, as a hook-up that ties every spare input would, so its flops no
-# longer shift
+# A spare gate (the first of the pix0 group unless told) takes its SCE from
+# the group's first tie, as a hook-up that ties every spare input would, so
+# its flops no longer shift
+set group [setting FAULT_GROUP pix0]
+set index [setting FAULT_GATE 0]
 set block [ord::get_db_block]
-set gate  [$block findInst spare_pix0_gate_0]
-set tie   [$block findNet spare_pix0_tie_net_0]
+set gate  [$block findInst spare_${group}_gate_$index]
+set tie   [$block findNet spare_${group}_tie_net_0]
 if {$gate eq "NULL" || $tie eq "NULL"} {
-    error "tie_spare_enable: no spare_pix0_gate_0 or spare_pix0_tie_net_0"
+    error "tie_spare_enable: no spare_${group}_gate_$index or spare_${group}_tie_net_0"
 }
 $gate setDoNotTouch 0
 $tie setDoNotTouch 0
