@@ -502,15 +502,41 @@ check-clock-tree:
 	    || { tail -n 20 $(CHECK_DIR)/clock_tree/clock_tree.out; echo "clock_tree: FAIL"; exit 1; }; \
 	grep -E '^(corner|slow|typical|fast|sram) |^clock_tree:' $(CHECK_DIR)/clock_tree/clock_tree.out
 
-# mpr_pixel_out against release 1.2's, every output at every edge after a
-# core reset in func (Chaves-MPR Block Specification, section 9.2)
-PIXEL_OUT_RTL ?= rtl/mpr_pixel_out.v
+# mpr_pixel_out proved against a reference unit, every output at every edge
+# after a core reset in func (Chaves-MPR Block Specification, section 9.2).
+# Release 2.0's unit is proved against release 1.2's. The patched unit of the
+# ECO is proved against release 2.0's with bit 16 of LINES_OUT left out, and
+# against the release 2.1 reference with every bit. Both proofs run even
+# after a failure.
+PIXEL_OUT_PROOF := EQUIV_THREADS=$(EQUIV_THREADS) bash tools/pixel_out_equivalence.sh
+PIXEL_OUT_DIR   ?= $(CHECK_DIR)/pixel_out
 
 .PHONY: check-pixel-out
 
+ifeq ($(VARIANT),eco)
+PIXEL_OUT_RTL ?= $(RTL_DIR)/mpr_pixel_out.v
+
+check-pixel-out: $(ECO_SOURCE)/applied
+	@mkdir -p $(PIXEL_OUT_DIR)
+	@status=0; \
+	$(PIXEL_OUT_PROOF) --without-bit16 rtl/mpr_pixel_out.v $(PIXEL_OUT_RTL) $(PIXEL_OUT_DIR)/r20 || status=1; \
+	$(PIXEL_OUT_PROOF) tests/formal/mpr_pixel_out_r21_reference.v $(PIXEL_OUT_RTL) $(PIXEL_OUT_DIR)/r21 || status=1; \
+	exit $$status
+else
+PIXEL_OUT_RTL ?= rtl/mpr_pixel_out.v
+
 check-pixel-out:
-	@mkdir -p $(CHECK_DIR)/pixel_out
-	EQUIV_THREADS=$(EQUIV_THREADS) bash tools/pixel_out_equivalence.sh $(PIXEL_OUT_RTL) $(CHECK_DIR)/pixel_out
+	@mkdir -p $(PIXEL_OUT_DIR)
+	$(PIXEL_OUT_PROOF) tests/formal/mpr_pixel_out_r12.v $(PIXEL_OUT_RTL) $(PIXEL_OUT_DIR)
+endif
+
+# Bad copies of the unit from tests/formal/pixel_out_$(VARIANT)_*.patch,
+# which check-pixel-out must refuse with NOT-EQUIVALENT, and a run whose
+# proofs end with no answer, which it must refuse too
+.PHONY: pixel-out-faults
+
+pixel-out-faults: $(if $(filter eco,$(VARIANT)),$(ECO_SOURCE)/applied)
+	bash tools/pixel_out_faults.sh $(VARIANT) $(RTL_DIR)/mpr_pixel_out.v $(CHECK_DIR)/pixel_out_faults
 
 # Cells of the finished layout by kind, fill left out. The script fails on a
 # cell that no kind takes, or on kinds that do not add up to the total.
@@ -552,7 +578,7 @@ SIGNOFF_ARGS ?=
 
 ifeq ($(VARIANT),eco)
 SIGNOFF_SCRIPTS := check-floorplan scan-flush-final checks check-views check-pins check-lef check-pixel-out \
-                   equivalence spare-trial check-masks
+                   pixel-out-faults equivalence spare-trial check-masks
 else
 SIGNOFF_SCRIPTS := check-floorplan scan-flush scan-flush-final checks check-views check-pins check-pixel-out equivalence
 endif
