@@ -26,6 +26,7 @@ SIGNOFF       := signoff/$(TOP)_eco.toml
 SIGNOFF_NAME  := $(TOP)_eco
 BENCH_FILE    := $(ECO_SOURCE)/tb/$(TOP)_tb.sv
 CASE_DIR      := $(ECO_SOURCE)/tests/cases
+BENCH_ARGS    := --plusarg +cases=$(CASE_DIR)
 else
 BUILD         := build
 RTL_DIR       := rtl
@@ -33,6 +34,7 @@ SIGNOFF       := signoff/$(TOP).toml
 SIGNOFF_NAME  := $(TOP)
 BENCH_FILE    := tb/$(TOP)_tb.sv
 CASE_DIR      := tests/cases
+BENCH_ARGS    :=
 endif
 
 # The ECO's copy holds the same files as rtl/, once the patches are applied
@@ -241,9 +243,46 @@ $(ECO_SOURCE)/applied: $(STAMPS)/source.sum
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE) < $$patch; done
 	@touch $@
 
-.PHONY: eco-source
+.PHONY: eco-source bench-v7-base
 
 eco-source: $(ECO_SOURCE)/applied
+
+# The bench of the ECO reads the patched copy
+bench: $(ECO_SOURCE)/applied
+
+# The frame count part of the patched bench and cases, run alone on the
+# release 2.0 RTL in rtl/. That RTL clears bit 16 of LINES_OUT early
+# (Chaves-MPR Design Review, finding V7), so the target passes only when the
+# run fails, and fails on that bit alone.
+V7_DIR     := $(BUILD)/bench_v7_base
+V7_THREADS := 4
+V7_PERIOD  := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+V7_MODELS  := checks/power_cells.v \
+              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x16_c2_bm_bist.v \
+              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+V7_BIT16   := ^BENCH FAIL lone_rate: cycle [0-9]+: read 111: .* \(bits 00010000 differ\)$$
+
+bench-v7-base: $(ECO_SOURCE)/applied
+	@rm -rf $(V7_DIR)
+	@mkdir -p $(V7_DIR)
+	$(VERILATE_RUN) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	    -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -j $(V7_THREADS) \
+	    --Mdir $(V7_DIR)/obj --top-module $(TOP)_tb -o bench \
+	    $(V7_MODELS) $(sort $(wildcard rtl/*.v)) $(BENCH_FILE) > $(V7_DIR)/build.log 2>&1 \
+	    || { tail -n 20 $(V7_DIR)/build.log; echo "bench_v7_base: FAIL, the bench did not build"; exit 1; }
+	$(V7_DIR)/obj/bench +test=lone_rate +cases=$(CASE_DIR) +part_only +period_ns=$(V7_PERIOD) \
+	    > $(V7_DIR)/run.log 2>&1 || true
+	@grep -E '$(V7_BIT16)' $(V7_DIR)/run.log || true
+	@bit16=$$(grep -cE '$(V7_BIT16)' $(V7_DIR)/run.log || true); \
+	other=$$(grep '^BENCH FAIL' $(V7_DIR)/run.log | grep -vE '$(V7_BIT16)' \
+	    | grep -vcE '^BENCH FAIL lone_rate: [0-9]+ errors$$' || true); \
+	if grep -q '^BENCH PASS' $(V7_DIR)/run.log || ! grep -q '^part of lone_rate' $(V7_DIR)/run.log; then \
+	    echo "bench_v7_base: FAIL, the part did not run or passed on release 2.0"; exit 1; fi; \
+	if [ "$$other" -ne 0 ]; then \
+	    grep '^BENCH FAIL' $(V7_DIR)/run.log | grep -vE '$(V7_BIT16)'; \
+	    echo "bench_v7_base: FAIL, $$other failure lines not on bit 16"; exit 1; fi; \
+	if [ "$$bit16" -eq 0 ]; then echo "bench_v7_base: FAIL, no failure on bit 16"; exit 1; fi; \
+	echo "bench_v7_base: pass, release 2.0 fails $$bit16 reads on bit 16 of LINES_OUT and nothing else"
 
 $(STAMPS)/changed.sum: $(NETLIST) $(BASE_NETLIST) FORCE
 	$(call stamp,changed,$(NETLIST) $(BASE_NETLIST) tools/eco_compare.py,$(EQUIV_VERSION))
@@ -481,7 +520,7 @@ check-gating: $(NETLIST)
 
 # The routed layout once it exists, else the placed one
 check-power:
-	$(CHECK_ENV) python3 checks/power.py --pnr-dir $(PNR_DIR) --work $(CHECK_DIR)/power --bench $(BENCH_FILE)
+	$(CHECK_ENV) python3 checks/power.py --pnr-dir $(PNR_DIR) --work $(CHECK_DIR)/power --bench $(BENCH_FILE) $(BENCH_ARGS)
 
 check-xcheck:
 	$(CHECK_ENV) bash tools/xcheck.sh $(RTL_DIR) $(CHECK_DIR)/xcheck
@@ -578,7 +617,7 @@ SIGNOFF_ARGS ?=
 
 ifeq ($(VARIANT),eco)
 SIGNOFF_SCRIPTS := check-floorplan scan-flush-final checks check-views check-pins check-lef check-pixel-out \
-                   pixel-out-faults equivalence spare-trial check-masks
+                   pixel-out-faults bench-v7-base equivalence spare-trial check-masks
 else
 SIGNOFF_SCRIPTS := check-floorplan scan-flush scan-flush-final checks check-views check-pins check-pixel-out equivalence
 endif
@@ -611,7 +650,16 @@ drc-full: $(FINAL_GDS)
 # Every check runs even after a failure, and the last line counts them. The
 # layout checks are not retried after a failed placement, since each retry
 # would rebuild the layout; they count as failed instead.
-CI_CHECKS := bench check-pixel-out place equivalence scan-flush early check-floorplan
+CI_CHECKS := bench eco-bench check-pixel-out eco-pixel-out place equivalence scan-flush early check-floorplan
+
+.PHONY: eco-bench eco-pixel-out
+
+# The release 2.1 bench and proofs, on the patched copy of the sources
+eco-bench:
+	$(MAKE) --no-print-directory VARIANT=eco bench
+
+eco-pixel-out:
+	$(MAKE) --no-print-directory VARIANT=eco check-pixel-out
 
 ci:
 	@passed=0; failed=0; placed=yes; \

@@ -1179,3 +1179,267 @@ inverter of the group whose input stays tied low, the two touched nets
 added, removed, resized or moved, and the gate's 7 flops kept their clock
 (2.406 ns). The trial script failed, as it should, on a copy whose inverter
 output already drove a net.
+
+10 Review of the Release 2.1 Plan
+=================================
+
+Release 2.1 is a metal-only change on the finished 2.0 layout: each plane's
+bit 16 of ``LINES_OUT`` comes from a count of frames waiting for their first
+pixel, built from spare cells, and ``ID`` reads revision 3 (Chaves-MPR Block
+Specification, section 15). The plan was reviewed once, by reading it against
+the statement of work, the 2.0 specification, interface specification,
+review, RTL, layout scripts and run record, and gave the five findings below.
+Their fixes were made before the change was built. Each is listed with the
+test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The patch started from the routed database, before 2.0's timing ECO
+       stage, which made two bank leaves smaller, gave bank 4's leaf a
+       buffer and put the delay cell on bank 4's ``B_MEN`` on which 2.0's
+       hold margin rests (+0.014 ns, +0.009 ns without it). ``frozen``
+       against the finished 2.0 DEF would then find 2 cells removed and 2
+       resized, or, with the stage run again, cells added and the clock
+       trunks freed by its detailed route.
+     - serious
+     - The patch works on a copy of the finished 2.0 database, whose DEF
+       digest the run record gives against R22's, and 2.0's timing ECO
+       stage does not run on 2.1. Only the patch nets are routed, with every
+       other net held as special wires.
+     - Sign-off's ``frozen`` with ``start`` at the finished 2.0 DEF, and the
+       start digest in the run record
+   * - H2
+     - The planned bench case held the old first pixel and returned
+       ``tready`` at the frame start's edge, where 2.0 already keeps bit 16
+       set (row V11), so it passed on 2.0 as on the fix. A whole run of the
+       patched bench on 2.0 also fails first on the ``ID`` reads.
+     - moderate
+     - The back-pressure case sweeps the return of ``tready`` from 1 to 12
+       edges after the start, and the start-edge case stays as the check of
+       its row of the Chaves-MPR Interface Specification, section 8. The V7
+       sequences run alone on the 2.0 RTL, and must fail there on bit 16.
+     - The patched bench on 2.1, and ``make VARIANT=eco bench-v7-base``
+       with its failure lines in the run record
+   * - H3
+     - The floorplan check's spare rules, the scan flush and the project's
+       equivalence proof read the placed database, which the ECO never
+       changes, so on 2.1 they would pass on 2.0's hook-up or fail on the
+       patched RTL. Two planted faults and the spare trial used
+       ``spare_pix0_gate_0``, the natural gate for the fix.
+     - serious
+     - In the ECO configuration these checks read the finished 2.1
+       database. The spare rules tell used spares from free ones by the
+       list that the patch writes, and the planted faults and the spare
+       trial take spares that the fix leaves free (the ``beam`` group's
+       gates and ``spare_pix0_gate_1``).
+     - The project scripts of ``make VARIANT=eco signoff``, and each planted
+       fault of the ECO configuration caught there
+   * - H4
+     - A bit 16 of "count not 0" over a count that takes the recorded
+       ``tuser`` transfer is one edge late: a read whose access edge is the
+       edge after the transfer returns 0x00010001 where section 8 of the
+       interface specification requires 0x00000001.
+     - moderate
+     - Bit 16 is the count less the recorded transfer, not 0, with the start
+       taken at its own edge. A proof holds the patched unit equal at every
+       output to a reference that takes each transfer at its own edge, and
+       it is seen failing on a unit whose bit 16 is one edge late. The bench
+       places reads at, and one edge after, a ``tuser`` transfer and a frame
+       start.
+     - ``make VARIANT=eco check-pixel-out`` and ``make VARIANT=eco
+       pixel-out-faults``, and the bench's directed reads
+   * - H5
+     - The FRAME_COUNT enable (``frame_counting``) also carries the core
+       reset, and in test mode a reset released at the pin just before an
+       edge advances ``FRAME_COUNT`` (row V10). Added to the count, that one
+       would never be taken away, and bit 16 would read 1 until the next
+       core reset.
+     - moderate
+     - The count's start term is the frame start alone (``frame_starting``),
+       and the specification states the outcome of that case.
+     - The review of the change as built (section 11), and the whole-block
+       equivalence of the 2.1 netlist with the patched RTL
+
+11 Review of the Release 2.1 Change as Built
+============================================
+
+Release 2.1 replaces the bit 16 flag of each plane by a 5-bit count of
+started frames whose first pixel has not left, taken from the frame start
+alone, and sets ``ID`` to 0x4D505203 (Chaves-MPR Block Specification,
+section 15). The change as built was reviewed against that section,
+sections 8.5, 9.2 and 13, and the Chaves-MPR Interface Specification,
+sections 6 to 8, by working cases through the patched RTL and through the
+2.1 netlist around the patch.
+
+The cases ran on the patched RTL (``make VARIANT=eco eco-source``) in a
+directed testbench of the whole block, simulated four-state with Poppy and
+the kit's cell and SRAM models. That testbench was written for the review
+and is not part of the project. It checks ``LINES_OUT`` of both planes
+against a reference of the function at every ``clk`` edge (243,926 checks),
+and every read of ``LINES_OUT`` against the reference from before its access
+edge (2,734 reads). The reference counts a frame start when the plane walker
+starts a frame and takes one away at each transfer with ``tuser`` seen at the
+port. Its cases are ``v7``, ``edges``, ``aimed``, ``deep``, ``test_reset``,
+``no_first`` and ``scan``, and all pass. On the release 2.0 RTL the ``v7``
+case fails at the edge at which the old first pixel clears the flag, so the
+checks can fail. The patch gates of both planes were taken from the netlist
+of the finished 2.1 layout and simulated with the kit's cell models over all
+256 values of their inputs against the RTL's next state, enable and bit 16;
+a copy with one multiplexer select moved fails 33 values. The connections of
+the used spare flops and gates were read from the same netlist. The project
+bench was not run, because eco/ carries no patched bench and the frozen
+bench expects ``ID`` 0x4D505202. Synthesis, a layout, sign-off, the
+equivalence check of the finished netlist, the scan flush and a gate-level
+simulation of the whole 2.1 netlist were not run, and the electrical limits
+of the new frame start net were not checked. No fault was shown. The cases
+worked are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 30 19
+
+   * - Id
+     - Case worked through
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The V7 sequence: plane 0 alone at R = 16 with P = L = 1, its pixel at
+       a = e = 14, r = 13, which needs beat 2,047, and ``pix0_tready``
+       always high. Three volumes: the next frame starts while the old
+       first pixel is still in the block (2 of 3 frames), the count reaches
+       2, the old pixel's transfer takes it to 1, and bit 16 stays set until
+       the new pixel leaves. ``FRAME_COUNT`` reads 3 and ``LINES_OUT``
+       0x00000001 at the end.
+     - none shown
+     - None needed. The V7 fault of release 1.2 is fixed.
+     - Directed ``v7``: 208 reads, every edge equal to the reference. The
+       same case fails on the release 2.0 RTL.
+   * - W2
+     - A frame start at the edge of the old ``tuser`` transfer, and one to
+       twelve edges before it. The stream is held with the old first pixel
+       in the stream register, and ``tready`` is raised for one cycle so
+       that the transfer lands exactly k edges after the start, k = 0 to
+       12. At k = 0 the count keeps its value (start and transfer cancel),
+       and for k > 0 it reads 2 until the transfer and 1 after it.
+     - none shown
+     - None needed.
+     - Directed ``edges``: 14 frames, the transfer at the intended edge
+       each time, 931 reads
+   * - W3
+     - A read of ``LINES_OUT`` whose access edge is the edge after a
+       ``tuser`` transfer, and a read whose access edge is the transfer's
+       own edge, where the read value of bit 16 changes. The transfer is
+       placed from the request synchronizer's first stage. The first read
+       returns bit 16 after the transfer, the second the value before it.
+       A read whose access edge met a frame start returned the value before
+       the start.
+     - none shown
+     - None needed. ``first_sent`` is taken from the read value exactly as
+       the line count takes the recorded transfer.
+     - Directed ``aimed`` (3 reads at each placement) and ``edges`` (1 read
+       at a start edge)
+   * - W4
+     - A core reset released at the pin 0.2 ns before a ``clk`` edge in test
+       mode, with two frames counted and the old first pixel held. The
+       count clears with the reset and stays 0, and bit 16 reads 0. In the
+       zero-delay models the ``FRAME_COUNT`` gate did not pass that edge, so
+       the V10 exposure itself was not reproduced; the count does not take
+       that enable in any case.
+     - none shown
+     - None needed. The start term is ``frame_starting`` alone.
+     - Directed ``test_reset``
+   * - W5
+     - The most frames that can wait: one-pixel frames (pixel at r = 6,
+       beat 904) behind a held ``pix0_tready``, with 20 volumes offered.
+       The count and the reference reach 18 and stop there, with
+       ``FRAME_COUNT`` 18, and the 18th volume stops at its window limit
+       with 509 beats not taken, so no 19th volume starts. Released,
+       all 20 pixels leave, the count falls to 0 and bit 16 clears.
+     - none shown
+     - None needed. The bound of 18 (Chaves-MPR Block Specification,
+       section 15.2) holds, within the 5-bit count.
+     - Directed ``deep``: 1,498 reads
+   * - W6
+     - Started frames that might send no first pixel (Chaves-MPR Block
+       Specification, section 15.3): plane 1 disabled at a volume start,
+       plane 1 with P = 0, a misplaced ``beam_first`` at beat 1,000 while
+       plane 0's pixel waits for beat 2,047, a register-port reset while a
+       frame waits behind a held stream, and a core reset in ``func`` with
+       two frames counted. No start is counted for the disabled or
+       zero-size plane, the cut volume's pixel leaves as 0 with ``tuser``,
+       the port reset leaves bit 16 set until the pixel leaves, and the core
+       reset clears the count. After each case the count and bit 16 are 0.
+       No other case was found in the walker, writer or arbiter: a volume
+       starts only after every frame is granted whole, and a started walker
+       stops only at its last pixel or a core reset.
+     - none shown
+     - None needed.
+     - Directed ``no_first``: 7 starts, 5 first pixels, 2 cleared by the
+       core reset
+   * - W7
+     - Test mode and scan. In the 2.1 netlist the 5 count flops of each
+       plane are ``spare_pixN_flop_1`` to ``_5``, scan flops on the core
+       reset tree with ``SCE`` on the ``scan_en`` tree, and their ``SCD``
+       and ``Q`` pins keep their 2.0 chain order. Only ``D`` moved. With
+       ``scan_en`` high the gate opens on ``SCE``, so the flops shift. In
+       RTL a shift and capture left the count at 22 with bit 16 set, and the
+       core reset that follows cleared it. In RTL the 2.0 assertion
+       ``mark_copy`` also fails during the shift, because the stream
+       register and its copy load unknown FIFO entries.
+     - none shown
+     - None needed. The count after a scan test is arbitrary until the core
+       reset, as section 15.3 of the Block Specification states.
+     - Directed ``scan``; netlist read. The scan flush of the 2.1 netlist
+       was not run.
+   * - W8
+     - The spare gates whose ``GATE`` moved, ``spare_pix0_gate_0`` and
+       ``spare_pix1_gate_0``. ``GATE`` is now the patch enable
+       (``eco_pixN_enable``, the XOR of the frame start and the recorded
+       ``tuser`` transfer), so in ``func`` the gate opens only on that
+       enable. The former hold flops ``spare_pixN_flop_0`` and the unused
+       ``spare_pixN_flop_6`` stay behind the same gate with ``D`` tied low.
+       They load 0 whenever the count moves and shift with their chain in
+       ``shift``. The hold net now drives only the next ``SCD``, so a 1 left
+       in the old hold flop by a scan test holds nothing open. The second
+       gate of each group keeps its own hold flop.
+     - none shown
+     - None needed.
+     - Netlist read; ``make check-floorplan`` on the 2.1 layout lists 70 of
+       70 used spares and 39 gates held by a flop of their own
+   * - W9
+     - The gate-level patch against the RTL. For each plane 27 spare gates
+       form the next state (an up-down counter whose bit i toggles when
+       every lower bit equals the direction), the enable and the inverted
+       bit 16 (``eco_pixN_waiting_n``), which replaces the 2.0 flag's gate
+       at the read path's inverter. The frame start is taken from
+       ``net9245`` (plane 0), the input of the inverter in front of the 2.0
+       ``FRAME_COUNT`` enable's NAND; it is the inverse of the walker's
+       NAND output ``_003624_``, so it is ``frame_starting`` and carries no
+       reset term. The gates give the RTL's ``frames_q`` next state, enable
+       and bit 16 for all 256 input values of each plane.
+     - none shown
+     - None needed.
+     - Exhaustive simulation of the extracted patch gates with the kit's
+       cell models; the equivalence check of the finished netlist was not
+       run by the review
+   * - W10
+     - The frame start of each plane reaches its group from one grid
+       buffer (``spare_grid_8_1_buf_0`` for plane 0,
+       ``spare_grid_9_2_buf_1`` for plane 1) placed by the frame start's
+       driver, with no buffer between it and the pixel gap, where section
+       13.3 of the Block Specification plans one every 300 um. The patch
+       report gives a worst slow-corner setup slack of 0.821 ns on ``clk``
+       for the whole layout.
+     - none shown
+     - None shown. The slew and capacitance of the two nets were not read.
+     - Sign-off's ``electrical`` and ``slack`` checks on the 2.1 layout,
+       not run by the review

@@ -973,3 +973,49 @@ finding F6, and the run records of release 2.0).
 The port budgets of section 6 hold with these arcs, as sign-off's slack
 check on the release 2.0 layout shows. A chip that closed its timing on the
 release 1.2 views must time the block again with the release 2.0 views.
+
+12 Release 2.1
+==============
+
+Release 2.1 is a metal-only revision of release 2.0 (Chaves-MPR Block
+Specification, section 15). Every base layer is that of release 2.0, and the
+change is made with spare cells in the metal layers. A chip that has taken
+release 2.0 takes release 2.1 in place of it with new metal masks, and the
+pins, the outline and the abstract are unchanged.
+
+12.1 Function
+-------------
+
+``ID`` reads 0x4D505203, revision 3 of the block. Bit 16 of each plane's
+``LINES_OUT`` is set while a frame of that plane has started and its first
+pixel has not left the stream. In releases 1.2 and 2.0 the first pixel of
+the frame before could clear it while the new frame still waited (finding V7
+of the release 1.2 review). Host software that reads bit 16 to tell that a
+new frame waits reads it as before. Software that tells a release by ``ID``
+must take revision 3. Every other register, every port and every cycle at
+the ports in ``func`` are those of release 2.0 (Chaves-MPR Interface
+Specification, sections 6.1, 6.2, 7 and 8).
+
+12.2 Layout and Masks
+---------------------
+
+The masks that change against release 2.0 are Metal1 to Metal5 and Via1 to
+Via4, as ``make VARIANT=eco check-masks`` reads them from the two
+GDS files. New wires lie on Metal1 to Metal4, and Metal5 and Via4 change only
+where 2.0 wires of the rerouted nets are taken away. TopVia1, TopMetal1, the
+SRAM macros and every base layer are those of release 2.0. The abstract
+equals release 2.0's line for line (``make VARIANT=eco check-lef``), and
+``make VARIANT=eco check-pins`` holds it to the pin table and the outline of
+3,522.72 by 880.74 um. The scan chains keep their lengths and order.
+
+12.3 Timing Views
+-----------------
+
+The Liberty views of release 2.1 were compared with release 2.0's by
+``tools/view_changes.py``, arc table by arc table. In ``func`` no table moved
+by more than 3.2 ps (``pix1_tvalid`` clock to output at the slow corner), and
+in ``shift`` none by more than 7.4 ps (the setup of ``rst_n`` against ``clk``
+at the slow corner). A chip that closed its timing on the release 2.0 views
+keeps at least the margins that it had, less these amounts, and should time
+the block with the release 2.1 views. The SPEF, the netlist and the GDS are
+new.

@@ -2173,5 +2173,118 @@ without the core reset that must follow it.
 15.4 Implementation
 -------------------
 
-The change is built from spare cells of the ``pix0``, ``pix1`` and ``regs``
-groups by metal alone.
+The change is made on a copy of the finished 2.0 database, after 2.0's
+timing ECO stage, by metal alone (``flow/eco_patch.tcl``). The stage stops
+unless a register-by-register comparison of the patched RTL's netlist with
+the 2.0 netlist names exactly the registers that it patches: the 5 flops of
+each plane's count and their clock gate added, each plane's ``start_q`` and
+``waiting_q`` gone, and bits 0 and 16 of ``read_data_q`` changed.
+
+Each plane's count takes the first spare clock gate of its plane group
+(``spare_pix0_gate_0``, ``spare_pix1_gate_0``) and the five spare flops after
+its hold flop. The gate's ``GATE`` moves from the hold flop to the count's
+enable, the frame start XOR the recorded ``tuser`` transfer, so the count's
+flops are gated as in the RTL. Each flop keeps its clock from that gate, its
+reset from the core reset tree and its place on scan chain 6, and takes
+``D`` from the next-state logic. The hold flop keeps its tied ``D`` and is
+free like the other spare flops (section 13.4). The count runs up while the
+frame start is set and down otherwise, and bit i toggles when every bit
+below it equals that direction. Bit 16 leaves inverted, as the 2.0 read path
+takes it, and the 2.0 read path's first cell moves from the 2.0 flag's gate
+to it.
+
+The frame start comes from the walker's logic, about 1.6 mm east of the
+plane groups. The net is tapped at the inverter that feeds the ``FRAME_COUNT``
+enable's NAND with the core reset, so it never carries the reset term, and
+it crosses to the plane group on the ``sg13g2_buf_4`` of the nearest grid
+group. The read data register spreads over 800 um, and the ``regs`` group
+stands at its centre, about 600 um from bit 0's flop. ``ID`` bit 0 therefore
+takes a NOR and an inverter of ``grid_8_1``, which stands about 100 um from
+that flop: bit 0's data ORed with that of bit 30, which only the ``ID`` read
+sets. The spare cells used are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 14 14 14 14
+
+   * - Kind
+     - Cell
+     - ``pix0``
+     - ``pix1``
+     - ``grid_8_1``
+     - ``grid_9_2``
+   * - Spare clock gate
+     - ``sg13g2_slgcp_1``
+     - 1
+     - 1
+     -
+     -
+   * - Scan flop with reset
+     - ``sg13g2_sdfrbpq_1``
+     - 5
+     - 5
+     -
+     -
+   * - XOR2
+     - ``sg13g2_xor2_1``
+     - 6
+     - 6
+     -
+     -
+   * - NOR2
+     - ``sg13g2_nor2_1``
+     - 6
+     - 6
+     - 1
+     -
+   * - Inverter
+     - ``sg13g2_inv_1``
+     - 9
+     - 9
+     - 1
+     -
+   * - 2:1 multiplexer
+     - ``sg13g2_mux2_1``
+     - 4
+     - 4
+     -
+     -
+   * - NAND2
+     - ``sg13g2_nand2_1``
+     - 2
+     - 2
+     -
+     -
+   * - Buffer
+     - ``sg13g2_buf_4``
+     -
+     -
+     - 1
+     - 1
+   * - Cells
+     -
+     - 33
+     - 33
+     - 3
+     - 1
+
+The 70 spares leave 991 free, among them the second gate of each plane group
+with its 6 flops, every cell of the ``regs``, ``beam`` and ``reg`` groups
+and the rest of the grid. The 2.0 flag, its start flop and their two gates
+stay placed and clocked and drive nothing outside themselves.
+
+The patch connects 108 nets: 58 new nets, and 50 nets of 2.0 whose pins
+change. Those are the two frame start taps, the recorded transfer and
+``sent_q`` of each plane, the 10 chain nets of the count flops, the hold
+nets of the two gates, the output of each 2.0 flag's gate, the data of bits
+0 and 30 of the read data register, and 28 tie nets that lose spare
+inputs. Only
+these nets are routed, while every other net, the clock nets included, is
+held as it is in 2.0 as a special net of the router. The 2.0 wires of the 50
+nets are taken away, and every patch net is routed on Metal2 to Metal4, with
+Metal1 for pin access. The masks that change are therefore Metal1 to Metal4
+and Via1 to Via3, where wires are added and taken away, and Metal5 and Via4,
+where 2.0 wires of those nets are only taken away. The grid's TopVia1 and
+TopMetal1 and every base layer keep their 2.0 masks. The targets of the
+change are no cell added, removed, resized or moved, and at most 216 nets
+rerouted, twice the nets that the patch connects.

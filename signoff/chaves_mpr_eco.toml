@@ -24,7 +24,7 @@ gds   = "build/eco/pnr/final.gds"
 [frozen]
 start  = "build/pnr/final.def"
 keep   = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
 # The change's own targets on the frozen figures
 [[goal]]
@@ -42,6 +42,12 @@ max    = 0
 [[goal]]
 figure = "cells_moved"
 max    = 0
+
+# Twice the 108 nets that the patch connects (Chaves-MPR Block
+# Specification, section 15.4)
+[[goal]]
+figure = "nets_rerouted"
+max    = 216
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -134,7 +140,7 @@ reason = "register port inputs are timed on reg_clk and reach clk only through t
 # ----------------------------------------------------------------------------
 
 [power]
-workload = "test=workload"
+workload = "test=workload,cases=cases"
 
 # ----------------------------------------------------------------------------
 # Decks
