@@ -310,6 +310,7 @@ $(FINAL_GDS): $(STAMPS)/patch.sum
 	$(FLOW_ENV) ECO_BASE=$(PNR_DIR)/base/final.odb ECO_REGISTERS=$(CHANGED) \
 	    $(PNR_RUN) -log $(PNR_DIR)/patch.log flow/eco_patch.tcl > /dev/null \
 	    || { tail -n 20 $(PNR_DIR)/patch.log; exit 1; }
+	python3 tools/def_rerouted.py --base $(BASE_DEF) --new $(PNR_DIR)/final.def --out $(PNR_DIR)/rerouted.txt
 	@cat $(PNR_DIR)/patch_summary.txt
 
 .PHONY: check-masks

@@ -100,7 +100,10 @@ The writer is between volumes after a core reset and after each volume ends.
 Between volumes it takes every beat, drops those with ``beam_first`` low, and
 starts a volume with the first beat that has ``beam_first`` high. The edge at
 which it takes that beat is the volume start, and the beat is beat 0 of the
-volume. At the volume start, in this order:
+volume. A beat reaches the writer through the input skid register, so with
+the writer between volumes and the skid register empty, the volume start is
+the second ``clk`` edge after the edge at which the port takes beat 0. At the
+volume start, in this order:
 
 1. R is latched from ``RANGE_SAMPLES``.
 2. Each plane whose commit is armed copies its programmed geometry into its

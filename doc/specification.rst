@@ -1542,6 +1542,51 @@ twelve, and no pixel file changes. They are listed below.
    * - every run
      - ``LINES_OUT`` of both planes and ``ID`` (0x4D505202) at the end
 
+The release 2.1 testbench is the frozen one with its patch (section 15,
+``eco/tb.patch``), with the model and cases patched to match. It keeps a
+count of each plane's frames waiting for their first pixel, set from the
+case at each frame start and taken down at each transfer with ``tuser``,
+and checks bit 16 of every read of ``LINES_OUT`` against it. The closing
+``ID`` read expects 0x4D505203. Two commands are added. One places a volume
+start, or the return of a plane's ``tready``, at a given offset from the
+access edge of the next read, and checks after the read that beat 0 and the
+released pixel were taken at exactly those edges. The access edge is the
+third ``clk`` edge after the ``reg_clk`` edge that takes the request, and
+the frame start falls two ``clk`` edges after beat 0 of a volume is taken
+at the port, with the writer between volumes. The other marks the start of
+a part of a run, which the plusarg ``+part_only`` runs alone, with the
+``ID`` read left out. The release 2.1 checks form the part at the end of
+``lone_rate``, which stays one of the twelve runs. They are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Sequence
+     - Checks
+   * - V7
+     - Plane 0 alone at R = 16 with P = L = 1, its pixel needing beat 2047,
+       ``pix0_tready`` always high, three volumes back to back: bit 16 set
+       after each old pixel leaves, with ``FRAME_COUNT`` 2 and 3, and clear
+       at the end
+   * - ``tready`` sweep
+     - The old first pixel of frames of P = 1 and L = 2 held and released
+       k edges after the next frame start, for k = -1 and 0 to 12, each read
+       at the edge after the release. k = 0 is the row of a frame start at
+       the edge of a ``tuser`` transfer (Chaves-MPR Interface Specification,
+       section 8)
+   * - Reads at the edge
+     - Seven reads placed with the frame start and the ``tuser`` transfer
+       at, one edge before and one edge after their access edge
+   * - Deep count
+     - 16 one-pixel frames waiting behind a held stream, read at 4, 8 and
+       16 waiting, then a core reset with 16 waiting, after which
+       ``LINES_OUT`` and ``FRAME_COUNT`` read 0
+
+``make VARIANT=eco bench-v7-base`` runs that part alone on the release 2.0
+RTL and passes only when every failure of that run is on bit 16 of
+``LINES_OUT``: release 2.0 fails 19 reads there, and nothing else.
+
 11 Sign-off Set-up
 ==================
 

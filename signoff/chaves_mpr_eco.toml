@@ -20,7 +20,11 @@ gds   = "build/eco/pnr/final.gds"
 # ----------------------------------------------------------------------------
 
 # The finished 2.0 layout is the start. The change is made in the metal
-# layers alone, with spare cells.
+# layers alone, with spare cells. No kept kind needs an exception: the two
+# spare gates whose GATE moves keep their cells, places and sinks in the
+# clock tree. Metal1 to Metal5 and Via1 to Via4 change, since the 2.0 wires
+# of the nets whose pins change are taken away, so the frozen layers are
+# the grid's and the two empty top layers.
 [frozen]
 start  = "build/pnr/final.def"
 keep   = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
