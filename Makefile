@@ -340,6 +340,18 @@ spare-picture: $(FINAL_DEF)
 	    --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x16_c2_bm_bist.lef \
 	    --out $(PNR_DIR)/spare_cells.png
 
+.PHONY: eco-picture
+
+# The spare cells that release 2.1 uses, over its finished layout
+ifeq ($(VARIANT),eco)
+eco-picture: $(FINAL_DEF) $(SPARES_USED)
+	$${PYTHON_EXE:-python3} tools/eco_picture.py \
+	    --match "^($$(grep -v '^#' $(SPARES_USED) | cut -d' ' -f1 | paste -sd'|'))$$" --def $(FINAL_DEF) \
+	    --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	    --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x16_c2_bm_bist.lef \
+	    --out $(PNR_DIR)/eco_spares.png
+endif
+
 .PHONY: spare-trial
 
 # The ECO uses a spare gate of each plane group, so its trial takes the beam

@@ -1215,7 +1215,9 @@ test or run that covers it.
        stage does not run on 2.1. Only the patch nets are routed, with every
        other net held as special wires.
      - Sign-off's ``frozen`` with ``start`` at the finished 2.0 DEF, and the
-       start digest in the run record
+       start digest in the run record. In R24 the start DEF equalled R22's
+       (a7d031b1...) and ``frozen`` passed 10 of 10 items, with 0 cells
+       added, removed, resized or moved and 108 nets rerouted
    * - H2
      - The planned bench case held the old first pixel and returned
        ``tready`` at the frame start's edge, where 2.0 already keeps bit 16
@@ -1227,7 +1229,8 @@ test or run that covers it.
        its row of the Chaves-MPR Interface Specification, section 8. The V7
        sequences run alone on the 2.0 RTL, and must fail there on bit 16.
      - The patched bench on 2.1, and ``make VARIANT=eco bench-v7-base``
-       with its failure lines in the run record
+       with its failure lines in the run record. In R24 the bench passed 16
+       of 16 on 2.1, and the 2.0 RTL failed 19 reads, each on bit 16 alone
    * - H3
      - The floorplan check's spare rules, the scan flush and the project's
        equivalence proof read the placed database, which the ECO never
@@ -1241,7 +1244,9 @@ test or run that covers it.
        trial take spares that the fix leaves free (the ``beam`` group's
        gates and ``spare_pix0_gate_1``).
      - The project scripts of ``make VARIANT=eco signoff``, and each planted
-       fault of the ECO configuration caught there
+       fault of the ECO configuration caught there. In R24 every script
+       passed on the 2.1 database (70 of 70 used spares told apart) and
+       ``faults`` caught 5 of 5
    * - H4
      - A bit 16 of "count not 0" over a count that takes the recorded
        ``tuser`` transfer is one edge late: a read whose access edge is the
@@ -1255,7 +1260,8 @@ test or run that covers it.
        places reads at, and one edge after, a ``tuser`` transfer and a frame
        start.
      - ``make VARIANT=eco check-pixel-out`` and ``make VARIANT=eco
-       pixel-out-faults``, and the bench's directed reads
+       pixel-out-faults``, and the bench's directed reads. Both passed in
+       R24, the late copy refused with NOT-EQUIVALENT at ``lines_out[12]``
    * - H5
      - The FRAME_COUNT enable (``frame_counting``) also carries the core
        reset, and in test mode a reset released at the pin just before an
@@ -1265,8 +1271,11 @@ test or run that covers it.
      - moderate
      - The count's start term is the frame start alone (``frame_starting``),
        and the specification states the outcome of that case.
-     - The review of the change as built (section 11), and the whole-block
-       equivalence of the 2.1 netlist with the patched RTL
+     - The review of the change as built (section 11, W4), and the
+       whole-block equivalence of the 2.1 netlist with the patched RTL. In
+       R24 sign-off's ``equiv`` and ``rtl`` passed on the 2.1 netlist. The
+       project's own proof (``make VARIANT=eco equivalence``) proved the
+       synthesized netlist and ended INCONCLUSIVE on the 2.1 netlist
 
 11 Review of the Release 2.1 Change as Built
 ============================================

@@ -7,10 +7,137 @@
 Chaves-MPR Release Notes
 ========================
 
-1 Release 2.0
+1 Release 2.1
 =============
 
 1.1 Release
+-----------
+
+Release 2.1 is a metal-only revision of release 2.0. Its base layers are
+release 2.0's, and the change is made with 70 of the 2.0 spare cells in the
+metal layers (Chaves-MPR Block Specification, section 15). Bit 16 of each
+plane's ``LINES_OUT`` is now set while a started frame waits for its first
+pixel, which fixes finding V7 of the release 1.2 review, and ``ID`` reads
+0x4D505203, revision 3. A chip that has taken release 2.0 takes release 2.1
+with new metal masks, and the pins, the outline and the abstract are
+unchanged (Chaves-MPR Integration Notes, section 12).
+
+Release 2.1 is not yet cut. Run R24 (``make all signoff
+SIGNOFF_ARGS=--record`` in a fresh clone of dfdbbdf with an empty build
+folder) recorded both releases (section 1.4). The release runs of ``make
+signoff`` and ``signoff run --release`` at a release commit are still to be
+made, and release 2.0 (7dd253a) stays the signed-off release until then.
+
+1.2 Changes Against Release 2.0
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Change
+   * - Bit 16 of ``LINES_OUT``
+     - Set while a frame has started and its first pixel has not left, from
+       a 5-bit count of such frames in each ``mpr_pixel_out``. The count
+       takes the frame start alone, not the ``FRAME_COUNT`` enable, and
+       bit 16 takes the recorded ``tuser`` transfer into account, so every
+       read returns the value from before its access edge.
+   * - ``ID``
+     - 0x4D505203 (0x4D505202 in release 2.0)
+   * - Layout
+     - 70 spare cells used (33 from each plane group, 4 from two grid
+       groups), 108 nets connected and routed, with every other net held.
+       No cell added, removed, resized or moved.
+   * - Masks
+     - Metal1 to Metal5 and Via1 to Via4 change. TopVia1, TopMetal1 and
+       every base layer are release 2.0's.
+   * - Timing views
+     - Every arc table within 3.2 ps of release 2.0's in ``func`` and 7.4 ps
+       in ``shift``
+   * - Bench
+     - A part at the end of ``lone_rate`` runs the V7 sequence, a ``tready``
+       sweep of 1 to 12 edges after the frame start, reads placed at and
+       one edge after a ``tuser`` transfer and a frame start, and 16 waiting
+       frames. Release 2.0 fails 19 of its reads, each on bit 16 alone.
+
+1.3 Targets of the Change
+-------------------------
+
+The change's own targets are goals of its sign-off configuration, on the
+figures of sign-off's ``frozen`` check against the finished 2.0 DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Target
+     - R24
+   * - Cells added, removed, resized, moved
+     - 0 each
+     - 0, 0, 0, 0
+   * - Nets rerouted
+     - at most 216, twice the 108 nets that the patch connects
+     - 108
+   * - Base layers, clock tree, ports, pins, pin order, outline, TopVia1,
+       TopMetal1
+     - no change
+     - no change
+
+1.4 Sign-off
+------------
+
+R24 ran every sign-off check of both configurations on the finished 2.0
+layout and the 2.1 layout made from it, and every project script of each.
+Both configurations ended with SIGNOFF PASS, and every project script passed
+but one: the project's own proof of the finished 2.1 netlist against the
+patched RTL ended INCONCLUSIVE (section 1.5), while sign-off's ``equiv`` and
+``rtl`` passed on that netlist.
+The finished 2.0 DEF equals R22's (sha256 a7d031b1...), so the patch started
+from the layout of the 2.0 release. Every locked limit holds on the 2.1
+layout: setup +0.822 ns at the slow corner, hold +0.014 ns at the fast
+corner, ``shift`` +18.925 ns, the three power loads (idle 9.4% of full,
+6.1% with the SRAMs; one plane 43.4% and 48.3%), 97.7% of the flops gated,
+full scan flushed on the 2.1 netlist, IR drop and grid current, DRC, LVS and
+the views. ``make VARIANT=eco drc-full`` ran on the 2.1 layout. The figures
+of each check are in the run record of R24 and R25.
+
+1.5 Known Weaknesses
+--------------------
+
+- The project's own equivalence proof of the finished 2.1 netlist against
+  the patched RTL (``make VARIANT=eco equivalence``) ended INCONCLUSIVE in
+  R24: eqcheck found no relation between the used spare flops and clock
+  gates, whose names the layout keeps, and the RTL's count registers. Its
+  proof of the 2.1 synthesized netlist passed, and so did sign-off's
+  ``equiv`` (the 2.1 netlist against the synthesized one) and ``rtl`` (the
+  2.1 netlist against the patched RTL).
+- The 2.0 flag, its start flop and their two gates of each plane stay in the
+  layout, clocked, with no load outside themselves.
+- The frame start of each plane crosses about 2 mm on one grid buffer,
+  where the spare grid plans one every 300 um. Its setup slack is +3.26 ns
+  (plane 0) and +3.44 ns (plane 1) at the slow corner in the layout tool's
+  timing on the nominal extraction, with the buffer driving 0.31 pF at a
+  slew of 0.48 ns.
+- The count wraps at 31 only if a ``tuser`` transfer came with no counted
+  frame start, which the specification's cases exclude in ``func``. A scan
+  test leaves the count at any value until the core reset that follows it.
+- The weaknesses of release 2.0 other than V7 stand (section 2.5).
+
+1.6 Run and Not Run
+-------------------
+
+Run: the trial layouts E1 to E3 of the patch; R24 (dfdbbdf) from an empty
+build folder; ``make VARIANT=eco drc-full`` on the 2.1 layout; the review of
+the change as built (Chaves-MPR Design Review, section 11). Not run yet: the
+release runs at a release commit. Not run: the kit's density rules, because
+fill is left to the chip.
+
+2 Release 2.0
+=============
+
+2.1 Release
 -----------
 
 Release 2.0 is the next base-layer revision of the block. Its function is
@@ -26,10 +153,10 @@ Release 2.0 is signed off. Its release commit is 7dd253a (tag
 ``release-2.0``), and the release run R23 (``make signoff`` and ``signoff
 run --release`` in a fresh clone of 7dd253a with an empty build folder)
 ended with SIGNOFF PASS in both, with no pending row and every project
-script passing (section 1.4). Release 1.2 (dcd44fd) is the previous
+script passing (section 2.4). Release 1.2 (dcd44fd) is the previous
 release.
 
-1.2 Changes Against Release 1.2
+2.2 Changes Against Release 1.2
 -------------------------------
 
 .. list-table::
@@ -75,7 +202,7 @@ release.
        (``scan-flush-final``) and ``mpr_pixel_out`` against release 1.2's
        (``check-pixel-out``). Four new planted faults.
 
-1.3 Changes Against the Candidate of 211553a
+2.3 Changes Against the Candidate of 211553a
 --------------------------------------------
 
 The release 2.0 candidate of 211553a was not cut: sign-off's ``constrained``
@@ -121,7 +248,7 @@ check was open on pending rows. Release 2.0 differs from it as listed below
    * - Pixel port arcs against release 1.1, slow corner
      - Up to 0.278 ns (candidate: 0.82 ns, ``pix0_tready`` setup).
 
-1.4 Sign-off
+2.4 Sign-off
 ------------
 
 Run R22 (``make all signoff SIGNOFF_ARGS=--record``, fresh clone of 1a0bd44,
@@ -136,7 +263,7 @@ clone of the release commit 7dd253a with an empty build folder. Both ended
 with SIGNOFF PASS, with every project script passing after ``make signoff``
 (run record of R21 to R23).
 
-1.5 Known Weaknesses
+2.5 Known Weaknesses
 --------------------
 
 - The pixel port arcs differ from release 1.1's by up to 0.278 ns
@@ -154,7 +281,7 @@ with SIGNOFF PASS, with every project script passing after ``make signoff``
 - Finding V7 of release 1.2 stands: bit 16 of ``LINES_OUT`` can be cleared
   early in a rare sequence, as the change request defines it.
 
-1.6 Run and Not Run
+2.6 Run and Not Run
 -------------------
 
 Run: R21 (10d63aa, the layout of trial L13) from an empty build folder,
@@ -165,10 +292,10 @@ spare-trial`` on a copy of the R22 layout; the trial layouts L7 to L19. The
 release run R23 at the release commit 7dd253a. Not run: the kit's density
 rules, because fill is left to the chip.
 
-2 Release 1.2
+3 Release 1.2
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.2 is the revision 2 block. It adds the read-only register
@@ -188,7 +315,7 @@ locked limits, a ``[frozen]`` table against the 1.1 layout and the change's
 own goals. The release is commit dcd44fd. Release 1.1 (commit 28b6154) and
 release 1.0 (commit 00e1d47) can still be rebuilt by checking them out.
 
-2.2 Changes
+3.2 Changes
 -----------
 
 The changes of release 1.2 are listed below.
@@ -221,7 +348,7 @@ The changes of release 1.2 are listed below.
      - The stream outputs and ``tready`` inputs moved by up to 0.19 ns at the
        slow corner (Chaves-MPR Integration Notes, section 10.1)
 
-2.3 Sign-off
+3.3 Sign-off
 ------------
 
 Run R15 ran ``make all signoff SIGNOFF_ARGS=--record`` in a fresh clone of
@@ -273,10 +400,10 @@ below.
    * - RTL check, compare points on random cycles
      - 207
 
-2.4 Known Weaknesses
+3.4 Known Weaknesses
 --------------------
 
-The weaknesses of release 1.1 (section 2.4) stand. Release 1.2 adds the ones
+The weaknesses of release 1.1 (section 3.4) stand. Release 1.2 adds the ones
 below, which the README lists too.
 
 * Bit 16 of ``LINES_OUT`` is cleared by the first pixel of the frame before
@@ -286,7 +413,7 @@ below, which the README lists too.
   stream ports' timing moved by up to 0.19 ns at the slow corner.
 * The patched bench takes bit 16's expected value from its cases.
 
-2.5 Run and Not Run
+3.5 Run and Not Run
 -------------------
 
 R15 and R16 ran the whole sign-off of both releases and the project scripts,
@@ -296,10 +423,10 @@ layout. CI (``.ci/run``, 7 checks) passed from fresh clones of dcc3def
 simulation with cell delays and chip-level flat timing with the views were
 not run.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.1 delivers ``chaves_mpr`` with the same function, ports, register
@@ -307,9 +434,9 @@ map and targets as release 1.0, in fewer cells and a smaller outline of
 3,522.72 by 880.74 um (release 1.0: 3,565.92 by 892.08 um). The release is
 commit 28b6154 of the repository. The previous release, 1.0, is commit
 00e1d47 and can be rebuilt by checking it out. The items delivered are those
-of release 1.0 (section 3.2), built again from the release commit.
+of release 1.0 (section 4.2), built again from the release commit.
 
-3.2 Changes
+4.2 Changes
 -----------
 
 The changes of release 1.1 are listed below.
@@ -347,7 +474,7 @@ The changes of release 1.1 are listed below.
        the count of the layout's cells by kind (``make cell-kinds``) and of
        the units (``make units``)
 
-3.3 Sign-off
+4.3 Sign-off
 ------------
 
 The release is signed off by run R14. A fresh clone of the release commit
@@ -395,10 +522,10 @@ The main figures of R13 are listed below.
    * - RTL check, compare points on random cycles
      - 206
 
-3.4 Known Weaknesses
+4.4 Known Weaknesses
 --------------------
 
-The weaknesses of release 1.0 (section 3.4) stand, but for two mutants that
+The weaknesses of release 1.0 (section 4.4) stand, but for two mutants that
 no longer survive and the 228 compare points, now 206. Release 1.1 adds the
 ones below, which the README lists too.
 
@@ -410,7 +537,7 @@ ones below, which the README lists too.
 * The indices, weights and need of a queue entry that needs no read are
   undefined.
 
-3.5 Run and Not Run
+4.5 Run and Not Run
 -------------------
 
 R13 and R14 ran the whole sign-off and the project scripts, R14 the release
@@ -419,10 +546,10 @@ from fresh clones of e75048b (338 s) and c8a3cf3 (363 s) with an empty
 ``HOME``. The density rules, a gate-level simulation with cell
 delays and chip-level flat timing with the views were not run.
 
-4 Release 1.0
+5 Release 1.0
 =============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.0 delivers ``chaves_mpr``, the live-slice extractor of the
@@ -433,7 +560,7 @@ repository. The design, its ports and registers are specified in the
 Chaves-MPR Block Specification and the Chaves-MPR Interface Specification,
 and the Chaves-MPR Integration Notes describe the block at the chip.
 
-4.2 Delivered
+5.2 Delivered
 -------------
 
 The release contains the items below. Every view is built by ``make views``
@@ -470,7 +597,7 @@ from a clean checkout of the release commit and the installed tools.
      - specification, interface, design review, integration notes, these
        notes, and the run records in ``runs/``
 
-4.3 Sign-off
+5.3 Sign-off
 ------------
 
 The release is signed off by run R11. A fresh clone of the release commit
@@ -513,7 +640,7 @@ The main figures of the signed-off layout are listed below.
      - 27 of 30, 20 of 20
 
 
-4.4 Known Weaknesses
+5.4 Known Weaknesses
 --------------------
 
 The weaknesses below are also listed in the README.
@@ -542,7 +669,7 @@ The weaknesses below are also listed in the README.
   grant assertion, which the bench switches off around it.
 
 
-4.5 Run and Not Run
+5.5 Run and Not Run
 -------------------
 
 The runs and checks of the release, and what was left out, are listed

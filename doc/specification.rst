@@ -2238,7 +2238,7 @@ below it equals that direction. Bit 16 leaves inverted, as the 2.0 read path
 takes it, and the 2.0 read path's first cell moves from the 2.0 flag's gate
 to it.
 
-The frame start comes from the walker's logic, about 1.6 mm east of the
+The frame start comes from the walker's logic, about 1.7 to 1.9 mm east of the
 plane groups. The net is tapped at the inverter that feeds the ``FRAME_COUNT``
 enable's NAND with the core reset, so it never carries the reset term, and
 it crosses to the plane group on the ``sg13g2_buf_4`` of the nearest grid

@@ -255,6 +255,16 @@ corner, except for R6b, whose figures are the flow's own after extraction.
      - 0
      - 940,108
 
+   * - R24
+     - dfdbbdf
+     - release 2.0 and 2.1 recorded: ``make all signoff SIGNOFF_ARGS=--record`` in a fresh clone (2.0 and 2.1 SIGNOFF PASS; every project script passed but the project's equivalence proof of the 2.1 netlist, INCONCLUSIVE); the 2.1 layout is the 2.0 layout with 70 spares used by metal alone
+     - +0.822
+     - 0.000
+     - +0.014
+     - 0
+     - 0
+     - 940,108
+
 The synthesis slack of R1 and R2 is the synthesis tool's own report with ideal
 clocks and wires estimated by fanout, before any repair. The R3 overflow is
 from a global route of the placed DEF with the layer adjustments of the flow.
@@ -307,3 +317,8 @@ Records:
   ``r21_signoff.txt``, ``r22_signoff.txt``, ``r22_drc_full.txt`` and
   ``r23_signoff.txt``. ``final.png`` shows the release 2.0 layout of R22 and
   ``spare_cells.png`` its spare cells.
+* ``r24_r25_release.rst``: release 2.1, a metal-only ECO on the finished 2.0
+  layout: the patch stage, the trial layouts E1 to E3 and the recorded run
+  R24, with ``r24_signoff.txt``, ``r24_drc_full.txt`` and
+  ``r24_rerouted.txt``. ``eco_spares.png`` marks the 70 spare cells that
+  release 2.1 uses, over its layout (``make VARIANT=eco eco-picture``).

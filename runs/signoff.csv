@@ -22,16 +22,16 @@ chaves_mpr_eco,bench_lone_plane_pixels_per_cycle_x1000,1000
 chaves_mpr_eco,bench_pixels_per_kilocycle,1000
 chaves_mpr_eco,bench_residency_to_pixel_cycles,13
 chaves_mpr_eco,bench_unequal_pixels_per_kilocycle,1000
-chaves_mpr_eco,cell_area_um2,920019
+chaves_mpr_eco,cell_area_um2,940108
 chaves_mpr_eco,core_area_um2,3.00541e+06
 chaves_mpr_eco,die_area_um2,3.1026e+06
-chaves_mpr_eco,excepted_endpoints,21064
+chaves_mpr_eco,excepted_endpoints,21682
 chaves_mpr_eco,exceptions,11
-chaves_mpr_eco,hold_slack_ns,0.038414
+chaves_mpr_eco,hold_slack_ns,0.013974
 chaves_mpr_eco,max_delays_ns,68.51
 chaves_mpr_eco,period_ns,8.51
-chaves_mpr_eco,power_mw,51.7757
-chaves_mpr_eco,setup_slack_ns,0.634079
-chaves_mpr_eco,synth_cells,47716
-chaves_mpr_eco,timed_endpoints,40504
-chaves_mpr_eco,wire_length_um,2.64797e+06
+chaves_mpr_eco,power_mw,52.7915
+chaves_mpr_eco,setup_slack_ns,0.822277
+chaves_mpr_eco,synth_cells,47880
+chaves_mpr_eco,timed_endpoints,41337
+chaves_mpr_eco,wire_length_um,2.68591e+06
