@@ -137,8 +137,20 @@ without a partner, as in 2.0, but now ten of those flops and two of those
 gates carry the count, and eight of the RTL's count bits and both count
 gates found no partner. Sign-off's ``equiv`` (the 2.1 netlist against the
 synthesized one) and ``rtl`` (the 2.1 netlist against the patched RTL)
-passed on the same netlist. The table below compares the two releases as
-R24 built them.
+passed on the same netlist.
+
+Three more attempts ran after R24 on copies of the job in the project build
+folder, each on four cores with eqcheck's budget of 2,400 s, and each ended
+INCONCLUSIVE. A hint netlist with the ten used spare flops named as the
+RTL's count registers ended after 2,400 s with no relation found, 8 count
+bits still without a partner and 16,388 points undecided. The same hint
+with the two used spare gates also named as the RTL's count gates ended the
+same way. The job with the resets named (``rst_n`` and ``reg_rst_n`` low
+for two cycles) ran out of its relation search's share of the budget at
+2,013 s. The proof stays open, with sign-off's ``equiv`` and ``rtl`` as the
+proofs of the 2.1 netlist that passed.
+
+The table below compares the two releases as R24 built them.
 
 .. list-table::
    :header-rows: 1

@@ -113,7 +113,7 @@ RTL freeze: the first full pass froze the RTL at commit 45cdad0, and the second 
 
 Release 2.1's RTL change, for finding V7 of the release 1.2 review, is the patch `eco/rtl.patch`; the release 2.0 sources stay as they are, so that `make` rebuilds the 2.0 database (R24's DEF equals R22's).
 
-Done for release 2.1: the function in the specification and the interface specification (Chaves-MPR Block Specification, section 15; Interface Specification, sections 6 to 8), with the count's width derived from the block's depths (18 frames at most, 5 bits) and every case in which a frame sends no first pixel; the RTL, bench, model and case patches, the V7 part of the bench seen failing on the 2.0 RTL on bit 16 alone (19 reads), coverage and mutants in both configurations; the proofs of the patched `mpr_pixel_out` against 2.0 and against a reference unit, each seen failing on a bad copy; the patch stage on a copy of the finished 2.0 database, with the register comparison, 70 spare cells and 108 nets, every other net held; the project's checks on the 2.1 database, with the spare rules told used spares from free ones and the planted faults on free spares; the ECO's sign-off configuration with `frozen` and its goals; the mask comparison with its planted fault; the findings H1 to H5 of the review of the plan and the review of the change as built (Chaves-MPR Design Review, sections 10 and 11); the views and the integration and release notes; the recorded run R24 of both releases and `make VARIANT=eco drc-full` on the 2.1 layout. Open for release 2.1: the project's own equivalence proof of the finished 2.1 netlist against the patched RTL, which ended INCONCLUSIVE in R24 (the used spare flops keep their spare names, and eqcheck related them to no register of the RTL; sign-off's `equiv` and `rtl` passed on that netlist); the release runs (`make signoff` and `signoff run --release` on both configurations in a fresh clone of a release commit) and the tag.
+Done for release 2.1: the function in the specification and the interface specification (Chaves-MPR Block Specification, section 15; Interface Specification, sections 6 to 8), with the count's width derived from the block's depths (18 frames at most, 5 bits) and every case in which a frame sends no first pixel; the RTL, bench, model and case patches, the V7 part of the bench seen failing on the 2.0 RTL on bit 16 alone (19 reads), coverage and mutants in both configurations; the proofs of the patched `mpr_pixel_out` against 2.0 and against a reference unit, each seen failing on a bad copy; the patch stage on a copy of the finished 2.0 database, with the register comparison, 70 spare cells and 108 nets, every other net held; the project's checks on the 2.1 database, with the spare rules told used spares from free ones and the planted faults on free spares; the ECO's sign-off configuration with `frozen` and its goals; the mask comparison with its planted fault; the findings H1 to H5 of the review of the plan and the review of the change as built (Chaves-MPR Design Review, sections 10 and 11); the views and the integration and release notes; the recorded run R24 of both releases and `make VARIANT=eco drc-full` on the 2.1 layout. Open for release 2.1: the project's own equivalence proof of the finished 2.1 netlist against the patched RTL, which ended INCONCLUSIVE in R24 and in three attempts after it (hints naming the used spare flops, and then also their gates, as the RTL's count registers; the resets named): the used spare flops keep their spare names, and eqcheck related them to no register of the RTL within its budget. Sign-off's `equiv` and `rtl` passed on that netlist; the release runs (`make signoff` and `signoff run --release` on both configurations in a fresh clone of a release commit) and the tag.
 
 Closed for release 2.0: the fold of the 1.2 sources, equal to the lock; the counters behind a clock gate inside the pixel-gap fence; the spare plan in the specification and its build, with the floorplan check's spare rules, the cell kinds, the power and gating figures of the spares and four new planted faults; the spare clock gates held by a flop of their own, so that sign-off's `constrained` passes in both modes with no pending row (the `tool:` reason given for `func` in R18 to R20 was wrong: the tied `GATE` closed the gate there by design, Chaves-MPR Design Review, section 9); `tready` into one flop, proved against release 1.2's unit; the `clk` spread within its aim (0.661 ns); the layout in the 1.1 outline with the 1.1 pin table and SRAM block, its abstract held to the pin table and outline; setup, hold, power, gating, scan, IR drop, grid current, DRC, LVS and the views; the reviews of the plan, of the spares as built and of the hook-up (Chaves-MPR Design Review, sections 8 and 9); the specification, integration notes and release notes; runs R17 to R23 and the tag `release-2.0` on 7dd253a.
 
