@@ -458,13 +458,41 @@ endif
 # The synthesized and the placed netlist against the RTL, with the scan
 # enable held low. With sign-off's proof of the final netlist against the
 # synthesized one, the first closes the chain from the RTL to the layout.
+# In the ECO the second proof reads the finished 2.1 netlist, whose count
+# registers and gates are spare cells: the copy that eqcheck reads gives
+# them the names that synthesis gives the RTL's (tools/equivalence.sh).
+ifeq ($(VARIANT),eco)
+EQUIV_SPARE_MAP := pix0:u_pixel_out0.frames_q:u_pixel_out0.u_frames_gate.u_gate \
+                   pix1:u_pixel_out1.frames_q:u_pixel_out1.u_frames_gate.u_gate
+endif
+
 equivalence: $(EQUIV_PASS)
 
 $(EQUIV_PASS): $(STAMPS)/equivalence.sum
 	@rm -f $@
 	EQUIV_THREADS=$(EQUIV_THREADS) $(EQUIV_RUN) $(NETLIST) $(SYNTH_DIR)/stages $(EQUIV_DIR)/synth $(RTL)
-	EQUIV_THREADS=$(EQUIV_THREADS) $(EQUIV_RUN) $(CHECKED_DB) $(SYNTH_DIR)/stages $(EQUIV_DIR)/placed $(RTL)
+	EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_SPARE_MAP='$(strip $(EQUIV_SPARE_MAP))' \
+	    $(EQUIV_RUN) $(CHECKED_DB) $(SYNTH_DIR)/stages $(EQUIV_DIR)/placed $(RTL)
 	@touch $@
+
+ifeq ($(VARIANT),eco)
+# The 2.1 proof on a bad copy of the finished netlist, whose plane 0 count
+# bit 0 takes the complement of bit 1 instead of its own
+# (tools/equivalence_fault.py): it must end with exit 1 and the verdict
+# NOT-EQUIVALENT in its report, and any other end fails this target
+.PHONY: equivalence-fault
+
+equivalence-fault: $(EQUIV_PASS)
+	@mkdir -p $(EQUIV_DIR)/fault
+	python3 tools/equivalence_fault.py $(EQUIV_DIR)/placed/in/candidate.v $(EQUIV_DIR)/fault/bad.v
+	@status=0; EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_SPARE_MAP='$(strip $(EQUIV_SPARE_MAP))' \
+	    $(EQUIV_RUN) $(EQUIV_DIR)/fault/bad.v $(SYNTH_DIR)/stages $(EQUIV_DIR)/fault/run $(RTL) || status=$$?; \
+	    verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
+	        $(EQUIV_DIR)/fault/run/report.json 2>/dev/null || echo none); \
+	    if [ $$status -eq 1 ] && [ "$$verdict" = NOT-EQUIVALENT ]; then \
+	        echo "equivalence-fault: PASS, the bad copy ended NOT-EQUIVALENT"; \
+	    else echo "equivalence-fault: FAIL, the bad copy ended with exit $$status, verdict $$verdict"; exit 1; fi
+endif
 
 # Constraints and taps of the placed layout, in every mode and corner
 early: $(PLACED_DEF)
@@ -630,7 +658,7 @@ SIGNOFF_ARGS ?=
 
 ifeq ($(VARIANT),eco)
 SIGNOFF_SCRIPTS := check-floorplan scan-flush-final checks check-views check-pins check-lef check-pixel-out \
-                   pixel-out-faults bench-v7-base equivalence spare-trial check-masks
+                   pixel-out-faults bench-v7-base equivalence equivalence-fault spare-trial check-masks
 else
 SIGNOFF_SCRIPTS := check-floorplan scan-flush scan-flush-final checks check-views check-pins check-pixel-out equivalence
 endif

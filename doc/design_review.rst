@@ -1245,8 +1245,10 @@ test or run that covers it.
        gates and ``spare_pix0_gate_1``).
      - The project scripts of ``make VARIANT=eco signoff``, and each planted
        fault of the ECO configuration caught there. In R24 every script
-       passed on the 2.1 database (70 of 70 used spares told apart) and
-       ``faults`` caught 5 of 5
+       but the equivalence proof passed on the 2.1 database (70 of 70 used
+       spares told apart) and ``faults`` caught 5 of 5; the equivalence
+       proof of the 2.1 netlist ended INCONCLUSIVE there and passed after
+       R24 (row H5)
    * - H4
      - A bit 16 of "count not 0" over a count that takes the recorded
        ``tuser`` transfer is one edge late: a read whose access edge is the
@@ -1275,7 +1277,10 @@ test or run that covers it.
        whole-block equivalence of the 2.1 netlist with the patched RTL. In
        R24 sign-off's ``equiv`` and ``rtl`` passed on the 2.1 netlist. The
        project's own proof (``make VARIANT=eco equivalence``) proved the
-       synthesized netlist and ended INCONCLUSIVE on the 2.1 netlist
+       synthesized netlist and ended INCONCLUSIVE on the 2.1 netlist; after
+       R24, with the used spare flops and gates renamed in its copy of the
+       netlist, it ended EQUIVALENT on the same layout, and NOT-EQUIVALENT
+       on a bad copy (``equivalence-fault``)
 
 11 Review of the Release 2.1 Change as Built
 ============================================

@@ -92,8 +92,13 @@ R24 ran every sign-off check of both configurations on the finished 2.0
 layout and the 2.1 layout made from it, and every project script of each.
 Both configurations ended with SIGNOFF PASS, and every project script passed
 but one: the project's own proof of the finished 2.1 netlist against the
-patched RTL ended INCONCLUSIVE (section 1.5), while sign-off's ``equiv`` and
-``rtl`` passed on that netlist.
+patched RTL ended INCONCLUSIVE, while sign-off's ``equiv`` and ``rtl``
+passed on that netlist. After R24 that proof reads a copy of the netlist in
+which the used spare flops, their nets and the used spare gates have the
+names that synthesis gives the RTL's count registers and gates, with a check
+that only names change; on the same layout it ended EQUIVALENT, and on a
+copy whose plane 0 count bit 0 takes the complement of bit 1 NOT-EQUIVALENT
+(``make VARIANT=eco equivalence-fault``).
 The finished 2.0 DEF equals R22's (sha256 a7d031b1...), so the patch started
 from the layout of the 2.0 release. Every locked limit holds on the 2.1
 layout: setup +0.822 ns at the slow corner, hold +0.014 ns at the fast
@@ -106,13 +111,11 @@ of each check are in the run record of R24 and R25.
 1.5 Known Weaknesses
 --------------------
 
-- The project's own equivalence proof of the finished 2.1 netlist against
-  the patched RTL (``make VARIANT=eco equivalence``) ended INCONCLUSIVE in
-  R24: eqcheck found no relation between the used spare flops and clock
-  gates, whose names the layout keeps, and the RTL's count registers. Its
-  proof of the 2.1 synthesized netlist passed, and so did sign-off's
-  ``equiv`` (the 2.1 netlist against the synthesized one) and ``rtl`` (the
-  2.1 netlist against the patched RTL).
+- The project's own equivalence proof of the finished 2.1 netlist passes
+  only on a renamed copy: eqcheck finds no partner by behaviour for count
+  bits that random cycles leave at 0, so the proof depends on the names that
+  ``tools/equivalence.sh`` gives the used spare flops and gates from the
+  patch's net names.
 - The 2.0 flag, its start flop and their two gates of each plane stay in the
   layout, clocked, with no load outside themselves.
 - The frame start of each plane crosses about 2 mm on one grid buffer,

@@ -147,8 +147,88 @@ bits still without a partner and 16,388 points undecided. The same hint
 with the two used spare gates also named as the RTL's count gates ended the
 same way. The job with the resets named (``rst_n`` and ``reg_rst_n`` low
 for two cycles) ran out of its relation search's share of the budget at
-2,013 s. The proof stays open, with sign-off's ``equiv`` and ``rtl`` as the
-proofs of the 2.1 netlist that passed.
+2,013 s.
+
+The Project's Proof of the 2.1 Netlist
+--------------------------------------
+
+Seven more jobs ran on copies of the same inputs (the 2.1 layout of the
+project build folder, whose DEF equals R24's), each on four threads with a
+budget of 3,600 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Job
+     - Change to the R24 job
+     - Result
+   * - Q1
+     - ``clock_gates: as_enables``
+     - INCONCLUSIVE after 13 minutes, the same count bits without a partner
+   * - Q2
+     - Q1 with ``unread: spare``
+     - refused by eqcheck: ``unread: spare`` needs a reset on every
+       register, which the SRAM capture registers lack
+   * - Q3
+     - Q1 with the resets named
+     - stopped after 20 minutes, when Q6 had passed
+   * - Q4
+     - Q1 with the synthesis ladder naming the used spare flops for the
+       count bits
+     - INCONCLUSIVE, the same count bits without a partner
+   * - Q5
+     - the ladder of Q4 alone
+     - INCONCLUSIVE, the same count bits without a partner
+   * - Q6
+     - none; the copy of the netlist gives the ten used spare flops, their
+       ``Q`` nets and the two used spare gates the names that synthesis
+       gives the count registers and gates
+     - EQUIVALENT in 50 s
+   * - Q7
+     - Q6 on a copy whose plane 0 count bit 0 takes its own ``Q``
+     - NOT-EQUIVALENT at ``reg_rdata[16]``, the difference at the count's
+       bit 0
+
+Random cycles set the count's low bits, but its high bits stay 0 unless
+eight or more frames wait, so eqcheck found no partner for them by
+behaviour, and in R24 it found none for plane 1's bit 0 either. Names in the
+ladder did not help: eqcheck pairs by the names of the netlist's registers
+and their nets. ``tools/equivalence.sh`` now makes the renamed copy of Q6
+when ``EQUIV_SPARE_MAP`` names the spare groups (``make VARIANT=eco`` sets
+it for the proof of the 2.1 layout). It finds each used flop from the
+patch's net on its ``D`` and the gate from the patch's enable, and it stops
+unless each new name is absent from the netlist, every count bit is found
+once, and the copy turns back into the netlist with the old names put back.
+Only names change, so the proof holds for the netlist itself.
+
+``make VARIANT=eco equivalence-fault`` is one of release 2.1's project
+scripts. Q7's copy cannot serve it, because the script's renaming finds no
+flop for bit 0 once its ``D`` leaves the patch's net, and stops before the
+proof (a first form of the target took that stop for the fault's exit 1 and
+passed; it now also reads the verdict from the report). Its bad copy
+(``tools/equivalence_fault.py``) keeps the nets on the ``D`` pins and has
+the inverter that drives ``eco_pix0_next_0`` read bit 1's ``Q`` instead of
+bit 0's, and the target passes only on exit 1 with the verdict
+NOT-EQUIVALENT.
+
+``make VARIANT=eco equivalence`` then ran in the project build folder with
+the changed script: both proofs EQUIVALENT (the 2.1 synthesized netlist and
+the finished 2.1 netlist against the patched RTL, in 19 s and 49 s), and
+``make VARIANT=eco equivalence-fault`` ended NOT-EQUIVALENT on its bad copy,
+with paired registers found to differ and no port trace given:
+
+.. code-block:: text
+
+    equivalence.sh: 22 spare names replaced (spare_names.txt)
+    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate
+    of mode replace, with registers free (not paired one to one), ...
+    equivalence_fault: eco_pix0_next_0 now inverts spare_pix0_flop_2_scan_q
+    instead of spare_pix0_flop_1_scan_q
+    diagnosis: no trace: runs made paired registers differ, but no port showed it
+    Verdict: NOT-EQUIVALENT (exit 1)
+    equivalence-fault: PASS, the bad copy ended NOT-EQUIVALENT
+
+The release run R25 runs them again from a fresh clone.
 
 The table below compares the two releases as R24 built them.
 

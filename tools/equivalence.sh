@@ -84,6 +84,83 @@ gatesyn ref --top "$top" --lib "$cell_lib" --lib "$sram_lib" --remove-port scan_
 
 cp -r "$stages" "$work/in/stages"
 
+# ----------------------------------------------------------------------------
+# Spare flops of a metal-only patch
+# ----------------------------------------------------------------------------
+
+# A metal-only patch builds a register of the RTL from spare flops and a
+# spare clock gate, which keep their spare names, and eqcheck found no
+# partner for them by behaviour. EQUIV_SPARE_MAP names each such register by
+# its spare group, as GROUP:REGISTER:GATE. The flop of group GROUP whose D is
+# the patch's net eco_GROUP_next_B holds bit B, and the gate whose GATE is
+# eco_GROUP_enable clocks them. The copy of the netlist then gives each flop,
+# its Q net and the gate the names that synthesis gives the RTL's register
+# and gate. Only names change: the script stops unless a new name is absent
+# from the netlist, every bit of the register is found once, and the copy
+# turns back into the netlist when the names are put back.
+if [[ -n ${EQUIV_SPARE_MAP:-} ]]; then
+    python3 - "$work/in/net.v" "$work/in/stages/ladder.txt" $EQUIV_SPARE_MAP > "$work/spare_names.txt" <<'EOF'
+import re
+import sys
+
+netlist, ladder, *entries = sys.argv[1:]
+text = open(netlist).read()
+instances = {}
+for line in open(ladder):
+    fields = line.rstrip("\n").split("\t")
+    if len(fields) >= 5 and fields[1] == "kept":
+        instances[fields[0]] = fields[2]
+renames = {}
+groups = []
+for entry in entries:
+    group, register, gate_name = entry.split(":")
+    if any(group == seen[0] or register == seen[1] for seen in groups):
+        sys.exit("equivalence.sh: %s or %s is named twice" % (group, register))
+    groups.append((group, register))
+    bits = sorted(source for source in instances if source.startswith(register + "["))
+    if not bits:
+        sys.exit("equivalence.sh: synthesis keeps no bit of " + register)
+    found = {}
+    pattern = r"\b(spare_%s_flop_\d+)\s*\((.*?)\);" % re.escape(group)
+    for match in re.finditer(pattern, text, re.S):
+        data = re.search(r"\.D\(\s*eco_%s_next_(\d+)\s*\)" % re.escape(group), match.group(2))
+        if not data:
+            continue
+        source = "%s[%s]" % (register, data.group(1))
+        if source in found:
+            sys.exit("equivalence.sh: two spare flops of %s hold %s" % (group, source))
+        output = re.search(r"\.Q\(\s*([A-Za-z_][\w$]*)\s*\)", match.group(2))
+        if not output:
+            sys.exit("equivalence.sh: %s has no plain Q net" % match.group(1))
+        found[source] = (match.group(1), output.group(1))
+    if sorted(found) != bits:
+        sys.exit("equivalence.sh: the spare flops of %s hold %s, synthesis keeps %s"
+                 % (group, ", ".join(sorted(found)) or "nothing", ", ".join(bits)))
+    for source, (flop, net) in found.items():
+        renames[flop] = instances[source]
+        renames[net] = source
+    gates = re.findall(r"\b(spare_%s_gate_\d+)\s*\([^;]*?\.GATE\(\s*eco_%s_enable\s*\)"
+                       % (re.escape(group), re.escape(group)), text, re.S)
+    if len(gates) != 1:
+        sys.exit("equivalence.sh: %d spare gates of %s take eco_%s_enable" % (len(gates), group, group))
+    renames[gates[0]] = gate_name
+for old, new in renames.items():
+    if ("\\" + new + " ") in text or re.search(r"(?<![\w$\\])" + re.escape(new) + r"(?![\w$])", text):
+        sys.exit("equivalence.sh: the netlist already has the name " + new)
+forward = re.compile(r"(?<![\w$\\])(" + "|".join(map(re.escape, sorted(renames, key=len, reverse=True))) + r")(?![\w$])")
+renamed = forward.sub(lambda match: "\\" + renames[match.group(1)] + " ", text)
+backward = {"\\" + new + " ": old for old, new in renames.items()}
+restored = re.compile("|".join(map(re.escape, sorted(backward, key=len, reverse=True)))).sub(
+    lambda match: backward[match.group(0)], renamed)
+if restored != text:
+    sys.exit("equivalence.sh: the renamed copy does not turn back into the netlist")
+open(netlist, "w").write(renamed)
+for old in sorted(renames):
+    print(old, renames[old])
+EOF
+    echo "equivalence.sh: $(wc -l < "$work/spare_names.txt") spare names replaced (spare_names.txt)"
+fi
+
 # Values that the RTL leaves open (x, undriven, full or parallel case) may
 # take any value in the netlist
 golden_x=free
