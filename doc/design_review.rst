@@ -1248,7 +1248,7 @@ test or run that covers it.
        but the equivalence proof passed on the 2.1 database (70 of 70 used
        spares told apart) and ``faults`` caught 5 of 5; the equivalence
        proof of the 2.1 netlist ended INCONCLUSIVE there and passed after
-       R24 (row H5)
+       R24 (row H5). In the release run R25 every script passed
    * - H4
      - A bit 16 of "count not 0" over a count that takes the recorded
        ``tuser`` transfer is one edge late: a read whose access edge is the
@@ -1280,7 +1280,8 @@ test or run that covers it.
        synthesized netlist and ended INCONCLUSIVE on the 2.1 netlist; after
        R24, with the used spare flops and gates renamed in its copy of the
        netlist, it ended EQUIVALENT on the same layout, and NOT-EQUIVALENT
-       on a bad copy (``equivalence-fault``)
+       on a bad copy (``equivalence-fault``), and both again in the release
+       run R25
 
 11 Review of the Release 2.1 Change as Built
 ============================================

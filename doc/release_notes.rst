@@ -22,11 +22,12 @@ pixel, which fixes finding V7 of the release 1.2 review, and ``ID`` reads
 with new metal masks, and the pins, the outline and the abstract are
 unchanged (Chaves-MPR Integration Notes, section 12).
 
-Release 2.1 is not yet cut. Run R24 (``make all signoff
-SIGNOFF_ARGS=--record`` in a fresh clone of dfdbbdf with an empty build
-folder) recorded both releases (section 1.4). The release runs of ``make
-signoff`` and ``signoff run --release`` at a release commit are still to be
-made, and release 2.0 (7dd253a) stays the signed-off release until then.
+Release 2.1 is cut at commit e947c19, tagged ``release-2.1``. Run R24
+(``make all signoff SIGNOFF_ARGS=--record`` in a fresh clone of dfdbbdf
+with an empty build folder) recorded both releases (section 1.4). The
+release run R25 ran ``make signoff`` and then ``signoff run --release`` on
+both configurations in a fresh clone of e947c19 with an empty build folder:
+every run ended with SIGNOFF PASS, and every project script passed.
 
 1.2 Changes Against Release 2.0
 -------------------------------
@@ -98,7 +99,10 @@ which the used spare flops, their nets and the used spare gates have the
 names that synthesis gives the RTL's count registers and gates, with a check
 that only names change; on the same layout it ended EQUIVALENT, and on a
 copy whose plane 0 count bit 0 takes the complement of bit 1 NOT-EQUIVALENT
-(``make VARIANT=eco equivalence-fault``).
+(``make VARIANT=eco equivalence-fault``). R25 built the same two layouts
+(equal DEFs) at the release commit, with every project script passing, that
+proof and its bad copy included, and sign-off's ``record`` found 20 of 20
+figures equal to R24's in each configuration.
 The finished 2.0 DEF equals R22's (sha256 a7d031b1...), so the patch started
 from the layout of the 2.0 release. Every locked limit holds on the 2.1
 layout: setup +0.822 ns at the slow corner, hold +0.014 ns at the fast

@@ -264,6 +264,15 @@ corner, except for R6b, whose figures are the flow's own after extraction.
      - 0
      - 0
      - 940,108
+   * - R25
+     - e947c19
+     - release 2.1 release run: ``make signoff`` and ``signoff run --release`` on both configurations in a fresh clone (all SIGNOFF PASS, every project script passed, the equivalence proof of the 2.1 netlist included); same DEFs as R24; tagged ``release-2.1``
+     - +0.822
+     - 0.000
+     - +0.014
+     - 0
+     - 0
+     - 940,108
 
 The synthesis slack of R1 and R2 is the synthesis tool's own report with ideal
 clocks and wires estimated by fanout, before any repair. The R3 overflow is
@@ -318,7 +327,8 @@ Records:
   ``r23_signoff.txt``. ``final.png`` shows the release 2.0 layout of R22 and
   ``spare_cells.png`` its spare cells.
 * ``r24_r25_release.rst``: release 2.1, a metal-only ECO on the finished 2.0
-  layout: the patch stage, the trial layouts E1 to E3 and the recorded run
-  R24, with ``r24_signoff.txt``, ``r24_drc_full.txt`` and
-  ``r24_rerouted.txt``. ``eco_spares.png`` marks the 70 spare cells that
+  layout: the patch stage, the trial layouts E1 to E3, the recorded run
+  R24, the jobs of the project's equivalence proof of the 2.1 netlist and
+  the release run R25, with ``r24_signoff.txt``, ``r24_drc_full.txt``,
+  ``r24_rerouted.txt`` and ``r25_signoff.txt``. ``eco_spares.png`` marks the 70 spare cells that
   release 2.1 uses, over its layout (``make VARIANT=eco eco-picture``).

@@ -189,11 +189,13 @@ budget of 3,600 s:
      - NOT-EQUIVALENT at ``reg_rdata[16]``, the difference at the count's
        bit 0
 
-Random cycles set the count's low bits, but its high bits stay 0 unless
-eight or more frames wait, so eqcheck found no partner for them by
-behaviour, and in R24 it found none for plane 1's bit 0 either. Names in the
-ladder did not help: eqcheck pairs by the names of the netlist's registers
-and their nets. ``tools/equivalence.sh`` now makes the renamed copy of Q6
+The count moves little on random cycles: a bit changes only when that many
+frames wait, and no bit changes without a frame start. In R24 eqcheck found
+no partner by behaviour for plane 0's bit 4 and plane 1's bits 1 to 4, and
+took plane 1's bit 0 for a constant; Q1, Q4 and Q5 left plane 0's bits 3 and
+4 and plane 1's bits 2 to 4 without one. Names in the ladder did not help;
+in these runs eqcheck paired registers by the names in the netlists, of the
+flops and their nets, or by behaviour. ``tools/equivalence.sh`` now makes the renamed copy of Q6
 when ``EQUIV_SPARE_MAP`` names the spare groups (``make VARIANT=eco`` sets
 it for the proof of the 2.1 layout). It finds each used flop from the
 patch's net on its ``D`` and the gate from the patch's enable, and it stops
@@ -296,3 +298,62 @@ of the 2.1 count; 24 hand mutants of the count, its gate and bit 16 fail
 the patched bench (Chaves-MPR Block Specification, section 10). The random
 compare points move between runs of the same netlist (206 in R22 and R23,
 229 in R24 for release 2.0).
+
+R25: Release Run
+================
+
+R25 ran ``make signoff`` at the release commit e947c19 in a fresh clone with
+an empty build folder (2 h 17 min), and then ``signoff run --release`` on
+the same build for each configuration, each with its own output folder and
+one sign-off run at a time: release 2.0's started once release 2.1's run of
+``make signoff`` had given its verdict, while its project scripts ran, and
+release 2.1's after release 2.0's (``r25_signoff.txt``). It built the same
+layouts as R24:
+
+.. code-block:: text
+
+    a7d031b1e33f76bd4f4e94b6d0b91b676f55be446c682cd2f4c99d63eec08d13  build/pnr/final.def
+    3e4874588b1ac409fb653c503661277d32c46280bf0499d6a3ad51f9d62e240f  build/eco/pnr/final.def
+
+``make signoff`` ended with SIGNOFF PASS in both configurations, and every
+project script after each passed, ``make VARIANT=eco equivalence`` (both
+proofs EQUIVALENT, 22 spare names replaced) and ``equivalence-fault``
+(NOT-EQUIVALENT on the bad copy) included:
+
+.. code-block:: text
+
+    PASS  faults       11 of 11 items passed, 1942 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS chaves_mpr: 31 passed; not applicable: frozen, rebuilt, levels
+    PASS  frozen       10 of 10 items passed, 489 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  faults       5 of 5 items passed, 104 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS chaves_mpr_eco: 32 passed; not applicable: rebuilt, levels
+
+``record`` compared the figures with those that R24 wrote to
+``runs/signoff.csv``, 20 of 20 equal in each configuration. The mutants
+check caught 28 of 30 in each (survivors 3 and 7, control 20 of 20), and
+the RTL check left 229 (2.0) and 207 (2.1) compare points on random
+cycles, as in R24. The release runs on the same build ended as below. The
+release bars leave nothing open, and nothing was.
+
+.. code-block:: text
+
+    signoff run signoff/chaves_mpr.toml --release (47 min 52 s)
+    PASS  faults       11 of 11 items passed, 1716 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS chaves_mpr: 31 passed; not applicable: frozen, rebuilt, levels
+    signoff run signoff/chaves_mpr_eco.toml --release (19 min 25 s)
+    PASS  frozen       10 of 10 items passed, 416 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  faults       5 of 5 items passed, 88 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS chaves_mpr_eco: 32 passed; not applicable: rebuilt, levels
+
+Sign-off noted in both release runs that the kit's extra DRC rules are not
+run in a release of over 10,000 cells; ``make drc-full`` ran them on the
+same 2.0 layout in R22 and on the same 2.1 layout in the project build
+folder (section R24, ``r24_drc_full.txt``), 862 rules and 0 markers each.
+
+The release commit e947c19 is tagged ``release-2.1``.

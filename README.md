@@ -4,19 +4,19 @@ Chaves-MPR is the live-slice extractor of a matrix-probe ultrasound SoC. It keep
 
 ![Routed layout of release 2.0 (run R22): eight SRAMs at the west end, logic to the east](runs/final.png)
 
-**Release 2.0 is the signed-off release.** Its release commit is 7dd253a (tag `release-2.0`), signed off by run R23: `make signoff` and `signoff run --release` in a fresh clone of 7dd253a with an empty build folder, both SIGNOFF PASS with every project script passing. Release 2.0 is the next base-layer revision of the block: the release 1.2 function made in the sources, with a layout of its own in the 1.1 outline and 1,061 spare cells for later fixes in the metal layers alone (Chaves-MPR Block Specification, sections 13 and 14). Run R22 recorded its figures, and the run record R21 to R23 gives the changes and runs.
+**Release 2.1 is the signed-off release.** Its release commit is e947c19 (tag `release-2.1`), signed off by run R25: `make signoff` and `signoff run --release` on both configurations in a fresh clone of e947c19 with an empty build folder, every run SIGNOFF PASS and every project script passing. It is a metal-only revision of release 2.0 (Chaves-MPR Block Specification, section 15): bit 16 of each plane's `LINES_OUT` is set while a started frame waits for its first pixel, which fixes finding V7 of the release 1.2 review, and `ID` reads 0x4D505203. The RTL, bench, model and case changes are patches in `eco/`, and `make` applies them to a copy in `build/eco/src`. The patch stage (`flow/eco_patch.tcl`) works on a copy of the finished 2.0 database and builds the change from 70 spare cells by metal alone: no cell is added, removed, resized or moved, 108 nets are connected and routed, and every other net keeps its 2.0 wires. `make` builds both releases and `make signoff` signs off both, the ECO with `signoff/chaves_mpr_eco.toml`, whose `frozen` check starts from the finished 2.0 DEF. Run R24 (`make all signoff SIGNOFF_ARGS=--record` in a fresh clone of dfdbbdf with an empty build folder) recorded both configurations, with SIGNOFF PASS in both; there every project script passed but the project's own equivalence proof of the finished 2.1 netlist, which ended INCONCLUSIVE, because eqcheck found no partner by behaviour for most of the used spare flops, whose count bits seldom change on random cycles. That proof now reads a copy of the netlist in which those flops, their nets and their gates have the names that synthesis gives the RTL's count, with a check that only names change, and it passed in R25, where a bad copy ended NOT-EQUIVALENT (`equivalence-fault`). The run record R24 and R25 gives the runs.
 
-**Release 2.1, in its release run.** Release 2.0 (commit 7dd253a, tag `release-2.0`) stays the signed-off release until release 2.1's release run is recorded. It is a metal-only revision of release 2.0 (Chaves-MPR Block Specification, section 15): bit 16 of each plane's `LINES_OUT` is set while a started frame waits for its first pixel, which fixes finding V7 of the release 1.2 review, and `ID` reads 0x4D505203. The RTL, bench, model and case changes are patches in `eco/`, and `make` applies them to a copy in `build/eco/src`. The patch stage (`flow/eco_patch.tcl`) works on a copy of the finished 2.0 database and builds the change from 70 spare cells by metal alone: no cell is added, removed, resized or moved, 108 nets are connected and routed, and every other net keeps its 2.0 wires. `make` builds both releases and `make signoff` signs off both, the ECO with `signoff/chaves_mpr_eco.toml`, whose `frozen` check starts from the finished 2.0 DEF. Run R24 (`make all signoff SIGNOFF_ARGS=--record` in a fresh clone of dfdbbdf with an empty build folder) recorded both configurations: both ended with SIGNOFF PASS, and every project script passed but one, the project's own equivalence proof of the finished 2.1 netlist, which ended INCONCLUSIVE. eqcheck found no partner for the used spare flops by behaviour, since the count's high bits stay 0 on random cycles. The proof now reads a copy of the netlist in which those flops, their nets and their gates have the names that synthesis gives the RTL's count, with a check that only names change, and it passed on the same layout (`make VARIANT=eco equivalence`, EQUIVALENT; a bad copy NOT-EQUIVALENT, `equivalence-fault`). Its results are given below and in the run record R24 and R25. The release runs R25 (`make signoff` and `signoff run --release` on both configurations in a fresh clone of the release commit) and the tag are still to be recorded.
+**Release 2.0** (release commit 7dd253a, tag `release-2.0`, release run R23) is the base-layer revision on which release 2.1 is patched: the release 1.2 function made in the sources, with a layout of its own in the 1.1 outline and 1,061 spare cells for later fixes in the metal layers alone (Chaves-MPR Block Specification, sections 13 and 14). Run R22 recorded its figures, and the run record R21 to R23 gives the changes and runs. R24 and R25 built the same 2.0 layout again.
 
-Release 1.2 (commit dcd44fd), release 1.1 (commit 28b6154) and release 1.0 (commit 00e1d47) are earlier releases.
+Release 2.0 (commit 7dd253a), release 1.2 (commit dcd44fd), release 1.1 (commit 28b6154) and release 1.0 (commit 00e1d47) are earlier releases.
 
 ### Rebuilding an earlier release
 
-Each release is rebuilt by checking out its commit into a fresh clone and running `make` there (2.0 at 7dd253a, or as the base of 2.1 from the current sources, whose finished DEF equals R22's in R24; 1.2 and 1.1 at dcd44fd, where `make` builds both; 1.1 alone at 28b6154; 1.0 at 00e1d47), with `make signoff` for its sign-off. The sign-off lock now holds the release 2.0 testbench and cases, so sign-off of an earlier release now fails `lock`: `signoff lock` in a clone of dcd44fd reports 9 of 50 locked files changed (the testbench and eight command files). Nothing else that those sign-off runs read has changed, so their other checks stand as their run records give them; they were not run again.
+Each release is rebuilt by checking out its commit into a fresh clone and running `make` there (2.0 at 7dd253a, or as the base of 2.1 from the current sources, whose finished DEF equals R22's in R24 and R25; 1.2 and 1.1 at dcd44fd, where `make` builds both; 1.1 alone at 28b6154; 1.0 at 00e1d47), with `make signoff` for its sign-off. The sign-off lock now holds the release 2.0 testbench and cases, so sign-off of an earlier release now fails `lock`: `signoff lock` in a clone of dcd44fd reports 9 of 50 locked files changed (the testbench and eight command files). Nothing else that those sign-off runs read has changed, so their other checks stand as their run records give them; they were not run again.
 
 ## Targets and results
 
-The release 2.0 figures come from run R22 (commit 1a0bd44, the layout of the release, which R23 built again from the release commit and R24 again from dfdbbdf, each with the same DEF). The release 2.1 figures come from run R24 (commit dfdbbdf, fresh clone, empty build folder): the sign-off run of the ECO configuration with extracted parasitics and 5% OCV at every corner, and the project's scripts on the same layout. The runs are described in `runs/`.
+The release 2.0 figures come from run R22 (commit 1a0bd44, the layout of the release, which R23 built again from the release commit and R24 again from dfdbbdf, each with the same DEF). The release 2.1 figures come from run R24 (commit dfdbbdf, fresh clone, empty build folder): the sign-off run of the ECO configuration with extracted parasitics and 5% OCV at every corner, and the project's scripts on the same layout. R25 (release commit e947c19, fresh clone, empty build folder) built the same 2.0 and 2.1 layouts (equal DEFs), and sign-off's `record` found 20 of 20 figures equal to R24's in each configuration. The runs are described in `runs/`.
 
 | Target (statement of work) | Limit or aim | Release 2.0 | Release 2.1 | Source | State |
 |---|---|---|---|---|---|
@@ -42,7 +42,7 @@ The release 2.0 figures come from run R22 (commit 1a0bd44, the layout of the rel
 | No control output unknown after reset | none | none | none | `make check-xcheck` | met |
 | DRC, LVS, antennas | clean | 0 markers, LVS clean; 0 with the extra rules (862 rules, `make drc-full`) | 0 markers, LVS clean; 0 with the extra rules (862 rules) | sign-off `drc`, `lvs`, `antenna`; `make drc-full` | met |
 | Hand-off views | LEF, Liberty, SPEF, SDC, netlist, GDS | 28 of 28 view checks | 28 of 28 view checks | `make check-views` | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS in R22 (30 checks), R23 (31 checks, and at the release bars) and R24 (30 checks, faults 11 of 11) | SIGNOFF PASS in R24 (31 checks with `frozen`, goals 8 of 8, faults 5 of 5); every project script but the project's own equivalence proof of the 2.1 netlist passed, and that proof passed after R24 with the changed script (below) | R22, R23, R24 | 2.0 met; 2.1 open (release runs) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS in R22 (30 checks), R23 (31 checks, and at the release bars) and R24 (30 checks, faults 11 of 11) | SIGNOFF PASS in R24 (31 checks with `frozen`, goals 8 of 8, faults 5 of 5) and R25 (32 checks, record 20 of 20, and at the release bars); every project script passed in R25 (in R24 all but the project's own equivalence proof of the 2.1 netlist, since changed) | R22 to R25 | met |
 
 Coverage is 100% of lines and branches in both configurations (2.0: 633 lines, 286 branches; 2.1: 632 and 288). The mutants check draws its mutants anew in each run: over all modules it caught 29 of 30 in R22 and R23 (mutant 7 set aside by rule and redrawn) and 28 of 30 in R24 for release 2.0, and 28 of 30 for release 2.1 (survivors 3 and 7), with 20 of 20 in control logic in every run (bars 85% and 70%; see the weaknesses below). Sign-off's RTL-to-netlist check left 206 of the 23,810 compare points of release 2.0 on random cycles in R22 and R23 and 229 in R24, and 207 of the 23,828 of release 2.1 in R24. `make check-pixel-out` proves the 2.0 output FIFO and stream unit equal to release 1.2's, and the 2.1 unit equal to 2.0's at every output but bit 16 and to a reference that takes each transfer at its own edge at every output. `doc/integration.rst` gives the clock insertion delays of every corner, its section 11 what release 2.0 changes for chip integration, and its section 12 what release 2.1 changes.
 
@@ -113,14 +113,14 @@ RTL freeze: the first full pass froze the RTL at commit 45cdad0, and the second 
 
 Release 2.1's RTL change, for finding V7 of the release 1.2 review, is the patch `eco/rtl.patch`; the release 2.0 sources stay as they are, so that `make` rebuilds the 2.0 database (R24's DEF equals R22's).
 
-Done for release 2.1: the function in the specification and the interface specification (Chaves-MPR Block Specification, section 15; Interface Specification, sections 6 to 8), with the count's width derived from the block's depths (18 frames at most, 5 bits) and every case in which a frame sends no first pixel; the RTL, bench, model and case patches, the V7 part of the bench seen failing on the 2.0 RTL on bit 16 alone (19 reads), coverage and mutants in both configurations; the proofs of the patched `mpr_pixel_out` against 2.0 and against a reference unit, each seen failing on a bad copy; the patch stage on a copy of the finished 2.0 database, with the register comparison, 70 spare cells and 108 nets, every other net held; the project's checks on the 2.1 database, with the spare rules told used spares from free ones and the planted faults on free spares; the ECO's sign-off configuration with `frozen` and its goals; the mask comparison with its planted fault; the findings H1 to H5 of the review of the plan and the review of the change as built (Chaves-MPR Design Review, sections 10 and 11); the views and the integration and release notes; the recorded run R24 of both releases and `make VARIANT=eco drc-full` on the 2.1 layout. The project's own equivalence proof of the finished 2.1 netlist against the patched RTL did not pass in R24 nor in eight jobs after it that changed the job's keys or hints (six INCONCLUSIVE, one refused by eqcheck, one stopped); it passed once its copy of the netlist gave the used spare flops and gates the names of the RTL's count (run record R24 and R25), and it is seen failing on a bad copy. Open for release 2.1: the release runs R25 (`make signoff` and `signoff run --release` on both configurations in a fresh clone of the release commit), which also run that proof again, and the tag.
+Closed for release 2.1: the function in the specification and the interface specification (Chaves-MPR Block Specification, section 15; Interface Specification, sections 6 to 8), with the count's width derived from the block's depths (18 frames at most, 5 bits) and every case in which a frame sends no first pixel; the RTL, bench, model and case patches, the V7 part of the bench seen failing on the 2.0 RTL on bit 16 alone (19 reads), coverage and mutants in both configurations; the proofs of the patched `mpr_pixel_out` against 2.0 and against a reference unit, each seen failing on a bad copy; the patch stage on a copy of the finished 2.0 database, with the register comparison, 70 spare cells and 108 nets, every other net held; the project's checks on the 2.1 database, with the spare rules told used spares from free ones and the planted faults on free spares; the ECO's sign-off configuration with `frozen` and its goals; the mask comparison with its planted fault; the findings H1 to H5 of the review of the plan and the review of the change as built (Chaves-MPR Design Review, sections 10 and 11); the views and the integration and release notes; the recorded run R24 of both releases and `make VARIANT=eco drc-full` on the 2.1 layout; the project's own equivalence proof of the finished 2.1 netlist against the patched RTL, which did not pass in R24 nor in eight jobs after it that changed the job's keys or hints (six INCONCLUSIVE, one refused by eqcheck, one stopped), and passes since its copy of the netlist gives the used spare flops and gates the names of the RTL's count, seen failing on a bad copy; the release run R25 (`make signoff` and `signoff run --release` on both configurations in a fresh clone of e947c19, all SIGNOFF PASS, every project script passing) and the tag `release-2.1` on e947c19.
 
 Closed for release 2.0: the fold of the 1.2 sources, equal to the lock; the counters behind a clock gate inside the pixel-gap fence; the spare plan in the specification and its build, with the floorplan check's spare rules, the cell kinds, the power and gating figures of the spares and four new planted faults; the spare clock gates held by a flop of their own, so that sign-off's `constrained` passes in both modes with no pending row (the `tool:` reason given for `func` in R18 to R20 was wrong: the tied `GATE` closed the gate there by design, Chaves-MPR Design Review, section 9); `tready` into one flop, proved against release 1.2's unit; the `clk` spread within its aim (0.661 ns); the layout in the 1.1 outline with the 1.1 pin table and SRAM block, its abstract held to the pin table and outline; setup, hold, power, gating, scan, IR drop, grid current, DRC, LVS and the views; the reviews of the plan, of the spares as built and of the hook-up (Chaves-MPR Design Review, sections 8 and 9); the specification, integration notes and release notes; runs R17 to R23 and the tag `release-2.0` on 7dd253a.
 
 Open:
 - The pixel port arcs against release 1.1's: up to 0.278 ns (`pix1_tready` setup at the slow corner; `pix0_tready` +0.240 ns, from +0.82 ns) against the aim of 0.03 ns, after three attempts (L1 is the first layout; L3, L4 and the `tready` change of R21 to R23). What is left is the FIFO count path behind `tready`, the same RTL as release 1.1's, which synthesis maps into other gates in the 2.0 netlist (0.18 ns longer on `pix1_tready`), and the new tree's arrivals at the stream and count registers.
 - Placed cells without the spares: 53,600 in R22 against the aim of 53,427 (release 1.2's). R18 met it with 53,354; the trial layouts of the release sources ranged from 53,340 to 53,792, so the count is within the spread of the layout's own results rather than set by one cause (run record R21 to R23). No attempt was made at it after the release 2.0 changes.
-- Finding V7 of the review of release 1.2: bit 16 of `LINES_OUT` is cleared early in a rare sequence in releases 1.2 and 2.0 (below). Release 2.1 fixes it and is not yet cut.
+- Finding V7 of the review of release 1.2 stays in releases 1.2 and 2.0: bit 16 of `LINES_OUT` is cleared early in a rare sequence (below). Release 2.1 fixes it.
 - 206 (R22, R23) to 229 (R24) of the 23,810 compare points of sign-off's RTL-to-netlist check of release 2.0, and 207 of the 23,828 of release 2.1 (R24; 229 in the first sign-off run of its layout), rest on 20,000 random cycles instead of a proof (the range root's squares and the interpolator's products), with the sign-off configurations' patience at 2. The project's own equivalence check proves the synthesized netlist equal to the RTL at every output and SRAM pin, with `scan_en` held low, and sign-off's `equiv` proves the final netlist equal to the synthesized one register by register.
 - The kit's density rules are not run, because fill is left to the chip.
 
@@ -130,7 +130,7 @@ Open:
 - In releases 1.2 and 2.0, bit 16 of `LINES_OUT` can read 0 while a started frame still waits (Chaves-MPR Design Review, finding V7). A frame's last pixel is granted about 10 cycles before it leaves, and the next volume can start in that gap. For a frame of up to 7 pixels without back-pressure, or a longer one under back-pressure, the old frame's first pixel can then leave after the new frame's start, and its `tuser` transfer clears bit 16 as the change request defines. Release 2.1 fixes it with a count of started frames; the release 2.1 bench reaches the case and 2.0 fails it.
 - The bench takes bit 16's expected value from the case, because a frame start cannot be seen at the ports. The release 2.1 bench places frame starts by the volume start's latency from beat 0 at the port (two `clk` edges, Chaves-MPR Interface Specification, section 3.1) and checks that latency at each placed read. The release 2.0 bench reaches no frame start in the same cycle as a `tuser` transfer; the 2.1 bench does.
 - Release 2.1 leaves each plane's 2.0 flag, its start flop and their two gates in the layout, clocked and without a load outside themselves. Each plane's frame start crosses about 2 mm to its plane group on one grid buffer, where the grid plans one every 300 um; its slack is +3.26 ns (plane 0) and +3.44 ns (plane 1) at the slow corner in the layout tool's timing on the nominal extraction, with the buffer driving 0.31 pF at a slew of 0.48 ns. The patch stage finds the frame start in the 2.0 netlist by its gate structure (the inverter on the `FRAME_COUNT` enable's NAND with the core reset) and stops if that structure is not found; the equivalence proofs of the 2.1 netlist hold the result.
-- The project's equivalence proof of the finished 2.1 netlist passes only on a copy in which the used spare flops, their `Q` nets and the used spare gates have the names that synthesis gives the RTL's count registers and gates. eqcheck pairs registers by name or by behaviour, and random cycles leave the count's high bits at 0, so without the names it found no partner for them. The names come from the patch's own net names (`eco_GROUP_next_B`, `eco_GROUP_enable`), and the script stops if any name is taken or any count bit is missing.
+- The project's equivalence proof of the finished 2.1 netlist passes only on a copy in which the used spare flops, their `Q` nets and the used spare gates have the names that synthesis gives the RTL's count registers and gates. eqcheck paired registers by name or by behaviour, and the count's bits seldom change on random cycles, so without the names it found no partner for most of them. The names come from the patch's own net names (`eco_GROUP_next_B`, `eco_GROUP_enable`), and the script stops if any name is taken or any count bit is missing.
 - In release 2.1 the count takes any value in a scan test and keeps it until the core reset that follows. In `func` it wraps only on a `tuser` transfer with no counted frame start, which the specification's cases exclude (Chaves-MPR Block Specification, section 15.3).
 - Release 2.0's new layout and tree move the pixel port arcs of the views against release 1.1's, up to 0.278 ns for `pix1_tready`'s setup time at the slow corner, and the clock-to-output arcs by -0.227 to +0.087 ns (run record R21 to R23). A chip that closed its timing on the release 1.2 views must time the block again with the release 2.0 views (Chaves-MPR Integration Notes, section 11.3).
 - Sign-off's timer does not open `sg13g2_slgcp_1` for `SCE` while `GATE` is constant 0, so a spare gate with a tied enable would leave its flops unclocked in every mode. Each spare gate is therefore held by a flop of its own group, and a gate whose test enable is tied low times clean and is caught only by the scan flush of the finished netlist (planted fault `spare_enable_tied`). After a scan test, a gate whose hold flop was left at 1 passes one more edge when `scan_en` falls.
