@@ -13,32 +13,19 @@ SHELL         := /bin/bash
 TOP           := chaves_mpr
 SDC           := constraints/$(TOP).sdc
 
-# Release 2.1 is a metal-only ECO on the finished 2.0 layout. VARIANT=eco
-# builds and checks it in build/eco from the patched copy of the sources that
-# eco/ carries, with the finished 2.0 layout as its base.
-VARIANT       ?= base
-
-ifeq ($(VARIANT),eco)
-BUILD         := build/eco
-ECO_SOURCE    := $(BUILD)/src
-RTL_DIR       := $(ECO_SOURCE)/rtl
-SIGNOFF       := signoff/$(TOP)_eco.toml
-SIGNOFF_NAME  := $(TOP)_eco
-BENCH_FILE    := $(ECO_SOURCE)/tb/$(TOP)_tb.sv
-CASE_DIR      := $(ECO_SOURCE)/tests/cases
-BENCH_ARGS    := --plusarg +cases=$(CASE_DIR)
-else
 BUILD         := build
 RTL_DIR       := rtl
 SIGNOFF       := signoff/$(TOP).toml
 SIGNOFF_NAME  := $(TOP)
-BENCH_FILE    := tb/$(TOP)_tb.sv
-CASE_DIR      := tests/cases
-BENCH_ARGS    :=
-endif
+RTL           := $(sort $(wildcard rtl/*.v))
 
-# The ECO's copy holds the same files as rtl/, once the patches are applied
-RTL           := $(addprefix $(RTL_DIR)/,$(notdir $(sort $(wildcard rtl/*.v))))
+# The bench and its cases are locked, and the frame count part of the bench
+# and its cases are patches on them, applied to a copy in build/src
+BENCH_SOURCE  := $(BUILD)/src
+BENCH_PATCHES := $(sort $(wildcard tb/*.patch tests/*.patch))
+BENCH_FILE    := $(BENCH_SOURCE)/tb/$(TOP)_tb.sv
+CASE_DIR      := $(BENCH_SOURCE)/tests/cases
+BENCH_ARGS    := --plusarg +cases=$(CASE_DIR)
 
 SYNTH_DIR     := $(BUILD)/synth
 PNR_DIR       := $(BUILD)/pnr
@@ -57,13 +44,8 @@ FINAL_DB      := $(PNR_DIR)/final.odb
 FINAL_DEF     := $(PNR_DIR)/final.def
 FINAL_GDS     := $(PNR_DIR)/final.gds
 
-# The checks of placement and scan read the placed layout, and in the ECO
-# the finished 2.1 layout, which is the only one that it has
-ifeq ($(VARIANT),eco)
-CHECKED_DB    := $(FINAL_DB)
-else
+# The checks of placement and scan read the placed layout
 CHECKED_DB    := $(PLACED_DB)
-endif
 
 FLOORPLAN_SCRIPTS := flow/config.tcl flow/floorplan.tcl flow/scan_replace.tcl constraints/pins.csv $(PNR_HOOKS)
 PLACE_SCRIPTS     := flow/config.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl $(PNR_HOOKS)
@@ -71,21 +53,15 @@ CTS_SCRIPTS       := flow/config.tcl flow/stage_report.tcl flow/cts.tcl flow/spa
 ROUTE_SCRIPTS     := flow/config.tcl flow/stage_report.tcl flow/route.tcl $(PNR_HOOKS)
 ECO_SCRIPTS       := flow/config.tcl flow/stage_report.tcl flow/eco.tcl
 FINISH_SCRIPTS    := flow/config.tcl flow/stage_report.tcl flow/finish.tcl flow/stream_gds.py
-PATCH_SCRIPTS     := flow/config.tcl flow/stage_report.tcl flow/eco_patch.tcl flow/stream_gds.py
 
 # The layout scripts read their inputs from the environment. They read the
 # constraints in the flow mode, with scan_en and test_mode left free.
 FLOW_ENV := PNR_THREADS=$(PNR_THREADS) PNR_NETLIST=$(NETLIST) PNR_SDC=$(SDC) PNR_HOOKS=$(PNR_HOOKS) \
             PNR_RESULTS=$(PNR_DIR) MODE=flow
 
-.PHONY: all synth floorplan place cts route eco finish equivalence early bench check-floorplan ci clean FORCE
+.PHONY: all synth floorplan place cts route eco finish equivalence early bench bench-source check-floorplan ci clean FORCE
 
-ifeq ($(VARIANT),eco)
 all: finish views
-else
-all: finish views
-	$(MAKE) --no-print-directory VARIANT=eco all
-endif
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -101,14 +77,9 @@ define stamp
 	@rm -f $(STAMPS)/$(1).new
 endef
 
-ifeq ($(VARIANT),eco)
-$(STAMPS)/synth.sum: $(ECO_SOURCE)/applied FORCE
-else
 $(STAMPS)/synth.sum: FORCE
-endif
 	$(call stamp,synth,$(RTL) $(SDC) tools/synth.tcl,$(SYNTH_VERSION))
 
-ifeq ($(VARIANT),base)
 $(STAMPS)/floorplan.sum: $(NETLIST) FORCE
 	$(call stamp,floorplan,$(NETLIST) $(SDC) $(FLOORPLAN_SCRIPTS),$(PNR_VERSION))
 
@@ -126,7 +97,6 @@ $(STAMPS)/eco.sum: $(ROUTED_DB) FORCE
 
 $(STAMPS)/finish.sum: $(ECO_DB) FORCE
 	$(call stamp,finish,$(ECO_DB) $(SDC) $(FINISH_SCRIPTS),$(PNR_VERSION))
-endif
 
 $(STAMPS)/equivalence.sum: $(CHECKED_DB) FORCE
 	$(call stamp,equivalence,$(CHECKED_DB) $(NETLIST) $(RTL) tools/equivalence.sh,$(SYNTH_VERSION) $(PNR_VERSION) $(EQUIV_VERSION))
@@ -158,7 +128,6 @@ units:
 # Floorplan and placement
 # ----------------------------------------------------------------------------
 
-ifeq ($(VARIANT),base)
 floorplan: $(FLOORPLAN_DB)
 
 $(FLOORPLAN_DB): $(STAMPS)/floorplan.sum
@@ -210,126 +179,24 @@ $(FINAL_GDS): $(STAMPS)/finish.sum
 	$(FLOW_ENV) $(PNR_RUN) -log $(PNR_DIR)/finish.log flow/finish.tcl > /dev/null \
 	    || { tail -n 20 $(PNR_DIR)/finish.log; exit 1; }
 	@cat $(PNR_DIR)/finish_summary.txt
-endif
 
 # ----------------------------------------------------------------------------
-# Release 2.1 ECO on the finished 2.0 layout
+# Bench sources
 # ----------------------------------------------------------------------------
 
-ifeq ($(VARIANT),eco)
-BASE_NETLIST := build/synth/$(TOP).v
-BASE_FINAL   := build/pnr/final.odb
-BASE_DEF     := build/pnr/final.def
-BASE_GDS     := build/pnr/final.gds
-BASE_LEF     := build/views/$(TOP).lef
-ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
-ECO_COPIED   := $(sort $(wildcard rtl/*.v tb/* tests/cases/* model/*.py))
-CHANGED      := $(BUILD)/changed_registers.txt
-SPARES_USED  := $(PNR_DIR)/spares_used.txt
+$(STAMPS)/bench_source.sum: FORCE
+	$(call stamp,bench_source,tb/$(TOP)_tb.sv $(sort $(wildcard tests/cases/*)) $(BENCH_PATCHES),patch)
 
-# The base layout comes from the frozen sources, by their own rules
-$(BASE_NETLIST) $(BASE_FINAL) $(BASE_DEF) $(BASE_GDS) $(BASE_LEF): FORCE
-	$(MAKE) --no-print-directory VARIANT=base $@
-
-$(STAMPS)/source.sum: FORCE
-	$(call stamp,source,$(ECO_COPIED) $(ECO_PATCHES),patch)
-
-# A fresh copy of the frozen sources with every patch of eco/ applied
-$(ECO_SOURCE)/applied: $(STAMPS)/source.sum
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)/tests
-	cp -r rtl tb model $(ECO_SOURCE)/
-	cp -r tests/cases $(ECO_SOURCE)/tests/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE) < $$patch; done
+# A fresh copy of the locked bench and cases with the patches applied
+$(BENCH_SOURCE)/applied: $(STAMPS)/bench_source.sum
+	rm -rf $(BENCH_SOURCE)
+	mkdir -p $(BENCH_SOURCE)/tb $(BENCH_SOURCE)/tests
+	cp tb/$(TOP)_tb.sv $(BENCH_SOURCE)/tb/
+	cp -r tests/cases $(BENCH_SOURCE)/tests/
+	for patch in $(BENCH_PATCHES); do patch -s -p1 -d $(BENCH_SOURCE) < $$patch; done
 	@touch $@
 
-.PHONY: eco-source bench-v7-base
-
-eco-source: $(ECO_SOURCE)/applied
-
-# The bench of the ECO reads the patched copy
-bench: $(ECO_SOURCE)/applied
-
-# The frame count part of the patched bench and cases, run alone on the
-# release 2.0 RTL in rtl/. That RTL clears bit 16 of LINES_OUT early
-# (Chaves-MPR Design Review, finding V7), so the target passes only when the
-# run fails, and fails on that bit alone.
-V7_DIR     := $(BUILD)/bench_v7_base
-V7_THREADS := 4
-V7_PERIOD  := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
-V7_MODELS  := checks/power_cells.v \
-              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x16_c2_bm_bist.v \
-              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-V7_BIT16   := ^BENCH FAIL lone_rate: cycle [0-9]+: read 111: .* \(bits 00010000 differ\)$$
-
-bench-v7-base: $(ECO_SOURCE)/applied
-	@rm -rf $(V7_DIR)
-	@mkdir -p $(V7_DIR)
-	$(VERILATE_RUN) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	    -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -j $(V7_THREADS) \
-	    --Mdir $(V7_DIR)/obj --top-module $(TOP)_tb -o bench \
-	    $(V7_MODELS) $(sort $(wildcard rtl/*.v)) $(BENCH_FILE) > $(V7_DIR)/build.log 2>&1 \
-	    || { tail -n 20 $(V7_DIR)/build.log; echo "bench_v7_base: FAIL, the bench did not build"; exit 1; }
-	$(V7_DIR)/obj/bench +test=lone_rate +cases=$(CASE_DIR) +part_only +period_ns=$(V7_PERIOD) \
-	    > $(V7_DIR)/run.log 2>&1 || true
-	@grep -E '$(V7_BIT16)' $(V7_DIR)/run.log || true
-	@bit16=$$(grep -cE '$(V7_BIT16)' $(V7_DIR)/run.log || true); \
-	other=$$(grep '^BENCH FAIL' $(V7_DIR)/run.log | grep -vE '$(V7_BIT16)' \
-	    | grep -vcE '^BENCH FAIL lone_rate: [0-9]+ errors$$' || true); \
-	if grep -q '^BENCH PASS' $(V7_DIR)/run.log || ! grep -q '^part of lone_rate' $(V7_DIR)/run.log; then \
-	    echo "bench_v7_base: FAIL, the part did not run or passed on release 2.0"; exit 1; fi; \
-	if [ "$$other" -ne 0 ]; then \
-	    grep '^BENCH FAIL' $(V7_DIR)/run.log | grep -vE '$(V7_BIT16)'; \
-	    echo "bench_v7_base: FAIL, $$other failure lines not on bit 16"; exit 1; fi; \
-	if [ "$$bit16" -eq 0 ]; then echo "bench_v7_base: FAIL, no failure on bit 16"; exit 1; fi; \
-	echo "bench_v7_base: pass, release 2.0 fails $$bit16 reads on bit 16 of LINES_OUT and nothing else"
-
-$(STAMPS)/changed.sum: $(NETLIST) $(BASE_NETLIST) FORCE
-	$(call stamp,changed,$(NETLIST) $(BASE_NETLIST) tools/eco_compare.py,$(EQUIV_VERSION))
-
-# Registers whose next state the change alters, by a register-by-register
-# comparison of the two netlists
-$(CHANGED): $(STAMPS)/changed.sum
-	python3 tools/eco_compare.py --new $(NETLIST) --base $(BASE_NETLIST) \
-	    --work $(BUILD)/compare --out $@ --threads $(EQUIV_THREADS)
-
-$(STAMPS)/patch.sum: $(BASE_FINAL) $(BASE_DEF) $(CHANGED) FORCE
-	$(call stamp,patch,$(BASE_FINAL) $(CHANGED) $(NETLIST) $(SDC) $(PATCH_SCRIPTS),$(PNR_VERSION))
-
-# The patch works on a copy of the finished 2.0 database, after 2.0's timing
-# ECO stage, and writes the finished 2.1 database, DEF and GDS
-finish: $(FINAL_GDS)
-
-$(FINAL_DB) $(FINAL_DEF) $(SPARES_USED): $(FINAL_GDS)
-
-$(FINAL_GDS): $(STAMPS)/patch.sum
-	@mkdir -p $(PNR_DIR)/base
-	cp $(BASE_FINAL) build/pnr/scan_order.txt build/pnr/scan_chains.txt $(PNR_DIR)/base/
-	cp build/pnr/scan_chains.txt build/pnr/scan_order.txt $(PNR_DIR)/
-	sha256sum $(BASE_FINAL) $(BASE_DEF) > $(PNR_DIR)/base/digests.txt
-	$(FLOW_ENV) ECO_BASE=$(PNR_DIR)/base/final.odb ECO_REGISTERS=$(CHANGED) \
-	    $(PNR_RUN) -log $(PNR_DIR)/patch.log flow/eco_patch.tcl > /dev/null \
-	    || { tail -n 20 $(PNR_DIR)/patch.log; exit 1; }
-	python3 tools/def_rerouted.py --base $(BASE_DEF) --new $(PNR_DIR)/final.def --out $(PNR_DIR)/rerouted.txt
-	@cat $(PNR_DIR)/patch_summary.txt
-
-.PHONY: check-masks
-
-# Layers that differ between the 2.0 and 2.1 streams. A metal-only ECO may
-# change only the metal stack, so any other layer that differs fails here.
-KIT_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
-MASKS_FILE := $(BUILD)/checks/masks.txt
-
-check-masks: $(BASE_GDS) $(FINAL_GDS)
-	@mkdir -p $(dir $(MASKS_FILE))
-	@rm -f $(MASKS_FILE)
-	$${PYTHON_EXE:-python3} tools/gds_layers.py --layers $(KIT_LAYERS) --out $(MASKS_FILE) $(BASE_GDS) $(FINAL_GDS)
-else
-.PHONY: check-masks
-
-check-masks:
-	@echo "check-masks: FAIL, the 2.0 and 2.1 streams are compared with VARIANT=eco"; exit 1
-endif
+bench-source: $(BENCH_SOURCE)/applied
 
 .PHONY: spare-picture
 
@@ -340,27 +207,9 @@ spare-picture: $(FINAL_DEF)
 	    --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x16_c2_bm_bist.lef \
 	    --out $(PNR_DIR)/spare_cells.png
 
-.PHONY: eco-picture
-
-# The spare cells that release 2.1 uses, over its finished layout
-ifeq ($(VARIANT),eco)
-eco-picture: $(FINAL_DEF) $(SPARES_USED)
-	$${PYTHON_EXE:-python3} tools/eco_picture.py \
-	    --match "^($$(grep -v '^#' $(SPARES_USED) | cut -d' ' -f1 | paste -sd'|'))$$" --def $(FINAL_DEF) \
-	    --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-	    --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x16_c2_bm_bist.lef \
-	    --out $(PNR_DIR)/eco_spares.png
-endif
-
 .PHONY: spare-trial
 
-# The ECO uses a spare gate of each plane group, so its trial takes the beam
-# group, which the fix leaves free
-ifeq ($(VARIANT),eco)
-TRIAL_GROUP ?= beam
-else
 TRIAL_GROUP ?= pix0
-endif
 
 # A metal-only use of a spare group on a copy of the finished layout: the
 # first gate of a group opened by a spare inverter (TRIAL_GROUP, default pix0)
@@ -437,20 +286,6 @@ OUTLINE   := 3522.72 880.74
 check-pins: $(VIEWS_DIR)/$(TOP).lef
 	python3 checks/lef_pins.py --table $(PIN_TABLE) --die $(OUTLINE) $(VIEWS_DIR)/$(TOP).lef
 
-.PHONY: check-lef
-
-# The 2.1 abstract equals the 2.0 one, line for line, once the writer's
-# header comments are left out
-ifeq ($(VARIANT),eco)
-check-lef: $(VIEWS_DIR)/$(TOP).lef $(BASE_LEF)
-	@diff <(grep -v '^#' $(BASE_LEF)) <(grep -v '^#' $(VIEWS_DIR)/$(TOP).lef) > $(BUILD)/lef.diff \
-	    || { head -n 20 $(BUILD)/lef.diff; echo "check_lef: FAIL, $(VIEWS_DIR)/$(TOP).lef differs from $(BASE_LEF)"; exit 1; }
-	@echo "check_lef: pass, $(VIEWS_DIR)/$(TOP).lef equals $(BASE_LEF) ($$(grep -c '^ *PIN ' $(BASE_LEF)) pins)"
-else
-check-lef:
-	@echo "check_lef: FAIL, the 2.0 and 2.1 abstracts are compared with VARIANT=eco"; exit 1
-endif
-
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
@@ -458,55 +293,24 @@ endif
 # The synthesized and the placed netlist against the RTL, with the scan
 # enable held low. With sign-off's proof of the final netlist against the
 # synthesized one, the first closes the chain from the RTL to the layout.
-# In the ECO the second proof reads the finished 2.1 netlist, whose count
-# registers and gates are spare cells: the copy that eqcheck reads gives
-# them the names that synthesis gives the RTL's (tools/equivalence.sh).
-ifeq ($(VARIANT),eco)
-EQUIV_SPARE_MAP := pix0:u_pixel_out0.frames_q:u_pixel_out0.u_frames_gate.u_gate \
-                   pix1:u_pixel_out1.frames_q:u_pixel_out1.u_frames_gate.u_gate
-endif
 
 equivalence: $(EQUIV_PASS)
 
 $(EQUIV_PASS): $(STAMPS)/equivalence.sum
 	@rm -f $@
 	EQUIV_THREADS=$(EQUIV_THREADS) $(EQUIV_RUN) $(NETLIST) $(SYNTH_DIR)/stages $(EQUIV_DIR)/synth $(RTL)
-	EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_SPARE_MAP='$(strip $(EQUIV_SPARE_MAP))' \
-	    $(EQUIV_RUN) $(CHECKED_DB) $(SYNTH_DIR)/stages $(EQUIV_DIR)/placed $(RTL)
+	EQUIV_THREADS=$(EQUIV_THREADS) $(EQUIV_RUN) $(CHECKED_DB) $(SYNTH_DIR)/stages $(EQUIV_DIR)/placed $(RTL)
 	@touch $@
-
-ifeq ($(VARIANT),eco)
-# The 2.1 proof on a bad copy of the finished netlist, whose plane 0 count
-# bit 0 takes the complement of bit 1 instead of its own
-# (tools/equivalence_fault.py): it must end with exit 1 and the verdict
-# NOT-EQUIVALENT in its report, and any other end fails this target
-.PHONY: equivalence-fault
-
-equivalence-fault: $(EQUIV_PASS)
-	@mkdir -p $(EQUIV_DIR)/fault
-	python3 tools/equivalence_fault.py $(EQUIV_DIR)/placed/in/candidate.v $(EQUIV_DIR)/fault/bad.v
-	@status=0; EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_SPARE_MAP='$(strip $(EQUIV_SPARE_MAP))' \
-	    $(EQUIV_RUN) $(EQUIV_DIR)/fault/bad.v $(SYNTH_DIR)/stages $(EQUIV_DIR)/fault/run $(RTL) || status=$$?; \
-	    verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
-	        $(EQUIV_DIR)/fault/run/report.json 2>/dev/null || echo none); \
-	    if [ $$status -eq 1 ] && [ "$$verdict" = NOT-EQUIVALENT ]; then \
-	        echo "equivalence-fault: PASS, the bad copy ended NOT-EQUIVALENT"; \
-	    else echo "equivalence-fault: FAIL, the bad copy ended with exit $$status, verdict $$verdict"; exit 1; fi
-endif
 
 # Constraints and taps of the placed layout, in every mode and corner
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF) -j $(SIGNOFF_THREADS) --early $(PLACED_DEF) --out build/signoff_early
 
-bench:
+bench: $(BENCH_SOURCE)/applied
 	signoff run $(SIGNOFF) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
 
-ifeq ($(VARIANT),eco)
-FLOORPLAN_USED := PNR_SPARES_USED=$(SPARES_USED)
-endif
-
 check-floorplan: $(CHECKED_DB)
-	$(FLOW_ENV) $(FLOORPLAN_USED) PNR_CHECK_DB=$(CHECKED_DB) $(PNR_RUN) -log $(PNR_DIR)/check_floorplan.log flow/check_floorplan.tcl
+	$(FLOW_ENV) PNR_CHECK_DB=$(CHECKED_DB) $(PNR_RUN) -log $(PNR_DIR)/check_floorplan.log flow/check_floorplan.tcl
 
 # ----------------------------------------------------------------------------
 # Scan flush
@@ -560,7 +364,7 @@ check-gating: $(NETLIST)
 	python3 checks/gating.py $(addprefix --liberty ,$(TYP_LIBS)) $$netlists
 
 # The routed layout once it exists, else the placed one
-check-power:
+check-power: $(BENCH_SOURCE)/applied
 	$(CHECK_ENV) python3 checks/power.py --pnr-dir $(PNR_DIR) --work $(CHECK_DIR)/power --bench $(BENCH_FILE) $(BENCH_ARGS)
 
 check-xcheck:
@@ -582,41 +386,31 @@ check-clock-tree:
 	    || { tail -n 20 $(CHECK_DIR)/clock_tree/clock_tree.out; echo "clock_tree: FAIL"; exit 1; }; \
 	grep -E '^(corner|slow|typical|fast|sram) |^clock_tree:' $(CHECK_DIR)/clock_tree/clock_tree.out
 
-# mpr_pixel_out proved against a reference unit, every output at every edge
-# after a core reset in func (Chaves-MPR Block Specification, section 9.2).
-# Release 2.0's unit is proved against release 1.2's. The patched unit of the
-# ECO is proved against release 2.0's with bit 16 of LINES_OUT left out, and
-# against the release 2.1 reference with every bit. Both proofs run even
-# after a failure.
+# mpr_pixel_out proved against reference units, every output at every edge
+# after a core reset in func (Chaves-MPR Block Specification, section 9.2):
+# against release 2.0's unit with bit 16 of LINES_OUT left out, and against
+# a reference that takes each transfer at its own edge with every bit. Both
+# proofs run even after a failure.
 PIXEL_OUT_PROOF := EQUIV_THREADS=$(EQUIV_THREADS) bash tools/pixel_out_equivalence.sh
 PIXEL_OUT_DIR   ?= $(CHECK_DIR)/pixel_out
+PIXEL_OUT_RTL   ?= rtl/mpr_pixel_out.v
 
 .PHONY: check-pixel-out
 
-ifeq ($(VARIANT),eco)
-PIXEL_OUT_RTL ?= $(RTL_DIR)/mpr_pixel_out.v
-
-check-pixel-out: $(ECO_SOURCE)/applied
-	@mkdir -p $(PIXEL_OUT_DIR)
-	@status=0; \
-	$(PIXEL_OUT_PROOF) --without-bit16 rtl/mpr_pixel_out.v $(PIXEL_OUT_RTL) $(PIXEL_OUT_DIR)/r20 || status=1; \
-	$(PIXEL_OUT_PROOF) tests/formal/mpr_pixel_out_r21_reference.v $(PIXEL_OUT_RTL) $(PIXEL_OUT_DIR)/r21 || status=1; \
-	exit $$status
-else
-PIXEL_OUT_RTL ?= rtl/mpr_pixel_out.v
-
 check-pixel-out:
 	@mkdir -p $(PIXEL_OUT_DIR)
-	$(PIXEL_OUT_PROOF) tests/formal/mpr_pixel_out_r12.v $(PIXEL_OUT_RTL) $(PIXEL_OUT_DIR)
-endif
+	@status=0; \
+	$(PIXEL_OUT_PROOF) --without-bit16 tests/formal/mpr_pixel_out_r20.v $(PIXEL_OUT_RTL) $(PIXEL_OUT_DIR)/r20 || status=1; \
+	$(PIXEL_OUT_PROOF) tests/formal/mpr_pixel_out_r21_reference.v $(PIXEL_OUT_RTL) $(PIXEL_OUT_DIR)/r21 || status=1; \
+	exit $$status
 
-# Bad copies of the unit from tests/formal/pixel_out_$(VARIANT)_*.patch,
-# which check-pixel-out must refuse with NOT-EQUIVALENT, and a run whose
-# proofs end with no answer, which it must refuse too
+# Bad copies of the unit from tests/formal/pixel_out_*.patch, which
+# check-pixel-out must refuse with NOT-EQUIVALENT, and a run whose proofs end
+# with no answer, which it must refuse too
 .PHONY: pixel-out-faults
 
-pixel-out-faults: $(if $(filter eco,$(VARIANT)),$(ECO_SOURCE)/applied)
-	bash tools/pixel_out_faults.sh $(VARIANT) $(RTL_DIR)/mpr_pixel_out.v $(CHECK_DIR)/pixel_out_faults
+pixel-out-faults:
+	bash tools/pixel_out_faults.sh rtl/mpr_pixel_out.v $(CHECK_DIR)/pixel_out_faults
 
 # Cells of the finished layout by kind, fill left out. The script fails on a
 # cell that no kind takes, or on kinds that do not add up to the total.
@@ -656,22 +450,16 @@ feeds: $(FINAL_DEF)
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run
 SIGNOFF_ARGS ?=
 
-ifeq ($(VARIANT),eco)
-SIGNOFF_SCRIPTS := check-floorplan scan-flush-final checks check-views check-pins check-lef check-pixel-out \
-                   pixel-out-faults bench-v7-base equivalence equivalence-fault spare-trial check-masks
-else
-SIGNOFF_SCRIPTS := check-floorplan scan-flush scan-flush-final checks check-views check-pins check-pixel-out equivalence
-endif
+SIGNOFF_SCRIPTS := check-floorplan scan-flush scan-flush-final checks check-views check-pins check-pixel-out \
+                   pixel-out-faults equivalence spare-trial
 
-# The planted faults read the abstract, so the views are built first. The base
-# signs off release 2.0, and then the ECO signs off release 2.1.
-signoff: $(FINAL_GDS) $(VIEW_FILES)
+# The planted faults read the abstract, so the views are built first
+signoff: $(FINAL_GDS) $(VIEW_FILES) $(BENCH_SOURCE)/applied
 	@status=0; \
 	signoff run $(SIGNOFF) -j $(SIGNOFF_WHOLE_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(SIGNOFF_SCRIPTS); do \
-	    $(MAKE) --no-print-directory VARIANT=$(VARIANT) $$check || status=1; \
+	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
-	if [ $(VARIANT) = base ]; then $(MAKE) --no-print-directory VARIANT=eco signoff || status=1; fi; \
 	exit $$status
 
 # The drc check alone with the kit's extra rules, which whole runs leave out.
@@ -691,21 +479,12 @@ drc-full: $(FINAL_GDS)
 # Every check runs even after a failure, and the last line counts them. The
 # layout checks are not retried after a failed placement, since each retry
 # would rebuild the layout; they count as failed instead.
-CI_CHECKS := bench eco-bench check-pixel-out eco-pixel-out place equivalence scan-flush early check-floorplan
-
-.PHONY: eco-bench eco-pixel-out
-
-# The release 2.1 bench and proofs, on the patched copy of the sources
-eco-bench:
-	$(MAKE) --no-print-directory VARIANT=eco bench
-
-eco-pixel-out:
-	$(MAKE) --no-print-directory VARIANT=eco check-pixel-out
+CI_CHECKS := bench check-pixel-out place equivalence scan-flush early check-floorplan
 
 ci:
 	@passed=0; failed=0; placed=yes; \
 	for check in $(CI_CHECKS); do \
-	    if [ $$check != bench ] && [ $$check != place ] && [ $$placed = no ]; then \
+	    if [ $$check != bench ] && [ $$check != check-pixel-out ] && [ $$check != place ] && [ $$placed = no ]; then \
 	        echo "ci: $$check FAILED (no placed layout)"; failed=$$((failed + 1)); continue; \
 	    fi; \
 	    echo "ci: $$check"; \

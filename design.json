@@ -51,26 +51,26 @@
   "bench": {
     "top": "chaves_mpr_tb",
     "files": [
-      "tb/chaves_mpr_tb.sv"
+      "build/src/tb/chaves_mpr_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "build/src/tests/cases"
     ],
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=idle",
-      "+test=one_plane",
-      "+test=backpressure",
-      "+test=window",
-      "+test=planes",
-      "+test=core_reset",
-      "+test=port_reset",
-      "+test=commit",
-      "+test=lone_rate",
-      "+test=deep",
-      "+test=slice"
+      "+test=workload +cases=build/src/tests/cases",
+      "+test=idle +cases=build/src/tests/cases",
+      "+test=one_plane +cases=build/src/tests/cases",
+      "+test=backpressure +cases=build/src/tests/cases",
+      "+test=window +cases=build/src/tests/cases",
+      "+test=planes +cases=build/src/tests/cases",
+      "+test=core_reset +cases=build/src/tests/cases",
+      "+test=port_reset +cases=build/src/tests/cases",
+      "+test=commit +cases=build/src/tests/cases",
+      "+test=lone_rate +cases=build/src/tests/cases",
+      "+test=deep +cases=build/src/tests/cases",
+      "+test=slice +cases=build/src/tests/cases"
     ]
   },
   "spec": "doc/specification.rst",

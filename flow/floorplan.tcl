@@ -301,26 +301,26 @@ proc make_fence {name box cells} {
 }
 
 # The line counters of each plane, with the copy of tlast and tuser, the
-# flops that record a transfer and a frame start for them, their clock gate
-# and the logic that feeds only them, stand beside the stream register
-# (Chaves-MPR Block Specification, section 8.5)
+# flops that record a transfer for them, the frame count behind bit 16, their
+# clock gates and the logic that feeds only them, stand beside the stream
+# register (Chaves-MPR Block Specification, section 8.5)
 proc counter_cells {plane} {
     set block [ord::get_db_block]
     set cells {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        foreach pattern [list u_pixel_out$plane.lines_q* u_pixel_out$plane.waiting_q* \
+        foreach pattern [list u_pixel_out$plane.lines_q* u_pixel_out$plane.frames_q* \
                              u_pixel_out$plane.mark_q* u_pixel_out$plane.u_lines_gate.* \
-                             u_pixel_out$plane.transfer_q* u_pixel_out$plane.sent_q* \
-                             u_pixel_out$plane.start_q*] {
+                             u_pixel_out$plane.u_frames_gate.* u_pixel_out$plane.transfer_q* \
+                             u_pixel_out$plane.sent_q*] {
             if {[string match $pattern $name]} {
                 lappend cells $inst
                 break
             }
         }
     }
-    if {[llength $cells] != 20} {
-        error "floorplan: plane $plane has [llength $cells] counter cells, 20 expected"
+    if {[llength $cells] != 24} {
+        error "floorplan: plane $plane has [llength $cells] counter cells, 24 expected"
     }
     # Combinational drivers whose every load is already in the set join it
     set members [dict create]

@@ -532,12 +532,20 @@ proc create_spares {} {
         if {$found ne ""} {
             set region [lindex $found 0]
         }
-        if {$y > $mid_y} {
-            set direction -1
-            set first_y [expr {$y_min - 1}]
-        } else {
+        set upward [expr {$y <= $mid_y}]
+        # Inside a fence the group takes the side of its registers with more
+        # rows left, since registers placed against one end of the fence
+        # leave no room beyond them
+        if {$region ne ""} {
+            set box [lindex $found 1]
+            set upward [expr {[$box yMax] - $y_max >= $y_min - [$box yMin]}]
+        }
+        if {$upward} {
             set direction 1
             set first_y [expr {$y_max + 1}]
+        } else {
+            set direction -1
+            set first_y [expr {$y_min - 1}]
         }
         lappend all {*}[spare_group $group local $x $first_y $spare_local_width $direction $region \
                             $clk_net $core_reset]

@@ -11,7 +11,7 @@ import sys
 # Register map
 # ----------------------------------------------------------------------------
 
-ID_VALUE        = 0x4D505202
+ID_VALUE        = 0x4D505203
 
 ADDR_ID         = 0x000
 ADDR_CONTROL    = 0x001
@@ -43,7 +43,8 @@ STEP_DELTA_Z    = 0x0F
 CURVATURE       = 0x10
 LINES_OUT       = 0x11
 
-# LINES_OUT holds the count in [11:0] and the waiting flag in bit 16
+# LINES_OUT holds the count in [11:0], and bit 16 is set while a started
+# frame has not sent its first pixel
 LINES_WAITING   = 1 << 16
 
 GEOMETRY_MASK = {
@@ -304,7 +305,8 @@ class Block:
 
     Register writes, beats and resets are applied in the order in which the
     testbench guarantees them to take effect. Expected pixels collect in
-    self.stream[plane] as port words.
+    self.stream[plane] as port words, and leave() marks those that have left
+    the stream, which LINES_OUT follows.
     """
 
     def __init__(self):
@@ -318,7 +320,9 @@ class Block:
         self.late_flag = [False, False]
         self.late_count = [0, 0]
         self.frame_count = [0, 0]
-        self.lines_out = [0, 0]
+        self.lines = [0, 0]
+        self.frames_waiting = [0, 0]
+        self.left = [len(stream) for stream in self.stream]
         self.range_samples = 16
         self.centres = [0, 0]
         self.scales = [0, 0]
@@ -376,8 +380,8 @@ class Block:
     def read(self, address):
         """Frame-in-progress bits read 0: reads are placed between frames.
 
-        LINES_OUT reads as it stands once every pixel of the closed volumes has
-        left, and with the waiting flag of a frame started since.
+        LINES_OUT reads the pixels that have left so far (leave()) and the
+        frames started since the last core reset.
         """
         if address == ADDR_ID:
             return ID_VALUE
@@ -406,8 +410,32 @@ class Block:
             if offset == FRAME_COUNT:
                 return self.frame_count[plane]
             if offset == LINES_OUT:
-                return self.lines_out[plane]
+                waiting = LINES_WAITING if self.frames_waiting[plane] else 0
+                return waiting | self.lines[plane]
         return 0
+
+    # ------------------------------------------------------------------
+    # Pixels leaving the streams
+    # ------------------------------------------------------------------
+
+    def leave(self, plane, count):
+        """The first count pixels of the plane's stream have left.
+
+        A pixel with tuser restarts the line count and takes one frame off the
+        frames waiting, and every other pixel with tlast adds a line.
+        """
+        for data, last, user, frame_last in self.stream[plane][self.left[plane]:count]:
+            if user:
+                assert self.frames_waiting[plane] > 0, "first pixel of a frame never started"
+                self.frames_waiting[plane] -= 1
+                self.lines[plane] = int(last)
+            elif last:
+                self.lines[plane] += 1
+        self.left[plane] = max(self.left[plane], count)
+
+    def leave_all(self):
+        for plane in range(2):
+            self.leave(plane, len(self.stream[plane]))
 
     # ------------------------------------------------------------------
     # Beat stream
@@ -448,7 +476,7 @@ class Block:
                 frame = Frame(geometry, self.working_grid[plane], self.volume_range)
                 self.frames[plane] = frame
                 self.frame_count[plane] = (self.frame_count[plane] + 1) & 0xFFFF
-                self.lines_out[plane] |= LINES_WAITING
+                self.frames_waiting[plane] += 1
                 if frame.late:
                     self.late_flag[plane] = True
                 self.late_count[plane] = min(self.late_count[plane] + frame.late, 0xFFFF)
@@ -467,7 +495,6 @@ class Block:
             if frame is not None:
                 self.stream[plane].extend(frame.entries(self.samples, self.beat_count))
                 self.short_of_data[plane] += frame.short_of_data(self.beat_count)
-                self.lines_out[plane] = frame.lines
             self.frames[plane] = None
         self.in_volume = False
 
@@ -614,8 +641,32 @@ def self_check():
            (0, True))
     expect("early close: the held beat starts a volume", (block.in_volume, block.beat_count),
            (True, 1))
+    expect("early close: LINES_OUT before any pixel left, two frames waiting",
+           block.read(PLANE_BASE[0] + LINES_OUT), LINES_WAITING)
+    block.leave(0, len(stream))
     expect("early close: LINES_OUT 1 line, next frame waiting",
            block.read(PLANE_BASE[0] + LINES_OUT), LINES_WAITING | 1)
+
+    # Bit 16 stays set while any started frame has not sent its first pixel,
+    # also when the next volume starts before the pixel of the frame before
+    # has left
+    block = Block()
+    block.write(PLANE_BASE[0] + ORIGIN_Z, coordinate(4.0))
+    block.write(PLANE_BASE[0] + PIXELS_PER_LINE, 1)
+    block.write(PLANE_BASE[0] + LINES_PER_FRAME, 1)
+    block.write(ADDR_CONTROL, 0x101)
+    lines_out = PLANE_BASE[0] + LINES_OUT
+    for volume in range(2):
+        for index in range(128 * 16):
+            block.beat(index == 0, 0)
+    expect("two frames started, no pixel out", block.read(lines_out), LINES_WAITING)
+    block.leave(0, 1)
+    expect("first frame's pixel out, second frame waiting", block.read(lines_out),
+           LINES_WAITING | 1)
+    block.leave(0, 2)
+    expect("both pixels out", block.read(lines_out), 1)
+    block.core_reset()
+    expect("core reset clears LINES_OUT", block.read(lines_out), 0)
 
     # Commit: geometry and grid writes disarm, the grid is copied per plane
     block = Block()

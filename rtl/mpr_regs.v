@@ -30,7 +30,7 @@ module mpr_regs (
     output wire [399:0] plane1_geometry
 );
 
-    localparam [31:0] IDENTITY = 32'h4D50_5202;
+    localparam [31:0] IDENTITY = 32'h4D50_5203;
 
     // ------------------------------------------------------------------------
     // Request detection

@@ -51,9 +51,6 @@ module chaves_mpr_tb;
     // Landing entries let a lone plane take a grant every cycle
     localparam int LONE_RATE_MIN_X1000 = 995;
 
-    // grant_reaches_fifo looks 7 edges back, so it is kept off for 8 after a reset pulse
-    localparam int PULSE_QUIET_EDGES = 8;
-
     // Cycles from the beat that completes a pixel's residency to its tvalid
     localparam int RESIDENCY_LATENCY_MAX = 20;
 
@@ -694,16 +691,11 @@ module chaves_mpr_tb;
                 // rst_n low for 1 ns inside a clk high phase, so that no edge
                 // sees it. In test mode the pulse bypasses the synchronizer,
                 // so no edge sees it inside the core either, and the RTL's
-                // grant_reaches_fifo assertion would take the pixels lost in
-                // the pulse for missing ones. Assertions are switched off for
-                // the edges that still look back past a test-mode pulse. The
-                // stream hold check also sees no reset here, so both streams
-                // must be ready.
+                // assertions must still hold across it. The stream hold check
+                // sees no reset here, so both streams must be ready.
                 OP_RESET_PULSE: begin
                     @(posedge clk);
                     #1;
-                    if (test_mode)
-                        $assertoff;
                     rst_n = 1'b0;
                     $display("core reset pulse in test_mode %0d after %0d beats, pixels %0d and %0d of frames ending at %0d and %0d",
                              test_mode, beats_sent, pixel_index[0], pixel_index[1], a, b);
@@ -711,10 +703,6 @@ module chaves_mpr_tb;
                     pixel_index[1] = b;
                     #1;
                     rst_n = 1'b1;
-                    if (test_mode) begin
-                        repeat (PULSE_QUIET_EDGES) @(posedge clk);
-                        $asserton;
-                    end
                 end
 
                 OP_RESET_READ: begin

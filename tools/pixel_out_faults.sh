@@ -4,9 +4,9 @@
 # Bad copies of mpr_pixel_out that check-pixel-out must refuse
 # ============================================================================
 
-# Usage: pixel_out_faults.sh VARIANT UNIT WORK
+# Usage: pixel_out_faults.sh UNIT WORK
 #
-# Each tests/formal/pixel_out_VARIANT_*.patch is applied to a copy of UNIT,
+# Each tests/formal/pixel_out_*.patch is applied to a copy of UNIT,
 # and make check-pixel-out runs on the copy. The patch's own lines
 # 'refused: REFERENCE' name the proofs that must end NOT-EQUIVALENT on both
 # planes, and 'passed: REFERENCE' those that must still pass. make must exit
@@ -15,16 +15,15 @@
 
 set -euo pipefail
 
-variant=$1
-unit=$2
-work_dir=$3
+unit=$1
+work_dir=$2
 here=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
 
 cd "$here"
 mkdir -p "$work_dir"
 work=$(readlink -f "$work_dir")
-patches=(tests/formal/pixel_out_"$variant"_*.patch)
-[ -f "${patches[0]}" ] || { echo "pixel_out_faults: FAIL, no tests/formal/pixel_out_${variant}_*.patch"; exit 1; }
+patches=(tests/formal/pixel_out_*.patch)
+[ -f "${patches[0]}" ] || { echo "pixel_out_faults: FAIL, no tests/formal/pixel_out_*.patch"; exit 1; }
 
 status=0
 for patch_file in "${patches[@]}"; do
@@ -37,7 +36,7 @@ for patch_file in "${patches[@]}"; do
         || { echo "pixel_out_faults: $name FAIL, the patch does not apply to $unit"; status=1; continue; }
 
     result=0
-    make --no-print-directory VARIANT="$variant" check-pixel-out PIXEL_OUT_RTL="$copy" \
+    make --no-print-directory check-pixel-out PIXEL_OUT_RTL="$copy" \
         PIXEL_OUT_DIR="$work/$name/proofs" > "$work/$name/make.out" 2>&1 || result=$?
     grep '^pixel_out_equivalence:' "$work/$name/make.out" | sed "s|$work/||g" || true
 
@@ -67,7 +66,7 @@ name=undecided
 rm -rf "$work/$name"
 mkdir -p "$work/$name"
 result=0
-EQUIV_WALL=2 make --no-print-directory VARIANT="$variant" check-pixel-out PIXEL_OUT_RTL="$unit" \
+EQUIV_WALL=2 make --no-print-directory check-pixel-out PIXEL_OUT_RTL="$unit" \
     PIXEL_OUT_DIR="$work/$name/proofs" > "$work/$name/make.out" 2>&1 || result=$?
 grep '^pixel_out_equivalence:' "$work/$name/make.out" | sed "s|$work/||g" || true
 if [ "$result" -ne 0 ] && grep -q 'FAIL, exit 2, INCONCLUSIVE' "$work/$name/make.out" \
