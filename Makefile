@@ -198,6 +198,35 @@ $(BENCH_SOURCE)/applied: $(STAMPS)/bench_source.sum
 
 bench-source: $(BENCH_SOURCE)/applied
 
+# ----------------------------------------------------------------------------
+# Reset and handshake bench
+# ----------------------------------------------------------------------------
+
+.PHONY: bench-resets
+
+# The project's directed bench of the reset and register handshake cases
+bench-resets:
+	bash tools/bench_resets.sh rtl $(BUILD)/bench_resets
+
+# The same bench on the release 2.1 RTL (e947c19 with eco/rtl.patch), which
+# must fail every test. It reads the project's history, so CI leaves it out.
+BEFORE_DIR := $(BUILD)/rtl_r21
+
+.PHONY: bench-resets-before
+
+bench-resets-before:
+	rm -rf $(BEFORE_DIR)
+	mkdir -p $(BEFORE_DIR)
+	git archive e947c19 rtl | tar -x -C $(BEFORE_DIR)
+	patch -s -p1 -d $(BEFORE_DIR) < eco/rtl.patch
+	@bash tools/bench_resets.sh $(BEFORE_DIR)/rtl $(BUILD)/bench_resets_before \
+	    > $(BUILD)/bench_resets_before.log 2>&1 || true
+	@cut -c1-160 $(BUILD)/bench_resets_before.log | grep '^bench_resets:'
+	@for test in enable_no_commit core_reset_access port_reset_ack; do \
+	    grep -q "^bench_resets: $$test FAIL" $(BUILD)/bench_resets_before.log \
+	        || { echo "bench_resets_before: FAIL, $$test did not fail on release 2.1"; exit 1; }; \
+	done; echo "bench_resets_before: pass, every test fails on release 2.1"
+
 .PHONY: spare-picture
 
 # The spare cells over the finished layout
@@ -451,7 +480,7 @@ feeds: $(FINAL_DEF)
 SIGNOFF_ARGS ?=
 
 SIGNOFF_SCRIPTS := check-floorplan scan-flush scan-flush-final checks check-views check-pins check-pixel-out \
-                   pixel-out-faults equivalence spare-trial
+                   pixel-out-faults bench-resets equivalence spare-trial
 
 # The planted faults read the abstract, so the views are built first
 signoff: $(FINAL_GDS) $(VIEW_FILES) $(BENCH_SOURCE)/applied
@@ -479,12 +508,13 @@ drc-full: $(FINAL_GDS)
 # Every check runs even after a failure, and the last line counts them. The
 # layout checks are not retried after a failed placement, since each retry
 # would rebuild the layout; they count as failed instead.
-CI_CHECKS := bench check-pixel-out place equivalence scan-flush early check-floorplan
+CI_CHECKS := bench bench-resets check-pixel-out place equivalence scan-flush early check-floorplan
 
 ci:
 	@passed=0; failed=0; placed=yes; \
 	for check in $(CI_CHECKS); do \
-	    if [ $$check != bench ] && [ $$check != check-pixel-out ] && [ $$check != place ] && [ $$placed = no ]; then \
+	    if [ $$check != bench ] && [ $$check != bench-resets ] && [ $$check != check-pixel-out ] \
+	        && [ $$check != place ] && [ $$placed = no ]; then \
 	        echo "ci: $$check FAILED (no placed layout)"; failed=$$((failed + 1)); continue; \
 	    fi; \
 	    echo "ci: $$check"; \

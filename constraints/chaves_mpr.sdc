@@ -210,14 +210,21 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 # Reset inputs
 # ----------------------------------------------------------------------------
 
-# rst_n is asynchronous to clk. It asserts at once and releases through the
-# reset synchronizer (under test_mode straight to every core flop), so it is
-# bounded by one clk period.
-set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
-# The release is synchronized, so rst_n has no hold relation to clk
-set_false_path -hold -from [get_ports rst_n]
+# Outside shift each reset pin is asynchronous to its clock. It asserts at
+# once and releases through two-flop reset synchronizers, so it is bounded by
+# one period of its clock and has no hold relation to it.
+if {$mode ne "shift"} {
+    set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+    set_max_delay $reg_clk_period -ignore_clock_latency -from [get_ports reg_rst_n]
+    set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+}
 
-# reg_rst_n is asynchronous to reg_clk and is bounded the same way
-set_max_delay $reg_clk_period -ignore_clock_latency -from [get_ports reg_rst_n]
-# The release is synchronized, so reg_rst_n has no hold relation to reg_clk
-set_false_path -hold -from [get_ports reg_rst_n]
+# In shift test_mode passes each pin straight to its domain's flops, as in the
+# capture cycles of a scan test, so the tester drives it on its own clock with
+# the budget of the other shift inputs, and recovery and removal are timed
+if {$mode eq "shift"} {
+    set_input_delay {*}$core_outside -max $shift_budget [get_ports rst_n]
+    set_input_delay {*}$core_outside -min 0.0           [get_ports rst_n]
+    set_input_delay {*}$port_outside -max $shift_budget [get_ports reg_rst_n]
+    set_input_delay {*}$port_outside -min 0.0           [get_ports reg_rst_n]
+}

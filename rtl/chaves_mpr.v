@@ -84,6 +84,7 @@ module chaves_mpr #(
     mpr_reg_port u_reg_port (
         .reg_clk    (reg_clk),
         .rst_n      (port_rst_n),
+        .core_rst_n (rst_n),
         .scan_en    (scan_en),
         .reg_req    (reg_req),
         .reg_write  (reg_write),
@@ -616,14 +617,25 @@ module chaves_mpr #(
     // ------------------------------------------------------------------------
 
     // Bank address registers load at edge 1 and the output FIFO is written at edge 9, so every
-    // FIFO write is the grant seen 7 cycles earlier at the address register stage. The reset
-    // must be seen high at all 7 edges, because the synchronizer stretches any reset pulse,
-    // however short, over at least one edge.
+    // FIFO write is the grant seen 7 cycles earlier at the address register stage. The check
+    // needs 7 edges since the last core reset. A pulse that spans no clk edge (test_mode
+    // high) is seen by no sampled value, so the edges are counted by a counter that the
+    // reset itself clears.
+`ifndef SYNTHESIS
+    reg [2:0] edges_since_reset;
+
+    always @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            edges_since_reset <= 3'd0;
+        end else if (edges_since_reset != 3'd7) begin
+            edges_since_reset <= edges_since_reset + 3'd1;
+        end
+    end
+
     grant_reaches_fifo: assert property (
         @(posedge clk) disable iff (!core_rst_n)
-        ($past(core_rst_n, 1) && $past(core_rst_n, 2) && $past(core_rst_n, 3) && $past(core_rst_n, 4) &&
-         $past(core_rst_n, 5) && $past(core_rst_n, 6) && $past(core_rst_n, 7))
-            |-> (pixel_valid == $past(grant_valid, 7))
+        (edges_since_reset == 3'd7) |-> (pixel_valid == $past(grant_valid, 7))
     );
+`endif
 
 endmodule

@@ -38,15 +38,22 @@ module mpr_plane_walker (
     wire         commit = volume_start & commit_armed;
     wire         working_clk;
 
+    // A core reset clears the working copy, so an enabled plane starts no
+    // frame until a volume start takes its commit. The gate stays open in
+    // reset so that the reset value loads even without a reset edge.
     mpr_clock_gate u_working_gate (
         .clk         (clk),
-        .enable      (commit),
+        .enable      (commit | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (working_clk)
     );
 
-    always @(posedge working_clk) begin
-        working <= geometry;
+    always @(posedge working_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            working <= 400'd0;
+        end else begin
+            working <= geometry;
+        end
     end
 
     // A commit and a frame start share one edge, so the start reads the incoming values

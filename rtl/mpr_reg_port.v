@@ -6,6 +6,7 @@
 module mpr_reg_port (
     input  wire        reg_clk,
     input  wire        rst_n,
+    input  wire        core_rst_n,
     input  wire        scan_en,
     input  wire        reg_req,
     input  wire        reg_write,
@@ -36,11 +37,37 @@ module mpr_reg_port (
         .q     (ack_sync)
     );
 
-    // A new request waits for the core acknowledge of an older one to fall
-    wire take    = ~req_level_q & ~reg_ack_q & reg_req & ~ack_sync;
-    wire answer  = req_level_q & ~reg_ack_q & ack_sync;
-    wire withdraw = req_level_q & reg_ack_q & ~reg_req;
-    wire finish  = ~req_level_q & reg_ack_q & ~ack_sync;
+    // The synchronized acknowledge is read only from the second reg_clk edge
+    // after the port reset and after any core reset (core_rst_n is the pin),
+    // so it then holds samples taken after the reset began: the port reset
+    // clears the synchronizer to a low that the core has not shown, and a
+    // core reset clears the acknowledge that the synchronizer may still hold.
+    wire port_settled;
+    wire core_settled;
+
+    mpr_sync2 u_port_settle (
+        .clk   (reg_clk),
+        .rst_n (rst_n),
+        .d     (1'b1),
+        .q     (port_settled)
+    );
+
+    mpr_sync2 u_core_settle (
+        .clk   (reg_clk),
+        .rst_n (core_rst_n),
+        .d     (1'b1),
+        .q     (core_settled)
+    );
+
+    wire ack_seen = port_settled & core_settled;
+
+    // A new request waits for the core acknowledge of an older one to be seen
+    // low. A held request that a core reset met is withdrawn only once the
+    // core has acknowledged it again, after the reset.
+    wire take     = ~req_level_q & ~reg_ack_q & reg_req & ack_seen & ~ack_sync;
+    wire answer   = req_level_q & ~reg_ack_q & ack_seen & ack_sync;
+    wire withdraw = req_level_q & reg_ack_q & ~reg_req & ack_seen & ack_sync;
+    wire finish   = ~req_level_q & reg_ack_q & ack_seen & ~ack_sync;
 
     always @(posedge reg_clk or negedge rst_n) begin
         if (!rst_n) begin

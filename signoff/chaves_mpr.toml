@@ -69,7 +69,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "reg_rst_n"]
-reason = "each reset pin is released through its own two-flop reset synchroniser"
+reason = "each reset pin is released through a two-flop reset synchroniser on each clock whose flops it clears"
 
 [[crossing]]
 scheme = "other"
