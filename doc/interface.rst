@@ -85,6 +85,8 @@ unless one of the following holds it low.
   4.7).
 - A beat with a misplaced ``beam_first`` is held for the next volume
   (section 3).
+- For one cycle at the end of each volume, and for two after a misplaced
+  ``beam_first``, while the writer changes volumes.
 
 Because ``beam_ready`` is registered and the input skid register has two
 entries, the block may take up to two beats that the writer does not take at
@@ -98,20 +100,22 @@ once, and the skid register holds them.
 
 The writer is between volumes after a core reset and after each volume ends.
 Between volumes it takes every beat, drops those with ``beam_first`` low, and
-starts a volume with the first beat that has ``beam_first`` high. The edge at
-which it takes that beat is the volume start, and the beat is beat 0 of the
-volume. A beat reaches the writer through the input skid register, so with
-the writer between volumes and the skid register empty, the volume start is
-the second ``clk`` edge after the edge at which the port takes beat 0. At the
-volume start, in this order:
+starts a volume with the first beat that has ``beam_first`` high, which is
+beat 0 of the volume. A beat reaches the writer through the input skid
+register. With the writer between volumes and the skid register empty, the
+writer takes beat 0 at the first ``clk`` edge after the edge at which the port
+takes it, and latches R from ``RANGE_SAMPLES`` at that edge. The next edge is
+the volume start. At the volume start, in this order:
 
-1. R is latched from ``RANGE_SAMPLES``.
-2. Each plane whose commit is armed copies its programmed geometry into its
+1. Each plane whose commit is armed copies its programmed geometry into its
    working registers, and its commit is disarmed. This happens whether or not
    the plane is enabled.
-3. Each enabled plane whose working ``PIXELS_PER_LINE`` and
+2. Each enabled plane whose working ``PIXELS_PER_LINE`` and
    ``LINES_PER_FRAME`` are both nonzero starts a frame. Its ``FRAME_COUNT``
    adds one and its frame-in-progress bit in ``STATUS`` is set.
+
+A ``RANGE_SAMPLES`` write whose access edge is the edge at which the writer
+takes beat 0 is thus taken by the following volume.
 
 A plane's frame is in progress from the volume start until its last pixel is
 granted, which is about 10 cycles before that pixel leaves on its stream.
@@ -120,8 +124,8 @@ granted, which is about 10 cycles before that pixel leaves on its stream.
 --------------
 
 A volume has ``128*R`` beats, beats 1 to ``128*R - 1`` with ``beam_first``
-low. After beat ``128*R - 1`` the writer takes no beat until no plane has a
-frame in progress. It is then between volumes. A plane without a frame never
+low. After beat ``128*R - 1`` the writer takes no beat for one cycle, and then
+until no plane has a frame in progress. It is then between volumes. A plane without a frame never
 holds the end of a volume, and a frame that finishes early waits for the next
 volume start.
 
@@ -148,6 +152,9 @@ ended has ``beam_first`` low. The framing-error bit is set, and that beat and
 every following beat with ``beam_first`` low are dropped until a beat with
 ``beam_first`` high starts the next volume. Beats dropped after a core reset,
 before the first ``beam_first``, are not a framing error.
+
+The framing-error bit is set at the second ``clk`` edge after the port takes
+the offending beat, when the skid register holds no earlier beat.
 
 4 Pixel Streams
 ===============
@@ -178,9 +185,15 @@ in the plane's ``LINES_OUT`` register (section 6.2).
 4.3 Timing
 ----------
 
-A pixel's ``tvalid`` rises 10 cycles after its grant when its output FIFO and
-stream register are empty, and never more than 13 cycles without
-back-pressure. The grant follows the residency of the pixel's neighborhood,
+A pixel is granted in one cycle, and the grant takes effect at the ``clk``
+edge that ends that cycle (Chaves-MPR Block Specification, section 6.1). With
+its output FIFO and stream register empty, the pixel's ``tvalid`` rises at
+the ninth edge after the grant, 10 cycles after the grant cycle begins, and
+with ``tready`` high the pixel is transferred at the tenth edge after the
+grant. Without back-pressure ``tvalid`` never rises more than 13 cycles after
+the grant cycle begins. With the pipeline empty and the stream ready, a first
+pixel that needs no wait is transferred exactly 23 ``clk`` edges after its
+frame start, 13 to its grant and 10 from the grant to the transfer. The grant follows the residency of the pixel's neighborhood,
 which is reached when the beat with index need (Chaves-MPR Block
 Specification, section 4.4) has been written. The testbench records the cycles
 from that beat to the pixel's ``tvalid`` as ``residency_to_pixel_cycles``. The
@@ -331,6 +344,10 @@ The fields behave as follows.
 - The framing-error and late bits of ``STATUS`` are sticky. Each is set by
   its event and cleared by writing 1 to it. The frame-in-progress bits follow
   the planes and ignore writes.
+- A late pixel is counted in its plane's ``LATE_COUNT``, and its late flag
+  set, at the edge at which it leaves the mapper, 11 edges after its walker
+  issues it. In a lone plane's frame whose walker never waits, pixel n is
+  counted n + 12 edges after the frame start.
 - A write to ``RANGE_SAMPLES`` stores ``min(max(v, 16), 4096)`` rounded down
   to an even number, where v is the whole 32-bit write value taken as
   unsigned.
@@ -493,7 +510,8 @@ A write reaches the working logic at the times listed below.
    * - ``CONTROL`` commit bits
      - Armed at the access edge, taken at the next volume start
    * - ``RANGE_SAMPLES``
-     - At the next volume start
+     - When the writer next takes a beat 0, one edge before the volume start
+       (section 3.1)
    * - ``AZ_CENTRE``, ``EL_CENTRE``, ``AZ_SCALE``, ``EL_SCALE``
      - For each plane, at the first volume start that finds its commit armed
        after the write
@@ -560,10 +578,11 @@ A register request raised while ``reg_rst_n`` is low is not taken. After
 ``reg_clk`` edges, and the fabric side then takes a request that is still
 held once the synchronized core acknowledge is low. An access that is in
 progress when ``reg_rst_n`` falls gets no ``reg_ack``. The core performs it
-once if the request level had reached it, and otherwise not at all. A
-requester that holds the same request through the reset may thus have its
-access performed twice. A repeated write stores the same value, and a repeated
-arm at most commits the same geometry once more.
+once if its first synchronizer flop had sampled the request level before the
+reset, and otherwise not at all. A requester that holds the same request
+through the reset may thus have its access performed twice. A repeated write
+stores the same value, and a repeated arm at most commits the same geometry
+once more.
 
 8 Requests That Meet
 ====================
@@ -597,13 +616,14 @@ why no output depends on it.
        alike. The write waits for the next commit.
    * - A write to ``RANGE_SAMPLES`` and a geometry change for the same
        volume
-     - R is not under the commit and is latched at the next volume start.
+     - R is not under the commit and is latched when the writer takes the next
+       beat 0 (section 3.1).
        When R grows, the host writes R first. When it shrinks, the host
        commits the new geometry, waits for its volume start, and then writes
        R, so that no frame maps its geometry against a smaller R.
    * - A write to ``RANGE_SAMPLES`` during a volume
-     - The current volume keeps its R. The new value is latched at the next
-       volume start.
+     - The current volume keeps its R. The new value is latched when the
+       writer takes the next beat 0 (section 3.1).
    * - A commit armed at the edge of a volume start
      - The volume start takes no commit for that plane. The commit waits for
        the next volume start.
@@ -614,6 +634,7 @@ why no output depends on it.
        anchor. The beam input stops, and then the other plane stops, until
        the stream takes pixels again.
    * - A write to ``LATE_COUNT`` at the edge a late pixel is counted
+       (section 6.1)
      - The clear wins. The count reads 0 afterward, and that pixel is not
        counted.
    * - A write of 1 to a ``STATUS`` flag at the edge its event sets it

@@ -316,7 +316,8 @@ RTL must share. The results are bit-exact.
 ----------
 
 A volume holds R range samples of each of the 256 beams, where R is the value
-of ``RANGE_SAMPLES`` (even, 16 to 4096) latched at the volume start. A volume
+of ``RANGE_SAMPLES`` (even, 16 to 4096) latched as the writer takes the
+volume's first beat (Chaves-MPR Interface Specification, section 3.1). A volume
 therefore has ``128*R`` beats. Beat ``n = 256*k + b`` carries range pair k,
 which is samples 2k and 2k+1, of beam ``b = 16*e + a``, so azimuth a runs
 fastest and elevation e slowest. How a volume starts and ends, and what a
@@ -386,13 +387,16 @@ The fields bound the walk. ``CURVATURE`` is below 2^-8, so the angle per
 pixel is at most 3.58 degrees and a 90-degree sector needs at least 27 pixels
 per line (K = 0 walks a coarser line straight). Each component of
 ``STEP_DELTA`` must stay below 0.5 units, which bounds
-``dr * 2 * sin(a / 2)``, so a 90-degree sector that spans the whole depth of
-the largest volume needs at least 128 lines. The host should take a from the
-rounded K, because the arc then closes on the rounded angle. The rounding of
-the fields and the truncation in each step then move a pixel by less than a
-range sample: 0.63 samples across a line of 1,024 pixels and 0.82 samples
-across one of 4,095, with 4,096 lines over the whole depth. The walkers use the working copies of the geometry registers, which
-are loaded at a volume start that takes a commit. Geometry whose range falls
+``dr * 2 * sin(a / 2)``. A sector that spans the whole depth of the largest
+volume, 2,048 units, therefore needs at least ``8192 * sin(a / 2)`` lines:
+about 248 for the 27-pixel sector above. The
+host should take a from the rounded K, because the arc then closes on the
+rounded angle. The rounding of the fields and the truncation in each step
+still move the pixels off the ideal arcs, and the error grows with the pixel
+and line counts, because ``LINE_STEP``, rounded to 12 fraction bits, moves each
+line start by up to half an LSB per component and line. The walkers use the
+working copies of the geometry registers, which are loaded at a volume start
+that takes a commit. Geometry whose range falls
 along the walk by more than the history of section 4.5 gives late pixels.
 
 4.3 Inverse Mapping
@@ -2107,8 +2111,10 @@ frame, the writer's return between volumes and the next volume start. A
 misplaced ``beam_first`` ends a volume that early, and a whole volume of
 R = 16 takes at least 2,048 beats. A first pixel leaves at least 23 edges
 after its frame start, 13 to its grant and 10 from the grant to the
-transfer. With the stream always ready a pixel leaves within 13 edges of its
-grant (Chaves-MPR Interface Specification, section 4.3). An older frame,
+transfer, and exactly 23 with the pipeline empty and the stream ready. With
+the stream always ready a pixel leaves within 13 edges of its grant
+(Chaves-MPR Interface Specification, section 4.3, which counts the grant from
+the edge that ends the grant cycle, as here). An older frame,
 granted whole at least 3 edges before the next start, has then left by 10
 edges after it, before the start after that, which comes at least 16 edges
 later. At most 2 frames of a plane then wait at once. The figures are
