@@ -436,7 +436,7 @@ proc spare_group {group kind x_centre first_y width direction region clock_net r
 # ----------------------------------------------------------------------------
 proc create_spares {} {
     global spare_sites spare_local_width spare_grid_width spare_grid_dx spare_grid_dy spare_grid_x0
-    global spare_edge_x0 spare_edge_dx spare_edge_count spare_reg_inset dbu
+    global spare_edge_x0 spare_edge_dx spare_edge_count spare_reg_inset spare_taken dbu
     set block [ord::get_db_block]
     spare_taken_init
 
@@ -532,23 +532,23 @@ proc create_spares {} {
         if {$found ne ""} {
             set region [lindex $found 0]
         }
-        set upward [expr {$y <= $mid_y}]
-        # Inside a fence the group takes the side of its registers with more
-        # rows left, since registers placed against one end of the fence
-        # leave no room beyond them
-        if {$region ne ""} {
-            set box [lindex $found 1]
-            set upward [expr {[$box yMax] - $y_max >= $y_min - [$box yMin]}]
-        }
-        if {$upward} {
-            set direction 1
-            set first_y [expr {$y_max + 1}]
-        } else {
+        if {$y > $mid_y} {
             set direction -1
             set first_y [expr {$y_min - 1}]
+        } else {
+            set direction 1
+            set first_y [expr {$y_max + 1}]
         }
-        lappend all {*}[spare_group $group local $x $first_y $spare_local_width $direction $region \
-                            $clk_net $core_reset]
+        # Registers placed against one end of their fence leave no rows
+        # beyond them, and the group then takes the rows around their centre
+        set taken $spare_taken
+        if {[catch {spare_group $group local $x $first_y $spare_local_width $direction $region \
+                        $clk_net $core_reset} cells]} {
+            spare_note "spares: group $group takes the rows around its registers ($cells)"
+            set spare_taken $taken
+            set cells [spare_group $group local $x $y $spare_local_width 0 $region $clk_net $core_reset]
+        }
+        lappend all {*}$cells
     }
 
     set area 0.0
