@@ -107,7 +107,7 @@ reason = "register port inputs are timed on reg_clk and reach clk only through t
 # ----------------------------------------------------------------------------
 
 [power]
-workload = "test=workload"
+workload = "test=workload,cases=cases"
 
 # ----------------------------------------------------------------------------
 # Decks
