@@ -212,11 +212,20 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
 # Outside shift each reset pin is asynchronous to its clock. It asserts at
 # once and releases through two-flop reset synchronizers, so it is bounded by
-# one period of its clock and has no hold relation to it.
+# one period of its clock, and in func it has no hold relation to it.
 if {$mode ne "shift"} {
     set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
     set_max_delay $reg_clk_period -ignore_clock_latency -from [get_ports reg_rst_n]
+}
+if {$mode eq "func"} {
     set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+}
+
+# The flow times removal as shift does, so that hold repair sees the pins'
+# short paths into the reset synchronizers, which shift times directly
+if {$mode eq "flow"} {
+    set_input_delay {*}$core_outside -min 0.0 [get_ports rst_n]
+    set_input_delay {*}$port_outside -min 0.0 [get_ports reg_rst_n]
 }
 
 # In shift test_mode passes each pin straight to its domain's flops, as in the
