@@ -238,12 +238,14 @@ Specification, section 3.3).
      - Cleared
      - Kept
    * - ``rst_n``
-     - Window writer and its beat counters, both walkers, the mapper and its
-       high-water pairs, both queues, the arbiter, the read pipeline, both
-       output FIFOs and stream registers, every configuration register
-       (``RANGE_SAMPLES`` returns to 16), the counters and the status flags
+     - Window writer and its beat counters, both walkers with their working
+       geometry, the mapper and its high-water pairs, both queues, the
+       arbiter, the read pipeline, both output FIFOs and stream registers,
+       every configuration register (``RANGE_SAMPLES`` returns to 16), the
+       counters and the status flags
      - The core-side read data register, which has no reset, and the
-       fabric side of the register port
+       fabric side of the register port, which only holds off its
+       handshake until the core has left reset
    * - ``reg_rst_n``
      - The fabric side of the register handshake
      - The whole core, with its configuration, frames in progress and both
@@ -255,10 +257,11 @@ After the reset the block takes and drops beats until one carries
 ``beam_first``, so it realigns with a beamformer that kept streaming. The host
 must program the configuration again after every core reset.
 
-After a register-port reset alone, the fabric side waits for the core's
-synchronized acknowledge to be low before it takes a new request, so a stale
-acknowledge is never taken for a new one. A read that meets a core reset
-still returns a whole word. What each port shows during and after each reset
+After a register-port reset alone, the fabric side waits until its
+acknowledge synchronizer has sampled the core's acknowledge low before it
+takes a new request, so a stale acknowledge is never taken for a new one. An
+access in flight at that reset is covered with ``clk`` at 70 MHz or faster.
+A read that meets a core reset still returns a whole word. What each port shows during and after each reset
 is specified in the Chaves-MPR Interface Specification, section 7.
 
 With ``test_mode`` high both synchronizers are bypassed and the reset pins
@@ -316,8 +319,11 @@ In ``func`` the scan ports take 40% of their clock's period, the same share
 as the tester's 16 of 40 ns in ``shift``. The setup uncertainty is 3% of each
 period (0.256 and 0.6 ns in ``func``, 1.2 ns in ``shift``) and the hold
 uncertainty 0.05 ns. The block assumes an ``sg13g2_buf_4`` driving each input
-and 15 fF on each output. ``rst_n`` and ``reg_rst_n`` are bounded by one
-period of their own clock, with no hold relation. ``test_mode`` selects the
+and 15 fF on each output. In ``func`` ``rst_n`` and ``reg_rst_n`` are bounded
+by one period of their own clock, with no hold relation. In ``shift``, where
+``test_mode`` takes them straight to the flops, they are timed on their own
+clock like the other inputs, with the tester's 16 ns and a minimum delay of
+0, so their recovery and removal are checked. ``test_mode`` selects the
 mode (0 in ``func``, 1 in ``shift``) and must be static in each. ``scan_en``
 is held at 0 in ``func``. In ``shift`` it switches between shift and capture,
 so it is timed like a data input on the tester's 16 ns at both clocks. The
@@ -362,12 +368,12 @@ In a scan test both clocks run at 25 MHz (40 ns) and ``test_mode`` is held
 at 1, while ``scan_en`` is 1 during shift and 0 during capture. No chain
 crosses a clock domain. The chains are stitched after placement, so
 ``scan_out`` is tied low in the RTL and the synthesized netlist, and only the
-routed netlist view carries the chains. In release 2.0 chains 0 to 6 hold
-1,065 flops each and chain 7 holds 87, 7,542 flops in all, 120 of them
-spare flops (section 11.1). In functional use the chip must hold
+routed netlist view carries the chains. In release 3.0 chains 0 to 6 hold
+1,065 or 1,066 flops each and chain 7 holds 91, 7,552 flops in all, 120 of
+them spare flops (sections 11.1 and 13.2). In functional use the chip must hold
 ``scan_en`` and ``test_mode`` at 0.
 
-Inside the block ``scan_en`` drives the 7,542 scan flops and 167 clock gates
+Inside the block ``scan_en`` drives the 7,552 scan flops and 169 clock gates
 through a buffer tree built by place, with at most eight loads on each
 buffer. Its setup and hold at the pin in ``shift`` are given in section 9.3.
 
@@ -497,13 +503,14 @@ and the clock pins their minimum period and pulse width. ``test_mode`` is
 held at the mode's value and carries no arcs. ``scan_en`` is held at 0 in
 the ``func`` views and carries no arcs there, while the ``shift`` views give
 it setup and hold arcs against both ``clk`` and ``reg_clk``. ``rst_n`` and
-``reg_rst_n`` carry a setup arc but no hold arc.
+``reg_rst_n`` carry setup arcs but no hold arc in the ``func`` views, and
+setup (recovery) and hold (removal) arcs in the ``shift`` views. Each is
+timed against its own clock, and ``rst_n`` also against ``reg_clk``, since it
+clears a reset synchronizer of the register port's fabric side.
 
 The two modes give the same arcs within 1 ps on every port that both time,
-except the resets. In ``shift``, where ``test_mode`` takes the reset pins
-straight to every flop, their setup arcs grow from -1.693 to 3.613 ns
-(``rst_n``) and from 0.014 to 1.107 ns (``reg_rst_n``) at the slow corner
-(run R13).
+except the resets, which ``test_mode`` takes straight to every flop in
+``shift``.
 
 The clock-to-output arcs are written without derates, while the setup and
 hold arcs include the block's 5% derates on its inner paths. Clock
@@ -1019,3 +1026,140 @@ at the slow corner). A chip that closed its timing on the release 2.0 views
 keeps at least the margins that it had, less these amounts, and should time
 the block with the release 2.1 views. The SPEF, the netlist and the GDS are
 new.
+
+13 Release 3.0
+==============
+
+Release 3.0 has a new layout of the release 2.1 function with the reset and
+register-port mends of the Chaves-MPR Block Specification, section 16. It
+keeps the outline of 3,522.72 by 880.74 um, the pin table and the SRAM
+block, so the abstract's pins stand where release 2.0's and 2.1's do, and
+every mask is new.
+
+13.1 Function
+-------------
+
+``ID`` still reads 0x4D505203. Host software sees three changes, each of
+which removes an outcome that the specifications did not allow (Chaves-MPR
+Interface Specification, sections 6.2 and 7).
+
+- A plane enabled with no commit since power-up or a core reset starts no
+  frame. Software that relied on an old frame's geometry surviving a core
+  reset must commit again, as the specifications require.
+- A register request that meets a core reset is answered only after the
+  core has performed it on the reset values, and ``reg_ack`` never rises
+  while ``rst_n`` is low.
+- After a register-port reset the first request is taken at the earliest at
+  the fifth ``reg_clk`` edge after ``reg_rst_n`` rises, two edges later than
+  in release 2.1, once the core's acknowledge has been seen low.
+
+13.2 Scan
+---------
+
+Each walker's working geometry, 400 flops, now takes the core reset, and
+the fabric side of the register port has four new flops on ``reg_clk``. The
+chains are stitched anew by location, so their lengths and order change, and
+test patterns must be generated again from the release 3.0 netlist.
+
+13.3 Timing Views
+-----------------
+
+In the ``shift`` views ``rst_n`` and ``reg_rst_n`` now carry recovery and
+removal arcs (section 9.2). The largest value of each such table in the
+views of run R28 is listed below, in ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 22 14 14 14
+
+   * - Pin
+     - Clock
+     - Arc
+     - Slow
+     - Typical
+     - Fast
+   * - ``rst_n``
+     - ``clk``
+     - setup (recovery)
+     - 5.601
+     - 3.373
+     - 2.059
+   * - ``rst_n``
+     - ``clk``
+     - hold (removal)
+     - 2.244
+     - 1.519
+     - 1.084
+   * - ``rst_n``
+     - ``reg_clk``
+     - setup (recovery)
+     - 0.730
+     - 0.470
+     - 0.293
+   * - ``rst_n``
+     - ``reg_clk``
+     - hold (removal)
+     - 0.492
+     - 0.407
+     - 0.327
+   * - ``reg_rst_n``
+     - ``reg_clk``
+     - setup (recovery)
+     - 1.405
+     - 0.898
+     - 0.595
+   * - ``reg_rst_n``
+     - ``reg_clk``
+     - hold (removal)
+     - 0.619
+     - 0.495
+     - 0.392
+
+The Liberty views of run R28 were compared with release 2.0's, which
+release 2.1's match within 3.2 ps in ``func`` and 7.4 ps in ``shift``
+(section 12.3), by ``tools/view_changes.py``, which gives for each arc the
+table entry that moved most. The largest changes in ``func`` at the slow
+corner are listed below, in ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 24 16 16
+
+   * - Pin
+     - Arc
+     - Release 2.0
+     - Run R28
+   * - ``beam_valid``
+     - setup
+     - -0.128
+     - 0.922
+   * - ``pix0_tready``
+     - setup
+     - 0.126
+     - 0.754
+   * - ``beam_valid``
+     - hold
+     - 1.108
+     - 0.600
+   * - ``pix1_tready``
+     - setup
+     - 0.224
+     - -0.227
+   * - ``scan_out[2]``
+     - clock to output
+     - 4.500
+     - 4.867
+   * - ``beam_ready``
+     - clock to output
+     - 3.940
+     - 4.285
+   * - ``pix0_tdata[1]``
+     - clock to output
+     - 4.089
+     - 3.922
+
+Every arc stays within the port budgets of section 6, which sign-off checks,
+but a chip that closed its timing on the release 2.0 or 2.1 views must time
+the block again with the new views. The ``pix0_tready`` path ends at the
+output FIFO's count through a gate that synthesis gave its smallest drive
+for five loads (run R28's layout, read with the layout tool's timer).

@@ -467,8 +467,10 @@ programmed values, and offsets 0x12 to 0x1F are unmapped. Release 1.1 has
 no ``LINES_OUT``, and offset 0x11 is unmapped there too. The walk that they
 define is given in the Chaves-MPR Block Specification, section 4.2. A plane
 works from copies of its geometry and of the four grid registers that are
-loaded at a volume start that takes its commit. A plane whose working P or L
-is 0 starts no frame, and its ``FRAME_COUNT`` does not advance.
+loaded at a volume start that takes its commit. A core reset clears the
+working copies. A plane whose working P or L is 0 starts no frame, and its
+``FRAME_COUNT`` does not advance, so after power-up or a core reset an enabled
+plane starts no frame until a volume start takes its commit.
 
 ``LINES_OUT`` follows the transfers of the plane's own stream (section 4.1).
 A transfer with ``tuser`` high sets the count to 1 if it also has ``tlast``
@@ -568,21 +570,36 @@ start. Until the next core reset ``FRAME_COUNT`` then reads one more than
 the frames started. In releases 1.2 and 2.0 the same edge could also set
 bit 16, which then stayed set until the first transfer with ``tuser``.
 
-A register request that is raised during a core reset, or that is pending when
-the reset begins, is answered after the core leaves reset. Its access is
-performed on the reset values, so a write lands after the reset. A write that
-completed shortly before a core reset is cleared by it.
+A register request is pending until ``reg_ack`` rises. A request that is
+pending when a core reset begins, or that is raised during it, is answered
+after the core leaves reset. Its access is performed on the reset values, so
+a write lands after the reset. ``reg_ack`` does not rise while ``rst_n`` is
+low. From the fall of ``rst_n`` up to and including the second ``reg_clk``
+edge after ``rst_n`` rises, the fabric side takes, answers and withdraws no
+request, so that its acknowledge synchronizer then holds only samples taken
+after the reset began. A write whose ``reg_ack`` rose before ``rst_n`` fell is
+cleared by the reset. If no ``reg_clk`` edge had sampled ``reg_req`` low by
+then, the write is performed once more after the core leaves reset, and
+``reg_ack`` falls only after that access. Otherwise it is not performed again.
+The request after these is taken and answered as section 5.2 gives.
 
 A register request raised while ``reg_rst_n`` is low is not taken. After
 ``reg_rst_n`` rises, the fabric side's synchronizer holds it for two more
-``reg_clk`` edges, and the fabric side then takes a request that is still
-held once the synchronized core acknowledge is low. An access that is in
-progress when ``reg_rst_n`` falls gets no ``reg_ack``. The core performs it
-once if its first synchronizer flop had sampled the request level before the
-reset, and otherwise not at all. A requester that holds the same request
-through the reset may thus have its access performed twice. A repeated write
-stores the same value, and a repeated arm at most commits the same geometry
-once more.
+``reg_clk`` edges. The fabric side then samples the core acknowledge at two
+more edges, and it takes a request that is still held only once the
+acknowledge that it has sampled is low, at the earliest at the fifth
+``reg_clk`` edge after ``reg_rst_n`` rises. An access that is in progress when
+``reg_rst_n`` falls gets no ``reg_ack``. The core performs it once if its first
+synchronizer flop had sampled the request level before the reset, and
+otherwise not at all. A requester that holds the same request through the
+reset may thus have its access performed twice. A repeated write stores the
+same value, and a repeated arm at most commits the same geometry once more.
+
+The acknowledge of an access that the core performed before a register-port
+reset is never taken for a new request. For an access that was in progress at
+the reset, the same holds with ``clk`` at 70 MHz or faster, with ``reg_clk`` at
+50 MHz and each crossing within its bound of 8.51 ns, because its acknowledge
+then reaches the fabric side before the fabric side first samples it.
 
 8 Requests That Meet
 ====================

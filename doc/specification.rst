@@ -282,12 +282,14 @@ The effect of each reset asserted alone is given below.
      - Cleared
      - Kept
    * - ``rst_n``
-     - Window writer and its beat counters, both walkers, the mapper and its
-       high-water pairs, both queues, the arbiter, the read pipeline, both
-       output FIFOs and stream registers, every configuration register
-       (``RANGE_SAMPLES`` returns to 16), the counters and the status flags
+     - Window writer and its beat counters, both walkers with their working
+       geometry, the mapper and its high-water pairs, both queues, the
+       arbiter, the read pipeline, both output FIFOs and stream registers,
+       every configuration register (``RANGE_SAMPLES`` returns to 16), the
+       counters and the status flags
      - The core-side read data register, which has no reset, and the
-       fabric side of the register port
+       fabric side of the register port, which only holds off its
+       handshake until the core has left reset
    * - ``reg_rst_n``
      - The fabric side of the register handshake
      - The whole core, with its configuration, frames in progress and both
@@ -295,13 +297,18 @@ The effect of each reset asserted alone is given below.
 
 During a core reset ``beam_ready``, ``pix0_tvalid`` and ``pix1_tvalid`` are
 low, and a register request is left unanswered until the core leaves reset.
+``rst_n`` also clears a two-flop synchronizer on ``reg_clk`` in the fabric
+side, which holds the handshake until the fabric side's acknowledge
+synchronizer has sampled the core after the reset began, so that an
+acknowledge cleared by the reset is never taken.
 After the reset the writer takes and drops beats until one carries
 ``beam_first``, so the block realigns with a beamformer that kept streaming.
 The host must program the configuration again after every core reset.
 
-After a register-port reset alone, the fabric side waits for the core's
-synchronized acknowledge to be low before it takes a new request, so a stale
-acknowledge is never taken for a new one. Because the core-side read data
+After a register-port reset alone, the fabric side waits until its
+acknowledge synchronizer, cleared by the reset, has sampled the core's
+acknowledge low before it takes a new request, so a stale acknowledge is
+never taken for a new one. Because the core-side read data
 register has no reset, a read that meets a core reset still returns a whole
 word. What each port shows during and after each reset is specified in the
 Chaves-MPR Interface Specification, section 7.
@@ -396,7 +403,7 @@ still move the pixels off the ideal arcs, and the error grows with the pixel
 and line counts, because ``LINE_STEP``, rounded to 12 fraction bits, moves each
 line start by up to half an LSB per component and line. The walkers use the
 working copies of the geometry registers, which are loaded at a volume start
-that takes a commit. Geometry whose range falls
+that takes a commit and cleared by a core reset. Geometry whose range falls
 along the walk by more than the history of section 4.5 gives late pixels.
 
 4.3 Inverse Mapping
@@ -1506,12 +1513,12 @@ goal of the sign-off limits.
 The RTL carries assertions, kept through every run, that no SRAM word is
 written and read in the same cycle, that a grant reaches its output FIFO
 write exactly 8 edges after its bank address register, and that no queue or
-output FIFO overflows. The grant assertion holds only where the core reset
-was high at each of the 7 edges before, because a reset pulse between edges
-clears the grant pipeline. In ``func`` the synchronizer stretches every pulse
-over an edge, which the assertion sees. In test mode a pulse with no edge
-reaches the core unseen, so the testbench switches the assertions off from
-such a pulse until eight edges after it.
+output FIFO overflows. The grant assertion is checked from the seventh
+``clk`` edge after the last core reset, because a reset pulse clears the grant
+pipeline. The edges are counted by a counter of the assertion's own, cleared
+asynchronously by the core reset, so a pulse that spans no edge, which test
+mode passes straight to the core, is seen too, and the assertions stay on
+through every reset.
 
 The release 1.2 testbench is the frozen one with its patch (section 12). It
 reads its cases from the folder that the plusarg ``+cases`` names, the
@@ -1546,8 +1553,10 @@ twelve, and no pixel file changes. They are listed below.
    * - every run
      - ``LINES_OUT`` of both planes and ``ID`` (0x4D505202) at the end
 
-The release 2.1 testbench is the frozen one with its patch (section 15,
-``eco/tb.patch``), with the model and cases patched to match. It keeps a
+From release 2.1 the testbench is the frozen one with its patch
+(``tb/frame_count.patch``), and the cases are the frozen ones with theirs
+(``tests/frame_count.patch``). ``make`` applies both to a copy in
+``build/src``, which the sign-off bench reads. It keeps a
 count of each plane's frames waiting for their first pixel, set from the
 case at each frame start and taken down at each transfer with ``tuser``,
 and checks bit 16 of every read of ``LINES_OUT`` against it. The closing
@@ -1587,9 +1596,39 @@ a part of a run, which the plusarg ``+part_only`` runs alone, with the
        16 waiting, then a core reset with 16 waiting, after which
        ``LINES_OUT`` and ``FRAME_COUNT`` read 0
 
-``make VARIANT=eco bench-v7-base`` runs that part alone on the release 2.0
-RTL and passes only when every failure of that run is on bit 16 of
-``LINES_OUT``: release 2.0 fails 19 reads there, and nothing else.
+Run alone on the release 2.0 RTL, that part fails 19 reads, each on bit 16
+of ``LINES_OUT`` alone.
+
+The reset and register-port cases that need sub-cycle timing are in a
+directed testbench of the project's own, ``tb/chaves_mpr_resets_tb.sv``
+(``make bench-resets``), which drives the ports only and runs under Poppy in
+four states, and in two states from a random start where listed. Its tests
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Test
+     - Checks
+   * - ``enable_no_commit``
+     - Both planes enabled with no commit after power-up, and plane 1
+       enabled with no commit after a core reset that followed a frame of 12
+       by 6 pixels: no ``tvalid``, ``FRAME_COUNT`` 0 and every beat of a
+       volume of R = 16 taken. Four-state and three random two-state starts
+   * - ``core_reset_access``
+     - A write of 0x1234 to ``AZ_SCALE`` and a read, with ``rst_n`` falling
+       0.3 to 104.6 ns after the access edge in 0.7 ns steps and held 0.3 to
+       50 ns, over four seeds: ``reg_ack`` never rises while ``rst_n`` is
+       low, a pending write lands after the reset, a write acknowledged
+       before it reads as section 7 of the Chaves-MPR Interface
+       Specification gives, and the next read is acknowledged at F3 or F4
+   * - ``port_reset_ack``
+     - A read of one register acknowledged, or in flight, when a
+       ``reg_rst_n`` pulse comes, and a read of another register held
+       through the reset: the next ``reg_ack`` returns the second
+       register's value, with ``clk`` at 8.51, 10, 12, 14, 16 and 18 ns,
+       over three seeds
 
 11 Sign-off Set-up
 ==================
@@ -2339,3 +2378,55 @@ where 2.0 wires of those nets are only taken away. The grid's TopVia1 and
 TopMetal1 and every base layer keep their 2.0 masks. The targets of the
 change are no cell added, removed, resized or moved, and at most 216 nets
 rerouted, twice the nets that the patch connects.
+
+16 Release 3.0
+==============
+
+Release 3.0 is the next base-layer revision. Its function is release 2.1's,
+now in the sources, with five faults of its resets and register handshake
+mended, and it has a layout of its own in the release 1.1 outline, with the
+same pin table, SRAM block and spare plan (section 13). The register map,
+``ID`` (0x4D505203), every pixel and marker and the timing of both streams
+are those of release 2.1. The table below gives what changes against release
+2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - Release 2.1
+     - Release 3.0
+   * - Sources
+     - Release 2.0 sources with patches applied at build time
+     - The release 2.1 change made in ``rtl/`` and ``model/``; the frozen
+       bench and cases with the frame count patches (section 10)
+   * - Layout
+     - A metal-only ECO on the finished 2.0 database, with 70 spare cells
+     - A new layout; each plane's frame count and its clock gate stand in
+       the pixel-gap fence with the line counter (section 8.5), and every
+       spare cell is free
+   * - Working geometry after a core reset
+     - Kept, so an enabled plane could start a frame without a commit
+     - Cleared, so a plane starts no frame until a volume start takes its
+       commit
+   * - Register handshake after a core reset
+     - The fabric side's acknowledge synchronizer kept, so ``reg_ack``
+       could rise during the reset, or after it for a write that the reset
+       had undone
+     - Held from the fall of ``rst_n`` to the second ``reg_clk`` edge after
+       its rise; a write acknowledged before the reset and still held is
+       performed again (Interface Specification, section 7)
+   * - Register handshake after a register-port reset
+     - A held request taken at the first working edge, with the
+       synchronizer's reset value taken for a low acknowledge
+     - Taken once the core's acknowledge has been sampled low, at the
+       earliest at the fifth ``reg_clk`` edge after ``reg_rst_n`` rises
+   * - Grant assertion
+     - Guarded by the core reset sampled at 7 edges, so a test-mode pulse
+       between edges made it fail
+     - Guarded by a count of edges that the reset clears (section 10)
+   * - Reset pins in ``shift``
+     - A setup bound and no hold relation
+     - Timed on their own clocks as the other ``shift`` inputs, with
+       recovery and removal checked

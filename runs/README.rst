@@ -274,6 +274,34 @@ corner, except for R6b, whose figures are the flow's own after extraction.
      - 0
      - 940,108
 
+   * - R26
+     - 450f12c
+     - release 3.0, first sign-off of the new layout (``make signoff SIGNOFF_ARGS=--record`` in the project build folder): SIGNOFF FAIL on power and ir (the workload's run name) and faults (7 of 11: the floorplan check's spare rule failed on the layout, and the grid current fault reads ir); one new mutant survivor; project scripts stopped
+     - +0.969
+     - 0.000
+     - +0.011
+     - 0
+     - 0
+     - 941,173
+   * - R27
+     - f1fcda5, 3b4adb4
+     - release 3.0: ``make all signoff SIGNOFF_ARGS=--record`` in a fresh clone (layout at f1fcda5, sign-off at 3b4adb4): SIGNOFF FAIL on slack, removal of ``rst_n`` at the reset synchronizer in ``shift`` at the fast corner (-0.006 ns, 2 endpoints); stopped during faults
+     - +0.989
+     - 0.000
+     - -0.006
+     - 0
+     - 0
+     - 940,041
+   * - R28
+     - aa53e55
+     - release 3.0 recorded: ``make all signoff SIGNOFF_ARGS=--record`` in a fresh clone, the flow timing the reset pins' removal: SIGNOFF PASS (30 checks, faults 11 of 11, lock 3 of 3), every project script passed; ``make drc-full`` on its layout, 862 rules, 0 markers
+     - +0.916
+     - 0.000
+     - +0.015
+     - 0
+     - 0
+     - 939,611
+
 The synthesis slack of R1 and R2 is the synthesis tool's own report with ideal
 clocks and wires estimated by fanout, before any repair. The R3 overflow is
 from a global route of the placed DEF with the layer adjustments of the flow.
@@ -324,11 +352,16 @@ Records:
   ``tready`` change, the clock spread attempts, the trial layouts L7 to L19,
   the recorded runs R21 and R22 and the release run R23, with
   ``r21_signoff.txt``, ``r22_signoff.txt``, ``r22_drc_full.txt`` and
-  ``r23_signoff.txt``. ``final.png`` shows the release 2.0 layout of R22 and
-  ``spare_cells.png`` its spare cells.
+  ``r23_signoff.txt``. The pictures of the R22 layout were replaced by
+  those of R28.
 * ``r24_r25_release.rst``: release 2.1, a metal-only ECO on the finished 2.0
   layout: the patch stage, the trial layouts E1 to E3, the recorded run
   R24, the jobs of the project's equivalence proof of the 2.1 netlist and
   the release run R25, with ``r24_signoff.txt``, ``r24_drc_full.txt``,
   ``r24_rerouted.txt`` and ``r25_signoff.txt``. ``eco_spares.png`` marks the 70 spare cells that
   release 2.1 uses, over its layout (``make VARIANT=eco eco-picture``).
+* ``r26_r28_resets.rst``: release 3.0, the reset and register-port mends
+  with their tests, the layout runs, the sign-off runs R26 and R27 and the
+  recorded run R28, with ``r26_signoff.txt``, ``r27_signoff.txt``,
+  ``r28_signoff.txt`` and ``r28_drc_full.txt``. ``final.png`` shows the R28
+  layout and ``spare_cells.png`` its spare cells.
