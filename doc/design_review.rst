@@ -345,10 +345,12 @@ faults shown are listed below.
      - The bound on ``dr * 2 * sin(a / 2)`` is stated.
      - Specification, section 4.2
    * - T5
-     - The accuracy was argued for 1,024 pixels per line only. At 4,095 it is
-       0.82 samples when the host takes the angle from the rounded K.
+     - The accuracy was argued for 1,024 pixels per line only. The rounding
+       of ``LINE_STEP`` moves each line start, so the error grows with the
+       line count.
      - moderate
-     - The host takes a from the rounded K, and both figures are stated.
+     - The host takes a from the rounded K. The specification gives no bound
+       on the error, only that it grows with the pixel and line counts.
      - Specification, section 4.2
    * - T6
      - Five landing entries cover a 13-cycle loop exactly, while the plan still
